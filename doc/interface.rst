@@ -1,0 +1,509 @@
+================================
+quince-dlenc ports and registers
+================================
+
+This is what is seen at the ports and registers of the top (``quince_dlenc``)
+and of the channel partition (``dlenc_channel``). The data formats, the
+rate-matching, scrambling and mapping rules and the timing rules behind them
+are in the specification ("quince-dlenc specification"), which is cited below
+by section.
+
+Every valid/ready interface transfers on a rising edge of its clock where
+both valid and ready are 1. A source keeps its valid, data and last stable
+until the transfer. Every port on a divided clock is timed against that
+divided clock of its own level, which is in phase with every other level's.
+
+Top ports
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 7 12 52
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 1,105.92 MHz
+   * - ``clk_fh``
+     - in
+     - 1
+     -
+     - MAC-side clock, 390.625 MHz, asynchronous
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - AHB clock, 200 MHz, asynchronous
+   * - ``rst_n``
+     - in
+     - 1
+     - clk_core
+     - core reset, active low, asynchronous assertion
+   * - ``fh_rst_n``
+     - in
+     - 1
+     - clk_fh
+     - MAC-side reset, active low, asynchronous assertion
+   * - ``hresetn``
+     - in
+     - 1
+     - hclk
+     - AHB reset, active low, asynchronous assertion
+   * - ``ing_valid``
+     - in
+     - 4
+     - clk_fh
+     - bit p: lane p beat valid
+   * - ``ing_data``
+     - in
+     - 512
+     - clk_fh
+     - lane p beat in [128p+127:128p], header or data beat
+   * - ``ing_last``
+     - in
+     - 4
+     - clk_fh
+     - bit p: last beat of a section on lane p
+   * - ``ing_ready``
+     - out
+     - 4
+     - clk_fh
+     - bit p: lane p takes the beat
+   * - ``egr0_valid`` .. ``egr3_valid``
+     - out
+     - 1
+     - clk_fh
+     - egress word valid, port p
+   * - ``egr0_data`` .. ``egr3_data``
+     - out
+     - 512
+     - clk_fh
+     - egress word, 16 REs
+   * - ``egr0_last`` .. ``egr3_last``
+     - out
+     - 1
+     - clk_fh
+     - last word of a symbol
+   * - ``egr0_ready`` .. ``egr3_ready``
+     - in
+     - 1
+     - clk_fh
+     - the framer takes the word
+   * - ``hsel``
+     - in
+     - 1
+     - hclk
+     - slave select
+   * - ``haddr``
+     - in
+     - 12
+     - hclk
+     - byte address
+   * - ``htrans``
+     - in
+     - 2
+     - hclk
+     - transfer type, NONSEQ and SEQ transfer
+   * - ``hwrite``
+     - in
+     - 1
+     - hclk
+     - 1 write, 0 read
+   * - ``hsize``
+     - in
+     - 3
+     - hclk
+     - ignored, every transfer is a 32-bit word access
+   * - ``hburst``
+     - in
+     - 3
+     - hclk
+     - ignored, each beat is handled alone
+   * - ``hprot``
+     - in
+     - 4
+     - hclk
+     - ignored
+   * - ``hwdata``
+     - in
+     - 32
+     - hclk
+     - write data, data phase
+   * - ``hready``
+     - in
+     - 1
+     - hclk
+     - bus ready, the address phase is taken when 1
+   * - ``hreadyout``
+     - out
+     - 1
+     - hclk
+     - always 1 (zero wait states)
+   * - ``hresp``
+     - out
+     - 1
+     - hclk
+     - always 0 (OKAY)
+   * - ``hrdata``
+     - out
+     - 32
+     - hclk
+     - read data, data phase
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - static, 1 in shift mode
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 48
+     -
+     - [8p+7:8p] chains of ``u_ch<p>``, [47:32] the top's own chains
+   * - ``scan_out``
+     - out
+     - 48
+     -
+     - same split, 0 in RTL, stitched in layout
+
+Input and output budgets against the clock's mean arrival: ingress input
+1,150 ps and ``ing_ready`` output 1,020 ps, egress output 1,280 ps and
+``egr<p>_ready`` input 1,020 ps, AHB input 2.25 ns and output 2.0 ns.
+
+Partition ports
+===============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 7 7 12 58
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, ungated
+   * - ``clk_enable``
+     - in
+     - 1
+     - clk_core
+     - root gate enable, registered inside (``clk_enable_reg``)
+   * - ``div_clear``
+     - in
+     - 1
+     - clk_core
+     - divider clear, active high, registered inside (``div_clear_reg``)
+   * - ``core_rst_n``
+     - in
+     - 1
+     - clk_core
+     - logic reset, active low, registered inside (``core_rst_n_reg``)
+   * - ``dist_valid``
+     - in
+     - 1
+     - clk_div4
+     - beat valid
+   * - ``dist_data``
+     - in
+     - 128
+     - clk_div4
+     - header or data beat, as on the ingress lane
+   * - ``dist_last``
+     - in
+     - 1
+     - clk_div4
+     - last beat of the section (``ing_last`` passed on)
+   * - ``dist_ready``
+     - out
+     - 1
+     - clk_div4
+     - the partition takes the beat
+   * - ``grid_valid``
+     - out
+     - 1
+     - clk_div2
+     - link word valid, never stalled (the ring always takes it)
+   * - ``grid_data``
+     - out
+     - 256
+     - clk_div2
+     - link word, 8 REs
+   * - ``grid_first``
+     - out
+     - 1
+     - clk_div2
+     - first word of a symbol
+   * - ``grid_last``
+     - out
+     - 1
+     - clk_div2
+     - last word of a symbol
+   * - ``grid_ready``
+     - in
+     - 1
+     - clk_div2
+     - the ring has room for every RE in flight, no new RE is issued
+       while it is low
+   * - ``chan_idle``
+     - out
+     - 1
+     - clk_core
+     - register, 1 when no block is held and no RE is in flight
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - static, 1 in shift mode
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - chain outputs, 0 in RTL, stitched in layout
+
+Data formats
+============
+
+Ingress beats
+-------------
+
+A section on lane p is a sequence of code blocks, each a header beat and
+ceil(Ncb/128) data beats, with ``ing_last[p]`` on the section's last beat.
+The header layout, its field ranges and the bit order of data beats are given
+in the specification, section "Sections and code-block headers". The
+``dist`` link carries the same beats unchanged.
+
+Link word (``grid_data``)
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - bits
+     - content
+   * - [32n+15:32n]
+     - I of RE n (n = 0 to 7), two's complement
+   * - [32n+31:32n+16]
+     - Q of RE n
+
+REs are packed in arrival order across code blocks (specification, section
+"RE packing"). Only the last word of a symbol (``grid_last``) may hold fewer
+than 8 REs, and its unused REs are zero.
+
+Egress word (``egr<p>_data``)
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - bits
+     - content
+   * - [32n+15:32n]
+     - I of RE n (n = 0 to 15)
+   * - [32n+31:32n+16]
+     - Q of RE n
+
+Egress word k of a symbol holds the symbol's REs 16k to 16k+15. A symbol of S
+REs leaves as ceil(S/16) words, the last with ``egr<p>_last`` and zero beyond
+the symbol's REs. Symbols leave each port in the order of their sections on
+the ingress lane of the same number.
+
+Registers
+=========
+
+AHB-Lite slave, 32-bit, zero wait states, OKAY response always. The address
+phase is taken when ``hsel``, ``hready`` and ``htrans[1]`` are 1, and
+``haddr[11:2]`` selects the word. Reads of unmapped offsets return 0, and
+writes to them or to read-only registers have no effect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 16 48
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x7D1E_0001
+     - [31:0] block identifier
+   * - 0x004
+     - CTRL
+     - RW
+     - 0x0000_0001
+     - [0] ``gate_enable``: 1 allows the idle root gating. [31:1] read 0.
+   * - 0x008
+     - EGRESS_OFFSET
+     - RW
+     - 0x0000_01C0
+     - [11:0] ``egress_offset``: div2 cycles from a section's start to its
+       first egress read. [31:12] read 0.
+   * - 0x00C
+     - STATUS
+     - RO
+     - live
+     - [3:0] ``chan_idle`` of port 0 to 3. [4] ``gates_closed``: the root
+       gates are closed. [11:8] ``underrun_pause`` of port 0 to 3: the
+       reader is paused at the ring's write pointer. Other bits read 0.
+
+STATUS fields are live values, synchronized into hclk, so a read shows them
+two to three hclk cycles late and can miss a shorter event. While the core
+side is in reset STATUS reads 0x0000_000F.
+
+A write to CTRL or EGRESS_OFFSET reaches the core side through a toggle
+handshake within 8 hclk plus 8 clk_core cycles. CTRL[0] is used as soon as it
+arrives. EGRESS_OFFSET is taken by each port at each section start.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - resource
+     - requests
+     - outcome
+   * - one ``sram_256x32`` of a buffer set
+     - up to eight prefetch rows
+     - One grant per SRAM per cycle, from registered requests. The
+       just-in-time word (the final word of row Qm-1 of a symbol's last code
+       block) goes first, then the lowest-numbered row. The order changes
+       only timing, never an RE.
+   * - a buffer set
+     - ``cb_writer`` and ``bit_selector``
+     - Never meet. The writer owns set s while ``set_full[s]`` is 0, and the
+       selector from then until its ``set_release[s]`` pulse. Sets are used
+       in the order 0, 1, 0, 1.
+   * - a ring bank pair
+     - link writer and egress reader
+     - The writer wins and the reader waits a cycle. The reader never reads
+       a slot that is not yet written (it pauses at the write pointer), and
+       the writer never overwrites an unread slot (``grid_ready``).
+   * - ring free slots
+     - ``grid_ready`` and REs in flight
+     - ``grid_ready`` is high only while at least 256 slots are free. After
+       the partition samples it low, at most 128 more REs arrive on the link.
+   * - egress start of a port
+     - a section start and a symbol still draining
+     - The next symbol starts at the later of its section start plus the
+       offset and the end of the previous symbol.
+   * - EGRESS_OFFSET in use
+     - AHB write and a section start
+     - A section keeps the offset it took at its start. A write that arrives
+       at the core side in the cycle of a section start may or may not be
+       taken by that section (order free), and is taken by the next.
+   * - CTRL and EGRESS_OFFSET on the core side
+     - two writes in a row
+     - Taken in write order, ending on the last write. An intermediate value
+       may be skipped.
+   * - an AHB register
+     - a write and the read that follows it
+     - The read returns the written value, also when it is the next
+       transfer.
+   * - root gate enable
+     - idle timeout and a wake
+     - The wake wins. A gate that is closed opens the cycle after the wake
+       is seen.
+
+Resets
+======
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. A reset of one domain alone does this:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - reset
+     - inside
+     - at the ports
+   * - ``rst_n``
+     - Dividers held by ``div_clear``, then ``core_rst_n`` released 12
+       clk_core cycles after ``div_clear`` falls. Partitions, distributor,
+       rings and egress readers cleared, all FIFOs flushed on both sides,
+       core-side configuration back to the register reset values.
+     - ``ing_ready`` and every ``egr<p>_valid`` low from the assertion
+       until both sides of the FIFO are out of reset. A symbol cut short
+       never gets its last word. AHB registers and transfers unaffected.
+   * - ``fh_rst_n``
+     - ``core_rst_n`` asserted while the reset is low and for 12 clk_core
+       cycles after, dividers kept running. Partitions, distributor, rings
+       and egress readers cleared, all FIFOs flushed on both sides,
+       ``in_section`` flags cleared. Configuration kept.
+     - as for ``rst_n``
+   * - ``hresetn``
+     - AHB registers to reset values, core side keeps the configuration it
+       last took.
+     - ``hreadyout`` 1, ``hresp`` 0. Transfers during the reset, and those
+       whose address phase falls before the third hclk rising edge after
+       ``hresetn`` rises, complete with OKAY, have no effect and read 0.
+
+Minimum low times, from the specification's section "Resets":
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - reset
+     - minimum
+   * - ``rst_n``
+     - 4 clk_fh cycles and 32 clk_core cycles (28.94 ns)
+   * - ``fh_rst_n``
+     - 4 clk_fh cycles and 32 clk_core cycles (28.94 ns)
+   * - ``hresetn``
+     - 3 hclk cycles
+
+No port takes a transfer while the logic behind it, on either side of a
+FIFO, is in reset. Each asynchronous FIFO's read side leaves reset first,
+and the write side follows once it sees the read side out. ``ing_ready``
+therefore rises only after the partition behind the lane has left reset, and
+``egr<p>_valid`` rises only with a word of a symbol converted after the
+reset. When two resets overlap, the core side leaves reset 12 clk_core cycles
+after the later of ``div_clear`` falling and the synchronized ``fh_rst_n``
+rising.
+
+A write to CTRL or EGRESS_OFFSET whose handshake overlaps a reset of either
+side may be lost. Software writes both registers again after any reset if it
+uses values other than the reset values.
+
+Ingress after ``rst_n`` alone
+-----------------------------
+
+The MAC side is not reset by ``rst_n`` and is expected to resume an
+interrupted section. Each lane keeps ``in_section`` on clk_fh: set by an
+accepted beat without ``ing_last``, cleared by an accepted beat with
+``ing_last`` and by ``fh_rst_n`` only. If the lane's FIFO was flushed by the
+core-side reset while ``in_section`` was 1, the lane, once ``ing_ready`` is
+high again, accepts and discards every beat up to and including the next
+``ing_last``. The first section after that is converted normally. A source
+that starts a fresh section after the reset loses that section as well.
