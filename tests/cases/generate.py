@@ -1,0 +1,153 @@
+"""Generates the case folders of tests/cases (ingress beats, expected egress words, meta.txt) from the reference model."""
+
+import sys
+from pathlib import Path
+
+import numpy as np
+
+HERE = Path(__file__).resolve().parent
+sys.path.insert(0, str(HERE.parents[1] / "model"))
+
+import dlenc_model as model  # noqa: E402
+
+LANES = 4
+FULL_NCB = 25344
+
+
+def block(rng, re_count, qm_code, ncb, k0=0, filler_start=0, filler_len=0,
+          c_init=None, cb_offset_half=0, scale=128):
+    # Filler positions get random bits too, because the link carries them and the design must ignore them.
+    bits = rng.integers(0, 2, ncb, dtype=np.uint8)
+    if c_init is None:
+        c_init = int(rng.integers(0, 1 << 31))
+    return model.CodeBlock(re_count, qm_code, ncb, k0, filler_start, filler_len,
+                           c_init, cb_offset_half, scale, bits)
+
+
+def codeword(blocks):
+    """Give consecutive blocks of one codeword their offsets, as halves of the E before them."""
+    offset = 0
+    for cb in blocks:
+        cb.cb_offset_half = offset // 2
+        offset += cb.e
+    return blocks
+
+
+# cases, each a list of sections per lane
+
+def workload(rng, lane):
+    return [[block(rng, 3272, 3, FULL_NCB)] for _ in range(6)]
+
+
+def slowrate(rng, lane):
+    return [[block(rng, 1600, 3, FULL_NCB)] for _ in range(4)]
+
+
+def aligned(rng, lane):
+    # 3072 bits a row is 24 beats, so all eight rows start on a beat and run in lockstep
+    return [[block(rng, 3072, 3, FULL_NCB)] for _ in range(3)]
+
+
+def mixed(rng, lane):
+    def rotated(qm_code):
+        return (qm_code + lane) % 4
+
+    # two blocks of 1638 REs fill one symbol
+    full_symbol = [
+        block(rng, 1638, rotated(0), 4000, k0=1500 + 50 * lane),
+        block(rng, 1638, rotated(1), 2500, k0=700, filler_start=1000, filler_len=96, scale=200),
+    ]
+
+    # small buffers with repetition, k0 inside a filler run, a one-beat buffer
+    small = [
+        block(rng, 100, 2, 200),
+        block(rng, 37, 3, 200, k0=150, filler_start=120, filler_len=40),
+        block(rng, 5, 0, 64, k0=63, scale=90),
+        block(rng, 13, rotated(2), 300, k0=299, filler_start=100, filler_len=17),
+    ]
+
+    # one codeword over two sections, then a block of a new codeword
+    c_init = int(rng.integers(0, 1 << 31))
+    split = codeword([
+        block(rng, 500, 1, 1500, k0=300, filler_start=900, filler_len=64, c_init=c_init),
+        block(rng, 501, 1, 1500, k0=1200, filler_start=900, filler_len=64, c_init=c_init),
+        block(rng, 777, 1, 2000, k0=1900, filler_start=40, filler_len=300, c_init=c_init),
+    ])
+    codeword_first = split[:2]
+    codeword_rest = [split[2], block(rng, 250, rotated(3), 700, k0=10)]
+
+    saturating = [
+        block(rng, 400, 3, 1000, k0=950, filler_start=500, filler_len=50, scale=255),
+        block(rng, 333, 2, 900, k0=450, scale=255),
+    ]
+
+    # filler up to Ncb with k0 inside it, so the walk starts at position 0
+    edges = [
+        block(rng, 1000, rotated(1), 3001, k0=2900, filler_start=2801, filler_len=200, scale=1),
+        block(rng, 211, rotated(2), 129, k0=128, scale=255),
+    ]
+    return [full_symbol, small, codeword_first, codeword_rest, saturating, edges]
+
+
+CASES = {"workload": (workload, 11), "mixed": (mixed, 12), "slowrate": (slowrate, 13), "aligned": (aligned, 14)}
+
+
+# files
+
+def write_lines(path, lines):
+    path.write_text("".join(line + "\n" for line in lines))
+
+
+def write_case(name, build, seed):
+    folder = HERE / name
+    folder.mkdir(exist_ok=True)
+    lanes = [build(np.random.default_rng([seed, lane]), lane) for lane in range(LANES)]
+
+    meta = {"generator": "tests/cases/generate.py", "case": name, "lanes": str(LANES)}
+    per_lane = {"sections": [], "blocks": [], "res": [], "beats": [], "egress_words": []}
+    details = {}
+    for lane, sections in enumerate(lanes):
+        beats = [beat for section in sections for beat in model.section_beats(section)]
+        words = [word for section in sections for word in model.egress_words(section)]
+        write_lines(folder / f"lane{lane}.hex", [f"{last}{beat:032x}" for last, beat in beats])
+        write_lines(folder / f"egress{lane}.hex", [f"{last}{word:0128x}" for last, word in words])
+
+        section_res = [sum(cb.re_count for cb in section) for section in sections]
+        per_lane["sections"].append(len(sections))
+        per_lane["blocks"].append(sum(len(section) for section in sections))
+        per_lane["res"].append(sum(section_res))
+        per_lane["beats"].append(len(beats))
+        per_lane["egress_words"].append(len(words))
+        details[f"section_res_lane{lane}"] = section_res
+        details[f"re_count_lane{lane}"] = [cb.re_count for section in sections for cb in section]
+
+    for key, values in {**per_lane, **details}.items():
+        meta[key] = ",".join(str(value) for value in values)
+    write_lines(folder / "meta.txt", [f"{key}={value}" for key, value in meta.items()])
+    return lanes
+
+
+def check_mixed_coverage(lanes):
+    """Stop if the mixed case lost a feature it exists to cover."""
+    for sections in lanes:
+        blocks = [cb for section in sections for cb in section]
+        assert {cb.qm for cb in blocks} == {2, 4, 6, 8}
+        assert any(cb.filler_len > 0 and cb.filler_start > 0 for cb in blocks)
+        assert any(cb.k0 > 0 and cb.k0 + cb.e > cb.ncb for cb in blocks)
+        assert any(cb.e > cb.ncb - cb.filler_len for cb in blocks)
+        assert any(cb.re_count % 8 for cb in blocks)
+        assert any(cb.cb_offset_half > 0 for cb in sections[3])
+        res = np.concatenate([model.section_res(section) for section in sections])
+        halves = np.concatenate([res & 0xFFFF, res >> 16]).astype(np.uint16).view(np.int16)
+        assert np.any(halves == 32767) and np.any(halves == -32768)
+
+
+def main():
+    for name, (build, seed) in CASES.items():
+        lanes = write_case(name, build, seed)
+        if name == "mixed":
+            check_mixed_coverage(lanes)
+
+
+if __name__ == "__main__":
+    main()
