@@ -1,0 +1,494 @@
+// Bit selector: rate matching and row-column interleave of every code block, as RE
+// groups of up to four REs a cycle. row_setup prepares each block from its header
+// while the set still fills, eight prefetch rows stream their bits from the SRAMs
+// block after block, and the group sequencer below takes four bits of every active
+// row a cycle. A set is released once every read of its block has returned and the
+// block's first group has left, so the header and flags stay valid for the groups.
+module bit_selector (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // buffer sets
+  input  logic [1:0]   header_valid,
+  input  logic [1:0]   set_full,
+  input  logic [1:0]   set_last_in_symbol,
+  input  logic [127:0] set_header0,
+  input  logic [127:0] set_header1,
+  output logic [1:0]   set_release,
+
+  // SRAM reads
+  output logic [7:0]   rd_en,
+  output logic [63:0]  rd_addr,
+  input  logic [255:0] rd_data,
+
+  // RE groups
+  input  logic         grid_ready,
+  output logic         grp_valid,
+  output logic [2:0]   grp_count,
+  output logic [31:0]  grp_bits,
+  output logic [1:0]   grp_qm,
+  output logic [7:0]   grp_scale,
+  output logic         grp_block_first,
+  output logic         grp_symbol_last,
+
+  // block descriptor
+  output logic         blk_valid,
+  output logic [30:0]  blk_c_init,
+  output logic [18:0]  blk_offset,
+  output logic [1:0]   blk_qm,
+
+  output logic         busy
+);
+
+  // set-up
+  logic [7:0]   start_ready;
+  logic [7:0]   start_valid;
+  logic [31:0]  start_data;
+  logic [1:0]   setup_done;
+  logic [147:0] set_walk;
+  logic [3:0]   set_qm;
+  logic [15:0]  set_scale;
+  logic [25:0]  set_first_group;
+  logic [12:0]  group_index;
+  logic         group_flowing;
+  logic         setup_busy;
+
+  row_setup u_setup (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .header_valid (header_valid),
+    .set_header0  (set_header0),
+    .set_header1  (set_header1),
+    .release_set  (set_release),
+    .start_ready  (start_ready),
+    .start_valid  (start_valid),
+    .start_data   (start_data),
+    .setup_done   (setup_done),
+    .set_walk     (set_walk),
+    .set_qm       (set_qm),
+    .set_scale    (set_scale),
+    .set_first_group (set_first_group),
+    .blk_valid    (blk_valid),
+    .blk_c_init   (blk_c_init),
+    .blk_offset   (blk_offset),
+    .blk_qm       (blk_qm),
+    .busy         (setup_busy)
+  );
+
+  // rows active per set, and rows still reading each set
+  logic [15:0]  set_active;
+  logic [15:0]  rows_left;
+  logic [15:0]  last_row;
+  logic [15:0]  just_in_time;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      for (int i = 0; i < 8; i++) begin
+        set_active[8*s + i] = 3'(i) <= {set_qm[2*s +: 2], 1'b1};
+        last_row[8*s + i] = 3'(i) == {set_qm[2*s +: 2], 1'b1};
+        just_in_time[2*i + s] = last_row[8*s + i] && set_last_in_symbol[s];
+      end
+    end
+  end
+
+  // rows
+  logic [7:0]   row_req_valid;
+  logic [23:0]  row_req_sram;
+  logic [63:0]  row_req_addr;
+  logic [7:0]   row_req_urgent;
+  logic [7:0]   row_grant;
+  logic [7:0]   row_done_valid;
+  logic [7:0]   row_done_set;
+  logic [63:0]  route;
+  logic [63:0]  row_route;
+  logic [7:0]   row_consume;
+  logic [31:0]  row_bits;
+  logic [7:0]   row_ready;
+  logic [7:0]   row_busy;
+  logic [2:0]   need;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      for (int n = 0; n < 8; n++) begin
+        row_route[8*i + n] = route[8*n + i];
+      end
+    end
+  end
+
+  prefetch_row u_row0 (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .start_valid        (start_valid[0]),
+    .start_data         (start_data),
+    .start_ready        (start_ready[0]),
+    .set_walk           (set_walk),
+    .set_full           (set_full),
+    .set_just_in_time   (just_in_time[1:0]),
+    .set_first_group    (set_first_group),
+    .group_index        (group_index),
+    .group_flowing      (group_flowing),
+    .req_valid          (row_req_valid[0]),
+    .req_sram           (row_req_sram[2:0]),
+    .req_addr           (row_req_addr[7:0]),
+    .req_urgent         (row_req_urgent[0]),
+    .grant              (row_grant[0]),
+    .done_valid         (row_done_valid[0]),
+    .done_set           (row_done_set[0]),
+    .rd_data            (rd_data),
+    .route              (row_route[7:0]),
+    .need               (need),
+    .consume            (row_consume[0]),
+    .group_bits         (row_bits[3:0]),
+    .ready              (row_ready[0]),
+    .busy               (row_busy[0])
+  );
+
+  prefetch_row u_row1 (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .start_valid        (start_valid[1]),
+    .start_data         (start_data),
+    .start_ready        (start_ready[1]),
+    .set_walk           (set_walk),
+    .set_full           (set_full),
+    .set_just_in_time   (just_in_time[3:2]),
+    .set_first_group    (set_first_group),
+    .group_index        (group_index),
+    .group_flowing      (group_flowing),
+    .req_valid          (row_req_valid[1]),
+    .req_sram           (row_req_sram[5:3]),
+    .req_addr           (row_req_addr[15:8]),
+    .req_urgent         (row_req_urgent[1]),
+    .grant              (row_grant[1]),
+    .done_valid         (row_done_valid[1]),
+    .done_set           (row_done_set[1]),
+    .rd_data            (rd_data),
+    .route              (row_route[15:8]),
+    .need               (need),
+    .consume            (row_consume[1]),
+    .group_bits         (row_bits[7:4]),
+    .ready              (row_ready[1]),
+    .busy               (row_busy[1])
+  );
+
+  prefetch_row u_row2 (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .start_valid        (start_valid[2]),
+    .start_data         (start_data),
+    .start_ready        (start_ready[2]),
+    .set_walk           (set_walk),
+    .set_full           (set_full),
+    .set_just_in_time   (just_in_time[5:4]),
+    .set_first_group    (set_first_group),
+    .group_index        (group_index),
+    .group_flowing      (group_flowing),
+    .req_valid          (row_req_valid[2]),
+    .req_sram           (row_req_sram[8:6]),
+    .req_addr           (row_req_addr[23:16]),
+    .req_urgent         (row_req_urgent[2]),
+    .grant              (row_grant[2]),
+    .done_valid         (row_done_valid[2]),
+    .done_set           (row_done_set[2]),
+    .rd_data            (rd_data),
+    .route              (row_route[23:16]),
+    .need               (need),
+    .consume            (row_consume[2]),
+    .group_bits         (row_bits[11:8]),
+    .ready              (row_ready[2]),
+    .busy               (row_busy[2])
+  );
+
+  prefetch_row u_row3 (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .start_valid        (start_valid[3]),
+    .start_data         (start_data),
+    .start_ready        (start_ready[3]),
+    .set_walk           (set_walk),
+    .set_full           (set_full),
+    .set_just_in_time   (just_in_time[7:6]),
+    .set_first_group    (set_first_group),
+    .group_index        (group_index),
+    .group_flowing      (group_flowing),
+    .req_valid          (row_req_valid[3]),
+    .req_sram           (row_req_sram[11:9]),
+    .req_addr           (row_req_addr[31:24]),
+    .req_urgent         (row_req_urgent[3]),
+    .grant              (row_grant[3]),
+    .done_valid         (row_done_valid[3]),
+    .done_set           (row_done_set[3]),
+    .rd_data            (rd_data),
+    .route              (row_route[31:24]),
+    .need               (need),
+    .consume            (row_consume[3]),
+    .group_bits         (row_bits[15:12]),
+    .ready              (row_ready[3]),
+    .busy               (row_busy[3])
+  );
+
+  prefetch_row u_row4 (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .start_valid        (start_valid[4]),
+    .start_data         (start_data),
+    .start_ready        (start_ready[4]),
+    .set_walk           (set_walk),
+    .set_full           (set_full),
+    .set_just_in_time   (just_in_time[9:8]),
+    .set_first_group    (set_first_group),
+    .group_index        (group_index),
+    .group_flowing      (group_flowing),
+    .req_valid          (row_req_valid[4]),
+    .req_sram           (row_req_sram[14:12]),
+    .req_addr           (row_req_addr[39:32]),
+    .req_urgent         (row_req_urgent[4]),
+    .grant              (row_grant[4]),
+    .done_valid         (row_done_valid[4]),
+    .done_set           (row_done_set[4]),
+    .rd_data            (rd_data),
+    .route              (row_route[39:32]),
+    .need               (need),
+    .consume            (row_consume[4]),
+    .group_bits         (row_bits[19:16]),
+    .ready              (row_ready[4]),
+    .busy               (row_busy[4])
+  );
+
+  prefetch_row u_row5 (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .start_valid        (start_valid[5]),
+    .start_data         (start_data),
+    .start_ready        (start_ready[5]),
+    .set_walk           (set_walk),
+    .set_full           (set_full),
+    .set_just_in_time   (just_in_time[11:10]),
+    .set_first_group    (set_first_group),
+    .group_index        (group_index),
+    .group_flowing      (group_flowing),
+    .req_valid          (row_req_valid[5]),
+    .req_sram           (row_req_sram[17:15]),
+    .req_addr           (row_req_addr[47:40]),
+    .req_urgent         (row_req_urgent[5]),
+    .grant              (row_grant[5]),
+    .done_valid         (row_done_valid[5]),
+    .done_set           (row_done_set[5]),
+    .rd_data            (rd_data),
+    .route              (row_route[47:40]),
+    .need               (need),
+    .consume            (row_consume[5]),
+    .group_bits         (row_bits[23:20]),
+    .ready              (row_ready[5]),
+    .busy               (row_busy[5])
+  );
+
+  prefetch_row u_row6 (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .start_valid        (start_valid[6]),
+    .start_data         (start_data),
+    .start_ready        (start_ready[6]),
+    .set_walk           (set_walk),
+    .set_full           (set_full),
+    .set_just_in_time   (just_in_time[13:12]),
+    .set_first_group    (set_first_group),
+    .group_index        (group_index),
+    .group_flowing      (group_flowing),
+    .req_valid          (row_req_valid[6]),
+    .req_sram           (row_req_sram[20:18]),
+    .req_addr           (row_req_addr[55:48]),
+    .req_urgent         (row_req_urgent[6]),
+    .grant              (row_grant[6]),
+    .done_valid         (row_done_valid[6]),
+    .done_set           (row_done_set[6]),
+    .rd_data            (rd_data),
+    .route              (row_route[55:48]),
+    .need               (need),
+    .consume            (row_consume[6]),
+    .group_bits         (row_bits[27:24]),
+    .ready              (row_ready[6]),
+    .busy               (row_busy[6])
+  );
+
+  prefetch_row u_row7 (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .start_valid        (start_valid[7]),
+    .start_data         (start_data),
+    .start_ready        (start_ready[7]),
+    .set_walk           (set_walk),
+    .set_full           (set_full),
+    .set_just_in_time   (just_in_time[15:14]),
+    .set_first_group    (set_first_group),
+    .group_index        (group_index),
+    .group_flowing      (group_flowing),
+    .req_valid          (row_req_valid[7]),
+    .req_sram           (row_req_sram[23:21]),
+    .req_addr           (row_req_addr[63:56]),
+    .req_urgent         (row_req_urgent[7]),
+    .grant              (row_grant[7]),
+    .done_valid         (row_done_valid[7]),
+    .done_set           (row_done_set[7]),
+    .rd_data            (rd_data),
+    .route              (row_route[63:56]),
+    .need               (need),
+    .consume            (row_consume[7]),
+    .group_bits         (row_bits[31:28]),
+    .ready              (row_ready[7]),
+    .busy               (row_busy[7])
+  );
+
+  // SRAM arbitration
+  logic arbiter_busy;
+
+  bank_arbiter u_arbiter (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .req_valid  (row_req_valid),
+    .req_sram   (row_req_sram),
+    .req_addr   (row_req_addr),
+    .req_urgent (row_req_urgent),
+    .grant      (row_grant),
+    .rd_en      (rd_en),
+    .rd_addr    (rd_addr),
+    .route      (route),
+    .busy       (arbiter_busy)
+  );
+
+  // group sequencer
+  logic         out_live;
+  logic         out_set;
+  logic [9:0]   out_groups;
+  logic         out_last;
+  logic [2:0]   out_tail;
+  logic [7:0]   out_active;
+  logic         out_first;
+  logic [1:0]   out_qm;
+  logic [7:0]   out_scale;
+  logic         out_symbol_last;
+  logic [1:0]   out_seen;
+
+  // next block's group plan
+  logic         load_set;
+  logic [11:0]  load_count;
+  logic [9:0]   load_groups;
+  logic         load_single;
+  logic [2:0]   load_tail;
+  logic         load_ready;
+  logic         load;
+
+  assign load_set = out_live ? !out_set : out_set;
+  assign load_count = set_walk[74*load_set +: 12];
+  assign load_groups = 10'((load_count + 12'd3) >> 2);
+  assign load_single = load_count <= 12'd4;
+  assign load_tail = (load_count[1:0] == 2'b00) ? 3'd4 : {1'b0, load_count[1:0]};
+  assign load_ready = setup_done[load_set] && !out_seen[load_set];
+
+  assign grp_valid = out_live && grid_ready && ((row_ready | ~out_active) == 8'hff);
+  assign load = load_ready && (!out_live || (grp_valid && out_last));
+  assign row_consume = out_active & {8{grp_valid}};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_live <= 1'b0;
+      out_set <= 1'b0;
+      out_groups <= '0;
+      out_last <= 1'b0;
+      need <= 3'd4;
+      out_tail <= 3'd4;
+      out_active <= '0;
+      out_first <= 1'b0;
+      out_qm <= '0;
+      out_scale <= '0;
+      out_symbol_last <= 1'b0;
+      out_seen <= '0;
+      group_index <= '0;
+      group_flowing <= 1'b0;
+    end else begin
+      group_flowing <= grp_valid;
+      if (grp_valid) begin
+        group_index <= group_index + 13'd1;
+      end
+
+      if (load) begin
+        out_live <= 1'b1;
+        out_set <= load_set;
+        out_groups <= load_groups;
+        out_last <= load_single;
+        need <= load_single ? load_count[2:0] : 3'd4;
+        out_tail <= load_tail;
+        out_active <= set_active[8*load_set +: 8];
+        out_first <= 1'b1;
+        out_qm <= set_qm[2*load_set +: 2];
+        out_scale <= set_scale[8*load_set +: 8];
+      end else if (grp_valid && out_last) begin
+        out_live <= 1'b0;
+        out_set <= !out_set;
+      end else if (grp_valid) begin
+        out_groups <= out_groups - 10'd1;
+        out_last <= out_groups == 10'd2;
+        need <= (out_groups == 10'd2) ? out_tail : 3'd4;
+        out_first <= 1'b0;
+      end
+
+      // symbol flag, taken while the set is surely still this block's
+      if (grp_valid && out_first) begin
+        out_symbol_last <= set_last_in_symbol[out_set];
+      end
+
+      for (int s = 0; s < 2; s++) begin
+        if (set_release[s]) begin
+          out_seen[s] <= 1'b0;
+        end else if (grp_valid && out_first && (out_set == 1'(s))) begin
+          out_seen[s] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      for (int i = 0; i < 8; i++) begin
+        grp_bits[8*n + i] = row_bits[4*i + n] && out_active[i] && (3'(n) < need);
+      end
+    end
+  end
+
+  assign grp_count = need;
+  assign grp_qm = out_qm;
+  assign grp_scale = out_scale;
+  assign grp_block_first = out_first;
+  assign grp_symbol_last = out_last && (out_first ? set_last_in_symbol[out_set] : out_symbol_last);
+
+  // release once all reads of the set are back and its first group has left
+  logic [1:0] release_due;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      release_due[s] = setup_done[s] && (rows_left[8*s +: 8] == '0) && out_seen[s] && !set_release[s];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rows_left <= '0;
+      set_release <= '0;
+      busy <= 1'b0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        for (int i = 0; i < 8; i++) begin
+          if (start_valid[i] && (start_data[31] == 1'(s))) begin
+            rows_left[8*s + i] <= 1'b1;
+          end else if (row_done_valid[i] && (row_done_set[i] == 1'(s))) begin
+            rows_left[8*s + i] <= 1'b0;
+          end
+        end
+      end
+      set_release <= release_due;
+      busy <= setup_busy || (setup_done != '0) || (header_valid != '0) || out_live
+              || (row_busy != '0) || arbiter_busy;
+    end
+  end
+
+endmodule
