@@ -1,0 +1,105 @@
+# quince-dlenc build: synthesis and layout of both levels
+
+NUM_THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD ?= build
+CHANNEL_VIEWS ?= $(abspath $(BUILD))/dlenc_channel/views
+PYTHON ?= python3
+SIGNOFF ?= signoff
+
+export NUM_THREADS PLATFORM_DIR CHANNEL_VIEWS
+
+LEVELS := dlenc_channel quince_dlenc
+
+.PHONY: all place synth pictures FORCE
+all: place
+place: $(addprefix place-,$(LEVELS))
+synth: $(addprefix synth-,$(LEVELS))
+pictures: $(addprefix picture-,$(LEVELS))
+
+include tools/tools.mk
+
+# RTL of a level: its design file once it exists, else a plain list in flow/
+design_file = $(if $(filter quince_dlenc,$(1)),design.json,designs/$(1).json)
+rtl_files = $(if $(wildcard $(call design_file,$(1))),$(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(call design_file,$(1))),$(shell grep -v '^\#' flow/$(1).files))
+rtl_list = $(if $(wildcard $(call design_file,$(1))),$(call design_file,$(1)),flow/$(1).files)
+
+# Content stamps: a stage is redone when the content of its inputs changes,
+# never for a date alone. The stamp is rewritten only when the sums differ.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+LAYOUT_COMMON := flow/common.tcl
+
+# $(call layout_stage,LEVEL,STAGE,SCRIPT,INPUT): STAGE.odb from INPUT by SCRIPT
+define layout_stage
+$(BUILD)/$(1)/$(2).sha: $(4) FORCE
+	$$(call stamp,$(3) $(LAYOUT_COMMON) flow/settings_$(1).tcl constraints/$(1)_func.sdc $(4) $(5))
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(LAYOUT) $(3) > $(BUILD)/$(1)/$(2).log 2>&1 \
+	    || { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
+endef
+
+# $(call level_flow,LEVEL,EXTRA_INPUTS)
+define level_flow
+$(BUILD)/$(1)/synth.sha: $(call rtl_files,$(1)) $(call rtl_list,$(1)) FORCE
+	$$(call stamp,$(call rtl_files,$(1)) $(call rtl_list,$(1)) $(SYNTH_SCRIPT) constraints/$(1)_func.sdc $(2))
+$(call synthesis_step,$(1))
+$(call layout_stage,$(1),2_1_floorplan,flow/floorplan_$(1).tcl,$(BUILD)/$(1)/synth.v,$(2))
+$(call layout_stage,$(1),2_2_scan_swap,flow/scan_swap.tcl,$(BUILD)/$(1)/2_1_floorplan.odb)
+$(call layout_stage,$(1),2_3_tapcell,flow/tapcell.tcl,$(BUILD)/$(1)/2_2_scan_swap.odb)
+$(call layout_stage,$(1),2_4_pdn,flow/pdn_$(1).tcl,$(BUILD)/$(1)/2_3_tapcell.odb)
+$(call layout_stage,$(1),2_5_pins,flow/pins_$(1).tcl,$(BUILD)/$(1)/2_4_pdn.odb)
+$(call layout_stage,$(1),3_1_global_place,flow/global_place.tcl,$(BUILD)/$(1)/2_5_pins.odb)
+$(call layout_stage,$(1),3_2_scan_stitch,flow/scan_stitch.tcl,$(BUILD)/$(1)/3_1_global_place.odb)
+$(call layout_stage,$(1),3_3_repair,flow/repair.tcl,$(BUILD)/$(1)/3_2_scan_stitch.odb)
+$(call layout_stage,$(1),3_4_detail_place,flow/detail_place.tcl,$(BUILD)/$(1)/3_3_repair.odb)
+
+$(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/3_4_detail_place.odb
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) picture-$(1) check-floorplan-$(1) early-$(1)
+synth-$(1): $(BUILD)/$(1)/synth.v
+floorplan-$(1): $(BUILD)/$(1)/2_5_pins.odb
+place-$(1): $(BUILD)/$(1)/3_4_detail_place.odb
+
+picture-$(1): $(BUILD)/$(1)/placed.png
+$(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/placed.def flow/picture.tcl
+	LEVEL=$(1) DEF=$(BUILD)/$(1)/placed.def IMAGE=$$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
+
+check-floorplan-$(1): $(BUILD)/$(1)/placed.def
+	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/placed.def
+
+early-$(1): $(BUILD)/$(1)/placed.def
+	$(SIGNOFF) run signoff/$(1).toml --early $(BUILD)/$(1)/placed.def
+endef
+
+$(eval $(call level_flow,dlenc_channel))
+
+# The top places the partition by its abstract and times it by a model, both
+# written from the placed partition.
+$(BUILD)/dlenc_channel/views.sha: $(BUILD)/dlenc_channel/3_4_detail_place.odb FORCE
+	$(call stamp,flow/abstract.tcl $(LAYOUT_COMMON) flow/settings_dlenc_channel.tcl constraints/dlenc_channel_func.sdc $<)
+$(CHANNEL_VIEWS)/dlenc_channel.lef: $(BUILD)/dlenc_channel/views.sha
+	@mkdir -p $(@D)
+	LEVEL=dlenc_channel BUILD_DIR=$(BUILD)/dlenc_channel $(LAYOUT) flow/abstract.tcl \
+	    > $(BUILD)/dlenc_channel/abstract.log 2>&1 || { tail -30 $(BUILD)/dlenc_channel/abstract.log; exit 1; }
+$(CHANNEL_VIEWS)/dlenc_channel.lib: $(CHANNEL_VIEWS)/dlenc_channel.lef
+
+$(eval $(call level_flow,quince_dlenc,$(CHANNEL_VIEWS)/dlenc_channel.lef $(CHANNEL_VIEWS)/dlenc_channel.lib))
+
+# benches, models and sign-off
+.PHONY: test model signoff
+test:
+	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench || exit 1; done
+model:
+	$(MAKE) -C model
+signoff:
+	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml || exit 1; done
+
+FORCE:

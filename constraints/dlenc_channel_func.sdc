@@ -1,0 +1,83 @@
+# dlenc_channel, functional mode (ps, fF)
+
+# clk_core and the root gate
+create_clock -name clk_core -period 904.2245 [get_ports clk_core]
+
+# The gated clock starts at the root gate's output, so the divided clocks take
+# their latency through the gate and never through its enable register.
+create_generated_clock -name clk_core_gated -combinational \
+    -source [get_ports clk_core] \
+    [get_pins u_clock_root/u_root_gate/u_icg/GCLK]
+
+# clk_div2, on the buffer behind div2_reg
+create_generated_clock -name clk_div2 -divide_by 2 \
+    -source [get_pins u_clock_root/u_root_gate/u_icg/GCLK] -master_clock clk_core_gated \
+    [get_pins u_clock_root/u_div2_buf/u_buf/Y]
+
+# clk_div4, on the buffer behind div4_reg; its rises fall on clk_div2 rises
+create_generated_clock -name clk_div4 -divide_by 4 \
+    -source [get_pins u_clock_root/u_root_gate/u_icg/GCLK] -master_clock clk_core_gated \
+    [get_pins u_clock_root/u_div4_buf/u_buf/Y]
+
+# The divider muxes are built with a consensus term, through which the timer
+# still sees clk_core_gated pass while test_mode is 0. It is stopped at their
+# outputs, so each divided register sees its own clock alone.
+set_sense -type clock -stop_propagation -clocks [get_clocks clk_core_gated] \
+    [get_pins {u_clock_root/u_div2_mux/*/Y u_clock_root/u_div4_mux/*/Y}]
+
+# uncertainty
+set_clock_uncertainty -setup 27.13 [get_clocks {clk_core clk_core_gated}]
+set_clock_uncertainty -setup 54.26 [get_clocks clk_div2]
+set_clock_uncertainty -setup 108.51 [get_clocks clk_div4]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# test controls
+# Held low in functional mode: the root gate then follows clk_enable and the
+# divider muxes pass the divided clocks.
+set_case_analysis 0 [get_ports test_mode]
+# Held low in functional mode, so the flops capture their functional inputs.
+set_case_analysis 0 [get_ports scan_en]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+# The SRAM views are typical only, so they carry 10% at every corner.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# port budgets, against the mean clock arrival at the registers
+# No budget is locked for the partition. Each port gets half of the time its
+# path has between the top's register and ours, and the top keeps the other
+# half for its wires and its own register.
+source /opt/signoff/sdc.tcl
+
+# distributor link on clk_div4
+set link_in [get_ports {dist_valid dist_data[*] dist_last}]
+set div4 [at_mean_arrival clk_div4]
+set_input_delay {*}$div4 -max 1808.449 $link_in
+set_input_delay {*}$div4 -min 0 $link_in
+set_output_delay {*}$div4 -max 1808.449 [get_ports dist_ready]
+set_output_delay {*}$div4 -min 0 [get_ports dist_ready]
+
+# grid link on clk_div2
+set link_out [get_ports {grid_valid grid_data[*] grid_first grid_last}]
+set div2 [at_mean_arrival clk_div2]
+set_output_delay {*}$div2 -max 904.2245 $link_out
+set_output_delay {*}$div2 -min 0 $link_out
+# grid_ready is sampled by a clk_core_gated register, so its path from the
+# ring's register is one core period, shared half and half.
+set_input_delay {*}$div2 -max 452.112 [get_ports grid_ready]
+set_input_delay {*}$div2 -min 0 [get_ports grid_ready]
+
+# clock control, idle flag and test ports on clk_core
+set control_in [get_ports {clk_enable div_clear core_rst_n test_mode scan_en scan_in[*]}]
+set control_out [get_ports {chan_idle scan_out[*]}]
+set core [at_mean_arrival clk_core]
+set_input_delay {*}$core -max 452.112 $control_in
+set_input_delay {*}$core -min 0 $control_in
+set_output_delay {*}$core -max 452.112 $control_out
+set_output_delay {*}$core -min 0 $control_out

@@ -1,0 +1,164 @@
+# Scan stitch by location, after the first global placement
+source [file dirname [info script]]/common.tcl
+load_stage 3_1_global_place
+
+set block [ord::get_db_block]
+
+# scan flops by clock domain
+set domains [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set clocks [lsort -unique [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] { get_name $clock }]]
+    if {[llength $clocks] != 1} { error "[$inst getName] is clocked by '$clocks', not by one clock" }
+    lassign [$inst getLocation] x y
+    dict lappend domains [lindex $clocks 0] [list $inst $x $y]
+}
+
+# chains per domain
+# Each domain gets enough chains to stay within the limit, and the spare
+# chains go to the domains with the longest ones.
+set counts [dict map {domain flops} $domains { llength $flops }]
+set shares [dict map {domain count} $counts { expr {int(ceil(double($count) / $chain_limit))} }]
+set used [tcl::mathop::+ {*}[dict values $shares]]
+if {$used > $scan_chains} { error "scan needs $used chains, the ports give $scan_chains" }
+while {$used < $scan_chains} {
+    set longest ""
+    set length 0
+    dict for {domain count} $counts {
+        set each [expr {double($count) / [dict get $shares $domain]}]
+        if {$each > $length} { set longest $domain; set length $each }
+    }
+    dict incr shares $longest
+    incr used
+}
+
+# order by place
+# A domain is cut into vertical strips, one a chain, and each strip is
+# walked in rows of alternating direction.
+set band 5400
+set chains {}
+dict for {domain flops} $domains {
+    set count [dict get $shares $domain]
+    set by_x [lsort -integer -index 1 $flops]
+    set size [expr {int(ceil(double([llength $by_x]) / $count))}]
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set strip [lrange $by_x [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]]
+        set rows [dict create]
+        foreach flop $strip { dict lappend rows [expr {[lindex $flop 2] / $band}] $flop }
+        set order {}
+        set forward 1
+        foreach row [lsort -integer [dict keys $rows]] {
+            set line [lsort -integer -index 1 [dict get $rows $row]]
+            if {!$forward} { set line [lreverse $line] }
+            lappend order {*}$line
+            set forward [expr {!$forward}]
+        }
+        lappend chains [list $domain $order]
+    }
+}
+
+# Chains start near their scan_in pin. Ports and chains are matched from
+# west to east by the pin and by the chain's first flop.
+proc port_x {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    set box [$bterm getBBox]
+    expr {([$box xMin] + [$box xMax]) / 2}
+}
+set ports {}
+for {set index 0} {$index < $scan_chains} {incr index} {
+    lappend ports [list $index [port_x "scan_in\[$index\]"]]
+}
+set ports [lsort -integer -index 1 $ports]
+set chains [lsort -integer -index 0 [lmap chain $chains {
+    lassign $chain domain order
+    set head [lindex $order 0]
+    set tail [lindex $order end]
+    if {[lindex $tail 2] < [lindex $head 2]} { set order [lreverse $order]; set head [lindex $order 0] }
+    list [lindex $head 1] $domain $order
+}]]
+
+# A chain never ends on a synchronizer's first stage, whose output would
+# then leave the block unsynchronized in the capture cycle.
+proc settle_tail {order} {
+    global sync_first_stage
+    set last [expr {[llength $order] - 1}]
+    for {set index $last} {$index >= 0} {incr index -1} {
+        set name [[lindex $order $index 0] getName]
+        set first_stage 0
+        foreach pattern $sync_first_stage {
+            if {[string match $pattern $name]} { set first_stage 1 }
+        }
+        if {!$first_stage} break
+    }
+    if {$index < 0} { error "a chain holds only synchronizer first stages" }
+    if {$index == $last} { return $order }
+    set keep [lindex $order $index]
+    return [concat [lreplace $order $index $index] [list $keep]]
+}
+
+proc output_net {inst} {
+    set iterm [$inst findITerm QN]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_out"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+# The RTL ties scan_out low, behind a port buffer or straight from a tie
+# cell; the chain's last net takes the tie's place.
+proc join_scan_out {name net} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    set port_net [$bterm getNet]
+    set driver [driver_of $port_net]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set input [[$driver getInst] findITerm A]
+        set dead [$input getNet]
+        $input disconnect
+        $input connect $net
+    } else {
+        set dead $port_net
+        $bterm disconnect
+        $bterm connect $net
+    }
+    set tie [driver_of $dead]
+    if {[llength [$dead getITerms]] + [llength [$dead getBTerms]] <= 1} {
+        if {$tie ne "NULL"} { odb::dbInst_destroy [$tie getInst] }
+        odb::dbNet_destroy $dead
+    }
+}
+
+set report [open $build/scan_chains.rpt w]
+foreach port $ports chain $chains {
+    lassign $port index
+    lassign $chain start domain order
+    set order [settle_tail $order]
+    set scan_in [$block findBTerm "scan_in\[$index\]"]
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in\[$index\]"]
+        $scan_in connect $net
+    }
+    foreach flop $order {
+        set inst [lindex $flop 0]
+        [$inst findITerm SI] connect $net
+        set net [output_net $inst]
+    }
+    join_scan_out "scan_out\[$index\]" $net
+    set line [format "chain %d %-16s %5d flops  %s .. %s" $index $domain [llength $order] \
+        [[lindex $order 0 0] getName] [[lindex $order end 0] getName]]
+    puts $report $line
+    puts $line
+}
+close $report
+
+report_stage 3_2_scan_stitch
+save_stage 3_2_scan_stitch
