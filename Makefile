@@ -34,6 +34,7 @@ define stamp
 endef
 
 LAYOUT_COMMON := flow/common.tcl
+view_lefs = $(if $(filter quince_dlenc,$(1)),--lef $(CHANNEL_VIEWS)/dlenc_channel.lef)
 
 # $(call layout_stage,LEVEL,STAGE,SCRIPT,INPUT): STAGE.odb from INPUT by SCRIPT
 define layout_stage
@@ -61,7 +62,7 @@ $(call layout_stage,$(1),3_4_detail_place,flow/detail_place.tcl,$(BUILD)/$(1)/3_
 
 $(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/3_4_detail_place.odb
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) picture-$(1) check-floorplan-$(1) early-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) picture-$(1) check-floorplan-$(1) check-floorplan-bad-$(1) early-$(1)
 synth-$(1): $(BUILD)/$(1)/synth.v
 floorplan-$(1): $(BUILD)/$(1)/2_5_pins.odb
 place-$(1): $(BUILD)/$(1)/3_4_detail_place.odb
@@ -73,7 +74,14 @@ $(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/placed.def flow/picture.tcl
 	    || { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
 
 check-floorplan-$(1): $(BUILD)/$(1)/placed.def
-	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/placed.def
+	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $$< $(call view_lefs,$(1))
+
+# The check must fail on a copy with one mirrored SRAM turned back to R0.
+check-floorplan-bad-$(1): $(BUILD)/$(1)/placed.def
+	$(PYTHON) tests/cases/check_floorplan/flip_macro.py $$< $(BUILD)/$(1)/flipped.def
+	@$(PYTHON) scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/flipped.def $(call view_lefs,$(1)) \
+	    > $(BUILD)/$(1)/flipped.log; status=$$$$?; grep '^FAIL' $(BUILD)/$(1)/flipped.log; \
+	    test $$$$status -eq 1 && grep -q '^FAIL  pair .*pins facing' $(BUILD)/$(1)/flipped.log
 
 early-$(1): $(BUILD)/$(1)/placed.def
 	$(SIGNOFF) run signoff/$(1).toml --early $(BUILD)/$(1)/placed.def

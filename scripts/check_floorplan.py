@@ -1,0 +1,358 @@
+#!/usr/bin/env python3
+"""Hold a placed level and its flow settings to the floorplan and scan targets."""
+
+import argparse
+import fnmatch
+import os
+import re
+import sys
+import tomllib
+
+PLATFORM_DIR = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
+CELL_LEFS = [
+    "lef/asap7sc7p5t_28_R_1x_220121a.lef",
+    "lef/asap7sc7p5t_28_L_1x_220121a.lef",
+    "lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+    "lef/fakeram7_256x32.lef",
+    "lef/fakeram_256x128.lef",
+]
+ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
+SUPPLY_NETS = {"VDD", "VSS"}
+
+
+class Failure:
+    def __init__(self):
+        self.count = 0
+
+    def check(self, condition, text):
+        print(("pass  " if condition else "FAIL  ") + text)
+        if not condition:
+            self.count += 1
+
+
+def read_settings(path):
+    """The flow's `set NAME VALUE` lines; braces give lists."""
+    settings = {}
+    with open(path) as stream:
+        for line in stream:
+            match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
+            if not match:
+                continue
+            name, value = match.groups()
+            if value.startswith("{"):
+                settings[name] = value.strip("{}").split()
+            else:
+                settings[name] = value
+    return settings
+
+
+def read_lefs(paths):
+    """Size, class and output pins of every LEF macro."""
+    masters = {}
+    for path in paths:
+        with open(path) as stream:
+            name = None
+            pin = None
+            for line in stream:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    name = words[1]
+                    masters[name] = {"size": (0.0, 0.0), "block": False, "outputs": set()}
+                elif name is None:
+                    continue
+                elif words[0] == "CLASS" and len(words) > 1 and pin is None:
+                    masters[name]["block"] = words[1] == "BLOCK"
+                elif words[0] == "SIZE":
+                    masters[name]["size"] = (float(words[1]), float(words[3]))
+                elif words[0] == "PIN":
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and pin is not None and words[1].startswith("OUTPUT"):
+                    masters[name]["outputs"].add(pin)
+                elif words[0] == "END" and len(words) > 1:
+                    if words[1] == pin:
+                        pin = None
+                    elif words[1] == name:
+                        name = None
+    return masters
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def statements(text, section):
+    """The '- ...;' statements of one DEF section."""
+    match = re.search(rf"^{section} \d+ ;(.*?)^END {section}", text, re.S | re.M)
+    if not match:
+        return []
+    return [part.strip() for part in re.split(r";\s*\n", match.group(1)) if part.strip().startswith("-")]
+
+
+def read_def(path):
+    with open(path) as stream:
+        text = stream.read()
+    design = {}
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    box = [int(value) for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    design["die"] = [value / units for value in box]
+    design["components"] = {}
+    for item in statements(text, "COMPONENTS"):
+        words = item.split()
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", item)
+        design["components"][unescape(words[1])] = {
+            "master": words[2],
+            "status": place.group(1) if place else "UNPLACED",
+            "x": int(place.group(2)) / units if place else None,
+            "y": int(place.group(3)) / units if place else None,
+            "orient": place.group(4) if place else None,
+        }
+    design["pins"] = {}
+    for item in statements(text, "PINS"):
+        words = item.split()
+        if "+ SPECIAL" in item:
+            continue
+        layer = re.search(r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item)
+        place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", item)
+        design["pins"][unescape(words[1])] = {
+            "layer": layer.group(1) if layer else None,
+            "x": int(place.group(2)) / units if place else None,
+            "y": int(place.group(3)) / units if place else None,
+        }
+    design["blockages"] = []
+    for item in statements(text, "BLOCKAGES"):
+        for rect in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item):
+            design["blockages"].append({"soft": "+ SOFT" in item, "rect": [int(v) / units for v in rect]})
+    design["connections"] = {}
+    design["nets"] = {}
+    for item in statements(text, "NETS"):
+        net = unescape(item.split()[1])
+        members = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", item.split("+")[0])]
+        design["nets"][net] = members
+        for member in members:
+            design["connections"][member] = net
+    design["special_layers"] = set(re.findall(r"\+ ROUTED (\w+)|NEW (\w+)", "\n".join(statements(text, "SPECIALNETS"))))
+    design["routed_layers"] = set()
+    for item in statements(text, "NETS"):
+        design["routed_layers"].update(re.findall(r"(?:ROUTED|NEW) (M\d+)", item))
+    return design
+
+
+def layer_index(layer):
+    return int(layer[1:]) if layer and re.fullmatch(r"M\d+", layer) else 99
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def component_box(component, masters):
+    width, height = masters[component["master"]]["size"]
+    if component["orient"] in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    return [component["x"], component["y"], component["x"] + width, component["y"] + height]
+
+
+def check_utilization(design, masters, settings, failure, core):
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    used = 0.0
+    for component in design["components"].values():
+        master = masters.get(component["master"])
+        if master is None:
+            failure.check(False, f"component master {component['master']} is in no LEF read")
+            return
+        used += master["size"][0] * master["size"][1]
+    utilization = used / core_area
+    target = float(settings["utilization"])
+    growth = float(settings.get("utilization_growth", 0.08))
+    failure.check(target == 0.53, f"flow utilization setting {target:.2f} is the specification's 0.53")
+    failure.check(target - 0.01 <= utilization <= target + growth,
+                  f"placed utilization {100 * utilization:.1f}% (cells, taps and macros over the core) "
+                  f"within {100 * target:.0f}% and {100 * (target + growth):.0f}%")
+    aspect = (core[3] - core[1]) / (core[2] - core[0])
+    failure.check(abs(aspect - float(settings["aspect"])) < 0.01,
+                  f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, height over width {aspect:.3f}")
+
+
+def check_layers(design, settings, limits, failure):
+    top = limits["routing"]["top_layer"]
+    flow_top = settings["signal_layers"].split("-")[1]
+    failure.check(flow_top == top, f"flow signal layers {settings['signal_layers']} end at the specification's {top}")
+    clock_top = settings["clock_layers"].split("-")[1]
+    failure.check(layer_index(clock_top) <= layer_index(top), f"flow clock layers {settings['clock_layers']} within {top}")
+    high_pins = [name for name, pin in design["pins"].items() if layer_index(pin["layer"]) > layer_index(top)]
+    failure.check(not high_pins, f"every signal pin at or below {top}" + (f" ({high_pins[:3]})" if high_pins else ""))
+    high_wires = sorted(layer for layer in design["routed_layers"] if layer_index(layer) > layer_index(top))
+    failure.check(not high_wires, f"no signal wire above {top}" + (f" ({high_wires})" if high_wires else ""))
+
+
+def check_partition_macros(design, masters, settings, failure, core):
+    macros = {name: component for name, component in design["components"].items()
+              if masters[component["master"]]["block"]}
+    failure.check(len(macros) == 8, f"{len(macros)} SRAMs, 8 expected")
+    if not macros:
+        return
+    row_height = 0.27
+    site_width = 0.054
+    channel = float(settings["macro_channel"])
+    halo = float(settings["macro_halo"])
+    boxes = {name: component_box(component, masters) for name, component in macros.items()}
+    north = [name for name, box in boxes.items() if core[3] - row_height < box[3] <= core[3] + 1e-6]
+    failure.check(len(north) == len(macros), f"{len(north)} of {len(macros)} SRAMs stand along the north edge, "
+                  "opposite the pin edge")
+    on_grid = [name for name, box in boxes.items()
+               if abs(round((box[0] - core[0]) / site_width) * site_width - (box[0] - core[0])) > 1e-6
+               or abs(round((box[1] - core[1]) / row_height) * row_height - (box[1] - core[1])) > 1e-6]
+    failure.check(not on_grid, "every SRAM on the site and row grid" + (f" (not: {on_grid})" if on_grid else ""))
+    ordered = sorted(macros, key=lambda name: boxes[name][0])
+    for west, east in zip(ordered[0::2], ordered[1::2]):
+        west_orient = ORIENTATIONS.get(macros[west]["orient"], macros[west]["orient"])
+        east_orient = ORIENTATIONS.get(macros[east]["orient"], macros[east]["orient"])
+        gap = boxes[east][0] - boxes[west][2]
+        failure.check(west_orient == "MY" and east_orient == "R0",
+                      f"pair {west} ({west_orient}) and {east} ({east_orient}): MY west, R0 east, pins facing")
+        failure.check(abs(gap - channel) <= 0.2, f"pair {west} and {east}: pin channel {gap:.2f} um, {channel} planned")
+        channel_box = [boxes[west][2], max(boxes[west][1], boxes[east][1]), boxes[east][0],
+                       min(boxes[west][3], boxes[east][3])]
+        covered = any(blockage["soft"] and blockage["rect"][0] <= channel_box[0] + 1e-6
+                      and blockage["rect"][2] >= channel_box[2] - 1e-6
+                      and blockage["rect"][1] <= channel_box[1] + 1e-6
+                      and blockage["rect"][3] >= channel_box[3] - 1e-6 for blockage in design["blockages"])
+        failure.check(covered, f"pair {west} and {east}: soft blockage over the pin channel")
+    intruders = []
+    for name, component in design["components"].items():
+        if name in macros or component["x"] is None:
+            continue
+        box = component_box(component, masters)
+        for macro_box in boxes.values():
+            keep_out = [macro_box[0] - halo + 1e-6, macro_box[1] - halo + 1e-6,
+                        macro_box[2] + halo - 1e-6, macro_box[3] + halo - 1e-6]
+            if overlaps(box, keep_out):
+                intruders.append(name)
+    failure.check(not intruders, f"no cell within the {halo} um SRAM keep-out"
+                  + (f" ({len(intruders)}: {intruders[:3]})" if intruders else ""))
+
+
+def check_partition_pins(design, settings, failure):
+    die = design["die"]
+    width = die[2] - die[0]
+    pins = design["pins"]
+    off_edge = [name for name, pin in pins.items() if pin["y"] is None or pin["y"] > die[1] + 0.5]
+    failure.check(not off_edge, f"all {len(pins)} signal pins on the south (spine) edge"
+                  + (f" (not: {off_edge[:4]})" if off_edge else ""))
+    wrong_layer = [name for name, pin in pins.items() if pin["layer"] != settings["pin_layer"]]
+    failure.check(not wrong_layer, f"every signal pin on {settings['pin_layer']}"
+                  + (f" (not: {wrong_layer[:4]})" if wrong_layer else ""))
+    for prefix, span in (("dist_", "dist_pins_span"), ("grid_", "grid_pins_span")):
+        low, high = (float(value) * width for value in settings[span])
+        group = [name for name in pins if name.startswith(prefix)]
+        outside = [name for name in group if pins[name]["x"] is None or not low <= pins[name]["x"] <= high]
+        failure.check(group and not outside, f"{len(group)} {prefix}* pins between x = {low:.1f} and {high:.1f} um"
+                      + (f" (not: {outside[:4]})" if outside else ""))
+
+
+def trace_chains(design, masters, settings, failure):
+    """Follow every scan_out port back to its scan_in port through the flops' SI pins."""
+    connections = design["connections"]
+    nets = design["nets"]
+    components = design["components"]
+    chains = {}
+    for port in sorted(name for name in design["pins"] if name.startswith("scan_out[")):
+        index = int(re.search(r"\[(\d+)\]", port).group(1))
+        net = connections.get(("PIN", port))
+        flops = []
+        start = None
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            drivers = [(inst, pin) for inst, pin in nets.get(net, [])
+                       if inst == "PIN" and pin.startswith("scan_in[")
+                       or inst != "PIN" and pin in masters[components[inst]["master"]]["outputs"]]
+            if len(drivers) != 1:
+                failure.check(False, f"{port}: net {net} has {len(drivers)} drivers")
+                break
+            inst, pin = drivers[0]
+            if inst == "PIN":
+                start = int(re.search(r"\[(\d+)\]", pin).group(1))
+                break
+            master = components[inst]["master"]
+            if master.startswith("SDFH"):
+                flops.append(inst)
+                net = connections.get((inst, "SI"))
+            elif re.match(r"(BUF|INV|HB)", master):
+                net = connections.get((inst, "A"))
+            else:
+                failure.check(False, f"{port}: the chain runs through {inst} ({master})")
+                break
+        chains[index] = {"start": start, "flops": list(reversed(flops))}
+    return chains
+
+
+def check_scan(design, masters, settings, failure):
+    components = design["components"]
+    scan_flops = {name for name, component in components.items() if component["master"].startswith("SDFH")}
+    excluded = [name for name in scan_flops if any(fnmatch.fnmatchcase(name, pattern)
+                                                   for pattern in settings["scan_exclude"])]
+    failure.check(not excluded, "the divider flops stay plain" + (f" (swapped: {excluded})" if excluded else ""))
+    chains = trace_chains(design, masters, settings, failure)
+    expected = int(settings["scan_chains"])
+    limit = int(settings["chain_limit"])
+    failure.check(len(chains) == expected, f"{len(chains)} scan chains, {expected} expected")
+    stitched = []
+    for index, chain in sorted(chains.items()):
+        flops = chain["flops"]
+        stitched.extend(flops)
+        clock_nets = {design["connections"].get((flop, "CLK")) for flop in flops}
+        last = flops[-1] if flops else None
+        ends_on_sync = last is not None and any(fnmatch.fnmatchcase(last, pattern)
+                                                for pattern in settings["sync_first_stage"])
+        failure.check(chain["start"] == index and 0 < len(flops) <= limit and len(clock_nets) == 1 and not ends_on_sync,
+                      f"chain {index}: scan_in[{chain['start']}] to scan_out[{index}], {len(flops)} flops "
+                      f"(at most {limit}), {len(clock_nets)} clock net, last {last}")
+    failure.check(len(stitched) == len(set(stitched)) and set(stitched) == scan_flops,
+                  f"{len(set(stitched))} of {len(scan_flops)} scan flops on exactly one chain")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", required=True, choices=["dlenc_channel", "quince_dlenc"])
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--settings", help="default flow/settings_LEVEL.tcl")
+    parser.add_argument("--limits", help="default signoff/LEVEL.limits.toml")
+    parser.add_argument("--lef", action="append", default=[], help="further LEF files, such as a partition's abstract")
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings or f"flow/settings_{args.level}.tcl")
+    with open(args.limits or f"signoff/{args.level}.limits.toml", "rb") as stream:
+        limits = tomllib.load(stream)
+    masters = read_lefs([os.path.join(PLATFORM_DIR, path) for path in CELL_LEFS] + args.lef)
+    design = read_def(args.def_file)
+    failure = Failure()
+
+    margin = float(settings["core_margin"])
+    die = design["die"]
+    core = [die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin]
+    unplaced = [name for name, component in design["components"].items() if component["x"] is None]
+    failure.check(not unplaced, f"all {len(design['components'])} components placed"
+                  + (f" ({len(unplaced)} not)" if unplaced else ""))
+
+    check_utilization(design, masters, settings, failure, core)
+    check_layers(design, settings, limits, failure)
+    if args.level == "dlenc_channel":
+        check_partition_macros(design, masters, settings, failure, core)
+        check_partition_pins(design, settings, failure)
+    else:
+        check_top(design, masters, settings, failure, core)
+    check_scan(design, masters, settings, failure)
+
+    print(f"{failure.count} failed")
+    return 1 if failure.count else 0
+
+
+def check_top(design, masters, settings, failure, core):
+    failure.check(False, "the top's floorplan checks are not written yet")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
