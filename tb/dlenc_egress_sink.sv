@@ -42,6 +42,7 @@ module dlenc_egress_sink
   longint symbol_last_cycle [MAX_SECTIONS];
   real symbol_cycle_sum [MAX_SECTIONS];
   real symbol_last_ns [MAX_SECTIONS];
+  real symbol_first_ns [MAX_SECTIONS];
 
   assign done = !in_reset && offset == 0 && symbol >= section_limit;
 
@@ -108,6 +109,10 @@ module dlenc_egress_sink
 
   function automatic real last_ns(input int logical);
     return complete(logical) ? symbol_last_ns[logical] : 0.0;
+  endfunction
+
+  function automatic real first_ns(input int logical);
+    return complete(logical) ? symbol_first_ns[logical] : 0.0;
   endfunction
 
   // Centroids (mean arrival of a symbol's words) cancel the clk_fh sampling jitter but need equal symbols.
@@ -187,8 +192,10 @@ module dlenc_egress_sink
                                describe_mismatch(expected, got)));
 
         if (symbol < MAX_SECTIONS) begin
-          if (offset == 0)
+          if (offset == 0) begin
             symbol_cycle_sum[symbol] = 0.0;
+            symbol_first_ns[symbol] = $realtime;
+          end
           symbol_words[symbol]++;
           symbol_cycle_sum[symbol] += real'(core_cycle);
           symbol_last_cycle[symbol] = core_cycle;

@@ -35,6 +35,9 @@ module dlenc_lane_source
   bit in_section;
   int beats_accepted;
 
+  // when each logical section's header was taken
+  real header_ns [MAX_SECTIONS];
+
   assign restart_section = in_section ? section + 1 : section;
   assign busy = section < section_limit;
 
@@ -135,6 +138,10 @@ module dlenc_lane_source
     return 1;
   endfunction
 
+  function automatic real header_time(input int logical);
+    return logical < MAX_SECTIONS ? header_ns[logical] : 0.0;
+  endfunction
+
   function automatic void next_section();
     section++;
     beat = section_first_beat[section % section_total];
@@ -160,6 +167,8 @@ module dlenc_lane_source
         if (armed && !rst_n)
           bench_fail($sformatf("lane %0d: beat accepted while rst_n is low", LANE));
         beats_accepted++;
+        if (!in_section && section < MAX_SECTIONS)
+          header_ns[section] = $realtime;
         if (beats[beat][128]) begin
           sections_sent++;
           next_section();

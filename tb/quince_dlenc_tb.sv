@@ -216,6 +216,28 @@ module quince_dlenc_tb;
     endcase
   endfunction
 
+  // time from the header of logical section k at ingress to the first word of its symbol at egress
+  `define DLENC_TB_LEAD(P) \
+    begin \
+      taken = g_port[P].source.header_time(k); \
+      first = g_port[P].sink.first_ns(k); \
+    end
+
+  function automatic real egress_lead_ns(input int p, input int k);
+    real taken;
+    real first;
+
+    case (p)
+      0: `DLENC_TB_LEAD(0)
+      1: `DLENC_TB_LEAD(1)
+      2: `DLENC_TB_LEAD(2)
+      default: `DLENC_TB_LEAD(3)
+    endcase
+    if (first == 0.0)
+      bench_fail($sformatf("port %0d: symbol %0d is not complete", p, k));
+    return first - taken;
+  endfunction
+
   // REs per 1000 clk_core cycles of port p from the arrival of symbol first to that of symbol last
   `define DLENC_TB_WINDOW(P) \
     begin \
@@ -521,7 +543,8 @@ module quince_dlenc_tb;
       if (last_word_ns(p, last) < to_ns)
         to_ns = last_word_ns(p, last);
     end
-    $display("FIGURE re_per_kcycle %0d", longint'(least + 0.5));
+    // real to integer casts round to the nearest
+    $display("FIGURE re_per_kcycle %0d", longint'(least));
     $display("FIGURE cycles %0d", end_cycle - release_cycle);
     $display("FIGURE steady_from_ns %0d", longint'(from_ns));
     $display("FIGURE steady_to_ns %0d", longint'(to_ns));
@@ -538,6 +561,7 @@ module quince_dlenc_tb;
     power_on_reset();
     wait_all_done(12000, "mixed");
     quiet_spell(300);
+    check_egress_lead(0, file_sections(0) - 1, 'h1C0, "mixed");
   endtask
 
   // input link bound: E/Qm below (Ncb + 128)/8
@@ -579,8 +603,8 @@ module quince_dlenc_tb;
     end
     if (measured == 0)
       bench_fail("slowrate: no lane has two sections to measure between");
-    $display("FIGURE slowrate_re_per_kcycle %0d", longint'(least + 0.5));
-    $display("FIGURE slowrate_expected_re_per_kcycle %0d", longint'(least_expected + 0.5));
+    $display("FIGURE slowrate_re_per_kcycle %0d", longint'(least));
+    $display("FIGURE slowrate_expected_re_per_kcycle %0d", longint'(least_expected));
   endtask
 
   // lockstep rows at full rate
@@ -618,7 +642,7 @@ module quince_dlenc_tb;
       if (rate < least)
         least = rate;
     end
-    $display("FIGURE aligned_re_per_kcycle %0d", longint'(least + 0.5));
+    $display("FIGURE aligned_re_per_kcycle %0d", longint'(least));
   endtask
 
   // one port held off mid-symbol, then random stalls
@@ -629,16 +653,14 @@ module quince_dlenc_tb;
     stall_percent[1] = 30;
     power_on_reset();
 
-    wait_words(0, halfway_word(0, 1), 10000,
-               "egress_stall");
+    wait_words(0, halfway_word(0, 1), 10000, "egress_stall");
     $display("%0d ns: egr0_ready held low for 256 ns", longint'($realtime));
     hold_low[0] = 1;
     #256;
     hold_low[0] = 0;
     stall_percent[0] = 50;
 
-    wait_words(2, halfway_word(2, 2), 10000,
-               "egress_stall");
+    wait_words(2, halfway_word(2, 2), 10000, "egress_stall");
     $display("%0d ns: egr2_ready held low for 2000 ns", longint'($realtime));
     hold_low[2] = 1;
     #2000;
@@ -722,19 +744,51 @@ module quince_dlenc_tb;
     quiet_spell(300);
   endtask
 
+  // Section start comes after the header is taken at ingress, so no symbol may leave earlier than its offset after that.
+  task automatic check_egress_lead(input int first, input int last, input int offset, input string what);
+    real least;
+    real bound;
+
+    bound = 2.0 * real'(offset) * core_period_ns;
+    for (int p = 0; p < 4; p++) begin
+      least = 1.0e12;
+      for (int k = first; k <= last; k++)
+        if (egress_lead_ns(p, k) < least)
+          least = egress_lead_ns(p, k);
+      $display("port %0d: symbols %0d to %0d leave at least %.1f ns after their headers (offset 0x%03h is %.1f ns)",
+               p, first, last, least, offset, bound);
+      if (least < bound)
+        bench_fail($sformatf("%s port %0d: a symbol left %.1f ns after its header, before the offset of %.1f ns", what,
+                             p, least, bound));
+    end
+  endtask
+
   // small and large egress offsets
   task automatic test_egress_offset();
+    logic [31:0] status;
+    logic [3:0] paused;
+
     start_watchdog(30000);
     load_case("workload");
     power_on_reset();
     #100;
 
+    // The reader starts long before the first RE is written, so every port must report a pause.
     ahb_write(ADDR_EGRESS_OFFSET, 32'h004);
     ahb_expect(ADDR_EGRESS_OFFSET, 32'hFFFF_FFFF, 32'h004, "egress_offset");
     #100;
     set_limits(3);
     gap_percent[2] = 30;
     gap_percent[3] = 30;
+    paused = 4'b0000;
+    @(posedge clk_fh);
+    while (!all_done()) begin
+      ahb_read(ADDR_STATUS, status);
+      paused |= status[11:8];
+      #40;
+    end
+    if (paused != 4'b1111)
+      bench_fail($sformatf("egress_offset: STATUS[11:8] showed a reader pause only on ports 0b%04b", paused));
     wait_all_done(10000, "egress_offset small");
 
     ahb_write(ADDR_EGRESS_OFFSET, 32'h800);
@@ -743,6 +797,7 @@ module quince_dlenc_tb;
     set_limits_to_case();
     wait_all_done(15000, "egress_offset large");
     quiet_spell(300);
+    check_egress_lead(3, file_sections(0) - 1, 'h800, "egress_offset large");
   endtask
 
   task automatic wait_status(input logic [31:0] mask, input logic [31:0] expected, input real timeout_ns,
