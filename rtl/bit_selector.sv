@@ -43,43 +43,47 @@ module bit_selector (
   // set-up
   logic [7:0]   start_ready;
   logic [7:0]   start_valid;
-  logic [31:0]  start_data;
+  logic [16:0]  start_data;
   logic [1:0]   setup_done;
-  logic [147:0] set_walk;
-  logic [3:0]   set_qm;
-  logic [15:0]  set_scale;
-  logic [25:0]  set_first_group;
-  logic [12:0]  group_index;
-  logic         group_flowing;
+  logic [99:0]  set_walk;
+  logic [25:0]  set_last_group;
   logic         setup_busy;
 
   row_setup u_setup (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .header_valid (header_valid),
-    .set_header0  (set_header0),
-    .set_header1  (set_header1),
-    .release_set  (set_release),
-    .start_ready  (start_ready),
-    .start_valid  (start_valid),
-    .start_data   (start_data),
-    .setup_done   (setup_done),
-    .set_walk     (set_walk),
-    .set_qm       (set_qm),
-    .set_scale    (set_scale),
-    .set_first_group (set_first_group),
-    .blk_valid    (blk_valid),
-    .blk_c_init   (blk_c_init),
-    .blk_offset   (blk_offset),
-    .blk_qm       (blk_qm),
-    .busy         (setup_busy)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .header_valid   (header_valid),
+    .set_header0    (set_header0[119:0]),
+    .set_header1    (set_header1[119:0]),
+    .release_set    (set_release),
+    .start_ready    (start_ready),
+    .start_valid    (start_valid),
+    .start_data     (start_data),
+    .setup_done     (setup_done),
+    .set_walk       (set_walk),
+    .set_last_group (set_last_group),
+    .blk_valid      (blk_valid),
+    .blk_c_init     (blk_c_init),
+    .blk_offset     (blk_offset),
+    .blk_qm         (blk_qm),
+    .busy           (setup_busy)
   );
 
-  // rows active per set, and rows still reading each set
+  // header fields, held by the writer until the set is released
+  logic [23:0]  set_count;
+  logic [3:0]   set_qm;
+  logic [15:0]  set_scale;
+
+  assign set_count = {set_header1[11:0], set_header0[11:0]};
+  assign set_qm = {set_header1[13:12], set_header0[13:12]};
+  assign set_scale = {set_header1[127:120], set_header0[127:120]};
+
+  // rows active per set, and the just-in-time row of a symbol's last block
   logic [15:0]  set_active;
-  logic [15:0]  rows_left;
-  logic [15:0]  last_row;
   logic [15:0]  just_in_time;
+  logic [15:0]  last_row;
+  logic [1:0]   others_done;
+  logic [15:0]  rows_left;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
@@ -88,255 +92,270 @@ module bit_selector (
         last_row[8*s + i] = 3'(i) == {set_qm[2*s +: 2], 1'b1};
         just_in_time[2*i + s] = last_row[8*s + i] && set_last_in_symbol[s];
       end
+      others_done[s] = (rows_left[8*s +: 8] & ~last_row[8*s +: 8]) == '0;
     end
   end
+
+  // groups left to each set's last group, one cycle late
+  logic [12:0]  group_index;
+  logic         group_flowing;
+  logic [25:0]  set_to_last;
 
   // rows
   logic [7:0]   row_req_valid;
   logic [23:0]  row_req_sram;
   logic [63:0]  row_req_addr;
+  logic [39:0]  row_req_shift;
   logic [7:0]   row_req_urgent;
   logic [7:0]   row_grant;
   logic [7:0]   row_done_valid;
   logic [7:0]   row_done_set;
-  logic [63:0]  route;
-  logic [63:0]  row_route;
+  logic [127:0] bank_data;
+  logic [31:0]  route;
+  logic [31:0]  row_route;
   logic [7:0]   row_consume;
   logic [31:0]  row_bits;
   logic [7:0]   row_ready;
   logic [7:0]   row_busy;
-  logic [2:0]   need;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      for (int n = 0; n < 8; n++) begin
-        row_route[8*i + n] = route[8*n + i];
+      for (int k = 0; k < 4; k++) begin
+        row_route[4*i + k] = route[8*k + i];
       end
     end
   end
 
   prefetch_row u_row0 (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .start_valid        (start_valid[0]),
-    .start_data         (start_data),
-    .start_ready        (start_ready[0]),
-    .set_walk           (set_walk),
-    .set_full           (set_full),
-    .set_just_in_time   (just_in_time[1:0]),
-    .set_first_group    (set_first_group),
-    .group_index        (group_index),
-    .group_flowing      (group_flowing),
-    .req_valid          (row_req_valid[0]),
-    .req_sram           (row_req_sram[2:0]),
-    .req_addr           (row_req_addr[7:0]),
-    .req_urgent         (row_req_urgent[0]),
-    .grant              (row_grant[0]),
-    .done_valid         (row_done_valid[0]),
-    .done_set           (row_done_set[0]),
-    .rd_data            (rd_data),
-    .route              (row_route[7:0]),
-    .need               (need),
-    .consume            (row_consume[0]),
-    .group_bits         (row_bits[3:0]),
-    .ready              (row_ready[0]),
-    .busy               (row_busy[0])
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .start_valid      (start_valid[0]),
+    .start_data       (start_data),
+    .start_ready      (start_ready[0]),
+    .set_count        (set_count),
+    .set_walk         (set_walk),
+    .set_full         (set_full),
+    .set_just_in_time (just_in_time[1:0]),
+    .set_others_done  (others_done),
+    .set_to_last      (set_to_last),
+    .group_flowing    (group_flowing),
+    .req_valid        (row_req_valid[0]),
+    .req_sram         (row_req_sram[2:0]),
+    .req_addr         (row_req_addr[7:0]),
+    .req_shift        (row_req_shift[4:0]),
+    .req_urgent       (row_req_urgent[0]),
+    .grant            (row_grant[0]),
+    .done_valid       (row_done_valid[0]),
+    .done_set         (row_done_set[0]),
+    .bank_data        (bank_data),
+    .route            (row_route[3:0]),
+    .consume          (row_consume[0]),
+    .group_bits       (row_bits[3:0]),
+    .ready            (row_ready[0]),
+    .busy             (row_busy[0])
   );
 
   prefetch_row u_row1 (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .start_valid        (start_valid[1]),
-    .start_data         (start_data),
-    .start_ready        (start_ready[1]),
-    .set_walk           (set_walk),
-    .set_full           (set_full),
-    .set_just_in_time   (just_in_time[3:2]),
-    .set_first_group    (set_first_group),
-    .group_index        (group_index),
-    .group_flowing      (group_flowing),
-    .req_valid          (row_req_valid[1]),
-    .req_sram           (row_req_sram[5:3]),
-    .req_addr           (row_req_addr[15:8]),
-    .req_urgent         (row_req_urgent[1]),
-    .grant              (row_grant[1]),
-    .done_valid         (row_done_valid[1]),
-    .done_set           (row_done_set[1]),
-    .rd_data            (rd_data),
-    .route              (row_route[15:8]),
-    .need               (need),
-    .consume            (row_consume[1]),
-    .group_bits         (row_bits[7:4]),
-    .ready              (row_ready[1]),
-    .busy               (row_busy[1])
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .start_valid      (start_valid[1]),
+    .start_data       (start_data),
+    .start_ready      (start_ready[1]),
+    .set_count        (set_count),
+    .set_walk         (set_walk),
+    .set_full         (set_full),
+    .set_just_in_time (just_in_time[3:2]),
+    .set_others_done  (others_done),
+    .set_to_last      (set_to_last),
+    .group_flowing    (group_flowing),
+    .req_valid        (row_req_valid[1]),
+    .req_sram         (row_req_sram[5:3]),
+    .req_addr         (row_req_addr[15:8]),
+    .req_shift        (row_req_shift[9:5]),
+    .req_urgent       (row_req_urgent[1]),
+    .grant            (row_grant[1]),
+    .done_valid       (row_done_valid[1]),
+    .done_set         (row_done_set[1]),
+    .bank_data        (bank_data),
+    .route            (row_route[7:4]),
+    .consume          (row_consume[1]),
+    .group_bits       (row_bits[7:4]),
+    .ready            (row_ready[1]),
+    .busy             (row_busy[1])
   );
 
   prefetch_row u_row2 (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .start_valid        (start_valid[2]),
-    .start_data         (start_data),
-    .start_ready        (start_ready[2]),
-    .set_walk           (set_walk),
-    .set_full           (set_full),
-    .set_just_in_time   (just_in_time[5:4]),
-    .set_first_group    (set_first_group),
-    .group_index        (group_index),
-    .group_flowing      (group_flowing),
-    .req_valid          (row_req_valid[2]),
-    .req_sram           (row_req_sram[8:6]),
-    .req_addr           (row_req_addr[23:16]),
-    .req_urgent         (row_req_urgent[2]),
-    .grant              (row_grant[2]),
-    .done_valid         (row_done_valid[2]),
-    .done_set           (row_done_set[2]),
-    .rd_data            (rd_data),
-    .route              (row_route[23:16]),
-    .need               (need),
-    .consume            (row_consume[2]),
-    .group_bits         (row_bits[11:8]),
-    .ready              (row_ready[2]),
-    .busy               (row_busy[2])
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .start_valid      (start_valid[2]),
+    .start_data       (start_data),
+    .start_ready      (start_ready[2]),
+    .set_count        (set_count),
+    .set_walk         (set_walk),
+    .set_full         (set_full),
+    .set_just_in_time (just_in_time[5:4]),
+    .set_others_done  (others_done),
+    .set_to_last      (set_to_last),
+    .group_flowing    (group_flowing),
+    .req_valid        (row_req_valid[2]),
+    .req_sram         (row_req_sram[8:6]),
+    .req_addr         (row_req_addr[23:16]),
+    .req_shift        (row_req_shift[14:10]),
+    .req_urgent       (row_req_urgent[2]),
+    .grant            (row_grant[2]),
+    .done_valid       (row_done_valid[2]),
+    .done_set         (row_done_set[2]),
+    .bank_data        (bank_data),
+    .route            (row_route[11:8]),
+    .consume          (row_consume[2]),
+    .group_bits       (row_bits[11:8]),
+    .ready            (row_ready[2]),
+    .busy             (row_busy[2])
   );
 
   prefetch_row u_row3 (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .start_valid        (start_valid[3]),
-    .start_data         (start_data),
-    .start_ready        (start_ready[3]),
-    .set_walk           (set_walk),
-    .set_full           (set_full),
-    .set_just_in_time   (just_in_time[7:6]),
-    .set_first_group    (set_first_group),
-    .group_index        (group_index),
-    .group_flowing      (group_flowing),
-    .req_valid          (row_req_valid[3]),
-    .req_sram           (row_req_sram[11:9]),
-    .req_addr           (row_req_addr[31:24]),
-    .req_urgent         (row_req_urgent[3]),
-    .grant              (row_grant[3]),
-    .done_valid         (row_done_valid[3]),
-    .done_set           (row_done_set[3]),
-    .rd_data            (rd_data),
-    .route              (row_route[31:24]),
-    .need               (need),
-    .consume            (row_consume[3]),
-    .group_bits         (row_bits[15:12]),
-    .ready              (row_ready[3]),
-    .busy               (row_busy[3])
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .start_valid      (start_valid[3]),
+    .start_data       (start_data),
+    .start_ready      (start_ready[3]),
+    .set_count        (set_count),
+    .set_walk         (set_walk),
+    .set_full         (set_full),
+    .set_just_in_time (just_in_time[7:6]),
+    .set_others_done  (others_done),
+    .set_to_last      (set_to_last),
+    .group_flowing    (group_flowing),
+    .req_valid        (row_req_valid[3]),
+    .req_sram         (row_req_sram[11:9]),
+    .req_addr         (row_req_addr[31:24]),
+    .req_shift        (row_req_shift[19:15]),
+    .req_urgent       (row_req_urgent[3]),
+    .grant            (row_grant[3]),
+    .done_valid       (row_done_valid[3]),
+    .done_set         (row_done_set[3]),
+    .bank_data        (bank_data),
+    .route            (row_route[15:12]),
+    .consume          (row_consume[3]),
+    .group_bits       (row_bits[15:12]),
+    .ready            (row_ready[3]),
+    .busy             (row_busy[3])
   );
 
   prefetch_row u_row4 (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .start_valid        (start_valid[4]),
-    .start_data         (start_data),
-    .start_ready        (start_ready[4]),
-    .set_walk           (set_walk),
-    .set_full           (set_full),
-    .set_just_in_time   (just_in_time[9:8]),
-    .set_first_group    (set_first_group),
-    .group_index        (group_index),
-    .group_flowing      (group_flowing),
-    .req_valid          (row_req_valid[4]),
-    .req_sram           (row_req_sram[14:12]),
-    .req_addr           (row_req_addr[39:32]),
-    .req_urgent         (row_req_urgent[4]),
-    .grant              (row_grant[4]),
-    .done_valid         (row_done_valid[4]),
-    .done_set           (row_done_set[4]),
-    .rd_data            (rd_data),
-    .route              (row_route[39:32]),
-    .need               (need),
-    .consume            (row_consume[4]),
-    .group_bits         (row_bits[19:16]),
-    .ready              (row_ready[4]),
-    .busy               (row_busy[4])
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .start_valid      (start_valid[4]),
+    .start_data       (start_data),
+    .start_ready      (start_ready[4]),
+    .set_count        (set_count),
+    .set_walk         (set_walk),
+    .set_full         (set_full),
+    .set_just_in_time (just_in_time[9:8]),
+    .set_others_done  (others_done),
+    .set_to_last      (set_to_last),
+    .group_flowing    (group_flowing),
+    .req_valid        (row_req_valid[4]),
+    .req_sram         (row_req_sram[14:12]),
+    .req_addr         (row_req_addr[39:32]),
+    .req_shift        (row_req_shift[24:20]),
+    .req_urgent       (row_req_urgent[4]),
+    .grant            (row_grant[4]),
+    .done_valid       (row_done_valid[4]),
+    .done_set         (row_done_set[4]),
+    .bank_data        (bank_data),
+    .route            (row_route[19:16]),
+    .consume          (row_consume[4]),
+    .group_bits       (row_bits[19:16]),
+    .ready            (row_ready[4]),
+    .busy             (row_busy[4])
   );
 
   prefetch_row u_row5 (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .start_valid        (start_valid[5]),
-    .start_data         (start_data),
-    .start_ready        (start_ready[5]),
-    .set_walk           (set_walk),
-    .set_full           (set_full),
-    .set_just_in_time   (just_in_time[11:10]),
-    .set_first_group    (set_first_group),
-    .group_index        (group_index),
-    .group_flowing      (group_flowing),
-    .req_valid          (row_req_valid[5]),
-    .req_sram           (row_req_sram[17:15]),
-    .req_addr           (row_req_addr[47:40]),
-    .req_urgent         (row_req_urgent[5]),
-    .grant              (row_grant[5]),
-    .done_valid         (row_done_valid[5]),
-    .done_set           (row_done_set[5]),
-    .rd_data            (rd_data),
-    .route              (row_route[47:40]),
-    .need               (need),
-    .consume            (row_consume[5]),
-    .group_bits         (row_bits[23:20]),
-    .ready              (row_ready[5]),
-    .busy               (row_busy[5])
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .start_valid      (start_valid[5]),
+    .start_data       (start_data),
+    .start_ready      (start_ready[5]),
+    .set_count        (set_count),
+    .set_walk         (set_walk),
+    .set_full         (set_full),
+    .set_just_in_time (just_in_time[11:10]),
+    .set_others_done  (others_done),
+    .set_to_last      (set_to_last),
+    .group_flowing    (group_flowing),
+    .req_valid        (row_req_valid[5]),
+    .req_sram         (row_req_sram[17:15]),
+    .req_addr         (row_req_addr[47:40]),
+    .req_shift        (row_req_shift[29:25]),
+    .req_urgent       (row_req_urgent[5]),
+    .grant            (row_grant[5]),
+    .done_valid       (row_done_valid[5]),
+    .done_set         (row_done_set[5]),
+    .bank_data        (bank_data),
+    .route            (row_route[23:20]),
+    .consume          (row_consume[5]),
+    .group_bits       (row_bits[23:20]),
+    .ready            (row_ready[5]),
+    .busy             (row_busy[5])
   );
 
   prefetch_row u_row6 (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .start_valid        (start_valid[6]),
-    .start_data         (start_data),
-    .start_ready        (start_ready[6]),
-    .set_walk           (set_walk),
-    .set_full           (set_full),
-    .set_just_in_time   (just_in_time[13:12]),
-    .set_first_group    (set_first_group),
-    .group_index        (group_index),
-    .group_flowing      (group_flowing),
-    .req_valid          (row_req_valid[6]),
-    .req_sram           (row_req_sram[20:18]),
-    .req_addr           (row_req_addr[55:48]),
-    .req_urgent         (row_req_urgent[6]),
-    .grant              (row_grant[6]),
-    .done_valid         (row_done_valid[6]),
-    .done_set           (row_done_set[6]),
-    .rd_data            (rd_data),
-    .route              (row_route[55:48]),
-    .need               (need),
-    .consume            (row_consume[6]),
-    .group_bits         (row_bits[27:24]),
-    .ready              (row_ready[6]),
-    .busy               (row_busy[6])
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .start_valid      (start_valid[6]),
+    .start_data       (start_data),
+    .start_ready      (start_ready[6]),
+    .set_count        (set_count),
+    .set_walk         (set_walk),
+    .set_full         (set_full),
+    .set_just_in_time (just_in_time[13:12]),
+    .set_others_done  (others_done),
+    .set_to_last      (set_to_last),
+    .group_flowing    (group_flowing),
+    .req_valid        (row_req_valid[6]),
+    .req_sram         (row_req_sram[20:18]),
+    .req_addr         (row_req_addr[55:48]),
+    .req_shift        (row_req_shift[34:30]),
+    .req_urgent       (row_req_urgent[6]),
+    .grant            (row_grant[6]),
+    .done_valid       (row_done_valid[6]),
+    .done_set         (row_done_set[6]),
+    .bank_data        (bank_data),
+    .route            (row_route[27:24]),
+    .consume          (row_consume[6]),
+    .group_bits       (row_bits[27:24]),
+    .ready            (row_ready[6]),
+    .busy             (row_busy[6])
   );
 
   prefetch_row u_row7 (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .start_valid        (start_valid[7]),
-    .start_data         (start_data),
-    .start_ready        (start_ready[7]),
-    .set_walk           (set_walk),
-    .set_full           (set_full),
-    .set_just_in_time   (just_in_time[15:14]),
-    .set_first_group    (set_first_group),
-    .group_index        (group_index),
-    .group_flowing      (group_flowing),
-    .req_valid          (row_req_valid[7]),
-    .req_sram           (row_req_sram[23:21]),
-    .req_addr           (row_req_addr[63:56]),
-    .req_urgent         (row_req_urgent[7]),
-    .grant              (row_grant[7]),
-    .done_valid         (row_done_valid[7]),
-    .done_set           (row_done_set[7]),
-    .rd_data            (rd_data),
-    .route              (row_route[63:56]),
-    .need               (need),
-    .consume            (row_consume[7]),
-    .group_bits         (row_bits[31:28]),
-    .ready              (row_ready[7]),
-    .busy               (row_busy[7])
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .start_valid      (start_valid[7]),
+    .start_data       (start_data),
+    .start_ready      (start_ready[7]),
+    .set_count        (set_count),
+    .set_walk         (set_walk),
+    .set_full         (set_full),
+    .set_just_in_time (just_in_time[15:14]),
+    .set_others_done  (others_done),
+    .set_to_last      (set_to_last),
+    .group_flowing    (group_flowing),
+    .req_valid        (row_req_valid[7]),
+    .req_sram         (row_req_sram[23:21]),
+    .req_addr         (row_req_addr[63:56]),
+    .req_shift        (row_req_shift[39:35]),
+    .req_urgent       (row_req_urgent[7]),
+    .grant            (row_grant[7]),
+    .done_valid       (row_done_valid[7]),
+    .done_set         (row_done_set[7]),
+    .bank_data        (bank_data),
+    .route            (row_route[31:28]),
+    .consume          (row_consume[7]),
+    .group_bits       (row_bits[31:28]),
+    .ready            (row_ready[7]),
+    .busy             (row_busy[7])
   );
 
   // SRAM arbitration
@@ -348,10 +367,13 @@ module bit_selector (
     .req_valid  (row_req_valid),
     .req_sram   (row_req_sram),
     .req_addr   (row_req_addr),
+    .req_shift  (row_req_shift),
     .req_urgent (row_req_urgent),
     .grant      (row_grant),
     .rd_en      (rd_en),
     .rd_addr    (rd_addr),
+    .rd_data    (rd_data),
+    .bank_data  (bank_data),
     .route      (route),
     .busy       (arbiter_busy)
   );
@@ -361,6 +383,7 @@ module bit_selector (
   logic         out_set;
   logic [9:0]   out_groups;
   logic         out_last;
+  logic [2:0]   need;
   logic [2:0]   out_tail;
   logic [7:0]   out_active;
   logic         out_first;
@@ -379,7 +402,7 @@ module bit_selector (
   logic         load;
 
   assign load_set = out_live ? !out_set : out_set;
-  assign load_count = set_walk[74*load_set +: 12];
+  assign load_count = set_count[12*load_set +: 12];
   assign load_groups = 10'((load_count + 12'd3) >> 2);
   assign load_single = load_count <= 12'd4;
   assign load_tail = (load_count[1:0] == 2'b00) ? 3'd4 : {1'b0, load_count[1:0]};
@@ -405,8 +428,12 @@ module bit_selector (
       out_seen <= '0;
       group_index <= '0;
       group_flowing <= 1'b0;
+      set_to_last <= '0;
     end else begin
       group_flowing <= grp_valid;
+      for (int s = 0; s < 2; s++) begin
+        set_to_last[13*s +: 13] <= set_last_group[13*s +: 13] - group_index;
+      end
       if (grp_valid) begin
         group_index <= group_index + 13'd1;
       end
@@ -447,6 +474,7 @@ module bit_selector (
     end
   end
 
+  // zero above Qm and past the group's count
   always_comb begin
     for (int n = 0; n < 4; n++) begin
       for (int i = 0; i < 8; i++) begin
@@ -462,7 +490,7 @@ module bit_selector (
   assign grp_symbol_last = out_last && (out_first ? set_last_in_symbol[out_set] : out_symbol_last);
 
   // release once all reads of the set are back and its first group has left
-  logic [1:0] release_due;
+  logic [1:0]  release_due;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
@@ -478,7 +506,7 @@ module bit_selector (
     end else begin
       for (int s = 0; s < 2; s++) begin
         for (int i = 0; i < 8; i++) begin
-          if (start_valid[i] && (start_data[31] == 1'(s))) begin
+          if (start_valid[i] && (start_data[16] == 1'(s))) begin
             rows_left[8*s + i] <= 1'b1;
           end else if (row_done_valid[i] && (row_done_set[i] == 1'(s))) begin
             rows_left[8*s + i] <= 1'b0;

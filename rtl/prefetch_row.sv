@@ -10,78 +10,119 @@ module prefetch_row #(
   input  logic         clk,
   input  logic         rst_n,
 
-  // next block start {set, before filler, distance, position}
+  // next block start {set, before filler, position}
   input  logic         start_valid,
-  input  logic [31:0]  start_data,
+  input  logic [16:0]  start_data,
   output logic         start_ready,
 
   // walk constants of both sets
-  input  logic [147:0] set_walk,
+  input  logic [23:0]  set_count,
+  input  logic [99:0]  set_walk,
   input  logic [1:0]   set_full,
   input  logic [1:0]   set_just_in_time,
-  input  logic [25:0]  set_first_group,
-  input  logic [12:0]  group_index,
+  input  logic [1:0]   set_others_done,
+  input  logic [25:0]  set_to_last,
   input  logic         group_flowing,
 
   // word request
   output logic         req_valid,
   output logic [2:0]   req_sram,
   output logic [7:0]   req_addr,
+  output logic [4:0]   req_shift,
   output logic         req_urgent,
   input  logic         grant,
   output logic         done_valid,
   output logic         done_set,
 
-  // read data
-  input  logic [255:0] rd_data,
-  input  logic [7:0]   route,
+  // read data, one word per bank, shifted down to the segment's first bit
+  input  logic [127:0] bank_data,
+  input  logic [3:0]   route,
 
   // RE groups
-  input  logic [2:0]   need,
   input  logic         consume,
   output logic [3:0]   group_bits,
   output logic         ready,
   output logic         busy
 );
 
-  localparam int QUEUE_BITS = 48;
-  localparam int ABSORB_BELOW = 16;
+  localparam int QUEUE_BITS = 40;
+  localparam int ABSORB_BELOW = 8;
   localparam int POINTER_BITS = (SLOTS > 1) ? $clog2(SLOTS) : 1;
-  localparam int WALK_BITS = 74;
+  localparam int WALK_BITS = 50;
 
   // pending block start
   logic        pending_valid;
-  logic [31:0] pending_data;
+  logic [16:0] pending_data;
   logic        pending_set;
+  logic        pending_before;
 
   assign start_ready = !pending_valid;
-  assign pending_set = pending_data[31];
+  assign pending_set = pending_data[16];
+  assign pending_before = pending_data[15];
 
-  // walk state
+  // walk state: the word holding the end of the current run, and the bits from
+  // the current word's bit 0 to the block end
   logic        walk_valid;
   logic        walk_stale;
   logic        walk_set;
   logic [14:0] walk_position;
-  logic [14:0] walk_distance;
   logic        walk_before;
-  logic [11:0] walk_left;
+  logic [9:0]  walk_last_word;
+  logic [5:0]  walk_last_end;
+  logic [11:0] walk_reach;
 
-  // constants of the set being walked
-  logic [11:0] pending_count;
-  logic [14:0] filler_position;
-  logic [14:0] filler_distance;
-  logic        filler_before;
-  logic [14:0] wrap_position;
-  logic [14:0] wrap_distance;
+  // constants of the set being walked, and of the pending block's set
+  logic [14:0] filler_end;
+  logic        filler_at_end;
   logic        wrap_before;
+  logic        wrap_to_filler_end;
+  logic [15:0] before_run;
+  logic [15:0] after_run;
+  logic [15:0] pending_run;
+  logic [11:0] pending_count;
 
-  assign pending_count = set_walk[WALK_BITS*pending_set +: 12];
-  assign filler_position = set_walk[WALK_BITS*walk_set + 12 +: 15];
-  assign filler_distance = set_walk[WALK_BITS*walk_set + 27 +: 15];
-  assign filler_before = set_walk[WALK_BITS*walk_set + 42];
-  assign wrap_position = set_walk[WALK_BITS*walk_set + 43 +: 15];
-  assign wrap_distance = set_walk[WALK_BITS*walk_set + 58 +: 15];
-  assign wrap_before = set_walk[WALK_BITS*walk_set + 73];
+  assign filler_end = set_walk[WALK_BITS*walk_set +: 15];
+  assign filler_at_end = set_walk[WALK_BITS*walk_set + 15];
+  assign wrap_before = set_walk[WALK_BITS*walk_set + 16];
+  assign wrap_to_filler_end = set_walk[WALK_BITS*walk_set + 17];
+  assign before_run = set_walk[WALK_BITS*walk_set + 18 +: 16];
+  assign after_run = set_walk[WALK_BITS*walk_set + 34 +: 16];
+  assign pending_run = set_walk[WALK_BITS*pending_set + (pending_before ? 18 : 34) +: 16];
+  assign pending_count = set_count[12*pending_set +: 12];
+
+  // next segment: up to the word end, the filler or buffer end, or the block end
+  logic       hits_jump;
+  logic [5:0] word_start;
+  logic       reach_in_run;
+  logic       reach_in_word;
+  logic       ends_block;
+  logic [5:0] segment_size;
+
+  assign hits_jump = walk_position[14:5] == walk_last_word;
+  assign word_start = {1'b0, walk_position[4:0]};
+  assign reach_in_run = (walk_reach[11:6] == '0) && (walk_reach[5:0] <= walk_last_end);
+  assign reach_in_word = walk_reach <= 12'd32;
+  assign ends_block = hits_jump ? reach_in_run : reach_in_word;
+
+  always_comb begin
+    if (ends_block) begin
+      segment_size = walk_reach[5:0] - word_start;
+    end else if (hits_jump) begin
+      segment_size = walk_last_end - word_start;
+    end else begin
+      segment_size = 6'd32 - word_start;
+    end
+  end
+
+  // next run after a jump
+  logic [14:0] jump_position;
+  logic        jump_before;
+  logic [15:0] jump_run;
+
+  assign jump_position = walk_before ? (filler_at_end ? 15'd0 : filler_end)
+                                     : (wrap_to_filler_end ? filler_end : 15'd0);
+  assign jump_before = walk_before ? filler_at_end : wrap_before;
+  assign jump_run = jump_before ? before_run : after_run;
 
   // candidate word
   logic        cand_valid;
@@ -91,66 +132,43 @@ module prefetch_row #(
   logic        cand_last;
   logic        cand_jump;
 
-  // segment of the next word
-  logic [5:0]  word_room;
-  logic        distance_fits;
-  logic        left_fits;
-  logic        left_first;
-  logic        ends_block;
-  logic        hits_jump;
-  logic [5:0]  segment_size;
+  // groups from the just-in-time word to its block's last group
+  logic [1:0]  count_phase;
+  logic [4:0]  size_less;
+  logic [3:0]  word_groups;
+  logic [12:0] to_last;
+  logic        urgent_due;
 
-  assign word_room = 6'd32 - {1'b0, walk_position[4:0]};
-  assign distance_fits = (walk_distance[14:6] == '0) && (walk_distance[5:0] <= word_room);
-  assign left_fits = (walk_left[11:6] == '0) && (walk_left[5:0] <= word_room);
-  assign left_first = {3'b000, walk_left} <= walk_distance;
-  assign ends_block = left_fits && left_first;
-  assign hits_jump = distance_fits && !ends_block;
+  assign count_phase = set_count[12*cand_set +: 2] - 2'd1;
+  assign size_less = 5'(cand_size - 6'd1);
+  assign word_groups = (size_less > 5'(count_phase)) ? 4'((6'(size_less) - 6'(count_phase) + 6'd3) >> 2) : 4'd0;
+  assign to_last = set_to_last[13*cand_set +: 13];
 
-  always_comb begin
-    if (ends_block) begin
-      segment_size = walk_left[5:0];
-    end else if (hits_jump) begin
-      segment_size = walk_distance[5:0];
-    end else begin
-      segment_size = word_room;
-    end
-  end
+  // The word is read when its first group is JUST_IN_TIME_LEAD groups away, groups
+  // are flowing and every other row has been granted its last word of the block:
+  // request register, grant register, SRAM and slot register take four cycles, and
+  // no other row can then hold up the remaining groups. If its own group is next it
+  // goes at once, because then the groups wait for it. set_to_last lags the group
+  // count by one cycle, so a group issued last cycle (group_flowing) still counts in it.
+  logic [4:0] due_now;
+  logic [4:0] due_lead;
 
-  // group that first needs the just-in-time word, counted over all blocks
-  logic [11:0] cand_count;
-  logic [12:0] cand_first_group;
-  logic [12:0] urgent_group;
-  logic        urgent_group_fresh;
-  logic [12:0] urgent_distance;
-
-  assign cand_count = set_walk[WALK_BITS*cand_set +: 12];
-  assign cand_first_group = set_first_group[13*cand_set +: 13];
-  assign urgent_distance = urgent_group - group_index;
+  assign due_now = 5'(word_groups) + 5'(group_flowing);
+  assign due_lead = 5'(word_groups) + 5'(JUST_IN_TIME_LEAD + 1);
+  assign urgent_due = (to_last <= 13'(due_now))
+                      || (set_others_done[cand_set] && group_flowing && (to_last <= 13'(due_lead)));
 
   // commit into the request register and a slot
-  logic                    commit;
-  logic                    compute;
-  logic                    take_pending;
-  logic                    cand_urgent;
-  logic                    hold_back;
-  logic [POINTER_BITS:0]   used;
-  logic                    req_last;
+  logic                  commit;
+  logic                  compute;
+  logic                  take_pending;
+  logic                  cand_urgent;
+  logic [POINTER_BITS:0] used;
+  logic                  req_last;
 
-  // The word is read when its group is JUST_IN_TIME_LEAD groups away and groups
-  // are flowing: request register, grant register, SRAM and slot register take
-  // four cycles. While groups wait on other rows it waits too, unless its own group
-  // is next.
-  logic urgent_due;
-  logic urgent_now;
-
-  assign urgent_now = urgent_distance[12] || (urgent_distance == '0);
-  assign urgent_due = urgent_group_fresh
-                      && (urgent_now || (group_flowing && (urgent_distance <= 13'(JUST_IN_TIME_LEAD))));
   assign cand_urgent = cand_last && set_just_in_time[cand_set];
-  assign hold_back = cand_urgent && !urgent_due;
   assign commit = cand_valid && (!req_valid || grant) && (used != (POINTER_BITS+1)'(SLOTS))
-                  && set_full[cand_set] && !hold_back;
+                  && set_full[cand_set] && (!cand_urgent || urgent_due);
   assign compute = walk_valid && !walk_stale && (!cand_valid || commit);
   assign take_pending = pending_valid && (!walk_valid || (walk_stale && cand_last));
 
@@ -165,9 +183,10 @@ module prefetch_row #(
       walk_stale <= 1'b0;
       walk_set <= 1'b0;
       walk_position <= '0;
-      walk_distance <= '0;
       walk_before <= 1'b0;
-      walk_left <= '0;
+      walk_last_word <= '0;
+      walk_last_end <= '0;
+      walk_reach <= '0;
       cand_valid <= 1'b0;
       cand_set <= 1'b0;
       cand_position <= '0;
@@ -177,10 +196,9 @@ module prefetch_row #(
       req_valid <= 1'b0;
       req_sram <= '0;
       req_addr <= '0;
+      req_shift <= '0;
       req_urgent <= 1'b0;
       req_last <= 1'b0;
-      urgent_group <= '0;
-      urgent_group_fresh <= 1'b0;
     end else begin
       // pending start
       if (start_valid) begin
@@ -195,28 +213,24 @@ module prefetch_row #(
         walk_valid <= 1'b1;
         walk_stale <= 1'b0;
         walk_set <= pending_set;
+        walk_before <= pending_before;
         walk_position <= pending_data[14:0];
-        walk_distance <= pending_data[29:15];
-        walk_before <= pending_data[30];
-        walk_left <= pending_count;
+        walk_last_word <= pending_run[9:0];
+        walk_last_end <= pending_run[15:10];
+        walk_reach <= pending_count + 12'(pending_data[4:0]);
       end else if (walk_stale) begin
         walk_stale <= 1'b0;
         if (cand_last) begin
           walk_valid <= 1'b0;
-        end else if (cand_jump && walk_before) begin
-          walk_position <= filler_position;
-          walk_distance <= filler_distance;
-          walk_before <= filler_before;
-          walk_left <= walk_left - 12'(cand_size);
         end else if (cand_jump) begin
-          walk_position <= wrap_position;
-          walk_distance <= wrap_distance;
-          walk_before <= wrap_before;
-          walk_left <= walk_left - 12'(cand_size);
+          walk_position <= jump_position;
+          walk_before <= jump_before;
+          walk_last_word <= jump_run[9:0];
+          walk_last_end <= jump_run[15:10];
+          walk_reach <= walk_reach - 12'(walk_last_end) + 12'(jump_position[4:0]);
         end else begin
           walk_position <= {walk_position[14:5] + 10'd1, 5'd0};
-          walk_distance <= walk_distance - 15'(cand_size);
-          walk_left <= walk_left - 12'(cand_size);
+          walk_reach <= walk_reach - 12'd32;
         end
       end else if (compute) begin
         walk_stale <= 1'b1;
@@ -234,14 +248,12 @@ module prefetch_row #(
         cand_valid <= 1'b0;
       end
 
-      urgent_group <= cand_first_group + 13'((cand_count - 12'(cand_size)) >> 2);
-      urgent_group_fresh <= !compute;
-
       // request register
       if (commit) begin
         req_valid <= 1'b1;
         req_sram <= {cand_set, cand_position[6:5]};
         req_addr <= cand_position[14:7];
+        req_shift <= cand_position[4:0];
         req_urgent <= cand_urgent;
         req_last <= cand_last;
       end else if (grant) begin
@@ -252,8 +264,8 @@ module prefetch_row #(
 
   // word slots
   logic [31:0]             slot_word [SLOTS];
-  logic [4:0]              slot_shift [SLOTS];
   logic [5:0]              slot_size [SLOTS];
+  logic [SLOTS-1:0]        slot_last;
   logic [SLOTS-1:0]        slot_loaded;
   logic [POINTER_BITS-1:0] reserve_pointer;
   logic [POINTER_BITS-1:0] arrive_pointer;
@@ -263,8 +275,8 @@ module prefetch_row #(
 
   always_comb begin
     arrive_word = '0;
-    for (int n = 0; n < 8; n++) begin
-      arrive_word = arrive_word | (rd_data[32*n +: 32] & {32{route[n]}});
+    for (int k = 0; k < 4; k++) begin
+      arrive_word = arrive_word | (bank_data[32*k +: 32] & {32{route[k]}});
     end
   end
 
@@ -283,46 +295,49 @@ module prefetch_row #(
   logic [5:0]            queue_fill;
   logic                  head_loaded;
   logic [31:0]           head_word;
-  logic [4:0]            head_shift;
   logic [5:0]            head_size;
+  logic                  head_last;
   logic                  absorb;
-  logic [31:0]           size_mask;
-  logic [31:0]           aligned;
   logic [QUEUE_BITS-1:0] placed;
   logic [QUEUE_BITS-1:0] merged;
+  logic [5:0]            sum_fill;
   logic [5:0]            merged_fill;
-  logic [QUEUE_BITS-1:0] shifted;
 
   assign head_loaded = slot_loaded[head_pointer];
   assign head_word = slot_word[head_pointer];
-  assign head_shift = slot_shift[head_pointer];
   assign head_size = slot_size[head_pointer];
+  assign head_last = slot_last[head_pointer];
   assign absorb = head_loaded && (queue_fill < 6'(ABSORB_BELOW));
 
+  // Bits at and above the fill level are don't-care, so a word is placed at the
+  // fill level without masking its bits past the segment.
+  assign placed = QUEUE_BITS'(head_word) << queue_fill[2:0];
+
   always_comb begin
-    for (int b = 0; b < 32; b++) begin
-      size_mask[b] = 6'(b) < head_size;
+    merged = queue;
+    if (absorb) begin
+      for (int b = 0; b < QUEUE_BITS; b++) begin
+        if ((b >= ABSORB_BELOW) || (6'(b) >= queue_fill)) begin
+          merged[b] = placed[b];
+        end
+      end
     end
   end
 
-  assign aligned = (head_word >> head_shift) & size_mask;
-  assign placed = QUEUE_BITS'(aligned) << queue_fill[3:0];
-  assign merged = absorb ? (queue | placed) : queue;
-  assign merged_fill = absorb ? (queue_fill + head_size) : queue_fill;
+  // A block's last word pads the queue to a whole group, so that every group
+  // takes four bits of every active row and the next block starts on a group.
+  assign sum_fill = queue_fill + head_size;
+  assign merged_fill = !absorb ? queue_fill
+                     : head_last ? {sum_fill[5:2] + 4'(sum_fill[1:0] != 2'b00), 2'b00}
+                     : sum_fill;
   assign group_bits = merged[3:0];
-  assign ready = merged_fill >= 6'(need);
-
-  always_comb begin
-    case (need)
-      3'd1: shifted = merged >> 1;
-      3'd2: shifted = merged >> 2;
-      3'd3: shifted = merged >> 3;
-      default: shifted = merged >> 4;
-    endcase
-  end
+  assign ready = (queue_fill[5:2] != '0)
+                 || (head_loaded && (head_last || (head_size[5:2] != '0)
+                     || ((3'(queue_fill[1:0]) + 3'(head_size[1:0])) >= 3'd4)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      slot_last <= '0;
       slot_loaded <= '0;
       reserve_pointer <= '0;
       arrive_pointer <= '0;
@@ -332,13 +347,12 @@ module prefetch_row #(
       queue_fill <= '0;
       for (int k = 0; k < SLOTS; k++) begin
         slot_word[k] <= '0;
-        slot_shift[k] <= '0;
         slot_size[k] <= '0;
       end
     end else begin
       if (commit) begin
-        slot_shift[reserve_pointer] <= cand_position[4:0];
         slot_size[reserve_pointer] <= cand_size;
+        slot_last[reserve_pointer] <= cand_last;
         reserve_pointer <= next_pointer(reserve_pointer);
       end
 
@@ -366,8 +380,8 @@ module prefetch_row #(
       end
 
       if (consume) begin
-        queue <= shifted;
-        queue_fill <= merged_fill - 6'(need);
+        queue <= {4'b0000, merged[QUEUE_BITS-1:4]};
+        queue_fill <= merged_fill - 6'd4;
       end else begin
         queue <= merged;
         queue_fill <= merged_fill;

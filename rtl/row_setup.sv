@@ -1,28 +1,27 @@
 // Per-block set-up of the bit selector, one block at a time in set order. When a
 // header arrives it finds q0, N' and R mod N' (a shift-subtract divider, seven
 // steps since R < 4096 and N' >= 32), then steps the start rank of row i from q0 by
-// R mod N' and hands each active row its start as a buffer position, the distance
-// to the next filler or end jump, and which of the two jumps comes first.
+// R mod N' and hands each active row its start as a buffer position. The header
+// itself stays valid in the writer's register until the set is released, so its
+// fields are read from there rather than copied.
 module row_setup (
   input  logic         clk,
   input  logic         rst_n,
 
   input  logic [1:0]   header_valid,
-  input  logic [127:0] set_header0,
-  input  logic [127:0] set_header1,
+  input  logic [119:0] set_header0,
+  input  logic [119:0] set_header1,
   input  logic [1:0]   release_set,
 
-  // row starts {set, before filler, distance, position}
+  // row starts {set, before filler, position}
   input  logic [7:0]   start_ready,
   output logic [7:0]   start_valid,
-  output logic [31:0]  start_data,
+  output logic [16:0]  start_data,
 
   // per-set results
   output logic [1:0]   setup_done,
-  output logic [147:0] set_walk,
-  output logic [3:0]   set_qm,
-  output logic [15:0]  set_scale,
-  output logic [25:0]  set_first_group,
+  output logic [99:0]  set_walk,
+  output logic [25:0]  set_last_group,
 
   // block descriptor
   output logic         blk_valid,
@@ -48,10 +47,13 @@ module row_setup (
   logic [1:0]   wanted;
   logic         next_set;
   logic         current_set;
-  logic [127:0] header;
+  logic         work_set;
+  logic [70:0]  header;
   logic [12:0]  next_group;
+  logic         blk_set;
 
-  assign header = next_set ? set_header1 : set_header0;
+  assign work_set = (state == IDLE) ? next_set : current_set;
+  assign header = work_set ? set_header1[70:0] : set_header0[70:0];
 
   // header fields
   logic [11:0]  count;
@@ -60,6 +62,20 @@ module row_setup (
   logic [14:0]  k0;
   logic [14:0]  filler_start;
   logic [14:0]  filler_length;
+  logic [9:0]   groups;
+
+  assign count = header[11:0];
+  assign qm_code = header[13:12];
+  assign ncb = header[28:14];
+  assign k0 = header[43:29];
+  assign filler_start = {1'b0, header[57:44]};
+  assign filler_length = {2'b00, header[70:58]};
+  assign groups = 10'((count + 12'd3) >> 2);
+
+  // descriptor fields straight from the header register
+  assign blk_c_init = blk_set ? set_header1[101:71] : set_header0[101:71];
+  assign blk_offset = {blk_set ? set_header1[119:102] : set_header0[119:102], 1'b0};
+  assign blk_qm = blk_set ? set_header1[13:12] : set_header0[13:12];
 
   // derived values
   logic [14:0]  filler_end;
@@ -71,40 +87,29 @@ module row_setup (
   logic [15:0]  step;
   logic [14:0]  rank;
   logic [2:0]   row;
-
-  // walk constants
   logic         filler_at_end;
   logic         has_filler;
-  logic [14:0]  filler_position;
-  logic [14:0]  filler_distance;
-  logic         wrap_before;
-  logic [14:0]  wrap_position;
-  logic [14:0]  wrap_distance;
 
   assign filler_at_end = filler_end == ncb;
   assign has_filler = filler_length != '0;
-  assign filler_position = filler_at_end ? 15'd0 : filler_end;
-  assign filler_distance = filler_at_end ? filler_start : (nprime - filler_start);
-  assign wrap_before = has_filler && (filler_start != '0);
-  assign wrap_position = (has_filler && (filler_start == '0)) ? filler_end : 15'd0;
-  assign wrap_distance = wrap_before ? filler_start : nprime;
 
   // start of the row at this rank
   logic         rank_below;
-  logic         rank_before;
-  logic [14:0]  rank_position;
-  logic [14:0]  rank_distance;
   logic [14:0]  rank_sum;
   logic [15:0]  rank_wrapped;
 
   assign rank_below = rank < filler_start;
-  assign rank_before = has_filler && rank_below;
-  assign rank_position = rank_below ? rank : (rank + filler_length);
-  assign rank_distance = rank_before ? (filler_start - rank) : (nprime - rank);
   assign rank_sum = rank + {3'b000, residue};
   assign rank_wrapped = {1'b0, rank} + step;
 
   assign busy = (state != IDLE) || (wanted != '0);
+
+  // run ending before position: {end bit + 1 in its word, word of the last bit}
+  function automatic logic [15:0] run_end(input logic [14:0] position);
+    logic [14:0] last;
+    last = position - 15'd1;
+    run_end = {6'(last[4:0]) + 6'd1, last[14:5]};
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -113,12 +118,7 @@ module row_setup (
       wanted <= '0;
       next_set <= 1'b0;
       current_set <= 1'b0;
-      count <= '0;
-      qm_code <= '0;
-      ncb <= '0;
-      k0 <= '0;
-      filler_start <= '0;
-      filler_length <= '0;
+      next_group <= '0;
       filler_end <= '0;
       nprime <= '0;
       origin <= '0;
@@ -132,14 +132,9 @@ module row_setup (
       start_data <= '0;
       setup_done <= '0;
       set_walk <= '0;
-      set_qm <= '0;
-      set_scale <= '0;
-      set_first_group <= '0;
-      next_group <= '0;
+      set_last_group <= '0;
       blk_valid <= 1'b0;
-      blk_c_init <= '0;
-      blk_offset <= '0;
-      blk_qm <= '0;
+      blk_set <= 1'b0;
     end else begin
       header_seen <= header_valid;
       start_valid <= '0;
@@ -161,21 +156,10 @@ module row_setup (
         IDLE: begin
           if (wanted[next_set]) begin
             current_set <= next_set;
-            count <= header[11:0];
-            qm_code <= header[13:12];
-            ncb <= header[28:14];
-            k0 <= header[43:29];
-            filler_start <= {1'b0, header[57:44]};
-            filler_length <= {2'b00, header[70:58]};
-            set_qm[2*next_set +: 2] <= header[13:12];
-            set_scale[8*next_set +: 8] <= header[127:120];
-            set_walk[74*next_set +: 12] <= header[11:0];
-            set_first_group[13*next_set +: 13] <= next_group;
-            next_group <= next_group + 13'((header[11:0] + 12'd3) >> 2);
+            set_last_group[13*next_set +: 13] <= next_group + 13'(groups) - 13'd1;
+            next_group <= next_group + 13'(groups);
             blk_valid <= 1'b1;
-            blk_c_init <= header[101:71];
-            blk_offset <= {header[119:102], 1'b0};
-            blk_qm <= header[13:12];
+            blk_set <= next_set;
             state <= PREPARE;
           end
         end
@@ -195,12 +179,12 @@ module row_setup (
           end else begin
             origin <= k0 - filler_length;
           end
-          set_walk[74*current_set + 12 +: 15] <= filler_position;
-          set_walk[74*current_set + 27 +: 15] <= filler_distance;
-          set_walk[74*current_set + 42] <= filler_at_end;
-          set_walk[74*current_set + 43 +: 15] <= wrap_position;
-          set_walk[74*current_set + 58 +: 15] <= wrap_distance;
-          set_walk[74*current_set + 73] <= wrap_before;
+          set_walk[50*current_set +: 15] <= filler_end;
+          set_walk[50*current_set + 15] <= filler_at_end;
+          set_walk[50*current_set + 16] <= has_filler && (filler_start != '0);
+          set_walk[50*current_set + 17] <= has_filler && (filler_start == '0);
+          set_walk[50*current_set + 18 +: 16] <= run_end(filler_start);
+          set_walk[50*current_set + 34 +: 16] <= run_end(ncb);
           divisor <= {nprime, 6'd0};
           divide_left <= 3'd6;
           state <= DIVIDE;
@@ -229,7 +213,8 @@ module row_setup (
         ROWS: begin
           if (start_ready[row]) begin
             start_valid[row] <= 1'b1;
-            start_data <= {current_set, rank_before, rank_distance, rank_position};
+            start_data <= {current_set, has_filler && rank_below,
+                           rank_below ? rank : (rank + filler_length)};
             rank <= rank_wrapped[15] ? rank_sum : rank_wrapped[14:0];
             row <= row + 3'd1;
             if (row == {qm_code, 1'b1}) begin

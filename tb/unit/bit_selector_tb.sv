@@ -572,10 +572,10 @@ module bit_selector_tb;
   endtask
 
   `define DUMP_ROW(ROW) \
-    $display("  row %0d: pending %0d walk %0d set %0d pos %0d dist %0d left %0d cand %0d last %0d req %0d used %0d fill %0d ready %0d", \
+    $display("  row %0d: pending %0d walk %0d set %0d pos %0d reach %0d cand %0d set %0d size %0d last %0d due %0d req %0d used %0d fill %0d ready %0d", \
              ROW, dut.u_row``ROW.pending_valid, dut.u_row``ROW.walk_valid, dut.u_row``ROW.walk_set, \
-             dut.u_row``ROW.walk_position, dut.u_row``ROW.walk_distance, dut.u_row``ROW.walk_left, \
-             dut.u_row``ROW.cand_valid, dut.u_row``ROW.cand_last, dut.u_row``ROW.req_valid, \
+             dut.u_row``ROW.walk_position, dut.u_row``ROW.walk_reach, \
+             dut.u_row``ROW.cand_valid, dut.u_row``ROW.cand_set, dut.u_row``ROW.cand_size, dut.u_row``ROW.cand_last, dut.u_row``ROW.urgent_due, dut.u_row``ROW.req_valid, \
              dut.u_row``ROW.used, dut.u_row``ROW.queue_fill, dut.u_row``ROW.ready);
 
   task automatic dump_rows();
