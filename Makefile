@@ -34,11 +34,14 @@ define stamp
 endef
 
 LAYOUT_COMMON := flow/common.tcl
+# The top's early run takes its netlist, since its configuration has no view
+# of the partition for the placed DEF.
+early_input = $(if $(filter quince_dlenc,$(1)),$(BUILD)/$(1)/synth.v,$(BUILD)/$(1)/placed.def)
 view_lefs = $(if $(filter quince_dlenc,$(1)),--lef $(CHANNEL_VIEWS)/dlenc_channel.lef)
 
 # $(call layout_stage,LEVEL,STAGE,SCRIPT,INPUT): STAGE.odb from INPUT by SCRIPT
 define layout_stage
-$(BUILD)/$(1)/$(2).sha: $(4) FORCE
+$(BUILD)/$(1)/$(2).sha: $(4) $(5) FORCE
 	$$(call stamp,$(3) $(LAYOUT_COMMON) flow/settings_$(1).tcl constraints/$(1)_func.sdc $(4) $(5))
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(LAYOUT) $(3) > $(BUILD)/$(1)/$(2).log 2>&1 \
@@ -47,7 +50,7 @@ endef
 
 # $(call level_flow,LEVEL,EXTRA_INPUTS)
 define level_flow
-$(BUILD)/$(1)/synth.sha: $(call rtl_files,$(1)) $(call rtl_list,$(1)) FORCE
+$(BUILD)/$(1)/synth.sha: $(call rtl_files,$(1)) $(call rtl_list,$(1)) $(2) FORCE
 	$$(call stamp,$(call rtl_files,$(1)) $(call rtl_list,$(1)) $(SYNTH_SCRIPT) constraints/$(1)_func.sdc $(2))
 $(call synthesis_step,$(1))
 $(call layout_stage,$(1),2_1_floorplan,flow/floorplan_$(1).tcl,$(BUILD)/$(1)/synth.v,$(2))
@@ -83,8 +86,8 @@ check-floorplan-bad-$(1): $(BUILD)/$(1)/placed.def
 	    > $(BUILD)/$(1)/flipped.log; status=$$$$?; grep '^FAIL' $(BUILD)/$(1)/flipped.log; \
 	    test $$$$status -eq 1 && grep -q '^FAIL  pair .*pins facing' $(BUILD)/$(1)/flipped.log
 
-early-$(1): $(BUILD)/$(1)/placed.def
-	$(SIGNOFF) run signoff/$(1).toml --early $(BUILD)/$(1)/placed.def
+early-$(1): $(call early_input,$(1))
+	$(SIGNOFF) run signoff/$(1).toml --early $$<
 endef
 
 $(eval $(call level_flow,dlenc_channel))

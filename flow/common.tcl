@@ -41,11 +41,11 @@ proc read_timing {} {
     set_dont_use $::dont_use
 }
 
-proc load_stage {name} {
+proc load_stage {name {timing 1}} {
     global build
     read_libraries
     read_db $build/$name.odb
-    read_timing
+    if {$timing} { read_timing }
 }
 
 proc scan_excluded {name} {

@@ -15,21 +15,27 @@ foreach inst [$block getInsts] {
 }
 
 # chains per domain
-# Each domain gets enough chains to stay within the limit, and the spare
-# chains go to the domains with the longest ones.
-set counts [dict map {domain flops} $domains { llength $flops }]
-set shares [dict map {domain count} $counts { expr {int(ceil(double($count) / $chain_limit))} }]
-set used [tcl::mathop::+ {*}[dict values $shares]]
-if {$used > $scan_chains} { error "scan needs $used chains, the ports give $scan_chains" }
-while {$used < $scan_chains} {
-    set longest ""
-    set length 0
-    dict for {domain count} $counts {
-        set each [expr {double($count) / [dict get $shares $domain]}]
-        if {$each > $length} { set longest $domain; set length $each }
+# The settings give each clock domain its scan ports in order, so the
+# constraints can time every scan port against its chain's clock.
+set shares [dict create]
+set port_lists [dict create]
+set next_port $scan_first_port
+foreach {domain count} $scan_domains {
+    dict set shares $domain $count
+    for {set chain 0} {$chain < $count} {incr chain} {
+        dict lappend port_lists $domain $next_port
+        incr next_port
     }
-    dict incr shares $longest
-    incr used
+}
+if {$next_port != $scan_first_port + $scan_chains} {
+    error "scan_domains gives [expr {$next_port - $scan_first_port}] chains, the level has $scan_chains"
+}
+dict for {domain flops} $domains {
+    if {![dict exists $shares $domain]} { error "no scan chain is planned for [llength $flops] flops on $domain" }
+    set length [expr {int(ceil(double([llength $flops]) / [dict get $shares $domain]))}]
+    if {$length > $chain_limit} {
+        puts "scan: $domain chains hold $length flops, over the limit of $chain_limit"
+    }
 }
 
 # order by place
@@ -57,25 +63,32 @@ dict for {domain flops} $domains {
     }
 }
 
-# Chains start near their scan_in pin. Ports and chains are matched from
-# west to east by the pin and by the chain's first flop.
-proc port_x {name} {
-    set bterm [[ord::get_db_block] findBTerm $name]
-    set box [$bterm getBBox]
-    expr {([$box xMin] + [$box xMax]) / 2}
+# Chains start near their scan_in pin: within its domain, each chain in turn
+# takes the free port nearest to one of its ends, and starts from that end.
+proc port_place {name} {
+    set box [[[ord::get_db_block] findBTerm $name] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
-set ports {}
-for {set index 0} {$index < $scan_chains} {incr index} {
-    lappend ports [list $index [port_x "scan_in\[$index\]"]]
-}
-set ports [lsort -integer -index 1 $ports]
-set chains [lsort -integer -index 0 [lmap chain $chains {
+set free [dict map {domain indices} $port_lists {
+    lmap index $indices { list $index {*}[port_place "scan_in\[$index\]"] }
+}]
+set assigned {}
+foreach chain $chains {
     lassign $chain domain order
-    set head [lindex $order 0]
-    set tail [lindex $order end]
-    if {[lindex $tail 2] < [lindex $head 2]} { set order [lreverse $order]; set head [lindex $order 0] }
-    list [lindex $head 1] $domain $order
-}]]
+    set best {}
+    foreach port [dict get $free $domain] {
+        lassign $port index port_x port_y
+        foreach end {0 end} {
+            set flop [lindex $order $end]
+            set distance [expr {abs([lindex $flop 1] - $port_x) + abs([lindex $flop 2] - $port_y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $index $end] }
+        }
+    }
+    lassign $best distance index end
+    if {$end eq "end"} { set order [lreverse $order] }
+    dict set free $domain [lsearch -all -inline -not -index 0 [dict get $free $domain] $index]
+    lappend assigned [list $index $domain $order]
+}
 
 # A chain never ends on a synchronizer's first stage, whose output would
 # then leave the block unsynchronized in the capture cycle.
@@ -137,9 +150,8 @@ proc join_scan_out {name net} {
 }
 
 set report [open $build/scan_chains.rpt w]
-foreach port $ports chain $chains {
-    lassign $port index
-    lassign $chain start domain order
+foreach chain [lsort -integer -index 0 $assigned] {
+    lassign $chain index domain order
     set order [settle_tail $order]
     set scan_in [$block findBTerm "scan_in\[$index\]"]
     set net [$scan_in getNet]

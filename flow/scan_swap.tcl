@@ -1,6 +1,7 @@
 # Scan flop swap: every DFFHQN becomes its SDFH twin, SE on scan_en
 source [file dirname [info script]]/common.tcl
-load_stage 2_1_floorplan
+# No constraints are read here: they name flops that the swap replaces.
+load_stage 2_1_floorplan 0
 
 # The divider flops stay plain, since shift bypasses them; the reset
 # synchronizers' DFFASRHQN have no scan twin and are left alone too.

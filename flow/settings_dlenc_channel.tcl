@@ -17,6 +17,9 @@ set grid_pins_span {0.50 0.98}
 
 # scan
 set scan_chains 8
+set scan_first_port 0
+# chains per clock domain, in port order
+set scan_domains {clk_core_gated 5 clk_div2 1 clk_div4 1 clk_core 1}
 set chain_limit 1000
 set scan_exclude {*div2_reg* *div4_reg*}
 set sync_first_stage {*stage1_reg*}

@@ -17,7 +17,8 @@ CELL_LEFS = [
     "lef/fakeram_256x128.lef",
 ]
 ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
-SUPPLY_NETS = {"VDD", "VSS"}
+ROW_HEIGHT = 0.27
+SITE_WIDTH = 0.054
 
 
 class Failure:
@@ -154,16 +155,22 @@ def component_box(component, masters):
     return [component["x"], component["y"], component["x"] + width, component["y"] + height]
 
 
-def check_utilization(design, masters, settings, failure, core):
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
+def utilization_of(design, masters, core):
+    """Cells, taps and macros over the core."""
     used = 0.0
     for component in design["components"].values():
-        master = masters.get(component["master"])
-        if master is None:
-            failure.check(False, f"component master {component['master']} is in no LEF read")
-            return
-        used += master["size"][0] * master["size"][1]
-    utilization = used / core_area
+        width, height = masters[component["master"]]["size"]
+        used += width * height
+    return used / ((core[2] - core[0]) * (core[3] - core[1]))
+
+
+def report_utilization(design, masters, core):
+    print(f"note  placed utilization {100 * utilization_of(design, masters, core):.1f}% "
+          "(cells, taps, partitions and SRAMs over the core; the top has no target)")
+
+
+def check_utilization(design, masters, settings, failure, core):
+    utilization = utilization_of(design, masters, core)
     target = float(settings["utilization"])
     growth = float(settings.get("utilization_growth", 0.08))
     failure.check(target == 0.53, f"flow utilization setting {target:.2f} is the specification's 0.53")
@@ -187,42 +194,32 @@ def check_layers(design, settings, limits, failure):
     failure.check(not high_wires, f"no signal wire above {top}" + (f" ({high_wires})" if high_wires else ""))
 
 
-def check_partition_macros(design, masters, settings, failure, core):
-    macros = {name: component for name, component in design["components"].items()
-              if masters[component["master"]]["block"]}
-    failure.check(len(macros) == 8, f"{len(macros)} SRAMs, 8 expected")
-    if not macros:
-        return
-    row_height = 0.27
-    site_width = 0.054
-    channel = float(settings["macro_channel"])
-    halo = float(settings["macro_halo"])
-    boxes = {name: component_box(component, masters) for name, component in macros.items()}
-    north = [name for name, box in boxes.items() if core[3] - row_height < box[3] <= core[3] + 1e-6]
-    failure.check(len(north) == len(macros), f"{len(north)} of {len(macros)} SRAMs stand along the north edge, "
-                  "opposite the pin edge")
-    on_grid = [name for name, box in boxes.items()
-               if abs(round((box[0] - core[0]) / site_width) * site_width - (box[0] - core[0])) > 1e-6
-               or abs(round((box[1] - core[1]) / row_height) * row_height - (box[1] - core[1])) > 1e-6]
-    failure.check(not on_grid, "every SRAM on the site and row grid" + (f" (not: {on_grid})" if on_grid else ""))
-    ordered = sorted(macros, key=lambda name: boxes[name][0])
+def check_pairs(design, masters, macros, boxes, channel, failure):
+    """West MY, east R0, pin edges facing one channel under a soft blockage."""
+    ordered = sorted(macros, key=lambda name: (boxes[name][1], boxes[name][0]))
     for west, east in zip(ordered[0::2], ordered[1::2]):
         west_orient = ORIENTATIONS.get(macros[west]["orient"], macros[west]["orient"])
         east_orient = ORIENTATIONS.get(macros[east]["orient"], macros[east]["orient"])
         gap = boxes[east][0] - boxes[west][2]
-        failure.check(west_orient == "MY" and east_orient == "R0",
+        failure.check(west_orient == "MY" and east_orient == "R0" and boxes[west][1] == boxes[east][1],
                       f"pair {west} ({west_orient}) and {east} ({east_orient}): MY west, R0 east, pins facing")
         failure.check(abs(gap - channel) <= 0.2, f"pair {west} and {east}: pin channel {gap:.2f} um, {channel} planned")
         channel_box = [boxes[west][2], max(boxes[west][1], boxes[east][1]), boxes[east][0],
                        min(boxes[west][3], boxes[east][3])]
-        covered = any(blockage["soft"] and blockage["rect"][0] <= channel_box[0] + 1e-6
-                      and blockage["rect"][2] >= channel_box[2] - 1e-6
-                      and blockage["rect"][1] <= channel_box[1] + 1e-6
-                      and blockage["rect"][3] >= channel_box[3] - 1e-6 for blockage in design["blockages"])
-        failure.check(covered, f"pair {west} and {east}: soft blockage over the pin channel")
+        failure.check(covered_by_soft_blockage(design, channel_box),
+                      f"pair {west} and {east}: soft blockage over the pin channel")
+
+
+def covered_by_soft_blockage(design, box):
+    return any(blockage["soft"] and blockage["rect"][0] <= box[0] + 1e-6 and blockage["rect"][2] >= box[2] - 1e-6
+               and blockage["rect"][1] <= box[1] + 1e-6 and blockage["rect"][3] >= box[3] - 1e-6
+               for blockage in design["blockages"])
+
+
+def check_keep_out(design, masters, boxes, halo, failure):
     intruders = []
     for name, component in design["components"].items():
-        if name in macros or component["x"] is None:
+        if name in boxes or component["x"] is None:
             continue
         box = component_box(component, masters)
         for macro_box in boxes.values():
@@ -230,8 +227,29 @@ def check_partition_macros(design, masters, settings, failure, core):
                         macro_box[2] + halo - 1e-6, macro_box[3] + halo - 1e-6]
             if overlaps(box, keep_out):
                 intruders.append(name)
-    failure.check(not intruders, f"no cell within the {halo} um SRAM keep-out"
+    failure.check(not intruders, f"no cell within the {halo} um keep-out of {len(boxes)} blocks"
                   + (f" ({len(intruders)}: {intruders[:3]})" if intruders else ""))
+
+
+def on_grid(value, origin, grid):
+    return abs(round((value - origin) / grid) * grid - (value - origin)) < 1e-6
+
+
+def check_partition_macros(design, masters, settings, failure, core):
+    macros = {name: component for name, component in design["components"].items()
+              if masters[component["master"]]["block"]}
+    failure.check(len(macros) == 8, f"{len(macros)} SRAMs, 8 expected")
+    if not macros:
+        return
+    boxes = {name: component_box(component, masters) for name, component in macros.items()}
+    north = [name for name, box in boxes.items() if core[3] - ROW_HEIGHT < box[3] <= core[3] + 1e-6]
+    failure.check(len(north) == len(macros), f"{len(north)} of {len(macros)} SRAMs stand along the north edge, "
+                  "opposite the pin edge")
+    off_grid = [name for name, box in boxes.items()
+                if not on_grid(box[0], core[0], SITE_WIDTH) or not on_grid(box[1], core[1], ROW_HEIGHT)]
+    failure.check(not off_grid, "every SRAM on the site and row grid" + (f" (not: {off_grid})" if off_grid else ""))
+    check_pairs(design, masters, macros, boxes, float(settings["macro_channel"]), failure)
+    check_keep_out(design, masters, boxes, float(settings["macro_halo"]), failure)
 
 
 def check_partition_pins(design, settings, failure):
@@ -258,8 +276,9 @@ def trace_chains(design, masters, settings, failure):
     nets = design["nets"]
     components = design["components"]
     chains = {}
-    for port in sorted(name for name in design["pins"] if name.startswith("scan_out[")):
-        index = int(re.search(r"\[(\d+)\]", port).group(1))
+    first = int(settings["scan_first_port"])
+    for index in range(first, first + int(settings["scan_chains"])):
+        port = f"scan_out[{index}]"
         net = connections.get(("PIN", port))
         flops = []
         start = None
@@ -333,17 +352,24 @@ def main():
     margin = float(settings["core_margin"])
     die = design["die"]
     core = [die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin]
+    unknown = sorted({component["master"] for component in design["components"].values()} - set(masters))
+    failure.check(not unknown, "every master is in a LEF read" + (f" (not: {unknown[:4]})" if unknown else ""))
+    if unknown:
+        print(f"{failure.count} failed")
+        return 1
     unplaced = [name for name, component in design["components"].items() if component["x"] is None]
     failure.check(not unplaced, f"all {len(design['components'])} components placed"
                   + (f" ({len(unplaced)} not)" if unplaced else ""))
 
-    check_utilization(design, masters, settings, failure, core)
     check_layers(design, settings, limits, failure)
     if args.level == "dlenc_channel":
+        check_utilization(design, masters, settings, failure, core)
         check_partition_macros(design, masters, settings, failure, core)
         check_partition_pins(design, settings, failure)
     else:
+        report_utilization(design, masters, core)
         check_top(design, masters, settings, failure, core)
+        check_top_pins(design, settings, failure)
     check_scan(design, masters, settings, failure)
 
     print(f"{failure.count} failed")
@@ -351,7 +377,59 @@ def main():
 
 
 def check_top(design, masters, settings, failure, core):
-    failure.check(False, "the top's floorplan checks are not written yet")
+    components = design["components"]
+    partitions = {name: component for name, component in components.items() if component["master"] == "dlenc_channel"}
+    srams = {name: component for name, component in components.items() if component["master"] == "fakeram_256x128"}
+    failure.check(sorted(partitions) == ["u_ch0", "u_ch1", "u_ch2", "u_ch3"], f"partitions {sorted(partitions)}")
+    failure.check(len(srams) == 16, f"{len(srams)} ring SRAMs, 16 expected")
+    if len(partitions) != 4 or not srams:
+        return
+    boxes = {name: component_box(component, masters) for name, component in partitions.items()}
+    expected = {"u_ch0": "R0", "u_ch1": "R0", "u_ch2": "MX", "u_ch3": "MX"}
+    for name, orient in sorted(expected.items()):
+        actual = ORIENTATIONS.get(partitions[name]["orient"], partitions[name]["orient"])
+        failure.check(actual == orient, f"{name} in {actual}, {orient} planned, pin edge facing the spine")
+    grid = float(settings["partition_grid"])
+    off_grid = [name for name, box in boxes.items() if not on_grid(box[0], 0.0, grid)
+                or not on_grid(box[1], core[1], ROW_HEIGHT)]
+    failure.check(not off_grid, f"partitions on the {grid} um track grid and the row grid"
+                  + (f" (not: {off_grid})" if off_grid else ""))
+    upper_gap = boxes["u_ch1"][0] - boxes["u_ch0"][2]
+    lower_gap = boxes["u_ch3"][0] - boxes["u_ch2"][2]
+    spine = boxes["u_ch0"][1] - boxes["u_ch2"][3]
+    channel = float(settings["partition_channel"])
+    failure.check(abs(upper_gap - channel) <= 0.5 and abs(lower_gap - channel) <= 0.5,
+                  f"channels between partitions {upper_gap:.2f} and {lower_gap:.2f} um, {channel} planned")
+    failure.check(abs(spine - float(settings["spine"])) <= 0.5,
+                  f"spine {spine:.2f} um between the partition rows, {settings['spine']} planned")
+    failure.check(boxes["u_ch0"][3] > core[3] - ROW_HEIGHT and boxes["u_ch2"][1] < core[1] + ROW_HEIGHT,
+                  "partition rows along the north and south edges")
+    sram_boxes = {name: component_box(component, masters) for name, component in srams.items()}
+    east_of = max(box[2] for box in boxes.values()) + channel - 0.5
+    failure.check(all(box[0] >= east_of for box in sram_boxes.values()), "ring SRAMs east of the partitions")
+    rows = sorted({round(box[1], 3) for box in sram_boxes.values()})
+    failure.check(len(rows) == 2 and sum(1 for box in sram_boxes.values() if round(box[1], 3) == rows[0]) == 8,
+                  f"ring SRAMs in two rows of eight (rows at y = {rows})")
+    check_pairs(design, masters, srams, sram_boxes, float(settings["macro_channel"]), failure)
+    check_keep_out(design, masters, {**boxes, **sram_boxes}, float(settings["macro_halo"]), failure)
+    for channel_box in ([boxes["u_ch0"][2], boxes["u_ch0"][1], boxes["u_ch1"][0], boxes["u_ch0"][3]],
+                        [boxes["u_ch2"][2], boxes["u_ch2"][1], boxes["u_ch3"][0], boxes["u_ch2"][3]]):
+        failure.check(covered_by_soft_blockage(design, channel_box),
+                      f"soft blockage over the channel between partitions at y = {channel_box[1]:.2f}")
+
+
+def check_top_pins(design, settings, failure):
+    die = design["die"]
+    pins = design["pins"]
+    east = {name for name in pins if name.startswith("egr")}
+    misplaced = [name for name, pin in pins.items() if pin["x"] is None
+                 or (name in east and pin["x"] < die[2] - 0.5) or (name not in east and pin["x"] > die[0] + 0.5)]
+    failure.check(not misplaced, f"{len(east)} egress pins on the east edge, {len(pins) - len(east)} others on the west"
+                  + (f" (not: {misplaced[:4]})" if misplaced else ""))
+    layers = set(settings["pin_hor_layers"])
+    wrong_layer = [name for name, pin in pins.items() if pin["layer"] not in layers]
+    failure.check(not wrong_layer, f"every signal pin on {sorted(layers)}"
+                  + (f" (not: {wrong_layer[:4]})" if wrong_layer else ""))
 
 
 if __name__ == "__main__":

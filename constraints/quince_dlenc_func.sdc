@@ -1,0 +1,185 @@
+# quince_dlenc, functional mode (ps, fF)
+
+# clk_core and the root gate
+create_clock -name clk_core -period 904.2245 [get_ports clk_core]
+
+# The gated clock starts at the root gate's output, so the divided clocks take
+# their latency through the gate and never through its enable register.
+create_generated_clock -name clk_core_gated -combinational \
+    -source [get_ports clk_core] \
+    [get_pins u_clock_root/u_root_gate/u_icg/GCLK]
+
+# clk_div2, on the buffer behind div2_reg
+create_generated_clock -name clk_div2 -divide_by 2 \
+    -source [get_pins u_clock_root/u_root_gate/u_icg/GCLK] -master_clock clk_core_gated \
+    [get_pins u_clock_root/u_div2_buf/u_buf/Y]
+
+# clk_div4, on the buffer behind div4_reg; its rises fall on clk_div2 rises
+create_generated_clock -name clk_div4 -divide_by 4 \
+    -source [get_pins u_clock_root/u_root_gate/u_icg/GCLK] -master_clock clk_core_gated \
+    [get_pins u_clock_root/u_div4_buf/u_buf/Y]
+
+# The divider muxes are built with a consensus term, through which the timer
+# still sees clk_core_gated pass while test_mode is 0. It is stopped at their
+# outputs, so each divided register sees its own clock alone.
+set_sense -type clock -stop_propagation -clocks [get_clocks clk_core_gated] \
+    [get_pins {u_clock_root/u_div2_mux/*/Y u_clock_root/u_div4_mux/*/Y}]
+
+# MAC side and AHB clocks, both asynchronous to clk_core
+create_clock -name clk_fh -period 2560 [get_ports clk_fh]
+create_clock -name hclk -period 5000 [get_ports hclk]
+
+# uncertainty
+set_clock_uncertainty -setup 27.13 [get_clocks {clk_core clk_core_gated}]
+set_clock_uncertainty -setup 54.26 [get_clocks clk_div2]
+set_clock_uncertainty -setup 108.51 [get_clocks clk_div4]
+set_clock_uncertainty -setup 76.8 [get_clocks clk_fh]
+set_clock_uncertainty -setup 150 [get_clocks hclk]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# test controls
+# Held low in functional mode: the root gates follow clk_enable, the divider
+# muxes pass the divided clocks and the reset synchronizers are in use.
+set_case_analysis 0 [get_ports test_mode]
+# Held low in functional mode, so the flops capture their functional inputs.
+set_case_analysis 0 [get_ports scan_en]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+# The SRAM views are typical only, so they carry 10% at every corner.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# port budgets, against the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+
+# ingress on clk_fh
+set fh [at_mean_arrival clk_fh]
+set ingress_in [get_ports {ing_valid[*] ing_data[*] ing_last[*]}]
+set_input_delay {*}$fh -max 1150 $ingress_in
+set_input_delay {*}$fh -min 0 $ingress_in
+set_output_delay {*}$fh -max 1020 [get_ports {ing_ready[*]}]
+set_output_delay {*}$fh -min 0 [get_ports {ing_ready[*]}]
+
+# egress on clk_fh
+set egress_out [get_ports {egr*_valid egr*_data[*] egr*_last}]
+set_output_delay {*}$fh -max 1280 $egress_out
+set_output_delay {*}$fh -min 0 $egress_out
+set_input_delay {*}$fh -max 1020 [get_ports {egr*_ready}]
+set_input_delay {*}$fh -min 0 [get_ports {egr*_ready}]
+
+# AHB-Lite on hclk; hresetn counts with the bus
+set ahb [at_mean_arrival hclk]
+set ahb_in [get_ports {hsel hwrite hready haddr[*] htrans[*] hsize[*] hburst[*] hprot[*] hwdata[*] hresetn}]
+set ahb_out [get_ports {hreadyout hresp hrdata[*]}]
+set_input_delay {*}$ahb -max 2250 $ahb_in
+set_input_delay {*}$ahb -min 0 $ahb_in
+set_output_delay {*}$ahb -max 2000 $ahb_out
+set_output_delay {*}$ahb -min 0 $ahb_out
+
+# resets and test controls, half of their own clock's period
+set_input_delay {*}$fh -max 1280 [get_ports fh_rst_n]
+set_input_delay {*}$fh -min 0 [get_ports fh_rst_n]
+set core [at_mean_arrival clk_core]
+set core_in [get_ports {rst_n test_mode scan_en}]
+set_input_delay {*}$core -max 452.112 $core_in
+set_input_delay {*}$core -min 0 $core_in
+
+# scan ports, each against the clock of its chain
+# Ports 0 to 31 lead to the partitions, whose chains all run on the clk_core
+# family. The top's own chains stay within one clock domain each, and the
+# layout stitches them on these ports (first, last, clock, half its period).
+foreach {first last clock half} {
+    0 31 clk_core 452.112
+    32 40 clk_div2 904.2245
+    41 44 clk_fh 1280
+    45 45 clk_div4 1808.449
+    46 46 hclk 2500
+    47 47 clk_core 452.112
+} {
+    set scan_in {}
+    set scan_out {}
+    for {set index $first} {$index <= $last} {incr index} {
+        lappend scan_in "scan_in\[$index\]"
+        lappend scan_out "scan_out\[$index\]"
+    }
+    set reference [at_mean_arrival $clock]
+    set_input_delay {*}$reference -max $half [get_ports $scan_in]
+    set_input_delay {*}$reference -min 0 [get_ports $scan_in]
+    set_output_delay {*}$reference -max $half [get_ports $scan_out]
+    set_output_delay {*}$reference -min 0 [get_ports $scan_out]
+}
+
+# asynchronous crossings
+# Every exception below bounds a path between unrelated clocks that ends at a
+# synchronizer's first stage, or reads FIFO storage or shadow registers that a
+# handshake keeps still while they are read. Only wire and cell delay counts,
+# up to the shorter period of the two clocks, so Gray pointer bits arrive
+# within one period of each other and stored data settles before the pointer
+# or request that releases it is seen. Hold does not apply between unrelated
+# clocks. No exception stands among clk_core, clk_div2 and clk_div4.
+set ingress_read_sync [get_pins {u_ingress*/u_fifo/g_wr_ptr_sync*/stage1_reg*/D u_ingress*/u_fifo/u_wr_rst_sync/stage1_reg*/D}]
+set ingress_storage [get_pins {u_ingress*/u_fifo/entries*/CLK}]
+set ingress_write_sync [get_pins {u_ingress*/u_fifo/g_rd_ptr_sync*/stage1_reg*/D u_ingress*/u_fifo/u_rd_rst_sync/stage1_reg*/D u_ingress*/u_fifo/u_rd_active_sync/stage1_reg*/D}]
+set egress_read_sync [get_pins {u_egress*/u_fifo/g_wr_ptr_sync*/stage1_reg*/D u_egress*/u_fifo/u_wr_rst_sync/stage1_reg*/D}]
+set egress_storage [get_pins {u_egress*/u_fifo/entries*/CLK}]
+set egress_write_sync [get_pins {u_egress*/u_fifo/g_rd_ptr_sync*/stage1_reg*/D u_egress*/u_fifo/u_rd_rst_sync/stage1_reg*/D u_egress*/u_fifo/u_rd_active_sync/stage1_reg*/D}]
+set wake_sync [get_pins {u_wake_sync/stage1_reg*/D}]
+set config_sync [get_pins {u_regs/u_request_sync/stage1_reg*/D}]
+set config_shadow [get_pins {u_regs/shadow_gate*/CLK u_regs/shadow_offset*/CLK}]
+set status_sync [get_pins {u_regs/u_ack_sync/stage1_reg*/D u_regs/g_status*/stage1_reg*/D u_regs/u_enable_sync/stage1_reg*/D}]
+
+# ingress write pointer and write reset, clk_fh to clk_div4
+set_max_delay 2560 -ignore_clock_latency -from [get_clocks clk_fh] -to $ingress_read_sync
+set_false_path -hold -from [get_clocks clk_fh] -to $ingress_read_sync
+# ingress storage, read on clk_div4 behind the write pointer
+set_max_delay 2560 -ignore_clock_latency -from $ingress_storage -to [get_clocks clk_div4]
+set_false_path -hold -from $ingress_storage -to [get_clocks clk_div4]
+# ingress read pointer, read reset and read activity, to clk_fh
+set_max_delay 2560 -ignore_clock_latency -from [get_clocks {clk_core clk_div4}] -to $ingress_write_sync
+set_false_path -hold -from [get_clocks {clk_core clk_div4}] -to $ingress_write_sync
+
+# egress write pointer and write reset, clk_div2 to clk_fh
+set_max_delay 1808.449 -ignore_clock_latency -from [get_clocks {clk_core clk_div2}] -to $egress_read_sync
+set_false_path -hold -from [get_clocks {clk_core clk_div2}] -to $egress_read_sync
+# egress storage, read on clk_fh behind the write pointer, straight to the egress ports
+set_max_delay 1808.449 -ignore_clock_latency -from $egress_storage -to [get_clocks clk_fh]
+set_false_path -hold -from $egress_storage -to [get_clocks clk_fh]
+# egress read pointer, read reset and read activity, clk_fh to clk_div2
+set_max_delay 1808.449 -ignore_clock_latency -from [get_clocks clk_fh] -to $egress_write_sync
+set_false_path -hold -from [get_clocks clk_fh] -to $egress_write_sync
+
+# ingress activity that wakes the root gates, clk_fh to clk_core
+set_max_delay 904.2245 -ignore_clock_latency -from [get_clocks clk_fh] -to $wake_sync
+set_false_path -hold -from [get_clocks clk_fh] -to $wake_sync
+
+# configuration request, hclk to clk_core
+set_max_delay 904.2245 -ignore_clock_latency -from [get_clocks hclk] -to $config_sync
+set_false_path -hold -from [get_clocks hclk] -to $config_sync
+# shadow registers, still from load until the acknowledge returns
+set_max_delay 904.2245 -ignore_clock_latency -from $config_shadow -to [get_clocks clk_core]
+set_false_path -hold -from $config_shadow -to [get_clocks clk_core]
+# acknowledge, channel idle, root gate and underrun status, to hclk
+set_max_delay 904.2245 -ignore_clock_latency -from [get_clocks {clk_core clk_div2}] -to $status_sync
+set_false_path -hold -from [get_clocks {clk_core clk_div2}] -to $status_sync
+
+# rst_n clears the clk_fh FIFO sides at once, through the set and clear
+# pins of their reset synchronizer; bounded by the clk_fh period
+set_max_delay 2560 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk_fh]
+set_false_path -hold -from [get_ports rst_n] -to [get_clocks clk_fh]
+# fh_rst_n clears the core logic reset the same way, through its clk_core
+# synchronizer; bounded by its own clk_fh period, as its port budget is half of it
+set_max_delay 2560 -ignore_clock_latency -from [get_ports fh_rst_n] -to [get_clocks clk_core]
+set_false_path -hold -from [get_ports fh_rst_n] -to [get_clocks clk_core]
+# fh_rst_n reaches ing_ready and the egress valids through the reset
+# synchronizers' test bypass, which test_mode holds closed in functional mode
+# and open in shift, and which the timer sees either way. Its release is
+# timed at the synchronizers; this path, port delays included, is bounded by
+# two clk_fh periods.
+set_max_delay 5120 -ignore_clock_latency -from [get_ports fh_rst_n] -to [get_ports {ing_ready[*] egr*_valid}]
+set_false_path -hold -from [get_ports fh_rst_n] -to [get_ports {ing_ready[*] egr*_valid}]

@@ -1,0 +1,160 @@
+# quince_dlenc, scan shift mode (ps, fF)
+
+# clk_core and the root gate
+# Shift runs at 200 MHz on every clock port.
+create_clock -name clk_core -period 5000 [get_ports clk_core]
+
+# The gated clock starts at the root gate's output, which test_mode holds
+# open, as in functional mode.
+create_generated_clock -name clk_core_gated -combinational \
+    -source [get_ports clk_core] \
+    [get_pins u_clock_root/u_root_gate/u_icg/GCLK]
+
+# No divided clock is created: test_mode selects clk_core_gated at both
+# divider muxes, so the divided registers shift on the gated core clock.
+
+# MAC side and AHB clocks
+create_clock -name clk_fh -period 5000 [get_ports clk_fh]
+create_clock -name hclk -period 5000 [get_ports hclk]
+
+# uncertainty
+set_clock_uncertainty -setup 150 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# test controls
+# Held high in shift: the root gates are open, the divider muxes select
+# clk_core_gated and the reset synchronizers pass their reset through.
+set_case_analysis 1 [get_ports test_mode]
+# Held high in shift, so every scan flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+# The SRAM views are typical only, so they carry 10% at every corner.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# port budgets, against the mean clock arrival at the registers
+# Every port gets half of the shift period against its own clock.
+source /opt/signoff/sdc.tcl
+
+# ingress and egress on clk_fh
+set fh [at_mean_arrival clk_fh]
+set fh_in [get_ports {ing_valid[*] ing_data[*] ing_last[*] egr*_ready fh_rst_n}]
+set fh_out [get_ports {ing_ready[*] egr*_valid egr*_data[*] egr*_last}]
+set_input_delay {*}$fh -max 2500 $fh_in
+set_input_delay {*}$fh -min 0 $fh_in
+set_output_delay {*}$fh -max 2500 $fh_out
+set_output_delay {*}$fh -min 0 $fh_out
+
+# AHB-Lite on hclk
+set ahb [at_mean_arrival hclk]
+set ahb_in [get_ports {hsel hwrite hready haddr[*] htrans[*] hsize[*] hburst[*] hprot[*] hwdata[*] hresetn}]
+set ahb_out [get_ports {hreadyout hresp hrdata[*]}]
+set_input_delay {*}$ahb -max 2500 $ahb_in
+set_input_delay {*}$ahb -min 0 $ahb_in
+set_output_delay {*}$ahb -max 2500 $ahb_out
+set_output_delay {*}$ahb -min 0 $ahb_out
+
+# reset and test controls on clk_core
+set core [at_mean_arrival clk_core]
+set core_in [get_ports {rst_n test_mode scan_en}]
+set_input_delay {*}$core -max 2500 $core_in
+set_input_delay {*}$core -min 0 $core_in
+
+# scan ports, each against the clock of its chain; the divided chains shift
+# on clk_core_gated, so their ports count against clk_core
+foreach {first last clock} {
+    0 40 clk_core
+    41 44 clk_fh
+    45 45 clk_core
+    46 46 hclk
+    47 47 clk_core
+} {
+    set scan_in {}
+    set scan_out {}
+    for {set index $first} {$index <= $last} {incr index} {
+        lappend scan_in "scan_in\[$index\]"
+        lappend scan_out "scan_out\[$index\]"
+    }
+    set reference [at_mean_arrival $clock]
+    set_input_delay {*}$reference -max 2500 [get_ports $scan_in]
+    set_input_delay {*}$reference -min 0 [get_ports $scan_in]
+    set_output_delay {*}$reference -max 2500 [get_ports $scan_out]
+    set_output_delay {*}$reference -min 0 [get_ports $scan_out]
+}
+
+# asynchronous crossings
+# Every exception below bounds a path between unrelated clocks that ends at a
+# synchronizer's first stage, or reads FIFO storage or shadow registers that a
+# handshake keeps still while they are read. Only wire and cell delay counts,
+# up to the shorter period of the two clocks, so Gray pointer bits arrive
+# within one period of each other and stored data settles before the pointer
+# or request that releases it is seen. Hold does not apply between unrelated
+# clocks. The bounds between registers are those of functional mode, as the
+# wires are the same; those from the reset ports follow the shift period, as
+# their port delays do. In shift the divided registers run on clk_core_gated.
+set ingress_read_sync [get_pins {u_ingress*/u_fifo/g_wr_ptr_sync*/stage1_reg*/D u_ingress*/u_fifo/u_wr_rst_sync/stage1_reg*/D}]
+set ingress_storage [get_pins {u_ingress*/u_fifo/entries*/CLK}]
+set ingress_write_sync [get_pins {u_ingress*/u_fifo/g_rd_ptr_sync*/stage1_reg*/D u_ingress*/u_fifo/u_rd_rst_sync/stage1_reg*/D u_ingress*/u_fifo/u_rd_active_sync/stage1_reg*/D}]
+set egress_read_sync [get_pins {u_egress*/u_fifo/g_wr_ptr_sync*/stage1_reg*/D u_egress*/u_fifo/u_wr_rst_sync/stage1_reg*/D}]
+set egress_storage [get_pins {u_egress*/u_fifo/entries*/CLK}]
+set egress_write_sync [get_pins {u_egress*/u_fifo/g_rd_ptr_sync*/stage1_reg*/D u_egress*/u_fifo/u_rd_rst_sync/stage1_reg*/D u_egress*/u_fifo/u_rd_active_sync/stage1_reg*/D}]
+set wake_sync [get_pins {u_wake_sync/stage1_reg*/D}]
+set config_sync [get_pins {u_regs/u_request_sync/stage1_reg*/D}]
+set config_shadow [get_pins {u_regs/shadow_gate*/CLK u_regs/shadow_offset*/CLK}]
+set status_sync [get_pins {u_regs/u_ack_sync/stage1_reg*/D u_regs/g_status*/stage1_reg*/D u_regs/u_enable_sync/stage1_reg*/D}]
+
+# ingress write pointer and write reset, clk_fh to the divided side
+set_max_delay 2560 -ignore_clock_latency -from [get_clocks clk_fh] -to $ingress_read_sync
+set_false_path -hold -from [get_clocks clk_fh] -to $ingress_read_sync
+# ingress storage, read on the divided side behind the write pointer
+set_max_delay 2560 -ignore_clock_latency -from $ingress_storage -to [get_clocks clk_core_gated]
+set_false_path -hold -from $ingress_storage -to [get_clocks clk_core_gated]
+# ingress read pointer, read reset and read activity, to clk_fh
+set_max_delay 2560 -ignore_clock_latency -from [get_clocks {clk_core clk_core_gated}] -to $ingress_write_sync
+set_false_path -hold -from [get_clocks {clk_core clk_core_gated}] -to $ingress_write_sync
+
+# egress write pointer and write reset, divided side to clk_fh
+set_max_delay 1808.449 -ignore_clock_latency -from [get_clocks {clk_core clk_core_gated}] -to $egress_read_sync
+set_false_path -hold -from [get_clocks {clk_core clk_core_gated}] -to $egress_read_sync
+# egress storage, read on clk_fh behind the write pointer, straight to the egress ports
+set_max_delay 1808.449 -ignore_clock_latency -from $egress_storage -to [get_clocks clk_fh]
+set_false_path -hold -from $egress_storage -to [get_clocks clk_fh]
+# egress read pointer, read reset and read activity, clk_fh to the divided side
+set_max_delay 1808.449 -ignore_clock_latency -from [get_clocks clk_fh] -to $egress_write_sync
+set_false_path -hold -from [get_clocks clk_fh] -to $egress_write_sync
+
+# ingress activity that wakes the root gates, clk_fh to clk_core
+set_max_delay 904.2245 -ignore_clock_latency -from [get_clocks clk_fh] -to $wake_sync
+set_false_path -hold -from [get_clocks clk_fh] -to $wake_sync
+
+# configuration request, hclk to clk_core
+set_max_delay 904.2245 -ignore_clock_latency -from [get_clocks hclk] -to $config_sync
+set_false_path -hold -from [get_clocks hclk] -to $config_sync
+# shadow registers, still from load until the acknowledge returns
+set_max_delay 904.2245 -ignore_clock_latency -from $config_shadow -to [get_clocks clk_core]
+set_false_path -hold -from $config_shadow -to [get_clocks clk_core]
+# acknowledge, channel idle, root gate and underrun status, to hclk
+set_max_delay 904.2245 -ignore_clock_latency -from [get_clocks {clk_core clk_core_gated}] -to $status_sync
+set_false_path -hold -from [get_clocks {clk_core clk_core_gated}] -to $status_sync
+
+# rst_n clears the clk_fh FIFO sides at once, through the set and clear
+# pins of their reset synchronizer, or its test bypass in shift; bounded by
+# the shift period, as its port budget is half of it
+set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk_fh]
+set_false_path -hold -from [get_ports rst_n] -to [get_clocks clk_fh]
+# fh_rst_n clears the core logic reset the same way, through its clk_core
+# synchronizer; bounded by the shift period
+set_max_delay 5000 -ignore_clock_latency -from [get_ports fh_rst_n] -to [get_clocks clk_core]
+set_false_path -hold -from [get_ports fh_rst_n] -to [get_clocks clk_core]
+# Both resets reach ing_ready and the egress valids through the reset
+# synchronizers' test bypass, which shift holds open. The path, port delays
+# included, is bounded by two shift periods.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n fh_rst_n}] -to [get_ports {ing_ready[*] egr*_valid}]
+set_false_path -hold -from [get_ports {rst_n fh_rst_n}] -to [get_ports {ing_ready[*] egr*_valid}]
