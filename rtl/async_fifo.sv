@@ -1,0 +1,154 @@
+// Gray-pointer asynchronous FIFO whose two sides are reset together.
+// Each side synchronizes the other side's reset input and stays in reset while either is asserted,
+// so a reset of either domain flushes both pointers. A side clears its pointer one cycle after it
+// enters reset, so the other side always sees the reset before the pointer jump. The read side
+// leaves reset first; the write side also waits until it sees the read side active, and keeps
+// ready low until then, while read valid stays low whenever the read side is in reset.
+module async_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4,
+  localparam int ADDR = (DEPTH > 32) ? 6 : (DEPTH > 16) ? 5 : (DEPTH > 8) ? 4 : (DEPTH > 4) ? 3 : (DEPTH > 2) ? 2 : 1
+) (
+  input  logic                    wr_clk,
+  input  logic                    wr_rst_n,
+  input  logic                    wr_valid,
+  output logic                    wr_ready,
+  input  logic [WIDTH-1:0]        wr_data,
+  output logic                    wr_active,
+  output logic [ADDR:0]           wr_level,
+
+  input  logic                    rd_clk,
+  input  logic                    rd_rst_n,
+  output logic                    rd_valid,
+  input  logic                    rd_ready,
+  output logic [WIDTH-1:0]        rd_data
+);
+
+  localparam logic [ADDR:0] FULL_FLIP = (ADDR + 1)'(3) << (ADDR - 1);
+
+  function automatic logic [ADDR:0] to_gray(input logic [ADDR:0] binary);
+    return binary ^ (binary >> 1);
+  endfunction
+
+  function automatic logic [ADDR:0] to_binary(input logic [ADDR:0] gray);
+    logic [ADDR:0] binary;
+    binary[ADDR] = gray[ADDR];
+    for (int i = ADDR - 1; i >= 0; i--) begin
+      binary[i] = binary[i+1] ^ gray[i];
+    end
+    return binary;
+  endfunction
+
+  logic [WIDTH-1:0] entries [DEPTH];
+
+  logic             wr_in_reset;
+  logic             rd_rst_seen;
+  logic             rd_active_seen;
+  logic [ADDR:0]    wr_bin;
+  logic [ADDR:0]    wr_gray;
+  logic [ADDR:0]    wr_bin_next;
+  logic [ADDR:0]    rd_gray_seen;
+  logic             wr_full;
+  logic             wr_fire;
+
+  logic             rd_active;
+  logic             wr_rst_seen;
+  logic [ADDR:0]    rd_bin;
+  logic [ADDR:0]    rd_gray;
+  logic [ADDR:0]    rd_bin_next;
+  logic [ADDR:0]    wr_gray_seen;
+  logic             rd_fire;
+
+  // write side reset: own reset, read side reset, read side not yet out
+  sync_2ff u_rd_rst_sync (
+    .clk   (wr_clk),
+    .rst_n (wr_rst_n),
+    .d     (rd_rst_n),
+    .q     (rd_rst_seen)
+  );
+
+  // Held clear until the read side reset is seen released, so a stale active flag from a
+  // stopped read clock never lets the write side out early.
+  sync_2ff u_rd_active_sync (
+    .clk   (wr_clk),
+    .rst_n (wr_rst_n && rd_rst_seen),
+    .d     (rd_active),
+    .q     (rd_active_seen)
+  );
+
+  always_ff @(posedge wr_clk) begin
+    wr_in_reset <= !(wr_rst_n && rd_rst_seen && rd_active_seen);
+  end
+
+  assign wr_active = !wr_in_reset && wr_rst_n && rd_rst_seen;
+
+  // write pointer
+  for (genvar i = 0; i <= ADDR; i++) begin : g_rd_ptr_sync
+    sync_2ff u_sync (
+      .clk   (wr_clk),
+      .rst_n (wr_rst_n),
+      .d     (rd_gray[i]),
+      .q     (rd_gray_seen[i])
+    );
+  end
+
+  assign wr_full = (wr_gray == (rd_gray_seen ^ FULL_FLIP));
+  assign wr_ready = wr_active && !wr_full;
+  assign wr_fire = wr_valid && wr_ready;
+  assign wr_bin_next = wr_bin + 1'b1;
+  assign wr_level = wr_bin - to_binary(rd_gray_seen);
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_in_reset) begin
+      wr_bin <= '0;
+      wr_gray <= '0;
+    end else if (wr_fire) begin
+      wr_bin <= wr_bin_next;
+      wr_gray <= to_gray(wr_bin_next);
+    end
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_fire) begin
+      entries[wr_bin[ADDR-1:0]] <= wr_data;
+    end
+  end
+
+  // read side reset: own reset, write side reset
+  sync_2ff u_wr_rst_sync (
+    .clk   (rd_clk),
+    .rst_n (rd_rst_n),
+    .d     (wr_rst_n),
+    .q     (wr_rst_seen)
+  );
+
+  always_ff @(posedge rd_clk) begin
+    rd_active <= rd_rst_n && wr_rst_seen;
+  end
+
+  // read pointer
+  for (genvar i = 0; i <= ADDR; i++) begin : g_wr_ptr_sync
+    sync_2ff u_sync (
+      .clk   (rd_clk),
+      .rst_n (rd_rst_n),
+      .d     (wr_gray[i]),
+      .q     (wr_gray_seen[i])
+    );
+  end
+
+  assign rd_valid = rd_active && rd_rst_n && wr_rst_seen && (rd_gray != wr_gray_seen);
+  assign rd_fire = rd_valid && rd_ready;
+  assign rd_bin_next = rd_bin + 1'b1;
+  assign rd_data = entries[rd_bin[ADDR-1:0]];
+
+  always_ff @(posedge rd_clk) begin
+    if (!rd_active) begin
+      rd_bin <= '0;
+      rd_gray <= '0;
+    end else if (rd_fire) begin
+      rd_bin <= rd_bin_next;
+      rd_gray <= to_gray(rd_bin_next);
+    end
+  end
+
+endmodule

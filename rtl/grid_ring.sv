@@ -1,0 +1,112 @@
+// Grid ring of one port: 512 link words of 8 REs in four sram_256x128 banks.
+// Link word w goes to the bank pair w%2 at address w/2 (REs 0-3 in the even bank, 4-7 in the odd
+// one), so consecutive words alternate pairs and the egress reader uses the pair the link does
+// not write. The link writer always wins, and grid_ready drops while fewer than 32 words (256 RE
+// slots) are free. A small table keeps the last word index of each written symbol for the reader.
+module grid_ring (
+  input  logic         clk_div2,
+  input  logic         rst_n,
+
+  input  logic         grid_valid,
+  input  logic [255:0] grid_data,
+  input  logic         grid_last,
+  output logic         grid_ready,
+
+  output logic [8:0]   write_index,
+  output logic         symbol_valid,
+  output logic [8:0]   symbol_last_index,
+  input  logic         symbol_pop,
+  input  logic         read_request,
+  input  logic [8:0]   read_index,
+  output logic         read_grant,
+  output logic [255:0] read_data,
+  output logic         empty
+);
+
+  localparam int SYMBOLS = 4;
+
+  logic [9:0]   used_words;
+  logic [9:0]   used_next;
+  logic [1:0]   pair_write;
+  logic [1:0]   pair_read;
+  logic         read_pair;
+  logic [127:0] bank_rdata [4];
+
+  logic [8:0]   symbol_last [SYMBOLS];
+  logic [1:0]   symbol_head;
+  logic [1:0]   symbol_tail;
+  logic [2:0]   symbol_count;
+
+  // writer priority
+  assign read_grant = read_request && !(grid_valid && (write_index[0] == read_index[0]));
+
+  for (genvar q = 0; q < 2; q++) begin : g_pair
+    assign pair_write[q] = grid_valid && (write_index[0] == 1'(q));
+    assign pair_read[q] = read_grant && (read_index[0] == 1'(q));
+
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      sram_256x128 u_bank (
+        .clk   (clk_div2),
+        .ce    (pair_write[q] || pair_read[q]),
+        .we    (pair_write[q]),
+        .addr  (pair_write[q] ? write_index[8:1] : read_index[8:1]),
+        .wdata (grid_data[128*h+127:128*h]),
+        .rdata (bank_rdata[2*q+h])
+      );
+    end
+  end
+
+  always_ff @(posedge clk_div2) begin
+    if (read_grant) begin
+      read_pair <= read_index[0];
+    end
+  end
+
+  assign read_data = read_pair ? {bank_rdata[3], bank_rdata[2]} : {bank_rdata[1], bank_rdata[0]};
+
+  // write pointer and free slots
+  assign used_next = used_words + 10'(grid_valid) - 10'(read_grant);
+
+  always_ff @(posedge clk_div2) begin
+    if (!rst_n) begin
+      write_index <= 9'd0;
+      used_words <= 10'd0;
+      grid_ready <= 1'b0;
+    end else begin
+      if (grid_valid) begin
+        write_index <= write_index + 9'd1;
+      end
+      used_words <= used_next;
+      grid_ready <= (used_next <= 10'd480);
+    end
+  end
+
+  assign empty = (used_words == 10'd0);
+
+  // symbol end table
+  always_ff @(posedge clk_div2) begin
+    if (grid_valid && grid_last) begin
+      symbol_last[symbol_tail] <= write_index;
+    end
+  end
+
+  always_ff @(posedge clk_div2) begin
+    if (!rst_n) begin
+      symbol_head <= 2'd0;
+      symbol_tail <= 2'd0;
+      symbol_count <= 3'd0;
+    end else begin
+      if (grid_valid && grid_last) begin
+        symbol_tail <= symbol_tail + 2'd1;
+      end
+      if (symbol_pop) begin
+        symbol_head <= symbol_head + 2'd1;
+      end
+      symbol_count <= symbol_count + 3'(grid_valid && grid_last) - 3'(symbol_pop);
+    end
+  end
+
+  assign symbol_valid = (symbol_count != 3'd0);
+  assign symbol_last_index = symbol_last[symbol_head];
+
+endmodule
