@@ -51,12 +51,12 @@ module gold_scrambler (
   // matrix of r(x) -> r(x)^power * x^shift mod p(x); row o holds the inputs of bit o
   function automatic logic [31 * 31 - 1:0] poly_matrix(input int power, input int shift, input logic [30:0] taps);
     logic [31 * 31 - 1:0] matrix;
-    logic [279:0] poly;
+    logic [255:0] poly;
     matrix = '0;
     for (int i = 0; i < 31; i++) begin
       poly = '0;
       poly[i * power + shift] = 1'b1;
-      for (int d = 279; d >= 31; d--) begin
+      for (int d = 255; d >= 31; d--) begin
         if (poly[d]) begin
           poly[d] = 1'b0;
           poly[d - 31 +: 31] = poly[d - 31 +: 31] ^ taps;
@@ -77,15 +77,30 @@ module gold_scrambler (
     return result;
   endfunction
 
-  // one square-and-multiply step: r^8 * x^digit
-  function automatic logic [30:0] jump_step(input logic [30:0] r, input logic [2:0] digit, input logic [30:0] taps);
-    logic [30:0] power8;
+  // matrices of one square-and-multiply step: r^8, then x^digit for digit 0..7
+  function automatic logic [8 * 31 * 31 - 1:0] shift_matrices(input logic [30:0] taps);
+    logic [8 * 31 * 31 - 1:0] matrices;
+    for (int d = 0; d < 8; d++) begin
+      matrices[31 * 31 * d +: 31 * 31] = poly_matrix(1, d, taps);
+    end
+    return matrices;
+  endfunction
+
+  localparam logic [31 * 31 - 1:0]     POWER8_1 = poly_matrix(8, 0, TAPS1);
+  localparam logic [31 * 31 - 1:0]     POWER8_2 = poly_matrix(8, 0, TAPS2);
+  localparam logic [8 * 31 * 31 - 1:0] SHIFT_1 = shift_matrices(TAPS1);
+  localparam logic [8 * 31 * 31 - 1:0] SHIFT_2 = shift_matrices(TAPS2);
+
+  function automatic logic [30:0] jump_step(input logic [30:0] r, input logic [2:0] digit,
+                                             input logic [31 * 31 - 1:0] power8,
+                                             input logic [8 * 31 * 31 - 1:0] shifts);
+    logic [30:0] squared;
     logic [30:0] result;
-    power8 = apply(poly_matrix(8, 0, taps), r);
-    result = power8;
+    squared = apply(power8, r);
+    result = squared;
     for (int d = 1; d < 8; d++) begin
       if (digit == 3'(d)) begin
-        result = apply(poly_matrix(1, d, taps), power8);
+        result = apply(shifts[31 * 31 * d +: 31 * 31], squared);
       end
     end
     return result;
@@ -188,8 +203,8 @@ module gold_scrambler (
         r2_reg <= 32'd1;
       end
       ENGINE_POWER: begin
-        r1_reg <= jump_step(r1_reg, jump_reg[20:18], TAPS1);
-        r2_reg <= {1'b0, jump_step(r2_reg[30:0], jump_reg[20:18], TAPS2)};
+        r1_reg <= jump_step(r1_reg, jump_reg[20:18], POWER8_1, SHIFT_1);
+        r2_reg <= {1'b0, jump_step(r2_reg[30:0], jump_reg[20:18], POWER8_2, SHIFT_2)};
         jump_reg <= jump_reg << 3;
         engine_count_reg <= (engine_count_reg == 3'd6) ? 3'd0 : engine_count_reg + 3'd1;
         acc2_reg <= 31'd0;
