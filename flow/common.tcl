@@ -8,7 +8,7 @@ source [file dirname [info script]]/settings_$level.tcl
 
 # Slow corner, every Vt flavour; timing at placement is judged there.
 proc read_libraries {} {
-    global platform level build
+    global platform level
     foreach vt {R L SL} {
         foreach group {AO INVBUF OA SEQ SIMPLE} stamp {211120.lib.gz 220122.lib.gz 211120.lib.gz 220123.lib 211120.lib.gz} {
             read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_$stamp
@@ -68,7 +68,7 @@ proc report_stage {name} {
     set total [dict create]
     foreach end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
         set clock [$end target_clk]
-        set clock_name [expr {$clock eq "NULL" ? "none" : [get_name $clock]}]
+        set clock_name [expr {$clock eq "NULL" ? "path_delay" : [get_name $clock]}]
         set slack [expr {[$end slack] * 1e12}]
         if {![dict exists $worst $clock_name] || $slack < [dict get $worst $clock_name]} {
             dict set worst $clock_name $slack

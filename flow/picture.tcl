@@ -16,7 +16,6 @@ set options {}
 foreach control {Nets/Power Nets/Ground} {
     lappend options -display_option [list $control false]
 }
-# about 2,000 pixels across the die
-set die [[ord::get_db_block] getDieArea]
-set resolution [expr {([$die xMax] - [$die xMin]) / 1000.0 / 2000}]
-save_image -resolution $resolution {*}$options $::env(IMAGE)
+# Cells are drawn only where a row is several pixels high, so the picture
+# keeps 0.1 um a pixel whatever the die.
+save_image -resolution 0.1 {*}$options $::env(IMAGE)
