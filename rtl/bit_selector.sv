@@ -96,7 +96,7 @@ module bit_selector (
     end
   end
 
-  // groups left to each set's last group, one cycle late
+  // groups left to each set's last group, plus the group issued last cycle
   logic [12:0]  group_index;
   logic         group_flowing;
   logic [25:0]  set_to_last;
@@ -379,9 +379,12 @@ module bit_selector (
   );
 
   // group sequencer
+  // Counters here move on the registered group_flowing rather than on grp_valid,
+  // which keeps the late grp_valid out of their carry chains; out_count is therefore
+  // the groups left plus the group issued last cycle.
   logic         out_live;
   logic         out_set;
-  logic [9:0]   out_groups;
+  logic [9:0]   out_count;
   logic         out_last;
   logic [2:0]   need;
   logic [2:0]   out_tail;
@@ -396,7 +399,6 @@ module bit_selector (
   logic         load_set;
   logic [11:0]  load_count;
   logic [9:0]   load_groups;
-  logic         load_single;
   logic [2:0]   load_tail;
   logic         load_ready;
   logic         load;
@@ -404,10 +406,11 @@ module bit_selector (
   assign load_set = out_live ? !out_set : out_set;
   assign load_count = set_count[12*load_set +: 12];
   assign load_groups = 10'((load_count + 12'd3) >> 2);
-  assign load_single = load_count <= 12'd4;
   assign load_tail = (load_count[1:0] == 2'b00) ? 3'd4 : {1'b0, load_count[1:0]};
   assign load_ready = setup_done[load_set] && !out_seen[load_set];
 
+  assign out_last = group_flowing ? (out_count == 10'd2) : (out_count == 10'd1);
+  assign need = out_last ? out_tail : 3'd4;
   assign grp_valid = out_live && grid_ready && ((row_ready | ~out_active) == 8'hff);
   assign load = load_ready && (!out_live || (grp_valid && out_last));
   assign row_consume = out_active & {8{grp_valid}};
@@ -416,9 +419,7 @@ module bit_selector (
     if (!rst_n) begin
       out_live <= 1'b0;
       out_set <= 1'b0;
-      out_groups <= '0;
-      out_last <= 1'b0;
-      need <= 3'd4;
+      out_count <= '0;
       out_tail <= 3'd4;
       out_active <= '0;
       out_first <= 1'b0;
@@ -431,31 +432,34 @@ module bit_selector (
       set_to_last <= '0;
     end else begin
       group_flowing <= grp_valid;
-      for (int s = 0; s < 2; s++) begin
-        set_to_last[13*s +: 13] <= set_last_group[13*s +: 13] - group_index;
-      end
-      if (grp_valid) begin
+      if (group_flowing) begin
         group_index <= group_index + 13'd1;
+      end
+      for (int s = 0; s < 2; s++) begin
+        set_to_last[13*s +: 13] <= set_last_group[13*s +: 13] - group_index - 13'(group_flowing);
       end
 
       if (load) begin
         out_live <= 1'b1;
         out_set <= load_set;
-        out_groups <= load_groups;
-        out_last <= load_single;
-        need <= load_single ? load_count[2:0] : 3'd4;
+        out_count <= grp_valid ? (load_groups + 10'd1) : load_groups;
         out_tail <= load_tail;
         out_active <= set_active[8*load_set +: 8];
-        out_first <= 1'b1;
         out_qm <= set_qm[2*load_set +: 2];
         out_scale <= set_scale[8*load_set +: 8];
-      end else if (grp_valid && out_last) begin
-        out_live <= 1'b0;
-        out_set <= !out_set;
+      end else begin
+        if (grp_valid && out_last) begin
+          out_live <= 1'b0;
+          out_set <= !out_set;
+        end
+        if (group_flowing) begin
+          out_count <= out_count - 10'd1;
+        end
+      end
+
+      if (load) begin
+        out_first <= 1'b1;
       end else if (grp_valid) begin
-        out_groups <= out_groups - 10'd1;
-        out_last <= out_groups == 10'd2;
-        need <= (out_groups == 10'd2) ? out_tail : 3'd4;
         out_first <= 1'b0;
       end
 

@@ -131,11 +131,16 @@ module prefetch_row #(
   logic [5:0]  cand_size;
   logic        cand_last;
   logic        cand_jump;
+  logic [11:0] cand_reach;
+  logic [4:0]  cand_jump_start;
 
-  // groups from the just-in-time word to its block's last group
+  // groups from the just-in-time word to its block's last group, registered while
+  // the candidate waits
   logic [1:0]  count_phase;
   logic [4:0]  size_less;
   logic [3:0]  word_groups;
+  logic [4:0]  cand_groups;
+  logic [4:0]  cand_lead_groups;
   logic [12:0] to_last;
   logic        urgent_due;
 
@@ -148,15 +153,11 @@ module prefetch_row #(
   // are flowing and every other row has been granted its last word of the block:
   // request register, grant register, SRAM and slot register take four cycles, and
   // no other row can then hold up the remaining groups. If its own group is next it
-  // goes at once, because then the groups wait for it. set_to_last lags the group
-  // count by one cycle, so a group issued last cycle (group_flowing) still counts in it.
-  logic [4:0] due_now;
-  logic [4:0] due_lead;
-
-  assign due_now = 5'(word_groups) + 5'(group_flowing);
-  assign due_lead = 5'(word_groups) + 5'(JUST_IN_TIME_LEAD + 1);
-  assign urgent_due = (to_last <= 13'(due_now))
-                      || (set_others_done[cand_set] && group_flowing && (to_last <= 13'(due_lead)));
+  // goes at once, because then the groups wait for it. set_to_last still counts the
+  // group issued last cycle (group_flowing).
+  assign urgent_due = !walk_stale
+                      && ((to_last <= 13'(cand_groups + 5'(group_flowing)))
+                          || (set_others_done[cand_set] && group_flowing && (to_last <= 13'(cand_lead_groups))));
 
   // commit into the request register and a slot
   logic                  commit;
@@ -167,9 +168,9 @@ module prefetch_row #(
   logic                  req_last;
 
   assign cand_urgent = cand_last && set_just_in_time[cand_set];
-  assign commit = cand_valid && (!req_valid || grant) && (used != (POINTER_BITS+1)'(SLOTS))
+  assign commit = cand_valid && !req_valid && (used != (POINTER_BITS+1)'(SLOTS))
                   && set_full[cand_set] && (!cand_urgent || urgent_due);
-  assign compute = walk_valid && !walk_stale && (!cand_valid || commit);
+  assign compute = walk_valid && !walk_stale && !cand_valid;
   assign take_pending = pending_valid && (!walk_valid || (walk_stale && cand_last));
 
   assign done_valid = grant && req_last;
@@ -193,12 +194,16 @@ module prefetch_row #(
       cand_size <= '0;
       cand_last <= 1'b0;
       cand_jump <= 1'b0;
+      cand_reach <= '0;
+      cand_jump_start <= '0;
       req_valid <= 1'b0;
       req_sram <= '0;
       req_addr <= '0;
       req_shift <= '0;
       req_urgent <= 1'b0;
       req_last <= 1'b0;
+      cand_groups <= '0;
+      cand_lead_groups <= '0;
     end else begin
       // pending start
       if (start_valid) begin
@@ -227,7 +232,7 @@ module prefetch_row #(
           walk_before <= jump_before;
           walk_last_word <= jump_run[9:0];
           walk_last_end <= jump_run[15:10];
-          walk_reach <= walk_reach - 12'(walk_last_end) + 12'(jump_position[4:0]);
+          walk_reach <= cand_reach + 12'(cand_jump_start);
         end else begin
           walk_position <= {walk_position[14:5] + 10'd1, 5'd0};
           walk_reach <= walk_reach - 12'd32;
@@ -244,9 +249,14 @@ module prefetch_row #(
         cand_size <= segment_size;
         cand_last <= ends_block;
         cand_jump <= hits_jump;
+        cand_reach <= walk_reach - 12'(walk_last_end);
+        cand_jump_start <= jump_position[4:0];
       end else if (commit) begin
         cand_valid <= 1'b0;
       end
+
+      cand_groups <= 5'(word_groups);
+      cand_lead_groups <= 5'(word_groups) + 5'(JUST_IN_TIME_LEAD + 1);
 
       // request register
       if (commit) begin
@@ -266,6 +276,7 @@ module prefetch_row #(
   logic [31:0]             slot_word [SLOTS];
   logic [5:0]              slot_size [SLOTS];
   logic [SLOTS-1:0]        slot_last;
+  logic [SLOTS-1:0]        slot_whole;
   logic [SLOTS-1:0]        slot_loaded;
   logic [POINTER_BITS-1:0] reserve_pointer;
   logic [POINTER_BITS-1:0] arrive_pointer;
@@ -331,13 +342,33 @@ module prefetch_row #(
                      : head_last ? {sum_fill[5:2] + 4'(sum_fill[1:0] != 2'b00), 2'b00}
                      : sum_fill;
   assign group_bits = merged[3:0];
-  assign ready = (queue_fill[5:2] != '0)
-                 || (head_loaded && (head_last || (head_size[5:2] != '0)
-                     || ((3'(queue_fill[1:0]) + 3'(head_size[1:0])) >= 3'd4)));
+
+  // Readiness is registered: four bits next cycle, from the queue or with the next
+  // head word, worked out both for a group taken this cycle and for none.
+  logic [SLOTS-1:0]        next_loaded;
+  logic [POINTER_BITS-1:0] next_head;
+  logic                    next_head_fits;
+  logic                    ready_hold;
+  logic                    ready_take;
+
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      next_loaded[k] = (arrive && (arrive_pointer == POINTER_BITS'(k)))
+                       || (slot_loaded[k] && !(absorb && (head_pointer == POINTER_BITS'(k))));
+    end
+  end
+
+  assign next_head = absorb ? next_pointer(head_pointer) : head_pointer;
+  assign next_head_fits = next_loaded[next_head]
+                          && (slot_whole[next_head]
+                              || ((3'(merged_fill[1:0]) + 3'(slot_size[next_head][1:0])) >= 3'd4));
+  assign ready_hold = (merged_fill[5:2] != '0) || next_head_fits;
+  assign ready_take = (merged_fill[5:3] != '0) || next_head_fits;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_last <= '0;
+      slot_whole <= '0;
       slot_loaded <= '0;
       reserve_pointer <= '0;
       arrive_pointer <= '0;
@@ -345,6 +376,7 @@ module prefetch_row #(
       used <= '0;
       queue <= '0;
       queue_fill <= '0;
+      ready <= 1'b0;
       for (int k = 0; k < SLOTS; k++) begin
         slot_word[k] <= '0;
         slot_size[k] <= '0;
@@ -353,6 +385,7 @@ module prefetch_row #(
       if (commit) begin
         slot_size[reserve_pointer] <= cand_size;
         slot_last[reserve_pointer] <= cand_last;
+        slot_whole[reserve_pointer] <= cand_last || (cand_size[5:2] != '0);
         reserve_pointer <= next_pointer(reserve_pointer);
       end
 
@@ -382,9 +415,11 @@ module prefetch_row #(
       if (consume) begin
         queue <= {4'b0000, merged[QUEUE_BITS-1:4]};
         queue_fill <= merged_fill - 6'd4;
+        ready <= ready_take;
       end else begin
         queue <= merged;
         queue_fill <= merged_fill;
+        ready <= ready_hold;
       end
     end
   end

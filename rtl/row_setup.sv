@@ -1,9 +1,7 @@
 // Per-block set-up of the bit selector, one block at a time in set order. When a
 // header arrives it finds q0, N' and R mod N' (a shift-subtract divider, seven
 // steps since R < 4096 and N' >= 32), then steps the start rank of row i from q0 by
-// R mod N' and hands each active row its start as a buffer position. The header
-// itself stays valid in the writer's register until the set is released, so its
-// fields are read from there rather than copied.
+// R mod N' and hands each active row its start as a buffer position.
 module row_setup (
   input  logic         clk,
   input  logic         rst_n,
@@ -39,6 +37,7 @@ module row_setup (
     DIVIDE,
     STEP,
     ROWS,
+    START,
     FINISH
   } state_t;
 
@@ -47,32 +46,23 @@ module row_setup (
   logic [1:0]   wanted;
   logic         next_set;
   logic         current_set;
-  logic         work_set;
   logic [70:0]  header;
   logic [12:0]  next_group;
   logic         blk_set;
 
-  assign work_set = (state == IDLE) ? next_set : current_set;
-  assign header = work_set ? set_header1[70:0] : set_header0[70:0];
+  assign header = next_set ? set_header1[70:0] : set_header0[70:0];
 
-  // header fields
+  // header fields of the block in set-up
   logic [11:0]  count;
   logic [1:0]   qm_code;
   logic [14:0]  ncb;
   logic [14:0]  k0;
   logic [14:0]  filler_start;
   logic [14:0]  filler_length;
-  logic [9:0]   groups;
+  logic [9:0]   span;
 
-  assign count = header[11:0];
-  assign qm_code = header[13:12];
-  assign ncb = header[28:14];
-  assign k0 = header[43:29];
-  assign filler_start = {1'b0, header[57:44]};
-  assign filler_length = {2'b00, header[70:58]};
-  assign groups = 10'((count + 12'd3) >> 2);
-
-  // descriptor fields straight from the header register
+  // The descriptor fields stay valid in the writer's header register until the set
+  // is released, so they are read from there.
   assign blk_c_init = blk_set ? set_header1[101:71] : set_header0[101:71];
   assign blk_offset = {blk_set ? set_header1[119:102] : set_header0[119:102], 1'b0};
   assign blk_qm = blk_set ? set_header1[13:12] : set_header0[13:12];
@@ -87,6 +77,10 @@ module row_setup (
   logic [15:0]  step;
   logic [14:0]  rank;
   logic [2:0]   row;
+  logic         start_before;
+  logic [14:0]  start_position;
+  logic [14:0]  next_sum;
+  logic [15:0]  next_wrapped;
   logic         filler_at_end;
   logic         has_filler;
 
@@ -119,6 +113,13 @@ module row_setup (
       next_set <= 1'b0;
       current_set <= 1'b0;
       next_group <= '0;
+      count <= '0;
+      qm_code <= '0;
+      ncb <= '0;
+      k0 <= '0;
+      filler_start <= '0;
+      filler_length <= '0;
+      span <= '0;
       filler_end <= '0;
       nprime <= '0;
       origin <= '0;
@@ -128,6 +129,10 @@ module row_setup (
       step <= '0;
       rank <= '0;
       row <= '0;
+      start_before <= 1'b0;
+      start_position <= '0;
+      next_sum <= '0;
+      next_wrapped <= '0;
       start_valid <= '0;
       start_data <= '0;
       setup_done <= '0;
@@ -156,8 +161,12 @@ module row_setup (
         IDLE: begin
           if (wanted[next_set]) begin
             current_set <= next_set;
-            set_last_group[13*next_set +: 13] <= next_group + 13'(groups) - 13'd1;
-            next_group <= next_group + 13'(groups);
+            count <= header[11:0];
+            qm_code <= header[13:12];
+            ncb <= header[28:14];
+            k0 <= header[43:29];
+            filler_start <= {1'b0, header[57:44]};
+            filler_length <= {2'b00, header[70:58]};
             blk_valid <= 1'b1;
             blk_set <= next_set;
             state <= PREPARE;
@@ -168,6 +177,7 @@ module row_setup (
           filler_end <= filler_start + filler_length;
           nprime <= ncb - filler_length;
           residue <= count;
+          span <= 10'((count - 12'd1) >> 2);
           state <= ORIGIN;
         end
 
@@ -185,6 +195,8 @@ module row_setup (
           set_walk[50*current_set + 17] <= has_filler && (filler_start == '0);
           set_walk[50*current_set + 18 +: 16] <= run_end(filler_start);
           set_walk[50*current_set + 34 +: 16] <= run_end(ncb);
+          set_last_group[13*current_set +: 13] <= next_group + 13'(span);
+          next_group <= next_group + 13'(span) + 13'd1;
           divisor <= {nprime, 6'd0};
           divide_left <= 3'd6;
           state <= DIVIDE;
@@ -209,17 +221,22 @@ module row_setup (
           state <= ROWS;
         end
 
-        // one row a cycle, rank stepping by R mod N'
+        // one row every two cycles, rank stepping by R mod N'
         ROWS: begin
+          start_before <= has_filler && rank_below;
+          start_position <= rank_below ? rank : (rank + filler_length);
+          next_sum <= rank_sum;
+          next_wrapped <= rank_wrapped;
+          state <= START;
+        end
+
+        START: begin
           if (start_ready[row]) begin
             start_valid[row] <= 1'b1;
-            start_data <= {current_set, has_filler && rank_below,
-                           rank_below ? rank : (rank + filler_length)};
-            rank <= rank_wrapped[15] ? rank_sum : rank_wrapped[14:0];
+            start_data <= {current_set, start_before, start_position};
+            rank <= next_wrapped[15] ? next_sum : next_wrapped[14:0];
             row <= row + 3'd1;
-            if (row == {qm_code, 1'b1}) begin
-              state <= FINISH;
-            end
+            state <= (row == {qm_code, 1'b1}) ? FINISH : ROWS;
           end
         end
 
