@@ -172,6 +172,12 @@ set_false_path -hold -from [get_clocks {clk_core clk_div2}] -to $status_sync
 # pins of their reset synchronizer; bounded by the clk_fh period
 set_max_delay 2560 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk_fh]
 set_false_path -hold -from [get_ports rst_n] -to [get_clocks clk_fh]
+# rst_n also reaches the divided sides' synchronizers of the clk_fh FIFO
+# reset, through that reset's synchronizer; bounded as the FIFO crossings
+set_max_delay 2560 -ignore_clock_latency -from [get_ports rst_n] -to $ingress_read_sync
+set_false_path -hold -from [get_ports rst_n] -to $ingress_read_sync
+set_max_delay 1808.449 -ignore_clock_latency -from [get_ports rst_n] -to $egress_write_sync
+set_false_path -hold -from [get_ports rst_n] -to $egress_write_sync
 # fh_rst_n clears the core logic reset the same way, through its clk_core
 # synchronizer; bounded by its own clk_fh period, as its port budget is half of it
 set_max_delay 2560 -ignore_clock_latency -from [get_ports fh_rst_n] -to [get_clocks clk_core]

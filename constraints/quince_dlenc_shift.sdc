@@ -149,6 +149,11 @@ set_false_path -hold -from [get_clocks {clk_core clk_core_gated}] -to $status_sy
 # the shift period, as its port budget is half of it
 set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk_fh]
 set_false_path -hold -from [get_ports rst_n] -to [get_clocks clk_fh]
+# rst_n also reaches the divided sides' synchronizers of the clk_fh FIFO
+# reset, through that reset's synchronizer or its bypass; bounded by the
+# shift period
+set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_n] -to [concat $ingress_read_sync $egress_write_sync]
+set_false_path -hold -from [get_ports rst_n] -to [concat $ingress_read_sync $egress_write_sync]
 # fh_rst_n clears the core logic reset the same way, through its clk_core
 # synchronizer; bounded by the shift period
 set_max_delay 5000 -ignore_clock_latency -from [get_ports fh_rst_n] -to [get_clocks clk_core]
