@@ -141,7 +141,9 @@ module gold_scrambler (
   logic [30:0] next_x1_reg;
   logic [30:0] next_x2_reg;
   logic        take_next;
+  logic        engine_done;
   logic        deliver;
+  logic        engine_free;
   // only the bits a Horner step needs are used
   /* verilator lint_off UNUSEDSIGNAL */
   logic [62:0] c_init_seq;
@@ -149,8 +151,13 @@ module gold_scrambler (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [30:0] acc2_next;
 
+  // The engine's result moves to the next-state register only while that is
+  // empty, so the wide load does not wait for the late grp_valid. A block that
+  // starts while its state is still in the engine takes it from there.
   assign take_next = grp_valid & grp_block_first;
-  assign deliver = (engine_state_reg == ENGINE_DONE) & (!next_valid_reg | take_next);
+  assign engine_done = (engine_state_reg == ENGINE_DONE);
+  assign deliver = engine_done & !next_valid_reg;
+  assign engine_free = deliver | (engine_done & take_next);
 
   // Horner step on x2: acc = M^8 acc + sum of r2 coefficient j times the state j steps on
   always_comb begin
@@ -185,7 +192,7 @@ module gold_scrambler (
           end
         end
         default: begin
-          if (deliver) begin
+          if (engine_free) begin
             engine_state_reg <= ENGINE_IDLE;
           end
         end
@@ -226,10 +233,10 @@ module gold_scrambler (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_valid_reg <= 1'b0;
-    end else if (deliver) begin
-      next_valid_reg <= 1'b1;
     end else if (take_next) begin
       next_valid_reg <= 1'b0;
+    end else if (deliver) begin
+      next_valid_reg <= 1'b1;
     end
   end
 
@@ -253,9 +260,18 @@ module gold_scrambler (
   logic [30:0] advanced_x1;
   logic [30:0] advanced_x2;
 
+  // grp_valid arrives late from the selector, so it only gates the registers
   always_comb begin
-    current_x1 = take_next ? next_x1_reg : active_x1_reg;
-    current_x2 = take_next ? next_x2_reg : active_x2_reg;
+    if (!grp_block_first) begin
+      current_x1 = active_x1_reg;
+      current_x2 = active_x2_reg;
+    end else if (next_valid_reg) begin
+      current_x1 = next_x1_reg;
+      current_x2 = next_x2_reg;
+    end else begin
+      current_x1 = r1_reg;
+      current_x2 = acc2_reg;
+    end
     seq1 = extend(current_x1, TAPS1);
     seq2 = extend(current_x2, TAPS2);
     gold = seq1[31:0] ^ seq2[31:0];

@@ -68,6 +68,7 @@ module gold_scrambler_tb;
     int          re_count;
     logic [7:0]  scale;
     int          gap;
+    bit          early_next;
   } block_t;
 
   block_t plan [BLOCKS];
@@ -102,6 +103,15 @@ module gold_scrambler_tb;
       endcase
       plan[b].scale = 8'($urandom);
       plan[b].gap = (b % 3 == 0) ? 0 : ($urandom % 5);
+      // the next descriptor comes while this block still waits, and this
+      // block is a single group, so the next block finds its state in the engine
+      plan[b].early_next = (b % 4 == 2) && (b + 1 < BLOCKS);
+      if (plan[b].early_next) begin
+        plan[b].re_count = 1 + ($urandom % 4);
+      end
+      if (b > 0 && plan[b - 1].early_next) begin
+        plan[b].gap = 0;
+      end
     end
   end
 
@@ -121,6 +131,13 @@ module gold_scrambler_tb;
         if (latency_now + 1 > latency_max) latency_max <= latency_now + 1;
       end
     end
+  end
+
+  // blocks whose state came straight from the engine
+  int bypassed = 0;
+
+  always @(posedge clk) begin
+    if (grp_valid && grp_block_first && !u_dut.next_valid_reg) bypassed++;
   end
 
   // output checker: one cycle latency
@@ -186,6 +203,14 @@ module gold_scrambler_tb;
         grp_valid = 1'b0;
         blk_valid = 1'b0;
       end
+      if (plan[b].early_next) begin
+        send_descriptor(b + 1);
+        while (cycle - desc_time[b + 1] < LEAD) begin
+          @(posedge clk);
+          #100;
+          blk_valid = 1'b0;
+        end
+      end
       fill_x2(plan[b].c_init, NC + plan[b].offset + plan[b].re_count * 8 + 40);
       qm_bits = 2 * (plan[b].qm + 1);
       j0 = 0;
@@ -220,7 +245,7 @@ module gold_scrambler_tb;
         e.symbol_last = grp_symbol_last;
         expected.push_back(e);
         blk_valid = 1'b0;
-        if (j0 == 0 && b + 1 < BLOCKS) begin
+        if (j0 == 0 && b + 1 < BLOCKS && !plan[b].early_next) begin
           send_descriptor(b + 1);
         end
         j0 += count;
@@ -239,7 +264,8 @@ module gold_scrambler_tb;
     repeat (4) @(posedge clk);
     check(expected.size() == 0, "every group came out");
     check(!busy, "idle at the end");
-    $display("gold_scrambler_tb: %0d groups, jump latency %0d cycles, %0d checks, %0d errors", groups_checked, latency_max, checks, errors);
+    check(bypassed > 0, "a block took its state from the engine");
+    $display("gold_scrambler_tb: %0d groups, jump latency %0d cycles, %0d engine bypasses, %0d checks, %0d errors", groups_checked, latency_max, bypassed, checks, errors);
     if (errors != 0) begin
       $fatal(1, "gold_scrambler_tb FAILED");
     end
