@@ -40,6 +40,8 @@ module async_fifo #(
   endfunction
 
   logic [WIDTH-1:0] entries [DEPTH];
+  logic [DEPTH-1:0] wr_slot;
+  logic [DEPTH-1:0] rd_slot;
 
   logic             wr_in_reset;
   logic             rd_rst_seen;
@@ -98,19 +100,25 @@ module async_fifo #(
   assign wr_bin_next = wr_bin + 1'b1;
   assign wr_level = wr_bin - to_binary(rd_gray_seen);
 
+  // The one-hot slot copies of both pointers keep every entry enable and read select one gate
+  // away from a register, because each of them fans out to the full entry width.
   always_ff @(posedge wr_clk) begin
     if (wr_in_reset) begin
       wr_bin <= '0;
       wr_gray <= '0;
+      wr_slot <= DEPTH'(1);
     end else if (wr_fire) begin
       wr_bin <= wr_bin_next;
       wr_gray <= to_gray(wr_bin_next);
+      wr_slot <= {wr_slot[DEPTH-2:0], wr_slot[DEPTH-1]};
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_fire) begin
-      entries[wr_bin[ADDR-1:0]] <= wr_data;
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    always_ff @(posedge wr_clk) begin
+      if (wr_fire && wr_slot[k]) begin
+        entries[k] <= wr_data;
+      end
     end
   end
 
@@ -139,15 +147,23 @@ module async_fifo #(
   assign rd_valid = rd_active && rd_rst_n && wr_rst_seen && (rd_gray != wr_gray_seen);
   assign rd_fire = rd_valid && rd_ready;
   assign rd_bin_next = rd_bin + 1'b1;
-  assign rd_data = entries[rd_bin[ADDR-1:0]];
+
+  always_comb begin
+    rd_data = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      rd_data = rd_data | (entries[k] & {WIDTH{rd_slot[k]}});
+    end
+  end
 
   always_ff @(posedge rd_clk) begin
     if (!rd_active) begin
       rd_bin <= '0;
       rd_gray <= '0;
+      rd_slot <= DEPTH'(1);
     end else if (rd_fire) begin
       rd_bin <= rd_bin_next;
       rd_gray <= to_gray(rd_bin_next);
+      rd_slot <= {rd_slot[DEPTH-2:0], rd_slot[DEPTH-1]};
     end
   end
 

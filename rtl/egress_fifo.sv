@@ -5,8 +5,9 @@ module egress_fifo (
   input  logic         wr_valid,
   input  logic [511:0] wr_data,
   input  logic         wr_last,
-  output logic         wr_active,
+  output logic         wr_ready,
   output logic [2:0]   wr_level,
+  output logic         wr_empty,
 
   input  logic         clk_fh,
   input  logic         rd_rst_n,
@@ -16,7 +17,6 @@ module egress_fifo (
   input  logic         egr_ready
 );
 
-  // The reader pushes only into space it has counted, so the FIFO's own ready is not needed.
   /* verilator lint_off PINCONNECTEMPTY */
   async_fifo #(
     .WIDTH (513),
@@ -25,9 +25,9 @@ module egress_fifo (
     .wr_clk    (clk_div2),
     .wr_rst_n  (wr_rst_n),
     .wr_valid  (wr_valid),
-    .wr_ready  (),
+    .wr_ready  (wr_ready),
     .wr_data   ({wr_last, wr_data}),
-    .wr_active (wr_active),
+    .wr_active (),
     .wr_level  (wr_level),
     .rd_clk    (clk_fh),
     .rd_rst_n  (rd_rst_n),
@@ -36,5 +36,7 @@ module egress_fifo (
     .rd_data   ({egr_last, egr_data})
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  assign wr_empty = (wr_level == 3'd0);
 
 endmodule

@@ -1,9 +1,12 @@
 // Egress reader of one port: drains each symbol from the grid ring into the egress FIFO.
 // Every section start queues a countdown of egress_offset div2 cycles, taken at that start; when
-// the oldest one expires the reader reads the symbol's words in order, one 8-RE word a cycle,
-// pausing while its read index equals the ring's write index (the word is not written yet), and
-// stops at the symbol's last word. Two words make one 512-bit egress word; a symbol with an odd
-// word count ends with a zero upper half. At most four sections are outstanding at once.
+// the oldest one expires the reader reads the symbol's words in order, pausing while its read
+// index equals the ring's write index (the word is not written yet), and stops at the symbol's
+// last word. It reads one 8-RE word a cycle beside the link writer, or two when the link is idle,
+// and two words make one 512-bit egress word; a symbol with an odd word count ends with a zero
+// upper half. Finished words wait in a staging register that pushes as soon as the egress FIFO
+// has room, which keeps the SRAM read latency out of the FIFO's pointer round trip. At most four
+// sections are outstanding at once.
 module egress_reader (
   input  logic         clk_div2,
   input  logic         rst_n,
@@ -17,11 +20,15 @@ module egress_reader (
   input  logic [8:0]   symbol_last_index,
   output logic         symbol_pop,
   output logic         read_request,
+  output logic         read_double,
   output logic [8:0]   read_index,
+  output logic [8:0]   read_index_next,
   input  logic         read_grant,
+  input  logic         read_double_grant,
   input  logic [255:0] read_data,
+  input  logic [255:0] read_data_next,
 
-  input  logic         fifo_active,
+  input  logic         fifo_ready,
   input  logic [2:0]   fifo_level,
   output logic         fifo_valid,
   output logic [511:0] fifo_data,
@@ -36,23 +43,33 @@ module egress_reader (
   logic         toggle_seen;
   logic         section_start;
   logic [11:0]  countdown [SECTIONS];
+  logic [SECTIONS-1:0] expired;
   logic [1:0]   start_head;
   logic [1:0]   start_tail;
   logic [2:0]   start_count;
-  logic         due;
   logic         begin_symbol;
   logic [2:0]   outstanding;
   logic [2:0]   outstanding_next;
 
   logic         reading;
+  logic         active;
   logic         half;
   logic         at_last;
+  logic         next_at_last;
+  logic         next_written;
   logic         completes_word;
   logic         space_ok;
+  logic         push;
+  logic         staged_next;
+  logic         staged_valid;
+  logic [511:0] staged_data;
+  logic         staged_last;
+  logic [511:0] word_data;
   logic         symbol_done;
 
   logic         read_valid_q;
   logic         read_complete_q;
+  logic         read_double_q;
   logic         read_last_q;
   logic         read_half_q;
   logic [255:0] lower_half;
@@ -69,20 +86,29 @@ module egress_reader (
   end
 
   // start countdowns
+  // expired is registered beside each countdown, so the start decision is one mux bit deep and
+  // the first read goes out egress_offset cycles after the start (one at the least).
   for (genvar i = 0; i < SECTIONS; i++) begin : g_start
-    always_ff @(posedge clk_div2) begin
+    logic [11:0] count_next;
+
+    always_comb begin
       if (section_start && (start_tail == 2'(i))) begin
-        countdown[i] <= egress_offset;
+        count_next = egress_offset;
       end else if (countdown[i] != 12'd0) begin
-        countdown[i] <= countdown[i] - 12'd1;
+        count_next = countdown[i] - 12'd1;
+      end else begin
+        count_next = 12'd0;
       end
+    end
+
+    always_ff @(posedge clk_div2) begin
+      countdown[i] <= count_next;
+      expired[i] <= (count_next <= 12'd1);
     end
   end
 
-  // The symbol is opened one cycle before its first read, so expiry is taken at 2 and the
-  // first read lands exactly egress_offset cycles after the start (two at the least).
-  assign due = (start_count != 3'd0) && (countdown[start_head] <= 12'd2);
-  assign begin_symbol = !reading && due;
+  assign begin_symbol = !reading && (start_count != 3'd0) && expired[start_head];
+  assign active = reading || begin_symbol;
 
   always_ff @(posedge clk_div2) begin
     if (!rst_n) begin
@@ -115,10 +141,17 @@ module egress_reader (
 
   // ring reads
   assign at_last = symbol_valid && (symbol_last_index == read_index);
+  assign next_at_last = symbol_valid && (symbol_last_index == read_index_next);
+  assign next_written = (read_index_next != write_index);
   assign completes_word = half || at_last;
-  assign space_ok = fifo_active && ((fifo_level + 3'(read_complete_q)) < 3'd4);
-  assign read_request = reading && (read_index != write_index) && (!completes_word || space_ok);
-  assign symbol_done = read_grant && at_last;
+  // A finished word lands in the staging register two cycles after its read, so the register must
+  // be empty next cycle, or sure to push then because the FIFO has room for everything before it.
+  assign push = staged_valid && fifo_ready;
+  assign staged_next = (staged_valid && !push) || read_complete_q;
+  assign space_ok = !staged_next || ((fifo_level + 3'(push)) < 3'd4);
+  assign read_double = !half && !at_last && next_written && space_ok;
+  assign read_request = active && (read_index != write_index) && (!completes_word || space_ok);
+  assign symbol_done = read_double_grant ? next_at_last : (read_grant && at_last);
   assign symbol_pop = symbol_done;
 
   always_ff @(posedge clk_div2) begin
@@ -126,18 +159,24 @@ module egress_reader (
       reading <= 1'b0;
       half <= 1'b0;
       read_index <= 9'd0;
+      read_index_next <= 9'd1;
     end else begin
-      if (begin_symbol) begin
+      if (symbol_done) begin
+        reading <= 1'b0;
+      end else if (begin_symbol) begin
         reading <= 1'b1;
+      end
+      if (symbol_done || read_double_grant) begin
         half <= 1'b0;
       end else if (read_grant) begin
         half <= !half;
-        if (at_last) begin
-          reading <= 1'b0;
-        end
       end
-      if (read_grant) begin
-        read_index <= read_index + 9'd1;
+      if (read_double_grant) begin
+        read_index <= read_index + 9'd2;
+        read_index_next <= read_index_next + 9'd2;
+      end else if (read_grant) begin
+        read_index <= read_index_next;
+        read_index_next <= read_index_next + 9'd1;
       end
     end
   end
@@ -146,15 +185,17 @@ module egress_reader (
     if (!rst_n) begin
       read_valid_q <= 1'b0;
       read_complete_q <= 1'b0;
+      read_double_q <= 1'b0;
       read_last_q <= 1'b0;
       read_half_q <= 1'b0;
       underrun_pause <= 1'b0;
     end else begin
       read_valid_q <= read_grant;
-      read_complete_q <= read_grant && completes_word;
-      read_last_q <= at_last;
+      read_complete_q <= read_grant && (completes_word || read_double_grant);
+      read_double_q <= read_double_grant;
+      read_last_q <= symbol_done;
       read_half_q <= half;
-      underrun_pause <= reading && (read_index == write_index);
+      underrun_pause <= active && (read_index == write_index);
     end
   end
 
@@ -165,10 +206,38 @@ module egress_reader (
     end
   end
 
-  assign fifo_valid = read_complete_q;
-  assign fifo_data = read_half_q ? {read_data, lower_half} : {256'd0, read_data};
-  assign fifo_last = read_last_q;
+  always_comb begin
+    if (read_double_q) begin
+      word_data = {read_data_next, read_data};
+    end else if (read_half_q) begin
+      word_data = {read_data, lower_half};
+    end else begin
+      word_data = {256'd0, read_data};
+    end
+  end
 
-  assign idle = (outstanding == 3'd0) && !read_valid_q && !section_start;
+  // staging register
+  always_ff @(posedge clk_div2) begin
+    if (!rst_n) begin
+      staged_valid <= 1'b0;
+    end else if (read_complete_q) begin
+      staged_valid <= 1'b1;
+    end else if (push) begin
+      staged_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_div2) begin
+    if (read_complete_q) begin
+      staged_data <= word_data;
+      staged_last <= read_last_q;
+    end
+  end
+
+  assign fifo_valid = staged_valid;
+  assign fifo_data = staged_data;
+  assign fifo_last = staged_last;
+
+  assign idle = (outstanding == 3'd0) && !read_valid_q && !staged_valid && !section_start;
 
 endmodule

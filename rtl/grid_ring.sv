@@ -1,8 +1,9 @@
 // Grid ring of one port: 512 link words of 8 REs in four sram_256x128 banks.
 // Link word w goes to the bank pair w%2 at address w/2 (REs 0-3 in the even bank, 4-7 in the odd
 // one), so consecutive words alternate pairs and the egress reader uses the pair the link does
-// not write. The link writer always wins, and grid_ready drops while fewer than 32 words (256 RE
-// slots) are free. A small table keeps the last word index of each written symbol for the reader.
+// not write; in a cycle without a link write it may read both pairs. The link writer always wins,
+// and grid_ready drops while fewer than 32 words (256 RE slots) are free. A small table keeps the
+// last word index of each written symbol for the reader.
 module grid_ring (
   input  logic         clk_div2,
   input  logic         rst_n,
@@ -17,9 +18,13 @@ module grid_ring (
   output logic [8:0]   symbol_last_index,
   input  logic         symbol_pop,
   input  logic         read_request,
+  input  logic         read_double,
   input  logic [8:0]   read_index,
+  input  logic [7:0]   read_next_address,
   output logic         read_grant,
+  output logic         read_double_grant,
   output logic [255:0] read_data,
+  output logic [255:0] read_data_next,
   output logic         empty
 );
 
@@ -39,17 +44,21 @@ module grid_ring (
 
   // writer priority
   assign read_grant = read_request && !(grid_valid && (write_index[0] == read_index[0]));
+  assign read_double_grant = read_request && read_double && !grid_valid;
 
   for (genvar q = 0; q < 2; q++) begin : g_pair
+    logic [7:0] read_address;
+
     assign pair_write[q] = grid_valid && (write_index[0] == 1'(q));
-    assign pair_read[q] = read_grant && (read_index[0] == 1'(q));
+    assign pair_read[q] = (read_index[0] == 1'(q)) ? read_grant : read_double_grant;
+    assign read_address = (read_index[0] == 1'(q)) ? read_index[8:1] : read_next_address;
 
     for (genvar h = 0; h < 2; h++) begin : g_half
       sram_256x128 u_bank (
         .clk   (clk_div2),
         .ce    (pair_write[q] || pair_read[q]),
         .we    (pair_write[q]),
-        .addr  (pair_write[q] ? write_index[8:1] : read_index[8:1]),
+        .addr  (pair_write[q] ? write_index[8:1] : read_address),
         .wdata (grid_data[128*h+127:128*h]),
         .rdata (bank_rdata[2*q+h])
       );
@@ -63,9 +72,10 @@ module grid_ring (
   end
 
   assign read_data = read_pair ? {bank_rdata[3], bank_rdata[2]} : {bank_rdata[1], bank_rdata[0]};
+  assign read_data_next = read_pair ? {bank_rdata[1], bank_rdata[0]} : {bank_rdata[3], bank_rdata[2]};
 
   // write pointer and free slots
-  assign used_next = used_words + 10'(grid_valid) - 10'(read_grant);
+  assign used_next = used_words + 10'(grid_valid) - 10'(read_grant) - 10'(read_double_grant);
 
   always_ff @(posedge clk_div2) begin
     if (!rst_n) begin

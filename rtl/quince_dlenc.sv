@@ -96,13 +96,17 @@ module quince_dlenc (
   logic [8:0]   symbol_last_index [4];
   logic [3:0]   symbol_pop;
   logic [3:0]   read_request;
+  logic [3:0]   read_double;
   logic [8:0]   read_index [4];
+  logic [8:0]   read_index_next [4];
   logic [3:0]   read_grant;
+  logic [3:0]   read_double_grant;
   logic [255:0] read_data [4];
+  logic [255:0] read_data_next [4];
   logic [3:0]   push_valid;
   logic [511:0] push_data [4];
   logic [3:0]   push_last;
-  logic [3:0]   push_active;
+  logic [3:0]   push_ready;
   logic [2:0]   push_level [4];
   logic [3:0]   ring_empty;
   logic [3:0]   reader_idle;
@@ -385,9 +389,13 @@ module quince_dlenc (
     .symbol_last_index (symbol_last_index[0]),
     .symbol_pop        (symbol_pop[0]),
     .read_request      (read_request[0]),
+    .read_double       (read_double[0]),
     .read_index        (read_index[0]),
+    .read_next_address (read_index_next[0][8:1]),
     .read_grant        (read_grant[0]),
+    .read_double_grant (read_double_grant[0]),
     .read_data         (read_data[0]),
+    .read_data_next    (read_data_next[0]),
     .empty             (ring_empty[0])
   );
 
@@ -403,9 +411,13 @@ module quince_dlenc (
     .symbol_last_index (symbol_last_index[1]),
     .symbol_pop        (symbol_pop[1]),
     .read_request      (read_request[1]),
+    .read_double       (read_double[1]),
     .read_index        (read_index[1]),
+    .read_next_address (read_index_next[1][8:1]),
     .read_grant        (read_grant[1]),
+    .read_double_grant (read_double_grant[1]),
     .read_data         (read_data[1]),
+    .read_data_next    (read_data_next[1]),
     .empty             (ring_empty[1])
   );
 
@@ -421,9 +433,13 @@ module quince_dlenc (
     .symbol_last_index (symbol_last_index[2]),
     .symbol_pop        (symbol_pop[2]),
     .read_request      (read_request[2]),
+    .read_double       (read_double[2]),
     .read_index        (read_index[2]),
+    .read_next_address (read_index_next[2][8:1]),
     .read_grant        (read_grant[2]),
+    .read_double_grant (read_double_grant[2]),
     .read_data         (read_data[2]),
+    .read_data_next    (read_data_next[2]),
     .empty             (ring_empty[2])
   );
 
@@ -439,9 +455,13 @@ module quince_dlenc (
     .symbol_last_index (symbol_last_index[3]),
     .symbol_pop        (symbol_pop[3]),
     .read_request      (read_request[3]),
+    .read_double       (read_double[3]),
     .read_index        (read_index[3]),
+    .read_next_address (read_index_next[3][8:1]),
     .read_grant        (read_grant[3]),
+    .read_double_grant (read_double_grant[3]),
     .read_data         (read_data[3]),
+    .read_data_next    (read_data_next[3]),
     .empty             (ring_empty[3])
   );
 
@@ -457,10 +477,14 @@ module quince_dlenc (
     .symbol_last_index (symbol_last_index[0]),
     .symbol_pop        (symbol_pop[0]),
     .read_request      (read_request[0]),
+    .read_double       (read_double[0]),
     .read_index        (read_index[0]),
+    .read_index_next   (read_index_next[0]),
     .read_grant        (read_grant[0]),
+    .read_double_grant (read_double_grant[0]),
     .read_data         (read_data[0]),
-    .fifo_active       (push_active[0]),
+    .read_data_next    (read_data_next[0]),
+    .fifo_ready        (push_ready[0]),
     .fifo_level        (push_level[0]),
     .fifo_valid        (push_valid[0]),
     .fifo_data         (push_data[0]),
@@ -480,10 +504,14 @@ module quince_dlenc (
     .symbol_last_index (symbol_last_index[1]),
     .symbol_pop        (symbol_pop[1]),
     .read_request      (read_request[1]),
+    .read_double       (read_double[1]),
     .read_index        (read_index[1]),
+    .read_index_next   (read_index_next[1]),
     .read_grant        (read_grant[1]),
+    .read_double_grant (read_double_grant[1]),
     .read_data         (read_data[1]),
-    .fifo_active       (push_active[1]),
+    .read_data_next    (read_data_next[1]),
+    .fifo_ready        (push_ready[1]),
     .fifo_level        (push_level[1]),
     .fifo_valid        (push_valid[1]),
     .fifo_data         (push_data[1]),
@@ -503,10 +531,14 @@ module quince_dlenc (
     .symbol_last_index (symbol_last_index[2]),
     .symbol_pop        (symbol_pop[2]),
     .read_request      (read_request[2]),
+    .read_double       (read_double[2]),
     .read_index        (read_index[2]),
+    .read_index_next   (read_index_next[2]),
     .read_grant        (read_grant[2]),
+    .read_double_grant (read_double_grant[2]),
     .read_data         (read_data[2]),
-    .fifo_active       (push_active[2]),
+    .read_data_next    (read_data_next[2]),
+    .fifo_ready        (push_ready[2]),
     .fifo_level        (push_level[2]),
     .fifo_valid        (push_valid[2]),
     .fifo_data         (push_data[2]),
@@ -526,10 +558,14 @@ module quince_dlenc (
     .symbol_last_index (symbol_last_index[3]),
     .symbol_pop        (symbol_pop[3]),
     .read_request      (read_request[3]),
+    .read_double       (read_double[3]),
     .read_index        (read_index[3]),
+    .read_index_next   (read_index_next[3]),
     .read_grant        (read_grant[3]),
+    .read_double_grant (read_double_grant[3]),
     .read_data         (read_data[3]),
-    .fifo_active       (push_active[3]),
+    .read_data_next    (read_data_next[3]),
+    .fifo_ready        (push_ready[3]),
     .fifo_level        (push_level[3]),
     .fifo_valid        (push_valid[3]),
     .fifo_data         (push_data[3]),
@@ -545,8 +581,9 @@ module quince_dlenc (
     .wr_valid  (push_valid[0]),
     .wr_data   (push_data[0]),
     .wr_last   (push_last[0]),
-    .wr_active (push_active[0]),
+    .wr_ready  (push_ready[0]),
     .wr_level  (push_level[0]),
+    .wr_empty  (egress_empty[0]),
     .clk_fh    (clk_fh),
     .rd_rst_n  (fifo_fh_rst_n),
     .egr_valid (egress_valid[0]),
@@ -561,8 +598,9 @@ module quince_dlenc (
     .wr_valid  (push_valid[1]),
     .wr_data   (push_data[1]),
     .wr_last   (push_last[1]),
-    .wr_active (push_active[1]),
+    .wr_ready  (push_ready[1]),
     .wr_level  (push_level[1]),
+    .wr_empty  (egress_empty[1]),
     .clk_fh    (clk_fh),
     .rd_rst_n  (fifo_fh_rst_n),
     .egr_valid (egress_valid[1]),
@@ -577,8 +615,9 @@ module quince_dlenc (
     .wr_valid  (push_valid[2]),
     .wr_data   (push_data[2]),
     .wr_last   (push_last[2]),
-    .wr_active (push_active[2]),
+    .wr_ready  (push_ready[2]),
     .wr_level  (push_level[2]),
+    .wr_empty  (egress_empty[2]),
     .clk_fh    (clk_fh),
     .rd_rst_n  (fifo_fh_rst_n),
     .egr_valid (egress_valid[2]),
@@ -593,8 +632,9 @@ module quince_dlenc (
     .wr_valid  (push_valid[3]),
     .wr_data   (push_data[3]),
     .wr_last   (push_last[3]),
-    .wr_active (push_active[3]),
+    .wr_ready  (push_ready[3]),
     .wr_level  (push_level[3]),
+    .wr_empty  (egress_empty[3]),
     .clk_fh    (clk_fh),
     .rd_rst_n  (fifo_fh_rst_n),
     .egr_valid (egress_valid[3]),
@@ -619,10 +659,6 @@ module quince_dlenc (
   assign egr3_last = egress_last[3];
 
   // top idle for the root gates
-  for (genvar p = 0; p < 4; p++) begin : g_egress_empty
-    assign egress_empty[p] = (push_level[p] == 3'd0);
-  end
-
   always_ff @(posedge clk_div2) begin
     if (!core_rst_n_reg) begin
       top_idle <= 1'b0;

@@ -21,15 +21,20 @@ module grid_ring_tb;
   logic [8:0]   symbol_last_index;
   logic         symbol_pop;
   logic         read_request;
+  logic         read_double;
   logic [8:0]   read_index;
+  logic [8:0]   read_index_next;
   logic         read_grant;
+  logic         read_double_grant;
   logic [255:0] read_data;
+  logic [255:0] read_data_next;
   logic         ring_empty;
   logic         section_toggle;
   logic         start_ready;
   logic [11:0]  egress_offset;
-  logic         push_active;
+  logic         push_ready;
   logic [2:0]   push_level;
+  logic         egress_empty;
   logic         push_valid;
   logic [511:0] push_data;
   logic         push_last;
@@ -52,9 +57,13 @@ module grid_ring_tb;
     .symbol_last_index (symbol_last_index),
     .symbol_pop        (symbol_pop),
     .read_request      (read_request),
+    .read_double       (read_double),
     .read_index        (read_index),
+    .read_next_address (read_index_next[8:1]),
     .read_grant        (read_grant),
+    .read_double_grant (read_double_grant),
     .read_data         (read_data),
+    .read_data_next    (read_data_next),
     .empty             (ring_empty)
   );
 
@@ -69,10 +78,14 @@ module grid_ring_tb;
     .symbol_last_index (symbol_last_index),
     .symbol_pop        (symbol_pop),
     .read_request      (read_request),
+    .read_double       (read_double),
     .read_index        (read_index),
+    .read_index_next   (read_index_next),
     .read_grant        (read_grant),
+    .read_double_grant (read_double_grant),
     .read_data         (read_data),
-    .fifo_active       (push_active),
+    .read_data_next    (read_data_next),
+    .fifo_ready        (push_ready),
     .fifo_level        (push_level),
     .fifo_valid        (push_valid),
     .fifo_data         (push_data),
@@ -87,8 +100,9 @@ module grid_ring_tb;
     .wr_valid  (push_valid),
     .wr_data   (push_data),
     .wr_last   (push_last),
-    .wr_active (push_active),
+    .wr_ready  (push_ready),
     .wr_level  (push_level),
+    .wr_empty  (egress_empty),
     .clk_fh    (clk_fh),
     .rd_rst_n  (fh_rst_n),
     .egr_valid (egr_valid),
@@ -114,6 +128,7 @@ module grid_ring_tb;
   int ready_low_cycles = 0;
   int priority_checks = 0;
   int exact_starts = 0;
+  int double_reads = 0;
   int egress_stall_until = 0;
   int phase_a_low = 0;
 
@@ -207,12 +222,17 @@ module grid_ring_tb;
           errors++;
         end
       end
+      if (read_double_grant && grid_valid) begin
+        $display("ERROR %0t: double read beside a link write", $time);
+        errors++;
+      end
       if (read_grant) begin
-        if (read_words >= written_words) begin
+        if (read_words + (read_double_grant ? 2 : 1) > written_words) begin
           $display("ERROR %0t: reader passed the writer (read %0d written %0d)", $time, read_words, written_words);
           errors++;
         end
-        read_words++;
+        read_words += read_double_grant ? 2 : 1;
+        if (read_double_grant) double_reads++;
       end
       if (underrun_pause) pause_cycles++;
       if (!grid_ready) ready_low_cycles++;
@@ -247,8 +267,8 @@ module grid_ring_tb;
       end
     end
     if (rst_n && read_grant) begin
-      reading_q <= !(symbol_valid && symbol_last_index == read_index);
-      if (symbol_valid && symbol_last_index == read_index) reading_symbol++;
+      reading_q <= !symbol_pop;
+      if (symbol_pop) reading_symbol++;
     end
   end
 
@@ -323,13 +343,14 @@ module grid_ring_tb;
 
     $display("grid_ring_tb: %0d symbols out, %0d words written, %0d read, %0d underrun-pause cycles,",
              out_symbol, written_words, read_words, pause_cycles);
-    $display("  %0d grid_ready-low cycles (%0d at full rate), %0d writer-priority conflicts, %0d exact starts, %0d errors",
-             ready_low_cycles, phase_a_low, priority_checks, exact_starts, errors);
+    $display("  %0d grid_ready-low cycles (%0d at full rate), %0d writer-priority conflicts, %0d double reads,",
+             ready_low_cycles, phase_a_low, priority_checks, double_reads);
+    $display("  %0d symbols read from exactly their offset, %0d errors", exact_starts, errors);
     if (out_symbol != SYMBOLS) begin
       $display("ERROR: only %0d of %0d symbols left", out_symbol, SYMBOLS);
       errors++;
     end
-    if (pause_cycles == 0 || ready_low_cycles == 0 || priority_checks == 0) begin
+    if (pause_cycles == 0 || ready_low_cycles == 0 || priority_checks == 0 || double_reads == 0) begin
       $display("ERROR: a case was not reached");
       errors++;
     end
