@@ -5,7 +5,7 @@
 // block's bits right behind the current block's so that blocks follow without a gap.
 module prefetch_row #(
   parameter int SLOTS = 2,
-  parameter int JUST_IN_TIME_LEAD = 4
+  parameter int LAST_READ_GROUPS = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -46,7 +46,7 @@ module prefetch_row #(
 );
 
   localparam int QUEUE_BITS = 40;
-  localparam int ABSORB_BELOW = 8;
+  localparam int ABSORB_BELOW = 16;
   localparam int POINTER_BITS = (SLOTS > 1) ? $clog2(SLOTS) : 1;
   localparam int WALK_BITS = 50;
 
@@ -134,13 +134,11 @@ module prefetch_row #(
   logic [11:0] cand_reach;
   logic [4:0]  cand_jump_start;
 
-  // groups from the just-in-time word to its block's last group, registered while
-  // the candidate waits
+  // groups after the final word's first group, registered while the candidate waits
   logic [1:0]  count_phase;
   logic [4:0]  size_less;
   logic [3:0]  word_groups;
-  logic [4:0]  cand_groups;
-  logic [4:0]  cand_lead_groups;
+  logic [3:0]  cand_groups;
   logic [12:0] to_last;
   logic        urgent_due;
 
@@ -149,15 +147,17 @@ module prefetch_row #(
   assign word_groups = (size_less > 5'(count_phase)) ? 4'((6'(size_less) - 6'(count_phase) + 6'd3) >> 2) : 4'd0;
   assign to_last = set_to_last[13*cand_set +: 13];
 
-  // The word is read when its first group is JUST_IN_TIME_LEAD groups away, groups
-  // are flowing and every other row has been granted its last word of the block:
-  // request register, grant register, SRAM and slot register take four cycles, and
-  // no other row can then hold up the remaining groups. If its own group is next it
-  // goes at once, because then the groups wait for it. set_to_last still counts the
-  // group issued last cycle (group_flowing).
+  // The symbol's final word is read once every other row has been granted its last
+  // word of the block and at most LAST_READ_GROUPS groups follow the next one: its
+  // read then comes at most 10 cycles before the last group while groups flow, and
+  // no other row can hold them up. Read any earlier and the latency grows; read it
+  // just before its own group and a short final word leaves this row no time to
+  // fetch the next block. If its own group is next it goes at once, because then the
+  // groups wait for it. set_to_last still counts the group issued last cycle.
   assign urgent_due = !walk_stale
-                      && ((to_last <= 13'(cand_groups + 5'(group_flowing)))
-                          || (set_others_done[cand_set] && group_flowing && (to_last <= 13'(cand_lead_groups))));
+                      && ((to_last <= 13'(5'(cand_groups) + 5'(group_flowing)))
+                          || (set_others_done[cand_set] && group_flowing
+                              && (to_last <= 13'(LAST_READ_GROUPS + 1))));
 
   // commit into the request register and a slot
   logic                  commit;
@@ -203,7 +203,6 @@ module prefetch_row #(
       req_urgent <= 1'b0;
       req_last <= 1'b0;
       cand_groups <= '0;
-      cand_lead_groups <= '0;
     end else begin
       // pending start
       if (start_valid) begin
@@ -255,8 +254,7 @@ module prefetch_row #(
         cand_valid <= 1'b0;
       end
 
-      cand_groups <= 5'(word_groups);
-      cand_lead_groups <= 5'(word_groups) + 5'(JUST_IN_TIME_LEAD + 1);
+      cand_groups <= word_groups;
 
       // request register
       if (commit) begin
@@ -318,19 +316,24 @@ module prefetch_row #(
   assign head_word = slot_word[head_pointer];
   assign head_size = slot_size[head_pointer];
   assign head_last = slot_last[head_pointer];
-  assign absorb = head_loaded && (queue_fill < 6'(ABSORB_BELOW));
+  // A word is taken in whenever it fits below the fill limit, so that a short
+  // segment (a block's first bits, a run before a jump) frees its slot early.
+  assign absorb = head_loaded && (queue_fill < 6'(ABSORB_BELOW))
+                  && ((7'(queue_fill) + 7'(head_size)) <= 7'(QUEUE_BITS));
 
   // Bits at and above the fill level are don't-care, so a word is placed at the
-  // fill level without masking its bits past the segment.
-  assign placed = QUEUE_BITS'(head_word) << queue_fill[2:0];
+  // fill level without masking its bits past the segment. Below four bits of fill
+  // any loaded word fits, which keeps the group bits off the fit test.
+  assign placed = QUEUE_BITS'(head_word) << queue_fill[3:0];
 
   always_comb begin
-    merged = queue;
-    if (absorb) begin
-      for (int b = 0; b < QUEUE_BITS; b++) begin
-        if ((b >= ABSORB_BELOW) || (6'(b) >= queue_fill)) begin
-          merged[b] = placed[b];
-        end
+    for (int b = 0; b < QUEUE_BITS; b++) begin
+      if (b < 4) begin
+        merged[b] = (head_loaded && (6'(b) >= queue_fill)) ? placed[b] : queue[b];
+      end else if (b < ABSORB_BELOW) begin
+        merged[b] = (absorb && (6'(b) >= queue_fill)) ? placed[b] : queue[b];
+      end else begin
+        merged[b] = absorb ? placed[b] : queue[b];
       end
     end
   end

@@ -369,6 +369,11 @@ module bit_selector_tb;
         end
       end
 
+      if (stall_report && !grp_valid && grid_ready && dut.out_live && out_block < block_total
+          && first_group_cycle[out_block] != 0 || (stall_report && !grp_valid && grid_ready && dut.out_live && out_re == 0 && out_block > 0 && out_block < block_total)) begin
+        $display("    stall at block %0d RE %0d of %0d, rows ready %b", out_block, out_re, blocks[out_block].count, dut.row_ready);
+      end
+
       if (grp_valid) begin
         last_progress = cycle;
         if (!grid_ready) begin
@@ -656,6 +661,7 @@ module bit_selector_tb;
   int seed;
   int trace_block;
   bit spoil;
+  bit stall_report;
   longint header_to_done;
 
   initial begin
@@ -667,6 +673,7 @@ module bit_selector_tb;
     end
     void'($urandom(seed));
     spoil = $test$plusargs("spoil");
+    stall_report = $test$plusargs("stalls");
     if (!$value$plusargs("trace=%d", trace_block)) begin
       trace_block = -1;
     end
@@ -705,6 +712,26 @@ module bit_selector_tb;
       add_block(25344, 0, 0, 0, 3272, 3, 1'b1, 8);
     end
     run_case(2, 13);
+
+    // rows starting three bits before a word end, full rate expected
+    case_name = "workload_k0";
+    reset_unit();
+    ready_mode = 0;
+    for (int b = 0; b < 14; b++) begin
+      add_block(25344, 29, 0, 0, 3272, 3, 1'b1, 8);
+    end
+    run_case(2, 13);
+
+    // full-size blocks with random k0 and filler, full rate expected
+    case_name = "full_rate_mix";
+    reset_unit();
+    ready_mode = 0;
+    for (int b = 0; b < 30; b++) begin
+      int fl;
+      fl = random_range(0, 2000);
+      add_block(25344, random_range(0, 25343), random_range(0, 16383), fl, 3272, 3, 1'b1, 8);
+    end
+    run_case(2, 29);
 
     case_name = "workload_stall";
     reset_unit();
