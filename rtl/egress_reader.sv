@@ -64,14 +64,14 @@ module egress_reader (
   logic         staged_valid;
   logic [511:0] staged_data;
   logic         staged_last;
-  logic [511:0] word_data;
   logic         symbol_done;
 
   logic         read_valid_q;
   logic         read_complete_q;
-  logic         read_double_q;
   logic         read_last_q;
-  logic         read_half_q;
+  logic         load_double_q;
+  logic         load_pair_q;
+  logic         load_lower_q;
   logic [255:0] lower_half;
 
   // section starts
@@ -185,16 +185,18 @@ module egress_reader (
     if (!rst_n) begin
       read_valid_q <= 1'b0;
       read_complete_q <= 1'b0;
-      read_double_q <= 1'b0;
       read_last_q <= 1'b0;
-      read_half_q <= 1'b0;
+      load_double_q <= 1'b0;
+      load_pair_q <= 1'b0;
+      load_lower_q <= 1'b0;
       underrun_pause <= 1'b0;
     end else begin
       read_valid_q <= read_grant;
       read_complete_q <= read_grant && (completes_word || read_double_grant);
-      read_double_q <= read_double_grant;
       read_last_q <= symbol_done;
-      read_half_q <= half;
+      load_double_q <= read_double_grant;
+      load_pair_q <= read_grant && half;
+      load_lower_q <= read_double_grant || (read_grant && !half && at_last);
       underrun_pause <= active && (read_index == write_index);
     end
   end
@@ -206,17 +208,9 @@ module egress_reader (
     end
   end
 
-  always_comb begin
-    if (read_double_q) begin
-      word_data = {read_data_next, read_data};
-    end else if (read_half_q) begin
-      word_data = {read_data, lower_half};
-    end else begin
-      word_data = {256'd0, read_data};
-    end
-  end
-
   // staging register
+  // Each half takes one of its sources under a registered one-hot select, so every staging bit
+  // is a single gate behind parallel fanout trees.
   always_ff @(posedge clk_div2) begin
     if (!rst_n) begin
       staged_valid <= 1'b0;
@@ -228,8 +222,25 @@ module egress_reader (
   end
 
   always_ff @(posedge clk_div2) begin
+    if (load_lower_q) begin
+      staged_data[255:0] <= read_data;
+    end else if (load_pair_q) begin
+      staged_data[255:0] <= lower_half;
+    end
+  end
+
+  always_ff @(posedge clk_div2) begin
+    if (load_double_q) begin
+      staged_data[511:256] <= read_data_next;
+    end else if (load_pair_q) begin
+      staged_data[511:256] <= read_data;
+    end else if (load_lower_q) begin
+      staged_data[511:256] <= 256'd0;
+    end
+  end
+
+  always_ff @(posedge clk_div2) begin
     if (read_complete_q) begin
-      staged_data <= word_data;
       staged_last <= read_last_q;
     end
   end
