@@ -5,8 +5,7 @@
 // last word. It reads one 8-RE word a cycle beside the link writer, or two when the link is idle,
 // and two words make one 512-bit egress word; a symbol with an odd word count ends with a zero
 // upper half. Finished words wait in a staging register that pushes as soon as the egress FIFO
-// has room, which keeps the SRAM read latency out of the FIFO's pointer round trip. At most four
-// sections are outstanding at once.
+// has room, which keeps the SRAM read latency out of the FIFO's pointer round trip.
 module egress_reader (
   input  logic         clk_div2,
   input  logic         rst_n,
@@ -126,7 +125,9 @@ module egress_reader (
     end
   end
 
-  // Two more starts may be under way before the distributor sees start_ready low.
+  // At most four sections are outstanding, from their start until their last word is read, which
+  // bounds the countdowns and the ring's symbol table. Two more starts may be under way before
+  // the distributor sees start_ready low.
   assign outstanding_next = outstanding + 3'(section_start) - 3'(symbol_done);
 
   always_ff @(posedge clk_div2) begin

@@ -2,6 +2,12 @@
 `timescale 1ps/1ps
 module async_fifo_tb;
 
+  // bench code: initialised counters, blocking updates in clocked checkers and run-time delays
+  /* verilator lint_off PROCASSINIT */
+  /* verilator lint_off BLKSEQ */
+  /* verilator lint_off ZERODLY */
+  /* verilator lint_off INITIALDLY */
+
   localparam int WIDTH = 16;
   localparam int DEPTH = 4;
 
@@ -25,6 +31,7 @@ module async_fifo_tb;
   logic [WIDTH-1:0] rd_data;
 
   int wr_rate = 80;
+  int max_level = 0;
   int rd_rate = 80;
   int errors = 0;
   int received = 0;
@@ -65,6 +72,9 @@ module async_fifo_tb;
     end
     if (dut.wr_in_reset) begin
       wr_seen_reset <= 1'b1;
+    end
+    if (wr_active && dut.rd_active && int'(wr_level) > max_level) begin
+      max_level <= int'(wr_level);
     end
   end
 
@@ -176,6 +186,10 @@ module async_fifo_tb;
     rd_rate = 100;
     #(200000);
     $display("async_fifo_tb: %0d words received, %0d resets, %0d errors", received, flushes, errors);
+    if (max_level != DEPTH) begin
+      $display("ERROR: the FIFO level reached %0d, not exactly %0d, with both sides active", max_level, DEPTH);
+      errors++;
+    end
     if (errors == 0 && received > 2000) begin
       $display("PASS");
     end else begin

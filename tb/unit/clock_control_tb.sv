@@ -2,6 +2,12 @@
 `timescale 1ps/1ps
 module clock_control_tb;
 
+  // bench code: initialised counters, blocking updates in clocked checkers and run-time delays
+  /* verilator lint_off PROCASSINIT */
+  /* verilator lint_off BLKSEQ */
+  /* verilator lint_off ZERODLY */
+  /* verilator lint_off INITIALDLY */
+
   logic clk_core = 1'b0;
   always #452 clk_core = !clk_core;
 

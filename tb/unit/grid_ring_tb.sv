@@ -2,6 +2,12 @@
 `timescale 1ps/1ps
 module grid_ring_tb;
 
+  // bench code: initialised counters, blocking updates in clocked checkers and run-time delays
+  /* verilator lint_off PROCASSINIT */
+  /* verilator lint_off BLKSEQ */
+  /* verilator lint_off ZERODLY */
+  /* verilator lint_off INITIALDLY */
+
   localparam int SYMBOLS = 60;
 
   logic clk_div2 = 1'b0;
@@ -114,7 +120,6 @@ module grid_ring_tb;
   // test plan
   int re_count [SYMBOLS];
   int start_cycle [SYMBOLS];
-  int first_read_cycle [SYMBOLS];
   int symbol_offset [SYMBOLS];
   int write_latency [SYMBOLS];
   int write_rate [SYMBOLS];
@@ -142,8 +147,8 @@ module grid_ring_tb;
     $finish;
   end
 
-  function automatic logic [31:0] re_value(input int symbol, input int re);
-    return {8'(symbol), 16'(re / 8), 8'(re % 8)};
+  function automatic logic [31:0] re_value(input logic [7:0] symbol, input int re);
+    return {symbol, 16'(re / 8), 8'(re % 8)};
   endfunction
 
   // section starts, no more than the reader takes
@@ -183,7 +188,7 @@ module grid_ring_tb;
           grid_valid = 1'b1;
           grid_last = (w == words - 1);
           for (int n = 0; n < 8; n++) begin
-            grid_data[32*n +: 32] = (w * 8 + n < re_count[s]) ? re_value(s, w * 8 + n) : 32'd0;
+            grid_data[32*n +: 32] = (w * 8 + n < re_count[s]) ? re_value(8'(s), w * 8 + n) : 32'd0;
           end
           w++;
         end else begin
@@ -209,6 +214,10 @@ module grid_ring_tb;
     if (checks_on) begin
       if (grid_ready != (u_ring.used_words <= 10'd480)) begin
         $display("ERROR %0t: grid_ready %0d with %0d words used", $time, grid_ready, u_ring.used_words);
+        errors++;
+      end
+      if (read_index_next != read_index + 9'd1) begin
+        $display("ERROR %0t: read_index_next out of step", $time);
         errors++;
       end
       if (u_ring.used_words > 10'd512) begin
@@ -257,7 +266,6 @@ module grid_ring_tb;
 
   always @(posedge clk_div2) begin
     if (rst_n && read_grant && !reading_q) begin
-      first_read_cycle[reading_symbol] = cycle;
       if (cycle - start_cycle[reading_symbol] < symbol_offset[reading_symbol]) begin
         $display("ERROR %0t: symbol %0d read %0d cycles after its start, offset %0d", $time, reading_symbol,
                  cycle - start_cycle[reading_symbol], symbol_offset[reading_symbol]);
@@ -285,7 +293,7 @@ module grid_ring_tb;
         int re;
         logic [31:0] expected;
         re = out_word * 16 + n;
-        expected = (re < re_count[out_symbol]) ? re_value(out_symbol, re) : 32'd0;
+        expected = (re < re_count[out_symbol]) ? re_value(8'(out_symbol), re) : 32'd0;
         if (egr_data[32*n +: 32] !== expected) begin
           $display("ERROR %0t: symbol %0d word %0d RE %0d got %h expected %h", $time, out_symbol, out_word, n,
                    egr_data[32*n +: 32], expected);
@@ -346,6 +354,10 @@ module grid_ring_tb;
     $display("  %0d grid_ready-low cycles (%0d at full rate), %0d writer-priority conflicts, %0d double reads,",
              ready_low_cycles, phase_a_low, priority_checks, double_reads);
     $display("  %0d symbols read from exactly their offset, %0d errors", exact_starts, errors);
+    if (!ring_empty || !egress_empty || !reader_idle) begin
+      $display("ERROR: not idle at the end (ring %0d egress %0d reader %0d)", ring_empty, egress_empty, reader_idle);
+      errors++;
+    end
     if (out_symbol != SYMBOLS) begin
       $display("ERROR: only %0d of %0d symbols left", out_symbol, SYMBOLS);
       errors++;
