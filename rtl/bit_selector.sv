@@ -404,7 +404,7 @@ module bit_selector (
   logic         load;
 
   assign load_set = out_live ? !out_set : out_set;
-  assign load_count = set_count[12*load_set +: 12];
+  assign load_count = load_set ? set_count[23:12] : set_count[11:0];
   assign load_groups = 10'((load_count + 12'd3) >> 2);
   assign load_tail = (load_count[1:0] == 2'b00) ? 3'd4 : {1'b0, load_count[1:0]};
   assign load_ready = setup_done[load_set] && !out_seen[load_set];
@@ -444,9 +444,9 @@ module bit_selector (
         out_set <= load_set;
         out_count <= grp_valid ? (load_groups + 10'd1) : load_groups;
         out_tail <= load_tail;
-        out_active <= set_active[8*load_set +: 8];
-        out_qm <= set_qm[2*load_set +: 2];
-        out_scale <= set_scale[8*load_set +: 8];
+        out_active <= load_set ? set_active[15:8] : set_active[7:0];
+        out_qm <= load_set ? set_qm[3:2] : set_qm[1:0];
+        out_scale <= load_set ? set_scale[15:8] : set_scale[7:0];
       end else begin
         if (grp_valid && out_last) begin
           out_live <= 1'b0;

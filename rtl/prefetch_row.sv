@@ -81,14 +81,19 @@ module prefetch_row #(
   logic [15:0] pending_run;
   logic [11:0] pending_count;
 
-  assign filler_end = set_walk[WALK_BITS*walk_set +: 15];
-  assign filler_at_end = set_walk[WALK_BITS*walk_set + 15];
-  assign wrap_before = set_walk[WALK_BITS*walk_set + 16];
-  assign wrap_to_filler_end = set_walk[WALK_BITS*walk_set + 17];
-  assign before_run = set_walk[WALK_BITS*walk_set + 18 +: 16];
-  assign after_run = set_walk[WALK_BITS*walk_set + 34 +: 16];
-  assign pending_run = set_walk[WALK_BITS*pending_set + (pending_before ? 18 : 34) +: 16];
-  assign pending_count = set_count[12*pending_set +: 12];
+  logic [WALK_BITS-1:0] walk_constants;
+  logic [31:0]          pending_runs;
+
+  assign walk_constants = walk_set ? set_walk[2*WALK_BITS-1:WALK_BITS] : set_walk[WALK_BITS-1:0];
+  assign pending_runs = pending_set ? set_walk[2*WALK_BITS-1:WALK_BITS+18] : set_walk[WALK_BITS-1:18];
+  assign filler_end = walk_constants[14:0];
+  assign filler_at_end = walk_constants[15];
+  assign wrap_before = walk_constants[16];
+  assign wrap_to_filler_end = walk_constants[17];
+  assign before_run = walk_constants[33:18];
+  assign after_run = walk_constants[49:34];
+  assign pending_run = pending_before ? pending_runs[15:0] : pending_runs[31:16];
+  assign pending_count = pending_set ? set_count[23:12] : set_count[11:0];
 
   // next segment: up to the word end, the filler or buffer end, or the block end
   logic       hits_jump;
@@ -104,15 +109,15 @@ module prefetch_row #(
   assign reach_in_word = walk_reach <= 12'd32;
   assign ends_block = hits_jump ? reach_in_run : reach_in_word;
 
-  always_comb begin
-    if (ends_block) begin
-      segment_size = walk_reach[5:0] - word_start;
-    end else if (hits_jump) begin
-      segment_size = walk_last_end - word_start;
-    end else begin
-      segment_size = 6'd32 - word_start;
-    end
-  end
+  // both outcomes of the word compare are ready before it settles
+  logic [5:0] size_to_end;
+  logic [5:0] size_in_run;
+  logic [5:0] size_in_word;
+
+  assign size_to_end = walk_reach[5:0] - word_start;
+  assign size_in_run = reach_in_run ? size_to_end : (walk_last_end - word_start);
+  assign size_in_word = reach_in_word ? size_to_end : (6'd32 - word_start);
+  assign segment_size = hits_jump ? size_in_run : size_in_word;
 
   // next run after a jump
   logic [14:0] jump_position;
@@ -142,10 +147,10 @@ module prefetch_row #(
   logic [12:0] to_last;
   logic        urgent_due;
 
-  assign count_phase = set_count[12*cand_set +: 2] - 2'd1;
+  assign count_phase = (cand_set ? set_count[13:12] : set_count[1:0]) - 2'd1;
   assign size_less = 5'(cand_size - 6'd1);
   assign word_groups = (size_less > 5'(count_phase)) ? 4'((6'(size_less) - 6'(count_phase) + 6'd3) >> 2) : 4'd0;
-  assign to_last = set_to_last[13*cand_set +: 13];
+  assign to_last = cand_set ? set_to_last[25:13] : set_to_last[12:0];
 
   // The symbol's final word is read once every other row has been granted its last
   // word of the block and at most LAST_READ_GROUPS groups follow the next one: its

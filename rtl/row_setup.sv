@@ -87,6 +87,21 @@ module row_setup (
   assign filler_at_end = filler_end == ncb;
   assign has_filler = filler_length != '0;
 
+  // run ending before position: {end bit + 1 in its word, word of the last bit}
+  function automatic logic [15:0] run_end(input logic [14:0] position);
+    logic [14:0] last;
+    last = position - 15'd1;
+    run_end = {6'(last[4:0]) + 6'd1, last[14:5]};
+  endfunction
+
+  // walk constants of the set: runs ending before the filler and before Ncb, the
+  // jump flags and the filler end
+  logic [49:0]  walk_word;
+
+  assign walk_word = {run_end(ncb), run_end(filler_start),
+                      has_filler && (filler_start == '0), has_filler && (filler_start != '0),
+                      filler_at_end, filler_end};
+
   // start of the row at this rank
   logic         rank_below;
   logic [14:0]  rank_sum;
@@ -97,13 +112,6 @@ module row_setup (
   assign rank_wrapped = {1'b0, rank} + step;
 
   assign busy = (state != IDLE) || (wanted != '0);
-
-  // run ending before position: {end bit + 1 in its word, word of the last bit}
-  function automatic logic [15:0] run_end(input logic [14:0] position);
-    logic [14:0] last;
-    last = position - 15'd1;
-    run_end = {6'(last[4:0]) + 6'd1, last[14:5]};
-  endfunction
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -189,13 +197,13 @@ module row_setup (
           end else begin
             origin <= k0 - filler_length;
           end
-          set_walk[50*current_set +: 15] <= filler_end;
-          set_walk[50*current_set + 15] <= filler_at_end;
-          set_walk[50*current_set + 16] <= has_filler && (filler_start != '0);
-          set_walk[50*current_set + 17] <= has_filler && (filler_start == '0);
-          set_walk[50*current_set + 18 +: 16] <= run_end(filler_start);
-          set_walk[50*current_set + 34 +: 16] <= run_end(ncb);
-          set_last_group[13*current_set +: 13] <= next_group + 13'(span);
+          if (current_set) begin
+            set_walk[99:50] <= walk_word;
+            set_last_group[25:13] <= next_group + 13'(span);
+          end else begin
+            set_walk[49:0] <= walk_word;
+            set_last_group[12:0] <= next_group + 13'(span);
+          end
           next_group <= next_group + 13'(span) + 13'd1;
           divisor <= {nprime, 6'd0};
           divide_left <= 3'd6;
