@@ -17,48 +17,48 @@ module mapper_lane (
     endcase
   endfunction
 
-  // signed level times amplitude, indexed by {qm_code, b6, b4, b2, b0}
-  function automatic logic [64 * 16 - 1:0] level_table();
-    logic [64 * 16 - 1:0] table_bits;
-    for (int index = 0; index < 64; index++) begin
+  // |level| times amplitude, indexed by {qm_code, b6, b4, b2}; b0 gives the sign
+  function automatic logic [32 * 15 - 1:0] weight_table();
+    logic [32 * 15 - 1:0] table_bits;
+    for (int index = 0; index < 32; index++) begin
       int qm_code;
-      int d0;
       int d2;
       int d4;
       int d6;
-      int level;
-      qm_code = index / 16;
-      d0 = 1 - 2 * (index % 2);
-      d2 = 1 - 2 * ((index / 2) % 2);
-      d4 = 1 - 2 * ((index / 4) % 2);
-      d6 = 1 - 2 * ((index / 8) % 2);
+      int magnitude;
+      qm_code = index / 8;
+      d2 = 1 - 2 * (index % 2);
+      d4 = 1 - 2 * ((index / 2) % 2);
+      d6 = 1 - 2 * ((index / 4) % 2);
       case (qm_code)
-        0: level = d0;
-        1: level = d0 * (2 - d2);
-        2: level = d0 * (4 - d2 * (2 - d4));
-        default: level = d0 * (8 - d2 * (4 - d4 * (2 - d6)));
+        0: magnitude = 1;
+        1: magnitude = 2 - d2;
+        2: magnitude = 4 - d2 * (2 - d4);
+        default: magnitude = 8 - d2 * (4 - d4 * (2 - d6));
       endcase
-      table_bits[16 * index +: 16] = 16'(level * amplitude(qm_code));
+      table_bits[15 * index +: 15] = 15'(magnitude * amplitude(qm_code));
     end
     return table_bits;
   endfunction
 
-  localparam logic [64 * 16 - 1:0] LEVEL_TABLE = level_table();
+  localparam logic [32 * 15 - 1:0] WEIGHT_TABLE = weight_table();
 
-  // one I or Q value: round((level * amplitude * scale) / 128), saturated to 16 bits
-  function automatic logic [15:0] component(input logic [1:0] qm_code, input logic [3:0] level_bits, input logic [7:0] gain);
-    logic signed [15:0] weight;
-    logic signed [24:0] product;
-    logic signed [17:0] rounded;
-    weight = LEVEL_TABLE[16 * {qm_code, level_bits} +: 16];
-    product = weight * $signed({1'b0, gain});
-    rounded = 18'((product + 25'sd64) >>> 7);
-    if (rounded > 18'sd32767) begin
-      return 16'h7fff;
-    end else if (rounded < -18'sd32768) begin
-      return 16'h8000;
+  // one I or Q value, sat16((level * amplitude * scale + 64) >> 7): the
+  // magnitude is rounded with 64 for a positive level and 63 for a negative
+  // one, which gives the same result as the arithmetic shift of the signed value
+  function automatic logic [15:0] component(input logic [1:0] qm_code, input logic [3:0] level_bits, input logic [7:0] re_scale);
+    logic [14:0] weight;
+    logic [22:0] product;
+    logic [15:0] rounded;
+    logic        negative;
+    weight = WEIGHT_TABLE[15 * {qm_code, level_bits[3:1]} +: 15];
+    negative = level_bits[0];
+    product = 23'(weight) * 23'(re_scale);
+    rounded = 16'((product + (negative ? 23'd63 : 23'd64)) >> 7);
+    if (!negative) begin
+      return (rounded > 16'd32767) ? 16'h7fff : rounded;
     end
-    return rounded[15:0];
+    return (rounded > 16'd32768) ? 16'h8000 : 16'(-rounded);
   endfunction
 
   always_comb begin
