@@ -5,7 +5,7 @@
 // block's bits right behind the current block's so that blocks follow without a gap.
 module prefetch_row #(
   parameter int SLOTS = 2,
-  parameter int LAST_READ_GROUPS = 12
+  parameter int LAST_READ_GROUPS = 11
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -139,6 +139,15 @@ module prefetch_row #(
   logic [11:0] cand_reach;
   logic [4:0]  cand_jump_start;
 
+  // request state
+  logic                  commit;
+  logic                  compute;
+  logic                  take_pending;
+  logic                  cand_urgent;
+  logic [POINTER_BITS:0] used;
+  logic [POINTER_BITS:0] in_flight;
+  logic                  req_last;
+
   // groups after the final word's first group, registered while the candidate waits
   logic [1:0]  count_phase;
   logic [4:0]  size_less;
@@ -153,25 +162,19 @@ module prefetch_row #(
   assign to_last = cand_set ? set_to_last[25:13] : set_to_last[12:0];
 
   // The symbol's final word is read once every other row has been granted its last
-  // word of the block and at most LAST_READ_GROUPS groups follow the next one: its
-  // read then comes at most 10 cycles before the last group while groups flow, and
-  // no other row can hold them up. Read any earlier and the latency grows; read it
-  // just before its own group and a short final word leaves this row no time to
-  // fetch the next block. If its own group is next it goes at once, because then the
-  // groups wait for it. set_to_last still counts the group issued last cycle.
+  // word of the block, this row has no read in flight, and at most LAST_READ_GROUPS
+  // groups follow the next one: its read then comes at most 9 cycles before the last
+  // group while groups flow, with one cycle to spare for a stall, and no other row
+  // can hold them up. Read any earlier and the latency grows; read it just before
+  // its own group and a short final word leaves this row no time to fetch the next
+  // block. If its own group is next it goes at once, because then the groups wait
+  // for it. set_to_last still counts the group issued last cycle.
   assign urgent_due = !walk_stale
                       && ((to_last <= 13'(5'(cand_groups) + 5'(group_flowing)))
-                          || (set_others_done[cand_set] && group_flowing
+                          || (set_others_done[cand_set] && group_flowing && (in_flight == '0)
                               && (to_last <= 13'(LAST_READ_GROUPS + 1))));
 
   // commit into the request register and a slot
-  logic                  commit;
-  logic                  compute;
-  logic                  take_pending;
-  logic                  cand_urgent;
-  logic [POINTER_BITS:0] used;
-  logic                  req_last;
-
   assign cand_urgent = cand_last && set_just_in_time[cand_set];
   assign commit = cand_valid && !req_valid && (used != (POINTER_BITS+1)'(SLOTS))
                   && set_full[cand_set] && (!cand_urgent || urgent_due);
@@ -321,6 +324,7 @@ module prefetch_row #(
   assign head_word = slot_word[head_pointer];
   assign head_size = slot_size[head_pointer];
   assign head_last = slot_last[head_pointer];
+
   // A word is taken in whenever it fits below the fill limit, so that a short
   // segment (a block's first bits, a run before a jump) frees its slot early.
   assign absorb = head_loaded && (queue_fill < 6'(ABSORB_BELOW))
@@ -382,6 +386,7 @@ module prefetch_row #(
       arrive_pointer <= '0;
       head_pointer <= '0;
       used <= '0;
+      in_flight <= '0;
       queue <= '0;
       queue_fill <= '0;
       ready <= 1'b0;
@@ -412,6 +417,12 @@ module prefetch_row #(
 
       if (absorb) begin
         head_pointer <= next_pointer(head_pointer);
+      end
+
+      if (commit && !arrive) begin
+        in_flight <= in_flight + 1'b1;
+      end else if (!commit && arrive) begin
+        in_flight <= in_flight - 1'b1;
       end
 
       if (commit && !absorb) begin

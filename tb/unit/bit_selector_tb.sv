@@ -307,6 +307,10 @@ module bit_selector_tb;
   longint last_group_cycle [MAX_BLOCKS];
   int     worst_read_latency;
   int     worst_read_block;
+  longint ready_cycle [MAX_BLOCKS];
+  longint descriptor_cycle [MAX_BLOCKS];
+  int     release_count [MAX_BLOCKS];
+  logic [1:0] setup_seen;
   int     total_res;
   longint last_progress;
 
@@ -353,7 +357,18 @@ module bit_selector_tb;
         end
       end
 
+      for (int s = 0; s < 2; s++) begin
+        if (dut.setup_done[s] && !setup_seen[s] && set_taken[s]) begin
+          ready_cycle[set_block[s]] = cycle;
+        end
+        if (set_release[s]) begin
+          release_count[set_block[s]]++;
+        end
+      end
+      setup_seen = dut.setup_done;
+
       if (blk_valid) begin
+        descriptor_cycle[descriptor_block] = cycle;
         if (descriptor_block >= block_total) begin
           $display("ERROR %s: descriptor beyond the last block", case_name);
           case_errors++;
@@ -369,9 +384,8 @@ module bit_selector_tb;
         end
       end
 
-      if (stall_report && !grp_valid && grid_ready && dut.out_live && out_block < block_total
-          && first_group_cycle[out_block] != 0 || (stall_report && !grp_valid && grid_ready && dut.out_live && out_re == 0 && out_block > 0 && out_block < block_total)) begin
-        $display("    stall at block %0d RE %0d of %0d, rows ready %b", out_block, out_re, blocks[out_block].count, dut.row_ready);
+      if (stall_report && !grp_valid && grid_ready && dut.out_live && (out_block < block_total)) begin
+        $display("    %0d stall at block %0d RE %0d, rows ready %b", cycle, out_block, out_re, dut.row_ready);
       end
 
       if (grp_valid) begin
@@ -550,6 +564,7 @@ module bit_selector_tb;
   task automatic reset_unit();
     rst_n <= 1'b0;
     repeat (4) @(posedge clk);
+    rate_required = 1'b1;
     block_total = 0;
     symbol_count = 0;
     out_block = 0;
@@ -560,7 +575,11 @@ module bit_selector_tb;
     worst_read_block = -1;
     total_res = 0;
     case_errors = 0;
+    setup_seen = '0;
     for (int b = 0; b < MAX_BLOCKS; b++) begin
+      ready_cycle[b] = 0;
+      descriptor_cycle[b] = 0;
+      release_count[b] = 0;
       last_read[b] = 0;
       first_group_cycle[b] = 0;
       last_group_cycle[b] = 0;
@@ -626,15 +645,47 @@ module bit_selector_tb;
       case_errors++;
     end
 
+    for (int b = 0; b < block_total; b++) begin
+      if (release_count[b] != 1) begin
+        $display("ERROR %s: block %0d released %0d times", case_name, b, release_count[b]);
+        case_errors++;
+      end
+    end
+
     $display("CASE %s: %0d blocks, %0d symbols, %0d REs in %0d cycles, %0d errors",
              case_name, block_total, symbol_count, total_res, cycle - start, case_errors);
     $display("  worst last read to symbol's last group: %0d cycles (block %0d)",
              worst_read_latency, worst_read_block);
     if (out_block == block_total) begin
-      longint first_full;
-      first_full = first_group_cycle[0] - full_cycle[0];
-      $display("  first block: header to set_full %0d, set_full to first group %0d cycles",
-               full_cycle[0] - header_cycle[0], first_full);
+      longint to_ready;
+      longint to_descriptor;
+      longint to_first;
+      longint from_full;
+      to_ready = 0;
+      to_descriptor = 0;
+      to_first = -1;
+      from_full = 1000000;
+      for (int b = 0; b < block_total; b++) begin
+        to_ready = (ready_cycle[b] - header_cycle[b] > to_ready) ? ready_cycle[b] - header_cycle[b] : to_ready;
+        to_descriptor = (descriptor_cycle[b] - header_cycle[b] > to_descriptor)
+                        ? descriptor_cycle[b] - header_cycle[b] : to_descriptor;
+        // blocks whose set filled while the groups stood idle
+        if ((b == 0 || last_group_cycle[b - 1] < full_cycle[b]) && ready_cycle[b] < full_cycle[b]) begin
+          to_first = (first_group_cycle[b] - full_cycle[b] > to_first) ? first_group_cycle[b] - full_cycle[b] : to_first;
+        end
+        if (b > 0) begin
+          from_full = (last_group_cycle[b - 1] - full_cycle[b] < from_full) ? last_group_cycle[b - 1] - full_cycle[b] : from_full;
+        end
+      end
+      $display("  header_valid to set-up done: at most %0d cycles; to descriptor: at most %0d cycles",
+               to_ready, to_descriptor);
+      $display("  set_full to first group with groups idle: at most %0d cycles", to_first);
+      if (block_total > 1) begin
+        $display("  next set full at least %0d cycles before the previous block's last group", from_full);
+      end
+    end
+    if (ready_mode == 0 && worst_read_latency > worst_open_latency) begin
+      worst_open_latency = worst_read_latency;
     end
     if (steady_last > steady_first && out_block == block_total) begin
       longint span;
@@ -647,11 +698,11 @@ module bit_selector_tb;
       $display("  steady blocks %0d..%0d: %0d REs in %0d cycles, %0d.%03d REs per 1000 cycles",
                steady_first, steady_last, res, span, (res * 1000) / span,
                ((res * 1000000) / span) % 1000);
-      for (int b = steady_first; b < steady_last; b++) begin
-        longint margin;
-        margin = last_group_cycle[b] - full_cycle[b + 1];
-        if (b == steady_first || margin < 0) begin
-          $display("    block %0d: next set full %0d cycles before its last group", b, margin);
+      if (res * 1000 != longint'(4000) * span) begin
+        $display("  below 4,000 REs per 1,000 cycles%s", rate_required ? "" : " (rate not required for this case)");
+        if (rate_required) begin
+          $display("ERROR %s: below the full rate", case_name);
+          case_errors++;
         end
       end
     end
@@ -660,12 +711,16 @@ module bit_selector_tb;
 
   int seed;
   int trace_block;
+  int workload_gap;
+  bit rate_required;
+  int worst_open_latency;
   bit spoil;
   bit stall_report;
   longint header_to_done;
 
   initial begin
     errors = 0;
+    worst_open_latency = 0;
     ready_mode = 0;
     rst_n = 1'b0;
     if (!$value$plusargs("seed=%d", seed)) begin
@@ -673,6 +728,9 @@ module bit_selector_tb;
     end
     void'($urandom(seed));
     spoil = $test$plusargs("spoil");
+    if (!$value$plusargs("gap=%d", workload_gap)) begin
+      workload_gap = 8;
+    end
     stall_report = $test$plusargs("stalls");
     if (!$value$plusargs("trace=%d", trace_block)) begin
       trace_block = -1;
@@ -704,12 +762,20 @@ module bit_selector_tb;
     end
     run_case(0, 0);
 
+    case_name = "small_open";
+    reset_unit();
+    ready_mode = 0;
+    while (block_total < 40) begin
+      add_random_symbol(1);
+    end
+    run_case(0, 0);
+
     // full-rate workload
     case_name = "workload";
     reset_unit();
     ready_mode = 0;
     for (int b = 0; b < 14; b++) begin
-      add_block(25344, 0, 0, 0, 3272, 3, 1'b1, 8);
+      add_block(25344, 0, 0, 0, 3272, 3, 1'b1, workload_gap);
     end
     run_case(2, 13);
 
@@ -725,6 +791,7 @@ module bit_selector_tb;
     // full-size blocks with random k0 and filler, full rate expected
     case_name = "full_rate_mix";
     reset_unit();
+    rate_required = 1'b0;
     ready_mode = 0;
     for (int b = 0; b < 30; b++) begin
       int fl;
@@ -772,6 +839,7 @@ module bit_selector_tb;
     add_block(25344, 0, 0, 0, 1600, 3, 1'b1, 8);
     run_case(0, 0);
 
+    $display("SUMMARY: worst last read to last group with grid_ready high: %0d cycles", worst_open_latency);
     if (errors != 0) begin
       $display("FAIL: %0d errors", errors);
       $fatal(1, "bit_selector_tb failed");
