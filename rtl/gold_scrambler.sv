@@ -143,7 +143,6 @@ module gold_scrambler (
   logic        take_next;
   logic        engine_done;
   logic        deliver;
-  logic        engine_free;
   // only the bits a Horner step needs are used
   /* verilator lint_off UNUSEDSIGNAL */
   logic [62:0] c_init_seq;
@@ -157,7 +156,36 @@ module gold_scrambler (
   assign take_next = grp_valid & grp_block_first;
   assign engine_done = (engine_state_reg == ENGINE_DONE);
   assign deliver = engine_done & !next_valid_reg;
-  assign engine_free = deliver | (engine_done & take_next);
+
+  // A descriptor that arrives while the engine is busy waits here; headers
+  // can come 8 core cycles apart and a jump takes 12.
+  logic        pending_valid_reg;
+  logic [30:0] pending_c_init_reg;
+  logic [18:0] pending_offset_reg;
+  logic [30:0] start_c_init;
+  logic [18:0] start_offset;
+  logic        engine_idle;
+
+  assign engine_idle = (engine_state_reg == ENGINE_IDLE);
+  assign start_c_init = pending_valid_reg ? pending_c_init_reg : blk_c_init;
+  assign start_offset = pending_valid_reg ? pending_offset_reg : blk_offset;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_valid_reg <= 1'b0;
+    end else if (blk_valid) begin
+      pending_valid_reg <= !engine_idle | pending_valid_reg;
+    end else if (engine_idle) begin
+      pending_valid_reg <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (blk_valid) begin
+      pending_c_init_reg <= blk_c_init;
+      pending_offset_reg <= blk_offset;
+    end
+  end
 
   // Horner step on x2: acc = M^8 acc + sum of r2 coefficient j times the state j steps on
   always_comb begin
@@ -177,7 +205,7 @@ module gold_scrambler (
     end else begin
       case (engine_state_reg)
         ENGINE_IDLE: begin
-          if (blk_valid) begin
+          if (pending_valid_reg | blk_valid) begin
             engine_state_reg <= ENGINE_POWER;
           end
         end
@@ -192,7 +220,7 @@ module gold_scrambler (
           end
         end
         default: begin
-          if (engine_free) begin
+          if (deliver) begin
             engine_state_reg <= ENGINE_IDLE;
           end
         end
@@ -204,8 +232,8 @@ module gold_scrambler (
     case (engine_state_reg)
       ENGINE_IDLE: begin
         engine_count_reg <= 3'd0;
-        jump_reg <= 21'(NC) + {2'b00, blk_offset};
-        c_init_reg <= blk_c_init;
+        jump_reg <= 21'(NC) + {2'b00, start_offset};
+        c_init_reg <= start_c_init;
         r1_reg <= 31'd1;
         r2_reg <= 32'd1;
       end
@@ -333,6 +361,6 @@ module gold_scrambler (
     end
   end
 
-  assign busy = (engine_state_reg != ENGINE_IDLE) | next_valid_reg | scr_valid;
+  assign busy = pending_valid_reg | !engine_idle | next_valid_reg | scr_valid;
 
 endmodule

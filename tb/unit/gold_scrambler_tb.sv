@@ -69,6 +69,7 @@ module gold_scrambler_tb;
     logic [7:0]  scale;
     int          gap;
     bit          early_next;
+    bit          burst_next;
   } block_t;
 
   block_t plan [BLOCKS];
@@ -112,29 +113,41 @@ module gold_scrambler_tb;
       if (b > 0 && plan[b - 1].early_next) begin
         plan[b].gap = 0;
       end
+      // the next descriptor follows this one after 8 cycles, the closest two
+      // headers can come, and waits while the engine works on this block
+      plan[b].burst_next = (b % 4 == 0) && (b + 1 < BLOCKS);
+      if (b > 0 && plan[b - 1].burst_next) begin
+        plan[b].gap = 13;
+      end
     end
   end
 
-  // engine latency probe
-  int latency_max = 0;
+  // jump latency: descriptor to state in the next-state register, for
+  // descriptors that found the engine idle and the register free
+  int latency_min = 1000;
   int latency_now = 0;
   bit counting = 1'b0;
 
   always @(posedge clk) begin
     if (blk_valid) begin
-      counting <= 1'b1;
+      counting <= (u_dut.engine_state_reg == 0) && !u_dut.pending_valid_reg;
       latency_now <= 1;
     end else if (counting) begin
       latency_now <= latency_now + 1;
       if (u_dut.deliver) begin
         counting <= 1'b0;
-        if (latency_now + 1 > latency_max) latency_max <= latency_now + 1;
+        if (latency_now + 1 < latency_min) latency_min <= latency_now + 1;
       end
     end
   end
 
-  // blocks whose state came straight from the engine
+  // blocks whose state came straight from the engine, descriptors that waited
   int bypassed = 0;
+  int queued = 0;
+
+  always @(posedge clk) begin
+    if (blk_valid && u_dut.engine_state_reg != 0) queued++;
+  end
 
   always @(posedge clk) begin
     if (grp_valid && grp_block_first && !u_dut.next_valid_reg) bypassed++;
@@ -165,12 +178,29 @@ module gold_scrambler_tb;
 
   always @(posedge clk) cycle <= cycle + 1;
 
+  int burst_due = -1;
+  int burst_block;
+
   task automatic send_descriptor(input int b);
     blk_valid = 1'b1;
     blk_c_init = plan[b].c_init;
     blk_offset = plan[b].offset;
     blk_qm = plan[b].qm;
     desc_time[b] = cycle;
+    if (plan[b].burst_next) begin
+      burst_due = cycle + 8;
+      burst_block = b + 1;
+    end
+  endtask
+
+  task automatic next_cycle();
+    @(posedge clk);
+    #100;
+    blk_valid = 1'b0;
+    if (burst_due >= 0 && cycle >= burst_due) begin
+      burst_due = -1;
+      send_descriptor(burst_block);
+    end
   endtask
 
   initial begin
@@ -193,22 +223,17 @@ module gold_scrambler_tb;
     @(posedge clk);
     #100;
     send_descriptor(0);
-    @(posedge clk);
-    #100;
-    blk_valid = 1'b0;
+    next_cycle();
     for (int b = 0; b < BLOCKS; b++) begin
+      grp_valid = 1'b0;
       while (cycle - desc_time[b] < LEAD + plan[b].gap) begin
-        @(posedge clk);
-        #100;
-        grp_valid = 1'b0;
-        blk_valid = 1'b0;
+        next_cycle();
       end
       if (plan[b].early_next) begin
         send_descriptor(b + 1);
+        next_cycle();
         while (cycle - desc_time[b + 1] < LEAD) begin
-          @(posedge clk);
-          #100;
-          blk_valid = 1'b0;
+          next_cycle();
         end
       end
       fill_x2(plan[b].c_init, NC + plan[b].offset + plan[b].re_count * 8 + 40);
@@ -244,19 +269,15 @@ module gold_scrambler_tb;
         e.block_first = grp_block_first;
         e.symbol_last = grp_symbol_last;
         expected.push_back(e);
-        blk_valid = 1'b0;
-        if (j0 == 0 && b + 1 < BLOCKS && !plan[b].early_next) begin
+        if (j0 == 0 && b + 1 < BLOCKS && !plan[b].early_next && !plan[b].burst_next) begin
           send_descriptor(b + 1);
         end
         j0 += count;
-        @(posedge clk);
-        #100;
-        blk_valid = 1'b0;
+        next_cycle();
         // an occasional bubble inside a block
         if (($urandom % 16) == 0) begin
           grp_valid = 1'b0;
-          @(posedge clk);
-          #100;
+          next_cycle();
         end
       end
       grp_valid = 1'b0;
@@ -265,7 +286,8 @@ module gold_scrambler_tb;
     check(expected.size() == 0, "every group came out");
     check(!busy, "idle at the end");
     check(bypassed > 0, "a block took its state from the engine");
-    $display("gold_scrambler_tb: %0d groups, jump latency %0d cycles, %0d engine bypasses, %0d checks, %0d errors", groups_checked, latency_max, bypassed, checks, errors);
+    check(queued > 0, "a descriptor waited for the engine");
+    $display("gold_scrambler_tb: %0d groups, jump latency %0d cycles, %0d engine bypasses, %0d queued descriptors, %0d checks, %0d errors", groups_checked, latency_min, bypassed, queued, checks, errors);
     if (errors != 0) begin
       $fatal(1, "gold_scrambler_tb FAILED");
     end
