@@ -283,6 +283,7 @@ module prefetch_row #(
   logic [5:0]              slot_size [SLOTS];
   logic [SLOTS-1:0]        slot_last;
   logic [SLOTS-1:0]        slot_whole;
+  logic [SLOTS-1:0]        slot_short;
   logic [SLOTS-1:0]        slot_loaded;
   logic [POINTER_BITS-1:0] reserve_pointer;
   logic [POINTER_BITS-1:0] arrive_pointer;
@@ -314,6 +315,7 @@ module prefetch_row #(
   logic [31:0]           head_word;
   logic [5:0]            head_size;
   logic                  head_last;
+  logic                  head_short;
   logic                  absorb;
   logic [QUEUE_BITS-1:0] placed;
   logic [QUEUE_BITS-1:0] merged;
@@ -324,11 +326,12 @@ module prefetch_row #(
   assign head_word = slot_word[head_pointer];
   assign head_size = slot_size[head_pointer];
   assign head_last = slot_last[head_pointer];
+  assign head_short = slot_short[head_pointer];
 
-  // A word is taken in whenever it fits below the fill limit, so that a short
-  // segment (a block's first bits, a run before a jump) frees its slot early.
-  assign absorb = head_loaded && (queue_fill < 6'(ABSORB_BELOW))
-                  && ((7'(queue_fill) + 7'(head_size)) <= 7'(QUEUE_BITS));
+  // A full word is taken in below 8 bits of fill, a segment of at most 24 bits
+  // below 16, so that a short segment (a block's first bits, a run before a jump)
+  // frees its slot early. Either way it fits in the queue.
+  assign absorb = head_loaded && ((queue_fill < 6'd8) || ((queue_fill < 6'(ABSORB_BELOW)) && head_short));
 
   // Bits at and above the fill level are don't-care, so a word is placed at the
   // fill level without masking its bits past the segment. Below four bits of fill
@@ -381,6 +384,7 @@ module prefetch_row #(
     if (!rst_n) begin
       slot_last <= '0;
       slot_whole <= '0;
+      slot_short <= '0;
       slot_loaded <= '0;
       reserve_pointer <= '0;
       arrive_pointer <= '0;
@@ -399,6 +403,7 @@ module prefetch_row #(
         slot_size[reserve_pointer] <= cand_size;
         slot_last[reserve_pointer] <= cand_last;
         slot_whole[reserve_pointer] <= cand_last || (cand_size[5:2] != '0);
+        slot_short[reserve_pointer] <= cand_size <= 6'd24;
         reserve_pointer <= next_pointer(reserve_pointer);
       end
 
