@@ -311,6 +311,7 @@ module bit_selector_tb;
   longint descriptor_cycle [MAX_BLOCKS];
   int     release_count [MAX_BLOCKS];
   logic [1:0] setup_seen;
+  longint     last_set_read [2];
   int     total_res;
   longint last_progress;
 
@@ -340,6 +341,7 @@ module bit_selector_tb;
             case_errors++;
           end else begin
             last_read[blocks[b].symbol] = cycle;
+            last_set_read[s] = cycle;
           end
         end
       end
@@ -363,6 +365,10 @@ module bit_selector_tb;
         end
         if (set_release[s]) begin
           release_count[set_block[s]]++;
+          if (last_set_read[s] >= cycle) begin
+            $display("ERROR %s: set %0d released in the cycle of one of its reads", case_name, s);
+            case_errors++;
+          end
         end
       end
       setup_seen = dut.setup_done;
@@ -576,6 +582,8 @@ module bit_selector_tb;
     total_res = 0;
     case_errors = 0;
     setup_seen = '0;
+    last_set_read[0] = -1;
+    last_set_read[1] = -1;
     for (int b = 0; b < MAX_BLOCKS; b++) begin
       ready_cycle[b] = 0;
       descriptor_cycle[b] = 0;
