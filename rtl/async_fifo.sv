@@ -1,16 +1,19 @@
 // Gray-pointer asynchronous FIFO whose two sides are reset together.
-// Each side synchronizes the other side's reset input and stays in reset while either is asserted,
-// so a reset of either domain flushes both pointers. A side clears its pointer one cycle after it
-// enters reset, so the other side always sees the reset before the pointer jump. The read side
-// leaves reset first; the write side also waits until it sees the read side active, and keeps
-// ready low until then, while read valid stays low whenever the read side is in reset.
+// Each side synchronizes the other side's raw reset and stays in reset while either is asserted,
+// so a reset of either domain flushes both pointers; a side clears its pointer one cycle after it
+// enters reset, so the other side sees the reset before the pointer jump. The read side leaves
+// reset first, and the write side also waits until it sees the read side active, keeping ready
+// low until then, while read valid stays low whenever the read side is in reset.
 module async_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4,
   localparam int ADDR = (DEPTH > 32) ? 6 : (DEPTH > 16) ? 5 : (DEPTH > 8) ? 4 : (DEPTH > 4) ? 3 : (DEPTH > 2) ? 2 : 1
 ) (
+  input  logic                    test_mode,
+
   input  logic                    wr_clk,
   input  logic                    wr_rst_n,
+  input  logic                    wr_rst_raw_n,
   input  logic                    wr_valid,
   output logic                    wr_ready,
   input  logic [WIDTH-1:0]        wr_data,
@@ -19,6 +22,7 @@ module async_fifo #(
 
   input  logic                    rd_clk,
   input  logic                    rd_rst_n,
+  input  logic                    rd_rst_raw_n,
   output logic                    rd_valid,
   input  logic                    rd_ready,
   output logic [WIDTH-1:0]        rd_data
@@ -39,7 +43,7 @@ module async_fifo #(
     return binary;
   endfunction
 
-  logic [WIDTH-1:0] entries [DEPTH];
+  logic [WIDTH-1:0] selected [DEPTH];
   logic [DEPTH-1:0] wr_slot;
   logic [DEPTH-1:0] rd_slot;
 
@@ -65,7 +69,7 @@ module async_fifo #(
   sync_2ff u_rd_rst_sync (
     .clk   (wr_clk),
     .rst_n (wr_rst_n),
-    .d     (rd_rst_n),
+    .d     (rd_rst_raw_n),
     .q     (rd_rst_seen)
   );
 
@@ -114,19 +118,32 @@ module async_fifo #(
     end
   end
 
-  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
-    always_ff @(posedge wr_clk) begin
-      if (wr_fire && wr_slot[k]) begin
-        entries[k] <= wr_data;
-      end
+  // Each entry has its own clock gate in place of a load mux on every bit, because the storage
+  // dominates the FIFO's size; test_mode holds the gates open for scan shift. The block is named
+  // entries so that the storage registers keep the entries prefix that the constraints match.
+  for (genvar k = 0; k < DEPTH; k++) begin : entries
+    logic             entry_clk;
+    logic [WIDTH-1:0] word;
+
+    clock_gate u_gate (
+      .clk         (wr_clk),
+      .enable      (wr_fire && wr_slot[k]),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= wr_data;
     end
+
+    assign selected[k] = word & {WIDTH{rd_slot[k]}};
   end
 
   // read side reset: own reset, write side reset
   sync_2ff u_wr_rst_sync (
     .clk   (rd_clk),
     .rst_n (rd_rst_n),
-    .d     (wr_rst_n),
+    .d     (wr_rst_raw_n),
     .q     (wr_rst_seen)
   );
 
@@ -151,7 +168,7 @@ module async_fifo #(
   always_comb begin
     rd_data = '0;
     for (int k = 0; k < DEPTH; k++) begin
-      rd_data = rd_data | (entries[k] & {WIDTH{rd_slot[k]}});
+      rd_data = rd_data | selected[k];
     end
   end
 

@@ -1,7 +1,10 @@
 // One egress port from clk_div2 to clk_fh, 512-bit words with the symbol's last flag.
 module egress_fifo (
+  input  logic         test_mode,
+
   input  logic         clk_div2,
   input  logic         wr_rst_n,
+  input  logic         wr_rst_raw_n,
   input  logic         wr_valid,
   input  logic [511:0] wr_data,
   input  logic         wr_last,
@@ -22,18 +25,21 @@ module egress_fifo (
     .WIDTH (513),
     .DEPTH (4)
   ) u_fifo (
-    .wr_clk    (clk_div2),
-    .wr_rst_n  (wr_rst_n),
-    .wr_valid  (wr_valid),
-    .wr_ready  (wr_ready),
-    .wr_data   ({wr_last, wr_data}),
-    .wr_active (),
-    .wr_level  (wr_level),
-    .rd_clk    (clk_fh),
-    .rd_rst_n  (rd_rst_n),
-    .rd_valid  (egr_valid),
-    .rd_ready  (egr_ready),
-    .rd_data   ({egr_last, egr_data})
+    .test_mode    (test_mode),
+    .wr_clk       (clk_div2),
+    .wr_rst_n     (wr_rst_n),
+    .wr_rst_raw_n (wr_rst_raw_n),
+    .wr_valid     (wr_valid),
+    .wr_ready     (wr_ready),
+    .wr_data      ({wr_last, wr_data}),
+    .wr_active    (),
+    .wr_level     (wr_level),
+    .rd_clk       (clk_fh),
+    .rd_rst_n     (rd_rst_n),
+    .rd_rst_raw_n (rd_rst_n),
+    .rd_valid     (egr_valid),
+    .rd_ready     (egr_ready),
+    .rd_data      ({egr_last, egr_data})
   );
   /* verilator lint_on PINCONNECTEMPTY */
 

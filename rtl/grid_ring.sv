@@ -31,7 +31,7 @@ module grid_ring (
   localparam int SYMBOLS = 4;
 
   logic [9:0]   used_words;
-  logic [9:0]   used_next;
+  logic [1:0]   words_read;
   logic [1:0]   pair_write;
   logic [1:0]   pair_read;
   logic         read_pair;
@@ -75,23 +75,26 @@ module grid_ring (
   assign read_data_next = read_pair ? {bank_rdata[1], bank_rdata[0]} : {bank_rdata[3], bank_rdata[2]};
 
   // write pointer and free slots
-  assign used_next = used_words + 10'(grid_valid) - 10'(read_grant) - 10'(read_double_grant);
-
+  // Reads free their slots one cycle late, from a register, to keep the late grants off the count;
+  // grid_ready allows for one more link word before the count is seen, so it is high only while
+  // at least 32 words (256 RE slots) are free.
   always_ff @(posedge clk_div2) begin
     if (!rst_n) begin
       write_index <= 9'd0;
       used_words <= 10'd0;
+      words_read <= 2'd0;
       grid_ready <= 1'b0;
     end else begin
       if (grid_valid) begin
         write_index <= write_index + 9'd1;
       end
-      used_words <= used_next;
-      grid_ready <= (used_next <= 10'd480);
+      words_read <= 2'(read_grant) + 2'(read_double_grant);
+      used_words <= used_words + 10'(grid_valid) - 10'(words_read);
+      grid_ready <= (used_words <= 10'd479);
     end
   end
 
-  assign empty = (used_words == 10'd0);
+  assign empty = (used_words == 10'd0) && (words_read == 2'd0);
 
   // symbol end table
   always_ff @(posedge clk_div2) begin

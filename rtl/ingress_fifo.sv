@@ -5,6 +5,8 @@
 // flushed by the core-side reset in mid-section, the lane accepts and drops the rest of that
 // section up to and including its last beat, and the next section starts clean.
 module ingress_fifo (
+  input  logic         test_mode,
+
   input  logic         clk_fh,
   input  logic         fh_rst_n,
   input  logic         wr_rst_n,
@@ -16,6 +18,7 @@ module ingress_fifo (
 
   input  logic         clk_div4,
   input  logic         rd_rst_n,
+  input  logic         rd_rst_raw_n,
   output logic         rd_valid,
   output logic [127:0] rd_data,
   output logic         rd_last,
@@ -33,18 +36,21 @@ module ingress_fifo (
     .WIDTH (129),
     .DEPTH (8)
   ) u_fifo (
-    .wr_clk    (clk_fh),
-    .wr_rst_n  (wr_rst_n),
-    .wr_valid  (ing_valid && !discard),
-    .wr_ready  (fifo_ready),
-    .wr_data   ({ing_last, ing_data}),
-    .wr_active (fifo_active),
-    .wr_level  (fifo_level),
-    .rd_clk    (clk_div4),
-    .rd_rst_n  (rd_rst_n),
-    .rd_valid  (rd_valid),
-    .rd_ready  (rd_ready),
-    .rd_data   ({rd_last, rd_data})
+    .test_mode    (test_mode),
+    .wr_clk       (clk_fh),
+    .wr_rst_n     (wr_rst_n),
+    .wr_rst_raw_n (wr_rst_n),
+    .wr_valid     (ing_valid && !discard),
+    .wr_ready     (fifo_ready),
+    .wr_data      ({ing_last, ing_data}),
+    .wr_active    (fifo_active),
+    .wr_level     (fifo_level),
+    .rd_clk       (clk_div4),
+    .rd_rst_n     (rd_rst_n),
+    .rd_rst_raw_n (rd_rst_raw_n),
+    .rd_valid     (rd_valid),
+    .rd_ready     (rd_ready),
+    .rd_data      ({rd_last, rd_data})
   );
 
   assign ing_ready = discard ? fifo_active : fifo_ready;

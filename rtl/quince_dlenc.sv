@@ -62,12 +62,17 @@ module quince_dlenc (
   logic div_clear_reg;
   logic core_rst_n_reg;
   logic clk_enable_reg;
+  logic clk_core_gated;
   logic clk_div2;
   logic clk_div4;
+  logic div2_rst_n_reg;
+  logic div4_rst_n_reg;
 
   // configuration and idle
   logic        gate_enable;
   logic [11:0] egress_offset;
+  logic        offset_phase_reg;
+  logic [11:0] offset_div2_reg;
   logic [3:0]  chan_idle;
   logic [3:0]  ingress_pending;
   logic        ingress_pending_any;
@@ -119,10 +124,10 @@ module quince_dlenc (
 
   reset_control u_reset_control (
     .clk_core       (clk_core),
-    .clk_fh         (clk_fh),
+    .clk_fh       (clk_fh),
     .hclk           (hclk),
     .rst_n          (rst_n),
-    .fh_rst_n       (fh_rst_n),
+    .fh_rst_n     (fh_rst_n),
     .hresetn        (hresetn),
     .test_mode      (test_mode),
     .core_arst_n    (core_arst_n),
@@ -166,18 +171,44 @@ module quince_dlenc (
     clk_enable_reg <= control_clk_enable;
   end
 
-  /* verilator lint_off PINCONNECTEMPTY */
   clock_root u_clock_root (
     .clk_core       (clk_core),
     .clk_enable     (clk_enable_reg),
     .div_clear      (div_clear_reg),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .clk_core_gated (),
+    .clk_core_gated (clk_core_gated),
     .clk_div2       (clk_div2),
-    .clk_div4       (clk_div4)
+    .clk_div4     (clk_div4)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
+
+  // divided-domain resets
+  // The divided registers take the logic reset from a register of their own clock, so only these
+  // two sample core_rst_n_reg directly.
+  always_ff @(posedge clk_div2) begin
+    div2_rst_n_reg <= core_rst_n_reg;
+  end
+
+  always_ff @(posedge clk_div4) begin
+    div4_rst_n_reg <= core_rst_n_reg;
+  end
+
+  // egress offset on the div2 phase
+  // offset_phase_reg equals div2_reg, so offset_div2_reg changes only on core edges where clk_div2
+  // falls and is steady at every clk_div2 and clk_div4 rise that samples it.
+  always_ff @(posedge clk_core_gated) begin
+    if (div_clear_reg) begin
+      offset_phase_reg <= 1'b0;
+    end else begin
+      offset_phase_reg <= !offset_phase_reg;
+    end
+  end
+
+  always_ff @(posedge clk_core_gated) begin
+    if (offset_phase_reg) begin
+      offset_div2_reg <= egress_offset;
+    end
+  end
 
   ahb_regs u_regs (
     .hclk           (hclk),
@@ -204,8 +235,8 @@ module quince_dlenc (
   );
 
   distributor u_distributor (
-    .clk_div4       (clk_div4),
-    .rst_n          (core_rst_n_reg),
+    .clk_div4     (clk_div4),
+    .rst_n          (div4_rst_n_reg),
     .fifo_valid     (fifo_valid),
     .fifo_data      (fifo_data),
     .fifo_last      (fifo_last),
@@ -221,71 +252,79 @@ module quince_dlenc (
 
   // ingress lanes
   ingress_fifo u_ingress0 (
-    .clk_fh    (clk_fh),
-    .fh_rst_n  (fh_arst_n),
-    .wr_rst_n  (fifo_fh_rst_n),
-    .ing_valid (ing_valid[0]),
-    .ing_data  (ing_data[127:0]),
-    .ing_last  (ing_last[0]),
-    .ing_ready (ing_ready[0]),
-    .pending   (ingress_pending[0]),
-    .clk_div4  (clk_div4),
-    .rd_rst_n  (core_rst_n_reg),
-    .rd_valid  (fifo_valid[0]),
-    .rd_data   (fifo_data[127:0]),
-    .rd_last   (fifo_last[0]),
-    .rd_ready  (fifo_ready[0])
+    .test_mode    (test_mode),
+    .clk_fh       (clk_fh),
+    .fh_rst_n     (fh_arst_n),
+    .wr_rst_n     (fifo_fh_rst_n),
+    .ing_valid    (ing_valid[0]),
+    .ing_data     (ing_data[127:0]),
+    .ing_last     (ing_last[0]),
+    .ing_ready    (ing_ready[0]),
+    .pending      (ingress_pending[0]),
+    .clk_div4     (clk_div4),
+    .rd_rst_n     (div4_rst_n_reg),
+    .rd_rst_raw_n (core_rst_n_reg),
+    .rd_valid     (fifo_valid[0]),
+    .rd_data      (fifo_data[127:0]),
+    .rd_last      (fifo_last[0]),
+    .rd_ready     (fifo_ready[0])
   );
 
   ingress_fifo u_ingress1 (
-    .clk_fh    (clk_fh),
-    .fh_rst_n  (fh_arst_n),
-    .wr_rst_n  (fifo_fh_rst_n),
-    .ing_valid (ing_valid[1]),
-    .ing_data  (ing_data[255:128]),
-    .ing_last  (ing_last[1]),
-    .ing_ready (ing_ready[1]),
-    .pending   (ingress_pending[1]),
-    .clk_div4  (clk_div4),
-    .rd_rst_n  (core_rst_n_reg),
-    .rd_valid  (fifo_valid[1]),
-    .rd_data   (fifo_data[255:128]),
-    .rd_last   (fifo_last[1]),
-    .rd_ready  (fifo_ready[1])
+    .test_mode    (test_mode),
+    .clk_fh       (clk_fh),
+    .fh_rst_n     (fh_arst_n),
+    .wr_rst_n     (fifo_fh_rst_n),
+    .ing_valid    (ing_valid[1]),
+    .ing_data     (ing_data[255:128]),
+    .ing_last     (ing_last[1]),
+    .ing_ready    (ing_ready[1]),
+    .pending      (ingress_pending[1]),
+    .clk_div4     (clk_div4),
+    .rd_rst_n     (div4_rst_n_reg),
+    .rd_rst_raw_n (core_rst_n_reg),
+    .rd_valid     (fifo_valid[1]),
+    .rd_data      (fifo_data[255:128]),
+    .rd_last      (fifo_last[1]),
+    .rd_ready     (fifo_ready[1])
   );
 
   ingress_fifo u_ingress2 (
-    .clk_fh    (clk_fh),
-    .fh_rst_n  (fh_arst_n),
-    .wr_rst_n  (fifo_fh_rst_n),
-    .ing_valid (ing_valid[2]),
-    .ing_data  (ing_data[383:256]),
-    .ing_last  (ing_last[2]),
-    .ing_ready (ing_ready[2]),
-    .pending   (ingress_pending[2]),
-    .clk_div4  (clk_div4),
-    .rd_rst_n  (core_rst_n_reg),
-    .rd_valid  (fifo_valid[2]),
-    .rd_data   (fifo_data[383:256]),
-    .rd_last   (fifo_last[2]),
-    .rd_ready  (fifo_ready[2])
+    .test_mode    (test_mode),
+    .clk_fh       (clk_fh),
+    .fh_rst_n     (fh_arst_n),
+    .wr_rst_n     (fifo_fh_rst_n),
+    .ing_valid    (ing_valid[2]),
+    .ing_data     (ing_data[383:256]),
+    .ing_last     (ing_last[2]),
+    .ing_ready    (ing_ready[2]),
+    .pending      (ingress_pending[2]),
+    .clk_div4     (clk_div4),
+    .rd_rst_n     (div4_rst_n_reg),
+    .rd_rst_raw_n (core_rst_n_reg),
+    .rd_valid     (fifo_valid[2]),
+    .rd_data      (fifo_data[383:256]),
+    .rd_last      (fifo_last[2]),
+    .rd_ready     (fifo_ready[2])
   );
 
   ingress_fifo u_ingress3 (
-    .clk_fh    (clk_fh),
-    .fh_rst_n  (fh_arst_n),
-    .wr_rst_n  (fifo_fh_rst_n),
-    .ing_valid (ing_valid[3]),
-    .ing_data  (ing_data[511:384]),
-    .ing_last  (ing_last[3]),
-    .ing_ready (ing_ready[3]),
-    .pending   (ingress_pending[3]),
-    .clk_div4  (clk_div4),
-    .rd_rst_n  (core_rst_n_reg),
-    .rd_valid  (fifo_valid[3]),
-    .rd_data   (fifo_data[511:384]),
-    .rd_last   (fifo_last[3]),
-    .rd_ready  (fifo_ready[3])
+    .test_mode    (test_mode),
+    .clk_fh       (clk_fh),
+    .fh_rst_n     (fh_arst_n),
+    .wr_rst_n     (fifo_fh_rst_n),
+    .ing_valid    (ing_valid[3]),
+    .ing_data     (ing_data[511:384]),
+    .ing_last     (ing_last[3]),
+    .ing_ready    (ing_ready[3]),
+    .pending      (ingress_pending[3]),
+    .clk_div4     (clk_div4),
+    .rd_rst_n     (div4_rst_n_reg),
+    .rd_rst_raw_n (core_rst_n_reg),
+    .rd_valid     (fifo_valid[3]),
+    .rd_data      (fifo_data[511:384]),
+    .rd_last      (fifo_last[3]),
+    .rd_ready     (fifo_ready[3])
   );
 
   // channel partitions
@@ -379,7 +418,7 @@ module quince_dlenc (
   // grid rings
   grid_ring u_ring0 (
     .clk_div2          (clk_div2),
-    .rst_n             (core_rst_n_reg),
+    .rst_n             (div2_rst_n_reg),
     .grid_valid        (grid_valid[0]),
     .grid_data         (grid_data[0]),
     .grid_last         (grid_last[0]),
@@ -401,7 +440,7 @@ module quince_dlenc (
 
   grid_ring u_ring1 (
     .clk_div2          (clk_div2),
-    .rst_n             (core_rst_n_reg),
+    .rst_n             (div2_rst_n_reg),
     .grid_valid        (grid_valid[1]),
     .grid_data         (grid_data[1]),
     .grid_last         (grid_last[1]),
@@ -423,7 +462,7 @@ module quince_dlenc (
 
   grid_ring u_ring2 (
     .clk_div2          (clk_div2),
-    .rst_n             (core_rst_n_reg),
+    .rst_n             (div2_rst_n_reg),
     .grid_valid        (grid_valid[2]),
     .grid_data         (grid_data[2]),
     .grid_last         (grid_last[2]),
@@ -445,7 +484,7 @@ module quince_dlenc (
 
   grid_ring u_ring3 (
     .clk_div2          (clk_div2),
-    .rst_n             (core_rst_n_reg),
+    .rst_n             (div2_rst_n_reg),
     .grid_valid        (grid_valid[3]),
     .grid_data         (grid_data[3]),
     .grid_last         (grid_last[3]),
@@ -468,10 +507,10 @@ module quince_dlenc (
   // egress readers
   egress_reader u_reader0 (
     .clk_div2          (clk_div2),
-    .rst_n             (core_rst_n_reg),
+    .rst_n             (div2_rst_n_reg),
     .section_toggle    (section_toggle[0]),
     .start_ready       (start_ready[0]),
-    .egress_offset     (egress_offset),
+    .egress_offset     (offset_div2_reg),
     .write_index       (write_index[0]),
     .symbol_valid      (symbol_valid[0]),
     .symbol_last_index (symbol_last_index[0]),
@@ -495,10 +534,10 @@ module quince_dlenc (
 
   egress_reader u_reader1 (
     .clk_div2          (clk_div2),
-    .rst_n             (core_rst_n_reg),
+    .rst_n             (div2_rst_n_reg),
     .section_toggle    (section_toggle[1]),
     .start_ready       (start_ready[1]),
-    .egress_offset     (egress_offset),
+    .egress_offset     (offset_div2_reg),
     .write_index       (write_index[1]),
     .symbol_valid      (symbol_valid[1]),
     .symbol_last_index (symbol_last_index[1]),
@@ -522,10 +561,10 @@ module quince_dlenc (
 
   egress_reader u_reader2 (
     .clk_div2          (clk_div2),
-    .rst_n             (core_rst_n_reg),
+    .rst_n             (div2_rst_n_reg),
     .section_toggle    (section_toggle[2]),
     .start_ready       (start_ready[2]),
-    .egress_offset     (egress_offset),
+    .egress_offset     (offset_div2_reg),
     .write_index       (write_index[2]),
     .symbol_valid      (symbol_valid[2]),
     .symbol_last_index (symbol_last_index[2]),
@@ -549,10 +588,10 @@ module quince_dlenc (
 
   egress_reader u_reader3 (
     .clk_div2          (clk_div2),
-    .rst_n             (core_rst_n_reg),
+    .rst_n             (div2_rst_n_reg),
     .section_toggle    (section_toggle[3]),
     .start_ready       (start_ready[3]),
-    .egress_offset     (egress_offset),
+    .egress_offset     (offset_div2_reg),
     .write_index       (write_index[3]),
     .symbol_valid      (symbol_valid[3]),
     .symbol_last_index (symbol_last_index[3]),
@@ -576,71 +615,79 @@ module quince_dlenc (
 
   // egress FIFOs
   egress_fifo u_egress0 (
-    .clk_div2  (clk_div2),
-    .wr_rst_n  (core_rst_n_reg),
-    .wr_valid  (push_valid[0]),
-    .wr_data   (push_data[0]),
-    .wr_last   (push_last[0]),
-    .wr_ready  (push_ready[0]),
-    .wr_level  (push_level[0]),
-    .wr_empty  (egress_empty[0]),
-    .clk_fh    (clk_fh),
-    .rd_rst_n  (fifo_fh_rst_n),
-    .egr_valid (egress_valid[0]),
-    .egr_data  (egress_data[0]),
-    .egr_last  (egress_last[0]),
-    .egr_ready (egress_ready[0])
+    .test_mode    (test_mode),
+    .clk_div2     (clk_div2),
+    .wr_rst_n     (div2_rst_n_reg),
+    .wr_rst_raw_n (core_rst_n_reg),
+    .wr_valid     (push_valid[0]),
+    .wr_data      (push_data[0]),
+    .wr_last      (push_last[0]),
+    .wr_ready     (push_ready[0]),
+    .wr_level     (push_level[0]),
+    .wr_empty     (egress_empty[0]),
+    .clk_fh       (clk_fh),
+    .rd_rst_n     (fifo_fh_rst_n),
+    .egr_valid    (egress_valid[0]),
+    .egr_data     (egress_data[0]),
+    .egr_last     (egress_last[0]),
+    .egr_ready    (egress_ready[0])
   );
 
   egress_fifo u_egress1 (
-    .clk_div2  (clk_div2),
-    .wr_rst_n  (core_rst_n_reg),
-    .wr_valid  (push_valid[1]),
-    .wr_data   (push_data[1]),
-    .wr_last   (push_last[1]),
-    .wr_ready  (push_ready[1]),
-    .wr_level  (push_level[1]),
-    .wr_empty  (egress_empty[1]),
-    .clk_fh    (clk_fh),
-    .rd_rst_n  (fifo_fh_rst_n),
-    .egr_valid (egress_valid[1]),
-    .egr_data  (egress_data[1]),
-    .egr_last  (egress_last[1]),
-    .egr_ready (egress_ready[1])
+    .test_mode    (test_mode),
+    .clk_div2     (clk_div2),
+    .wr_rst_n     (div2_rst_n_reg),
+    .wr_rst_raw_n (core_rst_n_reg),
+    .wr_valid     (push_valid[1]),
+    .wr_data      (push_data[1]),
+    .wr_last      (push_last[1]),
+    .wr_ready     (push_ready[1]),
+    .wr_level     (push_level[1]),
+    .wr_empty     (egress_empty[1]),
+    .clk_fh       (clk_fh),
+    .rd_rst_n     (fifo_fh_rst_n),
+    .egr_valid    (egress_valid[1]),
+    .egr_data     (egress_data[1]),
+    .egr_last     (egress_last[1]),
+    .egr_ready    (egress_ready[1])
   );
 
   egress_fifo u_egress2 (
-    .clk_div2  (clk_div2),
-    .wr_rst_n  (core_rst_n_reg),
-    .wr_valid  (push_valid[2]),
-    .wr_data   (push_data[2]),
-    .wr_last   (push_last[2]),
-    .wr_ready  (push_ready[2]),
-    .wr_level  (push_level[2]),
-    .wr_empty  (egress_empty[2]),
-    .clk_fh    (clk_fh),
-    .rd_rst_n  (fifo_fh_rst_n),
-    .egr_valid (egress_valid[2]),
-    .egr_data  (egress_data[2]),
-    .egr_last  (egress_last[2]),
-    .egr_ready (egress_ready[2])
+    .test_mode    (test_mode),
+    .clk_div2     (clk_div2),
+    .wr_rst_n     (div2_rst_n_reg),
+    .wr_rst_raw_n (core_rst_n_reg),
+    .wr_valid     (push_valid[2]),
+    .wr_data      (push_data[2]),
+    .wr_last      (push_last[2]),
+    .wr_ready     (push_ready[2]),
+    .wr_level     (push_level[2]),
+    .wr_empty     (egress_empty[2]),
+    .clk_fh       (clk_fh),
+    .rd_rst_n     (fifo_fh_rst_n),
+    .egr_valid    (egress_valid[2]),
+    .egr_data     (egress_data[2]),
+    .egr_last     (egress_last[2]),
+    .egr_ready    (egress_ready[2])
   );
 
   egress_fifo u_egress3 (
-    .clk_div2  (clk_div2),
-    .wr_rst_n  (core_rst_n_reg),
-    .wr_valid  (push_valid[3]),
-    .wr_data   (push_data[3]),
-    .wr_last   (push_last[3]),
-    .wr_ready  (push_ready[3]),
-    .wr_level  (push_level[3]),
-    .wr_empty  (egress_empty[3]),
-    .clk_fh    (clk_fh),
-    .rd_rst_n  (fifo_fh_rst_n),
-    .egr_valid (egress_valid[3]),
-    .egr_data  (egress_data[3]),
-    .egr_last  (egress_last[3]),
-    .egr_ready (egress_ready[3])
+    .test_mode    (test_mode),
+    .clk_div2     (clk_div2),
+    .wr_rst_n     (div2_rst_n_reg),
+    .wr_rst_raw_n (core_rst_n_reg),
+    .wr_valid     (push_valid[3]),
+    .wr_data      (push_data[3]),
+    .wr_last      (push_last[3]),
+    .wr_ready     (push_ready[3]),
+    .wr_level     (push_level[3]),
+    .wr_empty     (egress_empty[3]),
+    .clk_fh       (clk_fh),
+    .rd_rst_n     (fifo_fh_rst_n),
+    .egr_valid    (egress_valid[3]),
+    .egr_data     (egress_data[3]),
+    .egr_last     (egress_last[3]),
+    .egr_ready    (egress_ready[3])
   );
 
   // egress ports
@@ -660,7 +707,7 @@ module quince_dlenc (
 
   // top idle for the root gates
   always_ff @(posedge clk_div2) begin
-    if (!core_rst_n_reg) begin
+    if (!div2_rst_n_reg) begin
       top_idle <= 1'b0;
     end else begin
       top_idle <= !(|fifo_valid) && (&lane_idle) && (&ring_empty) && (&reader_idle) && (&egress_empty);

@@ -44,18 +44,21 @@ module async_fifo_tb;
   reset_sync u_rd_rst (.clk(rd_clk), .arst_n(rd_arst_n), .test_mode(1'b0), .rst_n_out(rd_rst_n));
 
   async_fifo #(.WIDTH(WIDTH), .DEPTH(DEPTH)) dut (
-    .wr_clk    (wr_clk),
-    .wr_rst_n  (wr_rst_n),
-    .wr_valid  (wr_valid),
-    .wr_ready  (wr_ready),
-    .wr_data   (wr_data),
-    .wr_active (wr_active),
-    .wr_level  (wr_level),
-    .rd_clk    (rd_clk),
-    .rd_rst_n  (rd_rst_n),
-    .rd_valid  (rd_valid),
-    .rd_ready  (rd_ready),
-    .rd_data   (rd_data)
+    .test_mode    (1'b0),
+    .wr_clk       (wr_clk),
+    .wr_rst_n     (wr_rst_n),
+    .wr_rst_raw_n (wr_rst_n),
+    .wr_valid     (wr_valid),
+    .wr_ready     (wr_ready),
+    .wr_data      (wr_data),
+    .wr_active    (wr_active),
+    .wr_level     (wr_level),
+    .rd_clk       (rd_clk),
+    .rd_rst_n     (rd_rst_n),
+    .rd_rst_raw_n (rd_rst_n),
+    .rd_valid     (rd_valid),
+    .rd_ready     (rd_ready),
+    .rd_data      (rd_data)
   );
 
   // writer: sequence numbers, valid held until taken

@@ -101,20 +101,22 @@ module grid_ring_tb;
   );
 
   egress_fifo u_egress (
-    .clk_div2  (clk_div2),
-    .wr_rst_n  (rst_n),
-    .wr_valid  (push_valid),
-    .wr_data   (push_data),
-    .wr_last   (push_last),
-    .wr_ready  (push_ready),
-    .wr_level  (push_level),
-    .wr_empty  (egress_empty),
-    .clk_fh    (clk_fh),
-    .rd_rst_n  (fh_rst_n),
-    .egr_valid (egr_valid),
-    .egr_data  (egr_data),
-    .egr_last  (egr_last),
-    .egr_ready (egr_ready)
+    .test_mode    (1'b0),
+    .clk_div2     (clk_div2),
+    .wr_rst_n     (rst_n),
+    .wr_rst_raw_n (rst_n),
+    .wr_valid     (push_valid),
+    .wr_data      (push_data),
+    .wr_last      (push_last),
+    .wr_ready     (push_ready),
+    .wr_level     (push_level),
+    .wr_empty     (egress_empty),
+    .clk_fh       (clk_fh),
+    .rd_rst_n     (fh_rst_n),
+    .egr_valid    (egr_valid),
+    .egr_data     (egr_data),
+    .egr_last     (egr_last),
+    .egr_ready    (egr_ready)
   );
 
   // test plan
@@ -134,6 +136,8 @@ module grid_ring_tb;
   int priority_checks = 0;
   int exact_starts = 0;
   int double_reads = 0;
+  int used_prev = 0;
+  int bench_used;
   int egress_stall_until = 0;
   int phase_a_low = 0;
 
@@ -210,12 +214,19 @@ module grid_ring_tb;
   end
 
   // ring checks
+  // words held by the ring, counted at each edge before this edge's write and reads
   always @(posedge clk_div2) begin
+    bench_used = written_words - read_words;
     if (checks_on) begin
-      if (grid_ready != (u_ring.used_words <= 10'd480)) begin
-        $display("ERROR %0t: grid_ready %0d with %0d words used", $time, grid_ready, u_ring.used_words);
+      if (grid_ready && bench_used > 480) begin
+        $display("ERROR %0t: grid_ready high with %0d words used", $time, bench_used);
         errors++;
       end
+      if (!grid_ready && used_prev < 479) begin
+        $display("ERROR %0t: grid_ready low with %0d words used the cycle before", $time, used_prev);
+        errors++;
+      end
+      used_prev = bench_used;
       if (read_index_next != read_index + 9'd1) begin
         $display("ERROR %0t: read_index_next out of step", $time);
         errors++;
