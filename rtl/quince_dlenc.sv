@@ -44,8 +44,8 @@ module quince_dlenc (
 
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [47:0]  scan_in,
-  output logic [47:0]  scan_out
+  input  logic [55:0]  scan_in,
+  output logic [55:0]  scan_out
 );
 
   // resets
@@ -715,9 +715,9 @@ module quince_dlenc (
   end
 
   // The top's own chains are stitched in layout.
-  assign scan_out[47:32] = 16'd0;
+  assign scan_out[55:32] = 24'd0;
 
   logic unused_scan;
-  assign unused_scan = ^scan_in[47:32];
+  assign unused_scan = ^scan_in[55:32];
 
 endmodule

@@ -67,9 +67,9 @@ module quince_dlenc_tb;
   // test ports
   logic test_mode = 0;
   logic scan_en = 0;
-  logic [47:0] scan_in = '0;
+  logic [55:0] scan_in = '0;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [47:0] scan_out;
+  logic [55:0] scan_out;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // per-port controls and status
