@@ -108,8 +108,9 @@ $(eval $(call level_flow,quince_dlenc,$(CHANNEL_VIEWS)/dlenc_channel.lef $(CHANN
 .PHONY: test model signoff
 test:
 	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench || exit 1; done
+# protocol models, outside CI (needs the rumur package)
 model:
-	$(MAKE) -C model
+	bash formal/run_models.sh $(BUILD)/formal
 signoff:
 	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml || exit 1; done
 
