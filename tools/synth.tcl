@@ -81,7 +81,8 @@ foreach name {div2 div4} by {2 4} {
         -source [get_pins u_clock_root/u_root_gate/u_icg/GCLK] -master_clock clk_core_gated $mux_out
 }
 
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -stages $out_dir/stages
 write_netlist -flat -paths $out_dir/synth.v
 report_results > $out_dir/synth_results.rpt
 report_cell_usage > $out_dir/synth_cells.rpt
