@@ -9,7 +9,6 @@ module dlenc_egress_sink
   input  logic         rst_n,
   input  logic         fh_rst_n,
   input  logic         armed,
-  input  longint       core_cycle,
   input  logic         egr_valid,
   input  logic [511:0] egr_data,
   input  logic         egr_last,
@@ -37,10 +36,8 @@ module dlenc_egress_sink
   bit offered;
   logic [512:0] offered_word;
 
-  // arrival of each logical symbol's words, in clk_core cycles
+  // arrival of each logical symbol's words
   int symbol_words [MAX_SECTIONS];
-  longint symbol_last_cycle [MAX_SECTIONS];
-  real symbol_cycle_sum [MAX_SECTIONS];
   real symbol_last_ns [MAX_SECTIONS];
   real symbol_first_ns [MAX_SECTIONS];
 
@@ -115,18 +112,6 @@ module dlenc_egress_sink
     return complete(logical) ? symbol_first_ns[logical] : 0.0;
   endfunction
 
-  // Centroids (mean arrival of a symbol's words) cancel the clk_fh sampling jitter but need equal symbols.
-  function automatic bit window(input int first, input int last, input bit by_centroid, output real cycles);
-    cycles = 0.0;
-    if (!complete(first) || !complete(last))
-      return 0;
-    if (by_centroid)
-      cycles = symbol_cycle_sum[last] / real'(symbol_words[last]) - symbol_cycle_sum[first] / real'(symbol_words[first]);
-    else
-      cycles = real'(symbol_last_cycle[last] - symbol_last_cycle[first]);
-    return 1;
-  endfunction
-
   function automatic string describe_mismatch(input logic [515:0] expected, input logic [515:0] got);
     int first_re;
     int differing;
@@ -192,13 +177,9 @@ module dlenc_egress_sink
                                describe_mismatch(expected, got)));
 
         if (symbol < MAX_SECTIONS) begin
-          if (offset == 0) begin
-            symbol_cycle_sum[symbol] = 0.0;
+          if (offset == 0)
             symbol_first_ns[symbol] = $realtime;
-          end
           symbol_words[symbol]++;
-          symbol_cycle_sum[symbol] += real'(core_cycle);
-          symbol_last_cycle[symbol] = core_cycle;
           symbol_last_ns[symbol] = $realtime;
         end
         words_received++;

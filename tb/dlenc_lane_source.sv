@@ -130,14 +130,6 @@ module dlenc_lane_source
     end
   endfunction
 
-  function automatic bit uniform(input int first, input int last);
-    for (int k = first + 1; k <= last; k++)
-      if (section_res[k % section_total] != section_res[first % section_total]
-          || section_cycles[k % section_total] != section_cycles[first % section_total])
-        return 0;
-    return 1;
-  endfunction
-
   function automatic real header_time(input int logical);
     return logical < MAX_SECTIONS ? header_ns[logical] : 0.0;
   endfunction

@@ -155,7 +155,6 @@ module quince_dlenc_tb;
       .rst_n           (rst_n),
       .fh_rst_n        (fh_rst_n),
       .armed           (armed),
-      .core_cycle      (core_cycle),
       .egr_valid       (egr_valid[p]),
       .egr_data        (egr_data[p]),
       .egr_last        (egr_last[p]),
@@ -238,30 +237,34 @@ module quince_dlenc_tb;
     return first - taken;
   endfunction
 
-  // REs per 1000 clk_core cycles of port p from the arrival of symbol first to that of symbol last
+  // REs per 1000 clk_core cycles of port p over symbols first + 1 to last, timed at its egress port from the end of
+  // symbol first to the end of symbol last.
+  // Each end is seen at the clk_fh edge that takes the symbol's last word, a fixed number of clk_fh edges after the
+  // reader wrote it into the egress FIFO, so it comes less than one clk_fh period (q = 2.83 clk_core cycles) after
+  // the true end plus a constant. The span is therefore within q of the true span, and the rate within
+  // bound = rate * q / (span - q) of the true rate, as long as egress never stalls in the window.
   `define DLENC_TB_WINDOW(P) \
-    begin \
-      g_port[P].source.window(first, last, res, expected_cycles, longest_block); \
-      uniform = g_port[P].source.uniform(first, last); \
-      complete = g_port[P].sink.window(first, last, uniform, cycles); \
-    end
+    g_port[P].source.window(first, last, res, expected_cycles, longest_block)
 
   function automatic real port_rate(input int p, input int first, input int last, output real cycles,
-                                    output real expected_cycles, output real longest_block);
+                                    output real expected_cycles, output real longest_block, output real bound);
     int res;
-    bit uniform;
-    bit complete;
+    real quantum;
 
     case (p)
-      0: `DLENC_TB_WINDOW(0)
-      1: `DLENC_TB_WINDOW(1)
-      2: `DLENC_TB_WINDOW(2)
-      default: `DLENC_TB_WINDOW(3)
+      0: `DLENC_TB_WINDOW(0);
+      1: `DLENC_TB_WINDOW(1);
+      2: `DLENC_TB_WINDOW(2);
+      default: `DLENC_TB_WINDOW(3);
     endcase
-    if (!complete)
+    if (last_word_ns(p, first) == 0.0 || last_word_ns(p, last) == 0.0)
       bench_fail($sformatf("port %0d: symbols %0d and %0d are not both complete for the rate window", p, first, last));
-    if (cycles <= 0.0)
-      bench_fail($sformatf("port %0d: no time between symbols %0d and %0d", p, first, last));
+    quantum = FH_PERIOD_NS / core_period_ns;
+    cycles = (last_word_ns(p, last) - last_word_ns(p, first)) / core_period_ns;
+    if (cycles <= 2.0 * quantum)
+      bench_fail($sformatf("port %0d: %.1f cycles between the ends of symbols %0d and %0d are too few to time", p,
+                           cycles, first, last));
+    bound = 1000.0 * real'(res) * quantum / (cycles * (cycles - quantum));
     return 1000.0 * real'(res) / cycles;
   endfunction
 
@@ -511,17 +514,24 @@ module quince_dlenc_tb;
     real cycles;
     real expected_cycles;
     real longest;
+    real bound;
+    real ceiling;
     real from_ns;
     real to_ns;
     int first;
     int last;
     longint end_cycle;
 
-    start_watchdog(20000);
+    // The clk_fh quantization stays below 0.5 REs per 1000 cycles only over a span of about 23,000 clk_core cycles
+    // (28 full-rate symbols), so the lanes replay their files for 33 sections. The span starts after symbol 2, once
+    // the egress reader trails the ring writer at a steady distance, and ends before the last symbol, which leaves
+    // early because the reader takes both bank pairs a cycle as soon as the link falls idle.
+    start_watchdog(50000);
     load_case("workload");
-    set_limits_to_case();
+    for (int p = 0; p < 4; p++)
+      section_limit[p] = 33;
     power_on_reset();
-    wait_all_done(15000, "workload");
+    wait_all_done(40000, "workload");
     end_cycle = core_cycle;
     quiet_spell(300);
 
@@ -529,13 +539,18 @@ module quince_dlenc_tb;
     from_ns = 0.0;
     to_ns = 1.0e12;
     for (int p = 0; p < 4; p++) begin
-      last = file_sections(p) - 1;
-      first = last >= 4 ? 2 : 1;
-      if (last < 2)
-        bench_fail($sformatf("workload lane %0d has %0d sections, at least 3 are needed", p, last + 1));
-      rate = port_rate(p, first, last, cycles, expected_cycles, longest);
-      $display("port %0d: %.1f REs per 1000 clk_core cycles over symbols %0d to %0d (%.1f cycles, %.1f for the input link and mapper, longest block %.1f)",
-               p, rate, first + 1, last, cycles, expected_cycles, longest);
+      first = 2;
+      last = section_limit[p] - 2;
+      rate = port_rate(p, first, last, cycles, expected_cycles, longest, bound);
+      $display("port %0d: %.2f +- %.2f REs per 1000 clk_core cycles over symbols %0d to %0d (%.1f cycles, %.1f for the input link and mapper, longest block %.1f)",
+               p, rate, bound, first + 1, last, cycles, expected_cycles, longest);
+      if (bound >= 0.5)
+        bench_fail($sformatf("workload port %0d: the rate is known only to %.2f REs per 1000 cycles", p, bound));
+      // Neither the input link nor the mapper can go faster, so a higher reading is a fault of this bench.
+      ceiling = rate * cycles / expected_cycles;
+      if (rate > ceiling + bound)
+        bench_fail($sformatf("workload port %0d: %.2f REs per 1000 cycles is above the link and mapper bound of %.2f",
+                             p, rate, ceiling));
       if (rate < least)
         least = rate;
       if (last_word_ns(p, first) > from_ns)
@@ -572,6 +587,7 @@ module quince_dlenc_tb;
     real cycles;
     real expected_cycles;
     real longest;
+    real bound;
     int measured;
 
     start_watchdog(15000);
@@ -589,9 +605,9 @@ module quince_dlenc_tb;
       last = file_sections(p) - 1;
       if (last < 1)
         continue;
-      rate = port_rate(p, 0, last, cycles, expected_cycles, longest);
-      $display("port %0d: %.1f REs per 1000 clk_core cycles over symbols 1 to %0d, %.1f cycles against %.1f expected (one block is %.1f)",
-               p, rate, last, cycles, expected_cycles, longest);
+      rate = port_rate(p, 0, last, cycles, expected_cycles, longest, bound);
+      $display("port %0d: %.1f +- %.1f REs per 1000 clk_core cycles over symbols 1 to %0d, %.1f cycles against %.1f expected (one block is %.1f)",
+               p, rate, bound, last, cycles, expected_cycles, longest);
       if (cycles > expected_cycles + longest || cycles < expected_cycles - longest)
         bench_fail($sformatf("slowrate port %0d: %.1f cycles for symbols 1 to %0d, expected %.1f within one code block (%.1f)",
                              p, cycles, last, expected_cycles, longest));
@@ -614,31 +630,40 @@ module quince_dlenc_tb;
     real cycles;
     real expected_cycles;
     real longest;
-    real expected_rate;
+    real bound;
+    real full_rate;
 
-    start_watchdog(15000);
+    // files replayed for a span of 14 symbols (11,200 clk_core cycles), which leaves out the last symbol as in
+    // the workload
+    start_watchdog(30000);
     load_case("aligned");
-    set_limits_to_case();
+    for (int p = 0; p < 4; p++)
+      section_limit[p] = 17;
     power_on_reset();
-    wait_all_done(12000, "aligned");
+    wait_all_done(25000, "aligned");
     quiet_spell(300);
 
     least = 1.0e9;
     for (int p = 0; p < 4; p++) begin
       int first;
       int last;
-      last = file_sections(p) - 1;
-      first = last >= 3 ? 1 : 0;
-      if (last < 1)
-        bench_fail($sformatf("aligned lane %0d has one section, at least 2 are needed", p));
-      rate = port_rate(p, first, last, cycles, expected_cycles, longest);
-      expected_rate = rate * cycles / expected_cycles;
-      $display("port %0d: %.1f REs per 1000 clk_core cycles over symbols %0d to %0d, %.1f expected (longest block %.1f cycles)",
-               p, rate, first + 1, last, expected_rate, longest);
-      // A stall of a few cycles a block (lockstep rows queued on one bank) costs about 0.9%, so 0.5% is the bound.
-      if (rate < 0.995 * expected_rate)
-        bench_fail($sformatf("aligned port %0d: %.1f REs per 1000 clk_core cycles, below 99.5%% of the expected %.1f",
-                             p, rate, expected_rate));
+      first = 1;
+      last = section_limit[p] - 2;
+      rate = port_rate(p, first, last, cycles, expected_cycles, longest, bound);
+      full_rate = rate * cycles / expected_cycles;
+      $display("port %0d: %.2f +- %.2f REs per 1000 clk_core cycles over symbols %0d to %0d, %.2f at full rate (longest block %.1f cycles)",
+               p, rate, bound, first + 1, last, full_rate, longest);
+      // A case that the input link binds would hide a stall of the lockstep rows.
+      if (full_rate < 3999.5)
+        bench_fail($sformatf("aligned port %0d: the case runs at %.1f REs per 1000 cycles, below the mapper's 4000",
+                             p, full_rate));
+      // One stall cycle a block already costs 5 REs per 1000 cycles.
+      if (rate + bound < full_rate)
+        bench_fail($sformatf("aligned port %0d: %.2f +- %.2f REs per 1000 clk_core cycles, below the full rate of %.1f",
+                             p, rate, bound, full_rate));
+      if (rate > full_rate + bound)
+        bench_fail($sformatf("aligned port %0d: %.2f REs per 1000 cycles is above the link and mapper bound of %.2f",
+                             p, rate, full_rate));
       if (rate < least)
         least = rate;
     end
@@ -794,10 +819,10 @@ module quince_dlenc_tb;
     ahb_write(ADDR_EGRESS_OFFSET, 32'h800);
     ahb_expect(ADDR_EGRESS_OFFSET, 32'hFFFF_FFFF, 32'h800, "egress_offset");
     #100;
-    set_limits_to_case();
+    set_limits(8);
     wait_all_done(15000, "egress_offset large");
     quiet_spell(300);
-    check_egress_lead(3, file_sections(0) - 1, 'h800, "egress_offset large");
+    check_egress_lead(3, 7, 'h800, "egress_offset large");
   endtask
 
   task automatic wait_status(input logic [31:0] mask, input logic [31:0] expected, input real timeout_ns,

@@ -12,6 +12,7 @@ import dlenc_model as model  # noqa: E402
 
 LANES = 4
 FULL_NCB = 25344
+ALIGNED_NCB = 24576
 
 
 def block(rng, re_count, qm_code, ncb, k0=0, filler_start=0, filler_len=0,
@@ -36,7 +37,7 @@ def codeword(blocks):
 # cases, each a list of sections per lane
 
 def workload(rng, lane):
-    return [[block(rng, 3272, 3, FULL_NCB)] for _ in range(6)]
+    return [[block(rng, 3272, 3, FULL_NCB)] for _ in range(16)]
 
 
 def slowrate(rng, lane):
@@ -44,8 +45,9 @@ def slowrate(rng, lane):
 
 
 def aligned(rng, lane):
-    # 3072 bits a row is 24 beats, so all eight rows start on a beat and run in lockstep
-    return [[block(rng, 3072, 3, FULL_NCB)] for _ in range(3)]
+    # 3200 bits a row is 25 beats, so all eight rows start on a beat and run in lockstep, and
+    # E/Qm = 3200 is above the input link's bound of (24576 + 128) / 8 = 3088
+    return [[block(rng, 3200, 3, ALIGNED_NCB)] for _ in range(8)]
 
 
 def mixed(rng, lane):
