@@ -6,7 +6,8 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Findings R1 to R11 come
 from the first review of the plan, S1 to S5 from a second one. Every finding
 below was checked against the plan and the specification was changed. The
-last column gives the state of the covering test or run. Nothing has run yet.
+last column gives the state of the covering test or run against the RTL as
+it stands. A bench run marked "pass" was run on that RTL and passed.
 
 .. list-table::
    :header-rows: 1
@@ -27,27 +28,29 @@ last column gives the state of the covering test or run. Nothing has run yet.
        and asynchronous FIFO.
      - ``test=workload``, ``FIGURE re_per_kcycle`` (least of the four
        channels, goal 4,000)
-     - planned
+     - pass
    * - R2
      - The plan had the mapper as the bound at Qm up to 6. At 64QAM with
        E/Qm = 2,168 and Ncb = 25,344 the input link binds at 2,724 REs per
        1,000 cycles.
      - serious
-     - The link binds unless E/Qm >= (Ncb + 128)/8. The specification gives
-       the rate below that, and the workload lies inside the condition.
+     - Full rate needs E/Qm >= (Ncb + 128)/8 + 20, the link binds below
+       (Ncb + 128)/8. The specification gives the rate there, and the
+       workload lies inside the condition.
      - ``test=slowrate``, measured rate against 32 x (E/Qm)/(Ncb + 128)
        within one code block
-     - planned
+     - pass
    * - R3
      - The 16-cycle budget from a symbol's last bank read to the grid link
        left out the drain of a row's last word. Qm = 8, E/Qm = 3,200 and
        k0 = 0 gave 19 cycles.
      - serious
-     - Mapper in one div2 stage driving the link, REs assembled from the row
-       registers, final word read just in time. Budget 15 cycles.
+     - Mapper in one div2 stage driving the link, final word read at most
+       10 cycles before the symbol's last group, 6 more to the link
+       register. Budget 16 cycles.
      - ``test=aligned``, with an RTL assertion from last bank read to grid
        link register
-     - planned
+     - aligned pass, assertion in progress
    * - R4
      - The SRAM pins are all on one 42 um (84 um) side on M4, so a row of
        macros along the far edge cannot face its pins toward the logic.
@@ -55,7 +58,7 @@ last column gives the state of the covering test or run. Nothing has run yet.
      - Macros in pairs, MY west and R0 east, pin edges facing a shared
        10 um channel that opens toward the logic, at both levels.
      - first placement run at each level, CI floorplan check
-     - planned
+     - in progress
    * - R5
      - Every code block after the first of a codeword was scrambled from
        c(0), because the header held only c_init.
@@ -63,7 +66,7 @@ last column gives the state of the covering test or run. Nothing has run yet.
      - The header carries the block's first bit in its codeword, and the
        scrambler jumps by 1,600 plus that offset.
      - ``test=mixed`` (a codeword of several blocks over two sections)
-     - planned
+     - pass
    * - R6
      - Dividers held clear during reset give no clk_div2 or clk_div4 edge,
        so synchronous resets there never act and stale words are written
@@ -74,7 +77,7 @@ last column gives the state of the covering test or run. Nothing has run yet.
        counts.
      - ``test=reset_core`` (no stale word on the link or in the ring),
        divider phase netlist simulation
-     - planned
+     - reset_core pass, simulation in progress
    * - R7
      - A reset of one domain flushed only its own side of an asynchronous
        FIFO. With ingress write pointer 6 and read pointer 3, rst_n alone
@@ -84,39 +87,41 @@ last column gives the state of the covering test or run. Nothing has run yet.
        the write side after it sees that, and ready and valid stay low
        meanwhile.
      - ``test=reset_core``, ``test=reset_fh``, ``test=reset_min``
-     - planned
+     - pass
    * - R8
      - Nothing stopped the link when a ring was full. With ``egr0_ready``
        low for 256 ns the link writes 1,132 REs into 820 free slots.
      - serious
-     - ``grid_ready`` high only with at least 256 free slots, at most 128
-       REs after the partition samples it low, no new RE while it is low.
-     - ``test=egress_stall``
-     - planned
+     - ``grid_ready`` high only with at least 32 free words (256 slots), at
+       most 16 words (128 REs) after the partition samples it low, no new
+       RE while it is low. The ring model needs F + 3 = 19 words.
+     - ``test=egress_stall``, ring order models
+     - pass
    * - R9
      - A second divider stage that toggles while the first is high makes
        clk_div4 rise on clk_div2's falling edge, so STA gives div4-to-div2
        paths 1,808 ps where silicon has 904.
      - serious
      - The second stage toggles only on edges where the first is low.
-     - divider phase netlist simulation (``scripts/divider_phase.py``, not
-       yet run)
-     - planned
+     - divider phase netlist simulation
+     - in progress
    * - R10
      - Five 512-bit FIFO widths of four entries are about 10,000 flops, so
        the top is nearer 25,000 cells than 15,000.
      - minor
-     - Top planned at about 25,000 cells until synthesis counts it.
+     - Sizes taken from the first synthesis (commit 3cd4450 or later):
+       partition 26,698 cells at ``LANES = 4``, top about 38,000 of its own
+       once every FIFO entry has its own clock gate.
      - cell count of the first synthesis
-     - planned
+     - done
    * - R11
      - With E/Qm a multiple of 128 bits and k0 = 0 all eight rows want one
        bank in the same cycle, so one word of lookahead stalls every round.
      - minor
-     - Rows request at least 12 cycles ahead, one grant per SRAM per cycle
-       in a fixed order.
+     - Rows request about two words ahead, against 12 cycles needed, one
+       grant per bank position per cycle in a fixed order.
      - ``test=aligned``
-     - planned
+     - pass
    * - S1
      - fh_rst_n alone in the middle of a code block cleared the FIFOs,
        distributor and reader but not the partition or ring. The next
@@ -126,7 +131,7 @@ last column gives the state of the covering test or run. Nothing has run yet.
        partitions, rings and readers are cleared, and ``ing_ready`` stays
        low until they are.
      - ``test=reset_fh``
-     - planned
+     - pass
    * - S2
      - A section of four 816-RE blocks writes its last RE near cycle 3,390,
        while back-to-back full-rate sections fill the ring by about 1,820,
@@ -136,7 +141,7 @@ last column gives the state of the covering test or run. Nothing has run yet.
      - Offset chosen for full rate, and the reader pauses while its read
        pointer equals the write pointer. STATUS shows the pause.
      - ``test=egress_offset``
-     - planned
+     - pass
    * - S3
      - Two code blocks of 1,638 REs in one symbol: the first block's last
        link word holds 6 REs and the link cannot say so, so junk REs enter
@@ -146,7 +151,7 @@ last column gives the state of the covering test or run. Nothing has run yet.
        symbol's last word is partial, zero-filled, so the link needs no
        count.
      - ``test=mixed``
-     - planned
+     - pass
    * - S4
      - After rst_n alone the source resumes an interrupted section, and the
        cleared distributor parses its payload as headers.
@@ -154,18 +159,43 @@ last column gives the state of the covering test or run. Nothing has run yet.
      - Each lane keeps ``in_section`` on clk_fh. After a core-side flush
        with it set, beats up to the next ``ing_last`` are discarded.
      - ``test=reset_core``
-     - planned
+     - pass
    * - S5
      - Reading every row's last word just in time stalls lockstep rows 7
        cycles a block (3,965 REs per 1,000 cycles). Reading them early puts
        the last read 6 cycles ahead, 20 cycles from the link.
      - serious
      - Only the final word of row Qm-1 of the symbol's last block is read
-       just in time, after the other rows' final words are granted, with
-       top priority at its bank.
+       late, once the other rows' final words are granted, its own row has
+       no read in flight and at most 12 groups remain, with top priority at
+       its bank position.
      - ``test=aligned`` with the same assertion, ``test=workload`` for the
        rate
-     - planned
+     - workload pass, assertion in progress
 
-One further planned run, ``test=idle_wake``, covers a rule rather than a
-finding. It closes the root gates and wakes them with a new section.
+One further run, ``test=idle_wake``, covers rules rather than a finding. It
+closes the root gates, wakes them with a new section, keeps them open with
+CTRL[0] cleared and applies ``hresetn`` alone mid-traffic. It passes.
+
+Open
+====
+
+These checks have not run yet on the RTL as it stands:
+
+* the testbench assertion from a symbol's last bank read to its last RE in
+  the link register (R3, S5), in progress,
+* the netlist simulation of the divider phase (R6, R9), in progress,
+* the first placement of each level with the floorplan check (R4), in
+  progress,
+* scan insertion and stitching with the top's 24 chains. The top's layout
+  settings and constraints still plan 16 chains on bits [47:32],
+* timing, IR drop, power (the idle figure) and sign-off, at either level.
+
+One rule is not met. An AHB transfer presented in the first hclk cycle after
+``hresetn`` rises must complete with correct data. ``ahb_regs`` runs on
+``hrst_n``, which ``hresetn`` reaches through a two-flop synchronizer, and
+``hreadyout`` is tied to 1, so the address phases at the first two hclk edges
+after ``hresetn`` rises are dropped. A write there is lost and a read
+returns ID, whose offset 0 is the reset value of the address register.
+``test=idle_wake`` passes only because its access in that cycle is a read of
+ID.

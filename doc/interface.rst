@@ -167,12 +167,12 @@ Top ports
      - scan shift enable
    * - ``scan_in``
      - in
-     - 48
+     - 56
      -
-     - [8p+7:8p] chains of ``u_ch<p>``, [47:32] the top's own chains
+     - [8p+7:8p] chains of ``u_ch<p>``, [55:32] the top's own 24 chains
    * - ``scan_out``
      - out
-     - 48
+     - 56
      -
      - same split, 0 in RTL, stitched in layout
 
@@ -246,7 +246,7 @@ Partition ports
      - out
      - 1
      - clk_div2
-     - first word of a symbol
+     - first word of a symbol, not used by the top
    * - ``grid_last``
      - out
      - 1
@@ -256,8 +256,8 @@ Partition ports
      - in
      - 1
      - clk_div2
-     - the ring has room for every RE in flight, no new RE is issued
-       while it is low
+     - high only while the ring has at least 32 words (256 RE slots)
+       free, no new RE group is issued while it is low
    * - ``chan_idle``
      - out
      - 1
@@ -376,11 +376,15 @@ writes to them or to read-only registers have no effect.
 
 STATUS fields are live values, synchronized into hclk, so a read shows them
 two to three hclk cycles late and can miss a shorter event. While the core
-side is in reset STATUS reads 0x0000_000F.
+side is in reset STATUS reads 0x0000_0000, because ``chan_idle`` is held low
+and the root gates are held open.
 
-A write to CTRL or EGRESS_OFFSET reaches the core side through a toggle
-handshake within 8 hclk plus 8 clk_core cycles. CTRL[0] is used as soon as it
-arrives. EGRESS_OFFSET is taken by each port at each section start.
+A write to CTRL or EGRESS_OFFSET reaches the core side by a four-phase
+request and acknowledge, within 2 hclk plus 4 clk_core cycles of its data
+phase when no hand-over is running, and within 12 hclk plus 12 clk_core
+cycles in any case. CTRL[0] is used as soon as it arrives, and clearing it
+also reopens closed root gates. EGRESS_OFFSET is taken by each port at each
+section start.
 
 Where requests meet
 ===================
@@ -392,30 +396,46 @@ Where requests meet
    * - resource
      - requests
      - outcome
-   * - one ``sram_256x32`` of a buffer set
-     - up to eight prefetch rows
-     - One grant per SRAM per cycle, from registered requests. The
+   * - a buffer bank position (its ``sram_256x32`` in set 0 and in set 1)
+     - up to eight prefetch rows, of one block or of two
+     - One grant per bank position per cycle, from registered requests,
+       because both sets share the bank's address register. The
        just-in-time word (the final word of row Qm-1 of a symbol's last code
        block) goes first, then the lowest-numbered row. The order changes
        only timing, never an RE.
    * - a buffer set
      - ``cb_writer`` and ``bit_selector``
      - Never meet. The writer owns set s while ``set_full[s]`` is 0, and the
-       selector from then until its ``set_release[s]`` pulse. Sets are used
-       in the order 0, 1, 0, 1.
+       selector from then until its ``set_release[s]`` pulse, which comes
+       once every read of the block has returned and the block's first group
+       has left. The header stays in ``set_header[s]`` until then. Sets are
+       used in the order 0, 1, 0, 1.
+   * - a set's header and the release cycle
+     - ``row_setup`` and ``set_release[s]``
+     - Set-up starts only on a rising ``header_valid[s]``, never in the
+       release cycle, in which the old block's ``header_valid[s]`` is still
+       high.
    * - a ring bank pair
      - link writer and egress reader
-     - The writer wins and the reader waits a cycle. The reader never reads
-       a slot that is not yet written (it pauses at the write pointer), and
+     - The writer wins and the reader waits a cycle. In a cycle without a
+       link write the reader may read both pairs. The reader never reads a
+       slot that is not yet written (it pauses at the write pointer), and
        the writer never overwrites an unread slot (``grid_ready``).
    * - ring free slots
      - ``grid_ready`` and REs in flight
-     - ``grid_ready`` is high only while at least 256 slots are free. After
-       the partition samples it low, at most 128 more REs arrive on the link.
+     - ``grid_ready`` is high only while at least 32 words (256 slots) are
+       free. After the partition samples it low, at most 16 words (128 REs)
+       more arrive on the link, against the 19 words the ring needs.
    * - egress start of a port
      - a section start and a symbol still draining
-     - The next symbol starts at the later of its section start plus the
-       offset and the end of the previous symbol.
+     - The next symbol's first read request comes EGRESS_OFFSET div2 cycles
+       (at least one) after the reader sees its section start, or once the
+       previous symbol's last word is read if that is later.
+   * - section starts of a port
+     - the distributor and the egress reader
+     - At most 4 sections are outstanding, from the start until the
+       symbol's last word is read. The distributor holds a section's first
+       beat while the reader has no room.
    * - EGRESS_OFFSET in use
      - AHB write and a section start
      - A section keeps the offset it took at its start. A write that arrives
@@ -430,9 +450,13 @@ Where requests meet
      - The read returns the written value, also when it is the next
        transfer.
    * - root gate enable
-     - idle timeout and a wake
+     - idle timeout and a wake, or CTRL[0] cleared
      - The wake wins. A gate that is closed opens the cycle after the wake
-       is seen.
+       or the cleared CTRL[0] is seen.
+   * - an ingress or egress transfer
+     - a clk_fh edge and a reset pin low
+     - No transfer. ``rst_n`` and ``fh_rst_n`` gate ``ing_ready`` and every
+       ``egr<p>_valid`` asynchronously.
 
 Resets
 ======
@@ -450,11 +474,13 @@ synchronizer in its own domain. A reset of one domain alone does this:
    * - ``rst_n``
      - Dividers held by ``div_clear``, then ``core_rst_n`` released 12
        clk_core cycles after ``div_clear`` falls. Partitions, distributor,
-       rings and egress readers cleared, all FIFOs flushed on both sides,
-       core-side configuration back to the register reset values.
-     - ``ing_ready`` and every ``egr<p>_valid`` low from the assertion
-       until both sides of the FIFO are out of reset. A symbol cut short
-       never gets its last word. AHB registers and transfers unaffected.
+       rings and egress readers cleared, all FIFOs flushed on both sides.
+       The core side copies the AHB side's shadow throughout, so it comes
+       back with the last CTRL and EGRESS_OFFSET values written.
+     - ``ing_ready`` and every ``egr<p>_valid`` low from the pin's falling
+       edge until both sides of the FIFO are out of reset. A symbol cut
+       short never gets its last word. AHB registers and transfers
+       unaffected.
    * - ``fh_rst_n``
      - ``core_rst_n`` asserted while the reset is low and for 12 clk_core
        cycles after, dividers kept running. Partitions, distributor, rings
@@ -462,11 +488,12 @@ synchronizer in its own domain. A reset of one domain alone does this:
        ``in_section`` flags cleared. Configuration kept.
      - as for ``rst_n``
    * - ``hresetn``
-     - AHB registers to reset values, core side keeps the configuration it
-       last took.
-     - ``hreadyout`` 1, ``hresp`` 0. Transfers during the reset, and those
-       whose address phase falls before the third hclk rising edge after
-       ``hresetn`` rises, complete with OKAY, have no effect and read 0.
+     - AHB registers and their shadow to reset values. The core side keeps
+       the configuration it last took until CTRL or EGRESS_OFFSET is written
+       again.
+     - ``hreadyout`` 1, ``hresp`` 0. A transfer presented in the first hclk
+       cycle after ``hresetn`` rises completes with correct data (the slave
+       may stall it with ``hreadyout``).
 
 Minimum low times, from the specification's section "Resets":
 
@@ -483,7 +510,8 @@ Minimum low times, from the specification's section "Resets":
    * - ``hresetn``
      - 3 hclk cycles
 
-No port takes a transfer while the logic behind it, on either side of a
+No transfer happens at a clk_fh edge where ``rst_n`` or ``fh_rst_n`` is low,
+and no port takes a transfer while the logic behind it, on either side of a
 FIFO, is in reset. Each asynchronous FIFO's read side leaves reset first,
 and the write side follows once it sees the read side out. ``ing_ready``
 therefore rises only after the partition behind the lane has left reset, and
@@ -492,9 +520,15 @@ reset. When two resets overlap, the core side leaves reset 12 clk_core cycles
 after the later of ``div_clear`` falling and the synchronized ``fh_rst_n``
 rising.
 
-A write to CTRL or EGRESS_OFFSET whose handshake overlaps a reset of either
-side may be lost. Software writes both registers again after any reset if it
-uses values other than the reset values.
+Every section accepted before a ``rst_n`` or ``fh_rst_n`` and every symbol
+partly sent are lost. Each port's output resumes with the first section its
+source starts after the reset. After ``fh_rst_n`` the sources, which share
+that reset, are expected to drop the section they were sending.
+
+A write not yet handed over when ``hresetn`` is asserted is lost, with the
+other register values.
+``rst_n`` loses no write, because a write made during it is handed over once
+the core side is out of reset.
 
 Ingress after ``rst_n`` alone
 -----------------------------
@@ -506,4 +540,5 @@ accepted beat without ``ing_last``, cleared by an accepted beat with
 core-side reset while ``in_section`` was 1, the lane, once ``ing_ready`` is
 high again, accepts and discards every beat up to and including the next
 ``ing_last``. The first section after that is converted normally. A source
-that starts a fresh section after the reset loses that section as well.
+that starts a fresh section instead of finishing the interrupted one loses
+that fresh section as well.

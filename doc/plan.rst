@@ -43,11 +43,13 @@ wait on each other. The data flow of one port is:
    * - ``ingress_fifo`` x4
      - top
      - clk_fh to clk_div4
-     - one lane, depth 4, Gray pointers, discard after rst_n (see Resets)
+     - one lane, 8 entries of 129 bits, Gray pointers, discard after rst_n
+       (see Resets)
    * - ``distributor``
      - top
      - clk_div4
-     - header parsing, beats to ``u_ch<p>``, section-start events
+     - header parsing, beats to ``u_ch<p>``, section-start events, at most
+       4 sections outstanding a port
    * - ``cb_writer``
      - partition
      - clk_div4, clk_core
@@ -67,7 +69,7 @@ wait on each other. The data flow of one port is:
    * - ``re_packer``
      - partition
      - clk_core
-     - 8-RE words, hand-over to clk_div2
+     - 8-RE words, hand-over to clk_div2, ``room`` back to the selector
    * - ``mapper`` (4 x ``mapper_lane``)
      - partition
      - clk_div2
@@ -75,23 +77,29 @@ wait on each other. The data flow of one port is:
    * - ``grid_ring`` x4
      - top
      - clk_div2
-     - 4,096 RE slots per port, ``grid_ready``
+     - 4,096 RE slots per port, ``grid_ready``, last word index of each
+       symbol
    * - ``egress_reader`` x4
      - top
      - clk_div2
-     - fixed-offset drain, underrun pause, 512-bit words
+     - fixed-offset drain, underrun pause, 512-bit words, one staging word
    * - ``egress_fifo`` x4
      - top
      - clk_div2 to clk_fh
-     - depth 4, 512 bits and last flag
+     - 4 entries of 513 bits (word and last flag)
    * - ``ahb_regs``
      - top
      - hclk
-     - AHB-Lite registers, configuration to clk_core by toggle handshake
-   * - ``clock_control``, ``reset_control``
+     - AHB-Lite registers, configuration to clk_core by four-phase request
+       and acknowledge
+   * - ``clock_control``
      - top
      - clk_core (ungated)
      - root gate enables, divider clear, reset sequencing
+   * - ``reset_control``
+     - top
+     - clk_core, clk_fh, hclk
+     - the five reset synchronizers
    * - ``clock_root``
      - both
      - clk_core
@@ -104,31 +112,38 @@ Levels and sizes
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 18 18 30 20
+   :widths: 14 18 16 26 26
 
    * - level
      - module
      - instances
-     - planned cells
+     - cells
      - SRAMs
    * - partition
      - ``dlenc_channel``
      - ``u_ch0`` to ``u_ch3``
-     - 24,000 at ``LANES = 4``
+     - about 27,000 at ``LANES = 4``
      - 8 x ``fakeram7_256x32``
    * - top
      - ``quince_dlenc``
      - one
-     - about 25,000 of its own
+     - about 38,000 of its own
      - 16 x ``fakeram_256x128``
 
-The sizing parameter is ``LANES`` of the mapper. One lane maps two REs per
-clk_div2 cycle (1.106 G RE/s), so four lanes give exactly the link's four REs
-per core cycle and ``LANES = 4`` is needed for the throughput target. The top
-was first planned at 15,000 cells, but its FIFOs (four 512-bit egress FIFOs
-and four 128-bit ingress lanes, five 512-bit widths of four entries) hold
-about 10,000 flops alone, so about 25,000 is the working figure. Both counts are
-first estimates and are corrected from the first synthesis.
+The cell counts come from the first synthesis of the flow at commit 3cd4450
+or later. The partition has 26,698 cells (4,578 registers) at ``LANES = 4``,
+against 24,000 planned. ``LANES`` is the sizing parameter of the mapper. One
+lane maps two REs per clk_div2 cycle (1.106 G RE/s), so four lanes give
+exactly the link's four REs per core cycle. Three lanes would save some
+cells but cap a channel at three REs per core cycle, below the throughput
+goal, so ``LANES`` stays 4 and the planned size is corrected to about 27,000.
+
+The top was planned at 25,000 cells. Its storage is larger than that plan
+assumed: the egress FIFOs hold 4 x 4 x 513 = 8,208 flops, the ingress FIFOs
+4 x 8 x 129 = 4,128 and the egress readers' staging and half words 3,072.
+With a load mux on every stored bit an earlier synthesis gave about 63,000
+cells. Each FIFO entry now has its own clock gate instead, which brings the
+top to about 38,000 cells of its own, about 17,100 of them flops.
 
 Main storage sizes:
 
@@ -220,10 +235,7 @@ times over a full 1,808 ps would have 904 ps in silicon. The sequence after
      - 0
      - 0
 
-The divider flops are not scanned. A unit that needs the div2 phase in the
-core domain (for a core-to-div2 transfer) may keep its own phase flop on
-``clk_core_gated``, cleared by ``div_clear`` and toggling like ``div2_reg``,
-so it equals ``div2_reg`` in every cycle.
+The divider flops are not scanned.
 
 Keeping five divider pairs in phase
 -----------------------------------
@@ -249,6 +261,26 @@ or clock group among them. The crossings are plain register-to-register
 transfers, so a core-to-div2 or div2-to-core path has one core period
 (904 ps).
 
+Transfers into a divided clock
+------------------------------
+
+A divided clock rises a flop and a buffer after the clk_core edge it comes
+from. In zero-delay simulation a clk_core register that changes on that edge
+is therefore already new when the divided register samples it, while in
+silicon, as STA times it, the divided register takes the old value. To make
+both agree, a clk_core register that feeds a clk_div2 or clk_div4 register
+changes only on core edges where that divided clock does not rise. The unit keeps a phase
+flop on ``clk_core_gated``, cleared by ``div_clear`` and toggling like
+``div2_reg`` (and like ``div4_reg`` where needed), and loads the register
+only in the other phase. Examples are the packer's presented word
+(``re_packer``), the writer's copy of ``set_full`` for its div4 side
+(``full_view_reg`` in ``cb_writer``) and the top's ``offset_div2_reg``.
+
+Transfers between the separate dividers, such as the partition's clk_div2 to
+the top's clk_div2 on the grid link, or the top's clk_div4 to clk_div2 for
+the section-start toggle, are plain transfers on coincident edges and need
+no phase flop.
+
 Divider start and core reset
 ----------------------------
 
@@ -266,6 +298,11 @@ edges 1, 5 and 9 after the clear). The 12 cycles leave one div4 period of
 margin. When ``fh_rst_n`` is also released late, ``core_rst_n`` rises 12
 cycles after the later of the two events (see Resets).
 
+Each divided domain takes the logic reset through a register of its own
+clock (``div2_rst_n_reg``, ``div4_rst_n_reg``, and ``core_rst_n_gated_reg``
+on ``clk_core_gated`` in the partition), so within the core family only
+these registers sample ``core_rst_n_reg``.
+
 Idle root gating
 ----------------
 
@@ -273,7 +310,8 @@ The downlink idles through every TDD uplink slot. ``clk_enable`` falls once
 ``all_idle`` (all four ``chan_idle`` and the top's own idle) has been 1 for 64
 consecutive clk_core cycles while CTRL[0] is 1 and no wake is seen. The wake is
 any ingress FIFO not empty, synchronized from clk_fh. ``clk_enable`` rises the
-cycle after a wake is seen, and it is forced to 1 while any reset is active.
+cycle after a wake is seen, or after CTRL[0] is seen cleared, and it is held
+at 1 while ``rst_n`` or ``fh_rst_n`` holds the core side in reset.
 A beat that wakes the block waits in its ingress FIFO, so nothing is lost.
 The write sides of the ingress FIFOs stay on clk_fh and keep taking beats
 while the gates are closed.
@@ -300,9 +338,10 @@ Resets
      - clk_core family, both levels
      - ``div_clear`` and ``core_rst_n`` asserted, dividers stopped and
        cleared, all core-family logic cleared (partitions, distributor,
-       rings, egress readers, configuration copy). Both sides of every FIFO
-       flushed, ``ing_ready`` and every ``egr<p>_valid`` low. AHB registers
-       keep their values.
+       rings, egress readers). Both sides of every FIFO flushed,
+       ``ing_ready`` and every ``egr<p>_valid`` low. AHB registers keep
+       their values, and the core side comes back with the last values
+       written to them (see Configuration hand-over).
    * - ``fh_rst_n``
      - clk_fh
      - Both sides of every FIFO flushed, ``ing_ready`` and ``egr<p>_valid``
@@ -310,26 +349,94 @@ Resets
        synchronized reset is low and for 12 clk_core cycles after, with
        ``div_clear`` not asserted, so the dividers keep running and all
        core-family logic (partitions, distributor, rings, egress readers) is
-       cleared. The configuration copy is kept.
+       cleared. The core-side configuration is kept.
    * - ``hresetn``
      - hclk
      - AHB registers to their reset values. The core side keeps the
-       configuration it last took.
+       configuration it last took until CTRL or EGRESS_OFFSET is written
+       again.
 
-Each reset is asserted asynchronously through ``reset_sync`` and released
-through two flops in its own domain. ``rst_n`` and ``fh_rst_n`` each also have
-a ``reset_sync`` on clk_core (``core_arst_n`` and ``fh_arst_core_n``) that
-feeds ``clock_control``. Every other register has a synchronous reset, because
-the ASAP7 scan flops have none.
+Each reset pin is asserted asynchronously through a ``reset_sync`` and
+released through its two flops. ``reset_control`` holds the five of them:
+
+.. list-table:: Reset synchronizers
+   :header-rows: 1
+   :widths: 26 16 12 46
+
+   * - instance
+     - input
+     - clock
+     - drives
+   * - ``u_core_rst_sync``
+     - ``rst_n``
+     - clk_core
+     - ``core_arst_n``: ``clock_control``, the core side of the
+       configuration hand-over, the wake synchronizer
+   * - ``u_fh_core_rst_sync``
+     - ``fh_rst_n``
+     - clk_core
+     - ``fh_arst_core_n``: ``clock_control``
+   * - ``u_fh_rst_sync``
+     - ``fh_rst_n``
+     - clk_fh
+     - ``fh_arst_n``: the ingress lanes' ``in_section`` and discard flags
+   * - ``u_fifo_fh_rst_sync``
+     - ``rst_n`` and ``fh_rst_n``
+     - clk_fh
+     - ``fifo_fh_rst_n``: the clk_fh side of all eight FIFOs
+   * - ``u_ahb_rst_sync``
+     - ``hresetn``
+     - hclk
+     - ``hrst_n``: ``ahb_regs``
+
+Every other register has a synchronous reset, because the ASAP7 scan flops
+have none.
 
 ``fh_rst_n`` clears the core families as well because a partition that kept
 half a code block would parse the next section from the wrong beat, and a
-ring that kept part of a symbol would send it out with the next one. After
-``fh_rst_n`` alone the first section that arrives is converted correctly.
+ring that kept part of a symbol would send it out with the next one.
 
-The configuration copy on the core side (CTRL[0] and EGRESS_OFFSET) is
-cleared by ``rst_n`` only, to the register reset values. After any reset,
-software writes CTRL and EGRESS_OFFSET again if it uses other values.
+What the ports see
+------------------
+
+A reset pin that is low at a clk_fh edge forbids any ingress or egress
+transfer at that edge. ``fifo_fh_rst_n`` falls asynchronously with either
+pin and gates ``ing_ready`` and every ``egr<p>_valid`` directly, so this
+holds from the pin's falling edge on.
+
+Every section accepted before a ``rst_n`` or ``fh_rst_n`` and every symbol
+partly sent at egress are lost. After ``rst_n`` alone the MAC-side sources
+keep their place and finish the section they were in, and the design
+discards its remaining beats (see Ingress after ``rst_n`` alone). After
+``fh_rst_n`` the sources, which share that reset, drop the section and go
+on with the next one. Either way each port's output resumes with the first
+section its source starts after the reset, converted correctly.
+
+An AHB transfer presented in the first hclk cycle after ``hresetn`` rises
+must complete with correct data. The slave may stall it with ``hreadyout``.
+
+Configuration hand-over
+-----------------------
+
+CTRL[0] and EGRESS_OFFSET are used on the core side, which keeps a copy of
+both. A write loads a shadow copy on hclk one cycle before it raises a
+request, and the core side takes the shadow when it sees the request, then
+acknowledges (four-phase request and acknowledge, ``sync_2ff`` each way).
+The shadow is stable whenever the core side samples it. Writes made while a
+hand-over runs are taken together afterwards, so the core side ends on the
+last value written.
+
+During ``rst_n`` the core side copies the shadow in every clk_core cycle and
+holds its acknowledge high, which blocks new loads of the shadow. It
+therefore leaves reset with the last values handed over, and a write made
+during the reset follows by a normal hand-over once the reset is released.
+The shadow returns to the reset values only with ``hresetn``, so the core
+side comes back with the register reset values only if ``hresetn`` came
+after the last write. ``fh_rst_n`` does not touch the configuration.
+
+``hresetn`` alone leaves the core side's copy as it is. The registers then
+read their reset values while the core side still runs with the old ones,
+until software writes CTRL and EGRESS_OFFSET again.
 
 Minimum lengths
 ---------------
@@ -393,8 +500,9 @@ keeps ``in_section`` on clk_fh. An accepted beat without ``ing_last`` sets
 it. An accepted beat with ``ing_last`` or ``fh_rst_n`` clears it. If the FIFO
 was flushed by the core-side reset while ``in_section`` was 1, the write
 side, once out of reset, accepts and discards every beat up to and including
-the next ``ing_last``. Only the interrupted section is lost. A source that
-restarts with a fresh section instead loses that section too.
+the next ``ing_last``, so the next section starts the lane in step. A
+source that starts a fresh section instead of finishing the interrupted one
+loses that fresh section too.
 
 Sections and code-block headers
 ===============================
@@ -487,14 +595,20 @@ Section 7.3.1.1 scrambles a whole codeword, so a code block that starts
 inside its codeword continues the sequence from its own offset. Bit i of RE j
 of a code block is XORed with c(2 x ``cb_offset_half`` + j x Qm + i).
 
-``gold_scrambler`` jumps x1 and x2 by 1,600 plus the offset with constant
-GF(2) step matrices, one power of two per cycle, while the previous block
-streams. The largest jump is 1,600 + 524,286 = 525,886 < 2^20, so it takes
-at most 20 steps. At most two block descriptors are outstanding. The
-selector issues a block's first RE group only once its row set-up is done and
-the scrambler holds the jumped state. For blocks of more than five data beats
-both finish while the block loads, and for smaller blocks the selector waits,
-which costs rate but never changes an RE.
+``gold_scrambler`` jumps x1 and x2 by J = 1,600 plus the offset while the
+previous block streams. A jump engine forms r(x) = x^J mod p(x) for each
+m-sequence by square-and-multiply, three bits of J a cycle, and then applies
+r to the sequence's start state. The largest J is 1,600 + 524,286 = 525,886
+< 2^21, so the seven steps of a 21-bit J and the four steps that apply r
+take about 12 core cycles. A descriptor that arrives while the engine is
+busy waits in a one-entry queue. The jumped state waits in a next-state
+register until the block's first group.
+
+The selector does not wait for the scrambler. Row set-up starts with the
+same descriptor and takes at least 15 cycles, longer than the jump, so the
+jumped state is ready by the block's first group. For blocks of more than
+five data beats both finish while the block loads. A smaller block waits
+for its set-up, which costs rate but never changes an RE.
 
 Modulation and scaling
 ======================
@@ -589,20 +703,45 @@ Ownership passes by these rules:
   ``set_full[s]`` is 0.
 * When a block's header beat is accepted, the writer stores it in
   ``set_header[s]`` and sets ``header_valid[s]``, so the selector can start
-  its per-block set-up while the set fills. ``set_last_in_symbol[s]`` is set
-  when the block's last beat carries the section's last flag.
+  its per-block set-up while the set fills. The selector reads the header's
+  fields in place, so ``set_header[s]`` stays unchanged until the set is
+  released. ``set_last_in_symbol[s]`` is set when the block's last beat
+  carries the section's last flag.
 * After the last data beat is written, ``set_full[s]`` goes to 1 and the
   writer moves to the other set. It holds ``dist_ready`` low while that set is
   still full.
 * The selector pulses ``set_release[s]`` for one clk_core cycle once every
-  read of the block has returned its data. The writer then clears
-  ``set_full[s]`` and ``header_valid[s]``.
+  read of the block has returned its data and the block's first group has
+  left. The writer clears ``set_full[s]``, ``header_valid[s]`` and
+  ``set_last_in_symbol[s]`` on the next edge.
+
+A read grant reaches the SRAM the cycle after it is registered, while
+``set_full[s]`` falls one cycle after the pulse. A release would therefore
+still be safe once the block's last request has been granted, but not while
+a request still waits at the arbiter. Releasing only after every read has
+returned keeps two cycles of margin over that bound. The wait for the first
+group keeps the header and flags valid while the group takes its Qm, scale
+and symbol flag from them.
+
+Two more rules keep the selector off a released set:
+
+* Set-up takes a set's header only after its release cycle. In the pulse
+  cycle ``header_valid[s]`` of the old block is still high, and a set-up
+  armed then would repeat the old block. ``row_setup`` therefore starts on a
+  rising ``header_valid[s]`` only.
+* A row that has been granted its last read of a set's block does not read
+  that set again until the set has been released and filled again. The
+  selector keeps a flag per row and set for this, because a row that runs a
+  block ahead would otherwise read the old block in the release cycle.
 
 The SRAM mux select in ``cb_banks`` is ``set_full[s]``, so a write and a
-read never meet in one SRAM. These flags live in the clk_core domain and are
-driven from the writer's div4 side by same-phase transfers. The handoff and
-the ring's writer-reader order are model-checked (``make model``) before
-their RTL. No result is recorded yet.
+read never meet in one SRAM. The flags live on clk_core. The writer's div4
+side passes each staged beat by a toggle that the core side sees on its next
+edge and turns into one write strobe, and it reads ``set_full`` back through
+a copy that never changes on a clk_div4 edge. This handoff and the ring's
+writer-reader order were model-checked exhaustively at their smallest
+colliding sizes ("Protocol models"), and the rules in this section and in
+Grid ring and egress are the ones those models need.
 
 Bit selector
 ============
@@ -617,17 +756,20 @@ at 256QAM need one word per cycle from four banks, a quarter of their read
 capacity on average.
 
 ``row_setup`` starts when ``header_valid`` rises. It computes q0, N',
-R mod N' (sequential divider) and each row's start rank (q0 + iR) mod N'.
-A row streams its bits of consecutive blocks without a bubble, going on
-with block n+1 in the other set after its last word of block n, provided the
-next set is full in time.
+R mod N' (a seven-step shift-subtract divider) and each row's start rank
+(q0 + iR) mod N', and hands each active row its start as a buffer position.
+A row walks its part of the block one word at a time. It holds two word
+slots and a 40-bit bit queue, and it asks for its next word as soon as a slot
+is free, which is about two words (16 cycles of bits) ahead of its use. The
+next block's bits enter the queue right behind the current block's, so a row
+goes on into the other set without a gap.
 
 The worst case for the banks is lockstep. When E/Qm is a multiple of 128 bits
 and k0 is 0, all eight rows want the same bank in the same cycle once every 8
-cycles. A row therefore requests each word at least 12 cycles before it
-needs it:
+cycles. A word then needs up to 12 cycles from request to row, which the
+rows' two-word lead covers:
 
-.. list-table:: Request lead
+.. list-table:: Request to data
    :header-rows: 1
    :widths: 70 30
 
@@ -635,44 +777,52 @@ needs it:
      - core cycles
    * - request register
      - 1
-   * - wait behind the other seven rows at one bank
+   * - wait behind the other seven rows at one bank position
      - 7
    * - wait behind the just-in-time word
      - 1
    * - grant register
      - 1
-   * - SRAM read to row register
+   * - SRAM read to the row's slot
      - 2
-   * - total, the minimum lead
+   * - total
      - 12
 
 Arbitration
 -----------
 
-``bank_arbiter`` grants at most one read per SRAM per cycle from the
-registered requests, and the grant is registered before it drives the SRAM
-address, because a grant formed in its request's cycle does not close at
-904 ps. At each SRAM the just-in-time word below goes first, then the
-lowest-numbered requesting row. The order decides only when a word arrives,
-never which bits an RE gets.
+``bank_arbiter`` grants at most one read per bank position per cycle, that
+is for the bank's SRAM in set 0 and in set 1 together, because both sets of a
+bank share one address register. It grants from the registered requests, and
+the grant is registered before it drives the SRAM address, because a grant
+formed in its request's cycle does not close at 904 ps. At each bank position
+the just-in-time word below goes first, then the lowest-numbered requesting
+row. The order decides only when a word arrives, never which bits an RE gets.
 
-A row's consecutive words lie in consecutive banks, so in steady state an
-SRAM sees at most one request per row. In the lockstep case a request then
-waits at most 7 cycles behind other rows and one behind the just-in-time
-word, as the lead table assumes. At a filler skip, or at a wrap when Ncb is
-not a multiple of 128, a row can need two words of one bank close together.
-A late word then stalls the selector, which costs rate but never changes an
-RE. Rows working on different blocks read different sets and never contend.
+A row's consecutive words lie in consecutive banks, so in steady state a bank
+position sees at most one request per row. In the lockstep case a request
+then waits at most 7 cycles behind other rows and one behind the just-in-time
+word, as the table assumes. Rows that have moved on to the next block read
+the other set but still share the bank positions, so they contend in the
+same way. At a filler skip, or at a wrap when Ncb is not a multiple of 128, a
+row can need two words of one bank close together. A late word then stalls
+the selector, which costs rate but never changes an RE.
 
 Last word of a symbol
 ---------------------
 
 Every row prefetches at the normal lead, except for one word per symbol: the
-final word of row Qm-1 of the symbol's last code block. That word is
-requested just in time, once every other row's final word of the symbol has
-been granted, so that its data reaches the row register in the cycle the row
-needs it. It has top priority at its bank. It is then the chronologically
-last bank read of the symbol.
+final word of row Qm-1 of the symbol's last code block. That word is read
+once every other row's last word of the block has been granted, its own row
+has no read in flight and at most 12 groups remain (its own next group and
+11 more). It is read at once if its own group is next, because the groups
+then wait for it. It has top priority at its bank position and is the
+chronologically last bank read of the symbol.
+
+Its read then comes at most 10 core cycles before the symbol's last group,
+and no other row can hold the groups up. Read any earlier and the latency
+grows. Read just before its own group, a short final word would leave the
+row no time to fetch the next block.
 
 Reading all last words just in time does not work. In the lockstep case all
 eight last words sit in one bank and are needed in the same cycle, so the
@@ -683,10 +833,11 @@ six cycles earlier and the latency to 20 cycles.
 Latency from the last bank read
 -------------------------------
 
-Egress drains each symbol a fixed offset after its section start, so the
-symbol's last RE must be in the partition's grid link register at most 16
-core cycles after the symbol's last bank read. A row gives four bits per
-cycle, so its last 32-bit word feeds it for up to eight cycles.
+The egress offset is chosen for a fixed latency, so the symbol's last RE must
+be in the partition's grid link register at most 16 core cycles after the
+symbol's last bank read. A later RE would not corrupt the output, because
+the reader pauses at the ring's write pointer, but it costs an underrun
+pause.
 
 .. list-table::
    :header-rows: 1
@@ -694,23 +845,21 @@ cycle, so its last 32-bit word feeds it for up to eight cycles.
 
    * - stage
      - core cycles
-   * - SRAM address flop to row register
-     - 2
-   * - drain of the last word (4 bits per cycle)
-     - 7
-   * - RE assembly from the row registers, and scrambling
+   * - final word's read to the symbol's last group
+     - up to 10
+   * - scrambler output register
      - 1
    * - packing
      - 1
    * - core-to-div2 transfer, waiting for the div2 edge
-     - 2
+     - 1 or 2
    * - mapper, one div2 stage whose register drives the link
      - 2
    * - total (limit 16)
-     - 15
+     - up to 16
 
-An RTL assertion in the testbench measures every symbol from its last bank
-read to its last RE in the link register.
+A testbench assertion from every symbol's last bank read to its last RE in
+the link register covers this limit.
 
 RE groups
 ---------
@@ -718,8 +867,14 @@ RE groups
 The selector sends one group of up to four REs per cycle (fewer only at a
 block's end), with Qm, scale, a block-first flag and a symbol-last flag, and
 gives the scrambler a block descriptor (``c_init``, bit offset
-2 x ``cb_offset_half``, Qm) as soon as the header is known. While
-``grid_ready`` is low it issues no new group.
+2 x ``cb_offset_half``, Qm) when set-up starts. It issues no new group while
+``grid_ready`` (sampled on ``clk_core_gated``) or the packer's ``room`` is
+low. The packer keeps ``room`` high while at most two of its four word slots
+are in use, counting the open word. Its slots fill up only after several
+symbols that end in a partial word.
+
+Blocks follow without a bubble when the next set is full at least 5 cycles
+before the current block's last group.
 
 Grid ring and egress
 ====================
@@ -727,49 +882,70 @@ Grid ring and egress
 Ring
 ----
 
-Each port's ``grid_ring`` holds four ``sram_256x128`` banks (``u_bank0`` to
-``u_bank3``), 4,096 RE slots as 512 link words. Link word w goes to banks
-2(w mod 2) and 2(w mod 2)+1 at address w/2, the first of the pair holding REs
-0 to 3. Consecutive words therefore alternate between the two bank pairs. The
-link writer has priority, and the egress reader reads the other pair in the
-same cycle. When both want one pair the reader waits a cycle. The ring records
-the last word of each symbol in a small FIFO.
+Each port's ``grid_ring`` holds four ``sram_256x128`` banks, 4,096 RE slots
+as 512 link words. Link word w goes to bank pair w mod 2 at address w/2, the
+pair's first bank holding REs 0 to 3. Consecutive words therefore alternate
+between the two bank pairs. The link writer has priority, and the egress
+reader reads the other pair in the same cycle. When both want one pair the
+reader waits a cycle. In a cycle without a link write the reader may read
+both pairs, two words at once.
+
+Symbols lie back to back in the ring, so the ring keeps only the last word
+index of each symbol, in a four-entry table, and the top leaves the link's
+``grid_first`` unconnected. The ring writes a symbol's entry on the same
+edge as it advances the write pointer past that word, so the reader always
+knows a symbol's end by the time it reads the symbol's last word.
 
 ``grid_ready``
 --------------
 
-The ring holds ``grid_ready`` high only while it has at least 256 free slots.
-After the partition samples it low, at most 128 more REs arrive on the link.
-The partition stays well inside that bound:
+After the partition samples ``grid_ready`` low, at most F = 16 link words
+(128 REs) more arrive on the link. The ring must then have F + 3 words free
+while ``grid_ready`` is high, one more for each register between the ring's
+count and the selector's issue decision: the ring counts a link word one
+cycle after it comes, ``grid_ready`` is a register, and the partition
+samples it once more on ``clk_core_gated``. That is 19 words (152 REs).
 
-* groups already issued, in scrambling, packing, the core-to-div2 transfer
-  and the mapper: 6 cycles x 4 = 24 REs,
-* the packer's open word: up to 7 REs,
-* the group issued in the sampling cycle: 4 REs,
-
-which makes 35 REs. At the ring, the words already on their way between its
-decision and the partition's sample add at most 16 REs, so 256 - 128 - 16 =
-112 slots remain as margin. A stalled egress port therefore never causes an
-unread RE to be overwritten.
+The ring holds ``grid_ready`` high only while at least 32 words (256 RE
+slots) are free, which leaves 13 words (104 REs) of margin. Each further
+register on this path would cost one word of it. Reads free their slots one
+cycle late, from a register, which only adds margin. The partition itself
+holds far fewer than F words past its sample: a group in the scrambler's
+register, the packer's four word slots and the mapper's two registers, 52
+REs. A stalled egress port therefore never causes an unread RE to be
+overwritten.
 
 Egress offset and underrun pause
 --------------------------------
 
 The distributor marks a section's start in the div4 cycle its first header
-beat is accepted on the ``dist`` link, and passes the event to the egress
-reader of that port (div4 to div2, same phase). The reader starts a symbol
-EGRESS_OFFSET div2 cycles after its section start, or when the previous
-symbol's drain ends if that is later. It takes the offset in force at the
-section start and keeps it for the whole symbol. It reads 8 REs per div2
-cycle when its bank pair is free, builds 512-bit words (link word 2k in bits
-[255:0], 2k+1 in [511:256]) and sets ``last`` on the symbol's last word.
+beat is handed to the partition, by flipping the port's section toggle. The
+egress reader sees the flip in the next div2 cycle and loads a countdown
+with EGRESS_OFFSET, taken from the core side's copy through
+``offset_div2_reg`` (see Transfers into a divided clock). The symbol's first
+read request comes exactly EGRESS_OFFSET div2 cycles after the reader sees the
+start (at least one), or later if the previous symbol's last word has not
+been read by then. A section keeps the offset it took at its start.
 
-A fixed offset cannot suit every section mix. A section of four 816-RE blocks
-at Ncb = 25,344 finishes writing near core cycle 3,390 after its start, while
-back-to-back full-rate sections would fill the ring long before. The reader
-therefore starts at an offset chosen for full rate and pauses whenever its
-read pointer equals the ring's write pointer before the symbol's last word
-has been written. STATUS shows the pause per port.
+At most 4 sections are outstanding per port, from the start until the
+symbol's last word is read. The reader drops ``start_ready`` with 3
+outstanding, and the distributor holds a section's first beat until it sees
+``start_ready`` high again, which bounds the countdowns and the ring's
+symbol table.
+
+The reader reads one link word per div2 cycle beside the link writer, or two
+when the link does not write. It builds 512-bit words (link word 2k in bits
+[255:0], 2k+1 in [511:256]), sets ``last`` on the symbol's last word and
+passes each word through a one-word staging register into the egress FIFO,
+which keeps the SRAM read latency out of the FIFO's pointer round trip.
+
+The reader pauses whenever its read pointer equals the ring's write pointer
+before the symbol's last word has been written, and STATUS shows the pause
+per port. EGRESS_OFFSET therefore has no part in correctness. It sets only
+the latency and how often the reader pauses. A fixed offset cannot suit
+every section mix anyway. A section of four 816-RE blocks at Ncb = 25,344
+finishes writing near core cycle 3,390 after its start, while back-to-back
+full-rate sections would fill the ring long before.
 
 At full rate a full-size block is loaded 199 x 4 = 796 core cycles after its
 section start, and its first RE reaches the ring about 20 cycles later. The
@@ -786,76 +962,81 @@ Throughput
 A channel's ``dist`` link carries 128 bits per div4 cycle, 32 bits per core
 cycle, and every code block costs 1 + ceil(Ncb/128) beats whatever its E is.
 Its mapper gives exactly four REs per core cycle. With two buffer sets a block
-loads while the previous one drains, so the rate in REs per core cycle is
+loads while the previous one drains, and blocks follow without a bubble when
+the next set is full at least 5 cycles before the current block's last group.
+The channel therefore runs at the full four REs per core cycle when
 
-   min(4, R / (4 x (1 + ceil(Ncb/128))))
+   E/Qm / 4 >= 4 x (1 + ceil(Ncb/128)) + 5
 
-which is min(4, 32 x (E/Qm) / (Ncb + 128)) when Ncb is a multiple of 128. The
-mapper is the bound only when E/Qm >= (Ncb + 128)/8, 3,184 REs for a full-size
-block. Below it the link binds. For example, 64QAM with E/Qm = 2,168 and
-Ncb = 25,344 gives 2.724 REs per core cycle.
+which is E/Qm >= (Ncb + 128)/8 + 20 when Ncb is a multiple of 128, 3,204 REs
+for a full-size block. Below (Ncb + 128)/8 the input link binds, and the
+rate is 32 x (E/Qm) / (Ncb + 128) REs per core cycle. For example, 64QAM
+with E/Qm = 2,168 and Ncb = 25,344 gives 2.724 REs per core cycle. In the
+narrow band between the two, the set handoff costs a few cycles a block and
+the rate is a little under four.
 
 The throughput figure ``re_per_kcycle`` is the least, over the four channels
-loaded at once, of REs written to a grid ring per 1,000 core cycles, counted
-over a steady run of back-to-back code blocks, one per section. The workload
-uses Ncb = 25,344, F = 0, k0 = 0, Qm = 8 and E/Qm = 3,272, which is above
-3,184 and a multiple of 8. A block then drains in 818 core cycles against 796
-to load, leaving 22 cycles per block for set handoff and set-up. The bench
-prints it as ``FIGURE re_per_kcycle``, and the goal is 4,000.
+loaded at once, of REs per 1,000 core cycles in a steady run of back-to-back
+code blocks, one per section, timed at egress from the end of one symbol to
+the end of a later one. The workload uses Ncb = 25,344, F = 0, k0 = 0,
+Qm = 8 and E/Qm = 3,272, which meets the condition and is a multiple of 8. A
+block then drains in 818 core cycles against 796 to load, 17 cycles more
+than full rate needs. The bench prints the figure as
+``FIGURE re_per_kcycle``, and the goal is 4,000.
 
-The other links have room: an ingress lane carries 50 Gb/s against the
-channel's 35.39 Gb/s, and an egress port takes 16 REs per clk_fh cycle
-(6.25 G RE/s) against the ring's 4.42 G RE/s.
+The other links have room. An ingress lane carries 50 Gb/s against the
+channel's 35.39 Gb/s, provided its FIFO covers the pointer round trip
+through both synchronizers (about five div4 cycles). With 8 entries it
+delivers a beat every div4 cycle. With 4 it gave only about 0.83, which
+capped a channel near 3,300 REs per 1,000 core cycles. An egress port takes
+16 REs per clk_fh cycle (6.25 G RE/s) against the ring's 4.42 G RE/s.
 
 Floorplan
 =========
 
-All figures in this section are the first estimate, to be corrected from the
-first synthesis.
+The sizes below are derived from the first synthesis (the flow at commit
+3cd4450 or later), as the floorplan steps compute them.
 
 Partition
 ---------
 
 .. list-table:: Partition area
    :header-rows: 1
-   :widths: 55 45
+   :widths: 60 40
 
    * - item
      - um2
-   * - 6,000 scan flops (a quarter of 24,000) x 0.36 (SDFHx1)
-     - 2,160
-   * - 18,000 other cells x 0.08
-     - 1,440
-   * - 8 x ``fakeram7_256x32``, 8.36 x 42 um each
-     - 2,809
-   * - cells and macros
-     - 6,409
+   * - 26,698 cells, the 4,578 flops counted at their scan size (SDFHx1,
+       0.36 um2), and 8 x ``fakeram7_256x32`` (8.36 x 42 um, 2,809 um2)
+     - about 6,820
    * - core at 53% utilization
-     - 12,093
-   * - 2:1 rectangle, 2h x h = 12,093
-     - h = 77.8 um
+     - 12,912
+   * - 2:1 rectangle, rounded to sites and rows
+     - 160.4 x 80.5 um
 
-The partition is therefore 156 x 78 um (12,168 um2). Its signal pins sit on
-one long edge, the edge that faces the spine at the top, with the ``dist``
-pins toward the west end and the ``grid`` pins toward the east. The SRAM pins
-are all on one 42 um side on M4, so no orientation turns them toward the
-logic. The macros instead stand along the opposite long edge in four pairs,
-one per bank (``u_set0_bank<k>`` placed MY on the west, ``u_set1_bank<k>``
-R0 on the east), so that each pair's pin edges face a shared channel of
-10 um that opens toward the logic. A pair is 8.36 + 10 + 8.36 = 26.72 um
-wide, the four pairs 106.9 um, which leaves 49 um of the edge for spacing.
-The logic then has 12,168 - 2,809 - 4 x 420 (channels) = 7,679 um2, where
-its 3,600 um2 of cells sit at 47%. Signals route up to M5.
+With a 2.16 um margin the partition is 164.7 x 84.8 um. The first placement
+of this core reports 54.7% utilization. Its signal pins sit on one long edge,
+the south edge that faces the spine at the top, with the ``dist`` pins toward
+the west end and the ``grid`` pins toward the east. The SRAM pins are all on
+one 42 um side on M4, so no orientation turns them toward the logic. The
+macros instead stand along the north edge in four pairs, one per bank
+(``u_set0_bank<k>`` placed MY on the west, ``u_set1_bank<k>`` R0 on the
+east), so that each pair's pin edges face a shared channel of 10 um that
+opens toward the logic. A pair is 8.36 + 10 + 8.36 = 26.72 um wide, the four
+pairs 106.9 um, which leaves 53.5 um of the edge for spacing. The logic then
+has 12,912 - 2,809 - 4 x 420 (channels) = 8,423 um2, where its about
+4,010 um2 of cells sit at 48%. Signals route up to M5.
 
 The 414 signal and test pins (131 ``dist``, 260 ``grid``, 5 control, 18 test)
-go on M5 at every second track (0.096 um). The edge has 1,625 such slots, the
-east half 812 for the 260 ``grid`` pins.
+go on M5 at every second track (0.096 um). The 164.7 um edge has 1,715 such
+slots. The ``dist`` span (5% to 45% of the edge) has 686 of them for 131
+pins, the ``grid`` span (50% to 98%) 823 for 260.
 
 Top
 ---
 
-The top follows the data flow from west to east. The die is about 590 x 200
-um.
+The top follows the data flow from west to east. The die is 624.7 x
+214.1 um.
 
 .. list-table:: Die width
    :header-rows: 1
@@ -863,44 +1044,44 @@ um.
 
    * - region
      - um
+   * - core margins, 2 x 2.16
+     - 4.3
    * - west strip: ingress FIFOs, distributor, AHB registers, clock and reset
        control
      - 40
-   * - channel
-     - 12
-   * - two partitions and the channel between them, 156 + 12 + 156
-     - 324
-   * - channel
-     - 12
-   * - two rings side by side, each two pairs of 16.72 + 10 + 16.72, and a
-       12 um gap
-     - 186
+   * - two partitions, each followed by a 12 um channel, 2 x (164.7 + 12)
+     - 353.4
+   * - ring SRAM rows: eight 16.72 um SRAMs as four pairs around 10 um pin
+       channels, 4.32 um between pairs
+     - 186.7
    * - east strip: egress FIFOs and readers
-     - 16
+     - 40
+   * - rounding to the 0.432 um partition grid
+     - 0.2
    * - total
-     - 590
+     - 624.7
 
-The four partitions stand in two rows with a horizontal spine of about 40 um
+The four partitions stand in two rows with a horizontal spine of 40 um
 between them: ``u_ch0`` and ``u_ch1`` above it in R0, ``u_ch2`` and ``u_ch3``
 below it mirrored (MX), so every partition's pin edge faces the spine. The
-height is 78 + 40 + 78 = 196 um plus 2 um at each edge. The channels between
-partitions are 12 um. The 16 ring SRAMs stand in two rows of eight (84 + 84 =
-168 um of the 196), one ring to each quarter, each ring's bank pairs placed
-MY and R0 around 10 um pin channels as in the partition. The egress readers
-sit beside their rings' pin channels, and the egress FIFOs in the east strip
-and between the rings. The top routes up to M7. The clk_core trunk runs along
-the spine and taps each partition's clock pin and the top's own root at equal
-delay.
+height is 84.8 + 40 + 84.8 = 209.6 um, 209.8 um in whole rows, plus the
+margins. The 16 ring SRAMs stand in two rows of eight (84 + 84 = 168 um of
+the 209.8), rings 0 and 1 in the upper row and 2 and 3 in the lower. Each
+bank pair is placed MY and R0 around a 10 um pin channel as in the
+partition. The egress readers and FIFOs use the 41.8 um gap between the SRAM
+rows and the east strip. The top routes up to M7. The clk_core trunk runs
+along the spine and taps each partition's clock pin and the top's own root
+at equal delay.
 
 The top's size is set by the partition rows and the pin edges, not by its
-own cells. Its about 25,000 cells (about 12,000 flops x 0.36 um2 and 13,000
-others x 0.08 um2) take about 5,400 um2, against about 10,400 um2 free in the
-ring region and the east strip (52%).
+own cells. Its about 38,000 cells (about 17,100 flops x 0.36 um2 and 20,900
+others x 0.08 um2) take about 7,800 um2, against about 38,700 um2 in the two
+strips, the spine and the gap between the SRAM rows (20%).
 
 The east edge carries 2,060 egress pins (4 x 515). On M4 and M6 at every
-second track, 196 um give 2,041 + 1,531 = 3,572 slots, so the egress pins
-use 58% of them. The west edge carries 721 pins (524 ingress, 93 AHB, 3
-clocks, 3 resets, 98 test), 20% of its slots.
+second track, 214.1 um give 2,230 + 1,672 = 3,902 slots, so the egress pins
+use 53% of them. The west edge carries 737 pins (524 ingress, 93 AHB, 3
+clocks, 3 resets, 114 test), 19% of its slots.
 
 Budgets
 =======
@@ -937,10 +1118,12 @@ its buffer), so a div2-to-core path loses that much of its 904 ps and a
 core-to-div2 path must cover it in hold.
 
 With the root gates closed only the clk_core trunk to the five gates, the
-controller and input registers, the clk_fh sides of the FIFOs (about 2,100
-ingress storage flops at 390.625 MHz) and the AHB registers stay clocked,
-about 2,300 of some 36,000 flops. The idle figure is expected well below 15%
-and is measured by power analysis.
+controller and input registers, the clk_fh sides of the FIFOs and the AHB
+registers stay clocked. The clk_fh sides hold the ingress storage (4,128
+flops), but every FIFO entry has its own clock gate, so without traffic only
+the pointers, synchronizers and section flags toggle there, a few hundred of
+some 35,000 flops. The idle figure is expected well below 15% and is
+measured by power analysis.
 
 Memory power is taken as 1.2 mW per ``fakeram7_256x32`` and 2.5 mW per
 ``fakeram_256x128``: 9.6 mW per partition and 40 mW of ring SRAMs at the
@@ -957,17 +1140,18 @@ stitched by placement. A chain stays within one clock tree, holds at most
 The divider flops and the reset synchronizer flops are left out.
 
 The partition has 8 chains (``scan_in[7:0]``, ``scan_out[7:0]``), declared in
-its RTL and tied off there, stitched in layout. At the top, partition p's
-chains run to ``scan_in[8p+7:8p]`` and ``scan_out[8p+7:8p]``, and the top's
-own 16 chains use bits [47:32]. Shift runs at 200 MHz on every clock port,
-with ``test_mode`` bypassing the dividers, the root gates and the reset
-synchronizers.
+its RTL and tied off there, stitched in layout. At the top the scan ports are
+56 bits wide. Partition p's chains run to ``scan_in[8p+7:8p]`` and
+``scan_out[8p+7:8p]``, and the top's own 24 chains use bits [55:32]. Shift
+runs at 200 MHz on every clock port, with ``test_mode`` bypassing the
+dividers, the root gates and the reset synchronizers, and holding every FIFO
+entry's clock gate open.
 
 The chain count needed is the sum over clock trees of ceil(flops / 1,000).
-For the partition, about 6,000 flops over four trees (ungated clk_core,
-``clk_core_gated``, clk_div2, clk_div4) need 8 chains at most when the gated
-core tree holds no more than 5,000, so the 8 ports fit. The top is tight.
-About 11,000 flops on clk_div2 (egress FIFO storage and readers), 2,200 on
-clk_fh and small groups on clk_div4, clk_core and hclk need about 17 chains
-against 16. The first synthesis count decides, and if the top does not fit,
-its scan port must grow.
+The partition's 4,578 flops over four trees (ungated clk_core,
+``clk_core_gated``, clk_div2, clk_div4) take 5 chains on ``clk_core_gated``
+and one on each other tree, which fits its 8 ports while the gated core tree
+holds no more than 5,000. The top's about 17,100 flops are planned as 12
+chains on clk_div2 (egress FIFO storage, readers and rings), 5 on clk_fh
+(mostly ingress storage), and one each on clk_div4, hclk and clk_core, 20
+chains with 4 of the 24 ports spare.
