@@ -1,5 +1,5 @@
 // AHB-Lite register slave with the configuration hand-over into clk_core.
-// Transfers complete with zero wait states and an OKAY response. A write to CTRL or EGRESS_OFFSET
+// Transfers complete with zero wait states and an OKAY response once the slave is out of reset. A write to CTRL or EGRESS_OFFSET
 // loads a shadow copy one hclk cycle before a four-phase request, and the core side copies the
 // shadow when it sees the request, so the shadow is stable whenever it is sampled. The core side
 // also copies the shadow throughout its own reset and holds its acknowledge high meanwhile, which
@@ -64,7 +64,9 @@ module ahb_regs (
   logic unused_ahb;
   assign unused_ahb = ^{hsize, hburst, hprot, haddr[1:0], htrans[0], hwdata[31:12]};
 
-  assign hreadyout = 1'b1;
+  // A transfer presented while the slave is still in reset, including the synchronizer's two cycles
+  // after hresetn rises, waits here instead of being dropped.
+  assign hreadyout = hrst_n;
   assign hresp = 1'b0;
 
   // address phase
