@@ -14,3 +14,19 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sha
 	    || { tail -20 $(BUILD)/$(1)/synth.log; exit 1; }
 	@grep -h 'FLOW-040' $(BUILD)/$(1)/synth.log
 endef
+
+EQUIV_TOOL := eqcheck
+
+# $(call equivalence_step,LEVEL,DESIGN_FILE): the placed, stitched netlist
+# against the RTL, with scan_en held low and the scan outputs left out of both.
+# eqcheck runs in the real job folder, with its inputs one folder below.
+define equivalence_step
+.PHONY: equivalence-$(1)
+equivalence-$(1): $(BUILD)/$(1)/3_4_detail_place.odb
+	$(PYTHON) tools/eqcheck_job.py --design $(2) --netlist $(BUILD)/$(1)/placed.v \
+	    --stages $(BUILD)/$(1)/stages --out $(BUILD)/$(1)/equivalence --threads $(NUM_THREADS) \
+	    --hold scan_en --remove-port scan_out --drop-cell TAPCELL_ASAP7_75t_R
+	cd $(BUILD)/$(1)/equivalence && { $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 \
+	    || { tail -20 run.log; exit 1; }; }
+	@grep -h 'Verdict' $(BUILD)/$(1)/equivalence/run.log
+endef
