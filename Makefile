@@ -114,4 +114,71 @@ model:
 signoff:
 	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml || exit 1; done
 
+# equivalence of the placed partition with its RTL
+$(eval $(call equivalence_step,dlenc_channel,$(call design_file,dlenc_channel)))
+
+# placed-design checks
+# Both modes' constraints are read on the placed partition. Each bad input
+# must fail with its own fault.
+PLACED_CHECK = LEVEL=dlenc_channel BUILD_DIR=$(BUILD)/dlenc_channel $(LAYOUT) flow/check_placed.tcl
+BAD_PLACED = $(BUILD)/dlenc_channel/bad_placed
+BAD_DATABASE = LEVEL=dlenc_channel SOURCE=$(BUILD)/dlenc_channel/3_4_detail_place.odb \
+    $(LAYOUT) tests/cases/check_placed/bad_database.tcl
+
+.PHONY: check-placed-dlenc_channel check-placed-bad-dlenc_channel
+check-placed-dlenc_channel: $(BUILD)/dlenc_channel/3_4_detail_place.odb
+	for mode in func shift; do \
+	    SDC=constraints/dlenc_channel_$$mode.sdc $(PLACED_CHECK) > $(BUILD)/dlenc_channel/check_placed_$$mode.log 2>&1; \
+	    status=$$?; grep -h '^FAIL\|faults$$' $(BUILD)/dlenc_channel/check_placed_$$mode.log; \
+	    test $$status -eq 0 || exit 1; \
+	done
+
+# $(call expect_placed_fault,CASE,SETTING,PATTERN): the checks exit 1 with PATTERN
+# on the bad input that SETTING names
+define expect_placed_fault
+	@$(2) $(PLACED_CHECK) > $(BAD_PLACED)/$(1).log 2>&1; status=$$?; grep '^FAIL' $(BAD_PLACED)/$(1).log; \
+	    test $$status -eq 1 && grep -q '$(3)' $(BAD_PLACED)/$(1).log \
+	    || { echo "$(1): the placed-design checks missed the fault"; exit 1; }
+endef
+
+check-placed-bad-dlenc_channel: $(BUILD)/dlenc_channel/3_4_detail_place.odb
+	@mkdir -p $(BAD_PLACED)
+	for case in misspelled undelayed; do \
+	    $(PYTHON) tests/cases/check_placed/bad_sdc.py $$case constraints/dlenc_channel_func.sdc $(BAD_PLACED)/$$case.sdc || exit 1; \
+	done
+	for case in offgrid overlap unpowered; do \
+	    CASE=$$case TARGET=$(BAD_PLACED)/$$case.odb $(BAD_DATABASE) > $(BAD_PLACED)/$$case.copy.log 2>&1 \
+	        || { tail -5 $(BAD_PLACED)/$$case.copy.log; exit 1; }; \
+	done
+	$(call expect_placed_fault,misspelled,SDC=$(BAD_PLACED)/misspelled.sdc,^FAIL  .* read with [1-9])
+	$(call expect_placed_fault,undelayed,SDC=$(BAD_PLACED)/undelayed.sdc,^FAIL  check_setup)
+	$(call expect_placed_fault,offgrid,DATABASE=$(BAD_PLACED)/offgrid.odb,^FAIL  macro .* on the site grid)
+	$(call expect_placed_fault,overlap,DATABASE=$(BAD_PLACED)/overlap.odb,^FAIL  check_placement)
+	$(call expect_placed_fault,unpowered,DATABASE=$(BAD_PLACED)/unpowered.odb,^FAIL  [1-9][0-9]* of [0-9]* supply pins unconnected)
+
+# landing check
+# Every step runs on the same eight cores, whatever the machine offers, so
+# that step times compare between runs.
+CI_THREADS := 8
+CI_CORES := 0-7
+CI_TOP_CHECKS := lock,design,bench,coverage
+CI_CHANNEL_CHECKS := lock,design
+
+# $(call ci_step,NAME,COMMAND): COMMAND, timed; a failure stops the check
+ci_step = @echo "== $(1)"; start=$$(date +%s); $(2) || { echo "== $(1) FAILED"; exit 1; }; \
+    echo "== $(1) passed in $$(( $$(date +%s) - start )) s"
+CI_MAKE = taskset -c $(CI_CORES) $(MAKE) --no-print-directory NUM_THREADS=$(CI_THREADS)
+CI_SIGNOFF = taskset -c $(CI_CORES) $(SIGNOFF) run -j $(CI_THREADS)
+
+.PHONY: ci
+ci:
+	$(call ci_step,unit tests,$(PYTHON) -m pytest -q model)
+	$(call ci_step,bench and design checks,$(CI_SIGNOFF) signoff/quince_dlenc.toml --only $(CI_TOP_CHECKS) \
+	    --out $(BUILD)/signoff/ci_quince_dlenc && $(CI_SIGNOFF) signoff/dlenc_channel.toml \
+	    --only $(CI_CHANNEL_CHECKS) --out $(BUILD)/signoff/ci_dlenc_channel)
+	$(call ci_step,partition placement and checks,$(CI_MAKE) place-dlenc_channel check-placed-dlenc_channel check-placed-bad-dlenc_channel)
+	$(call ci_step,equivalence of the placed partition,$(CI_MAKE) equivalence-dlenc_channel)
+	$(call ci_step,early sign-off of both levels,$(CI_MAKE) early-dlenc_channel early-quince_dlenc)
+	$(call ci_step,floorplan and scan targets,$(CI_MAKE) check-floorplan-dlenc_channel check-floorplan-bad-dlenc_channel)
+
 FORCE:
