@@ -266,4 +266,44 @@ module dlenc_channel (
   assign chan_idle = chan_idle_reg;
   assign scan_out = 8'd0;
 
+`ifndef SYNTHESIS
+  // Checks of the set handoff and the symbol latency
+  // The selector's just-in-time word (the final word of row Qm-1 of a symbol's last block) is the symbol's final
+  // bank read, and its grant loads the SRAM address register at the end of its cycle. From that edge the symbol's
+  // last RE must be in the mapper register within 16 core cycles, counted as in the specification's latency budget,
+  // unless the selector is held in between. A later read by another row would only shorten the true latency.
+  /* verilator lint_off TICKCOUNT */
+  property final_read_latency(logic final_grant, logic ended);
+    @(posedge clk_core_gated) disable iff (!core_rst_n_gated_reg)
+      $past(final_grant, 17) |-> ended
+                   || $past(ended, 1)
+                   || $past(ended, 2)
+                   || $past(ended, 3)
+                   || $past(ended, 4)
+                   || $past(ended, 5)
+                   || $past(ended, 6)
+                   || $past(ended, 7)
+                   || $past(ended, 8)
+                   || $past(ended, 9)
+                   || $past(ended, 10)
+                   || $past(ended, 11)
+                   || $past(ended, 12)
+                   || $past(ended, 13)
+                   || $past(ended, 14)
+                   || $past(ended, 15)
+                   || $past(ended, 16);
+  endproperty
+  /* verilator lint_on TICKCOUNT */
+
+  symbol_latency: assert property (final_read_latency(
+      (u_selector.row_grant & u_selector.row_req_urgent) != '0,
+      (grid_valid && grid_last) || !(grid_ready_reg && packer_room)))
+    else $error("symbol's last RE reached the link more than 16 core cycles after its final bank read");
+
+  // A read of a set that the writer owns would reach the write port (early release).
+  read_owned_set: assert property (@(posedge clk_core_gated) disable iff (!core_rst_n_gated_reg)
+                                   (rd_en & ~{{4{set_full[1]}}, {4{set_full[0]}}}) == '0)
+    else $error("bank read of a set that the writer owns");
+`endif
+
 endmodule
