@@ -272,10 +272,11 @@ module dlenc_channel (
   // bank read, and its grant loads the SRAM address register at the end of its cycle. From that edge the symbol's
   // last RE must be in the mapper register within 16 core cycles, counted as in the specification's latency budget,
   // unless the selector is held in between. A later read by another row would only shorten the true latency.
+  // Each check also waits for a few cycles of the logic reset, because the state before the first reset is arbitrary.
   /* verilator lint_off TICKCOUNT */
   property final_read_latency(logic final_grant, logic ended);
     @(posedge clk_core_gated) disable iff (!core_rst_n_gated_reg)
-      $past(final_grant, 17) |-> ended
+      $past(final_grant && core_rst_n_gated_reg, 17) |-> ended
                    || $past(ended, 1)
                    || $past(ended, 2)
                    || $past(ended, 3)
@@ -302,7 +303,7 @@ module dlenc_channel (
 
   // A read of a set that the writer owns would reach the write port (early release).
   read_owned_set: assert property (@(posedge clk_core_gated) disable iff (!core_rst_n_gated_reg)
-                                   (rd_en & ~{{4{set_full[1]}}, {4{set_full[0]}}}) == '0)
+                                   $past(core_rst_n_gated_reg, 8) |-> (rd_en & ~{{4{set_full[1]}}, {4{set_full[0]}}}) == '0)
     else $error("bank read of a set that the writer owns");
 `endif
 

@@ -122,4 +122,13 @@ module grid_ring (
   assign symbol_valid = (symbol_count != 3'd0);
   assign symbol_last_index = symbol_last[symbol_head];
 
+`ifndef SYNTHESIS
+  // ring overwrite check
+  // Occupancy is the count less the reads not yet subtracted, and a full ring has its oldest unread word at the write
+  // index. The check waits a few cycles of reset, because the state before the first reset is arbitrary.
+  no_overwrite: assert property (@(posedge clk_div2) disable iff (!rst_n)
+                                 $past(rst_n, 4) && grid_valid |-> (used_words - 10'(words_read)) < 10'd512)
+    else $error("link word written over an unread ring slot");
+`endif
+
 endmodule

@@ -261,4 +261,14 @@ module row_setup (
     end
   end
 
+`ifndef SYNTHESIS
+  // stale header check
+  // header_valid of a released set stays high for one more cycle, so set-up must not take that set's header in its
+  // release cycle or the next.
+  fresh_header: assert property (@(posedge clk) disable iff (!rst_n)
+                                 $past(rst_n, 8) && (state == IDLE) && wanted[next_set]
+                                 |-> ((release_set | $past(release_set)) & (2'b01 << next_set)) == 2'b00)
+    else $error("set-up took the header of a set in its release");
+`endif
+
 endmodule
