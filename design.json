@@ -93,7 +93,9 @@
       "+test=reset_fh",
       "+test=reset_min",
       "+test=egress_offset",
-      "+test=idle_wake"
+      "+test=idle_wake",
+      "+test=short_blocks",
+      "+test=ring_full"
     ]
   },
   "spec": "doc/plan.rst",

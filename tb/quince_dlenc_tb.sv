@@ -695,6 +695,67 @@ module quince_dlenc_tb;
     quiet_spell(300);
   endtask
 
+  // Sections of three to eight short blocks, so set-up of a block ends before the previous block's release, and
+  // sections of lockstep rows on tiny blocks. Lanes 0 and 1 run free, lanes 2 and 3 see egress stalls and ingress gaps.
+  task automatic test_short_blocks();
+    start_watchdog(20000);
+    load_case("short_blocks");
+    set_limits_to_case();
+    stall_percent[2] = 40;
+    stall_percent[3] = 20;
+    gap_percent[3] = 30;
+    power_on_reset();
+    wait_all_done(15000, "short_blocks");
+    quiet_spell(300);
+  endtask
+
+  // waits until every lane's ingress has refused a waiting beat for the given time
+  task automatic wait_ingress_blocked(input real ns, input real timeout_ns, input string what);
+    real deadline;
+    real since [4];
+
+    deadline = $realtime + timeout_ns;
+    for (int p = 0; p < 4; p++)
+      since[p] = $realtime;
+    forever begin
+      bit blocked;
+      @(posedge clk_fh);
+      blocked = 1;
+      for (int p = 0; p < 4; p++) begin
+        if (!ing_valid[p] || ing_ready[p])
+          since[p] = $realtime;
+        if ($realtime - since[p] < ns)
+          blocked = 0;
+      end
+      if (blocked)
+        break;
+      if ($realtime > deadline)
+        bench_fail($sformatf("%s: ingress not held off for %0d ns within %0d ns:%s", what, longint'(ns),
+                             longint'(timeout_ns), progress()));
+    end
+  endtask
+
+  // Every egress port is held while two full-size sections arrive back to back, until the full rings have stopped
+  // the partitions and ingress. Then slow random egress keeps the rings near full, so grid_ready falls and rises
+  // while Qm 8 blocks of a few REs each pass the rows.
+  task automatic test_ring_full();
+    start_watchdog(40000);
+    load_case("ring_full");
+    set_limits_to_case();
+    for (int p = 0; p < 4; p++)
+      hold_low[p] = 1;
+    power_on_reset();
+
+    wait_ingress_blocked(500, 10000, "ring_full");
+    $display("%0d ns: every lane held off at ingress, egress released at 15%%", longint'($realtime));
+    for (int p = 0; p < 4; p++) begin
+      hold_low[p] = 0;
+      stall_percent[p] = 85;
+    end
+    wait_all_done(35000, "ring_full");
+    quiet_spell(300);
+  endtask
+
   // rst_n or fh_rst_n alone, once mid-section and once at a section boundary of lane 0
   task automatic reset_mid_traffic(input bit core, input string what);
     int sent;
@@ -793,7 +854,7 @@ module quince_dlenc_tb;
     logic [31:0] status;
     logic [3:0] paused;
 
-    start_watchdog(30000);
+    start_watchdog(50000);
     load_case("workload");
     power_on_reset();
     #100;
@@ -816,13 +877,14 @@ module quince_dlenc_tb;
       bench_fail($sformatf("egress_offset: STATUS[11:8] showed a reader pause only on ports 0b%04b", paused));
     wait_all_done(10000, "egress_offset small");
 
-    ahb_write(ADDR_EGRESS_OFFSET, 32'h800);
-    ahb_expect(ADDR_EGRESS_OFFSET, 32'hFFFF_FFFF, 32'h800, "egress_offset");
+    // The largest offset: back-to-back full-size sections fill every ring long before its reader starts.
+    ahb_write(ADDR_EGRESS_OFFSET, 32'hFFF);
+    ahb_expect(ADDR_EGRESS_OFFSET, 32'hFFFF_FFFF, 32'hFFF, "egress_offset");
     #100;
-    set_limits(8);
-    wait_all_done(15000, "egress_offset large");
+    set_limits(7);
+    wait_all_done(40000, "egress_offset large");
     quiet_spell(300);
-    check_egress_lead(3, 7, 'h800, "egress_offset large");
+    check_egress_lead(3, 6, 'hFFF, "egress_offset largest");
   endtask
 
   task automatic wait_status(input logic [31:0] mask, input logic [31:0] expected, input real timeout_ns,
@@ -915,6 +977,8 @@ module quince_dlenc_tb;
       "reset_min": test_reset_min();
       "egress_offset": test_egress_offset();
       "idle_wake": test_idle_wake();
+      "short_blocks": test_short_blocks();
+      "ring_full": test_ring_full();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
 

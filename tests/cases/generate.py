@@ -91,7 +91,44 @@ def mixed(rng, lane):
     return [full_symbol, small, codeword_first, codeword_rest, saturating, edges]
 
 
-CASES = {"workload": (workload, 11), "mixed": (mixed, 12), "slowrate": (slowrate, 13), "aligned": (aligned, 14)}
+def short(rng, ncb, qm_code=None, most=24):
+    """A block of at most `most` REs with random k0, filler, scale and codeword offset."""
+    if qm_code is None:
+        qm_code = int(rng.integers(0, 4))
+    filler_len = int(rng.integers(1, ncb - 31)) if rng.random() < 0.3 else 0
+    return block(rng, int(rng.integers(1, most + 1)), qm_code, ncb,
+                 k0=int(rng.integers(0, ncb)),
+                 filler_start=int(rng.integers(0, ncb - filler_len + 1)), filler_len=filler_len,
+                 cb_offset_half=int(rng.integers(0, 1 << 12)), scale=int(rng.integers(1, 256)))
+
+
+def short_blocks(rng, lane):
+    # One-beat blocks load in 8 core cycles, so with up to 160 REs the set-up of block n+1 often ends before block n
+    # is released. Every third section has 128-bit rows from k0 = 0, whose words all sit in one bank, so the rows
+    # collide in lockstep at every block end.
+    sections = []
+    for n in range(12):
+        if n % 3 == 2:
+            sections.append([block(rng, 128, 3, 1024) for _ in range(3 + n % 4)])
+        else:
+            sections.append([short(rng, 64, most=160) for _ in range(int(rng.integers(3, 9)))])
+    return sections
+
+
+def ring_full(rng, lane):
+    # Two full-size sections fill the ring while egress is held. The Qm 8 blocks of a few REs behind them let a
+    # row's queue hold more than one block while grid_ready goes low and high again.
+    def full():
+        return [block(rng, 3272, 3, FULL_NCB)]
+
+    def tiny():
+        return [short(rng, int(rng.choice([64, 128, 200, 256])), 3, 10) for _ in range(24)]
+
+    return [full(), full()] + [tiny() for _ in range(6)] + [full()] + [tiny() for _ in range(3)]
+
+
+CASES = {"workload": (workload, 11), "mixed": (mixed, 12), "slowrate": (slowrate, 13), "aligned": (aligned, 14),
+         "short_blocks": (short_blocks, 15), "ring_full": (ring_full, 16)}
 
 
 # files
