@@ -30,3 +30,17 @@ equivalence-$(1): $(BUILD)/$(1)/3_4_detail_place.odb
 	    || { tail -20 run.log; exit 1; }; }
 	@grep -h 'Verdict' $(BUILD)/$(1)/equivalence/run.log
 endef
+
+SIM_TOOL := poppy
+
+# $(call netlist_sim,FILE_LIST,TOP,LOG,PLUSARGS): a four-state run of gate
+# netlists from X, with the cells' timing off. A run that passes ten minutes
+# is stopped and fails.
+netlist_sim = timeout 600 $(SIM_TOOL) sim -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+    --seed 1 -f $(1) --top $(2) $(4) > $(3) 2>&1
+
+# $(call synthesis_copy,SOURCE_DIR,LEVEL,OUT_DIR): a level synthesized from a
+# copy of rtl/, designs/ and constraints/ in SOURCE_DIR (OUT_DIR absolute)
+synthesis_copy = mkdir -p $(3) && cd $(1) && PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(SIM_THREADS) \
+    $(SYNTH_TOOL) $(abspath $(SYNTH_SCRIPT)) $(2) $(3) > $(3)/synth.log 2>&1 \
+    || { tail -20 $(3)/synth.log; exit 1; }
