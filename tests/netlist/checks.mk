@@ -1,0 +1,117 @@
+# Sign-off netlist simulations and their bad inputs
+
+NETLIST_SIM_DIR ?= $(BUILD)/netlist_sim
+CHANNEL_NETLIST ?= $(BUILD)/dlenc_channel/placed.v
+TOP_NETLIST ?= $(BUILD)/quince_dlenc/placed.v
+CHANNEL_SCAN_REPORT ?= $(BUILD)/dlenc_channel/scan_chains.rpt
+TOP_SCAN_REPORT ?= $(BUILD)/quince_dlenc/scan_chains.rpt
+SIM_THREADS ?= 4
+
+SRAM_MODELS := tb/models/fakeram7_256x32.sv tb/models/fakeram_256x128.sv
+SIM_CELLS := $(NETLIST_SIM_DIR)/cells/cells.f
+SIGNOFF_SCRIPTS := check-divider-phase check-reset-x check-scan-shift \
+    check-divider-phase-bad check-reset-x-bad check-scan-shift-bad
+
+.PHONY: signoff-scripts $(SIGNOFF_SCRIPTS)
+
+# Every check runs, and the target fails if any of them did.
+signoff-scripts:
+	@failed=; for check in $(SIGNOFF_SCRIPTS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL  signoff scripts:$$failed"; exit 1; fi; \
+	echo "PASS  signoff scripts"
+
+# The kit models its RVT cells only. The L and SL cells differ in timing
+# alone, so they take renamed copies of the same models.
+CELL_MODELS := $(filter-out %/dff.v,$(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.v))
+$(SIM_CELLS): tests/netlist/checks.mk
+	@$(call require,$(CELL_MODELS))
+	@test -n "$(CELL_MODELS)" || { echo "FAIL  no cell models in $(PLATFORM_DIR)/verilog/stdcell"; exit 1; }
+	@mkdir -p $(@D) && rm -f $@.new
+	@for vt in R L SL; do for model in $(CELL_MODELS); do \
+	    copy=$(@D)/$$(basename $$model .v)_$$vt.v; \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $$copy && echo $$copy >> $@.new || exit 1; \
+	done; done
+	@mv $@.new $@
+
+# A missing input fails the check.
+require = for file in $(1); do test -s $$file || { echo "FAIL  missing $$file"; exit 1; }; done
+
+# $(call sim_files,NAME,FILES): option file NAME.f with the cell and SRAM models first
+sim_files = mkdir -p $(NETLIST_SIM_DIR) && { cat $(SIM_CELLS) && printf '%s\n' $(SRAM_MODELS) $(2); } \
+    > $(NETLIST_SIM_DIR)/$(1).f
+
+# $(call expect_pass,NAME,LOG,TOP,PLUSARGS): passes on exit 0 with PASS as the log's verdict
+expect_pass = $(call netlist_sim,$(NETLIST_SIM_DIR)/$(1).f,$(3),$(NETLIST_SIM_DIR)/$(2).log,$(4)); status=$$?; \
+    cat $(NETLIST_SIM_DIR)/$(2).log; \
+    test $$status -eq 0 && test "$$(grep -xE 'PASS|FAIL' $(NETLIST_SIM_DIR)/$(2).log | tail -1)" = PASS
+
+# $(call expect_fail,NAME,TOP,PLUSARGS,PATTERN): the run must fail, with a log line matching PATTERN
+expect_fail = $(call netlist_sim,$(NETLIST_SIM_DIR)/$(1).f,$(2),$(NETLIST_SIM_DIR)/$(1).log,$(3)); status=$$?; \
+    grep -E '^FAIL' $(NETLIST_SIM_DIR)/$(1).log | head -20; \
+    if test $$status -ne 0 && grep -qx FAIL $(NETLIST_SIM_DIR)/$(1).log && grep -qE '$(4)' $(NETLIST_SIM_DIR)/$(1).log; \
+    then echo "PASS  $(1): the bad input fails as expected"; \
+    else echo "FAIL  $(1): the bad input did not fail as expected (exit $$status)"; exit 1; fi
+
+# divider phase at the five clock roots
+check-divider-phase: $(SIM_CELLS)
+	@$(call require,$(CHANNEL_NETLIST) $(TOP_NETLIST))
+	@$(call sim_files,divider_phase,$(CHANNEL_NETLIST) $(TOP_NETLIST) tests/netlist/divider_phase_tb.sv)
+	@$(call expect_pass,divider_phase,divider_phase,divider_phase_tb)
+
+# The bad input has u_ch1's div4 flop toggling where div2 is high.
+check-divider-phase-bad: $(SIM_CELLS)
+	@$(call require,$(CHANNEL_NETLIST) $(TOP_NETLIST))
+	$(PYTHON) tests/cases/divider_phase/div4_on_div2_high.py --channel $(CHANNEL_NETLIST) --top $(TOP_NETLIST) \
+	    --instance u_ch1 --out $(NETLIST_SIM_DIR)/div4_fault
+	@$(call sim_files,divider_phase_bad,$(CHANNEL_NETLIST) $(NETLIST_SIM_DIR)/div4_fault/dlenc_channel_div4_fault.v \
+	    $(NETLIST_SIM_DIR)/div4_fault/quince_dlenc_div4_fault.v tests/netlist/divider_phase_tb.sv)
+	@$(call expect_fail,divider_phase_bad,divider_phase_tb,,clk_div4 rises without a clk_div2 rise at u_ch1)
+
+# control outputs after reset, with rst_n and fh_rst_n released together and
+# with fh_rst_n released last
+check-reset-x: $(SIM_CELLS)
+	@$(call require,$(CHANNEL_NETLIST) $(TOP_NETLIST) $(wildcard tests/cases/mixed/lane*.hex))
+	@$(call sim_files,reset_x,$(CHANNEL_NETLIST) $(TOP_NETLIST) tests/netlist/reset_x_tb.sv)
+	@failed=0; \
+	{ $(call expect_pass,reset_x,reset_x_together,reset_x_tb,+reset_order=together); } || failed=1; \
+	{ $(call expect_pass,reset_x,reset_x_fh_last,reset_x_tb,+reset_order=fh_last); } || failed=1; \
+	exit $$failed
+
+# The bad input is the partition synthesized without the reset of
+# cb_writer's in_block_reg, which holds dist_ready unknown.
+check-reset-x-bad: $(SIM_CELLS)
+	@$(call require,$(TOP_NETLIST))
+	$(PYTHON) tests/cases/reset_x/drop_reset.py --out $(NETLIST_SIM_DIR)/reset_fault/src
+	@$(call synthesis_copy,$(NETLIST_SIM_DIR)/reset_fault/src,dlenc_channel,$(abspath $(NETLIST_SIM_DIR))/reset_fault)
+	@$(call sim_files,reset_x_bad,$(NETLIST_SIM_DIR)/reset_fault/synth.v $(TOP_NETLIST) tests/netlist/reset_x_tb.sv)
+	@$(call expect_fail,reset_x_bad,reset_x_tb,+reset_order=fh_last,^FAIL  u_ch0 dist_ready unknown)
+
+# scan shift through every chain, the partition alone and the whole chip
+check-scan-shift: $(SIM_CELLS)
+	@$(call require,$(CHANNEL_NETLIST) $(TOP_NETLIST) $(CHANNEL_SCAN_REPORT) $(TOP_SCAN_REPORT))
+	@mkdir -p $(NETLIST_SIM_DIR)/scan_channel $(NETLIST_SIM_DIR)/scan_top
+	$(PYTHON) scripts/scan_chains.py --channel-report $(CHANNEL_SCAN_REPORT) --channel-netlist $(CHANNEL_NETLIST) \
+	    --out $(NETLIST_SIM_DIR)/scan_channel/scan_chains.svh
+	$(PYTHON) scripts/scan_chains.py --channel-report $(CHANNEL_SCAN_REPORT) --channel-netlist $(CHANNEL_NETLIST) \
+	    --top-report $(TOP_SCAN_REPORT) --top-netlist $(TOP_NETLIST) --out $(NETLIST_SIM_DIR)/scan_top/scan_chains.svh
+	@$(call sim_files,scan_channel,$(CHANNEL_NETLIST) +incdir+$(NETLIST_SIM_DIR)/scan_channel +define+SCAN_CHANNEL \
+	    tests/netlist/scan_shift_tb.sv)
+	@$(call sim_files,scan_top,$(CHANNEL_NETLIST) $(TOP_NETLIST) +incdir+$(NETLIST_SIM_DIR)/scan_top \
+	    tests/netlist/scan_shift_tb.sv)
+	@failed=0; \
+	{ $(call expect_pass,scan_channel,scan_channel,scan_shift_tb); } || failed=1; \
+	{ $(call expect_pass,scan_top,scan_top,scan_shift_tb); } || failed=1; \
+	exit $$failed
+
+# The bad input is the partition with the scan inputs of two flops swapped.
+check-scan-shift-bad: $(SIM_CELLS)
+	@$(call require,$(CHANNEL_NETLIST) $(CHANNEL_SCAN_REPORT))
+	@mkdir -p $(NETLIST_SIM_DIR)/scan_fault
+	$(PYTHON) tests/cases/scan_shift/swap_scan.py $(CHANNEL_NETLIST) $(NETLIST_SIM_DIR)/scan_fault/dlenc_channel.v
+	$(PYTHON) scripts/scan_chains.py --channel-report $(CHANNEL_SCAN_REPORT) \
+	    --channel-netlist $(NETLIST_SIM_DIR)/scan_fault/dlenc_channel.v --out $(NETLIST_SIM_DIR)/scan_fault/scan_chains.svh
+	@$(call sim_files,scan_shift_bad,$(NETLIST_SIM_DIR)/scan_fault/dlenc_channel.v \
+	    +incdir+$(NETLIST_SIM_DIR)/scan_fault +define+SCAN_CHANNEL tests/netlist/scan_shift_tb.sv)
+	@$(call expect_fail,scan_shift_bad,scan_shift_tb,,^FAIL  chain [0-9]+ .*(comes out|no chain))
