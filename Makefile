@@ -104,6 +104,8 @@ $(CHANNEL_VIEWS)/dlenc_channel.lib: $(CHANNEL_VIEWS)/dlenc_channel.lef
 
 $(eval $(call level_flow,quince_dlenc,$(CHANNEL_VIEWS)/dlenc_channel.lef $(CHANNEL_VIEWS)/dlenc_channel.lib))
 
+include tests/netlist/checks.mk
+
 # benches, models and sign-off
 .PHONY: test model signoff
 test:
@@ -113,6 +115,7 @@ model:
 	bash formal/run_models.sh $(BUILD)/formal
 signoff:
 	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml || exit 1; done
+	$(MAKE) signoff-scripts CHANNEL_NETLIST=$(BUILD)/dlenc_channel/final.v TOP_NETLIST=$(BUILD)/quince_dlenc/final.v
 
 # equivalence of the placed partition with its RTL
 $(eval $(call equivalence_step,dlenc_channel,$(call design_file,dlenc_channel)))
