@@ -14,9 +14,8 @@ module divider_phase_tb;
   localparam int WAKE_LIMIT = 40;
   localparam int ROOTS = 5;
   localparam int STEP_RUN = 1;
-  localparam int STEP_HOLD = 2;
-  localparam int STEP_CLEAR = 3;
-  localparam int STEP_UNKNOWN = 4;
+  localparam int STEP_STOP = 2;
+  localparam int STEP_UNKNOWN = 3;
 
   // clocks
   logic clk_core = 0;
@@ -107,14 +106,15 @@ module divider_phase_tb;
 
   // edge checks
   // Every root is sampled in the middle of each clk_core cycle. Each step must
-  // be a hold (gate closed), a divider step (div4 toggling only where div2 was
-  // low) or a clear, and all five roots must take the same step.
+  // be a hold, a divider step (div4 toggling only where div2 was low) or a
+  // clear, and all five roots must take the same step. The dividers stop when
+  // the gates close or while div_clear holds them.
   bit checking = 0;
+  bit clear_allowed = 1;
   int total_edges;
   int step;
   int run_edges;
-  int hold_edges;
-  int clear_edges;
+  int stop_edges;
   int div4_rises;
   int faults;
   int reported;
@@ -149,18 +149,18 @@ module divider_phase_tb;
             end
           end
           if (!(div2[root] == div2_last[root] && div4[root] == div4_last[root])
-              && !(div2[root] == !div2_last[root] && div4[root] == (div4_last[root] ^ !div2_last[root]))
-              && !(!div2[root] && !div4[root])) begin
-            fault($sformatf("divider step %b%b to %b%b at %s", div2_last[root], div4_last[root],
-                            div2[root], div4[root], root_name(root)));
+              && !(div2[root] == !div2_last[root] && div4[root] == (div4_last[root] ^ !div2_last[root]))) begin
+            if (div2[root] || div4[root]) begin
+              fault($sformatf("divider step %b%b to %b%b at %s", div2_last[root], div4_last[root],
+                              div2[root], div4[root], root_name(root)));
+            end else if (!clear_allowed) begin
+              fault($sformatf("dividers cleared outside reset at %s", root_name(root)));
+            end
           end
         end
-        if (div2[0] != div2_last[0]) step = STEP_RUN;
-        else if (div2[0] || div4[0] || div2_last[0] || div4_last[0]) step = STEP_HOLD;
-        else step = STEP_CLEAR;
+        step = div2[0] != div2_last[0] ? STEP_RUN : STEP_STOP;
         if (step == STEP_RUN) run_edges++;
-        if (step == STEP_HOLD) hold_edges++;
-        if (step == STEP_CLEAR) clear_edges++;
+        else stop_edges++;
         if (div4[0] && !div4_last[0]) div4_rises++;
       end
     end
@@ -178,8 +178,7 @@ module divider_phase_tb;
 
   task automatic clear_counts();
     run_edges = 0;
-    hold_edges = 0;
-    clear_edges = 0;
+    stop_edges = 0;
     div4_rises = 0;
   endtask
 
@@ -196,6 +195,7 @@ module divider_phase_tb;
   task automatic reset_pulse(input string name);
     int faults_before;
     faults_before = faults;
+    clear_allowed = 1;
     rst_n = 0;
     core_cycles(RESET_CYCLES);
     report(faults == faults_before && div2 == '0 && div4 == '0,
@@ -215,12 +215,13 @@ module divider_phase_tb;
       core_cycles(1);
       waited++;
     end
+    clear_allowed = 0;
     faults_before = faults;
     clear_counts();
     while (step == STEP_RUN && run_edges < RUN_LIMIT) begin
       core_cycles(1);
     end
-    report(waited < limit && faults == faults_before && run_edges >= RUN_MIN && hold_edges <= 1,
+    report(waited < limit && faults == faults_before && run_edges >= RUN_MIN && stop_edges <= 1,
            $sformatf("%s: dividers start %0d clk_core edges later and run %0d edges (at least %0d), %0d clk_div4 rises, %0d faults at the five roots",
                      name, waited, run_edges, RUN_MIN, div4_rises, faults - faults_before));
   endtask
@@ -231,16 +232,16 @@ module divider_phase_tb;
     int waited;
     int faults_before;
     waited = 0;
-    while (step != STEP_HOLD && waited < STOP_LIMIT) begin
+    while (step != STEP_STOP && waited < STOP_LIMIT) begin
       core_cycles(1);
       waited++;
     end
     faults_before = faults;
     clear_counts();
     core_cycles(HOLD_CYCLES);
-    report(waited < STOP_LIMIT && faults == faults_before && hold_edges == HOLD_CYCLES,
+    report(waited < STOP_LIMIT && faults == faults_before && stop_edges == HOLD_CYCLES,
            $sformatf("%s: root gates close, dividers hold for %0d of %0d clk_core edges, %0d faults at the five roots",
-                     name, hold_edges, HOLD_CYCLES, faults - faults_before));
+                     name, stop_edges, HOLD_CYCLES, faults - faults_before));
   endtask
 
   // A single header beat on lane 0 wakes the gates through the ingress FIFO.
