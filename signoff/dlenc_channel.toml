@@ -16,6 +16,24 @@ sdc = ["constraints/dlenc_channel_func.sdc"]
 name = "shift"
 sdc = ["constraints/dlenc_channel_shift.sdc"]
 
+# port budgets
+# Each port leaves at least half of its clock's period to the top.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]

@@ -1,6 +1,9 @@
 include = "signoff/quince_dlenc.limits.toml"
 design = "design.json"
 
+[vars]
+channel_views = "build/dlenc_channel/views"
+
 [files]
 synth = "build/quince_dlenc/synth/netlist.v"
 def = "build/quince_dlenc/final/final.def"
@@ -23,6 +26,12 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
+
+# the hardened partition, by the views of its placed database
+[[macro]]
+name = "dlenc_channel"
+lef = "$channel_views/dlenc_channel.lef"
+lib = "$channel_views/dlenc_channel.lib"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
