@@ -102,7 +102,8 @@
   "model": "model/dlenc_model.py",
   "macros": [
     "fakeram7_256x32",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "dlenc_channel"
   ],
   "platform": "asap7",
   "flow": {
