@@ -1,27 +1,38 @@
 #!/usr/bin/env python3
 """Copy an SDC with one fault, a bad input for flow/check_placed.tcl.
 
-misspelled: the first pattern of a get_pins list of several patterns names a
-module that does not exist, so the command still runs on the others.
-undelayed: the output delays of chan_idle are left out.
+misspelled: the first get_pins pattern names a module that does not exist.
+Where a list of several patterns is found, its first is taken, so the
+command still runs on the others.
+undelayed: every set_output_delay is left out, so the outputs become
+unconstrained endpoints.
 """
 
 import re
 import sys
 
 
+def misspell(pattern):
+    parts = pattern.split("/")
+    parts[0] += "_typo"
+    return "/".join(parts)
+
+
 def misspelled(text):
-    def rename(match):
+    def in_list(match):
         patterns = match.group(2).split()
-        first = patterns[0].split("/")
-        first[0] += "_typo"
-        patterns[0] = "/".join(first)
+        patterns[0] = misspell(patterns[0])
         return match.group(1) + " ".join(patterns) + "}"
-    return re.subn(r"(get_pins \{)(\S+(?: \S+)+)\}", rename, text, count=1)
+
+    text, count = re.subn(r"(get_pins \{)(\S+(?: \S+)+)\}", in_list, text, count=1)
+    if count:
+        return text, count
+    return re.subn(r"(get_pins \{?)([^\s{}\]]+)", lambda match: match.group(1) + misspell(match.group(2)),
+                   text, count=1)
 
 
 def undelayed(text):
-    return re.subn(r"^set_output_delay .*\[get_ports chan_idle\]\n", "", text, flags=re.M)
+    return re.subn(r"^[ \t]*set_output_delay .*\n", "", text, flags=re.M)
 
 
 def main():
