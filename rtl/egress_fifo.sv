@@ -20,6 +20,8 @@ module egress_fifo (
   input  logic         egr_ready
 );
 
+  logic stored_last;
+
   /* verilator lint_off PINCONNECTEMPTY */
   async_fifo #(
     .WIDTH (513),
@@ -39,9 +41,12 @@ module egress_fifo (
     .rd_rst_raw_n (rd_rst_n),
     .rd_valid     (egr_valid),
     .rd_ready     (egr_ready),
-    .rd_data      ({egr_last, egr_data})
+    .rd_data      ({stored_last, egr_data})
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // The entries have no reset, so the flag is held low while no word is offered.
+  assign egr_last = egr_valid & stored_last;
 
   assign wr_empty = (wr_level == 3'd0);
 

@@ -74,8 +74,14 @@ module ingress_fifo (
   end
 
   // wake source
+  // The level reads the read pointer's synchronizer, which holds no known value until the read side has left
+  // reset, so the flag waits for the write side to be active.
   always_ff @(posedge clk_fh) begin
-    pending <= (fifo_level != 4'd0);
+    if (!fifo_active) begin
+      pending <= 1'b0;
+    end else begin
+      pending <= (fifo_level != 4'd0);
+    end
   end
 
 endmodule

@@ -99,6 +99,14 @@ module mapper (
   always_ff @(posedge clk) begin
     if (in_valid_reg) begin
       grid_data <= mapped;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grid_first <= 1'b0;
+      grid_last <= 1'b0;
+    end else if (in_valid_reg) begin
       grid_first <= in_first_reg;
       grid_last <= in_last_reg;
     end
