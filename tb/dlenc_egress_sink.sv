@@ -99,6 +99,15 @@ module dlenc_egress_sink
     return total;
   endfunction
 
+  // words received at the end of logical symbol k, with no reset before it
+  function automatic int end_word(input int k);
+    int total;
+    total = 0;
+    for (int i = 0; i <= k; i++)
+      total += words_of(i);
+    return total;
+  endfunction
+
   // a symbol counts once all its words have arrived since the last reset
   function automatic bit complete(input int logical);
     return logical < MAX_SECTIONS && symbol_words[logical] == words_of(logical);

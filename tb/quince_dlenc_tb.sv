@@ -206,6 +206,24 @@ module quince_dlenc_tb;
     endcase
   endfunction
 
+  function automatic int end_word(input int p, input int k);
+    case (p)
+      0: return g_port[0].sink.end_word(k);
+      1: return g_port[1].sink.end_word(k);
+      2: return g_port[2].sink.end_word(k);
+      default: return g_port[3].sink.end_word(k);
+    endcase
+  endfunction
+
+  function automatic real header_ns(input int p, input int k);
+    case (p)
+      0: return g_port[0].source.header_time(k);
+      1: return g_port[1].source.header_time(k);
+      2: return g_port[2].source.header_time(k);
+      default: return g_port[3].source.header_time(k);
+    endcase
+  endfunction
+
   function automatic real last_word_ns(input int p, input int k);
     case (p)
       0: return g_port[0].sink.last_ns(k);
@@ -831,6 +849,8 @@ module quince_dlenc_tb;
   endtask
 
   // Section start comes after the header is taken at ingress, so no symbol may leave earlier than its offset after that.
+  // Symbol first must follow an idle spell, so its reader waits for the offset alone and its lead is the offset plus
+  // the ingress and egress latencies (about 30 ns), which 100 ns covers.
   task automatic check_egress_lead(input int first, input int last, input int offset, input string what);
     real least;
     real bound;
@@ -841,11 +861,14 @@ module quince_dlenc_tb;
       for (int k = first; k <= last; k++)
         if (egress_lead_ns(p, k) < least)
           least = egress_lead_ns(p, k);
-      $display("port %0d: symbols %0d to %0d leave at least %.1f ns after their headers (offset 0x%03h is %.1f ns)",
-               p, first, last, least, offset, bound);
+      $display("port %0d: symbols %0d to %0d leave at least %.1f ns after their headers, symbol %0d %.1f ns (offset 0x%03h is %.1f ns)",
+               p, first, last, least, first, egress_lead_ns(p, first), offset, bound);
       if (least < bound)
         bench_fail($sformatf("%s port %0d: a symbol left %.1f ns after its header, before the offset of %.1f ns", what,
                              p, least, bound));
+      if (egress_lead_ns(p, first) > bound + 100.0)
+        bench_fail($sformatf("%s port %0d: symbol %0d left %.1f ns after its header, later than the offset of %.1f ns",
+                             what, p, first, egress_lead_ns(p, first), bound));
     end
   endtask
 
@@ -903,6 +926,24 @@ module quince_dlenc_tb;
     end
   endtask
 
+  // Once section k's header has entered every lane, each partition holds its first block for at least the block's
+  // load time, so STATUS must show no channel idle then.
+  task automatic expect_channels_busy(input int k, input real load_ns, input string what);
+    real taken;
+
+    do begin
+      @(posedge clk_fh);
+      taken = 0.0;
+      for (int p = 0; p < 4; p++)
+        if (header_ns(p, k) == 0.0)
+          taken = -1.0;
+        else if (taken >= 0.0 && header_ns(p, k) > taken)
+          taken = header_ns(p, k);
+    end while (taken < 0.0);
+    #(load_ns / 2.0 - ($realtime - taken));
+    ahb_expect(ADDR_STATUS, 32'h0000_000F, 32'h0, {what, " chan_idle while a block loads"});
+  endtask
+
   // root gates closed when idle, woken by a section; hresetn alone mid-traffic
   task automatic test_idle_wake();
     start_watchdog(25000);
@@ -917,14 +958,26 @@ module quince_dlenc_tb;
 
     // gates close after traffic
     set_limits(2);
+    expect_channels_busy(0, 120.0, "idle_wake");
     wait_all_done(8000, "idle_wake first sections");
     wait_status(32'h1F, 32'h1F, 2000, "idle_wake gates closed");
     $display("%0d ns: root gates closed", longint'($realtime));
     #300;
     wait_status(32'h1F, 32'h1F, 100, "idle_wake gates stay closed");
 
-    // wake by a new section
+    // Wake by a new section, and hold egress port 2 with the symbol's last words in its FIFO. A word not yet
+    // delivered keeps the block busy, so the gates must stay open until the port takes it.
     set_limits(3);
+    wait_words(2, end_word(2, 2) - 3, 8000, "idle_wake woken section");
+    hold_low[2] = 1;
+    for (int p = 0; p < 4; p++)
+      if (p != 2)
+        wait_words(p, end_word(p, 2), 8000, "idle_wake woken section");
+    #400;
+    ahb_expect(ADDR_STATUS, 32'h0000_0010, 32'h0, "idle_wake gates with egress words waiting");
+    if (words_received[2] == end_word(2, 2))
+      bench_fail("idle_wake: egress port 2 took its last word while held");
+    hold_low[2] = 0;
     wait_all_done(8000, "idle_wake woken section");
     wait_status(32'h1F, 32'h1F, 2000, "idle_wake gates closed again");
 
