@@ -34,6 +34,11 @@ define stamp
 endef
 
 LAYOUT_COMMON := flow/common.tcl
+level_constraints = constraints/$(1)_func.sdc $(wildcard constraints/$(1)_*.tcl)
+PLATFORM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+PLATFORM_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 # The top's early run takes its netlist, since its configuration has no view
 # of the partition for the placed DEF.
 early_input = $(if $(filter quince_dlenc,$(1)),$(BUILD)/$(1)/synth.v,$(BUILD)/$(1)/placed.def)
@@ -42,7 +47,7 @@ view_lefs = $(if $(filter quince_dlenc,$(1)),--lef $(CHANNEL_VIEWS)/dlenc_channe
 # $(call layout_stage,LEVEL,STAGE,SCRIPT,INPUT): STAGE.odb from INPUT by SCRIPT
 define layout_stage
 $(BUILD)/$(1)/$(2).sha: $(4) $(5) FORCE
-	$$(call stamp,$(3) $(LAYOUT_COMMON) flow/settings_$(1).tcl constraints/$(1)_func.sdc $(4) $(5))
+	$$(call stamp,$(3) $(LAYOUT_COMMON) flow/settings_$(1).tcl $(call level_constraints,$(1)) $(4) $(5))
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(LAYOUT) $(3) > $(BUILD)/$(1)/$(2).log 2>&1 \
 	    || { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
@@ -51,7 +56,7 @@ endef
 # $(call level_flow,LEVEL,EXTRA_INPUTS)
 define level_flow
 $(BUILD)/$(1)/synth.sha: $(call rtl_files,$(1)) $(call rtl_list,$(1)) $(2) FORCE
-	$$(call stamp,$(call rtl_files,$(1)) $(call rtl_list,$(1)) $(SYNTH_SCRIPT) constraints/$(1)_func.sdc $(2))
+	$$(call stamp,$(call rtl_files,$(1)) $(call rtl_list,$(1)) $(SYNTH_SCRIPT) $(call level_constraints,$(1)) $(2))
 $(call synthesis_step,$(1))
 $(call layout_stage,$(1),2_1_floorplan,flow/floorplan_$(1).tcl,$(BUILD)/$(1)/synth.v,$(2))
 $(call layout_stage,$(1),2_2_scan_swap,flow/scan_swap.tcl,$(BUILD)/$(1)/2_1_floorplan.odb)
@@ -62,13 +67,33 @@ $(call layout_stage,$(1),3_1_global_place,flow/global_place.tcl,$(BUILD)/$(1)/2_
 $(call layout_stage,$(1),3_2_scan_stitch,flow/scan_stitch.tcl,$(BUILD)/$(1)/3_1_global_place.odb)
 $(call layout_stage,$(1),3_3_repair,flow/repair.tcl,$(BUILD)/$(1)/3_2_scan_stitch.odb)
 $(call layout_stage,$(1),3_4_detail_place,flow/detail_place.tcl,$(BUILD)/$(1)/3_3_repair.odb)
+$(call layout_stage,$(1),4_1_clock_tree,flow/clock_tree_$(1).tcl,$(BUILD)/$(1)/3_4_detail_place.odb,flow/clock_common.tcl)
+$(call layout_stage,$(1),5_1_global_route,flow/global_route.tcl,$(BUILD)/$(1)/4_1_clock_tree.odb)
+$(call layout_stage,$(1),5_2_detail_route,flow/detail_route.tcl,$(BUILD)/$(1)/5_1_global_route.odb)
+$(call layout_stage,$(1),final,flow/final.tcl,$(BUILD)/$(1)/5_2_detail_route.odb,flow/clock_common.tcl)
 
 $(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/3_4_detail_place.odb
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/final.odb
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) picture-$(1) check-floorplan-$(1) check-floorplan-bad-$(1) early-$(1)
+# GDS: the DEF streamed with the platform's layer map, cells as instances
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/merge_gds.py $(2)
+	$(PYTHON) flow/merge_gds.py --def $(BUILD)/$(1)/final.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(addprefix --lef ,$(PLATFORM_LEFS) $(filter %.lef,$(2))) $(addprefix --gds ,$(PLATFORM_GDS) $(filter %.gds,$(2))) \
+	    --empty 'fakeram*' --out $$@ > $(BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/gds.log; exit 1; }
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) gds-$(1) picture-$(1) check-floorplan-$(1) check-floorplan-bad-$(1) early-$(1)
 synth-$(1): $(BUILD)/$(1)/synth.v
 floorplan-$(1): $(BUILD)/$(1)/2_5_pins.odb
 place-$(1): $(BUILD)/$(1)/3_4_detail_place.odb
+cts-$(1): $(BUILD)/$(1)/4_1_clock_tree.odb
+route-$(1): $(BUILD)/$(1)/5_2_detail_route.odb
+final-$(1): $(BUILD)/$(1)/final.odb
+gds-$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.png
+
+$(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.def flow/picture.tcl
+	LEVEL=$(1) DEF=$(BUILD)/$(1)/final.def IMAGE=$$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/final_picture.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/final_picture.log; exit 1; }
 
 picture-$(1): $(BUILD)/$(1)/placed.png
 $(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/placed.def flow/picture.tcl
@@ -92,17 +117,29 @@ endef
 
 $(eval $(call level_flow,dlenc_channel))
 
-# The top places the partition by its abstract and times it by a model, both
-# written from the placed partition.
-$(BUILD)/dlenc_channel/views.sha: $(BUILD)/dlenc_channel/3_4_detail_place.odb FORCE
-	$(call stamp,flow/abstract.tcl $(LAYOUT_COMMON) flow/settings_dlenc_channel.tcl constraints/dlenc_channel_func.sdc $<)
-$(CHANNEL_VIEWS)/dlenc_channel.lef: $(BUILD)/dlenc_channel/views.sha
+# The top places the partition by its abstract, times it by a model of each
+# corner and streams its GDS, all written from the routed partition.
+CHANNEL_BUILD := $(BUILD)/dlenc_channel
+CHANNEL_VIEW_FILES := $(addprefix $(CHANNEL_VIEWS)/dlenc_channel,.lef _slow.lib _typical.lib _fast.lib .v .spef .gds .clocks.rpt)
+$(CHANNEL_BUILD)/views.sha: $(CHANNEL_BUILD)/final.odb $(CHANNEL_BUILD)/final.gds FORCE
+	$(call stamp,flow/views.tcl $(LAYOUT_COMMON) flow/settings_dlenc_channel.tcl $(call level_constraints,dlenc_channel) \
+	    $(CHANNEL_BUILD)/final.odb $(CHANNEL_BUILD)/final.spef $(CHANNEL_BUILD)/final.gds)
+$(CHANNEL_VIEWS)/dlenc_channel.lef: $(CHANNEL_BUILD)/views.sha
 	@mkdir -p $(@D)
-	LEVEL=dlenc_channel BUILD_DIR=$(BUILD)/dlenc_channel $(LAYOUT) flow/abstract.tcl \
-	    > $(BUILD)/dlenc_channel/abstract.log 2>&1 || { tail -30 $(BUILD)/dlenc_channel/abstract.log; exit 1; }
-$(CHANNEL_VIEWS)/dlenc_channel.lib: $(CHANNEL_VIEWS)/dlenc_channel.lef
+	for view in lef slow typical fast; do \
+	    VIEW=$$view LEVEL=dlenc_channel BUILD_DIR=$(CHANNEL_BUILD) $(LAYOUT) flow/views.tcl \
+	        > $(CHANNEL_BUILD)/views_$$view.log 2>&1 || { tail -30 $(CHANNEL_BUILD)/views_$$view.log; exit 1; }; \
+	done
+	cp $(CHANNEL_BUILD)/final.v $(CHANNEL_VIEWS)/dlenc_channel.v
+	cp $(CHANNEL_BUILD)/final.spef $(CHANNEL_VIEWS)/dlenc_channel.spef
+	cp $(CHANNEL_BUILD)/final.gds $(CHANNEL_VIEWS)/dlenc_channel.gds
+	cp $(CHANNEL_BUILD)/6_final.clocks.rpt $(CHANNEL_VIEWS)/dlenc_channel.clocks.rpt
+$(filter-out %.lef,$(CHANNEL_VIEW_FILES)): $(CHANNEL_VIEWS)/dlenc_channel.lef
 
-$(eval $(call level_flow,quince_dlenc,$(CHANNEL_VIEWS)/dlenc_channel.lef $(CHANNEL_VIEWS)/dlenc_channel.lib))
+.PHONY: views-dlenc_channel
+views-dlenc_channel: $(CHANNEL_VIEW_FILES)
+
+$(eval $(call level_flow,quince_dlenc,$(CHANNEL_VIEW_FILES)))
 
 include tests/netlist/checks.mk
 
@@ -113,8 +150,10 @@ test:
 # protocol models, outside CI (needs the rumur package)
 model:
 	bash formal/run_models.sh $(BUILD)/formal
-signoff:
-	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml || exit 1; done
+# Every level is built to GDS first; the configurations find the layouts
+# under the build folder given as their variable.
+signoff: $(addprefix gds-,$(LEVELS))
+	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml -D build=$(BUILD) || exit 1; done
 	$(MAKE) signoff-scripts CHANNEL_NETLIST=$(BUILD)/dlenc_channel/final.v TOP_NETLIST=$(BUILD)/quince_dlenc/final.v
 
 # equivalence of the placed partition with its RTL

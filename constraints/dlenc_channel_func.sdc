@@ -26,9 +26,10 @@ set_sense -type clock -stop_propagation -clocks [get_clocks clk_core_gated] \
     [get_pins {u_clock_root/u_div2_mux/*/Y u_clock_root/u_div4_mux/*/Y}]
 
 # uncertainty
-set_clock_uncertainty -setup 27.13 [get_clocks {clk_core clk_core_gated}]
-set_clock_uncertainty -setup 54.26 [get_clocks clk_div2]
-set_clock_uncertainty -setup 108.51 [get_clocks clk_div4]
+set setup_uncertainty {clk_core 27.13 clk_core_gated 27.13 clk_div2 54.26 clk_div4 108.51}
+dict for {clock value} $setup_uncertainty {
+    set_clock_uncertainty -setup $value [get_clocks $clock]
+}
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # test controls
@@ -68,16 +69,39 @@ set link_out [get_ports {grid_valid grid_data[*] grid_first grid_last}]
 set div2 [at_mean_arrival clk_div2]
 set_output_delay {*}$div2 -max 904.2245 $link_out
 set_output_delay {*}$div2 -min 0 $link_out
-# grid_ready is sampled by a clk_core_gated register, so its path from the
-# ring's register is one core period, shared half and half.
-set_input_delay {*}$div2 -max 452.112 [get_ports grid_ready]
-set_input_delay {*}$div2 -min 0 [get_ports grid_ready]
-
-# clock control, idle flag and test ports on clk_core
-set control_in [get_ports {clk_enable div_clear core_rst_n test_mode scan_en scan_in[*]}]
-set control_out [get_ports {chan_idle scan_out[*]}]
+# grid_ready on clk_core
+# The ring drives it from a clk_div2 register, but a clk_core_gated register
+# samples it here, so it is timed against clk_core: its path is one core
+# period, shared half and half.
 set core [at_mean_arrival clk_core]
+set_input_delay {*}$core -max 452.112 [get_ports grid_ready]
+set_input_delay {*}$core -min 0 [get_ports grid_ready]
+
+# clock control, idle flag and scan enable on clk_core
+set control_in [get_ports {clk_enable div_clear core_rst_n test_mode scan_en}]
 set_input_delay {*}$core -max 452.112 $control_in
 set_input_delay {*}$core -min 0 $control_in
-set_output_delay {*}$core -max 452.112 $control_out
-set_output_delay {*}$core -min 0 $control_out
+set_output_delay {*}$core -max 452.112 [get_ports chan_idle]
+set_output_delay {*}$core -min 0 [get_ports chan_idle]
+
+# scan ports, each against the clock of its chain
+# The layout stitches one chain a port, within the clock domain named here
+# in port order. The top's scan ports stand on its west edge, up to 220 um
+# away, and take half a core period at the top. Each port keeps a third of a
+# core period (301.408 ps) inside the partition, and on a divided clock also
+# what that clock's setup uncertainty adds to the core clock's, so the top's
+# wire gets the rest. The chain's end register stands at the pin. A quarter
+# period left no room between setup and the hold padding that a port with no
+# least delay needs at the fast corner.
+set scan_port_domains {clk_core_gated clk_core_gated clk_core_gated clk_core_gated clk_core_gated clk_div2 clk_div4 clk_core}
+set index 0
+foreach domain $scan_port_domains {
+    set reference [at_mean_arrival $domain]
+    set inside [expr {301.408 + [dict get $setup_uncertainty $domain] - [dict get $setup_uncertainty clk_core]}]
+    set outside [expr {[get_property [get_clocks $domain] period] - $inside}]
+    set_input_delay {*}$reference -max $outside [get_ports "scan_in\[$index\]"]
+    set_input_delay {*}$reference -min 0 [get_ports "scan_in\[$index\]"]
+    set_output_delay {*}$reference -max $outside [get_ports "scan_out\[$index\]"]
+    set_output_delay {*}$reference -min 0 [get_ports "scan_out\[$index\]"]
+    incr index
+}

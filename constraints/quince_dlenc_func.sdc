@@ -29,11 +29,24 @@ set_sense -type clock -stop_propagation -clocks [get_clocks clk_core_gated] \
 create_clock -name clk_fh -period 2560 [get_ports clk_fh]
 create_clock -name hclk -period 5000 [get_ports hclk]
 
+# FIFO entry clocks
+# Each FIFO entry has its own clock gate on the write clock. A generated
+# clock on every gate's output, named after its family, makes each layout
+# tool propagate the write clock to the entry's registers and build their
+# trees.
+foreach {fifos family} {u_ingress clk_fh u_egress clk_div2} {
+    foreach gate [get_pins "${fifos}*/u_fifo/entries*.u_gate/u_icg/GCLK"] {
+        regexp {(\d+)/u_fifo/entries\[(\d+)\]} [get_full_name $gate] -> fifo entry
+        create_generated_clock -name ${family}_gate_${fifo}_$entry -combinational \
+            -source [get_pins [regsub {GCLK$} [get_full_name $gate] CLK]] $gate
+    }
+}
+
 # uncertainty
 set_clock_uncertainty -setup 27.13 [get_clocks {clk_core clk_core_gated}]
-set_clock_uncertainty -setup 54.26 [get_clocks clk_div2]
+set_clock_uncertainty -setup 54.26 [get_clocks clk_div2*]
 set_clock_uncertainty -setup 108.51 [get_clocks clk_div4]
-set_clock_uncertainty -setup 76.8 [get_clocks clk_fh]
+set_clock_uncertainty -setup 76.8 [get_clocks clk_fh*]
 set_clock_uncertainty -setup 150 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -92,27 +105,32 @@ set_input_delay {*}$core -min 0 $core_in
 
 # scan ports, each against the clock of its chain
 # Ports 0 to 31 lead to the partitions, whose chains all run on the clk_core
-# family. The top's own chains stay within one clock domain each, and the
-# layout stitches them on these ports (first, last, clock, half its period).
-foreach {first last clock half} {
-    0 31 clk_core 452.112
-    32 40 clk_div2 904.2245
-    41 44 clk_fh 1280
-    45 45 clk_div4 1808.449
-    46 46 hclk 2500
-    47 47 clk_core 452.112
-} {
-    set scan_in {}
-    set scan_out {}
-    for {set index $first} {$index <= $last} {incr index} {
-        lappend scan_in "scan_in\[$index\]"
-        lappend scan_out "scan_out\[$index\]"
-    }
-    set reference [at_mean_arrival $clock]
-    set_input_delay {*}$reference -max $half [get_ports $scan_in]
-    set_input_delay {*}$reference -min 0 [get_ports $scan_in]
-    set_output_delay {*}$reference -max $half [get_ports $scan_out]
-    set_output_delay {*}$reference -min 0 [get_ports $scan_out]
+# family. The top's own chains take the rest, each port half of its chain
+# clock's period.
+source [file join [file dirname [info script]] quince_dlenc_scan.tcl]
+set partition_scan_in {}
+set partition_scan_out {}
+for {set index 0} {$index < $scan_partition_ports} {incr index} {
+    lappend partition_scan_in "scan_in\[$index\]"
+    lappend partition_scan_out "scan_out\[$index\]"
+}
+set_input_delay {*}$core -max 452.112 [get_ports $partition_scan_in]
+set_input_delay {*}$core -min 0 [get_ports $partition_scan_in]
+set_output_delay {*}$core -max 452.112 [get_ports $partition_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $partition_scan_out]
+set references [dict create]
+foreach domain [lsort -unique $scan_port_domains] {
+    dict set references $domain [at_mean_arrival $domain]
+}
+set index $scan_partition_ports
+foreach domain $scan_port_domains {
+    set reference [dict get $references $domain]
+    set half [expr {[get_property [get_clocks $domain] period] / 2}]
+    set_input_delay {*}$reference -max $half [get_ports "scan_in\[$index\]"]
+    set_input_delay {*}$reference -min 0 [get_ports "scan_in\[$index\]"]
+    set_output_delay {*}$reference -max $half [get_ports "scan_out\[$index\]"]
+    set_output_delay {*}$reference -min 0 [get_ports "scan_out\[$index\]"]
+    incr index
 }
 
 # asynchronous crossings
@@ -189,3 +207,11 @@ set_false_path -hold -from [get_ports fh_rst_n] -to [get_clocks clk_core]
 # two clk_fh periods.
 set_max_delay 5120 -ignore_clock_latency -from [get_ports fh_rst_n] -to [get_ports {ing_ready[*] egr*_valid}]
 set_false_path -hold -from [get_ports fh_rst_n] -to [get_ports {ing_ready[*] egr*_valid}]
+# rst_n reaches the same ports through the set and clear pins of the clk_fh
+# sides' reset synchronizers, an asynchronous assertion. Its input delay
+# counts from the clk_core registers' mean arrival, which the bound above
+# the clk_fh FIFO sides does not cover once the tree is built; this path,
+# port delays and that arrival included, is bounded by two clk_fh periods
+# as fh_rst_n's is.
+set_max_delay 5120 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {ing_ready[*] egr*_valid}]
+set_false_path -hold -from [get_ports rst_n] -to [get_ports {ing_ready[*] egr*_valid}]

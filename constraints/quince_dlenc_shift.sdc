@@ -69,24 +69,20 @@ set_input_delay {*}$core -min 0 $core_in
 
 # scan ports, each against the clock of its chain; the divided chains shift
 # on clk_core_gated, so their ports count against clk_core
-foreach {first last clock} {
-    0 40 clk_core
-    41 44 clk_fh
-    45 45 clk_core
-    46 46 hclk
-    47 47 clk_core
-} {
-    set scan_in {}
-    set scan_out {}
-    for {set index $first} {$index <= $last} {incr index} {
-        lappend scan_in "scan_in\[$index\]"
-        lappend scan_out "scan_out\[$index\]"
-    }
-    set reference [at_mean_arrival $clock]
-    set_input_delay {*}$reference -max 2500 [get_ports $scan_in]
-    set_input_delay {*}$reference -min 0 [get_ports $scan_in]
-    set_output_delay {*}$reference -max 2500 [get_ports $scan_out]
-    set_output_delay {*}$reference -min 0 [get_ports $scan_out]
+source [file join [file dirname [info script]] quince_dlenc_scan.tcl]
+set shift_clocks {clk_div2 clk_core clk_div4 clk_core clk_core clk_core clk_fh clk_fh hclk hclk}
+set references [dict create]
+foreach clock {clk_core clk_fh hclk} {
+    dict set references $clock [at_mean_arrival $clock]
+}
+set index 0
+foreach domain [concat [lrepeat $scan_partition_ports clk_core] $scan_port_domains] {
+    set reference [dict get $references [dict get $shift_clocks $domain]]
+    set_input_delay {*}$reference -max 2500 [get_ports "scan_in\[$index\]"]
+    set_input_delay {*}$reference -min 0 [get_ports "scan_in\[$index\]"]
+    set_output_delay {*}$reference -max 2500 [get_ports "scan_out\[$index\]"]
+    set_output_delay {*}$reference -min 0 [get_ports "scan_out\[$index\]"]
+    incr index
 }
 
 # asynchronous crossings

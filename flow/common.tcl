@@ -6,18 +6,26 @@ set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(NUM_THREADS)
 source [file dirname [info script]]/settings_$level.tcl
 
-# Slow corner, every Vt flavour; timing at placement is judged there.
-proc read_libraries {} {
+# Liberty of every Vt flavour at each corner named. Stages up to detailed
+# placement time the slow corner alone; from the clock tree on, the slow and
+# the fast corner are loaded together. The SRAM views are typical only and
+# serve both.
+proc read_libraries {{corners slow}} {
     global platform level
-    foreach vt {R L SL} {
-        foreach group {AO INVBUF OA SEQ SIMPLE} stamp {211120.lib.gz 220122.lib.gz 211120.lib.gz 220123.lib 211120.lib.gz} {
-            read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_$stamp
+    if {[llength $corners] > 1} { define_corners {*}$corners }
+    foreach corner $corners {
+        set options [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        set process [dict get {slow SS typical TT fast FF} $corner]
+        foreach vt {R L SL} {
+            foreach group {AO INVBUF OA SEQ SIMPLE} stamp {211120.lib.gz 220122.lib.gz 211120.lib.gz 220123.lib 211120.lib.gz} {
+                read_liberty {*}$options $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_$stamp
+            }
         }
-    }
-    read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
-    read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-    if {$level eq "quince_dlenc"} {
-        read_liberty $::env(CHANNEL_VIEWS)/dlenc_channel.lib
+        read_liberty {*}$options $platform/lib/NLDM/fakeram7_256x32.lib
+        read_liberty {*}$options $platform/lib/NLDM/fakeram_256x128.lib
+        if {$level eq "quince_dlenc"} {
+            read_liberty {*}$options $::env(CHANNEL_VIEWS)/dlenc_channel_$corner.lib
+        }
     }
 }
 
@@ -34,16 +42,21 @@ proc read_layouts {} {
     }
 }
 
-proc read_timing {} {
+# Once the tree is built, the constraints set port budgets from the mean
+# clock arrival, so the wires are estimated before they are read.
+proc read_timing {{sdc ""}} {
     global platform level
-    read_sdc constraints/${level}_func.sdc
+    if {$sdc eq ""} { set sdc constraints/${level}_func.sdc }
     source $platform/setRC.tcl
+    set_wire_rc -clock -layer $::clock_wire_layer
     set_dont_use $::dont_use
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} { estimate_parasitics -placement }
+    read_sdc $sdc
 }
 
-proc load_stage {name {timing 1}} {
+proc load_stage {name {timing 1} {corners slow}} {
     global build
-    read_libraries
+    read_libraries $corners
     read_db $build/$name.odb
     if {$timing} { read_timing }
 }
@@ -60,31 +73,54 @@ proc save_stage {name} {
     write_db $build/$name.odb
 }
 
-# Worst and total negative setup slack of each capturing clock, in ps
+# Worst and total negative slack of each capturing clock, setup and hold at
+# every corner loaded, in ps; the caller has the parasitics estimated or read
 proc report_stage {name} {
     global build
-    estimate_parasitics -placement
-    set worst [dict create]
-    set total [dict create]
-    foreach end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
-        set clock [$end target_clk]
-        set clock_name [expr {$clock eq "NULL" ? "path_delay" : [get_name $clock]}]
-        set slack [expr {[$end slack] * 1e12}]
-        if {![dict exists $worst $clock_name] || $slack < [dict get $worst $clock_name]} {
-            dict set worst $clock_name $slack
-        }
-        if {![dict exists $total $clock_name]} { dict set total $clock_name 0.0 }
-        if {$slack < 0} { dict set total $clock_name [expr {[dict get $total $clock_name] + $slack}] }
-    }
     set report [open $build/$name.timing.rpt w]
-    puts $report [format "%-16s %10s %12s" clock "WNS (ps)" "TNS (ps)"]
-    foreach clock_name [lsort [dict keys $worst]] {
-        set line [format "%-16s %10.1f %12.1f" $clock_name [dict get $worst $clock_name] [dict get $total $clock_name]]
-        puts $report $line
-        puts $line
+    set header [format "%-16s %-6s %-6s %10s %12s %8s" clock corner check "WNS (ps)" "TNS (ps)" failing]
+    puts $report $header
+    puts $header
+    set scenes [lmap scene [sta::scenes] { $scene name }]
+    foreach scene $scenes {
+        foreach {check delay} {setup max hold min} {
+            set worst [dict create]
+            set total [dict create]
+            set failing [dict create]
+            foreach end [find_timing_paths -path_delay $delay -scenes $scene \
+                             -group_path_count 1000000 -endpoint_path_count 1] {
+                set clock [$end target_clk]
+                set clock_name [expr {$clock eq "NULL" ? "path_delay" : [get_name $clock]}]
+                set slack [expr {[$end slack] * 1e12}]
+                if {![dict exists $worst $clock_name] || $slack < [dict get $worst $clock_name]} {
+                    dict set worst $clock_name $slack
+                }
+                if {![dict exists $total $clock_name]} {
+                    dict set total $clock_name 0.0
+                    dict set failing $clock_name 0
+                }
+                if {$slack < 0} {
+                    dict set total $clock_name [expr {[dict get $total $clock_name] + $slack}]
+                    dict incr failing $clock_name
+                }
+            }
+            foreach clock_name [lsort [dict keys $worst]] {
+                set line [format "%-16s %-6s %-6s %10.1f %12.1f %8d" $clock_name $scene $check \
+                    [dict get $worst $clock_name] [dict get $total $clock_name] [dict get $failing $clock_name]]
+                puts $report $line
+                puts $line
+            }
+        }
     }
     close $report
-    report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $build/$name.paths.rpt
+    set paths [open $build/$name.paths.rpt w]
+    close $paths
+    foreach scene $scenes {
+        foreach delay {max min} {
+            report_checks -path_delay $delay -scenes $scene -group_path_count 3 \
+                -fields {slew cap fanout} -digits 1 >> $build/$name.paths.rpt
+        }
+    }
     report_design_area > $build/$name.area.rpt
     report_design_area
 }

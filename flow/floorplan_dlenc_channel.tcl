@@ -78,6 +78,19 @@ for {set pair 0} {$pair < 4} {incr pair} {
     lappend channels [list [expr {$west_x + $macro_width}] $macro_y $east_x [expr {$macro_y + $macro_height}]]
 }
 
+# M4 tracks through the SRAM pins
+# The SRAM pins are M4 stubs on the macros' west edges, and the macros stand
+# on the row grid, which the kit's M4 tracks can miss by a fraction of their
+# pitch. The M4 grid is laid again with its offset taken from a pin, so that
+# every pin has an access point.
+set pin_box [[[lindex $ordered 0] findITerm {rd_out[0]}] getBBox]
+set m4 [[ord::get_db_tech] findLayer M4]
+set m4_grid [$block findTrackGrid $m4]
+set m4_pitch 48
+set m4_offset [expr {(([$pin_box yMin] + [$pin_box yMax]) / 2) % $m4_pitch}]
+odb::dbTrackGrid_destroy $m4_grid
+make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset [expr {$m4_offset / 1000.0}] -y_pitch [expr {$m4_pitch / 1000.0}]
+
 # keep-outs
 # A soft blockage over each pin channel keeps the logic out of it at global
 # placement, so the SRAM pins keep their routing room; repair buffers may

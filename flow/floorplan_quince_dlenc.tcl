@@ -78,7 +78,11 @@ foreach inst $partitions {
 set keyed [lmap inst $srams { list [regexp -all -inline {\d+} [$inst getName]] $inst }]
 set ordered [lmap item [lsort -dictionary -index 0 $keyed] { lindex $item 1 }]
 set sram_x0 [expr {$east_x + $channel_width + $partition_channel}]
-set sram_upper_y [expr {$core_margin + floor(($core_height - $sram_height) / $row_height) * $row_height}]
+# The upper row stands on a 2.16 um grid, a common multiple of the row
+# height and the M4 track pitch, so that the SRAMs' M4 pins of both rows lie
+# on the M4 tracks.
+set sram_grid 2.16
+set sram_upper_y [expr {$core_margin + floor(($core_height - $sram_height) / $sram_grid) * $sram_grid}]
 set channels {}
 for {set pair 0} {$pair < 8} {incr pair} {
     set row [expr {$pair / 4}]

@@ -15,14 +15,16 @@ proc span {range} {
 
 set dist_pins [get_ports {dist_valid dist_data[*] dist_last dist_ready}]
 set grid_pins [get_ports {grid_valid grid_data[*] grid_first grid_last grid_ready}]
-set linked [lmap port [concat $dist_pins $grid_pins] { get_full_name $port }]
+set scan_pins [get_ports {scan_in[*] scan_out[*]}]
+set grouped [lmap port [concat $dist_pins $grid_pins $scan_pins] { get_full_name $port }]
 set control_pins {}
 foreach port [concat [all_inputs] [all_outputs]] {
-    if {[get_full_name $port] ni $linked} { lappend control_pins $port }
+    if {[get_full_name $port] ni $grouped} { lappend control_pins $port }
 }
 set_io_pin_constraint -pin_names $dist_pins -region [span $dist_pins_span]
 set_io_pin_constraint -pin_names $grid_pins -region [span $grid_pins_span]
-set_io_pin_constraint -pin_names $control_pins -region bottom:*
+set_io_pin_constraint -pin_names $scan_pins -region [span $scan_pins_span]
+set_io_pin_constraint -pin_names $control_pins -region [span $control_pins_span]
 
 place_pins -hor_layers M4 -ver_layers $pin_layer -corner_avoidance 2 \
     -exclude left:* -exclude right:* -exclude top:*

@@ -10,29 +10,39 @@ foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set clocks [lsort -unique [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] { get_name $clock }]]
     if {[llength $clocks] != 1} { error "[$inst getName] is clocked by '$clocks', not by one clock" }
+    set domain ""
+    foreach {pattern name} $scan_clock_domains {
+        if {[string match $pattern [lindex $clocks 0]]} {
+            set domain $name
+            break
+        }
+    }
+    if {$domain eq ""} { error "[$inst getName] is clocked by [lindex $clocks 0], which no scan domain takes" }
     lassign [$inst getLocation] x y
-    dict lappend domains [lindex $clocks 0] [list $inst $x $y]
+    dict lappend domains $domain [list $inst $x $y]
 }
 
 # chains per domain
-# The settings give each clock domain its scan ports in order, so the
-# constraints can time every scan port against its chain's clock.
+# The constraints give each scan port its clock domain, in port order, so
+# that they can time every scan port against its chain's clock. The port
+# count is the netlist's.
+set ports [llength [get_ports {scan_in[*]}]]
+set scan_chains [expr {$ports - $scan_first_port}]
+if {[llength $scan_port_domains] != $scan_chains} {
+    error "the constraints plan [llength $scan_port_domains] chains, the netlist has $scan_chains scan ports from $scan_first_port"
+}
 set shares [dict create]
 set port_lists [dict create]
 set next_port $scan_first_port
-foreach {domain count} $scan_domains {
-    dict set shares $domain $count
-    for {set chain 0} {$chain < $count} {incr chain} {
-        dict lappend port_lists $domain $next_port
-        incr next_port
-    }
-}
-if {$next_port != $scan_first_port + $scan_chains} {
-    error "scan_domains gives [expr {$next_port - $scan_first_port}] chains, the level has $scan_chains"
+foreach domain $scan_port_domains {
+    dict incr shares $domain
+    dict lappend port_lists $domain $next_port
+    incr next_port
 }
 dict for {domain flops} $domains {
     if {![dict exists $shares $domain]} { error "no scan chain is planned for [llength $flops] flops on $domain" }
     set length [expr {int(ceil(double([llength $flops]) / [dict get $shares $domain]))}]
+    puts "scan: $domain, [llength $flops] flops in [dict get $shares $domain] chains"
     if {$length > $chain_limit} {
         puts "scan: $domain chains hold $length flops, over the limit of $chain_limit"
     }
@@ -88,6 +98,45 @@ foreach chain $chains {
     if {$end eq "end"} { set order [lreverse $order] }
     dict set free $domain [lsearch -all -inline -not -index 0 [dict get $free $domain] $index]
     lappend assigned [list $index $domain $order]
+}
+
+# Chain ends at the pins
+# In functional mode the first and the last flop of a chain are timed from
+# and to the scan ports, which the level above reaches over long wires. Each
+# chain therefore starts on its domain's free flop nearest its scan_in pin
+# and ends on the one nearest its scan_out pin, taken from whichever chain
+# held it; only shift paths grow by it.
+proc nearest_flop {candidates x y} {
+    set best {}
+    foreach flop $candidates {
+        set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $flop] }
+    }
+    return [lindex $best 1]
+}
+set pinned {}
+foreach chain $assigned {
+    lassign $chain index domain
+    foreach port [list "scan_in\[$index\]" "scan_out\[$index\]"] side {head tail} {
+        set candidates {}
+        foreach other $assigned {
+            if {[lindex $other 1] ne $domain} continue
+            foreach flop [lindex $other 2] {
+                if {[lindex $flop 0] ni $pinned} { lappend candidates $flop }
+            }
+        }
+        lassign [port_place $port] x y
+        set flop [nearest_flop $candidates $x $y]
+        if {$flop eq ""} continue
+        lappend pinned [lindex $flop 0]
+        set assigned [lmap other $assigned {
+            lassign $other other_index other_domain order
+            set order [lsearch -all -inline -not -exact -index 0 $order [lindex $flop 0]]
+            if {$other_index == $index && $side eq "head"} { set order [linsert $order 0 $flop] }
+            if {$other_index == $index && $side eq "tail"} { lappend order $flop }
+            list $other_index $other_domain $order
+        }]
+    }
 }
 
 # A chain never ends on a synchronizer's first stage, whose output would
@@ -172,5 +221,6 @@ foreach chain [lsort -integer -index 0 $assigned] {
 }
 close $report
 
+estimate_parasitics -placement
 report_stage 3_2_scan_stitch
 save_stage 3_2_scan_stitch

@@ -14,12 +14,16 @@ set tap_distance 25
 set pin_layer M5
 set dist_pins_span {0.05 0.45}
 set grid_pins_span {0.50 0.98}
+# Scan ports at the west end, nearest the top's scan ports; clock and control
+# pins between the links, where the clock root stands.
+set scan_pins_span {0.0 0.05}
+set control_pins_span {0.45 0.50}
 
 # scan
-set scan_chains 8
+# The functional constraints give each chain's clock domain, in port order.
 set scan_first_port 0
-# chains per clock domain, in port order
-set scan_domains {clk_core_gated 5 clk_div2 1 clk_div4 1 clk_core 1}
+# scan domain of each clock, first match
+set scan_clock_domains {clk_core_gated clk_core_gated clk_core clk_core clk_div2 clk_div2 clk_div4 clk_div4}
 set chain_limit 1000
 set scan_exclude {*div2_reg* *div4_reg*}
 set sync_first_stage {*stage1_reg*}
@@ -27,3 +31,31 @@ set sync_first_stage {*stage1_reg*}
 # placement
 set place_density 0.62
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# clock tree
+# Clock wires are estimated on M5, where the router puts their trunks.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set divider_flop_cell DFFHQNx3_ASAP7_75t_SL
+set divider_inverter_cell INVx3_ASAP7_75t_SL
+set divider_mux_cell OA222x2_ASAP7_75t_SL
+set clock_max_skew 30
+set clock_root_inset 3.0
+set clock_delay_cell BUFx2_ASAP7_75t_SL
+set clock_delay_tolerance 8
+set sram_clock_buffer BUFx4_ASAP7_75t_SL
+
+# timing repair, in ps
+set setup_margin 10
+set hold_margin 10
+
+# routing
+set route_adjustment 0.25
+# Filler and decap cells of every Vt flavour, each row by the flavour of its
+# neighbours.
+set fill_cells {}
+foreach vt {R L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}

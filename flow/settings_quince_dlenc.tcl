@@ -22,12 +22,13 @@ set tap_distance 25
 set pin_hor_layers {M4 M6}
 set pin_ver_layers {M5 M7}
 
-# scan: the top's own chains on scan_in[47:32]
-set scan_chains 16
+# scan: the top's own chains from scan_in[32]; the functional constraints
+# give each chain's clock domain, in port order
 set scan_first_port 32
-# chains per clock domain, in port order; the constraints time scan_in and
-# scan_out of each port against its chain's clock
-set scan_domains {clk_div2 9 clk_fh 4 clk_div4 1 hclk 1 clk_core 1}
+# scan domain of each clock, first match; the FIFO entry gates' clocks join
+# their write clock's chains, and the one gated core register the core chain,
+# as shift holds the root gate open
+set scan_clock_domains {clk_div2* clk_div2 clk_div4 clk_div4 clk_fh* clk_fh clk_core* clk_core hclk hclk}
 set chain_limit 1000
 set scan_exclude {*div2_reg* *div4_reg*}
 set sync_first_stage {*stage1_reg*}
@@ -35,3 +36,37 @@ set sync_first_stage {*stage1_reg*}
 # placement
 set place_density 0.60
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# clock tree
+# Clock wires are estimated on M7, where the router puts the trunk.
+set clock_wire_layer M7
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_max_skew 30
+set divider_flop_cell DFFHQNx3_ASAP7_75t_SL
+set divider_inverter_cell INVx3_ASAP7_75t_SL
+set divider_mux_cell OA222x2_ASAP7_75t_SL
+set clock_delay_cell BUFx2_ASAP7_75t_SL
+set clock_delay_tolerance 8
+set sram_master fakeram_256x128
+set sram_clock_buffer BUFx4_ASAP7_75t_SL
+# trunk: buffers every 100 um along the spine, the first 10 um from the
+# port; the root's tap stands 20 um off the trunk, as the pins do
+set trunk_buffer BUFx12f_ASAP7_75t_SL
+set trunk_step 100.0
+set trunk_port_inset 10.0
+set trunk_root_offset 20.0
+
+# timing repair, in ps
+set setup_margin 10
+set hold_margin 10
+
+# routing
+set route_adjustment 0.25
+# Filler and decap cells of every Vt flavour, each row by the flavour of its
+# neighbours.
+set fill_cells {}
+foreach vt {R L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}

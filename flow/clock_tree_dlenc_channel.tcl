@@ -1,0 +1,96 @@
+# dlenc_channel clock trees: the clock root at the clock pin, a tree on each
+# clock net, dividers and SRAMs hung on after, every tree at one insertion
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/clock_common.tcl
+load_stage 3_4_detail_place 1 {slow fast}
+
+set block [ord::get_db_block]
+
+# clock root at the clock pin
+# The root gate, the divider flops and their buffers and muxes stand
+# together just inside the clock pin, from which every tree starts.
+set pin_box [[$block findBTerm clk_core] getBBox]
+set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set root_y [expr {[$pin_box yMax] + round($clock_root_inset * 1000)}]
+set root_cells [clock_root_cells]
+place_clock_root $root_cells [expr {$root_x / 1000.0}] [expr {$root_y / 1000.0}]
+
+# SRAM clock pins
+# The tree builder would give the SRAMs a tree of their own, clocked well
+# ahead of the registers. Their clock pins leave the tree here and are hung
+# on a register leaf after it.
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    lappend sram_pins $pin
+    $pin disconnect
+}
+
+# trees
+# One tree on each clock net: the port, the root gate's output and the two
+# divided clocks behind their muxes.
+estimate_parasitics -placement
+set gated_net [root_net u_clock_root/u_root_gate/u_icg/GCLK]
+set gated [$block findNet [get_full_name $gated_net]]
+set root_pins [pins_on_net $root_cells $gated]
+set clock_nets [list [get_nets clk_core] $gated_net \
+    [root_net u_clock_root/u_div2_mux/*/Y] [root_net u_clock_root/u_div4_mux/*/Y]]
+clock_tree_synthesis -clk_nets $clock_nets -buf_list $clock_buffers -max_skew $clock_max_skew
+
+# dividers at the root
+# The divider flops and the shift-mode mux inputs come off the gated tree
+# and sit on the root gate's own output, so the divided trees start one
+# tree earlier and can be matched to the gated tree.
+foreach iterm $root_pins {
+    $iterm disconnect
+    $iterm connect $gated
+}
+
+# insertion
+# Every clock of the level reaches its registers at the latest tree's mean
+# arrival: delay cells go in at the root of each earlier tree, and in front
+# of the ungated clk_core registers.
+set ::clock_tree_built 1
+read_timing
+
+# SRAMs on the register tree
+# Each SRAM clock pin gets a leaf buffer of its own, driven from the level
+# above the leaf of its nearest register, so it is clocked with the
+# registers without loading their leaves.
+set gated_registers [dict keys [clock_arrivals clk_core_gated slow]]
+foreach pin $sram_pins {
+    hang_macro_clock $pin $gated_registers $sram_clock_buffer
+}
+estimate_parasitics -placement
+set means [dict create]
+foreach clock {clk_core_gated clk_div2 clk_div4} { dict set means $clock [clock_mean $clock] }
+set target [tcl::mathfunc::max {*}[dict values $means]]
+set gated_loads {}
+foreach iterm [net_loads $gated] {
+    if {$iterm ni $root_pins} { lappend gated_loads $iterm }
+}
+delay_tree clk_core_gated $gated_loads $target
+foreach clock {clk_div2 clk_div4} mux {u_div2_mux u_div4_mux} {
+    set net [$block findNet [get_full_name [root_net u_clock_root/$mux/*/Y]]]
+    delay_tree $clock [net_loads $net] $target
+}
+set ungated [lmap pin [dict keys [clock_arrivals clk_core slow]] { odb_pin $pin }]
+delay_tree clk_core $ungated $target
+
+global_connect
+detailed_placement
+estimate_parasitics -placement
+read_timing
+report_clock_trees $build/4_1_clock_tree.clocks.rpt
+
+# repair at both corners
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+global_connect
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_trees $build/4_1_clock_tree.clocks.rpt
+report_stage 4_1_clock_tree
+save_stage 4_1_clock_tree
