@@ -43,8 +43,8 @@ read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 set rtl_options [list -top $level]
 if {$level eq "quince_dlenc"} {
     lappend rtl_options -blackbox dlenc_channel
-    if {[info exists ::env(CHANNEL_VIEWS)] && [file exists $::env(CHANNEL_VIEWS)/dlenc_channel.lib]} {
-        read_liberty $::env(CHANNEL_VIEWS)/dlenc_channel.lib
+    if {[info exists ::env(CHANNEL_VIEWS)] && [file exists $::env(CHANNEL_VIEWS)/dlenc_channel_slow.lib]} {
+        read_liberty $::env(CHANNEL_VIEWS)/dlenc_channel_slow.lib
     }
 }
 
