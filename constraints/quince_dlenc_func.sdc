@@ -205,13 +205,13 @@ set_false_path -hold -from [get_ports fh_rst_n] -to [get_clocks clk_core]
 # and open in shift, and which the timer sees either way. Its release is
 # timed at the synchronizers; this path, port delays included, is bounded by
 # two clk_fh periods.
-set_max_delay 5120 -ignore_clock_latency -from [get_ports fh_rst_n] -to [get_ports {ing_ready[*] egr*_valid}]
-set_false_path -hold -from [get_ports fh_rst_n] -to [get_ports {ing_ready[*] egr*_valid}]
-# rst_n reaches the same ports through the set and clear pins of the clk_fh
-# sides' reset synchronizers, an asynchronous assertion. Its input delay
-# counts from the clk_core registers' mean arrival, which the bound above
-# the clk_fh FIFO sides does not cover once the tree is built; this path,
-# port delays and that arrival included, is bounded by two clk_fh periods
-# as fh_rst_n's is.
-set_max_delay 5120 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {ing_ready[*] egr*_valid}]
-set_false_path -hold -from [get_ports rst_n] -to [get_ports {ing_ready[*] egr*_valid}]
+set_max_delay 5120 -ignore_clock_latency -from [get_ports fh_rst_n] -to [get_ports {ing_ready[*] egr*_valid egr*_last}]
+set_false_path -hold -from [get_ports fh_rst_n] -to [get_ports {ing_ready[*] egr*_valid egr*_last}]
+# rst_n reaches the same ports, the egress last flags too, through the set
+# and clear pins of the clk_fh sides' reset synchronizers, an asynchronous
+# assertion. Its input delay counts from the clk_core registers' mean
+# arrival, which the bound to the clk_fh FIFO sides above does not allow
+# for once the tree is built; this path, port delays and that arrival
+# included, is bounded by two clk_fh periods as fh_rst_n's is.
+set_max_delay 5120 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {ing_ready[*] egr*_valid egr*_last}]
+set_false_path -hold -from [get_ports rst_n] -to [get_ports {ing_ready[*] egr*_valid egr*_last}]

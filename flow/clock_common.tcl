@@ -225,3 +225,21 @@ proc partition_mean_latency {file} {
     if {!$sinks} { error "$file gives no slow-corner clock latency" }
     expr {$sum / $sinks}
 }
+
+# In shift mode test_mode selects the gated clock at each divider mux, which
+# passes by the divider flop, its inverter and its buffer. The mux's gated
+# inputs take delay cells up to the divided clock's arrival at its buffer, so
+# the divided trees keep their place against the gated tree in both modes.
+proc balance_shift_inputs {gated} {
+    foreach mux {u_div2_mux u_div4_mux} buffer {u_div2_buf u_div4_buf} clock {clk_div2 clk_div4} {
+        set loads {}
+        foreach iterm [net_loads $gated] {
+            if {[string match "u_clock_root/$mux/*" [string map {\\ {}} [[$iterm getInst] getName]]]} { lappend loads $iterm }
+        }
+        if {![llength $loads]} { error "no input of $mux is on the gated clock's root" }
+        set pins [lmap iterm $loads { get_pins [string map {\\ {}} [$iterm getName /]] }]
+        set target [rise_arrival [get_pins u_clock_root/$buffer/u_buf/Y] $clock slow]
+        if {$target eq ""} { error "$clock does not reach u_clock_root/$buffer/u_buf/Y" }
+        delay_loads $loads $target [list sample_mean clk_core_gated $pins] "$mux shift input"
+    }
+}

@@ -78,6 +78,8 @@ foreach clock {clk_div2 clk_div4} mux {u_div2_mux u_div4_mux} {
 set ungated [lmap pin [dict keys [clock_arrivals clk_core slow]] { odb_pin $pin }]
 delay_tree clk_core $ungated $target
 
+balance_shift_inputs $gated
+
 global_connect
 detailed_placement
 estimate_parasitics -placement

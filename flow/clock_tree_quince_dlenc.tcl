@@ -207,6 +207,8 @@ foreach iterm [net_loads $fh_root] {
 delay_tree clk_fh $fh_loads $fh_target
 delay_loads [list $fh_branch] $fh_target [list entry_mean clk_fh] "clk_fh entries"
 
+balance_shift_inputs $gated
+
 global_connect
 detailed_placement
 estimate_parasitics -placement
