@@ -153,7 +153,8 @@ model:
 # Every level is built to GDS first; the configurations find the layouts
 # under the build folder given as their variable.
 signoff: $(addprefix gds-,$(LEVELS))
-	for level in $(LEVELS); do $(SIGNOFF) run signoff/$$level.toml -D build=$(BUILD) || exit 1; done
+	$(SIGNOFF) run signoff/dlenc_channel.toml -D build=$(BUILD)
+	$(SIGNOFF) run signoff/quince_dlenc.toml -D build=$(BUILD) -D channel_views=$(CHANNEL_VIEWS)
 	$(MAKE) signoff-scripts CHANNEL_NETLIST=$(BUILD)/dlenc_channel/final.v TOP_NETLIST=$(BUILD)/quince_dlenc/final.v
 
 # equivalence of the placed partition with its RTL

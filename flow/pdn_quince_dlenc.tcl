@@ -1,5 +1,6 @@
-# quince_dlenc power grid: M1 and M2 rails, straps on M5, M6 and M7, the
-# partitions joined at their M5 pins from M6 and the SRAMs at M4 from M5
+# quince_dlenc power grid: M1 and M2 rails, straps on M5 to M9, the
+# partitions joined at their M5 pins from M6 and the SRAMs at M4 from M5;
+# the bumps land on the M9 straps
 source [file dirname [info script]]/common.tcl
 load_stage 2_3_tapcell
 
@@ -9,7 +10,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # standard cells
-define_pdn_grid -name core -voltage_domains CORE -pins M7
+define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
@@ -20,6 +21,17 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # The default M6-M7 via arrays stand closer than the kit's via spacing.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# bump mesh
+# M8 and M9 carry the current from the bumps; each net has one strap of
+# each a bump pitch apart, so every bump sits on straps of its net.
+add_pdn_stripe -grid core -layer M8 -width $bump_strap_width -spacing $bump_strap_spacing \
+    -pitch $bump_strap_pitch -offset $bump_strap_offset
+add_pdn_stripe -grid core -layer M9 -width $bump_strap_width -spacing $bump_strap_spacing \
+    -pitch $bump_strap_pitch -offset $bump_strap_offset -extend_to_boundary
+add_pdn_connect -grid core -layers {M7 M8}
+# The default M8-M9 via arrays break the GDS writer's wire rules.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # partitions, by their M5 supply pins
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells dlenc_channel \

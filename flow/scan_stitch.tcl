@@ -198,6 +198,24 @@ proc join_scan_out {name net} {
     }
 }
 
+# Chain end registers
+# Where a chain's last flop stands farther than scan_end_distance from its
+# scan_out pin, a plain flop on the same clock is placed at the pin and ends
+# the chain: the long wire then runs between two registers of the chain's
+# clock, and only the short one from the end register reaches the port. It
+# adds one stage to the chain in shift.
+proc end_register {index last} {
+    global scan_end_cell
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $scan_end_cell] "scan_end_$index"]
+    [$inst findITerm D] connect [output_net $last]
+    [$inst findITerm CLK] connect [[$last findITerm CLK] getNet]
+    lassign [port_place "scan_out\[$index\]"] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
 set report [open $build/scan_chains.rpt w]
 foreach chain [lsort -integer -index 0 $assigned] {
     lassign $chain index domain order
@@ -213,9 +231,20 @@ foreach chain [lsort -integer -index 0 $assigned] {
         [$inst findITerm SI] connect $net
         set net [output_net $inst]
     }
+    set stages [llength $order]
+    set last [lindex $order end 0]
+    if {[info exists scan_end_distance]} {
+        lassign [port_place "scan_out\[$index\]"] x y
+        lassign [$last getLocation] last_x last_y
+        if {abs($last_x - $x) + abs($last_y - $y) > $scan_end_distance * 1000} {
+            set last [end_register $index $last]
+            set net [output_net $last]
+            incr stages
+        }
+    }
     join_scan_out "scan_out\[$index\]" $net
-    set line [format "chain %d %-16s %5d flops  %s .. %s" $index $domain [llength $order] \
-        [[lindex $order 0 0] getName] [[lindex $order end 0] getName]]
+    set line [format "chain %d %-16s %5d flops  %s .. %s" $index $domain $stages \
+        [[lindex $order 0 0] getName] [$last getName]]
     puts $report $line
     puts $line
 }

@@ -25,6 +25,10 @@ set scan_first_port 0
 # scan domain of each clock, first match
 set scan_clock_domains {clk_core_gated clk_core_gated clk_core clk_core clk_div2 clk_div2 clk_div4 clk_div4}
 set chain_limit 1000
+# A chain whose last flop stands over 15 um from its scan_out pin ends on a
+# register at the pin.
+set scan_end_distance 15.0
+set scan_end_cell DFFHQNx1_ASAP7_75t_R
 set scan_exclude {*div2_reg* *div4_reg*}
 set sync_first_stage {*stage1_reg*}
 

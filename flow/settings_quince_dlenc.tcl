@@ -18,6 +18,13 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set tap_distance 25
 
+# power grid: M8 and M9 bump straps, one pair every 21.6 um, which is half
+# the bump pitch of 43.2 um
+set bump_strap_width 1.6
+set bump_strap_spacing 1.6
+set bump_strap_pitch 21.6
+set bump_strap_offset 5.0
+
 # pins: ingress, AHB, clocks, resets and test on the west edge, egress east
 set pin_hor_layers {M4 M6}
 set pin_ver_layers {M5 M7}

@@ -301,6 +301,8 @@ def trace_chains(design, masters, settings, failure):
                 net = connections.get((inst, "SI"))
             elif re.match(r"(BUF|INV|HB)", master):
                 net = connections.get((inst, "A"))
+            elif inst.startswith("scan_end_") and master.startswith("DFFHQN"):
+                net = connections.get((inst, "D"))
             else:
                 failure.check(False, f"{port}: the chain runs through {inst} ({master})")
                 break
