@@ -1,10 +1,14 @@
 include = "signoff/dlenc_channel.limits.toml"
 design = "designs/dlenc_channel.json"
 
+# the layout's build folder; make signoff passes its own
+[vars]
+build = "build"
+
 [files]
-synth = "build/dlenc_channel/synth/netlist.v"
-def = "build/dlenc_channel/final/final.def"
-gds = "build/dlenc_channel/final/final.gds"
+synth = "$build/dlenc_channel/synth.v"
+def = "$build/dlenc_channel/final.def"
+gds = "$build/dlenc_channel/final.gds"
 
 # functional mode: divided clocks from the root dividers
 [[mode]]
