@@ -46,8 +46,12 @@ def slowrate(rng, lane):
 
 def aligned(rng, lane):
     # 3200 bits a row is 25 beats, so all eight rows start on a beat and run in lockstep, and
-    # E/Qm = 3200 is above the input link's bound of (24576 + 128) / 8 = 3088
-    return [[block(rng, 3200, 3, ALIGNED_NCB)] for _ in range(8)]
+    # E/Qm = 3200 is above the input link's bound of (24576 + 128) / 8 = 3088.
+    # Lane 0 cycles through every Qm, so the just-in-time row is each of rows 1, 3, 5 and 7 at full rate.
+    def qm_code(n):
+        return (3, 0, 1, 2)[n % 4] if lane == 0 else 3
+
+    return [[block(rng, 3200, qm_code(n), ALIGNED_NCB)] for n in range(8)]
 
 
 def mixed(rng, lane):
