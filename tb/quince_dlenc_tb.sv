@@ -1004,7 +1004,17 @@ module quince_dlenc_tb;
     wait_status(32'h1F, 32'h0F, 100, "idle_wake core keeps CTRL[0] = 0 after hresetn");
     ahb_write(ADDR_CTRL, 32'h1);
     wait_status(32'h1F, 32'h1F, 2000, "idle_wake gates closed after CTRL write");
+
+    // A write in the first hclk cycle after hresetn, which hreadyout may stall, must reach the register and the core
+    // side, so the next section after the idle spell leaves at the new offset.
+    pulse_resets(0, 0, 1);
+    ahb_write(ADDR_EGRESS_OFFSET, 32'h100);
+    ahb_expect(ADDR_EGRESS_OFFSET, 32'hFFFF_FFFF, 32'h100, "idle_wake EGRESS_OFFSET written in the first cycle after hresetn");
+    #100;
+    set_limits(7);
+    wait_all_done(8000, "idle_wake after the first-cycle write");
     quiet_spell(300);
+    check_egress_lead(6, 6, 'h100, "idle_wake offset written in the first cycle after hresetn");
   endtask
 
   // run
