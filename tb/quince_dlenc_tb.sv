@@ -715,15 +715,25 @@ module quince_dlenc_tb;
 
   // Sections of three to eight short blocks, so set-up of a block ends before the previous block's release, and
   // sections of lockstep rows on tiny blocks. Lanes 0 and 1 run free, lanes 2 and 3 see egress stalls and ingress gaps.
+  // The one-block symbols of 8k + 1 REs that follow run with a small egress offset, so no section waits for a
+  // countdown and the packer fills up at full rate.
   task automatic test_short_blocks();
-    start_watchdog(20000);
+    localparam int MULTI_BLOCK_SECTIONS = 12;
+
+    start_watchdog(25000);
     load_case("short_blocks");
-    set_limits_to_case();
+    set_limits(MULTI_BLOCK_SECTIONS);
     stall_percent[2] = 40;
     stall_percent[3] = 20;
     gap_percent[3] = 30;
     power_on_reset();
     wait_all_done(15000, "short_blocks");
+
+    ahb_write(ADDR_EGRESS_OFFSET, 32'h008);
+    ahb_expect(ADDR_EGRESS_OFFSET, 32'hFFFF_FFFF, 32'h008, "short_blocks");
+    #100;
+    set_limits_to_case();
+    wait_all_done(8000, "short_blocks partial words");
     quiet_spell(300);
   endtask
 

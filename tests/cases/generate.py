@@ -106,16 +106,27 @@ def short(rng, ncb, qm_code=None, most=24):
                  cb_offset_half=int(rng.integers(0, 1 << 12)), scale=int(rng.integers(1, 256)))
 
 
+SHORT_BLOCK_SECTIONS = 12
+
+
 def short_blocks(rng, lane):
     # One-beat blocks load in 8 core cycles, so with up to 160 REs the set-up of block n+1 often ends before block n
     # is released. Every third section has 128-bit rows from k0 = 0, whose words all sit in one bank, so the rows
     # collide in lockstep at every block end.
     sections = []
-    for n in range(12):
+    for n in range(SHORT_BLOCK_SECTIONS):
         if n % 3 == 2:
             sections.append([block(rng, 128, 3, 1024) for _ in range(3 + n % 4)])
         else:
             sections.append([short(rng, 64, most=160) for _ in range(int(rng.integers(3, 9)))])
+
+    # One-block symbols of 8k + 1 REs at full rate. Each takes 2k + 1 selector cycles but k + 1 mapper words
+    # (2k + 2 cycles), so the packer gains half a word per symbol and must hold the selector with room.
+    for _ in range(40):
+        re_count = 8 * int(rng.integers(10, 17)) + 1
+        ncb = int(rng.choice([64, 128]))
+        sections.append([block(rng, re_count, int(rng.integers(0, 4)), ncb, k0=int(rng.integers(0, ncb)),
+                               scale=int(rng.integers(1, 256)))])
     return sections
 
 
