@@ -316,6 +316,27 @@ def scan_chain_count(design, settings):
     return len(ports) - int(settings["scan_first_port"])
 
 
+def clock_root(design, masters, net):
+    """The net at the root of a clock net's tree: up through buffers, inverters and clock gates."""
+    components = design["components"]
+    seen = set()
+    while net is not None and net not in seen:
+        seen.add(net)
+        drivers = [(inst, pin) for inst, pin in design["nets"].get(net, [])
+                   if inst != "PIN" and pin in masters[components[inst]["master"]]["outputs"]]
+        if len(drivers) != 1:
+            return net
+        inst = drivers[0][0]
+        master = components[inst]["master"]
+        if master.startswith("ICG"):
+            net = design["connections"].get((inst, "CLK"))
+        elif re.match(r"(BUF|INV)", master):
+            net = design["connections"].get((inst, "A"))
+        else:
+            return net
+    return net
+
+
 def check_scan(design, masters, settings, failure):
     components = design["components"]
     scan_flops = {name for name, component in components.items() if component["master"].startswith("SDFH")}
@@ -330,13 +351,13 @@ def check_scan(design, masters, settings, failure):
     for index, chain in sorted(chains.items()):
         flops = chain["flops"]
         stitched.extend(flops)
-        clock_nets = {design["connections"].get((flop, "CLK")) for flop in flops}
+        clock_nets = {clock_root(design, masters, design["connections"].get((flop, "CLK"))) for flop in flops}
         last = flops[-1] if flops else None
         ends_on_sync = last is not None and any(fnmatch.fnmatchcase(last, pattern)
                                                 for pattern in settings["sync_first_stage"])
         failure.check(chain["start"] == index and 0 < len(flops) <= limit and len(clock_nets) == 1 and not ends_on_sync,
                       f"chain {index}: scan_in[{chain['start']}] to scan_out[{index}], {len(flops)} flops "
-                      f"(at most {limit}), {len(clock_nets)} clock net, last {last}")
+                      f"(at most {limit}), {len(clock_nets)} clock tree, last {last}")
     failure.check(len(stitched) == len(set(stitched)) and set(stitched) == scan_flops,
                   f"{len(set(stitched))} of {len(scan_flops)} scan flops on exactly one chain")
 
