@@ -1,0 +1,173 @@
+# Flat timing, clock skew, utilization, SLVT share and idle power of the
+# built levels, each with a bad input that must fail
+
+# Views that the checks read. They follow CHANNEL_NETLIST and TOP_NETLIST,
+# which sign-off points at the final netlists. Before routing the placed ones
+# stand in, with wire parasitics estimated from the placement.
+CHECKS_DIR ?= $(BUILD)/checks
+CHANNEL_SPEF ?= $(CHANNEL_NETLIST:.v=.spef)
+TOP_SPEF ?= $(TOP_NETLIST:.v=.spef)
+CHANNEL_DEF ?= $(CHANNEL_NETLIST:.v=.def)
+TOP_DEF ?= $(TOP_NETLIST:.v=.def)
+CHANNEL_FLOORPLAN ?= $(BUILD)/dlenc_channel/2_floorplan.def
+TOP_FLOORPLAN ?= $(BUILD)/quince_dlenc/2_floorplan.def
+CHANNEL_LEF ?= $(CHANNEL_VIEWS)/dlenc_channel.lef
+CHECK_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(CHANNEL_LEF)
+
+views_note = $(CHANNEL_NETLIST) and $(TOP_NETLIST), parasitics $(CHANNEL_SPEF) and $(TOP_SPEF)$(if \
+    $(filter placed.v,$(notdir $(TOP_NETLIST) $(CHANNEL_NETLIST))), (placed netlists: no clock tree yet, and wire \
+    RC estimated from the placement, so clock and timing figures are not those of the layout))
+layout_note = $(CHANNEL_DEF) and $(TOP_DEF), floorplans $(CHANNEL_FLOORPLAN) and $(TOP_FLOORPLAN)
+
+CHECK_TARGETS := check-flat-timing check-clock-skew check-utilization check-slvt check-idle-power
+SIGNOFF_SCRIPTS += $(CHECK_TARGETS) $(addsuffix -bad,$(CHECK_TARGETS))
+.PHONY: $(CHECK_TARGETS) $(addsuffix -bad,$(CHECK_TARGETS))
+
+# $(call expect_check_fail,NAME,COMMAND,REPORT,PATTERN): COMMAND must exit 1
+# and write a FAIL report with a line matching PATTERN
+expect_check_fail = $(2) > /dev/null; status=$$?; head -1 $(3); \
+    if test $$status -eq 1 && head -1 $(3) | grep -q '^FAIL' && grep -qE '$(4)' $(3); \
+    then echo "PASS  $(1): the bad input fails as expected"; \
+    else echo "FAIL  $(1): the bad input did not fail as expected (exit $$status)"; exit 1; fi
+
+# placed parasitics, estimated
+$(BUILD)/dlenc_channel/placed.spef $(BUILD)/quince_dlenc/placed.spef: $(BUILD)/%/placed.spef: \
+        $(BUILD)/%/3_4_detail_place.odb scripts/placed_parasitics.tcl
+	LEVEL=$* BUILD_DIR=$(BUILD)/$* $(LAYOUT) scripts/placed_parasitics.tcl > $(BUILD)/$*/placed_spef.log 2>&1 \
+	    || { tail -20 $(BUILD)/$*/placed_spef.log; exit 1; }
+
+# flat sessions, one mode and one corner each
+FLAT_DIR := $(CHECKS_DIR)/flat
+FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
+FLAT_SCRIPTS := scripts/flat_design.tcl scripts/flat_timing.tcl
+FLAT_INPUTS = $(CHANNEL_NETLIST) $(TOP_NETLIST) $(CHANNEL_SPEF) $(TOP_SPEF) $(FLAT_SCRIPTS) \
+    $(foreach mode,func shift,constraints/quince_dlenc_$(mode).sdc constraints/flat_$(mode).sdc)
+# $(call flat_session,OUT_DIR,MODE,CORNER,FLAT_CONSTRAINTS)
+flat_session = mkdir -p $(1) && rm -f $(1)/session.txt && \
+    MODE=$(2) CORNER=$(3) OUT_DIR=$(1) FLAT_CONSTRAINTS=$(4) CHANNEL_NETLIST=$(CHANNEL_NETLIST) \
+    TOP_NETLIST=$(TOP_NETLIST) CHANNEL_SPEF=$(CHANNEL_SPEF) TOP_SPEF=$(TOP_SPEF) PLATFORM_DIR=$(PLATFORM_DIR) \
+    NUM_THREADS=$(NUM_THREADS) $(LAYOUT) scripts/flat_timing.tcl > $(1).log 2>&1 \
+    || { grep -E 'Error|ERROR' $(1).log | tail -5; echo "FAIL  flat session $(2) $(3), see $(1).log"; exit 1; }
+
+$(FLAT_DIR)/inputs.sha: $(CHANNEL_SPEF) $(TOP_SPEF) FORCE
+	$(call stamp,$(FLAT_INPUTS))
+$(addprefix $(FLAT_DIR)/,$(addsuffix /session.txt,$(FLAT_SESSIONS))): $(FLAT_DIR)/%/session.txt: $(FLAT_DIR)/inputs.sha
+	@$(call flat_session,$(FLAT_DIR)/$*,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)))
+
+check-flat-timing: $(addprefix $(FLAT_DIR)/,$(addsuffix /session.txt,$(FLAT_SESSIONS)))
+	@$(PYTHON) scripts/flat_timing_report.py --output $(CHECKS_DIR)/flat_timing.rpt \
+	    --pairs $(CHECKS_DIR)/flat_timing_pairs.rpt --views "$(views_note)" $(addprefix $(FLAT_DIR)/,$(FLAT_SESSIONS))
+
+# The bad input is the flat constraints with u_ch2's clocks left out.
+BAD_DIR := $(CHECKS_DIR)/bad
+BAD_FLAT_SDC := $(BAD_DIR)/flat_func_no_ch2.sdc
+BAD_FLAT_REPORT := $(PYTHON) scripts/flat_timing_report.py --output $(BAD_DIR)/flat_timing.rpt \
+    --pairs $(BAD_DIR)/flat_timing_pairs.rpt --views bad --require func:slow $(BAD_DIR)/flat_func_slow
+check-flat-timing-bad: $(FLAT_DIR)/inputs.sha
+	@mkdir -p $(BAD_DIR)
+	$(PYTHON) tests/cases/flat_timing/drop_copy.py constraints/flat_func.sdc u_ch2 $(BAD_FLAT_SDC)
+	@$(call flat_session,$(BAD_DIR)/flat_func_slow,func,slow,$(BAD_FLAT_SDC))
+	@$(call expect_check_fail,$@,$(BAD_FLAT_REPORT),$(BAD_DIR)/flat_timing.rpt,u_ch2 grid link paths run .* expected clk_div2_ch2 > clk_div2)
+
+# clock skew and insertion, from the functional sessions
+check-clock-skew: $(FLAT_DIR)/func_slow/session.txt $(FLAT_DIR)/func_fast/session.txt
+	@$(PYTHON) scripts/clock_skew_report.py --output $(CHECKS_DIR)/clock_skew.rpt --views "$(views_note)" \
+	    $(FLAT_DIR)/func_slow $(FLAT_DIR)/func_fast
+
+# The bad input is the sessions' arrivals with one of u_ch1's clk_div2
+# registers 150 ps after the latest of them.
+BAD_SKEW_REPORT := $(PYTHON) scripts/clock_skew_report.py --output $(BAD_DIR)/clock_skew.rpt --views bad \
+    $(BAD_DIR)/skew/func_slow $(BAD_DIR)/skew/func_fast
+check-clock-skew-bad: $(FLAT_DIR)/func_slow/session.txt $(FLAT_DIR)/func_fast/session.txt
+	@mkdir -p $(BAD_DIR)
+	$(PYTHON) tests/cases/clock_skew/late_register.py --clock clk_div2_ch1 --delay 150 \
+	    --out $(BAD_DIR)/skew $(FLAT_DIR)/func_slow $(FLAT_DIR)/func_fast
+	@$(call expect_check_fail,$@,$(BAD_SKEW_REPORT),$(BAD_DIR)/clock_skew.rpt,clk_div2_ch1 skew .* over 100 ps)
+
+# utilization at the floorplan and as placed
+utilization = $(PYTHON) scripts/check_utilization.py --output $(1) --views "$(layout_note)" \
+    $(addprefix --lef ,$(CHECK_LEFS)) --partition $(2) $(CHANNEL_DEF) --top $(TOP_FLOORPLAN) $(TOP_DEF)
+check-utilization:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call utilization,$(CHECKS_DIR)/utilization.rpt,$(CHANNEL_FLOORPLAN))
+
+# The bad input is the partition's floorplan with rows a third longer.
+check-utilization-bad:
+	@mkdir -p $(BAD_DIR)
+	$(PYTHON) tests/cases/utilization/widen_core.py $(CHANNEL_FLOORPLAN) 1.33 $(BAD_DIR)/wide_floorplan.def
+	@$(call expect_check_fail,$@,$(call utilization,$(BAD_DIR)/utilization.rpt,$(BAD_DIR)/wide_floorplan.def),$(BAD_DIR)/utilization.rpt,floorplan utilization is .* not within)
+
+# SLVT share of each level
+slvt = $(PYTHON) scripts/check_slvt.py --output $(1) --views "$(layout_note)" $(addprefix --lef ,$(CHECK_LEFS)) \
+    --partition $(2) --top $(TOP_DEF)
+check-slvt:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call slvt,$(CHECKS_DIR)/slvt.rpt,$(CHANNEL_DEF))
+
+# The bad input is the partition with two of every five logic cells in SLVT.
+check-slvt-bad:
+	@mkdir -p $(BAD_DIR)
+	$(PYTHON) tests/cases/slvt/swap_to_slvt.py $(CHANNEL_DEF) 0.4 $(BAD_DIR)/slvt_partition.def
+	@$(call expect_check_fail,$@,$(call slvt,$(BAD_DIR)/slvt.rpt,$(BAD_DIR)/slvt_partition.def),$(BAD_DIR)/slvt.rpt,dlenc_channel: .* SLVT. over 35%)
+
+# idle power against full load
+# Both levels' netlists run in the top-level testbench under the simulator,
+# with cell models from the typical Liberty. The power wrapper dumps one
+# window of each run, which the flat power session reads at the typical
+# corner. Each dump is deleted once read.
+POWER_DIR := $(CHECKS_DIR)/power
+POWER_BENCH := tb/models/fakeram7_256x32.sv tb/models/fakeram_256x128.sv tb/dlenc_tb_pkg.sv \
+    tb/dlenc_lane_source.sv tb/dlenc_egress_sink.sv tb/quince_dlenc_tb.sv tb/power_activity_tb.sv
+POWER_WINDOWS := workload:1000:2000 idle_wake:50:200
+POWER_SCRIPTS := scripts/flat_design.tcl scripts/flat_power.tcl
+
+# $(call power_sim_build,DIR,CHANNEL_NETLIST,TOP_NETLIST): the testbench on both netlists in DIR/sim
+power_sim_build = mkdir -p $(1) && \
+    $(PYTHON) scripts/power_cells.py --platform $(PLATFORM_DIR) --output $(1)/cells.v $(2) $(3) && \
+    verilator --binary --timing --trace -j $(NUM_THREADS) --top-module power_activity_tb --timescale 1ns/1ps \
+        -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+        --Mdir $(1)/sim -o power_tb $(1)/cells.v $(2) $(3) $(POWER_BENCH) > $(1)/build.log 2>&1 \
+    || { tail -20 $(1)/build.log; echo "FAIL  simulation build in $(1)"; exit 1; }
+
+# $(call power_run,DIR,TEST,SETTLE_NS,WINDOW_NS,CHANNEL_NETLIST,TOP_NETLIST,SPEF,OUT): one test's window
+# dumped and read into OUT
+power_run = rm -f $(8) && $(1)/sim/power_tb +test=$(2) +settle_ns=$(3) +window_ns=$(4) +dump=$(1)/$(2).vcd > $(1)/$(2).log 2>&1; \
+    grep -E '^(POWER|BENCH)' $(1)/$(2).log; \
+    window="$$(awk '$$1 == "POWER" && $$2 == "WINDOW" { print $$4, $$5 }' $(1)/$(2).log)"; \
+    test -n "$$window" || { echo "FAIL  no window in $(1)/$(2).log"; exit 1; }; \
+    OUT_FILE=$(8) DUMP=$(1)/$(2).vcd WINDOW="$$window" SCOPE=power_activity_tb/bench/dut \
+    CHANNEL_NETLIST=$(5) TOP_NETLIST=$(6) CHANNEL_SPEF=$(CHANNEL_SPEF) TOP_SPEF=$(7) PLATFORM_DIR=$(PLATFORM_DIR) \
+    NUM_THREADS=$(NUM_THREADS) $(LAYOUT) scripts/flat_power.tcl > $(8).log 2>&1 \
+    || { grep -E 'Error|ERROR' $(8).log | tail -5; echo "FAIL  power session, see $(8).log"; exit 1; }; \
+    rm -f $(1)/$(2).vcd
+
+$(POWER_DIR)/sim.sha: FORCE
+	$(call stamp,$(CHANNEL_NETLIST) $(TOP_NETLIST) $(POWER_BENCH) scripts/power_cells.py)
+$(POWER_DIR)/power.sha: $(CHANNEL_SPEF) $(TOP_SPEF) FORCE
+	$(call stamp,$(CHANNEL_SPEF) $(TOP_SPEF) $(POWER_SCRIPTS) constraints/quince_dlenc_func.sdc constraints/flat_func.sdc)
+$(POWER_DIR)/sim/power_tb: $(POWER_DIR)/sim.sha
+	@$(call power_sim_build,$(POWER_DIR),$(CHANNEL_NETLIST),$(TOP_NETLIST))
+window_field = $(word $(2),$(subst :, ,$(filter $(1):%,$(POWER_WINDOWS))))
+$(foreach window,$(POWER_WINDOWS),$(POWER_DIR)/$(word 1,$(subst :, ,$(window))).power): $(POWER_DIR)/%.power: \
+        $(POWER_DIR)/sim/power_tb $(POWER_DIR)/power.sha
+	@$(call power_run,$(POWER_DIR),$*,$(call window_field,$*,2),$(call window_field,$*,3),$(CHANNEL_NETLIST),$(TOP_NETLIST),$(TOP_SPEF),$@)
+
+power_report = $(PYTHON) scripts/idle_power_report.py --output $(1) --views "$(views_note)" \
+    --full $(POWER_DIR)/workload.power --full-log $(POWER_DIR)/workload.log --idle $(2).power --idle-log $(2).log
+check-idle-power: $(POWER_DIR)/workload.power $(POWER_DIR)/idle_wake.power
+	@$(call power_report,$(CHECKS_DIR)/idle_power.rpt,$(POWER_DIR)/idle_wake)
+
+# The bad input is both netlists with every root gate's enable tied high,
+# against the real full load.
+BAD_POWER_DIR := $(BAD_DIR)/power
+BAD_CHANNEL_NETLIST := $(BAD_POWER_DIR)/dlenc_channel.v
+BAD_TOP_NETLIST := $(BAD_POWER_DIR)/quince_dlenc.v
+check-idle-power-bad: $(POWER_DIR)/workload.power
+	@mkdir -p $(BAD_POWER_DIR)
+	$(PYTHON) tests/cases/idle_power/open_root_gates.py $(CHANNEL_NETLIST) $(BAD_CHANNEL_NETLIST)
+	$(PYTHON) tests/cases/idle_power/open_root_gates.py $(TOP_NETLIST) $(BAD_TOP_NETLIST)
+	@$(call power_sim_build,$(BAD_POWER_DIR),$(BAD_CHANNEL_NETLIST),$(BAD_TOP_NETLIST))
+	@$(call power_run,$(BAD_POWER_DIR),idle_wake,$(call window_field,idle_wake,2),$(call window_field,idle_wake,3),$(BAD_CHANNEL_NETLIST),$(BAD_TOP_NETLIST),$(TOP_SPEF),$(BAD_POWER_DIR)/idle_wake.power)
+	@$(call expect_check_fail,$@,$(call power_report,$(BAD_POWER_DIR)/idle_power.rpt,$(BAD_POWER_DIR)/idle_wake),$(BAD_POWER_DIR)/idle_power.rpt,idle standard-cell power is .* over 15%)
