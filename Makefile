@@ -142,6 +142,7 @@ views-dlenc_channel: $(CHANNEL_VIEW_FILES)
 $(eval $(call level_flow,quince_dlenc,$(CHANNEL_VIEW_FILES)))
 
 include tests/netlist/checks.mk
+include scripts/checks.mk
 
 # benches, models and sign-off
 .PHONY: test model signoff
