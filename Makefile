@@ -226,3 +226,11 @@ ci:
 	$(call ci_step,floorplan and scan targets,$(CI_MAKE) check-floorplan-dlenc_channel check-floorplan-bad-dlenc_channel)
 
 FORCE:
+
+# small pictures of the final layouts for doc/images (committed)
+.PHONY: doc-pictures
+doc-pictures: $(BUILD)/dlenc_channel/final.def $(BUILD)/quince_dlenc/final.def
+	LEVEL=dlenc_channel DEF=$(BUILD)/dlenc_channel/final.def IMAGE=doc/images/dlenc_channel_final.png RESOLUTION=0.25 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(BUILD)/dlenc_channel/doc_picture.log 2>&1
+	LEVEL=quince_dlenc DEF=$(BUILD)/quince_dlenc/final.def IMAGE=doc/images/quince_dlenc_final.png RESOLUTION=0.8 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(BUILD)/quince_dlenc/doc_picture.log 2>&1

@@ -17,5 +17,10 @@ foreach control {Nets/Power Nets/Ground} {
     lappend options -display_option [list $control false]
 }
 # Cells are drawn only where a row is several pixels high, so the picture
-# keeps 0.1 um a pixel whatever the die.
-save_image -resolution 0.1 {*}$options $::env(IMAGE)
+# keeps 0.1 um a pixel whatever the die. The small pictures in doc/ ask for
+# a coarser one.
+set resolution 0.1
+if {[info exists ::env(RESOLUTION)]} {
+    set resolution $::env(RESOLUTION)
+}
+save_image -resolution $resolution {*}$options $::env(IMAGE)
