@@ -93,12 +93,15 @@ set_output_delay {*}$core -min 0 [get_ports chan_idle]
 # wire gets the rest. The chain's end register stands at the pin. A quarter
 # period left no room between setup and the hold padding that a port with no
 # least delay needs at the fast corner.
+# Periods are written out, because the sign-off's timer gives no period
+# property in its sessions.
+set clock_period {clk_core 904.2245 clk_core_gated 904.2245 clk_div2 1808.449 clk_div4 3616.898}
 set scan_port_domains {clk_core_gated clk_core_gated clk_core_gated clk_core_gated clk_core_gated clk_div2 clk_div4 clk_core}
 set index 0
 foreach domain $scan_port_domains {
     set reference [at_mean_arrival $domain]
     set inside [expr {301.408 + [dict get $setup_uncertainty $domain] - [dict get $setup_uncertainty clk_core]}]
-    set outside [expr {[get_property [get_clocks $domain] period] - $inside}]
+    set outside [expr {[dict get $clock_period $domain] - $inside}]
     set_input_delay {*}$reference -max $outside [get_ports "scan_in\[$index\]"]
     set_input_delay {*}$reference -min 0 [get_ports "scan_in\[$index\]"]
     set_output_delay {*}$reference -max $outside [get_ports "scan_out\[$index\]"]

@@ -30,17 +30,17 @@ create_clock -name clk_fh -period 2560 [get_ports clk_fh]
 create_clock -name hclk -period 5000 [get_ports hclk]
 
 # FIFO entry clocks
-# Each FIFO entry has its own clock gate on the write clock. A generated
-# clock on every gate's output, named after its family, makes each layout
-# tool propagate the write clock to the entry's registers and build their
-# trees.
-foreach {fifos family} {u_ingress clk_fh u_egress clk_div2} {
-    foreach gate [get_pins "${fifos}*/u_fifo/entries*.u_gate/u_icg/GCLK"] {
-        regexp {(\d+)/u_fifo/entries\[(\d+)\]} [get_full_name $gate] -> fifo entry
-        create_generated_clock -name ${family}_gate_${fifo}_$entry -combinational \
-            -source [get_pins [regsub {GCLK$} [get_full_name $gate] CLK]] $gate
-    }
-}
+# Each FIFO entry has its own clock gate on the write clock. One generated
+# clock for each write clock, on all of its gates' outputs, makes each layout
+# tool propagate the write clock to the entry registers and build their
+# trees. A clock for every gate (48 in all) kept the sign-off timer busy for
+# over an hour, so the gates of one write clock share one name.
+create_generated_clock -name clk_fh_gate_entries -combinational \
+    -source [get_ports clk_fh] \
+    [get_pins {u_ingress*/u_fifo/entries*.u_gate/u_icg/GCLK}]
+create_generated_clock -name clk_div2_gate_entries -combinational \
+    -source [get_pins u_clock_root/u_div2_buf/u_buf/Y] -master_clock clk_div2 \
+    [get_pins {u_egress*/u_fifo/entries*.u_gate/u_icg/GCLK}]
 
 # uncertainty
 set_clock_uncertainty -setup 27.13 [get_clocks {clk_core clk_core_gated}]
@@ -118,6 +118,9 @@ set_input_delay {*}$core -max 452.112 [get_ports $partition_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $partition_scan_in]
 set_output_delay {*}$core -max 452.112 [get_ports $partition_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $partition_scan_out]
+# Periods are written out, because the sign-off's timer gives no period
+# property in its sessions.
+set clock_period {clk_core 904.2245 clk_core_gated 904.2245 clk_div2 1808.449 clk_div4 3616.898 clk_fh 2560 hclk 5000}
 set references [dict create]
 foreach domain [lsort -unique $scan_port_domains] {
     dict set references $domain [at_mean_arrival $domain]
@@ -125,7 +128,7 @@ foreach domain [lsort -unique $scan_port_domains] {
 set index $scan_partition_ports
 foreach domain $scan_port_domains {
     set reference [dict get $references $domain]
-    set half [expr {[get_property [get_clocks $domain] period] / 2}]
+    set half [expr {[dict get $clock_period $domain] / 2}]
     set_input_delay {*}$reference -max $half [get_ports "scan_in\[$index\]"]
     set_input_delay {*}$reference -min 0 [get_ports "scan_in\[$index\]"]
     set_output_delay {*}$reference -max $half [get_ports "scan_out\[$index\]"]
