@@ -1,0 +1,119 @@
+====
+Runs
+====
+
+Each row is one layout or sign-off run that decided something. Timing is
+after extraction at the slow corner unless the stage says otherwise, in ps;
+hold is the worst hold slack over the slow and fast corners. Runs under
+``/var/cache`` are not kept: every result can be rebuilt by ``make`` from the
+commit named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 10 14 9 9 8 8 7 9 20
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - P0
+     - dlenc_channel
+     - d73977a
+     - detailed placement
+     - +63.2
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 7,063
+     - `P0 <p0_first_placement.rst>`_
+   * - P0
+     - quince_dlenc
+     - d73977a
+     - detailed placement
+     - -30.2
+     - -176.4
+     - n/a
+     - n/a
+     - n/a
+     - die 133,744
+     - `P0 <p0_first_placement.rst>`_
+   * - R1
+     - dlenc_channel
+     - abe9e29
+     - GDS
+     - +22.0
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 7,345
+     - `R1 <r1_partition_route.rst>`_
+   * - S1
+     - dlenc_channel
+     - abe9e29
+     - whole sign-off, FAIL
+     - +49.9
+     - 0
+     - -41.5
+     - 0
+     - 0
+     - 4,391
+     - `R1 <r1_partition_route.rst>`_ (what the sign-off then found)
+   * - S2
+     - dlenc_channel
+     - 1622027
+     - whole sign-off, FAIL (4 items)
+     - +49.3
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 4,395
+     - `S2 <s2_partition_signoff.rst>`_
+   * - T5
+     - quince_dlenc
+     - abe9e29
+     - GDS
+     - -537.8
+     - -3,618.3 (clk_fh)
+     - +11
+     - 4,916 edges
+     - 0
+     - 93,926 (with macros)
+     - `T6 <t6_top_route.rst>`_
+   * - T6
+     - quince_dlenc
+     - dd77297
+     - GDS
+     - -185.5
+     - -3,447.0 (clk_div2)
+     - +11.7
+     - 14,532 edges
+     - 0
+     - 93,926 (with macros)
+     - `T6 <t6_top_route.rst>`_
+   * - S3
+     - quince_dlenc
+     - 0646dd4
+     - whole sign-off, stopped in timing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `S3 <s3_top_signoff_stopped.rst>`_
+
+Area is cell area in um2 (the sign-off's figure, without fill and taps, for
+S1 and S2; the flow's figure with buffers and taps for R1). Overflow is the
+number of global-route edges over the adjusted capacity; every one had free
+tracks and detailed routing ended with 0 violations. DRC is the router's count
+for R and T runs and the sign-off's deck for S runs.
