@@ -50,7 +50,8 @@ it stands. A bench run marked "pass" was run on that RTL and passed.
        register. Budget 16 cycles.
      - ``test=aligned``, with an RTL assertion from last bank read to grid
        link register
-     - aligned pass, assertion in progress
+     - aligned pass (latency 15); the assertion fails in
+       ``test=short_blocks`` (open)
    * - R4
      - The SRAM pins are all on one 42 um (84 um) side on M4, so a row of
        macros along the far edge cannot face its pins toward the logic.
@@ -58,7 +59,7 @@ it stands. A bench run marked "pass" was run on that RTL and passed.
      - Macros in pairs, MY west and R0 east, pin edges facing a shared
        10 um channel that opens toward the logic, at both levels.
      - first placement run at each level, CI floorplan check
-     - in progress
+     - pass (runs P0, R1, T6)
    * - R5
      - Every code block after the first of a codeword was scrambled from
        c(0), because the header held only c_init.
@@ -77,7 +78,7 @@ it stands. A bench run marked "pass" was run on that RTL and passed.
        counts.
      - ``test=reset_core`` (no stale word on the link or in the ring),
        divider phase netlist simulation
-     - reset_core pass, simulation in progress
+     - reset_core pass, simulation pass (run N1)
    * - R7
      - A reset of one domain flushed only its own side of an asynchronous
        FIFO. With ingress write pointer 6 and read pointer 3, rst_n alone
@@ -104,7 +105,7 @@ it stands. A bench run marked "pass" was run on that RTL and passed.
      - serious
      - The second stage toggles only on edges where the first is low.
      - divider phase netlist simulation
-     - in progress
+     - pass on the final netlists (run N1)
    * - R10
      - Five 512-bit FIFO widths of four entries are about 10,000 flops, so
        the top is nearer 25,000 cells than 15,000.
@@ -171,7 +172,8 @@ it stands. A bench run marked "pass" was run on that RTL and passed.
        its bank position.
      - ``test=aligned`` with the same assertion, ``test=workload`` for the
        rate
-     - workload pass, assertion in progress
+     - workload and aligned pass (latency 15); the assertion fails in
+       ``test=short_blocks`` (open)
 
 One further run, ``test=idle_wake``, covers rules rather than a finding. It
 closes the root gates, wakes them with a new section, keeps them open with
@@ -180,22 +182,18 @@ CTRL[0] cleared and applies ``hresetn`` alone mid-traffic. It passes.
 Open
 ====
 
-These checks have not run yet on the RTL as it stands:
+``test=short_blocks`` fails the latency assertion. Symbols of 8k + 1 REs,
+one a section at full rate, leave the packer with up to two word slots of
+backlog, which the 16-cycle budget leaves out, and after one selector stall
+the final bank read comes 11 cycles before the last group. The last RE then
+reaches the link register 17 or more cycles after that read. The fix belongs
+in the selector's rule for the final read, which must also wait for the
+packer's backlog. It is not made yet.
 
-* the testbench assertion from a symbol's last bank read to its last RE in
-  the link register (R3, S5), in progress,
-* the netlist simulation of the divider phase (R6, R9), in progress,
-* the first placement of each level with the floorplan check (R4), in
-  progress,
-* scan insertion and stitching with the top's 24 chains. The top's layout
-  settings and constraints still plan 16 chains on bits [47:32],
-* timing, IR drop, power (the idle figure) and sign-off, at either level.
+The rule that an AHB transfer presented in the first hclk cycle after
+``hresetn`` must complete is met: ``hreadyout`` is low while the slave is in
+reset, so the transfer waits, and ``test=idle_wake`` writes EGRESS_OFFSET in
+that cycle and reads it back.
 
-One rule is not met. An AHB transfer presented in the first hclk cycle after
-``hresetn`` rises must complete with correct data. ``ahb_regs`` runs on
-``hrst_n``, which ``hresetn`` reaches through a two-flop synchronizer, and
-``hreadyout`` is tied to 1, so the address phases at the first two hclk edges
-after ``hresetn`` rises are dropped. A write there is lost and a read
-returns ID, whose offset 0 is the reset value of the address register.
-``test=idle_wake`` passes only because its access in that cycle is a read of
-ID.
+Timing of the top after extraction, its IR drop and power, and its whole
+sign-off are not yet judged (see the run records).
