@@ -250,6 +250,9 @@ foreach chain [lsort -integer -index 0 $assigned] {
 }
 close $report
 
+# supplies of the chain end registers
+global_connect
+
 estimate_parasitics -placement
 report_stage 3_2_scan_stitch
 save_stage 3_2_scan_stitch
