@@ -144,7 +144,9 @@ Top ports
      - out
      - 1
      - hclk
-     - always 1 (zero wait states)
+     - 0 while the slave is in reset and for the two hclk cycles of its
+       reset synchronizer after ``hresetn`` rises, 1 otherwise (zero wait
+       states)
    * - ``hresp``
      - out
      - 1
@@ -491,9 +493,9 @@ synchronizer in its own domain. A reset of one domain alone does this:
      - AHB registers and their shadow to reset values. The core side keeps
        the configuration it last took until CTRL or EGRESS_OFFSET is written
        again.
-     - ``hreadyout`` 1, ``hresp`` 0. A transfer presented in the first hclk
-       cycle after ``hresetn`` rises completes with correct data (the slave
-       may stall it with ``hreadyout``).
+     - ``hreadyout`` 0, ``hresp`` 0. A transfer presented in the first hclk
+       cycle after ``hresetn`` rises waits while ``hreadyout`` is 0 and then
+       completes with correct data.
 
 Minimum low times, from the specification's section "Resets":
 
