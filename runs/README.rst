@@ -111,6 +111,17 @@ commit named.
      - n/a
      - n/a
      - `S3 <s3_top_signoff_stopped.rst>`_
+   * - T7
+     - quince_dlenc
+     - c8d2549
+     - GDS, sign-off slack (func)
+     - -99.2
+     - -1,170
+     - -5.8
+     - 4,873 edges
+     - 0
+     - 14,626 (cells)
+     - `T7 <t7_top_rebuilt.rst>`_
 
 Area is cell area in um2 (the sign-off's figure, without fill and taps, for
 S1 and S2; the flow's figure with buffers and taps for R1). Overflow is the
