@@ -50,8 +50,8 @@ it stands. A bench run marked "pass" was run on that RTL and passed.
        register. Budget 16 cycles.
      - ``test=aligned``, with an RTL assertion from last bank read to grid
        link register
-     - aligned pass (latency 15); the assertion fails in
-       ``test=short_blocks`` (open)
+     - pass: aligned (latency 15) and ``test=short_blocks`` (latency up
+       to 16, after the split read of nine-group final words)
    * - R4
      - The SRAM pins are all on one 42 um (84 um) side on M4, so a row of
        macros along the far edge cannot face its pins toward the logic.
@@ -172,8 +172,8 @@ it stands. A bench run marked "pass" was run on that RTL and passed.
        its bank position.
      - ``test=aligned`` with the same assertion, ``test=workload`` for the
        rate
-     - workload and aligned pass (latency 15); the assertion fails in
-       ``test=short_blocks`` (open)
+     - pass: workload and aligned (latency 15), ``test=short_blocks``
+       (latency up to 16)
 
 One further run, ``test=idle_wake``, covers rules rather than a finding. It
 closes the root gates, wakes them with a new section, keeps them open with
@@ -182,13 +182,13 @@ CTRL[0] cleared and applies ``hresetn`` alone mid-traffic. It passes.
 Open
 ====
 
-``test=short_blocks`` fails the latency assertion. Symbols of 8k + 1 REs,
-one a section at full rate, leave the packer with up to two word slots of
-backlog, which the 16-cycle budget leaves out, and after one selector stall
-the final bank read comes 11 cycles before the last group. The last RE then
-reaches the link register 17 or more cycles after that read. The fix belongs
-in the selector's rule for the final read, which must also wait for the
-packer's backlog. It is not made yet.
+``test=short_blocks`` failed the latency assertion until the selector split
+nine-group final words. In that run symbols of 8k + 1 REs end on a word of
+one RE, which closes right behind a full word and waits one div2 period
+longer. A final word that spans nine groups and is read just in time then
+puts the last RE 17 cycles after the read. Reading the first group's bits of
+such a word at the normal lead and the last eight groups just in time brings
+the worst case to 16 cycles, and the run passes.
 
 The rule that an AHB transfer presented in the first hclk cycle after
 ``hresetn`` must complete is met: ``hreadyout`` is low while the slave is in

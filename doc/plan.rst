@@ -824,6 +824,16 @@ and no other row can hold the groups up. Read any earlier and the latency
 grows. Read just before its own group, a short final word would leave the
 row no time to fetch the next block.
 
+The final word feeds its row for eight groups when it starts on a group
+boundary, but a 32-bit word that starts inside a group spans nine. Read just
+in time, such a word puts the symbol's last RE 17 cycles after the read: three
+cycles to the row, eight more groups, and six cycles from the last group to
+the link when the last RE closes a word of its own behind a full one. A
+nine-group final word is therefore read in two parts from the same SRAM word.
+The bits of its first group (one to three) are read at the normal lead, and
+the last eight groups are read just in time. The split costs one extra read of
+that bank per symbol at most.
+
 Reading all last words just in time does not work. In the lockstep case all
 eight last words sit in one bank and are needed in the same cycle, so the
 selector stalls seven cycles per block (3,200 REs in 807 cycles is 3,965 per

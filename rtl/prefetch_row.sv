@@ -174,10 +174,19 @@ module prefetch_row #(
                           || (set_others_done[cand_set] && group_flowing && (in_flight == '0)
                               && (to_last <= 13'(LAST_READ_GROUPS + 1))));
 
+  // A final word that spans nine groups is read in two parts: the bits of its first
+  // group at the normal lead, and the last eight groups just in time. A nine-group
+  // word read just in time would put the symbol's last RE 17 cycles after the read.
+  logic       split;
+  logic [5:0] first_size;
+
+  assign first_size = 6'(size_less) - 6'(count_phase) - 6'd28;
+
   // commit into the request register and a slot
   assign cand_urgent = cand_last && set_just_in_time[cand_set];
+  assign split = cand_urgent && (word_groups == 4'd8);
   assign commit = cand_valid && !req_valid && (used != (POINTER_BITS+1)'(SLOTS))
-                  && set_full[cand_set] && (!cand_urgent || urgent_due);
+                  && set_full[cand_set] && (!cand_urgent || split || urgent_due);
   assign compute = walk_valid && !walk_stale && !cand_valid;
   assign take_pending = pending_valid && (!walk_valid || (walk_stale && cand_last));
 
@@ -258,6 +267,9 @@ module prefetch_row #(
         cand_jump <= hits_jump;
         cand_reach <= walk_reach - 12'(walk_last_end);
         cand_jump_start <= jump_position[4:0];
+      end else if (commit && split) begin
+        cand_position <= cand_position + 15'(first_size);
+        cand_size <= cand_size - first_size;
       end else if (commit) begin
         cand_valid <= 1'b0;
       end
@@ -270,8 +282,8 @@ module prefetch_row #(
         req_sram <= {cand_set, cand_position[6:5]};
         req_addr <= cand_position[14:7];
         req_shift <= cand_position[4:0];
-        req_urgent <= cand_urgent;
-        req_last <= cand_last;
+        req_urgent <= cand_urgent && !split;
+        req_last <= cand_last && !split;
       end else if (grant) begin
         req_valid <= 1'b0;
       end
@@ -399,7 +411,13 @@ module prefetch_row #(
         slot_size[k] <= '0;
       end
     end else begin
-      if (commit) begin
+      if (commit && split) begin
+        slot_size[reserve_pointer] <= first_size;
+        slot_last[reserve_pointer] <= 1'b0;
+        slot_whole[reserve_pointer] <= 1'b0;
+        slot_short[reserve_pointer] <= 1'b1;
+        reserve_pointer <= next_pointer(reserve_pointer);
+      end else if (commit) begin
         slot_size[reserve_pointer] <= cand_size;
         slot_last[reserve_pointer] <= cand_last;
         slot_whole[reserve_pointer] <= cand_last || (cand_size[5:2] != '0);
