@@ -427,7 +427,7 @@ Where requests meet
      - ``grid_ready`` and REs in flight
      - ``grid_ready`` is high only while at least 32 words (256 slots) are
        free. After the partition samples it low, at most 16 words (128 REs)
-       more arrive on the link, against the 19 words the ring needs.
+       more arrive on the link, against the 20 words the ring needs.
    * - egress start of a port
      - a section start and a symbol still draining
      - The next symbol's first read request comes EGRESS_OFFSET div2 cycles
