@@ -1,19 +1,35 @@
-# quince_dlenc pins: egress on the east edge, every other port on the west,
-# where the ingress strip, the registers and the clock and reset control stand
+# quince_dlenc pins: egress on the east edge, the middle partitions' scan
+# ports over them, every other port on the west, where the ingress strip, the
+# registers and the clock and reset control stand
 source [file dirname [info script]]/common.tcl
 load_stage 2_4_pdn
 
 set east_pins [get_ports {egr*}]
-set east_names [lmap port $east_pins { get_full_name $port }]
+set edge_names [lmap port $east_pins { get_full_name $port }]
+
+# middle partitions' scan ports over their partition
+set block [ord::get_db_block]
+set units [$block getDefUnits]
+foreach {instance edge first last} $scan_edge_ports {
+    set box [[$block findInst $instance] getBBox]
+    set low [expr {[$box xMin] / double($units)}]
+    set high [expr {[$box xMax] / double($units)}]
+    set edge_pins {}
+    for {set index $first} {$index <= $last} {incr index} {
+        lappend edge_pins [get_ports "scan_in\[$index\]"] [get_ports "scan_out\[$index\]"]
+        lappend edge_names "scan_in\[$index\]" "scan_out\[$index\]"
+    }
+    set_io_pin_constraint -pin_names $edge_pins -region $edge:$low-$high
+}
+
 set west_pins {}
 foreach port [concat [all_inputs] [all_outputs]] {
-    if {[get_full_name $port] ni $east_names} { lappend west_pins $port }
+    if {[get_full_name $port] ni $edge_names} { lappend west_pins $port }
 }
 set_io_pin_constraint -pin_names $east_pins -region right:*
 set_io_pin_constraint -pin_names $west_pins -region left:*
 
-place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -corner_avoidance 2 \
-    -exclude top:* -exclude bottom:*
+place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -corner_avoidance 2
 
 save_stage 2_5_pins
 write_def $build/2_floorplan.def

@@ -28,6 +28,11 @@ set bump_strap_offset 5.0
 # pins: ingress, AHB, clocks, resets and test on the west edge, egress east
 set pin_hor_layers {M4 M6}
 set pin_ver_layers {M5 M7}
+# The scan ports of the two middle partitions stand on the north and south
+# edges over them, 87 um from their pins across the partition. From the west
+# edge the wire ran over 220 um and missed the port budget by up to 81 ps.
+# Each entry: partition, edge, first and last port of its chains.
+set scan_edge_ports {u_ch1 top 8 15 u_ch3 bottom 24 31}
 
 # scan: the top's own chains from scan_in[32]; the functional constraints
 # give each chain's clock domain, in port order
@@ -64,8 +69,10 @@ set trunk_port_inset 10.0
 set trunk_root_offset 20.0
 
 # timing repair, in ps
+# Hold on ing_data into the ingress entries came out 18 ps worse after
+# extraction than at global route (run T7), so repair keeps 25 ps.
 set setup_margin 10
-set hold_margin 10
+set hold_margin 25
 
 # routing
 set route_adjustment 0.25

@@ -398,7 +398,7 @@ def main():
     else:
         report_utilization(design, masters, core)
         check_top(design, masters, settings, failure, core)
-        check_top_pins(design, settings, failure)
+        check_top_pins(design, masters, settings, failure)
     check_scan(design, masters, settings, failure)
 
     print(f"{failure.count} failed")
@@ -447,17 +447,38 @@ def check_top(design, masters, settings, failure, core):
                       f"soft blockage over the channel between partitions at y = {channel_box[1]:.2f}")
 
 
-def check_top_pins(design, settings, failure):
+def check_top_pins(design, masters, settings, failure):
     die = design["die"]
     pins = design["pins"]
     east = {name for name in pins if name.startswith("egr")}
-    misplaced = [name for name, pin in pins.items() if pin["x"] is None
-                 or (name in east and pin["x"] < die[2] - 0.5) or (name not in east and pin["x"] > die[0] + 0.5)]
-    failure.check(not misplaced, f"{len(east)} egress pins on the east edge, {len(pins) - len(east)} others on the west"
-                  + (f" (not: {misplaced[:4]})" if misplaced else ""))
+    edge_ports = settings["scan_edge_ports"]
+    over = {}
+    for instance, edge, first, last in zip(*[iter(edge_ports)] * 4):
+        box = component_box(design["components"][instance], masters)
+        for index in range(int(first), int(last) + 1):
+            for name in (f"scan_in[{index}]", f"scan_out[{index}]"):
+                over[name] = (instance, edge, box)
+
+    def misplaced(name, pin):
+        if pin["x"] is None:
+            return True
+        if name in over:
+            instance, edge, box = over[name]
+            edge_y = die[3] if edge == "top" else die[1]
+            return abs(pin["y"] - edge_y) > 0.5 or not box[0] <= pin["x"] <= box[2]
+        if name in east:
+            return pin["x"] < die[2] - 0.5
+        return pin["x"] > die[0] + 0.5
+
+    wrong = [name for name, pin in pins.items() if misplaced(name, pin)]
+    failure.check(not wrong, f"{len(east)} egress pins on the east edge, {len(over)} middle partition scan pins over "
+                  f"their partition, {len(pins) - len(east) - len(over)} others on the west"
+                  + (f" (not: {wrong[:4]})" if wrong else ""))
     layers = set(settings["pin_hor_layers"])
-    wrong_layer = [name for name, pin in pins.items() if pin["layer"] not in layers]
-    failure.check(not wrong_layer, f"every signal pin on {sorted(layers)}"
+    vertical = set(settings["pin_ver_layers"])
+    wrong_layer = [name for name, pin in pins.items()
+                   if pin["layer"] not in (vertical if name in over else layers)]
+    failure.check(not wrong_layer, f"every west and east pin on {sorted(layers)}, north and south on {sorted(vertical)}"
                   + (f" (not: {wrong_layer[:4]})" if wrong_layer else ""))
 
 
