@@ -69,10 +69,11 @@ set trunk_port_inset 10.0
 set trunk_root_offset 20.0
 
 # timing repair, in ps
-# Hold on ing_data into the ingress entries came out 18 ps worse after
-# extraction than at global route (run T7), so repair keeps 25 ps.
+# A hold margin of 25 ps put 17,000 hold buffers into the tree stage and
+# 26,000 more at global route, which then overflowed (run T8), so it stays
+# at 10.
 set setup_margin 10
-set hold_margin 25
+set hold_margin 10
 
 # routing
 set route_adjustment 0.25
