@@ -569,6 +569,10 @@ module quince_dlenc_tb;
       if (rate > ceiling + bound)
         bench_fail($sformatf("workload port %0d: %.2f REs per 1000 cycles is above the link and mapper bound of %.2f",
                              p, rate, ceiling));
+      // Every workload block meets the full-rate condition and egress has room to spare, so the port must keep up.
+      if (rate + bound < ceiling)
+        bench_fail($sformatf("workload port %0d: %.2f +- %.2f REs per 1000 clk_core cycles, below the full rate of %.2f",
+                             p, rate, bound, ceiling));
       if (rate < least)
         least = rate;
       if (last_word_ns(p, first) > from_ns)
