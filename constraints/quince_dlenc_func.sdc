@@ -199,6 +199,13 @@ set_max_delay 2560 -ignore_clock_latency -from [get_ports rst_n] -to $ingress_re
 set_false_path -hold -from [get_ports rst_n] -to $ingress_read_sync
 set_max_delay 1808.449 -ignore_clock_latency -from [get_ports rst_n] -to $egress_write_sync
 set_false_path -hold -from [get_ports rst_n] -to $egress_write_sync
+# fh_rst_n reaches the divided sides' synchronizers of the egress FIFO's
+# read reset through that reset's combining gates near the west edge. Its
+# arrival already holds the port's budget (1,280 ps against the mean clock
+# arrival), so the bound is that budget plus one div2 period, which leaves
+# the wire and cells across the die less than one div2 period.
+set_max_delay 3088.449 -ignore_clock_latency -from [get_ports fh_rst_n] -to $egress_write_sync
+set_false_path -hold -from [get_ports fh_rst_n] -to $egress_write_sync
 # fh_rst_n clears the core logic reset the same way, through its clk_core
 # synchronizer; bounded by its own clk_fh period, as its port budget is half of it
 set_max_delay 2560 -ignore_clock_latency -from [get_ports fh_rst_n] -to [get_clocks clk_core]

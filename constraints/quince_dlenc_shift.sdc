@@ -17,6 +17,18 @@ create_generated_clock -name clk_core_gated -combinational \
 create_clock -name clk_fh -period 5000 [get_ports clk_fh]
 create_clock -name hclk -period 5000 [get_ports hclk]
 
+# FIFO entry gates
+# As in functional mode, one generated clock on the outputs of each write
+# clock's entry gates carries that clock through them. Shift holds the gates'
+# test enable high, and without these clocks the timer passes no edge through
+# them, so the entries would launch unclocked.
+create_generated_clock -name clk_fh_gate_entries -combinational \
+    -source [get_ports clk_fh] \
+    [get_pins {u_ingress*/u_fifo/entries*.u_gate/u_icg/GCLK}]
+create_generated_clock -name clk_core_gate_entries -combinational \
+    -source [get_pins u_clock_root/u_root_gate/u_icg/GCLK] -master_clock clk_core_gated \
+    [get_pins {u_egress*/u_fifo/entries*.u_gate/u_icg/GCLK}]
+
 # uncertainty
 set_clock_uncertainty -setup 150 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -159,3 +171,12 @@ set_false_path -hold -from [get_ports fh_rst_n] -to [get_clocks clk_core]
 # included, is bounded by two shift periods.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n fh_rst_n}] -to [get_ports {ing_ready[*] egr*_valid}]
 set_false_path -hold -from [get_ports {rst_n fh_rst_n}] -to [get_ports {ing_ready[*] egr*_valid}]
+
+# reset bypass in shift
+# rst_n also reaches the ingress entry gates' enables through the clk_fh
+# side's reset synchronizers, which shift bypasses. The enables are not used
+# in shift, where the gates' test enable holds them open. The path is bounded
+# by the shift period, as the port's other paths are.
+set entry_enables [get_pins {u_ingress*/u_fifo/entries*/u_icg/ENA}]
+set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_n] -to $entry_enables
+set_false_path -hold -from [get_ports rst_n] -to $entry_enables
