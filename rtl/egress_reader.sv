@@ -68,6 +68,8 @@ module egress_reader (
   logic         read_valid_q;
   logic         read_complete_q;
   logic         read_last_q;
+  // The pause flag is registered twice, as the status register it feeds stands on the west side.
+  logic         pause_seen;
   logic         load_double_q;
   logic         load_pair_q;
   logic         load_lower_q;
@@ -127,8 +129,10 @@ module egress_reader (
 
   // At most four sections are outstanding, from their start until their last word is read, which
   // bounds the countdowns and the ring's symbol table. Two more starts may be under way before
-  // the distributor sees start_ready low.
-  assign outstanding_next = outstanding + 3'(section_start) - 3'(symbol_done);
+  // the distributor sees start_ready low. A section leaves the count one cycle after its last
+  // read, from read_last_q, which keeps the ring's grant off the path to start_ready; the
+  // distributor is far away on the west side.
+  assign outstanding_next = outstanding + 3'(section_start) - 3'(read_last_q);
 
   always_ff @(posedge clk_div2) begin
     if (!rst_n) begin
@@ -190,6 +194,7 @@ module egress_reader (
       load_double_q <= 1'b0;
       load_pair_q <= 1'b0;
       load_lower_q <= 1'b0;
+      pause_seen <= 1'b0;
       underrun_pause <= 1'b0;
     end else begin
       read_valid_q <= read_grant;
@@ -198,7 +203,8 @@ module egress_reader (
       load_double_q <= read_double_grant;
       load_pair_q <= read_grant && half;
       load_lower_q <= read_double_grant || (read_grant && !half && at_last);
-      underrun_pause <= active && (read_index == write_index);
+      pause_seen <= active && (read_index == write_index);
+      underrun_pause <= pause_seen;
     end
   end
 
