@@ -912,17 +912,18 @@ knows a symbol's end by the time it reads the symbol's last word.
 After the partition samples ``grid_ready`` low, at most F = 16 link words
 (128 REs) more arrive on the link. The ring must then have F + 4 words free
 while ``grid_ready`` is high, one more for each register between the ring's
-count and the selector's issue decision: the ring's link register takes the
-word, the ring counts it one cycle later, ``grid_ready`` is a register, and
-the partition samples it once more on ``clk_core_gated``. That is 20 words
-(160 REs).
+count and the selector's issue decision: the ring registers ``grid_valid``
+before its count takes the word, the count is a register, ``grid_ready`` is
+a register, and the partition samples it once more on ``clk_core_gated``.
+That is 20 words (160 REs).
 
-The link register stands next to the ring's pins. The partition's timing
-model relates every output to ``clk_core``, so without it the top would time
-the link into the free-slot count at one core period.
+The register in front of the count is there because the partition's timing
+model relates every output to ``clk_core``: without it the top would time
+``grid_valid`` into the count's adder at one core period. The SRAM write
+itself still takes the link in the cycle it comes.
 
 The ring holds ``grid_ready`` high only while at least 32 words (256 RE
-slots) are free, counting the word in the link register, which leaves 12
+slots) are free, counting the word not yet in the count, which leaves 12
 words (96 REs) of margin. Each further
 register on this path would cost one word of it. Reads free their slots one
 cycle late, from a register, which only adds margin. The partition itself

@@ -31,46 +31,5 @@ set_io_pin_constraint -pin_names $west_pins -region left:*
 
 place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -corner_avoidance 2
 
-# link register regions
-# Each ring's link register stands in the spine under its partition's
-# grid_data pins. Left to the placer it went next to the ring SRAMs, where
-# 1,032 registers and their buffers crowded the SRAM pin channels and
-# detailed routing left 4,975 violations there (run T8).
-set dbu [$block getDefUnits]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "dlenc_channel"} continue
-    set ring u_ring[string index [$inst getName] end]
-    set low_x {}
-    set high_x {}
-    foreach iterm [$inst getITerms] {
-        if {![string match grid_data* [[$iterm getMTerm] getName]]} continue
-        set box [$iterm getBBox]
-        lappend low_x [$box xMin]
-        lappend high_x [$box xMax]
-    }
-    set box [$inst getBBox]
-    set depth [expr {round($link_region_depth * $dbu)}]
-    if {[$inst getOrient] eq "R0"} {
-        set y1 [expr {[$box yMin] - $depth}]
-        set y2 [$box yMin]
-    } else {
-        set y1 [$box yMax]
-        set y2 [expr {[$box yMax] + $depth}]
-    }
-    set region [odb::dbRegion_create $block ${ring}_link]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [tcl::mathfunc::min {*}$low_x] $y1 [tcl::mathfunc::max {*}$high_x] $y2
-    set group [odb::dbGroup_create $region ${ring}_link]
-    set members 0
-    foreach cell [$block getInsts] {
-        # database names keep the netlist escapes
-        if {[string match "${ring}\\\\/link_*" [$cell getName]]} {
-            $group addInst $cell
-            incr members
-        }
-    }
-    puts "floorplan: $members link registers of $ring under [$inst getName]"
-}
-
 save_stage 2_5_pins
 write_def $build/2_floorplan.def

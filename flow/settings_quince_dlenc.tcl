@@ -33,9 +33,6 @@ set pin_ver_layers {M5 M7}
 # edge the wire ran over 220 um and missed the port budget by up to 81 ps.
 # Each entry: partition, edge, first and last port of its chains.
 set scan_edge_ports {u_ch1 top 8 15 u_ch3 bottom 24 31}
-# depth into the spine of each ring's link register region, under the
-# partition's grid_data pins
-set link_region_depth 12.0
 
 # scan: the top's own chains from scan_in[32]; the functional constraints
 # give each chain's clock domain, in port order

@@ -30,26 +30,9 @@ module grid_ring (
 
   localparam int SYMBOLS = 4;
 
-  // link register
-  // The partition's timing model relates the link to clk_core, so the link is
-  // taken into a register next to the pins before it reaches the SRAMs and the
-  // free-slot count.
-  logic         link_valid;
-  logic [255:0] link_data;
-  logic         link_last;
-
-  always_ff @(posedge clk_div2) begin
-    if (!rst_n) begin
-      link_valid <= 1'b0;
-    end else begin
-      link_valid <= grid_valid;
-    end
-  end
-
-  always_ff @(posedge clk_div2) begin
-    link_data <= grid_data;
-    link_last <= grid_last;
-  end
+  // The partition's timing model relates grid_valid to clk_core, so the top times it at one core
+  // period. It reaches the free-slot count only from a register, one cycle late.
+  logic         written;
 
   logic [9:0]   used_words;
   logic [1:0]   words_read;
@@ -64,13 +47,13 @@ module grid_ring (
   logic [2:0]   symbol_count;
 
   // writer priority
-  assign read_grant = read_request && !(link_valid && (write_index[0] == read_index[0]));
-  assign read_double_grant = read_request && read_double && !link_valid;
+  assign read_grant = read_request && !(grid_valid && (write_index[0] == read_index[0]));
+  assign read_double_grant = read_request && read_double && !grid_valid;
 
   for (genvar q = 0; q < 2; q++) begin : g_pair
     logic [7:0] read_address;
 
-    assign pair_write[q] = link_valid && (write_index[0] == 1'(q));
+    assign pair_write[q] = grid_valid && (write_index[0] == 1'(q));
     assign pair_read[q] = (read_index[0] == 1'(q)) ? read_grant : read_double_grant;
     assign read_address = (read_index[0] == 1'(q)) ? read_index[8:1] : read_next_address;
 
@@ -80,7 +63,7 @@ module grid_ring (
         .ce    (pair_write[q] || pair_read[q]),
         .we    (pair_write[q]),
         .addr  (pair_write[q] ? write_index[8:1] : read_address),
-        .wdata (link_data[128*h+127:128*h]),
+        .wdata (grid_data[128*h+127:128*h]),
         .rdata (bank_rdata[2*q+h])
       );
     end
@@ -96,30 +79,32 @@ module grid_ring (
   assign read_data_next = read_pair ? {bank_rdata[1], bank_rdata[0]} : {bank_rdata[3], bank_rdata[2]};
 
   // write pointer and free slots
-  // Reads free their slots one cycle late, from a register, to keep the late grants off the count;
-  // grid_ready allows for the word in the link register and one more before the count is seen, so
-  // it is high only while at least 32 words (256 RE slots) are free.
+  // Reads free their slots one cycle late, from a register, to keep the late grants off the count,
+  // and writes fill theirs one cycle late, from written. grid_ready allows for two more link words
+  // before the count is seen, so it is high only while at least 32 words (256 RE slots) are free.
   always_ff @(posedge clk_div2) begin
     if (!rst_n) begin
       write_index <= 9'd0;
       used_words <= 10'd0;
+      written <= 1'b0;
       words_read <= 2'd0;
       grid_ready <= 1'b0;
     end else begin
-      if (link_valid) begin
+      if (grid_valid) begin
         write_index <= write_index + 9'd1;
       end
       words_read <= 2'(read_grant) + 2'(read_double_grant);
-      used_words <= used_words + 10'(link_valid) - 10'(words_read);
+      written <= grid_valid;
+      used_words <= used_words + 10'(written) - 10'(words_read);
       grid_ready <= (used_words <= 10'd478);
     end
   end
 
-  assign empty = (used_words == 10'd0) && (words_read == 2'd0);
+  assign empty = (used_words == 10'd0) && !written && (words_read == 2'd0);
 
   // symbol end table
   always_ff @(posedge clk_div2) begin
-    if (link_valid && link_last) begin
+    if (grid_valid && grid_last) begin
       symbol_last[symbol_tail] <= write_index;
     end
   end
@@ -130,13 +115,13 @@ module grid_ring (
       symbol_tail <= 2'd0;
       symbol_count <= 3'd0;
     end else begin
-      if (link_valid && link_last) begin
+      if (grid_valid && grid_last) begin
         symbol_tail <= symbol_tail + 2'd1;
       end
       if (symbol_pop) begin
         symbol_head <= symbol_head + 2'd1;
       end
-      symbol_count <= symbol_count + 3'(link_valid && link_last) - 3'(symbol_pop);
+      symbol_count <= symbol_count + 3'(grid_valid && grid_last) - 3'(symbol_pop);
     end
   end
 
@@ -148,7 +133,7 @@ module grid_ring (
   // Occupancy is the count less the reads not yet subtracted, and a full ring has its oldest unread word at the write
   // index. The check waits a few cycles of reset, because the state before the first reset is arbitrary.
   no_overwrite: assert property (@(posedge clk_div2) disable iff (!rst_n)
-                                 $past(rst_n, 4) && link_valid |-> (used_words - 10'(words_read)) < 10'd512)
+                                 $past(rst_n, 4) && grid_valid |-> (used_words + 10'(written) - 10'(words_read)) < 10'd512)
     else $error("link word written over an unread ring slot");
 `endif
 

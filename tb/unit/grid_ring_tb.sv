@@ -138,8 +138,6 @@ module grid_ring_tb;
   int double_reads = 0;
   int used_prev = 0;
   int bench_used;
-  // a link word reaches the SRAMs one cycle after the link, from the ring's link register
-  logic link_write = 1'b0;
   int egress_stall_until = 0;
   int phase_a_low = 0;
 
@@ -224,8 +222,8 @@ module grid_ring_tb;
         $display("ERROR %0t: grid_ready high with %0d words used", $time, bench_used);
         errors++;
       end
-      // the ring counts a word one cycle after its link register takes it, so it drops grid_ready one word early
-      if (!grid_ready && used_prev < 478) begin
+      // the ring counts a link word two cycles after it comes, so it may drop grid_ready two words early
+      if (!grid_ready && used_prev < 477) begin
         $display("ERROR %0t: grid_ready low with %0d words used the cycle before", $time, used_prev);
         errors++;
       end
@@ -238,14 +236,14 @@ module grid_ring_tb;
         $display("ERROR %0t: ring overflow", $time);
         errors++;
       end
-      if (link_write && read_request && (write_index[0] == read_index[0])) begin
+      if (grid_valid && read_request && (write_index[0] == read_index[0])) begin
         priority_checks++;
         if (read_grant) begin
           $display("ERROR %0t: reader granted the pair being written", $time);
           errors++;
         end
       end
-      if (read_double_grant && link_write) begin
+      if (read_double_grant && grid_valid) begin
         $display("ERROR %0t: double read beside a link write", $time);
         errors++;
       end
@@ -260,7 +258,6 @@ module grid_ring_tb;
       if (underrun_pause) pause_cycles++;
       if (!grid_ready) ready_low_cycles++;
     end
-    link_write = grid_valid;
   end
 
   // start offset check
