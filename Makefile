@@ -49,11 +49,12 @@ define layout_stage
 $(BUILD)/$(1)/$(2).sha: $(4) $(5) FORCE
 	$$(call stamp,$(3) $(LAYOUT_COMMON) flow/settings_$(1).tcl $(call level_constraints,$(1)) $(4) $(5))
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
-	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $(LAYOUT) $(3) > $(BUILD)/$(1)/$(2).log 2>&1 \
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) INPUT=$(basename $(notdir $(4))) $(LAYOUT) $(3) > $(BUILD)/$(1)/$(2).log 2>&1 \
 	    || { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
 endef
 
-# $(call level_flow,LEVEL,EXTRA_INPUTS)
+# $(call level_flow,LEVEL,EXTRA_INPUTS,ECO): ECO non-empty adds the timing
+# repair on the routed layout ahead of the final views
 define level_flow
 $(BUILD)/$(1)/synth.sha: $(call rtl_files,$(1)) $(call rtl_list,$(1)) $(2) FORCE
 	$$(call stamp,$(call rtl_files,$(1)) $(call rtl_list,$(1)) $(SYNTH_SCRIPT) $(call level_constraints,$(1)) $(2))
@@ -70,7 +71,8 @@ $(call layout_stage,$(1),3_4_detail_place,flow/detail_place.tcl,$(BUILD)/$(1)/3_
 $(call layout_stage,$(1),4_1_clock_tree,flow/clock_tree_$(1).tcl,$(BUILD)/$(1)/3_4_detail_place.odb,flow/clock_common.tcl)
 $(call layout_stage,$(1),5_1_global_route,flow/global_route.tcl,$(BUILD)/$(1)/4_1_clock_tree.odb)
 $(call layout_stage,$(1),5_2_detail_route,flow/detail_route.tcl,$(BUILD)/$(1)/5_1_global_route.odb)
-$(call layout_stage,$(1),final,flow/final.tcl,$(BUILD)/$(1)/5_2_detail_route.odb,flow/clock_common.tcl)
+$(if $(3),$(call layout_stage,$(1),5_3_eco,flow/eco.tcl,$(BUILD)/$(1)/5_2_detail_route.odb))
+$(call layout_stage,$(1),final,flow/final.tcl,$(BUILD)/$(1)/$(if $(3),5_3_eco,5_2_detail_route).odb,flow/clock_common.tcl)
 
 $(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/3_4_detail_place.odb
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/final.odb
@@ -139,7 +141,7 @@ $(filter-out %.lef,$(CHANNEL_VIEW_FILES)): $(CHANNEL_VIEWS)/dlenc_channel.lef
 .PHONY: views-dlenc_channel
 views-dlenc_channel: $(CHANNEL_VIEW_FILES)
 
-$(eval $(call level_flow,quince_dlenc,$(CHANNEL_VIEW_FILES)))
+$(eval $(call level_flow,quince_dlenc,$(CHANNEL_VIEW_FILES),eco))
 
 include tests/netlist/checks.mk
 include scripts/checks.mk

@@ -132,7 +132,10 @@ set_false_path -hold -from [get_clocks {clk_core clk_core_gated}] -to $ingress_w
 set_max_delay 1808.449 -ignore_clock_latency -from [get_clocks {clk_core clk_core_gated}] -to $egress_read_sync
 set_false_path -hold -from [get_clocks {clk_core clk_core_gated}] -to $egress_read_sync
 # egress storage, read on clk_fh behind the write pointer, straight to the egress ports
-set_max_delay 1808.449 -ignore_clock_latency -from $egress_storage -to [get_clocks clk_fh]
+# The ports' budget in shift is half the shift period, more than the
+# functional bound of one div2 period, so the bound here is the shift period,
+# as for the other port paths.
+set_max_delay 5000 -ignore_clock_latency -from $egress_storage -to [get_clocks clk_fh]
 set_false_path -hold -from $egress_storage -to [get_clocks clk_fh]
 # egress read pointer, read reset and read activity, clk_fh to the divided side
 set_max_delay 1808.449 -ignore_clock_latency -from [get_clocks clk_fh] -to $egress_write_sync
@@ -162,15 +165,20 @@ set_false_path -hold -from [get_ports rst_n] -to [get_clocks clk_fh]
 # shift period
 set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_n] -to [concat $ingress_read_sync $egress_write_sync]
 set_false_path -hold -from [get_ports rst_n] -to [concat $ingress_read_sync $egress_write_sync]
+# fh_rst_n reaches the divided sides' synchronizers of the egress FIFO's
+# read reset; its arrival holds its port budget of half the shift period, so
+# the bound is that budget plus one div2 period
+set_max_delay 4308.449 -ignore_clock_latency -from [get_ports fh_rst_n] -to $egress_write_sync
+set_false_path -hold -from [get_ports fh_rst_n] -to $egress_write_sync
 # fh_rst_n clears the core logic reset the same way, through its clk_core
 # synchronizer; bounded by the shift period
 set_max_delay 5000 -ignore_clock_latency -from [get_ports fh_rst_n] -to [get_clocks clk_core]
 set_false_path -hold -from [get_ports fh_rst_n] -to [get_clocks clk_core]
-# Both resets reach ing_ready and the egress valids through the reset
+# Both resets reach ing_ready, the egress valids and last flags through the reset
 # synchronizers' test bypass, which shift holds open. The path, port delays
 # included, is bounded by two shift periods.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n fh_rst_n}] -to [get_ports {ing_ready[*] egr*_valid}]
-set_false_path -hold -from [get_ports {rst_n fh_rst_n}] -to [get_ports {ing_ready[*] egr*_valid}]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n fh_rst_n}] -to [get_ports {ing_ready[*] egr*_valid egr*_last}]
+set_false_path -hold -from [get_ports {rst_n fh_rst_n}] -to [get_ports {ing_ready[*] egr*_valid egr*_last}]
 
 # reset bypass in shift
 # rst_n also reaches the ingress entry gates' enables through the clk_fh

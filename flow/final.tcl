@@ -3,7 +3,7 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/clock_common.tcl
 set ::clock_tree_built 1
-load_stage 5_2_detail_route 1 {slow fast}
+load_stage $::env(INPUT) 1 {slow fast}
 
 # The database and DEF are written before extraction, which drops the
 # router's patches.
