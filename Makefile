@@ -207,8 +207,8 @@ check-placed-bad-dlenc_channel: $(BUILD)/dlenc_channel/3_4_detail_place.odb
 # that step times compare between runs.
 CI_THREADS := 8
 CI_CORES := 0-7
-CI_TOP_CHECKS := lock,design,bench,coverage
-CI_CHANNEL_CHECKS := lock,design
+CI_TOP_CHECKS := lock,design,bench,coverage,mutants
+CI_CHANNEL_CHECKS := lock,design,bench,mutants
 
 # $(call ci_step,NAME,COMMAND): COMMAND, timed; a failure stops the check
 ci_step = @echo "== $(1)"; start=$$(date +%s); $(2) || { echo "== $(1) FAILED"; exit 1; }; \
@@ -219,7 +219,7 @@ CI_SIGNOFF = taskset -c $(CI_CORES) $(SIGNOFF) run -j $(CI_THREADS)
 .PHONY: ci
 ci:
 	$(call ci_step,unit tests,$(PYTHON) -m pytest -q model)
-	$(call ci_step,bench and design checks,$(CI_SIGNOFF) signoff/quince_dlenc.toml --only $(CI_TOP_CHECKS) \
+	$(call ci_step,design and bench checks with coverage and mutants,$(CI_SIGNOFF) signoff/quince_dlenc.toml --only $(CI_TOP_CHECKS) \
 	    --out $(BUILD)/signoff/ci_quince_dlenc && $(CI_SIGNOFF) signoff/dlenc_channel.toml \
 	    --only $(CI_CHANNEL_CHECKS) --out $(BUILD)/signoff/ci_dlenc_channel)
 	$(call ci_step,partition placement and checks,$(CI_MAKE) place-dlenc_channel check-placed-dlenc_channel check-placed-bad-dlenc_channel)

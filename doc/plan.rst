@@ -1172,3 +1172,27 @@ holds no more than 5,000. The top's about 17,100 flops are planned as 12
 chains on clk_div2 (egress FIFO storage, readers and rings), 5 on clk_fh
 (mostly ingress storage), and one each on clk_div4, hclk and clk_core, 20
 chains with 4 of the 24 ports spare.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit e102765: nothing under ``rtl/`` has changed since.
+The last changes before the freeze came from failing runs:
+
+* The selector reads a final word that spans nine RE groups in two parts,
+  because bench run ``short_blocks`` put a symbol's last RE 17 cycles after
+  its final bank read (commit 8a8bf10).
+* Each ring registers ``grid_valid`` before its free-slot count, because the
+  top timed the link into the count's adder at one core period (run T7,
+  commit e102765).
+* The egress reader takes a finished section off its count from its
+  registered last read, and registers its pause flag twice, because both
+  paths crossed the die in one div2 period (run T8, commit 945c99c).
+
+From now on an RTL change needs a reason from a report, a review or a failing
+test, and a record in ``runs/``.
+
+At the freeze the partition synthesizes to 27,976 cells (4,629 registers) and
+the top to 37,953 cells of its own (17,142 registers). The partition's outline
+at 53% utilization is 166.0 x 85.3 um (14,163 um2), and the top's die is
+627.3 x 215.2 um (134,984 um2).
