@@ -170,6 +170,10 @@ set_false_path -hold -from [get_ports rst_n] -to [concat $ingress_read_sync $egr
 # the bound is that budget plus one div2 period
 set_max_delay 4308.449 -ignore_clock_latency -from [get_ports fh_rst_n] -to $egress_write_sync
 set_false_path -hold -from [get_ports fh_rst_n] -to $egress_write_sync
+# the same for the ingress FIFO's write reset, into the divided side's
+# synchronizer: the budget plus the functional bound of one clk_fh period
+set_max_delay 5060 -ignore_clock_latency -from [get_ports fh_rst_n] -to $ingress_read_sync
+set_false_path -hold -from [get_ports fh_rst_n] -to $ingress_read_sync
 # fh_rst_n clears the core logic reset the same way, through its clk_core
 # synchronizer; bounded by the shift period
 set_max_delay 5000 -ignore_clock_latency -from [get_ports fh_rst_n] -to [get_clocks clk_core]
@@ -179,6 +183,10 @@ set_false_path -hold -from [get_ports fh_rst_n] -to [get_clocks clk_core]
 # included, is bounded by two shift periods.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n fh_rst_n}] -to [get_ports {ing_ready[*] egr*_valid egr*_last}]
 set_false_path -hold -from [get_ports {rst_n fh_rst_n}] -to [get_ports {ing_ready[*] egr*_valid egr*_last}]
+# hresetn reaches hreadyout through the AHB reset synchronizer's test
+# bypass in the same way; bounded by two shift periods, port delays included
+set_max_delay 10000 -ignore_clock_latency -from [get_ports hresetn] -to [get_ports hreadyout]
+set_false_path -hold -from [get_ports hresetn] -to [get_ports hreadyout]
 
 # reset bypass in shift
 # rst_n also reaches the ingress entry gates' enables through the clk_fh

@@ -122,6 +122,83 @@ commit named.
      - 0
      - 14,626 (cells)
      - `T7 <t7_top_rebuilt.rst>`_
+   * - T8b
+     - quince_dlenc
+     - 7457e93
+     - detailed route, 4,975 violations
+     - -183.9 (GR)
+     - n/a
+     - n/a
+     - 4,199 tracks
+     - 4,975
+     - n/a
+     - `T8 to T10 <t8_t10_top_rebuilds.rst>`_
+   * - T9
+     - quince_dlenc
+     - 53f44c5
+     - global route, overflow
+     - n/a
+     - n/a
+     - n/a
+     - GRT-0232
+     - n/a
+     - n/a
+     - `T8 to T10 <t8_t10_top_rebuilds.rst>`_
+   * - T10
+     - quince_dlenc
+     - e102765
+     - GDS
+     - -7.2
+     - -36.3
+     - -20.1
+     - 319 edges
+     - 0
+     - 13,538 (cells)
+     - `T8 to T10 <t8_t10_top_rebuilds.rst>`_
+   * - S7
+     - both
+     - 08c965f
+     - whole sign-off of T10
+     - top +0.6 (func)
+     - n/a
+     - -6.2
+     - n/a
+     - 0
+     - 13,538 (cells)
+     - `S8 <s8_whole_signoff.rst>`_
+   * - T11
+     - quince_dlenc
+     - 3152db3
+     - GDS, routed ECO
+     - +0.9
+     - 0
+     - +5.2
+     - 319 edges
+     - 0
+     - 13,682 (cells)
+     - `S8 <s8_whole_signoff.rst>`_
+   * - S8
+     - dlenc_channel
+     - c2b5aea
+     - whole sign-off, OPEN (mutants)
+     - +54.5
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 4,426
+     - `S8 <s8_whole_signoff.rst>`_
+   * - S8
+     - quince_dlenc
+     - c2b5aea
+     - whole sign-off, FAIL (shift slack)
+     - +13.2 (func)
+     - -2.4 ns (shift)
+     - +8.9
+     - 319 edges
+     - 0
+     - 13,682
+     - `S8 <s8_whole_signoff.rst>`_
 
 Area is cell area in um2 (the sign-off's figure, without fill and taps, for
 S1 and S2; the flow's figure with buffers and taps for R1). Overflow is the
