@@ -95,7 +95,8 @@ it stands. A bench run marked "pass" was run on that RTL and passed.
      - serious
      - ``grid_ready`` high only with at least 32 free words (256 slots), at
        most 16 words (128 REs) after the partition samples it low, no new
-       RE while it is low. The ring model needs F + 3 = 19 words.
+       RE while it is low. The ring needs F + 4 = 20 words, since it
+       registers ``grid_valid`` before its count.
      - ``test=egress_stall``, ring order models
      - pass
    * - R9
@@ -105,7 +106,7 @@ it stands. A bench run marked "pass" was run on that RTL and passed.
      - serious
      - The second stage toggles only on edges where the first is low.
      - divider phase netlist simulation
-     - pass on the final netlists (run N1)
+     - pass on the final netlists (runs N1 and S8)
    * - R10
      - Five 512-bit FIFO widths of four entries are about 10,000 flops, so
        the top is nearer 25,000 cells than 15,000.
@@ -195,5 +196,8 @@ The rule that an AHB transfer presented in the first hclk cycle after
 reset, so the transfer waits, and ``test=idle_wake`` writes EGRESS_OFFSET in
 that cycle and reads it back.
 
-Timing of the top after extraction, its IR drop and power, and its whole
-sign-off are not yet judged (see the run records).
+The whole sign-off of both levels (run S8) meets functional timing at every
+corner at both levels, with the top's IR drop at 0.95% of its 2% share. The
+top's clock insertion stays over the specification's limits (run S8's own
+checks), and the mutant score of 24 of 30 at each level is below the 26
+required; both stand in ``signoff/pending`` or the README with their figures.
