@@ -55,7 +55,9 @@ The two shift misses are reset ports whose budget is half the shift period,
 so that their bounds, written for functional mode, could not hold. The shift
 constraints now bound ``fh_rst_n`` into the ingress write-reset synchronizers
 at its budget plus one clk_fh period and ``hresetn`` to ``hreadyout`` at two
-shift periods (port delays included), as the other reset ports are. S7 had
+shift periods (port delays included), as the other reset ports are. On the same layout the slack check then passed
+48 of 48 items (S8b, ``--only slack,constrained,exceptions,sdc --record``).
+S7 had
 also missed hold by 6.2 ps on ``ing_data`` and the egress ports in shift; the
 repair stage (T11) and the shift bounds of commit 3152db3 closed those.
 
@@ -80,6 +82,8 @@ The project's own checks on T11
     PASS  utilization: dlenc_channel 52.9% at the floorplan, 55.2% placed;
           quince_dlenc 66.7% and 70.6%
     PASS  SLVT share: dlenc_channel 9.6%, quince_dlenc 13.8%
+    PASS  idle power: standard cells 1.505 mW idle against 102.437 mW at
+          full load, 1.5% (limit 15%)
 
 In the flat sessions every register path among clk_core, clk_div2 and
 clk_div4, within each partition, within the top and across the partitions'
