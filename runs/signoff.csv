@@ -28,13 +28,13 @@ quince_dlenc,bench_steady_to_ns,24600
 quince_dlenc,cell_area_um2,13681.9
 quince_dlenc,core_area_um2,131360
 quince_dlenc,die_area_um2,134981
-quince_dlenc,excepted_endpoints,11518
-quince_dlenc,exceptions,71
+quince_dlenc,excepted_endpoints,11528
+quince_dlenc,exceptions,75
 quince_dlenc,hold_slack_ns,0.008945
-quince_dlenc,max_delays_ns,32.7896
+quince_dlenc,max_delays_ns,37.8496
 quince_dlenc,period_ns,0.904224
 quince_dlenc,power_mw,95.4219
-quince_dlenc,setup_slack_ns,-0.607716
+quince_dlenc,setup_slack_ns,0.013174
 quince_dlenc,synth_cells,37933
 quince_dlenc,timed_endpoints,78386
 quince_dlenc,wire_length_um,1.31049e+06
