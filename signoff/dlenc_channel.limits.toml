@@ -37,3 +37,8 @@ name = ["clk_core*", "clk_div2*", "clk_div4*"]
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.15]
+
+# outline at RTL freeze: a 2:1 partition at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 14300

@@ -98,3 +98,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_re_per_kcycle"
 min = 4000
+
+# outline at RTL freeze: two rows of 2:1 partitions around the spine, the
+# ingress strip on the west and the rings and egress on the east
+[[goal]]
+figure = "die_area_um2"
+max = 136000
