@@ -7,6 +7,7 @@
 module async_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4,
+  parameter int GATE_WIDTH = WIDTH,
   localparam int ADDR = (DEPTH > 32) ? 6 : (DEPTH > 16) ? 5 : (DEPTH > 8) ? 4 : (DEPTH > 4) ? 3 : (DEPTH > 2) ? 2 : 1
 ) (
   input  logic                    test_mode,
@@ -118,22 +119,32 @@ module async_fifo #(
     end
   end
 
-  // Each entry has its own clock gate in place of a load mux on every bit, because the storage
-  // dominates the FIFO's size; test_mode holds the gates open for scan shift. The block is named
-  // entries so that the storage registers keep the entries prefix that the constraints match.
+  // Each entry has its own clock gates in place of a load mux on every bit, because the storage
+  // dominates the FIFO's size; test_mode holds the gates open for scan shift. An entry wider than
+  // GATE_WIDTH is split into equal slices, each behind a gate of its own, so that no gate drives a
+  // clock tree deeper than its slice needs. The block is named entries so that the storage
+  // registers keep the entries prefix that the constraints match.
+  localparam int SLICES = (WIDTH + GATE_WIDTH - 1) / GATE_WIDTH;
+
   for (genvar k = 0; k < DEPTH; k++) begin : entries
-    logic             entry_clk;
     logic [WIDTH-1:0] word;
 
-    clock_gate u_gate (
-      .clk         (wr_clk),
-      .enable      (wr_fire && wr_slot[k]),
-      .test_enable (test_mode),
-      .gated_clk   (entry_clk)
-    );
+    for (genvar s = 0; s < SLICES; s++) begin : slices
+      localparam int LOW = s * WIDTH / SLICES;
+      localparam int HIGH = (s + 1) * WIDTH / SLICES - 1;
 
-    always_ff @(posedge entry_clk) begin
-      word <= wr_data;
+      logic slice_clk;
+
+      clock_gate u_gate (
+        .clk         (wr_clk),
+        .enable      (wr_fire && wr_slot[k]),
+        .test_enable (test_mode),
+        .gated_clk   (slice_clk)
+      );
+
+      always_ff @(posedge slice_clk) begin
+        word[HIGH:LOW] <= wr_data[HIGH:LOW];
+      end
     end
 
     assign selected[k] = word & {WIDTH{rd_slot[k]}};

@@ -24,8 +24,9 @@ module egress_fifo (
 
   /* verilator lint_off PINCONNECTEMPTY */
   async_fifo #(
-    .WIDTH (513),
-    .DEPTH (4)
+    .WIDTH      (513),
+    .DEPTH      (4),
+    .GATE_WIDTH (64)
   ) u_fifo (
     .test_mode    (test_mode),
     .wr_clk       (clk_div2),
