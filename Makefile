@@ -106,12 +106,17 @@ $(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/placed.def flow/picture.tcl
 check-floorplan-$(1): $(BUILD)/$(1)/placed.def
 	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $$< $(call view_lefs,$(1))
 
-# The check must fail on a copy with one mirrored SRAM turned back to R0.
+# The check must fail on a copy with one mirrored SRAM turned back to R0, and
+# the partition's on a copy whose die is one row taller than 2:1.
 check-floorplan-bad-$(1): $(BUILD)/$(1)/placed.def
 	$(PYTHON) tests/cases/check_floorplan/flip_macro.py $$< $(BUILD)/$(1)/flipped.def
 	@$(PYTHON) scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/flipped.def $(call view_lefs,$(1)) \
 	    > $(BUILD)/$(1)/flipped.log; status=$$$$?; grep '^FAIL' $(BUILD)/$(1)/flipped.log; \
 	    test $$$$status -eq 1 && grep -q '^FAIL  pair .*pins facing' $(BUILD)/$(1)/flipped.log
+	$(if $(filter dlenc_channel,$(1)),$(PYTHON) tests/cases/check_floorplan/stretch_die.py $$< $(BUILD)/$(1)/stretched.def)
+	$(if $(filter dlenc_channel,$(1)),@$(PYTHON) scripts/check_floorplan.py --level $(1) --def $(BUILD)/$(1)/stretched.def \
+	    > $(BUILD)/$(1)/stretched.log; status=$$$$?; grep '^FAIL' $(BUILD)/$(1)/stretched.log; \
+	    test $$$$status -eq 1 && grep -q '^FAIL  outline .* height over width' $(BUILD)/$(1)/stretched.log)
 
 early-$(1): $(call early_input,$(1))
 	$(SIGNOFF) run signoff/$(1).toml --early $$<

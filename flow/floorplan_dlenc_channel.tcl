@@ -26,13 +26,22 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + $area}]
 }
-set core_width [expr {sqrt($cell_area / $utilization / $aspect)}]
+# The outline is the 2:1 rectangle, so the die is sized first: its height
+# is the least whole number of rows whose core, inside a die twice as wide,
+# holds the cells at the utilization. The core keeps its margin on three
+# sides, and the east margin takes what the site grid leaves over.
 set site_width 0.054
 set row_height 0.27
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width * $aspect / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set core_area [expr {$cell_area / $utilization}]
+set rows 1
+while {1} {
+    set core_height [expr {$rows * $row_height}]
+    set die_height [expr {$core_height + 2 * $core_margin}]
+    set die_width [expr {$die_height / $aspect}]
+    set core_width [expr {floor(($die_width - 2 * $core_margin) / $site_width) * $site_width}]
+    if {$core_width * $core_height >= $core_area} break
+    incr rows
+}
 set core_right [expr {$core_margin + $core_width}]
 set core_top [expr {$core_margin + $core_height}]
 initialize_floorplan -site asap7sc7p5t \

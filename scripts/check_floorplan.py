@@ -177,9 +177,10 @@ def check_utilization(design, masters, settings, failure, core):
     failure.check(target - 0.01 <= utilization <= target + growth,
                   f"placed utilization {100 * utilization:.1f}% (cells, taps and macros over the core) "
                   f"within {100 * target:.0f}% and {100 * (target + growth):.0f}%")
-    aspect = (core[3] - core[1]) / (core[2] - core[0])
-    failure.check(abs(aspect - float(settings["aspect"])) < 0.01,
-                  f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, height over width {aspect:.3f}")
+    die = design["die"]
+    aspect = (die[3] - die[1]) / (die[2] - die[0])
+    failure.check(abs(aspect - float(settings["aspect"])) < 0.001,
+                  f"outline {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, height over width {aspect:.4f}")
 
 
 def check_layers(design, settings, limits, failure):
