@@ -27,14 +27,28 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
+# ungated registers
+# The few registers on the ungated clock get a buffer of their own at the
+# root, so that the root gate sits alone on the port's net and no tree is
+# built between the pin and the gate.
+set gate_clock [[$block findInst "u_clock_root\\/u_root_gate\\/u_icg"] findITerm CLK]
+set ungated {}
+foreach iterm [net_loads [$block findNet clk_core]] {
+    if {$iterm ne $gate_clock} { lappend ungated [get_pins [string map {\\ {}} [$iterm getName /]]] }
+}
+set ungated_buffer [insert_buffer -buffer_cell $ungated_clock_buffer -load_pins $ungated \
+    -location [list [expr {$root_x / 1000.0}] [expr {$root_y / 1000.0}]] \
+    -buffer_name clock_ungated -net_name clock_ungated]
+detailed_placement
+
 # trees
-# One tree on each clock net: the port, the root gate's output and the two
-# divided clocks behind their muxes.
+# One tree on each clock net: the ungated branch, the root gate's output and
+# the two divided clocks behind their muxes.
 estimate_parasitics -placement
 set gated_net [root_net u_clock_root/u_root_gate/u_icg/GCLK]
 set gated [$block findNet [get_full_name $gated_net]]
 set root_pins [pins_on_net $root_cells $gated]
-set clock_nets [list [get_nets clk_core] $gated_net \
+set clock_nets [list [get_nets -of_objects [get_pins [get_full_name $ungated_buffer]/Y]] $gated_net \
     [root_net u_clock_root/u_div2_mux/*/Y] [root_net u_clock_root/u_div4_mux/*/Y]]
 clock_tree_synthesis -clk_nets $clock_nets -buf_list $clock_buffers -max_skew $clock_max_skew
 

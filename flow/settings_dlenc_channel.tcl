@@ -48,6 +48,7 @@ set clock_root_inset 3.0
 set clock_delay_cell BUFx2_ASAP7_75t_SL
 set clock_delay_tolerance 8
 set sram_clock_buffer BUFx4_ASAP7_75t_SL
+set ungated_clock_buffer BUFx4_ASAP7_75t_SL
 
 # timing repair, in ps
 set setup_margin 10
