@@ -1,7 +1,8 @@
-# quince_dlenc clock trees: the clk_core trunk along the spine to the four
-# partition clock pins and the top's own root at equal delay, a tree on each
-# clock net, the FIFO entry gates, dividers and SRAMs hung on after, and the
-# core family brought to the partitions' insertion
+# quince_dlenc clock trees: clk_core from the north edge to the clock root at
+# the trunk's center, the trunk to the four partition clock pins, branches
+# east to the divided clock's sinks and west to the quarter clock's, a tree
+# behind each branch, and the core family brought to the partitions'
+# insertion
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/clock_common.tcl
 load_stage 3_4_detail_place 1 {slow fast}
@@ -33,12 +34,12 @@ foreach iterm $partition_pins x $pin_xs {
     if {$x < $center_x} { lappend west_pins $iterm } else { lappend east_pins $iterm }
 }
 
-# clock root at the east end of the trunk
+# clock root at the trunk's center
 # The root gate, the divider flops, their buffers and muxes stand in the
-# spine between u_ch1 and u_ch3, as far from the trunk's center as the
-# partition pins, and nearest the rings that most divided registers serve.
+# spine between the partition columns, under the clk_core port, so that
+# the divided clocks start as near the port as the partition pins do.
 set root_cells [clock_root_cells]
-place_clock_root $root_cells $east_x $mid_y
+place_clock_root $root_cells $center_x [expr {$mid_y - $trunk_root_offset}]
 
 # SRAM clock pins
 # The ring SRAMs leave the tree here and are hung on a register leaf after
@@ -51,17 +52,6 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
-# trunk
-# A buffer at the trunk's center drives one buffer in the middle of each
-# column of partition pins and one at the clock root; repeaters lead to it
-# from the port. The top's ungated clk_core registers, by the port, get a
-# branch of their own.
-set gate_clock [[$block findInst "u_clock_root\\/u_root_gate\\/u_icg"] findITerm CLK]
-set port_net [$block findNet clk_core]
-set ungated {}
-foreach iterm [net_loads $port_net] {
-    if {$iterm ni $partition_pins && $iterm ne $gate_clock} { lappend ungated $iterm }
-}
 proc sta_pins {iterms} {
     lmap iterm $iterms { get_pins [string map {\\ {}} [$iterm getName /]] }
 }
@@ -73,87 +63,140 @@ proc branch {iterms x y name} {
 proc input_of {inst} {
     [sta::sta_to_db_inst $inst] findITerm A
 }
-set ungated_buffer [branch $ungated $trunk_port_inset $mid_y clock_ungated]
-set center [branch [concat $partition_pins [list $gate_clock]] $center_x $mid_y clock_trunk]
+proc centroid {iterms} {
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2000.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2000.0}]
+    }
+    list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+}
+
+# A branch: a buffer at the loads' centroid, and repeaters on the straight
+# line back to the source every trunk step, so that no clock wire is longer
+# than a step and no repair buffers it later. Returns the first buffer's
+# input and the branch buffer.
+proc long_branch {iterms source_x source_y name} {
+    global trunk_step
+    lassign [centroid $iterms] x y
+    set end [branch $iterms $x $y $name]
+    set feed [input_of $end]
+    set length [expr {abs($x - $source_x) + abs($y - $source_y)}]
+    set steps [expr {int(ceil($length / $trunk_step)) - 1}]
+    for {set step $steps} {$step > 0} {incr step -1} {
+        set fraction [expr {double($step) / ($steps + 1)}]
+        set repeater_x [expr {$source_x + ($x - $source_x) * $fraction}]
+        set repeater_y [expr {$source_y + ($y - $source_y) * $fraction}]
+        set feed [input_of [branch [list $feed] $repeater_x $repeater_y ${name}_repeater]]
+    }
+    list $feed $end
+}
+
+# trunk
+# A buffer at the trunk's center drives one buffer in the middle of each
+# column of partition pins, the root gate's buffer and the branch to the
+# top's ungated clk_core registers; repeaters lead to it from the port.
+set gate_clock [[$block findInst "u_clock_root\\/u_root_gate\\/u_icg"] findITerm CLK]
+set port_net [$block findNet clk_core]
+set ungated {}
+foreach iterm [net_loads $port_net] {
+    if {$iterm ni $partition_pins && $iterm ne $gate_clock} { lappend ungated $iterm }
+}
+set ungated_branch [long_branch $ungated $center_x $mid_y clock_ungated]
+set ungated_buffer [lindex $ungated_branch 1]
+set center [branch [concat $partition_pins [list $gate_clock [lindex $ungated_branch 0]]] $center_x $mid_y clock_trunk]
 branch $west_pins $west_x $mid_y clock_west
 branch $east_pins $east_x $mid_y clock_east
-branch [list $gate_clock] $east_x [expr {$mid_y - $trunk_root_offset}] clock_root
+branch [list $gate_clock] $center_x [expr {$mid_y - $trunk_root_offset}] clock_root
+set port_box [[$block findBTerm clk_core] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2000.0}]
+set port_y [expr {[$port_box yMin] / 1000.0}]
 set feed [input_of $center]
-for {set x [expr {$center_x - $trunk_step}]} {$x > $trunk_port_inset} {set x [expr {$x - $trunk_step}]} {
-    set feed [input_of [branch [list $feed] $x $mid_y clock_trunk]]
+for {set y [expr {$mid_y + $trunk_step}]} {$y < $port_y - $trunk_port_inset} {set y [expr {$y + $trunk_step}]} {
+    set feed [input_of [branch [list $feed] $port_x $y clock_trunk]]
 }
+branch [list $feed] $port_x [expr {$port_y - $trunk_port_inset}] clock_trunk
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# taps at equal delay
-# The root gate's branch takes delay cells until it is reached with the
-# partition pins.
-set pin_arrival [list sample_mean clk_core [sta_pins $partition_pins]]
-set root_arrival [list sample_mean clk_core [sta_pins [list $gate_clock]]]
-set tap [{*}$pin_arrival]
-delay_loads [list $gate_clock] $tap $root_arrival "the clock root's tap"
-delay_loads $partition_pins [{*}$root_arrival] $pin_arrival "the partition pins"
-
-# FIFO entry gates
-# The clock gates of a write clock's FIFO entries get a branch of their own
-# from that clock's root: a buffer at the root ahead of a tree of the gates,
-# so the entries' registers, one gate further down, can be matched to the
-# rest of the clock's registers.
-set gated_net [root_net u_clock_root/u_root_gate/u_icg/GCLK]
-set gated [$block findNet [get_full_name $gated_net]]
+# branches behind the root
+# The gated clock's registers, and each divided clock's registers, get a
+# branch from the root to their centroid: the divided clock's sinks stand
+# east, by the rings and the egress strip, and the quarter clock's west, by
+# the distributor and the ingress strip. The egress FIFO entry gates take a
+# branch of their own from the divided clock, so that the entries, one gate
+# further down, can be matched to the rest of its registers; the ingress
+# entry gates take one from the clk_fh port.
+set gated [$block findNet [get_full_name [root_net u_clock_root/u_root_gate/u_icg/GCLK]]]
 set root_pins [pins_on_net $root_cells $gated]
-set div2_net [$block findNet [get_full_name [root_net u_clock_root/u_div2_mux/*/Y]]]
-set entry_gates [get_pins {u_ingress*/u_fifo/entries*.u_gate/u_icg/GCLK u_egress*/u_fifo/entries*.u_gate/u_icg/GCLK}]
-set gate_branches [dict create]
-set gate_feeds {}
-set port_box [[$block findBTerm clk_fh] getBBox]
-foreach family {clk_fh clk_div2} fifos {u_ingress u_egress} root [list [$block findNet clk_fh] $div2_net] \
-    x [list [expr {[$port_box xMax] / 1000.0 + $trunk_port_inset}] $east_x] \
-    y [list [expr {[$port_box yMax] / 1000.0}] $mid_y] {
-    set gate_pins {}
-    foreach iterm [net_loads $root] {
-        if {[string match "${fifos}*" [string map {\\ {}} [[$iterm getInst] getName]]]
-            && [string match ICG* [[[$iterm getInst] getMaster] getName]]} { lappend gate_pins $iterm }
-    }
-    set feed [branch $gate_pins $x $y ${family}_gates]
-    lappend gate_feeds [input_of $feed]
-    dict set gate_branches $family [get_nets -of_objects [get_pins [get_full_name $feed]/Y]]
+set gated_loads {}
+foreach iterm [net_loads $gated] {
+    if {$iterm ni $root_pins} { lappend gated_loads $iterm }
 }
+set gated_branch [long_branch $gated_loads $center_x $mid_y clock_gated]
+
+set div2_net [$block findNet [get_full_name [root_net u_clock_root/u_div2_mux/*/Y]]]
+set div4_net [$block findNet [get_full_name [root_net u_clock_root/u_div4_mux/*/Y]]]
+proc entry_gate_pins {net fifos} {
+    set pins {}
+    foreach iterm [net_loads $net] {
+        if {[string match "${fifos}*" [string map {\\ {}} [[$iterm getInst] getName]]]
+            && [string match ICG* [[[$iterm getInst] getMaster] getName]]} { lappend pins $iterm }
+    }
+    if {![llength $pins]} { error "no entry gate of $fifos on [$net getName]" }
+    return $pins
+}
+set egress_gates [entry_gate_pins $div2_net u_egress]
+set div2_loads {}
+foreach iterm [net_loads $div2_net] {
+    if {$iterm ni $egress_gates} { lappend div2_loads $iterm }
+}
+set gates_branch [long_branch $egress_gates $center_x $mid_y clk_div2_gates]
+set div2_branch [long_branch $div2_loads $center_x $mid_y clock_div2]
+set div4_branch [long_branch [net_loads $div4_net] $center_x $mid_y clock_div4]
+
+set fh_net [$block findNet clk_fh]
+set fh_box [[$block findBTerm clk_fh] getBBox]
+set fh_x [expr {[$fh_box xMax] / 1000.0 + $trunk_port_inset}]
+set fh_y [expr {([$fh_box yMin] + [$fh_box yMax]) / 2000.0}]
+set fh_gates_branch [long_branch [entry_gate_pins $fh_net u_ingress] $fh_x $fh_y clk_fh_gates]
+detailed_placement
+estimate_parasitics -placement
 
 # trees
-# One tree on each clock net behind the trunk: the ungated branch, the root
-# gate's output, the divided clocks behind their muxes, the two asynchronous
-# clocks from their ports, the entry gates' branches and every entry gate's
-# output.
-set clock_nets [list [get_nets -of_objects [get_pins [get_full_name $ungated_buffer]/Y]] $gated_net \
-    [root_net u_clock_root/u_div2_mux/*/Y] [root_net u_clock_root/u_div4_mux/*/Y] \
-    [get_nets clk_fh] [get_nets hclk] {*}[dict values $gate_branches]]
+# One tree behind each branch, on the two asynchronous clocks from their
+# ports, and on every entry gate's output.
+proc branch_net {branch} {
+    get_nets -of_objects [get_pins [get_full_name [lindex $branch 1]]/Y]
+}
+set entry_gates [get_pins {u_ingress*/u_fifo/entries*.u_gate/u_icg/GCLK u_egress*/u_fifo/entries*.u_gate/u_icg/GCLK}]
+set clock_nets [list [branch_net $ungated_branch] [branch_net $gated_branch] [branch_net $div2_branch] \
+    [branch_net $div4_branch] [branch_net $gates_branch] [branch_net $fh_gates_branch] \
+    [get_nets clk_fh] [get_nets hclk]]
 foreach gate $entry_gates { lappend clock_nets [get_nets -of_objects $gate] }
 clock_tree_synthesis -clk_nets $clock_nets -buf_list $clock_buffers -max_skew $clock_max_skew
-
-# dividers and entry gate branches at their roots
-foreach iterm $root_pins {
-    $iterm disconnect
-    $iterm connect $gated
-}
-foreach iterm $gate_feeds root [list [$block findNet clk_fh] $div2_net] {
-    $iterm disconnect
-    $iterm connect $root
-}
 
 set ::clock_tree_built 1
 read_timing
 
-# Eight registers of an entry stand for it.
+# Eight registers of an entry, spread over its slices, stand for it.
 proc entry_registers {gate} {
-    set base [regsub {\.u_gate/u_icg/GCLK$} [get_full_name $gate] {}]
-    lrange [get_pins "[string map {[ \\[ ] \\]} $base].word*/CLK"] 0 7
+    set base [regsub {\.slices\[\d+\]\.u_gate/u_icg/GCLK$} [get_full_name $gate] {}]
+    set registers [get_pins "[string map {[ \\[ ] \\]} $base].word*/CLK"]
+    set count [llength $registers]
+    lmap index {0 1 2 3 4 5 6 7} { lindex $registers [expr {$index * $count / 8}] }
 }
 proc entry_mean {family} {
     global entry_gates
     set times {}
+    set seen {}
     foreach gate $entry_gates {
+        set base [regsub {\.slices\[\d+\]\.u_gate/u_icg/GCLK$} [get_full_name $gate] {}]
+        if {$base in $seen} continue
+        lappend seen $base
         set gated_clock [get_name [lindex [get_property $gate clocks] 0]]
         if {[string match ${family}_gate_* $gated_clock]} {
             lappend times [sample_mean $gated_clock [entry_registers $gate]]
@@ -173,41 +216,44 @@ estimate_parasitics -placement
 # The core family's registers, here and in the partitions, reach their
 # clock at one insertion: the partitions' mean register latency behind
 # their pins, which their views give, or the latest top tree, whichever is
-# later. Delay cells go in at the root of each earlier tree, and in front of
-# the partition pins if the top's trees are the later ones.
+# later. Delay cells go in at the start of each earlier branch, and in front
+# of the partition pins if the top's trees are the later ones.
+set pin_arrival [list sample_mean clk_core [sta_pins $partition_pins]]
 set partition_latency [partition_mean_latency $::env(CHANNEL_VIEWS)/dlenc_channel.clocks.rpt]
 set means [dict create]
-foreach clock {clk_core_gated clk_div2 clk_div4} { dict set means $clock [clock_mean $clock] }
+foreach clock {clk_core clk_core_gated clk_div2 clk_div4} { dict set means $clock [clock_mean $clock] }
 dict set means entries [entry_mean clk_div2]
 set target [tcl::mathfunc::max [expr {[{*}$pin_arrival] + $partition_latency}] {*}[dict values $means]]
+puts "clock tree: means before balancing $means, partition pins [{*}$pin_arrival], target $target"
 delay_loads $partition_pins [expr {$target - $partition_latency}] $pin_arrival "the partition pins"
-set gated_loads {}
-foreach iterm [net_loads $gated] {
-    if {$iterm ni $root_pins} { lappend gated_loads $iterm }
-}
-delay_tree clk_core_gated $gated_loads $target
-delay_tree clk_div4 [net_loads [$block findNet [get_full_name [root_net u_clock_root/u_div4_mux/*/Y]]]] $target
-set div2_branch [lindex $gate_feeds 1]
-set div2_loads {}
-foreach iterm [net_loads $div2_net] {
-    if {$iterm ne $div2_branch} { lappend div2_loads $iterm }
-}
-delay_tree clk_div2 $div2_loads $target
-delay_loads [list $div2_branch] $target [list entry_mean clk_div2] "clk_div2 entries"
-delay_tree clk_core [net_loads [$block findNet [get_full_name [get_nets -of_objects [get_pins [get_full_name $ungated_buffer]/Y]]]]] $target
+delay_tree clk_core [list [lindex $ungated_branch 0]] $target
+delay_tree clk_core_gated [list [lindex $gated_branch 0]] $target
+delay_tree clk_div2 [list [lindex $div2_branch 0]] $target
+delay_tree clk_div4 [list [lindex $div4_branch 0]] $target
+delay_loads [list [lindex $gates_branch 0]] $target [list entry_mean clk_div2] "clk_div2 entries"
 
 # clk_fh, with its entry gates
-set fh_root [$block findNet clk_fh]
-set fh_branch [lindex $gate_feeds 0]
+set fh_gates_feed [lindex $fh_gates_branch 0]
 set fh_target [expr {max([clock_mean clk_fh], [entry_mean clk_fh])}]
 set fh_loads {}
-foreach iterm [net_loads $fh_root] {
-    if {$iterm ne $fh_branch} { lappend fh_loads $iterm }
+foreach iterm [net_loads $fh_net] {
+    if {$iterm ne $fh_gates_feed} { lappend fh_loads $iterm }
 }
 delay_tree clk_fh $fh_loads $fh_target
-delay_loads [list $fh_branch] $fh_target [list entry_mean clk_fh] "clk_fh entries"
+delay_loads [list $fh_gates_feed] $fh_target [list entry_mean clk_fh] "clk_fh entries"
 
 balance_shift_inputs $gated
+
+# The trunk, the branches' repeater chains and the delay cells are placed
+# by hand: the repairs leave their nets as they are.
+set hand_built 0
+foreach net [$block getNets] {
+    if {[regexp {^(clk_core$|clock_(trunk|west|east|root|ungated|gated|div2|div4|delay)|clk_(div2|fh)_gates)} [$net getName]]} {
+        $net setDoNotTouch 1
+        incr hand_built
+    }
+}
+puts "clock tree: $hand_built hand-built clock nets kept from repair"
 
 global_connect
 detailed_placement

@@ -1,6 +1,6 @@
 # quince_dlenc pins: egress on the east edge, the middle partitions' scan
-# ports over them, every other port on the west, where the ingress strip, the
-# registers and the clock and reset control stand
+# ports over them, clk_core on the north edge over the clock root, every
+# other port on the west, where the ingress strip and the reset control stand
 source [file dirname [info script]]/common.tcl
 load_stage 2_4_pdn
 
@@ -21,6 +21,15 @@ foreach {instance edge first last} $scan_edge_ports {
     }
     set_io_pin_constraint -pin_names $edge_pins -region $edge:$low-$high
 }
+
+# clk_core on the north edge over the channel between the partition
+# columns, above the trunk's center, where the clock root stands
+set west_column [$block findInst u_ch0]
+set east_column [$block findInst u_ch1]
+set channel_low [expr {[[$west_column getBBox] xMax] / double($units)}]
+set channel_high [expr {[[$east_column getBBox] xMin] / double($units)}]
+set_io_pin_constraint -pin_names [get_ports clk_core] -region top:$channel_low-$channel_high
+lappend edge_names clk_core
 
 set west_pins {}
 foreach port [concat [all_inputs] [all_outputs]] {

@@ -61,12 +61,12 @@ set clock_delay_cell BUFx2_ASAP7_75t_SL
 set clock_delay_tolerance 8
 set sram_master fakeram_256x128
 set sram_clock_buffer BUFx4_ASAP7_75t_SL
-# trunk: buffers every 100 um along the spine, the first 10 um from the
-# port; the root's tap stands 20 um off the trunk, as the pins do
+# trunk and branches: buffers at most 80 um apart, the first 10 um from
+# the port; the clock root stands in the spine 4 um below the trunk
 set trunk_buffer BUFx12f_ASAP7_75t_SL
-set trunk_step 100.0
+set trunk_step 80.0
 set trunk_port_inset 10.0
-set trunk_root_offset 20.0
+set trunk_root_offset 4.0
 
 # timing repair, in ps
 # A hold margin of 25 ps put 17,000 hold buffers into the tree stage and
