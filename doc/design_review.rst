@@ -4,10 +4,19 @@ quince-dlenc design review
 
 The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Findings R1 to R11 come
-from the first review of the plan, S1 to S5 from a second one. Every finding
-below was checked against the plan and the specification was changed. The
-last column gives the state of the covering test or run against the RTL as
-it stands. A bench run marked "pass" was run on that RTL and passed.
+from the first review of the plan, S1 to S5 from a second one. Each of these
+was checked against the plan and the specification was changed. The last
+column gives the state of the covering test or run against the RTL as it
+stands. A bench run marked "pass" was run on that RTL and passed.
+
+C1 to C8 come from a review of a later change to the architecture: nine
+clock gates of 57 bits in each egress FIFO entry (commit 2b9e899), the
+partition's 2:1 die and its root gate alone on the clock pin (eb3ec38,
+887ace0), and the top's clock distribution from a clk_core port on the north
+edge (8b23103). Their cases were worked on the layout that the flow built from
+commit 8b23103, from its clock tree and final reports and from timing sessions
+on its final database and parasitics. They are open, and the specification
+has not yet been changed for them.
 
 .. list-table::
    :header-rows: 1
@@ -175,6 +184,133 @@ it stands. A bench run marked "pass" was run on that RTL and passed.
        rate
      - pass: workload and aligned (latency 15), ``test=short_blocks``
        (latency up to 16)
+   * - C1
+     - The split does not bring the egress entries under 715 ps, and makes
+       their skew worse. In the final clock report of the layout of 8b23103
+       the entry registers arrive from 640.6 to 853.6 ps (slow, between early
+       and late), a spread of 213.0 ps, against 717.5 to 804.4 ps and 87.0 ps
+       on T11. The latest, ``u_egress2/u_fifo/entries[1].word[338]``, takes
+       its clock edge 913 ps after the clk_core port (late, slow), 182.6 ps
+       of it in five levels under its slice gate. A slice is cut by bit
+       index, but the bits of a word are placed by their data, so the 57
+       registers of that slice spread over 224 x 88 um and took 876 um of
+       clock wire. Ten of the 144 slices have more than 150 ps from gate to
+       register, against a median of 54 ps.
+     - serious
+     - Keep each egress FIFO's storage together in layout (a placement region
+       near its egress pins), so that a slice is also a small area, and build
+       the gate branch per FIFO. The RTL split alone bounds the fanout of a
+       gate, not its tree.
+     - own skew check (``clk_div2`` insertion and ``clk_div2_gate_entries``
+       skew) on the rebuilt layout
+     - open
+   * - C2
+     - The divided clocks' root nets are open to repair. The nets from the
+       divider muxes to the first branch cells carry names that synthesis
+       gave them (``_23162_``, ``_23988_``), which the do-not-touch pattern
+       of the hand-built nets misses, and the mux drives the first 70 um on
+       its own. Repair after the tree stage put three BUFx8 cells of regular
+       Vt on the clk_div2 root (``wire73328`` to ``wire73330``, 112 ps on the
+       path of C1's register) and slew buffers on the clk_div4 root. It also
+       buffered a net of the tree under the entry gates' branch
+       (``wire73331``, ``wire73332``, 89 ps). All of it comes after the delay
+       cells that balanced the trees.
+     - serious
+     - Put a branch buffer at the clock root in front of the first repeater,
+       and keep from repair every net between a root cell and a register
+       leaf, found by tracing from the root cells rather than by name.
+     - flow clock report after global routing against the tree stage's, and
+       the own skew check
+     - open
+   * - C3
+     - All four partition clock pins hang on one BUFx2 delay cell. The delay
+       cells in front of the pins are placed at the mean of the partitions'
+       origins (x = 132.4 um, in the west column), not of their pins, and
+       the cell takes the east pins off their column buffer, which is left
+       driving nothing. On the layout of 8b23103 the clk_core edge reaches
+       ``u_ch1`` and ``u_ch3`` 47 ps after ``u_ch0`` and ``u_ch2`` (404.3
+       against 357.3 ps late, slow), with a slew of 296 ps at ``u_ch1``. The
+       net is kept from repair, so nothing mends it. T11 had the same wiring
+       (``u_ch1`` 55.9 ps against the top's clk_div2, ``u_ch0`` 16.0 ps).
+     - serious
+     - Delay each column's pins behind its own column buffer, with cells
+       placed at the pins.
+     - own skew check (partition clk_div2 against the top's, per copy) and
+       the sign-off's clocks check
+     - open
+   * - C4
+     - The ingress entries now sit 138 ps behind the rest of clk_fh. The tree
+       builder runs on the clk_fh port net while the entry gates' branch is
+       still on it, so the branch hangs under a leaf of the clk_fh tree
+       (``clknet_leaf_3_clk_fh``), and the delay cells later put in front of
+       clk_fh delay the entries as well. The tree stage logs clk_fh at
+       413.6 ps against a target of 411.6 and the entries at 559.2 ps. In the
+       final report clk_fh registers arrive at 372.2 to 380.0 ps and the
+       entries at 508.8 to 520.0 ps, a spread of 147.8 ps in one domain
+       against the requirements' 100 ps. The earlier script moved the branch
+       back to the port net after the tree was built.
+     - serious
+     - Build the clk_fh tree without the branch's input, or move it back to
+       the port net before balancing, as before.
+     - flow clock report (clk_fh against ``clk_fh_gate_entries``). The own
+       skew check judges only the clk_core families, so no project check
+       fails on this today.
+     - open
+   * - C5
+     - The core family is balanced to the latest tree of all, so clk_core
+       cannot meet 600 ps. The target is the greatest mean of every tree,
+       705.1 ps at the tree stage (set by the egress entries), and the top's
+       clk_core registers and the partition pins are delayed up to it (32 and
+       10 delay cells, partition registers at 700.9 ps). The clk_div2 tree
+       alone has a mean of 679 ps before any delay cell. The specification
+       budgets clk_core at 600 ps and lets the divided clocks arrive up to
+       115 ps after it ("Budgets"). T11 used the same rule and had clk_core
+       at 703 ps at the top's registers.
+     - serious
+     - Balance the clk_core registers and partition pins to the divided
+       clocks' target less the divider's delay (at most 115 ps), and no later
+       than 600 ps.
+     - own skew check (``clk_core`` insertion)
+     - open
+   * - C6
+     - The 144 egress slice gates' enables are not timed. A timing session on
+       the final layout finds no constrained path to them in either mode. The
+       latest path to ``u_egress2/u_fifo/entries[1].slices[5]`` arrives at
+       1,830 ps through 14 buffers and 6 gates. By hand it still has about
+       500 ps before the gate's next edge, but neither the flow's reports nor
+       its repair see it. The split raises the untimed enables from 48 to 176.
+     - minor
+     - Time the gate enables as clock-gating checks in both modes, or bound
+       them with a maximum delay that has a written reason.
+     - flat timing check (unconstrained endpoints)
+     - open
+   * - C7
+     - The new clock path report gives nothing for the registers it was
+       written for. For ``u_egress2/u_fifo/entries[1].word[338]`` it lists
+       only the clock pin at 0.0 ps and "wire from the port 0.0 um", and
+       exits 0, because the worst path from an egress entry is the port
+       bound that ignores clock latency and so shows no clock path.
+     - minor
+     - Report the register's clock arrival path itself, and fail when no
+       cell is listed.
+     - a run on an egress entry register of the final layout
+     - open
+   * - C8
+     - The specification no longer describes the design. Its "RTL freeze"
+       says nothing under ``rtl/`` has changed since e102765, and no record
+       in ``runs/`` gives the reason for commit 2b9e899 that its rule asks
+       for. It gives one clock gate per FIFO entry ("Levels and sizes",
+       "Budgets"), derives the partition outline from a 2:1 core (164.7 x
+       84.8 um, and 166.0 x 85.3 um at the freeze) where the die is now
+       168.48 x 84.24 um, puts three clocks on the top's west edge, and runs
+       the trunk along the spine. The constraints' comment and the README
+       still count 48 entry gates.
+     - minor
+     - Bring "Levels and sizes", "Floorplan", "Budgets" and "RTL freeze"
+       up to the change, and add the run record that the freeze rule asks
+       for.
+     - reading against the layout
+     - open
 
 One further run, ``test=idle_wake``, covers rules rather than a finding. It
 closes the root gates, wakes them with a new section, keeps them open with
