@@ -195,7 +195,9 @@ has not yet been changed for them.
        index, but the bits of a word are placed by their data, so the 57
        registers of that slice spread over 224 x 88 um and took 876 um of
        clock wire. Ten of the 144 slices have more than 150 ps from gate to
-       register, against a median of 54 ps.
+       register, against a median of 54 ps. The sign-off's own slow session
+       on this layout (``--only clocks``) gives 644.2 to 856.7 ps, a spread
+       of 212.4 ps, with the same latest register.
      - serious
      - Keep each egress FIFO's storage together in layout (a placement region
        near its egress pins), so that a slice is also a small area, and build
@@ -229,8 +231,9 @@ has not yet been changed for them.
        the cell takes the east pins off their column buffer, which is left
        driving nothing. On the layout of 8b23103 the clk_core edge reaches
        ``u_ch1`` and ``u_ch3`` 47 ps after ``u_ch0`` and ``u_ch2`` (404.3
-       against 357.3 ps late, slow), with a slew of 296 ps at ``u_ch1``. The
-       net is kept from repair, so nothing mends it. T11 had the same wiring
+       against 357.3 ps late, slow). In the sign-off's slow session the slew
+       at ``u_ch1/clk_core`` is 311 ps against its limit of 319 ps, the worst
+       slew of the top. The net is kept from repair, so nothing mends it. T11 had the same wiring
        (``u_ch1`` 55.9 ps against the top's clk_div2, ``u_ch0`` 16.0 ps).
      - serious
      - Delay each column's pins behind its own column buffer, with cells
@@ -247,7 +250,8 @@ has not yet been changed for them.
        413.6 ps against a target of 411.6 and the entries at 559.2 ps. In the
        final report clk_fh registers arrive at 372.2 to 380.0 ps and the
        entries at 508.8 to 520.0 ps, a spread of 147.8 ps in one domain
-       against the requirements' 100 ps. The earlier script moved the branch
+       against the requirements' 100 ps (386.6 to 533.5 ps in the sign-off's
+       slow session). The earlier script moved the branch
        back to the port net after the tree was built.
      - serious
      - Build the clk_fh tree without the branch's input, or move it back to
