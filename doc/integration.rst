@@ -1,0 +1,676 @@
+==============================
+quince-dlenc integration notes
+==============================
+
+quince-dlenc reaches the chip as one hard block, ``quince_dlenc``. It takes
+split 7.3 sections for four 200GbE radio ports on 128-bit ingress lanes at
+its west edge and gives 7.2 resource elements on four 512-bit egress ports at
+its east edge, with an AHB-Lite slave for its few registers. Inside are four
+hardened copies of the channel partition (``dlenc_channel``, ``u_ch0`` to
+``u_ch3``), 48 SRAMs and the top's own logic. The ports, registers and data
+formats are specified in "quince-dlenc ports and registers", and the design
+in "quince-dlenc specification".
+
+The layout figures below are those of layout T11 and its sign-off S8 (sources
+at commit c2b5aea), unless a row names another run. "Own check on T11" is the
+project's own checks (``make signoff-scripts``) on the final netlists, SPEF
+and DEF of T11. Every figure names its run, so it can be renewed in place
+after a later layout. Figures that follow from the specification or from
+the layout scripts alone say so.
+
+Outline and orientation
+=======================
+
+The block is a rectangle with its pins on all four edges and its supply on
+M9. It uses every metal layer from M1 to M9 (signals up to M7, the supply
+mesh on M8 and M9), so no chip wire can cross it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - item
+     - value
+     - run
+   * - die of ``quince_dlenc``
+     - 627.264 x 215.190 um (134,981 um2)
+     - S8 on T11
+   * - core of ``quince_dlenc`` (2.16 um margin)
+     - 622.944 x 210.870 um
+     - S8 on T11
+   * - die of ``dlenc_channel``
+     - 165.996 x 85.320 um (14,163 um2)
+     - S8
+   * - placed standard cells, top and partitions
+     - 96,170 and 4 x 31,569
+     - own check on T11
+   * - utilization of the top's core, partitions and SRAMs as macros
+     - 70.6%
+     - own check on T11
+
+The top's size follows from the partition's by the floorplan script. The
+core is as wide as the west strip (40 um), two partitions each with a 12 um
+channel, the ring SRAM row (eight 16.72 um SRAMs, four 10 um pin channels and
+three 4.32 um gaps, 186.72 um) and the east strip (40 um), rounded up to the
+0.432 um partition grid. It is as high as two partitions and the 40 um
+spine, rounded up to whole rows of 0.27 um. A change of the partition's
+outline therefore moves both sides of the top.
+
+The block is signed off in R0, with north up, ingress on the west and
+egress on the east. Its pins stand on the kit's routing tracks counted from
+its lower-left corner (M4 and M5 every 0.048 um from 0.012 um, M6 every
+0.064 um from 0.016 um). The chip should place it in R0 with
+its origin on a multiple of 0.048 um in x and 0.192 um in y, so that every
+pin lies on the chip's own tracks of the same layers. This grid is derived
+from the kit's track definitions and was not tried in a chip layout. Other
+orientations are not signed off.
+
+Inside, the partitions stand in two rows around the spine, each with its pin
+edge facing it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - instance
+     - origin in the block (um)
+     - orientation
+   * - ``u_ch0``
+     - 42.336, 127.710
+     - R0
+   * - ``u_ch1``
+     - 220.320, 127.710
+     - R0
+   * - ``u_ch2``
+     - 42.336, 2.160
+     - MX
+   * - ``u_ch3``
+     - 220.320, 2.160
+     - MX
+
+The origins are those of T11.
+
+Pin map
+=======
+
+The block has 2,797 signal pins: 705 on the west edge, 2,060 on the east
+edge and 16 each on the north and south edges. The west and east pins are on
+M4 and M6, the north and south pins on M5. The positions below are the range
+of each group along its edge, from the lower or left corner, in T11
+(``scripts/pin_map.py`` on its final DEF). The exact shapes are in the LEF
+abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 8 12 36
+
+   * - edge
+     - ports
+     - pins
+     - layers
+     - position in T11 (um)
+   * - west
+     - ``ing_data[511:0]``, ``ing_valid[3:0]``, ``ing_last[3:0]``,
+       ``ing_ready[3:0]``
+     - 524
+     - M4, M6
+     - 76.4 to 138.5
+   * - west
+     - ``clk_core``, ``clk_fh``, ``hclk``, ``rst_n``, ``fh_rst_n``,
+       ``hresetn``, ``test_mode``
+     - 7
+     - M4, M6
+     - 103.6 to 105.5
+   * - west
+     - AHB-Lite: ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``,
+       ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``, ``hwdata[31:0]``,
+       ``hready``, ``hreadyout``, ``hresp``, ``hrdata[31:0]``
+     - 93
+     - M4, M6
+     - 3.3 to 213.1
+   * - west
+     - ``scan_en``, ``scan_in`` and ``scan_out`` bits 0 to 7, 16 to 23 and
+       32 to 55
+     - 81
+     - M4, M6
+     - 2.0 to 128.2
+   * - north
+     - ``scan_in[15:8]``, ``scan_out[15:8]`` (the chains of ``u_ch1``)
+     - 16
+     - M5
+     - 222.3 to 228.6
+   * - south
+     - ``scan_in[31:24]``, ``scan_out[31:24]`` (the chains of ``u_ch3``)
+     - 16
+     - M5
+     - 222.3 to 228.6
+   * - east
+     - ``egr<p>_data[511:0]``, ``egr<p>_valid``, ``egr<p>_last``,
+       ``egr<p>_ready`` for p = 0 to 3
+     - 2,060
+     - M4, M6
+     - 2.0 to 213.1
+
+The clock and reset pins sit together near the middle of the west edge, at
+the height of the spine. The four egress ports share the whole east edge,
+and their bits are interleaved along it.
+
+Two copies in the gateway
+=========================
+
+The gateway carries two copies of the block, eight radio ports in all. Both
+are instances of the same hard block and take the same views. Nothing inside
+one copy reaches the other: each copy has its own clock root, dividers,
+reset synchronizers, registers and supply bumps. There is therefore no
+timing path between the copies, and their dividers need no common phase.
+Each copy keeps its own five divider pairs in phase.
+
+The copies can share their clock sources (clk_core from the chip PLL, clk_fh
+and hclk), the AHB-Lite bus and the test controller. On a shared bus each
+copy needs its own ``hsel``, because the slave decodes only ``haddr[11:2]``
+and so takes a 4 KiB window. Both copies return the same ID
+(0x7D1E_0001), so software tells them apart by address alone. Each copy
+draws the power and takes the IR-drop share given below at its own bumps.
+
+Clocks
+======
+
+The chip delivers three clocks. clk_div2 and clk_div4 are made inside the
+block from clk_core and never leave it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 16 20 26
+
+   * - port
+     - source
+     - period (ps)
+     - setup uncertainty in the constraints (ps)
+     - relation
+   * - ``clk_core``
+     - chip PLL, 1,105.92 MHz (9 x 122.88 MHz)
+     - 904.2245
+     - 27.13
+     - clk_div2 and clk_div4 are derived from it inside
+   * - ``clk_fh``
+     - MAC side, 390.625 MHz
+     - 2,560
+     - 76.8
+     - asynchronous to clk_core and hclk
+   * - ``hclk``
+     - AHB-Lite bus, 200 MHz
+     - 5,000
+     - 150
+     - asynchronous to clk_core and clk_fh
+
+The setup uncertainty is 3% of each period and the hold uncertainty 8 ps.
+The chip's jitter and the skew between its tree and the block's must fit in
+it. Every crossing between clk_core, clk_fh and hclk is synchronized inside
+the block (Gray-coded FIFO pointers, two-flop synchronizers and a four-phase
+request and acknowledge for the configuration), so the chip may feed them
+from unrelated sources. clk_core must keep running while the block idles,
+because the block closes its own root gates (CTRL[0]) and needs clk_core to
+see the wake from the ingress FIFOs.
+
+The port budgets of the interfaces count from the mean arrival of the clock
+at the block's registers, not from the clock port. The chip's registers on
+the other side of an interface must therefore see their clock at that time,
+which means that the chip's tree treats each clock pin of the block as a
+sink with the insertion below behind it. The table gives the mean arrival at
+the top's registers of each clock, from the sign-off's clock check:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - registers, from the clock port
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - clk_core, the top's own
+     - 701.9
+     - 525.4
+     - 426.6
+   * - clk_div2, the top's own
+     - 715.1
+     - 532.6
+     - 432.8
+   * - clk_div4, the top's own
+     - 719.7
+     - 535.2
+     - 434.0
+   * - clk_fh, FIFO sides and interface registers
+     - 268.0
+     - 212.2
+     - 182.5
+   * - clk_fh ingress FIFO entries (4,128)
+     - 285.1
+     - 209.9
+     - 168.8
+   * - hclk, AHB registers
+     - 69.8
+     - 51.9
+     - 43.4
+
+All are from S8 on T11. Over all 15,254 registers on clk_core and its gated
+clocks, partitions included, clk_core arrives between 653.8 and 886.7 ps at
+the slow corner and between 385.7 and 527.2 ps at the fast corner (own check
+on T11, flat). No data interface of the block runs on the clk_core family,
+so clk_core needs balancing only against the chip registers that drive
+``rst_n``, ``test_mode``, ``scan_en`` and the partitions' scan ports. The
+specification's limits on insertion are not met (see Open items).
+
+Resets
+======
+
+Each of the three reset pins is asserted asynchronously and released through
+a two-flop synchronizer inside, so the chip's resets need no timing relation
+to the clocks. Most registers have a synchronous reset, so the clocks must
+run while a reset is low. What each reset clears is given in "quince-dlenc
+ports and registers", section "Resets".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 36 36
+
+   * - reset
+     - domain
+     - minimum low time
+     - released
+   * - ``rst_n``
+     - clk_core family
+     - 32 clk_core cycles and 4 clk_fh cycles (28.94 ns)
+     - ``core_rst_n`` 12 clk_core cycles after the divider clear falls
+   * - ``fh_rst_n``
+     - clk_fh
+     - 32 clk_core cycles and 4 clk_fh cycles (28.94 ns)
+     - as ``rst_n``, with the dividers kept running
+   * - ``hresetn``
+     - hclk
+     - 3 hclk cycles (15 ns)
+     - ``hreadyout`` rises two hclk cycles after the pin
+
+No release order is required. When resets overlap, the core side leaves
+reset 12 clk_core cycles after the later of the divider clear falling and
+the synchronized ``fh_rst_n`` rising. ``ing_ready`` and every
+``egr<p>_valid`` stay low from the falling edge of ``rst_n`` or
+``fh_rst_n`` until the logic behind them is out of reset. At power-up we
+suggest this order:
+
+#. Start clk_core, clk_fh and hclk with all three resets low, and hold them
+   for at least the minimum times above.
+#. Release ``hresetn``, then write EGRESS_OFFSET and CTRL where their reset
+   values do not suit. A write made while ``rst_n`` is still low is handed
+   over once the core side leaves reset.
+#. Release ``rst_n`` and ``fh_rst_n``. Each lane takes its first beat once
+   its ``ing_ready`` rises.
+
+Every section accepted before a ``rst_n`` or ``fh_rst_n`` is lost, and each
+port resumes with the first section its source starts after the reset.
+
+Test mode and scan
+==================
+
+Scan is muxed-D with the kit's SDFH flops. The block has 56 chains, each
+within one clock tree. Port bits 0 to 31 carry the partitions' chains,
+partition p on ``scan_in[8p+7:8p]`` and ``scan_out[8p+7:8p]``, and bits 32
+to 55 the top's own 24 chains. The divider flops and the reset
+synchronizers' flops are not scanned. Each SDFH passes on its inverted
+output, so a chain of odd length gives its pattern out inverted. The
+lengths below are those of T11, from the flow's scan
+reports, and the scan shift simulation on the T11 netlists (own check on
+T11) passed a pattern through every chain at exactly these lengths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 24 24
+
+   * - port bits
+     - clock tree in functional mode
+     - flops per chain
+     - inverted
+   * - 8p to 8p+3
+     - ``clk_core_gated`` of ``u_ch<p>``
+     - 761 each
+     - yes
+   * - 8p+4
+     - ``clk_core_gated`` of ``u_ch<p>``
+     - 751
+     - yes
+   * - 8p+5
+     - clk_div2 of ``u_ch<p>``
+     - 412
+     - no
+   * - 8p+6
+     - clk_div4 of ``u_ch<p>``
+     - 418
+     - no
+   * - 8p+7
+     - clk_core of ``u_ch<p>``
+     - 5
+     - yes
+   * - 32
+     - clk_div2
+     - 773
+     - yes
+   * - 33 to 45
+     - clk_div2
+     - 803 each
+     - yes
+   * - 46
+     - clk_div2
+     - 798
+     - no
+   * - 47
+     - clk_fh
+     - 713
+     - yes
+   * - 48 to 51
+     - clk_fh
+     - 725 each
+     - yes
+   * - 52
+     - clk_fh
+     - 720
+     - no
+   * - 53
+     - clk_div4
+     - 677
+     - yes
+   * - 54
+     - hclk
+     - 60
+     - no
+   * - 55
+     - clk_core
+     - 38
+     - no
+
+The longest chain has 803 flops, so a full load takes 803 shift cycles,
+4.015 us at 200 MHz.
+
+The shift protocol is the one that the shift constraints and the scan shift
+simulation use:
+
+#. ``test_mode`` is held at 1 for the whole test. It holds the root gates
+   and every FIFO entry's clock gate open, makes both divider muxes pass the
+   gated core clock, and makes the reset synchronizers pass their reset
+   input straight through.
+#. ``rst_n``, ``fh_rst_n`` and ``hresetn`` are held high (inactive) while
+   shifting, as in the scan shift simulation. The reset synchronizers are
+   bypassed in this mode, so a reset pin would reach its registers,
+   ``ing_ready``, the egress valids and ``hreadyout`` directly.
+#. ``clk_core``, ``clk_fh`` and ``hclk`` all take one 200 MHz test clock, in
+   phase. The divided chains then shift on ``clk_core_gated``.
+#. ``scan_en`` is 1 while shifting. Scan inputs change and scan outputs are
+   sampled at the falling edge, as in the scan shift simulation. The
+   constraints give each scan port half of the 5 ns shift period against the
+   mean arrival of its chain's clock.
+
+Capture is not covered. The block has only a functional and a shift mode,
+so no capture timing was constrained or checked, and no test patterns were
+generated.
+
+Power grid, bumps and IR drop
+=============================
+
+The power grid script lays these layers, whose sizes do not depend on the
+outline:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - layer
+     - straps and joints
+   * - M1, M2
+     - rails along the cell rows, 0.018 um wide
+   * - M5, M6
+     - straps every 5.4 um, 0.12 um (M5) and 0.288 um (M6) wide
+   * - M7
+     - straps every 10.8 um, 0.544 um wide
+   * - M8, M9
+     - bump straps, one pair (VDD and VSS) every 21.6 um, 1.6 um wide and
+       1.6 um apart, the M9 straps running the full height of the die
+   * - partitions
+     - joined at their M5 supply pins from the top's M6. Inside, M1 and M2
+       rails and M5 straps every 5.4 um, which are the partition's supply
+       pins.
+   * - SRAMs
+     - joined at their M4 supply stripes from M5
+
+The block's supply pins are its M9 straps (29 per net in T11). The bumps
+stand on a 21.6 um checkerboard, VDD and VSS alternating, so each net has a
+bump every 43.2 um along x and along y. The bump sites are at
+(10.8 + 21.6 i, 10.8 + 21.6 j) um from the block's lower-left corner, VDD
+where i + j is even, and each bump lands on the nearest M9 strap of its net.
+The sign-off feeds each bump at three points 6 um apart along its strap,
+under a 12 um pad. ``scripts/bump_sources.py`` writes these feed points from
+the top's final DEF into the sign-off configuration.
+
+The specification allows a static IR drop of 3% per rail from the bump
+feed points to the cells, shared 2.0% to the top and 1.0% to the partition
+because the two drops add, so the block takes the whole 3%. The figures
+start at the feed points, so the drop in the bumps, the package and the
+chip's own supply is not in them. S8 measured, at 0.7 V:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - rail
+     - top (limit 2.0%)
+     - partition (limit 1.0%)
+     - sum (limit 3.0%)
+     - run
+   * - VDD
+     - 0.845% (5.92 mV)
+     - 0.514% (3.60 mV)
+     - 1.36%
+     - S8
+   * - VSS
+     - 0.953% (6.67 mV)
+     - 0.483% (3.38 mV)
+     - 1.44%
+     - S8
+
+The top's analysis fed 378 points per net, and the partition's the 90 M5
+pin shapes per net. Both use 1.2 mW per ``fakeram7_256x32`` and 2.5 mW per
+``fakeram_256x128``, the specification's SRAM power.
+
+The block draws, at the typical corner on the workload run with every grid
+link busy, 102.4 mW in its standard cells and 125.5 mW in its SRAMs, and
+1.5 mW and 6.2 mW with the root gates closed (own check on T11, flat power
+from the simulated activity of both levels' netlists). The SRAM figures come
+from the SRAM models' own power tables and are estimates.
+
+SRAMs
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 10 16 42
+
+   * - macro
+     - where
+     - count
+     - size (um)
+     - use
+   * - ``fakeram7_256x32``
+     - each partition
+     - 8 (32 in all)
+     - 8.36 x 42.0
+     - the two buffer sets, one SRAM per bank (256 words of 32 bits)
+   * - ``fakeram_256x128``
+     - top
+     - 16
+     - 16.72 x 84.0
+     - the four grid rings, four banks each (256 words of 128 bits)
+
+Both are the kit platform's memory abstracts. Each has a LEF abstract, a
+Liberty view at the typical corner only (25 C, 0.7 V) and a behavioural
+Verilog model, and no layout. The block's GDS holds them as empty cells of
+the right name, so the chip must put in real memories with the same
+footprint and pins before tape-out. Their timing views carry a 10% derate at
+every corner in both modes' constraints. Every timing, power and IR figure
+of this document that involves an SRAM therefore rests on a typical-only
+abstract and is an estimate.
+
+Views and constraints
+=====================
+
+``make handoff`` builds the hand-off views of both levels from the final
+layouts under the build folder, one folder per level. The chip needs those
+of ``quince_dlenc``, which include the partitions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - use
+   * - GDS
+     - the merged layout, partitions and cells included, the SRAMs empty
+   * - LEF abstract
+     - placement and routing of the chip around the block
+   * - Liberty at slow, typical and fast
+     - the block's timing model at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and
+       FF (0.77 V, 0 C)
+   * - netlists with and without supply pins
+     - chip LVS and gate-level simulation, with the partition's netlist
+   * - SPEF per corner
+     - flat timing of the chip through the block
+   * - SDC of ``func`` and ``shift``
+     - the block's own constraints of each mode
+   * - timing, clock and power reports
+     - the figures of this document at hand-off
+
+The Liberty models are written from the functional constraints without the
+ports' driving cells, so their arcs hold only the block, and the clock
+insertion of the table in Clocks is inside the arcs. They model functional
+mode (``test_mode`` and ``scan_en`` at 0). For shift timing at the chip, use
+the netlists with SPEF and the block's ``shift`` constraints.
+
+The SDC of each mode defines the block's clocks at its ports, the generated
+clocks of the clock root and the FIFO entry gates, the uncertainties and
+derates, the case values of ``test_mode`` and ``scan_en``, the port budgets,
+and bounds on every asynchronous crossing, each with its reason. No
+exception stands among clk_core, clk_div2 and clk_div4. To use them at the
+chip:
+
+* The port budgets are the interface contract. In ``func`` the chip's side
+  may use 1,150 ps of a clk_fh period before ``ing_data``, ``ing_valid``
+  and ``ing_last``, 1,020 ps after ``ing_ready``, 1,280 ps after the egress
+  outputs and 1,020 ps before ``egr<p>_ready``, 2.25 ns before the AHB
+  inputs and 2.0 ns after ``hrdata``, ``hreadyout`` and ``hresp``. The
+  reset, test and scan pins get half a period of their own clock. In
+  ``shift`` every port gets half of the 5 ns period.
+* The budgets are set against the mean clock arrival at the block's
+  registers by the ``at_mean_arrival`` procedure of the installed sign-off
+  command (its ``sdc.tcl``), so a tool that reads the SDC must have that
+  file, or take the budgets above with the insertion of the table in
+  Clocks.
+* The drivers (``BUFx4_ASAP7_75t_R``) and loads (5 fF) of the SDC stand for
+  the chip and are dropped where the chip's own netlist drives the block.
+* In chip-level timing the chip declares clk_core, clk_fh and hclk
+  asynchronous to each other and holds ``test_mode`` and ``scan_en`` at 0
+  in functional mode and at 1 in shift.
+
+Throughput and EGRESS_OFFSET
+============================
+
+A channel converts four REs per core cycle when its code blocks are long
+enough for the input link to keep up:
+
+   E/Qm / 4 >= 4 x (1 + ceil(Ncb/128)) + 5
+
+that is E/Qm >= (Ncb + 128)/8 + 20 when Ncb is a multiple of 128, or 3,204
+REs for a full-size block (Ncb = 25,344). Below (Ncb + 128)/8 the input link
+binds and the rate is 32 x (E/Qm)/(Ncb + 128) REs per core cycle. The
+workload run of S8 measured 4,000 REs per 1,000 core cycles on every
+channel, and the low-rate run 2,009 against the expected 2,010.
+
+The gateway's side must keep up as well. An ingress lane carries 50 Gb/s
+on clk_fh against the 35.39 Gb/s that its channel takes, so a source keeps
+its channel at full rate by offering a beat in about 71% of clk_fh cycles.
+An egress port gives 16 REs per clk_fh cycle (6.25 G RE/s) against the
+4.42 G RE/s of its channel, so the framer must take a word in at least 71%
+of clk_fh cycles on average, or the ring fills, ``grid_ready`` falls and the
+channel slows. No RE is lost either way. Both ratios are worked from the
+specification, not measured.
+
+EGRESS_OFFSET (offset 0x008, bits [11:0]) is the number of clk_div2 cycles
+(1.808 ns each) from a section's start to the first read of its symbol. The
+egress reader sees the start in the div2 cycle after the section's first
+header beat passes to the partition. The reader pauses whenever it reaches
+the ring's write pointer before the symbol's last word, so the offset sets
+latency and the number of pauses, never the data. STATUS[11:8] shows a port
+paused. Each section keeps the offset it took at its start.
+
+The reader must start after the first RE reaches the ring, and lag the
+writer by less than 3,840 REs (960 core cycles), or ``grid_ready`` falls and
+rate is lost. At full rate the first code block of a section is loaded
+4 x (1 + ceil(Ncb/128)) core cycles after its start, and its first RE
+reaches the ring about 20 core cycles later. The reset value, 0x1C0 (448
+div2 cycles, 810 ns), suits full-size blocks, because their first RE
+arrives after 816 core cycles (408 div2 cycles) and the reader then starts
+40 div2 cycles after it.
+
+For example, if every section starts with a block of Ncb = 12,672 (99 data
+beats), its first RE reaches the ring after 4 x 100 + 20 = 420 core cycles,
+210 div2 cycles. The same 40 cycles of margin give an offset of 250, written
+as 0x0000_00FA to offset 0x008, and a start 452 ns after the section's. An
+offset above about (420 + 960)/2 = 690 would cost rate, and one below 210
+only makes the reader pause at once. These values are worked from the
+specification's rule and were not run.
+
+Open items
+==========
+
+The block is not signed off. These items are open on T11:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - item
+     - figure
+     - run
+   * - setup in shift mode at the top, two reset port paths (``fh_rst_n`` to
+       the ingress write-reset synchronizers, ``hresetn`` to
+       ``hreadyout``)
+     - -607.7 ps and -449.3 ps at SS in S8. After their bounds, 48 of 48
+       slack items pass, with no whole run since.
+     - S8, S8b (slack only)
+   * - shift-mode crossings into the ingress FIFO entry gates' enables,
+       counted unbounded although a maximum delay covers them
+     - 32 enables
+     - S8
+   * - clock insertion over the specification's 600 ps (clk_core) and
+       715 ps (divided clocks)
+     - 886.7 ps clk_core, 869.6 ps clk_div2, 834.9 ps clk_div4 at the slow
+       corner, flat
+     - own check on T11
+   * - flat timing check, which leaves entry-gate enables unconstrained in
+       its sessions and infers a clock-gating hold check at the divider
+       muxes in shift
+     - 48 enables (16 in shift), hold -2,611.1 ps
+     - own check on T11
+   * - mutants caught, against 26 of 30
+     - 24 of 30 at each level
+     - landing check
+   * - the top's ``levels`` item, which needs the partition's own run to
+       pass
+     - partition OPEN on mutants
+     - S8
+   * - bump feed points of the sign-off, written from an earlier DEF
+     - 126 bumps per net against the 131 VDD and 130 VSS sites of T11, the
+       easternmost column missing. Fewer feed points can only raise the
+       drop, so the IR figures above are on the safe side.
+     - sign-off configuration against T11
+
+Every functional path among clk_core, clk_div2 and clk_div4, within and
+across the partitions, is timed with no exception and met in the flat check
+(setup +75.4 ps, hold +28.6 ps at the slow corner, own check on T11), and
+the top meets setup and hold in functional mode at every corner (setup
++13.2 ps at SS, hold +8.9 ps at FF, S8).
