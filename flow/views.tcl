@@ -1,16 +1,19 @@
-# dlenc_channel views for the top, one a session: the abstract LEF, or the
-# timing model of one corner
+# Views of a level, one a session: the abstract LEF, or the timing model of
+# one corner. The partition's go to CHANNEL_VIEWS for the top, unless
+# VIEWS_DIR names another folder.
 source [file dirname [info script]]/common.tcl
 set ::clock_tree_built 1
 set view $::env(VIEW)
-set views $::env(CHANNEL_VIEWS)
+set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : $::env(CHANNEL_VIEWS)}]
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build/final.odb"}]
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$build/final.spef"}]
 file mkdir $views
 
 # abstract
 if {$view eq "lef"} {
     read_libraries
-    read_db $build/final.odb
-    write_abstract_lef -bloat_occupied_layers $views/dlenc_channel.lef
+    read_db $database
+    write_abstract_lef -bloat_occupied_layers $views/$level.lef
     exit
 }
 
@@ -27,8 +30,8 @@ foreach line $lines {
 close $model_sdc
 
 read_libraries $view
-read_db $build/final.odb
+read_db $database
 read_timing $build/views_$view.sdc
-read_spef $build/final.spef
-write_timing_model -library_name dlenc_channel_$view -cell_name dlenc_channel $views/dlenc_channel_$view.lib
+read_spef $spef
+write_timing_model -library_name ${level}_$view -cell_name $level $views/${level}_$view.lib
 report_checks -path_delay min_max -format end -group_path_count 5 > $build/views_$view.rpt
