@@ -60,7 +60,7 @@ def spread(members):
     return max(member["late"] for member in members) - min(member["late"] for member in members)
 
 
-def judge(corner, pins, failures, figures):
+def judge(corner, pins, copies, failures, figures):
     lines = [f"Corner {corner}"]
     registers = [pin for pin in pins if pin["kind"] == "register"]
 
@@ -104,8 +104,9 @@ def judge(corner, pins, failures, figures):
 
     # each partition's clk_div2 registers against the top's
     top = [pin["late"] for pin in registers if pin["clocks"] == ["clk_div2"]]
-    lines.append(f"  {'clk_div2 against the top':26} {'mean (ps)':>9} {'max (ps)':>9}")
-    for copy in COPIES:
+    if copies:
+        lines.append(f"  {'clk_div2 against the top':26} {'mean (ps)':>9} {'max (ps)':>9}")
+    for copy in copies:
         own = [pin["late"] for pin in registers if pin["clocks"] == [f"clk_div2_{copy[2:]}"]]
         if not top or not own:
             failures.append(f"{corner}: no clk_div2 register at the top or in {copy}")
@@ -129,6 +130,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--output", required=True)
     parser.add_argument("--views", required=True)
+    parser.add_argument("--copies", default=",".join(COPIES),
+                        help="partition copies whose clk_div2 is held against the top's; empty for a partition alone")
     parser.add_argument("sessions", nargs="+")
     args = parser.parse_args()
 
@@ -140,14 +143,14 @@ def main():
         for folder in args.sessions:
             corner, pins = read_session(Path(folder))
             corners.append(corner)
-            lines += [""] + judge(corner, pins, failures, figures)
+            lines += [""] + judge(corner, pins, [copy for copy in args.copies.split(",") if copy], failures, figures)
         for needed in ("slow", "fast"):
             if needed not in corners:
                 raise Unparsed(f"no func session at the {needed} corner")
     except Unparsed as problem:
         Path(args.output).write_text(f"FAIL clock skew could not be judged: {problem}\n")
         print(f"FAIL clock skew could not be judged: {problem}")
-        sys.exit(1)
+        sys.exit(2)
 
     verdict = "FAIL" if failures else "PASS"
     summary = [f"{name} {figures[key]:.1f} ps" for key, name in

@@ -50,7 +50,7 @@ def read_log(path, test):
     return figures
 
 
-def read_power(path):
+def read_power(path, srams):
     if not path.exists():
         raise Unparsed(f"{path} is missing")
     lines = path.read_text().splitlines()
@@ -78,8 +78,8 @@ def read_power(path):
     missing = [group for group in GROUPS if group not in power["groups"]]
     if missing:
         raise Unparsed(f"{path}: no {', '.join(missing)} row in the power report")
-    if power["sram_rows"] != 48:
-        raise Unparsed(f"{path}: {power['sram_rows']} SRAM rows, 48 expected")
+    if power["sram_rows"] != srams:
+        raise Unparsed(f"{path}: {power['sram_rows']} SRAM rows, {srams} expected")
     annotated = re.search(r"Annotated (\d+)", power.get("annotation", ""))
     if not annotated:
         raise Unparsed(f"{path}: no count of annotated activities")
@@ -120,18 +120,20 @@ def main():
     parser.add_argument("--full-log", required=True)
     parser.add_argument("--idle", required=True, help="power report of the idle window")
     parser.add_argument("--idle-log", required=True)
+    parser.add_argument("--srams", type=int, default=48, help="SRAMs in the design that the reports read")
+    parser.add_argument("--design", default="the flat design", help="what the power sessions read")
     args = parser.parse_args()
 
     failures = []
     try:
         full_log = read_log(Path(args.full_log), "workload")
         idle_log = read_log(Path(args.idle_log), "idle_wake")
-        full = read_power(Path(args.full))
-        idle = read_power(Path(args.idle))
+        full = read_power(Path(args.full), args.srams)
+        idle = read_power(Path(args.idle), args.srams)
     except Unparsed as problem:
         Path(args.output).write_text(f"FAIL idle power could not be judged: {problem}\n")
         print(f"FAIL idle power could not be judged: {problem}")
-        sys.exit(1)
+        sys.exit(2)
 
     # the windows are what they claim to be
     for name, log in (("workload", full_log), ("idle_wake", idle_log)):
@@ -154,7 +156,7 @@ def main():
              f"{full['cells'] * 1e3:.3f} mW at full load, {ratio:.1%} (limit {LIMIT:.0%})",
              "",
              f"Views: {args.views}",
-             "Power is read at the typical corner, on the flat design with its parasitics, from the activity of "
+             f"Power is read at the typical corner, on {args.design} with its parasitics, from the activity of "
              "the netlists simulated in the top-level testbench. Full load is a window of the workload run with "
              "every grid link busy, idle a window of the idle_wake run after every root gate has closed, with "
              "clk_core, clk_fh and hclk running and no section in flight. The SRAM views are typical-only "
