@@ -28,6 +28,11 @@ foreach line $lines {
     if {![string match set_driving_cell* [string trim $line]]} { puts $model_sdc $line }
 }
 close $model_sdc
+# The top's constraints source a helper from their own folder, so it is
+# copied beside the filtered copy.
+foreach helper [glob -nocomplain constraints/${level}_*.tcl] {
+    file copy -force $helper $build
+}
 
 read_libraries $view
 read_db $database
