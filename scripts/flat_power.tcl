@@ -51,6 +51,7 @@ set report [open $out w]
 puts $report "window $begin $end"
 puts $report "unannotated_drivers [unannotated_drivers]"
 puts $report "cells [llength [get_cells -hierarchical *]]"
+puts $report "nets [llength [get_nets -hierarchical *]]"
 puts $report "annotation [string trim $annotation]"
 
 # power by group, and the SRAMs alone

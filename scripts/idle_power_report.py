@@ -86,13 +86,15 @@ def read_power(path, srams):
     try:
         unannotated = int(power["unannotated_drivers"])
         cells = int(power["cells"])
+        nets = int(power["nets"])
     except (KeyError, ValueError):
-        raise Unparsed(f"{path}: no count of cells and of drivers without parasitics") from None
+        raise Unparsed(f"{path}: no count of cells, nets and drivers without parasitics") from None
     if unannotated > UNANNOTATED_SHARE * cells:
         raise Unparsed(f"{path}: {unannotated} drivers have no parasitics among {cells} cells, so the SPEF files "
                        "do not fit the netlists")
-    if int(annotated.group(1)) < cells / 2:
-        raise Unparsed(f"{path}: {annotated.group(1)} pins have activities among {cells} cells, so the dump does "
+    # Filler and tap cells have no pins to annotate, so the share counts nets.
+    if int(annotated.group(1)) < nets / 2:
+        raise Unparsed(f"{path}: {annotated.group(1)} pins have activities among {nets} nets, so the dump does "
                        "not cover the netlists")
     total = power["groups"]["Total"][3]
     macro = power["groups"]["Macro"][3]
@@ -160,7 +162,9 @@ def main():
              "the netlists simulated in the top-level testbench. Full load is a window of the workload run with "
              "every grid link busy, idle a window of the idle_wake run after every root gate has closed, with "
              "clk_core, clk_fh and hclk running and no section in flight. The SRAM views are typical-only "
-             "abstracts, so their share is an estimate and is left out of the ratio.",
+             "abstracts, so their share is an estimate and is left out of the ratio. In the tables Sequential is the "
+             "registers, Combinational the logic, Clock the cells of the clock network (tree buffers and clock "
+             "gates), and Macro the SRAMs.",
              "",
              f"Workload window {full_log['window'][0]} to {full_log['window'][1]} ps, {full_log['cycles']} clk_core "
              f"cycles, grid link busy " + ", ".join(f"{cycles / full_log['cycles']:.0%}"
