@@ -142,8 +142,11 @@ The top was planned at 25,000 cells. Its storage is larger than that plan
 assumed: the egress FIFOs hold 4 x 4 x 513 = 8,208 flops, the ingress FIFOs
 4 x 8 x 129 = 4,128 and the egress readers' staging and half words 3,072.
 With a load mux on every stored bit an earlier synthesis gave about 63,000
-cells. Each FIFO entry now has its own clock gate instead, which brings the
-top to about 38,000 cells of its own, about 17,100 of them flops.
+cells. Each FIFO entry now has its own clock gates instead, which brings the
+top to about 38,000 cells of its own, about 17,100 of them flops. An ingress
+entry (129 bits) has one gate. An egress entry (513 bits) has 17, each
+clocking a slice of 30 or 31 bits (``GATE_WIDTH`` = 32), so that no gate
+drives a deep tree.
 
 Main storage sizes:
 
@@ -1028,11 +1031,17 @@ Partition
      - about 6,820
    * - core at 53% utilization
      - 12,912
-   * - 2:1 rectangle, rounded to sites and rows
-     - 160.4 x 80.5 um
+   * - 2:1 outline with the core inside it, rounded to whole rows
+     - 168.48 x 84.24 um
 
-With a 2.16 um margin the partition is 164.7 x 84.8 um. The first placement
-of this core reports 54.7% utilization. Its signal pins sit on one long edge,
+The outline, which the top places, is the 2:1 rectangle. The floorplan step
+sizes it first: the fewest whole rows whose core, with a 2.16 um margin
+inside a die twice as wide as it is tall, holds the cells at 53%. At the RTL
+freeze that gives a core of 164.16 x 79.92 um (296 rows) in a die of 168.48 x
+84.24 um (14,193 um2); the east margin takes what the site grid leaves over.
+Until commit eb3ec38 the ratio was applied to the core, and the outline was
+166.0 x 85.3 um (1.95:1). The first placement of this core reports 52.8%
+utilization. Its signal pins sit on one long edge,
 the south edge that faces the spine at the top, with the ``dist`` pins toward
 the west end and the ``grid`` pins toward the east. The SRAM pins are all on
 one 42 um side on M4, so no orientation turns them toward the logic. The
@@ -1045,15 +1054,15 @@ has 12,912 - 2,809 - 4 x 420 (channels) = 8,423 um2, where its about
 4,010 um2 of cells sit at 48%. Signals route up to M5.
 
 The 414 signal and test pins (131 ``dist``, 260 ``grid``, 5 control, 18 test)
-go on M5 at every second track (0.096 um). The 164.7 um edge has 1,715 such
-slots. The ``dist`` span (5% to 45% of the edge) has 686 of them for 131
-pins, the ``grid`` span (50% to 98%) 823 for 260.
+go on M5 at every second track (0.096 um). The 168.5 um edge has 1,755 such
+slots. The ``dist`` span (5% to 45% of the edge) has 702 of them for 131
+pins, the ``grid`` span (50% to 98%) 842 for 260.
 
 Top
 ---
 
-The top follows the data flow from west to east. The die is 624.7 x
-214.1 um.
+The top follows the data flow from west to east. The die is 632.0 x
+213.0 um (134,640 um2), from the partition's 2:1 outline.
 
 .. list-table:: Die width
    :header-rows: 1
@@ -1066,29 +1075,27 @@ The top follows the data flow from west to east. The die is 624.7 x
    * - west strip: ingress FIFOs, distributor, AHB registers, clock and reset
        control
      - 40
-   * - two partitions, each followed by a 12 um channel, 2 x (164.7 + 12)
-     - 353.4
+   * - two partitions, each followed by a 12 um channel, 2 x (168.5 + 12)
+     - 361.0
    * - ring SRAM rows: eight 16.72 um SRAMs as four pairs around 10 um pin
        channels, 4.32 um between pairs
      - 186.7
    * - east strip: egress FIFOs and readers
      - 40
    * - rounding to the 0.432 um partition grid
-     - 0.2
+     - 0.0
    * - total
-     - 624.7
+     - 632.0
 
 The four partitions stand in two rows with a horizontal spine of 40 um
 between them: ``u_ch0`` and ``u_ch1`` above it in R0, ``u_ch2`` and ``u_ch3``
 below it mirrored (MX), so every partition's pin edge faces the spine. The
-height is 84.8 + 40 + 84.8 = 209.6 um, 209.8 um in whole rows, plus the
+height is 84.24 + 40 + 84.24 = 208.5 um, 208.7 um in whole rows, plus the
 margins. The 16 ring SRAMs stand in two rows of eight (84 + 84 = 168 um of
-the 209.8), rings 0 and 1 in the upper row and 2 and 3 in the lower. Each
+the 208.7), rings 0 and 1 in the upper row and 2 and 3 in the lower. Each
 bank pair is placed MY and R0 around a 10 um pin channel as in the
-partition. The egress readers and FIFOs use the 41.8 um gap between the SRAM
-rows and the east strip. The top routes up to M7. The clk_core trunk runs
-along the spine and taps each partition's clock pin and the top's own root
-at equal delay.
+partition. The egress readers and FIFOs use the gap between the SRAM rows
+and the east strip. The top routes up to M7.
 
 The top's size is set by the partition rows and the pin edges, not by its
 own cells. Its about 38,000 cells (about 17,100 flops x 0.36 um2 and 20,900
@@ -1096,9 +1103,40 @@ others x 0.08 um2) take about 7,800 um2, against about 38,700 um2 in the two
 strips, the spine and the gap between the SRAM rows (20%).
 
 The east edge carries 2,060 egress pins (4 x 515). On M4 and M6 at every
-second track, 214.1 um give 2,230 + 1,672 = 3,902 slots, so the egress pins
-use 53% of them. The west edge carries 737 pins (524 ingress, 93 AHB, 3
-clocks, 3 resets, 114 test), 19% of its slots.
+second track, 213.0 um give about 3,880 slots, so the egress pins use 53% of
+them. Each port's 515 pins stand together and in bit order, ``egr0`` and
+``egr1`` in the upper half of the edge, by the upper rings, and ``egr2`` and
+``egr3`` in the lower half. The west edge carries 736 pins (524 ingress, 93
+AHB, 2 clocks, 3 resets, 114 test), 19% of its slots. ``clk_core`` stands on
+the north edge over the 12 um channel between ``u_ch1`` and the ring SRAMs,
+above the clock root, and the scan ports of ``u_ch1`` and ``u_ch3`` on the
+north and south edges over those partitions.
+
+Clock distribution
+------------------
+
+The clock root of the top (root gate, divider flops, their buffers and
+muxes) stands in the spine under the ``clk_core`` port, between the
+partitions and the rings. The divided clock's registers, most of them by
+the rings and the egress strip, are then reached over the shortest way,
+because their tree is the deepest of the top: behind the divider they take a
+branch to the egress FIFO entry gates and, under each of 272 gates, a tree
+of about 30 registers. A buffer in the spine under the port feeds the root
+gate, a branch west along the spine to each column of partition pins, and a
+branch to the top's ungated clk_core registers. Each branch is a chain of
+BUFx12f repeaters at most 80 um apart on M6 and M7, at twice the width and
+spacing, ending in a buffer at its sinks' centroid, from which the tree
+builder makes the tree. The egress readers' section timers stand in the
+spine by the partitions and take a clk_div2 branch of their own, so that the
+eastern tree does not span the die. clk_div4 takes one branch west to the
+distributor and the ingress strip.
+
+Every core-family register of both levels is then brought to one insertion:
+the latest tree's mean, with delay cells in front of each earlier branch's
+last buffer and in front of each column of partition pins. After that the
+whole clock network, from the ports and the root's cells down to the
+register pins, is kept from repair, and its cells are fixed in place, so
+that the later stages cannot shift a balanced tree.
 
 Budgets
 =======
@@ -1190,7 +1228,15 @@ The last changes before the freeze came from failing runs:
   paths crossed the die in one div2 period (run T8, commit 945c99c).
 
 From now on an RTL change needs a reason from a report, a review or a failing
-test, and a record in ``runs/``.
+test, and a record in ``runs/``. One change has been made since:
+
+* Each egress FIFO entry's clock gate is split into 17 gates of 30 or 31
+  bits (commit 2b9e899 with nine, then seventeen), because the skew check on
+  layout T11 put the latest clk_div2 register 869.6 ps after the clk_core
+  port, 207 ps of it in the six-level tree under one gate of 513 registers.
+  Nine slices of 57 bits spread over up to 224 x 88 um, since a word's bits
+  are placed by their data (review finding C1), and gave a deeper tree than
+  before. Run record C1 (clock distribution) gives the steps.
 
 At the freeze the partition synthesizes to 27,976 cells (4,629 registers) and
 the top to 37,953 cells of its own (17,142 registers). The partition's outline

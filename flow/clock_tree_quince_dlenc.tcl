@@ -1,8 +1,8 @@
-# quince_dlenc clock trees: clk_core from the north edge to the clock root at
-# the trunk's center, the trunk to the four partition clock pins, branches
-# east to the divided clock's sinks and west to the quarter clock's, a tree
-# behind each branch, and the core family brought to the partitions'
-# insertion
+# quince_dlenc clock trees: clk_core from the north edge to the clock root
+# in the spine between the east partition column and the rings, the trunk
+# west along the spine to the partition clock pins, branches from the root
+# to each group of sinks, a tree behind each branch, and the core family
+# brought to the partitions' insertion
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/clock_common.tcl
 load_stage 3_4_detail_place 1 {slow fast}
@@ -33,13 +33,23 @@ set east_pins {}
 foreach iterm $partition_pins x $pin_xs {
     if {$x < $center_x} { lappend west_pins $iterm } else { lappend east_pins $iterm }
 }
+set columns_end 0
+foreach iterm $partition_pins {
+    set columns_end [expr {max($columns_end, [[[$iterm getInst] getBBox] xMax] / 1000.0)}]
+}
 
-# clock root at the trunk's center
-# The root gate, the divider flops, their buffers and muxes stand in the
-# spine between the partition columns, under the clk_core port, so that
-# the divided clocks start as near the port as the partition pins do.
+# clock root under the port
+# The port stands over the channel between the east partition column and
+# the rings. The root gate, the divider flops, their buffers and muxes stand
+# in the spine below it, between the divided clock's sinks in the east and
+# the quarter clock's and the partition pins in the west: the tree behind
+# the divided clock is the deepest, so it gets the shortest way.
+set port_box [[$block findBTerm clk_core] getBBox]
+set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2000.0}]
+set port_y [expr {[$port_box yMin] / 1000.0}]
 set root_cells [clock_root_cells]
-place_clock_root $root_cells $center_x [expr {$mid_y - $trunk_root_offset}]
+place_clock_root $root_cells $root_x [expr {$mid_y - $trunk_root_offset}]
+foreach inst $root_cells { $inst setPlacementStatus FIRM }
 
 # SRAM clock pins
 # The ring SRAMs leave the tree here and are hung on a register leaf after
@@ -75,18 +85,19 @@ proc centroid {iterms} {
 }
 
 # A branch: a buffer at the loads' centroid, and repeaters on the straight
-# line back to the source every trunk step, so that no clock wire is longer
-# than a step and no repair buffers it later. Returns the first buffer's
-# input and the branch buffer.
+# line back to the source every trunk step, the first one at the source, so
+# that no clock wire is longer than a step, the root's cells drive no long
+# wire, and no repair buffers it later. Returns the first buffer's input and
+# the branch buffer.
 proc long_branch {iterms source_x source_y name} {
     global trunk_step
     lassign [centroid $iterms] x y
     set end [branch $iterms $x $y $name]
     set feed [input_of $end]
     set length [expr {abs($x - $source_x) + abs($y - $source_y)}]
-    set steps [expr {int(ceil($length / $trunk_step)) - 1}]
-    for {set step $steps} {$step > 0} {incr step -1} {
-        set fraction [expr {double($step) / ($steps + 1)}]
+    set steps [expr {int(ceil($length / $trunk_step))}]
+    for {set step [expr {$steps - 1}]} {$step >= 0} {incr step -1} {
+        set fraction [expr {double($step) / $steps}]
         set repeater_x [expr {$source_x + ($x - $source_x) * $fraction}]
         set repeater_y [expr {$source_y + ($y - $source_y) * $fraction}]
         set feed [input_of [branch [list $feed] $repeater_x $repeater_y ${name}_repeater]]
@@ -94,30 +105,52 @@ proc long_branch {iterms source_x source_y name} {
     list $feed $end
 }
 
+# entry gates at their registers
+# The placer leaves some FIFO entry gates up to 100 um from the registers
+# that they clock, nearer the logic of their enable. Each moves to its
+# registers' centroid, so that its tree starts there, and takes the faster
+# flavour of the same gate, as no repair sizes a clock path.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "ICGx2_ASAP7_75t_R"
+        || ![string match "u_*gress*/u_fifo/entries*" [string map {\\ {}} [$inst getName]]]} continue
+    $inst swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+    lassign [centroid [net_loads [[$inst findITerm GCLK] getNet]]] x y
+    $inst setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+}
+detailed_placement
+
+# loads west and east of a line
+proc split_at {iterms x} {
+    set west {}
+    set east {}
+    foreach iterm $iterms {
+        lassign [centroid [list $iterm]] load_x
+        if {$load_x < $x} { lappend west $iterm } else { lappend east $iterm }
+    }
+    list $west $east
+}
+
 # trunk
-# A buffer at the trunk's center drives one buffer in the middle of each
-# column of partition pins, the root gate's buffer and the branch to the
-# top's ungated clk_core registers; repeaters lead to it from the port.
+# A buffer in the spine below the port drives the root gate beside it, a
+# branch to each column of partition pins and the branch to the top's
+# ungated clk_core registers; repeaters lead to it from the port.
 set gate_clock [[$block findInst "u_clock_root\\/u_root_gate\\/u_icg"] findITerm CLK]
 set port_net [$block findNet clk_core]
 set ungated {}
 foreach iterm [net_loads $port_net] {
     if {$iterm ni $partition_pins && $iterm ne $gate_clock} { lappend ungated $iterm }
 }
-set ungated_branch [long_branch $ungated $center_x $mid_y clock_ungated]
+set ungated_branch [long_branch $ungated $root_x $mid_y clock_ungated]
 set ungated_buffer [lindex $ungated_branch 1]
-set center [branch [concat $partition_pins [list $gate_clock [lindex $ungated_branch 0]]] $center_x $mid_y clock_trunk]
-branch $west_pins $west_x $mid_y clock_west
-branch $east_pins $east_x $mid_y clock_east
-branch [list $gate_clock] $center_x [expr {$mid_y - $trunk_root_offset}] clock_root
-set port_box [[$block findBTerm clk_core] getBBox]
-set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2000.0}]
-set port_y [expr {[$port_box yMin] / 1000.0}]
+set west_branch [long_branch $west_pins $root_x $mid_y clock_west]
+set east_branch [long_branch $east_pins $root_x $mid_y clock_east]
+set center [branch [list $gate_clock [lindex $ungated_branch 0] [lindex $west_branch 0] [lindex $east_branch 0]] \
+    $root_x $mid_y clock_trunk]
 set feed [input_of $center]
 for {set y [expr {$mid_y + $trunk_step}]} {$y < $port_y - $trunk_port_inset} {set y [expr {$y + $trunk_step}]} {
-    set feed [input_of [branch [list $feed] $port_x $y clock_trunk]]
+    set feed [input_of [branch [list $feed] $root_x $y clock_trunk]]
 }
-branch [list $feed] $port_x [expr {$port_y - $trunk_port_inset}] clock_trunk
+branch [list $feed] $root_x [expr {$port_y - $trunk_port_inset}] clock_trunk
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -136,7 +169,7 @@ set gated_loads {}
 foreach iterm [net_loads $gated] {
     if {$iterm ni $root_pins} { lappend gated_loads $iterm }
 }
-set gated_branch [long_branch $gated_loads $center_x $mid_y clock_gated]
+set gated_branch [long_branch $gated_loads $root_x $mid_y clock_gated]
 
 set div2_net [$block findNet [get_full_name [root_net u_clock_root/u_div2_mux/*/Y]]]
 set div4_net [$block findNet [get_full_name [root_net u_clock_root/u_div4_mux/*/Y]]]
@@ -154,9 +187,15 @@ set div2_loads {}
 foreach iterm [net_loads $div2_net] {
     if {$iterm ni $egress_gates} { lappend div2_loads $iterm }
 }
-set gates_branch [long_branch $egress_gates $center_x $mid_y clk_div2_gates]
-set div2_branch [long_branch $div2_loads $center_x $mid_y clock_div2]
-set div4_branch [long_branch [net_loads $div4_net] $center_x $mid_y clock_div4]
+set gates_branch [long_branch $egress_gates $root_x $mid_y clk_div2_gates]
+# Most divided registers stand east of the partitions, by the rings and the
+# egress strip, but the egress readers' section timers sit in the spine by
+# the partitions: they take a branch of their own, so that the eastern tree
+# does not span the die.
+lassign [split_at $div2_loads $columns_end] div2_west div2_east
+set div2_branch [long_branch $div2_east $root_x $mid_y clock_div2]
+set div2_west_branch [long_branch $div2_west $root_x $mid_y clock_div2_west]
+set div4_branch [long_branch [net_loads $div4_net] $root_x $mid_y clock_div4]
 
 set fh_net [$block findNet clk_fh]
 set fh_box [[$block findBTerm clk_fh] getBBox]
@@ -166,6 +205,20 @@ set fh_gates_branch [long_branch [entry_gate_pins $fh_net u_ingress] $fh_x $fh_y
 detailed_placement
 estimate_parasitics -placement
 
+# The trunk and the branches run on M6 and M7 at twice the width and
+# spacing, and are estimated there.
+set hand_built {^(clk_core$|clock_(trunk|west|east|ungated|gated|div2|div4|delay)|clk_(div2|fh)_gates)}
+create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+set trunk_nets {}
+foreach net [$block getNets] {
+    if {[regexp $hand_built [$net getName]]} { lappend trunk_nets [$net getName] }
+}
+foreach name $trunk_nets {
+    set_net_routing -layers M6-M7 [get_nets $name]
+    assign_ndr -ndr clock_trunk -net $name
+}
+puts "clock tree: [llength $trunk_nets] trunk and branch nets on M6 and M7"
+
 # trees
 # One tree behind each branch, on the two asynchronous clocks from their
 # ports, and on every entry gate's output.
@@ -174,10 +227,16 @@ proc branch_net {branch} {
 }
 set entry_gates [get_pins {u_ingress*/u_fifo/entries*.u_gate/u_icg/GCLK u_egress*/u_fifo/entries*.u_gate/u_icg/GCLK}]
 set clock_nets [list [branch_net $ungated_branch] [branch_net $gated_branch] [branch_net $div2_branch] \
-    [branch_net $div4_branch] [branch_net $gates_branch] [branch_net $fh_gates_branch] \
+    [branch_net $div2_west_branch] [branch_net $div4_branch] [branch_net $gates_branch] [branch_net $fh_gates_branch] \
     [get_nets clk_fh] [get_nets hclk]]
 foreach gate $entry_gates { lappend clock_nets [get_nets -of_objects $gate] }
-clock_tree_synthesis -clk_nets $clock_nets -buf_list $clock_buffers -max_skew $clock_max_skew
+clock_tree_synthesis -clk_nets $clock_nets -buf_list $clock_buffers -max_skew $clock_max_skew -clone_clock_gates
+
+# The tree on clk_fh took the entry gates' branch as a sink: it goes back to
+# the port's net, ahead of the tree.
+set fh_gates_feed [lindex $fh_gates_branch 0]
+$fh_gates_feed disconnect
+$fh_gates_feed connect $fh_net
 
 set ::clock_tree_built 1
 read_timing
@@ -212,6 +271,33 @@ foreach pin $sram_pins {
 }
 estimate_parasitics -placement
 
+# The divided registers of each branch, by their clock pins
+proc registers_behind {net} {
+    set pins {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [net_loads $net] {
+            set master [[$iterm getInst] getMaster]
+            if {[string match BUF* [$master getName]]} {
+                lappend nets [[[$iterm getInst] findITerm Y] getNet]
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                lappend pins $iterm
+            }
+        }
+    }
+    return $pins
+}
+# At most 400 of them, evenly drawn, stand for a branch's mean.
+proc sta_registers {iterms} {
+    set step [expr {max(1, [llength $iterms] / 400)}]
+    set drawn {}
+    for {set index 0} {$index < [llength $iterms]} {incr index $step} { lappend drawn [lindex $iterms $index] }
+    sta_pins $drawn
+}
+set div2_east_registers [registers_behind [$block findNet [get_full_name [branch_net $div2_branch]]]]
+set div2_west_registers [registers_behind [$block findNet [get_full_name [branch_net $div2_west_branch]]]]
+
 # insertion
 # The core family's registers, here and in the partitions, reach their
 # clock at one insertion: the partitions' mean register latency behind
@@ -225,38 +311,75 @@ foreach clock {clk_core clk_core_gated clk_div2 clk_div4} { dict set means $cloc
 dict set means entries [entry_mean clk_div2]
 set target [tcl::mathfunc::max [expr {[{*}$pin_arrival] + $partition_latency}] {*}[dict values $means]]
 puts "clock tree: means before balancing $means, partition pins [{*}$pin_arrival], target $target"
-delay_loads $partition_pins [expr {$target - $partition_latency}] $pin_arrival "the partition pins"
-delay_tree clk_core [list [lindex $ungated_branch 0]] $target
-delay_tree clk_core_gated [list [lindex $gated_branch 0]] $target
-delay_tree clk_div2 [list [lindex $div2_branch 0]] $target
-delay_tree clk_div4 [list [lindex $div4_branch 0]] $target
-delay_loads [list [lindex $gates_branch 0]] $target [list entry_mean clk_div2] "clk_div2 entries"
+foreach pins [list $west_pins $east_pins] column {west east} {
+    delay_loads $pins [expr {$target - $partition_latency}] [list sample_mean clk_core [sta_pins $pins]] \
+        "the $column partition pins"
+}
+# The delay cells stand in front of each branch's last buffer, among its
+# sinks, where the rows have room, and not in the crowd at the root.
+proc branch_end {branch} {
+    list [input_of [lindex $branch 1]]
+}
+delay_tree clk_core [branch_end $ungated_branch] $target
+# The gated clock's mean counts the divider flops as well, so its branch is
+# measured at its own registers.
+set gated_registers [registers_behind [$block findNet [get_full_name [branch_net $gated_branch]]]]
+delay_loads [branch_end $gated_branch] $target [list sample_mean clk_core_gated [sta_registers $gated_registers]] \
+    clk_core_gated
+delay_loads [branch_end $div2_branch] $target [list sample_mean clk_div2 [sta_registers $div2_east_registers]] \
+    "clk_div2 east"
+delay_loads [branch_end $div2_west_branch] $target [list sample_mean clk_div2 [sta_registers $div2_west_registers]] \
+    "clk_div2 west"
+delay_tree clk_div4 [branch_end $div4_branch] $target
+delay_loads [branch_end $gates_branch] $target [list entry_mean clk_div2] "clk_div2 entries"
 
 # clk_fh, with its entry gates
-set fh_gates_feed [lindex $fh_gates_branch 0]
+set fh_gates_end [branch_end $fh_gates_branch]
 set fh_target [expr {max([clock_mean clk_fh], [entry_mean clk_fh])}]
 set fh_loads {}
 foreach iterm [net_loads $fh_net] {
     if {$iterm ne $fh_gates_feed} { lappend fh_loads $iterm }
 }
 delay_tree clk_fh $fh_loads $fh_target
-delay_loads [list $fh_gates_feed] $fh_target [list entry_mean clk_fh] "clk_fh entries"
+delay_loads $fh_gates_end $fh_target [list entry_mean clk_fh] "clk_fh entries"
 
 balance_shift_inputs $gated
 
-# The trunk, the branches' repeater chains and the delay cells are placed
-# by hand: the repairs leave their nets as they are.
-set hand_built 0
-foreach net [$block getNets] {
-    if {[regexp {^(clk_core$|clock_(trunk|west|east|root|ungated|gated|div2|div4|delay)|clk_(div2|fh)_gates)} [$net getName]]} {
-        $net setDoNotTouch 1
-        incr hand_built
+# The whole clock network, from the ports and the root's cells through
+# every buffer, inverter and gate down to the register pins, is kept from
+# repair: buffers that repair put on a tree after it was balanced would
+# shift its insertion, and the hand-placed trunk and delay cells stay.
+set clock_nets_kept [dict create]
+set clock_cells {}
+set queue [list [$block findNet clk_core] $fh_net [$block findNet hclk]]
+foreach inst $root_cells {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne ""} { lappend queue [$iterm getNet] }
     }
 }
-puts "clock tree: $hand_built hand-built clock nets kept from repair"
-
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $clock_nets_kept $net]} continue
+    $net setDoNotTouch 1
+    dict set clock_nets_kept $net 1
+    foreach iterm [net_loads $net] {
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV|HB|ICG)} [[$inst getMaster] getName]]} continue
+        $inst setDoNotTouch 1
+        lappend clock_cells $inst
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne ""} { lappend queue [$output getNet] }
+        }
+    }
+}
+puts "clock tree: [dict size $clock_nets_kept] clock nets kept from repair"
 global_connect
 detailed_placement
+
+# Once legal, the clock cells stay where they are: repair buffers placed
+# later must not push them off their branches.
+foreach inst $clock_cells { $inst setPlacementStatus FIRM }
+
 estimate_parasitics -placement
 read_timing
 report_clock_trees $build/4_1_clock_tree.clocks.rpt

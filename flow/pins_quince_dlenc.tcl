@@ -22,12 +22,17 @@ foreach {instance edge first last} $scan_edge_ports {
     set_io_pin_constraint -pin_names $edge_pins -region $edge:$low-$high
 }
 
-# clk_core on the north edge over the channel between the partition
-# columns, above the trunk's center, where the clock root stands
-set west_column [$block findInst u_ch0]
-set east_column [$block findInst u_ch1]
-set channel_low [expr {[[$west_column getBBox] xMax] / double($units)}]
-set channel_high [expr {[[$east_column getBBox] xMin] / double($units)}]
+# clk_core on the north edge over the channel between the east partition
+# column and the ring SRAMs, above the clock root
+set column_east [[[$block findInst u_ch1] getBBox] xMax]
+set rings_west {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "dlenc_channel"} continue
+    set x [[$inst getBBox] xMin]
+    if {$x > $column_east && ($rings_west eq "" || $x < $rings_west)} { set rings_west $x }
+}
+set channel_low [expr {$column_east / double($units)}]
+set channel_high [expr {$rings_west / double($units)}]
 set_io_pin_constraint -pin_names [get_ports clk_core] -region top:$channel_low-$channel_high
 lappend edge_names clk_core
 
@@ -35,7 +40,19 @@ set west_pins {}
 foreach port [concat [all_inputs] [all_outputs]] {
     if {[get_full_name $port] ni $edge_names} { lappend west_pins $port }
 }
-set_io_pin_constraint -pin_names $east_pins -region right:*
+# Each egress port's pins stand together and in bit order, the ports of the
+# upper rings in the upper half of the east edge and those of the lower
+# rings in the lower half. Scattered, they spread each FIFO entry's storage
+# over the strip, and with it the clock tree behind each of its gates.
+set die_top [expr {[[$block getDieArea] yMax] / double($units)}]
+foreach port {0 1 2 3} {
+    set group {}
+    for {set bit 0} {$bit < 512} {incr bit} { lappend group [get_ports "egr${port}_data\[$bit\]"] }
+    lappend group [get_ports egr${port}_last] [get_ports egr${port}_valid] [get_ports egr${port}_ready]
+    set half [expr {$port < 2 ? "[expr {$die_top / 2}]-$die_top" : "0-[expr {$die_top / 2}]"}]
+    set_io_pin_constraint -pin_names $group -region right:$half
+    set_io_pin_constraint -pin_names $group -group -order
+}
 set_io_pin_constraint -pin_names $west_pins -region left:*
 
 place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -corner_avoidance 2

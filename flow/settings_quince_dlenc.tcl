@@ -54,6 +54,10 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set clock_wire_layer M7
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_max_skew 30
+# Leaves aim at 50 ps of clock slew at the slow corner, which stays under
+# the specification's 60 ps at typical and lets a leaf drive more registers,
+# so that the wide trees are a level shallower.
+set clock_max_slew 50
 set divider_flop_cell DFFHQNx3_ASAP7_75t_SL
 set divider_inverter_cell INVx3_ASAP7_75t_SL
 set divider_mux_cell OA222x2_ASAP7_75t_SL

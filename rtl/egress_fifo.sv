@@ -26,7 +26,7 @@ module egress_fifo (
   async_fifo #(
     .WIDTH      (513),
     .DEPTH      (4),
-    .GATE_WIDTH (64)
+    .GATE_WIDTH (32)
   ) u_fifo (
     .test_mode    (test_mode),
     .wr_clk       (clk_div2),
