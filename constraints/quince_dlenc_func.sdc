@@ -145,10 +145,13 @@ foreach domain $scan_port_domains {
 # or request that releases it is seen. Hold does not apply between unrelated
 # clocks. No exception stands among clk_core, clk_div2 and clk_div4.
 set ingress_read_sync [get_pins {u_ingress*/u_fifo/g_wr_ptr_sync*/stage1_reg*/D u_ingress*/u_fifo/u_wr_rst_sync/stage1_reg*/D}]
-set ingress_storage [get_pins {u_ingress*/u_fifo/entries*/CLK}]
+# The storage patterns name the word registers alone. The entry gates' clock
+# pins are no start points, and the timer drops a gate's enable check once its
+# clock pin stands in an exception's -from list.
+set ingress_storage [get_pins {u_ingress*/u_fifo/entries*.word*/CLK}]
 set ingress_write_sync [get_pins {u_ingress*/u_fifo/g_rd_ptr_sync*/stage1_reg*/D u_ingress*/u_fifo/u_rd_rst_sync/stage1_reg*/D u_ingress*/u_fifo/u_rd_active_sync/stage1_reg*/D}]
 set egress_read_sync [get_pins {u_egress*/u_fifo/g_wr_ptr_sync*/stage1_reg*/D u_egress*/u_fifo/u_wr_rst_sync/stage1_reg*/D}]
-set egress_storage [get_pins {u_egress*/u_fifo/entries*/CLK}]
+set egress_storage [get_pins {u_egress*/u_fifo/entries*.word*/CLK}]
 set egress_write_sync [get_pins {u_egress*/u_fifo/g_rd_ptr_sync*/stage1_reg*/D u_egress*/u_fifo/u_rd_rst_sync/stage1_reg*/D u_egress*/u_fifo/u_rd_active_sync/stage1_reg*/D}]
 set wake_sync [get_pins {u_wake_sync/stage1_reg*/D}]
 set config_sync [get_pins {u_regs/u_request_sync/stage1_reg*/D}]
