@@ -21,7 +21,7 @@ views_note = $(CHANNEL_NETLIST) and $(TOP_NETLIST), parasitics $(CHANNEL_SPEF) a
     RC estimated from the placement, so clock and timing figures are not those of the layout))
 layout_note = $(CHANNEL_DEF) and $(TOP_DEF), floorplans $(CHANNEL_FLOORPLAN) and $(TOP_FLOORPLAN)
 
-CHECK_TARGETS := check-flat-timing check-clock-skew check-utilization check-slvt check-idle-power
+CHECK_TARGETS := check-flat-timing check-clock-skew check-utilization check-slvt check-idle-power check-clock-mux
 SIGNOFF_SCRIPTS += $(CHECK_TARGETS) $(addsuffix -bad,$(CHECK_TARGETS))
 .PHONY: $(CHECK_TARGETS) $(addsuffix -bad,$(CHECK_TARGETS))
 
@@ -60,16 +60,38 @@ check-flat-timing: $(addprefix $(FLAT_DIR)/,$(addsuffix /session.txt,$(FLAT_SESS
 	@$(PYTHON) scripts/flat_timing_report.py --output $(CHECKS_DIR)/flat_timing.rpt \
 	    --pairs $(CHECKS_DIR)/flat_timing_pairs.rpt --views "$(views_note)" $(addprefix $(FLAT_DIR)/,$(FLAT_SESSIONS))
 
-# The bad input is the flat constraints with u_ch2's clocks left out.
+# Two bad inputs must each fail: the flat constraints with u_ch2's clocks
+# left out, and with one false path from clk_core to clk_div2.
 BAD_DIR := $(CHECKS_DIR)/bad
 BAD_FLAT_SDC := $(BAD_DIR)/flat_func_no_ch2.sdc
 BAD_FLAT_REPORT := $(PYTHON) scripts/flat_timing_report.py --output $(BAD_DIR)/flat_timing.rpt \
     --pairs $(BAD_DIR)/flat_timing_pairs.rpt --views bad --require func:slow $(BAD_DIR)/flat_func_slow
+BAD_FALSE_SDC := $(BAD_DIR)/flat_func_false_path.sdc
+BAD_FALSE_REPORT := $(PYTHON) scripts/flat_timing_report.py --output $(BAD_DIR)/flat_timing_false_path.rpt \
+    --pairs $(BAD_DIR)/flat_timing_false_path_pairs.rpt --views bad --require func:slow $(BAD_DIR)/flat_func_false_path
 check-flat-timing-bad: $(FLAT_DIR)/inputs.sha
 	@mkdir -p $(BAD_DIR)
 	$(PYTHON) tests/cases/flat_timing/drop_copy.py constraints/flat_func.sdc u_ch2 $(BAD_FLAT_SDC)
 	@$(call flat_session,$(BAD_DIR)/flat_func_slow,func,slow,$(BAD_FLAT_SDC))
-	@$(call expect_check_fail,$@,$(BAD_FLAT_REPORT),$(BAD_DIR)/flat_timing.rpt,u_ch2 grid link paths run .* expected clk_div2_ch2 > clk_div2)
+	@$(call expect_check_fail,$@ (u_ch2 clocks),$(BAD_FLAT_REPORT),$(BAD_DIR)/flat_timing.rpt,u_ch2 grid link paths run .* expected clk_div2_ch2 > clk_div2)
+	$(PYTHON) tests/cases/flat_timing/add_false_path.py constraints/flat_func.sdc clk_core clk_div2 $(BAD_FALSE_SDC)
+	@$(call flat_session,$(BAD_DIR)/flat_func_false_path,func,slow,$(BAD_FALSE_SDC))
+	@$(call expect_check_fail,$@ (false path),$(BAD_FALSE_REPORT),$(BAD_DIR)/flat_timing_false_path.rpt,exception among the core family: set_false_path .*clk_core.*clk_div2)
+
+# divider muxes in shift
+# The shift constraints cut the divider buffers, so this proof stands behind
+# them: with test_mode at 1 each mux passes clk_core_gated for every divider
+# value, and the divider drives nothing but its mux.
+clock_mux = $(PYTHON) scripts/check_clock_mux.py --platform $(PLATFORM_DIR) --channel $(1) --top $(TOP_NETLIST) --output $(2)
+check-clock-mux:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call clock_mux,$(CHANNEL_NETLIST),$(CHECKS_DIR)/clock_mux.rpt)
+
+# The bad input is the partition with the select of its div2 mux reversed.
+check-clock-mux-bad:
+	@mkdir -p $(BAD_DIR)
+	$(PYTHON) tests/cases/clock_mux/swap_select.py $(CHANNEL_NETLIST) $(BAD_DIR)/swapped_select.v
+	@$(call expect_check_fail,$@,$(call clock_mux,$(BAD_DIR)/swapped_select.v,$(BAD_DIR)/clock_mux.rpt),$(BAD_DIR)/clock_mux.rpt,u_div2_mux depends on the div2 divider with test_mode at 1)
 
 # clock skew and insertion, from the functional sessions
 check-clock-skew: $(FLAT_DIR)/func_slow/session.txt $(FLAT_DIR)/func_fast/session.txt

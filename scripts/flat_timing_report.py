@@ -174,15 +174,24 @@ def judge(sessions, limit_hold, limit_setup):
     lines = []
 
     # register paths among the core family
-    worst = {"max": None, "min": None}
+    worst = {}
+    path_counts = {}
+    exceptions_found = 0
     for session in sessions:
         tag = f"{session['mode']} {session['corner']}"
         judged = [group for group in session["groups"]
                   if core(group["launch"]) and core(group["capture"])
                   and "port" not in (group["start"], group["end"])]
         for group in judged:
-            if worst[group["check"]] is None or group["worst"] < worst[group["check"]][0]:
-                worst[group["check"]] = (group["worst"], tag, group)
+            key = (group["check"], session["corner"])
+            if key not in worst or group["worst"] < worst[key][0]:
+                worst[key] = (group["worst"], session["mode"])
+        if session["mode"] == "func":
+            places = path_counts.setdefault(session["corner"], {})
+            for group in judged:
+                if group["check"] == "max":
+                    place = group["end"] if group["start"] == group["end"] else "across"
+                    places[place] = places.get(place, 0) + group["count"]
             if group["worst"] < (limit_setup if group["check"] == "max" else limit_hold):
                 slack_failures.append(f"{tag}: {'setup' if group['check'] == 'max' else 'hold'} "
                                 f"{group['launch']} -> {group['capture']} ({group['start']} to {group['end']}) "
@@ -229,6 +238,7 @@ def judge(sessions, limit_hold, limit_setup):
         lines.append(f"Exceptions, {tag}: {listed}; among clk_core, clk_div2 and clk_div4: {len(found)}")
         for line in found:
             failures.append(f"{tag}: exception among the core family: {line}")
+        exceptions_found += len(found)
 
         # crossings between the levels, pin by pin at the partition ports
         if session["boundary"] is not None:
@@ -274,13 +284,34 @@ def judge(sessions, limit_hold, limit_setup):
                     if holds and min(holds) < limit_hold:
                         slack_failures.append(f"{tag}: {copy} {interface} hold {min(holds):.1f} ps")
 
+    # The first line: functional register paths at each level and across the
+    # partition pins, exceptions among the family, and worst slack by corner.
     summary = []
+    # The counts are those of the slow session; the fast one must agree.
+    if path_counts:
+        corner = "slow" if "slow" in path_counts else sorted(path_counts)[0]
+        places = path_counts[corner]
+        for other, other_places in path_counts.items():
+            if other_places != places:
+                failures.append(f"func {other} counts other register paths than func {corner}")
+        parts = [f"{places.get('top', 0):,} in the top"]
+        parts += [f"{places.get(copy, 0):,} in {copy}" for copy in COPIES]
+        parts.append(f"{places.get('across', 0):,} across the partition pins")
+        summary.append("functional register paths among clk_core, clk_div2 and clk_div4: " + ", ".join(parts))
+    if failures:
+        summary.append(f"{len(failures)} coverage failures (paths untimed, misclocked or excepted)")
+    else:
+        summary.append("all timed")
+    summary.append(f"{exceptions_found} exceptions among these clocks")
     for check, label in (("max", "setup"), ("min", "hold")):
-        if worst[check] is None:
+        found = [(corner, worst[(check, corner)]) for corner in ("slow", "fast") if (check, corner) in worst]
+        if not found:
             failures.append(f"no {label} path among clk_core, clk_div2 and clk_div4")
-            summary.append(f"{label} none")
+            summary.append(f"worst {label} none")
         else:
-            summary.append(f"worst {label} {worst[check][0]:.1f} ps ({worst[check][1]})")
+            summary.append(f"worst {label} " + " and ".join(
+                f"{value:.1f} ps at {dict(slow='SS', fast='FF').get(corner, corner)} ({mode})"
+                for corner, (value, mode) in found))
     return failures, slack_failures, summary, lines
 
 
@@ -330,7 +361,7 @@ def main():
         sys.exit(1)
 
     verdict = "FAIL" if failures or slack_failures else "PASS"
-    head = [f"{verdict} flat timing: {', '.join(summary)}, "
+    head = [f"{verdict} flat timing: {'; '.join(summary)}; "
             f"{sum(len(session['unconstrained']) for session in sessions)} unconstrained endpoints",
             "",
             f"Views: {args.views}",
