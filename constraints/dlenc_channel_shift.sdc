@@ -23,6 +23,16 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 1 [get_ports test_mode]
 # Held high in shift, so every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
+# core_rst_n is no reset port here: the top drives it from a scan register,
+# so it shifts with the top's chain and stays free.
+
+# divider outputs
+# With test_mode held, each divider mux passes clk_core_gated whatever its
+# divided input does (check-clock-mux proves it on the netlists). The dividers
+# still toggle in shift, and a timer that infers clock-gating checks on
+# compound gates takes the divided input for an enable of clk_core_gated and
+# asks for a hold check it cannot meet, so the divided inputs are cut.
+set_disable_timing [get_cells {u_clock_root/u_div2_buf/u_buf u_clock_root/u_div4_buf/u_buf}]
 
 # derates
 set_timing_derate -early 0.95 -cell_delay -net_delay

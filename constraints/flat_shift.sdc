@@ -10,6 +10,9 @@ foreach copy {u_ch0 u_ch1 u_ch2 u_ch3} {
         -source [get_ports clk_core] \
         [get_pins $copy/u_clock_root/u_root_gate/u_icg/GCLK]
 
+    # divider outputs, cut as in dlenc_channel_shift.sdc
+    set_disable_timing [get_cells [list $copy/u_clock_root/u_div2_buf/u_buf $copy/u_clock_root/u_div4_buf/u_buf]]
+
     # uncertainty
     set_clock_uncertainty -setup 150 [get_clocks clk_core_gated_$suffix]
     set_clock_uncertainty -hold 8 [get_clocks clk_core_gated_$suffix]

@@ -39,6 +39,19 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 1 [get_ports test_mode]
 # Held high in shift, so every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
+# The scan protocol holds every reset port inactive while shifting. The
+# synchronizers' test bypass would otherwise carry rst_n, fh_rst_n and hresetn
+# straight to ing_ready, the egress valid and last flags, hreadyout and the
+# ingress entry gates' enables, which no shift cycle uses.
+set_case_analysis 1 [get_ports {rst_n fh_rst_n hresetn}]
+
+# divider outputs
+# With test_mode held, each divider mux passes clk_core_gated whatever its
+# divided input does (check-clock-mux proves it on the netlists). The dividers
+# still toggle in shift, and a timer that infers clock-gating checks on
+# compound gates takes the divided input for an enable of clk_core_gated and
+# asks for a hold check it cannot meet, so the divided inputs are cut.
+set_disable_timing [get_cells {u_clock_root/u_div2_buf/u_buf u_clock_root/u_div4_buf/u_buf}]
 
 # derates
 set_timing_derate -early 0.95 -cell_delay -net_delay
@@ -74,6 +87,7 @@ set_output_delay {*}$ahb -max 2500 $ahb_out
 set_output_delay {*}$ahb -min 0 $ahb_out
 
 # reset and test controls on clk_core
+# The resets keep their delays although case analysis holds them in shift.
 set core [at_mean_arrival clk_core]
 set core_in [get_ports {rst_n test_mode scan_en}]
 set_input_delay {*}$core -max 2500 $core_in
@@ -104,14 +118,16 @@ foreach domain [concat [lrepeat $scan_partition_ports clk_core] $scan_port_domai
 # up to the shorter period of the two clocks, so Gray pointer bits arrive
 # within one period of each other and stored data settles before the pointer
 # or request that releases it is seen. Hold does not apply between unrelated
-# clocks. The bounds between registers are those of functional mode, as the
-# wires are the same; those from the reset ports follow the shift period, as
-# their port delays do. In shift the divided registers run on clk_core_gated.
+# clocks. The bounds are those of functional mode, as the wires are the same.
+# In shift the divided registers run on clk_core_gated.
 set ingress_read_sync [get_pins {u_ingress*/u_fifo/g_wr_ptr_sync*/stage1_reg*/D u_ingress*/u_fifo/u_wr_rst_sync/stage1_reg*/D}]
-set ingress_storage [get_pins {u_ingress*/u_fifo/entries*/CLK}]
+# The storage patterns name the word registers alone. The entry gates' clock
+# pins are no start points, and the timer drops a gate's enable check once its
+# clock pin stands in an exception's -from list.
+set ingress_storage [get_pins {u_ingress*/u_fifo/entries*.word*/CLK}]
 set ingress_write_sync [get_pins {u_ingress*/u_fifo/g_rd_ptr_sync*/stage1_reg*/D u_ingress*/u_fifo/u_rd_rst_sync/stage1_reg*/D u_ingress*/u_fifo/u_rd_active_sync/stage1_reg*/D}]
 set egress_read_sync [get_pins {u_egress*/u_fifo/g_wr_ptr_sync*/stage1_reg*/D u_egress*/u_fifo/u_wr_rst_sync/stage1_reg*/D}]
-set egress_storage [get_pins {u_egress*/u_fifo/entries*/CLK}]
+set egress_storage [get_pins {u_egress*/u_fifo/entries*.word*/CLK}]
 set egress_write_sync [get_pins {u_egress*/u_fifo/g_rd_ptr_sync*/stage1_reg*/D u_egress*/u_fifo/u_rd_rst_sync/stage1_reg*/D u_egress*/u_fifo/u_rd_active_sync/stage1_reg*/D}]
 set wake_sync [get_pins {u_wake_sync/stage1_reg*/D}]
 set config_sync [get_pins {u_regs/u_request_sync/stage1_reg*/D}]
@@ -154,45 +170,3 @@ set_false_path -hold -from $config_shadow -to [get_clocks clk_core]
 # acknowledge, channel idle, root gate and underrun status, to hclk
 set_max_delay 904.2245 -ignore_clock_latency -from [get_clocks {clk_core clk_core_gated}] -to $status_sync
 set_false_path -hold -from [get_clocks {clk_core clk_core_gated}] -to $status_sync
-
-# rst_n clears the clk_fh FIFO sides at once, through the set and clear
-# pins of their reset synchronizer, or its test bypass in shift; bounded by
-# the shift period, as its port budget is half of it
-set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk_fh]
-set_false_path -hold -from [get_ports rst_n] -to [get_clocks clk_fh]
-# rst_n also reaches the divided sides' synchronizers of the clk_fh FIFO
-# reset, through that reset's synchronizer or its bypass; bounded by the
-# shift period
-set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_n] -to [concat $ingress_read_sync $egress_write_sync]
-set_false_path -hold -from [get_ports rst_n] -to [concat $ingress_read_sync $egress_write_sync]
-# fh_rst_n reaches the divided sides' synchronizers of the egress FIFO's
-# read reset; its arrival holds its port budget of half the shift period, so
-# the bound is that budget plus one div2 period
-set_max_delay 4308.449 -ignore_clock_latency -from [get_ports fh_rst_n] -to $egress_write_sync
-set_false_path -hold -from [get_ports fh_rst_n] -to $egress_write_sync
-# the same for the ingress FIFO's write reset, into the divided side's
-# synchronizer: the budget plus the functional bound of one clk_fh period
-set_max_delay 5060 -ignore_clock_latency -from [get_ports fh_rst_n] -to $ingress_read_sync
-set_false_path -hold -from [get_ports fh_rst_n] -to $ingress_read_sync
-# fh_rst_n clears the core logic reset the same way, through its clk_core
-# synchronizer; bounded by the shift period
-set_max_delay 5000 -ignore_clock_latency -from [get_ports fh_rst_n] -to [get_clocks clk_core]
-set_false_path -hold -from [get_ports fh_rst_n] -to [get_clocks clk_core]
-# Both resets reach ing_ready, the egress valids and last flags through the reset
-# synchronizers' test bypass, which shift holds open. The path, port delays
-# included, is bounded by two shift periods.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n fh_rst_n}] -to [get_ports {ing_ready[*] egr*_valid egr*_last}]
-set_false_path -hold -from [get_ports {rst_n fh_rst_n}] -to [get_ports {ing_ready[*] egr*_valid egr*_last}]
-# hresetn reaches hreadyout through the AHB reset synchronizer's test
-# bypass in the same way; bounded by two shift periods, port delays included
-set_max_delay 10000 -ignore_clock_latency -from [get_ports hresetn] -to [get_ports hreadyout]
-set_false_path -hold -from [get_ports hresetn] -to [get_ports hreadyout]
-
-# reset bypass in shift
-# rst_n also reaches the ingress entry gates' enables through the clk_fh
-# side's reset synchronizers, which shift bypasses. The enables are not used
-# in shift, where the gates' test enable holds them open. The path is bounded
-# by the shift period, as the port's other paths are.
-set entry_enables [get_pins {u_ingress*/u_fifo/entries*/u_icg/ENA}]
-set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_n] -to $entry_enables
-set_false_path -hold -from [get_ports rst_n] -to $entry_enables

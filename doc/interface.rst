@@ -166,7 +166,8 @@ Top ports
      - in
      - 1
      -
-     - scan shift enable
+     - scan shift enable; ``rst_n``, ``fh_rst_n`` and ``hresetn`` are held at
+       1 while it is 1
    * - ``scan_in``
      - in
      - 56

@@ -324,6 +324,22 @@ test enable, both clock muxes pass ``clk_core_gated``, and the reset
 synchronizers pass their asynchronous input straight through. Every clock
 port runs at 200 MHz.
 
+The scan protocol holds ``rst_n``, ``fh_rst_n`` and ``hresetn`` at 1 for the
+whole of shift. The synchronizers' bypass puts a reset pin one gate away
+from ``ing_ready``, the egress valid and last flags, ``hreadyout`` and the
+ingress entry gates' enables, and no shift cycle uses any of these. A reset
+is applied only outside shift, in capture or functional mode, so the shift
+constraints hold the three pins by case analysis.
+
+The dividers keep toggling in shift, because their flops are not scanned and
+``div_clear`` comes from a scan flop. Each clock mux is built with a
+consensus term, and with ``test_mode`` at 1 its output equals
+``clk_core_gated`` for every value of the divided input, since the consensus
+term takes ``clk_core_gated`` on the same net as the selected term. So a
+divided input never gates or delays the shift clock. ``check-clock-mux``
+proves this on the netlists of both levels, and the shift constraints cut
+the divider buffers on that basis.
+
 Resets
 ======
 
