@@ -199,6 +199,17 @@ commit named.
      - 0
      - 13,682
      - `S8 <s8_whole_signoff.rst>`_
+   * - S8c
+     - quince_dlenc
+     - e3eec22
+     - timing checks only, T11 layout
+     - +13.2 (func)
+     - 0
+     - +8.9
+     - n/a
+     - n/a
+     - n/a
+     - `S8c <s8c_shift_constraints.rst>`_
 
 Area is cell area in um2 (the sign-off's figure, without fill and taps, for
 S1 and S2; the flow's figure with buffers and taps for R1). Overflow is the
