@@ -1166,11 +1166,13 @@ Budgets
      - split
    * - clk_core insertion
      - 600 ps
-     - top trunk to partition pins 150 ps, partition 400 ps, margin 50 ps
+     - top, port to partition pins 300 ps (about half of it delay cells
+       that match the top's own trees), partition 285 ps, margin 15 ps
    * - divided clock insertion
      - 715 ps
-     - top trunk 150 ps, root gate, divider and tree in the partition
-       500 ps, margin 65 ps
+     - port to the root gate's output 100 ps, divider and mux 200 ps,
+       branch and trees to the latest register (the egress entries) 380 ps,
+       margin 35 ps
    * - skew
      - 100 ps
      - per domain, and between each partition's clk_div2 and the top's
@@ -1184,9 +1186,14 @@ Budgets
      - at most 15% of full load
      - root gates closed, clk_core arriving
 
-The divided clocks arrive up to 115 ps after clk_core (the divider flop and
-its buffer), so a div2-to-core path loses that much of its 904 ps and a
-core-to-div2 path must cover it in hold.
+The divider flop, its buffer and the mux put the divided clocks about 150 to
+200 ps behind the gated clock at each root. The clock trees make up for it:
+every core-family register of both levels is brought to one insertion, the
+latest tree's mean, with delay cells in front of the earlier trees, so the
+paths among clk_core, clk_div2 and clk_div4 see only the trees' skew. On
+layout T21 that insertion is 575.6 ps for clk_core and 657.6 ps for the
+latest clk_div2 register, with at most 27.8 ps between a partition's clk_div2
+and the top's (run record C1).
 
 With the root gates closed only the clk_core trunk to the five gates, the
 controller and input registers, the clk_fh sides of the FIFOs and the AHB

@@ -210,6 +210,39 @@ commit named.
      - n/a
      - n/a
      - `S8c <s8c_shift_constraints.rst>`_
+   * - R2
+     - dlenc_channel
+     - 887ace0
+     - GDS
+     - +30.0
+     - 0
+     - +11.3
+     - 4
+     - 0
+     - 7,321
+     - `C1 <c1_clock_distribution.rst>`_
+   * - T12 to T20
+     - quince_dlenc
+     - 8b23103 on
+     - clock tree (T12 GDS)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `C1 <c1_clock_distribution.rst>`_
+   * - T21
+     - quince_dlenc
+     - 77778c0
+     - GDS
+     - +6.7
+     - 0
+     - +9.2
+     - 3,765
+     - 0
+     - 92,565
+     - `C1 <c1_clock_distribution.rst>`_
 
 Area is cell area in um2 (the sign-off's figure, without fill and taps, for
 S1 and S2; the flow's figure with buffers and taps for R1). Overflow is the
