@@ -87,10 +87,12 @@ def mixed(rng, lane):
         block(rng, 333, 2, 900, k0=450, scale=255),
     ]
 
-    # filler up to Ncb with k0 inside it, so the walk starts at position 0
+    # filler up to Ncb with k0 inside it, so the walk starts at position 0, and a wrap of row 0 at word 131,
+    # whose index needs bit 7 of the row's last-word register
     edges = [
         block(rng, 1000, rotated(1), 3001, k0=2900, filler_start=2801, filler_len=200, scale=1),
         block(rng, 211, rotated(2), 129, k0=128, scale=255),
+        block(rng, 150, rotated(0), 4200, k0=4100),
     ]
     return [full_symbol, small, codeword_first, codeword_rest, saturating, edges]
 
