@@ -323,6 +323,29 @@ module quince_dlenc_tb;
     end
   end
 
+  // lockstep ports
+  // The four partitions, rings and readers are alike and share their clocks, and the converter's timing follows the
+  // code blocks' sizes, positions and Qm, not their bits or scrambling seeds. Lanes that carry the same block shapes
+  // with no gaps or stalls must therefore take every beat and give every word on the same clk_fh edge, and a port
+  // that drifts by a cycle shows a fault in its own path.
+  bit lockstep = 0;
+  longint fh_edge = 0;
+
+  function automatic string handshake(input int p);
+    return $sformatf("ing_valid %0d ing_ready %0d egr_valid %0d egr_last %0d", ing_valid[p], ing_ready[p],
+                     egr_valid[p], egr_last[p]);
+  endfunction
+
+  always @(posedge clk_fh) begin
+    fh_edge++;
+    if (lockstep && armed)
+      for (int p = 1; p < 4; p++)
+        if (ing_valid[p] != ing_valid[0] || ing_ready[p] != ing_ready[0] || egr_valid[p] != egr_valid[0]
+            || egr_last[p] != egr_last[0])
+          bench_fail($sformatf("lockstep: ports 0 and %0d differ at clk_fh edge %0d (port 0 %s, port %0d %s)", p,
+                               fh_edge, handshake(0), p, handshake(p)));
+  end
+
   // reset and phase helpers
   function automatic real reset_min_ns();
     real core_ns;
@@ -548,6 +571,7 @@ module quince_dlenc_tb;
     load_case("workload");
     for (int p = 0; p < 4; p++)
       section_limit[p] = 33;
+    lockstep = 1;
     power_on_reset();
     wait_all_done(40000, "workload");
     end_cycle = core_cycle;
@@ -615,6 +639,7 @@ module quince_dlenc_tb;
     start_watchdog(15000);
     load_case("slowrate");
     set_limits_to_case();
+    lockstep = 1;
     power_on_reset();
     wait_all_done(12000, "slowrate");
     quiet_spell(300);
