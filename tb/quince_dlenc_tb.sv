@@ -682,10 +682,14 @@ module quince_dlenc_tb;
 
     // files replayed for a span of 14 symbols (11,200 clk_core cycles), which leaves out the last symbol as in
     // the workload
+    // Lane 0 cycles through every Qm while lanes 1 to 3 stay at Qm 8, with the same E/Qm and Ncb. At full rate the
+    // set's release follows the just-in-time read, which the groups left in the block time alone, so the lanes still
+    // run in lockstep, and a just-in-time read that comes early for one Qm moves that lane's ingress.
     start_watchdog(30000);
     load_case("aligned");
     for (int p = 0; p < 4; p++)
       section_limit[p] = 17;
+    lockstep = 1;
     power_on_reset();
     wait_all_done(25000, "aligned");
     quiet_spell(300);
