@@ -522,6 +522,43 @@ reset. When two resets overlap, the core side leaves reset 12 clk_core cycles
 after the later of ``div_clear`` falling and the synchronized ``fh_rst_n``
 rising.
 
+The clk_fh edge on which ``ing_ready`` comes back follows from the
+synchronizers and counters between the reset pin and the write side of each
+ingress FIFO. Counted in clk_core rising edges from the release of ``rst_n``,
+alone or together with ``fh_rst_n``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - step
+     - clk_core edges
+   * - reset synchronizer on clk_core
+     - 2
+   * - ``div_clear`` held for its four counts
+     - 4
+   * - ``core_rst_n`` released after the settle count
+     - 12
+   * - top's input register ``core_rst_n_reg``
+     - 1
+   * - ``div4_rst_n_reg`` on the next clk_div4 rise (the dividers restart
+       with the settle count, so that rise is the next edge)
+     - 1
+   * - FIFO read side: its synchronizer of the write side's reset, then
+       ``rd_active``, one clk_div4 cycle each
+     - 12
+   * - total
+     - 32
+
+The write side then takes ``rd_active`` through a two-flop synchronizer and
+its own reset register, so ``ing_ready`` rises on the third clk_fh edge after
+clk_core edge 32. After ``fh_rst_n`` alone the dividers keep running and
+``core_rst_n`` is released 14 clk_core edges after the pin, so the clk_div4
+rise that takes it is edge 16 to 19, depending on the dividers' phase, and
+``ing_ready`` rises on the third clk_fh edge after clk_core edge 28 to 31.
+In zero-delay simulation a clk_div4 rise on edge 15 already takes the new
+value, which gives edge 27. Every lane comes back on the same edge.
+
 Every section accepted before a ``rst_n`` or ``fh_rst_n`` and every symbol
 partly sent are lost. Each port's output resumes with the first section its
 source starts after the reset. After ``fh_rst_n`` the sources, which share

@@ -14,6 +14,7 @@ module quince_dlenc_tb;
   /* verilator lint_off ZERODLY */
 
   localparam real FH_PERIOD_NS = 2.56;
+  localparam real FH_FIRST_RISE_NS = 0.731;
   localparam real HCLK_PERIOD_NS = 5.0;
   localparam real HRESETN_MIN_NS = 3 * HCLK_PERIOD_NS;
 
@@ -298,7 +299,7 @@ module quince_dlenc_tb;
   end
 
   initial begin : fh_clock
-    fh_next_edge = 0.731;
+    fh_next_edge = FH_FIRST_RISE_NS;
     forever begin
       #(fh_next_edge - $realtime);
       clk_fh = ~clk_fh;
@@ -345,6 +346,54 @@ module quince_dlenc_tb;
           bench_fail($sformatf("lockstep: ports 0 and %0d differ at clk_fh edge %0d (port 0 %s, port %0d %s)", p,
                                fh_edge, handshake(0), p, handshake(p)));
   end
+
+  // ingress return after a reset
+  // The interface's reset section gives the clk_fh edge on which ing_ready comes back: the third after clk_core edge
+  // 32 from the release of rst_n (with or without fh_rst_n), and after fh_rst_n alone, which leaves the dividers
+  // running, the third after an edge from 27 to 31. Edges are counted from the release, which is clear of every
+  // clock edge. A clk_fh edge within 2 ps of the clk_core edge may fall on either side of it, so it widens the
+  // window by one clk_fh edge.
+  function automatic real first_fh_rise(input real from_ns);
+    real count;
+    count = $ceil((from_ns - FH_FIRST_RISE_NS) / FH_PERIOD_NS);
+    return FH_FIRST_RISE_NS + count * FH_PERIOD_NS;
+  endfunction
+
+  task automatic expect_ingress_return(input bit core);
+    int low_until;
+    int high_from;
+    string pin;
+
+    low_until = core ? 32 : 27;
+    high_from = core ? 32 : 31;
+    pin = core ? "rst_n" : "fh_rst_n";
+    fork
+      begin
+        real edge_ns;
+        real check_ns;
+        repeat (low_until)
+          @(posedge clk_core);
+        edge_ns = $realtime;
+        check_ns = first_fh_rise(edge_ns - 0.002) + FH_PERIOD_NS + 0.01;
+        #(check_ns - $realtime);
+        if (ing_ready != 4'b0000)
+          bench_fail($sformatf("ing_ready 0b%04b at %.3f ns, before the third clk_fh edge after clk_core edge %0d of the %s release",
+                               ing_ready, check_ns, low_until, pin));
+      end
+      begin
+        real edge_ns;
+        real check_ns;
+        repeat (high_from)
+          @(posedge clk_core);
+        edge_ns = $realtime;
+        check_ns = first_fh_rise(edge_ns + 0.002) + 2.0 * FH_PERIOD_NS + 0.01;
+        #(check_ns - $realtime);
+        if (ing_ready != 4'b1111)
+          bench_fail($sformatf("ing_ready 0b%04b at %.3f ns, after the third clk_fh edge after clk_core edge %0d of the %s release",
+                               ing_ready, check_ns, high_from, pin));
+      end
+    join_none
+  endtask
 
   // reset and phase helpers
   function automatic real reset_min_ns();
@@ -402,9 +451,11 @@ module quince_dlenc_tb;
         hresetn = 1;
       end
     join
-    if (core || fh)
+    if (core || fh) begin
+      expect_ingress_return(core);
       $display("%0d ns: lanes 0 to 3 go on from sections %0d, %0d, %0d, %0d", longint'($realtime),
                restart_section[0], restart_section[1], restart_section[2], restart_section[3]);
+    end
   endtask
 
   task automatic power_on_reset();
@@ -420,6 +471,7 @@ module quince_dlenc_tb;
     fh_rst_n = 1;
     hresetn = 1;
     release_cycle = core_cycle;
+    expect_ingress_return(1);
   endtask
 
   // AHB-Lite master
