@@ -199,5 +199,8 @@ that cycle and reads it back.
 The whole sign-off of both levels (run S8) meets functional timing at every
 corner at both levels, with the top's IR drop at 0.95% of its 2% share. The
 top's clock insertion stays over the specification's limits (run S8's own
-checks), and the mutant score of 24 of 30 at each level is below the 26
-required; both stand in ``signoff/pending`` or the README with their figures.
+checks), and stands in the README with its figures. The mutant
+score, 24 of 30 at each level in S8, reached 26 of 30 at the partition and
+27 of 30 at the top (run M1) once the bench held the ports in lockstep,
+checked the edge on which ``ing_ready`` returns after a reset and gained a
+block that wraps at word 131.

@@ -199,6 +199,17 @@ commit named.
      - 0
      - 13,682
      - `S8 <s8_whole_signoff.rst>`_
+   * - M1
+     - both
+     - 851a6ae
+     - bench and mutants, RTL only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `M1 <m1_mutant_tests.rst>`_
 
 Area is cell area in um2 (the sign-off's figure, without fill and taps, for
 S1 and S2; the flow's figure with buffers and taps for R1). Overflow is the

@@ -1,0 +1,150 @@
+=====================================
+M1: bench checks for mutant survivors
+=====================================
+
+The sign-off's mutant check (draw at commit 945c99c) caught 24 of 30 mutants
+at each level against 26. Every survivor passed all twelve runs because the
+bench compared only data and a few coarse times at the ports, while these
+mutants move a port's timing by a cycle or change data only in blocks that
+no case contained. The RTL is frozen, so the fix is in the bench, the cases
+and the interface document alone:
+
+* The mixed case gains a block with Ncb 4,200 and k0 4,100, so row 0 wraps
+  at word 131 and needs bit 7 of its last-word register.
+* The workload, slowrate and aligned runs hold the four ports in lockstep.
+  Their lanes carry blocks of the same sizes with no gaps or stalls, so every
+  beat must be taken and every word given on the same clk_fh edge at all four
+  ports. In the aligned case lane 0 cycles through every Qm, so a
+  just-in-time read that comes early for one Qm shows as well.
+* The interface now gives the clk_fh edge on which ``ing_ready`` returns
+  after a reset (the third after clk_core edge 32 from ``rst_n``), and the
+  bench checks it after every reset of every run.
+
+The checks add no simulated time, and the new block well under a
+microsecond to the runs of the mixed case. The twelve runs took 7.6 s of
+wall time together in the partition's run below.
+
+Results
+=======
+
+Command ``signoff run signoff/LEVEL.toml --only bench,mutants -j 3`` at
+commit 851a6ae, whose bench, cases and RTL are those of this record (run M1),
+against the same command with ``--only mutants`` at commit dc6f768 (before).
+The bench passed all twelve runs at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all, before
+     - all, M1
+     - control logic, before
+     - control logic, M1
+   * - dlenc_channel
+     - 24 of 30
+     - 26 of 30
+     - 18 of 20
+     - 20 of 20
+   * - quince_dlenc
+     - 24 of 30
+     - 27 of 30
+     - 19 of 20
+     - 19 of 20
+
+The new checks catch these mutants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutant
+     - caught by
+   * - dlenc_channel
+     - ``u_row0.walk_last_word`` bit 7 held at 0
+     - ``test=mixed``, wrong REs in the block that wraps at word 131
+   * - dlenc_channel
+     - row 5's just-in-time read switched off
+     - ``test=aligned``, lockstep: lane 0's ingress moves at its Qm 6 symbols
+   * - dlenc_channel
+     - control: ``!cand_urgent`` held at 1 in row 3, ``commit`` held at 0 in
+       row 1's in-flight count
+     - ``test=aligned``, lockstep
+   * - quince_dlenc
+     - ``u_ch0.u_writer.phase4_reg`` inverted
+     - ``test=workload``, lockstep: lane 0's ``ing_ready``
+   * - quince_dlenc
+     - ``u_ch1`` div2 inverted at its buffer
+     - ``test=workload`` and ``test=slowrate``, lockstep: port 1's egress
+   * - quince_dlenc
+     - ``u_clock_control.div_clear`` held at 0
+     - every run: ``ing_ready`` returns before the third clk_fh edge after
+       clk_core edge 32 of the power-on release
+
+Survivors
+=========
+
+The mutants that still survive change nothing that a port or the register
+map shows in zero-delay simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - mutant
+     - why no port shows it
+   * - dlenc_channel: ``out_active[0]`` held at 1 in the group bits
+     - Row 0 is active in every block, so ``out_active[0]`` is 0 only from
+       reset until the first block loads. No group is valid then and the
+       row's queue is empty.
+   * - dlenc_channel: ``u_set1_bank0`` always enabled
+     - While set 1 belongs to the writer the bank writes the staged beat at
+       its address again, or a set 0 beat at an address that set 1's next
+       block writes before any read. While set 1 belongs to the selector the
+       bank reads every cycle, and a row takes read data only in the cycle
+       after its own grant.
+   * - dlenc_channel: ``div_clear_reg`` held at 0
+     - The partitions' dividers and their phase copies in the writer and the
+       packer are never cleared, but they stay in step with each other and
+       are off the top's dividers by the same phase in all four partitions.
+       In zero-delay simulation the dist link's handshake works at any
+       phase, because ``dist_ready`` falls only with an accepted beat and
+       rises only between beats, and the mapper holds each link word for a
+       whole clk_div2 cycle, so the ring takes each word once. Only the
+       latency of the two links changes, by one to three core cycles and
+       alike on every port, and no port has an absolute cycle reference for
+       it. The divider phase netlist simulation checks the phase itself.
+   * - dlenc_channel: root gate enable held at 1
+     - The partitions' clocks keep running while the top's root gate is
+       closed, so their dividers move against the top's by the closed
+       cycles. As above this changes only the links' latency, alike on
+       every port.
+   * - quince_dlenc: the fh reset synchronizer bypassed
+     - ``fh_arst_n`` clears only each lane's ``in_section`` and ``discard``
+       flags. The bypass releases them two clk_fh edges early, but the
+       lane's FIFO write side, reset by the synchronizer of ``rst_n`` and
+       ``fh_rst_n`` that releases on the same edge as the bypassed one,
+       keeps ``ing_ready`` low until well after, so no beat can change the
+       flags in those edges. This holds for every reset of at least the
+       interface's minimum length. Only the metastability protection is
+       lost.
+   * - quince_dlenc: ``u_ch2`` bank 4 always read while set 1 is full
+     - Extra reads of a bank whose data no row takes: a row takes read data
+       only in the cycle after the read that its own grant caused.
+   * - quince_dlenc: ``offset_div2_reg[9]`` inverted
+     - The copy holds its value by feeding its output back, and the mutant
+       inverts that output for every reader. The bit is then wrong in the
+       core cycle after each load and right again after the next edge, which
+       is the clk_div2 rise on which the readers sample it, and zero-delay
+       simulation gives a derived clock's registers the value after the
+       edge. On silicon they would take the wrong value. A copy of the RTL
+       with this change by hand passed ``test=mixed``, ``test=egress_offset``
+       and ``test=idle_wake``.
+
+Not run
+=======
+
+The new checks ran in RTL simulation only. The gate-level runs of the whole
+sign-off (``gatesim``) have not been repeated with them: the lockstep and the
+``ing_ready`` return edge are cycle-exact and assume that the netlists keep
+the RTL's cycle timing. No whole sign-off has followed, so the partition's
+S8 run, which the top's ``levels`` check reads, is still open on mutants.
