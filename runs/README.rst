@@ -243,6 +243,17 @@ commit named.
      - 0
      - 92,565
      - `C1 <c1_clock_distribution.rst>`_
+   * - M1
+     - both
+     - 851a6ae
+     - bench and mutants, RTL only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `M1 <m1_mutant_tests.rst>`_
 
 Area is cell area in um2 (the sign-off's figure, without fill and taps, for
 S1 and S2; the flow's figure with buffers and taps for R1). Overflow is the
