@@ -30,11 +30,12 @@ create_clock -name clk_fh -period 2560 [get_ports clk_fh]
 create_clock -name hclk -period 5000 [get_ports hclk]
 
 # FIFO entry clocks
-# Each FIFO entry has its own clock gate on the write clock. One generated
+# Each FIFO entry has its own clock gates on the write clock. One generated
 # clock for each write clock, on all of its gates' outputs, makes each layout
 # tool propagate the write clock to the entry registers and build their
-# trees. A clock for every gate (48 in all) kept the sign-off timer busy for
-# over an hour, so the gates of one write clock share one name.
+# trees. A clock for every gate (48 when each entry had one) kept the
+# sign-off timer busy for over an hour, so the gates of one write clock share
+# one name.
 create_generated_clock -name clk_fh_gate_entries -combinational \
     -source [get_ports clk_fh] \
     [get_pins {u_ingress*/u_fifo/entries*.u_gate/u_icg/GCLK}]

@@ -15,8 +15,8 @@ partition's 2:1 die and its root gate alone on the clock pin (eb3ec38,
 887ace0), and the top's clock distribution from a clk_core port on the north
 edge (8b23103). Their cases were worked on the layout that the flow built from
 commit 8b23103, from its clock tree and final reports and from timing sessions
-on its final database and parasitics. They are open, and the specification
-has not yet been changed for them.
+on its final database and parasitics. The last column gives how each was
+closed, on layout T21.
 
 .. list-table::
    :header-rows: 1
@@ -205,7 +205,12 @@ has not yet been changed for them.
        gate, not its tree.
      - own skew check (``clk_div2`` insertion and ``clk_div2_gate_entries``
        skew) on the rebuilt layout
-     - open
+     - fixed at T17 and T21: 17 slices of 30 or 31 bits (``GATE_WIDTH`` =
+       32) and each egress port's pins in bit order; a placement region for
+       the storage was tried and dropped (T19: storage-to-port paths 270 ps
+       short). T21: entries 512 to 606 ps in the flow, skew 99.1 ps in the
+       own check (pass, 0.9 ps to spare; one slice of ring 2's FIFO still
+       splits, run record C1)
    * - C2
      - The divided clocks' root nets are open to repair. The nets from the
        divider muxes to the first branch cells carry names that synthesis
@@ -223,7 +228,10 @@ has not yet been changed for them.
        leaf, found by tracing from the root cells rather than by name.
      - flow clock report after global routing against the tree stage's, and
        the own skew check
-     - open
+     - fixed at T13 and T20: the first repeater of each branch stands at
+       its source, and the whole clock network, traced from the ports and the
+       root's cells, is kept from repair and fixed in place once balanced.
+       T21's final means stay within 6 ps of the tree stage's target
    * - C3
      - All four partition clock pins hang on one BUFx2 delay cell. The delay
        cells in front of the pins are placed at the mean of the partitions'
@@ -240,7 +248,8 @@ has not yet been changed for them.
        placed at the pins.
      - own skew check (partition clk_div2 against the top's, per copy) and
        the sign-off's clocks check
-     - open
+     - fixed at T15: each column's pins get their own delay cells at the
+       pins. T21: partition clk_div2 against the top's at most 27.8 ps
    * - C4
      - The ingress entries now sit 138 ps behind the rest of clk_fh. The tree
        builder runs on the clk_fh port net while the entry gates' branch is
@@ -259,7 +268,8 @@ has not yet been changed for them.
      - flow clock report (clk_fh against ``clk_fh_gate_entries``). The own
        skew check judges only the clk_core families, so no project check
        fails on this today.
-     - open
+     - fixed at T20: the branch goes back to the port's net after the tree.
+       T21: clk_fh 234.7 to 241.4 ps, entries 270.4 to 283.9 ps (flow, slow)
    * - C5
      - The core family is balanced to the latest tree of all, so clk_core
        cannot meet 600 ps. The target is the greatest mean of every tree,
@@ -275,7 +285,9 @@ has not yet been changed for them.
        clocks' target less the divider's delay (at most 115 ps), and no later
        than 600 ps.
      - own skew check (``clk_core`` insertion)
-     - open
+     - fixed by shortening the deepest tree rather than by an offset (run
+       record C1): T21 clk_core insertion 575.6 ps, clk_div2 657.6 ps (own
+       skew check, pass)
    * - C6
      - The 144 egress slice gates' enables are not timed. A timing session on
        the final layout finds no constrained path to them in either mode. The
@@ -287,7 +299,9 @@ has not yet been changed for them.
      - Time the gate enables as clock-gating checks in both modes, or bound
        them with a maximum delay that has a written reason.
      - flat timing check (unconstrained endpoints)
-     - open
+     - fixed in the constraints (commit 838fc71): the storage exceptions
+       name the word registers only, so every entry gate's enable check is
+       timed; judged by the flat timing check on the final layouts
    * - C7
      - The new clock path report gives nothing for the registers it was
        written for. For ``u_egress2/u_fifo/entries[1].word[338]`` it lists
@@ -298,7 +312,8 @@ has not yet been changed for them.
      - Report the register's clock arrival path itself, and fail when no
        cell is listed.
      - a run on an egress entry register of the final layout
-     - open
+     - fixed: the script follows a capture path where the launch path
+       ignores clock latency, and fails where it finds no clock path
    * - C8
      - The specification no longer describes the design. Its "RTL freeze"
        says nothing under ``rtl/`` has changed since e102765, and no record
@@ -314,7 +329,8 @@ has not yet been changed for them.
        up to the change, and add the run record that the freeze rule asks
        for.
      - reading against the layout
-     - open
+     - fixed: "Levels and sizes", "Floorplan", "Clock distribution",
+       "Budgets" and "RTL freeze" follow the change, with run record C1
 
 One further run, ``test=idle_wake``, covers rules rather than a finding. It
 closes the root gates, wakes them with a new section, keeps them open with
