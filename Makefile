@@ -161,9 +161,11 @@ model:
 	bash formal/run_models.sh $(BUILD)/formal
 # Every level is built to GDS first; the configurations find the layouts
 # under the build folder given as their variable.
+# SIGNOFF_ARGS passes options to both runs, such as -j 8 --record.
+SIGNOFF_ARGS ?=
 signoff: $(addprefix gds-,$(LEVELS))
-	$(SIGNOFF) run signoff/dlenc_channel.toml -D build=$(BUILD)
-	$(SIGNOFF) run signoff/quince_dlenc.toml -D build=$(BUILD) -D channel_views=$(CHANNEL_VIEWS)
+	$(SIGNOFF) run $(SIGNOFF_ARGS) signoff/dlenc_channel.toml -D build=$(BUILD)
+	$(SIGNOFF) run $(SIGNOFF_ARGS) signoff/quince_dlenc.toml -D build=$(BUILD) -D channel_views=$(CHANNEL_VIEWS)
 	$(MAKE) signoff-scripts CHANNEL_NETLIST=$(BUILD)/dlenc_channel/final.v TOP_NETLIST=$(BUILD)/quince_dlenc/final.v
 
 # equivalence of the placed partition with its RTL
