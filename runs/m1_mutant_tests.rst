@@ -140,11 +140,15 @@ map shows in zero-delay simulation.
        with this change by hand passed ``test=mixed``, ``test=egress_offset``
        and ``test=idle_wake``.
 
-Not run
-=======
+Gate level and not run
+======================
 
-The new checks ran in RTL simulation only. The gate-level runs of the whole
-sign-off (``gatesim``) have not been repeated with them: the lockstep and the
-``ing_ready`` return edge are cycle-exact and assume that the netlists keep
-the RTL's cycle timing. No whole sign-off has followed, so the partition's
-S8 run, which the top's ``levels`` check reads, is still open on mutants.
+The lockstep and the ``ing_ready`` return edge are cycle-exact, so they hold
+only if the netlists keep the RTL's cycle timing. The sign-off's gate-level
+check, ``signoff run signoff/LEVEL.toml --only gatesim -j 3`` with the build
+folder of the T11 layouts (synthesized and final netlists, three random
+starts and all ones), passed 24 of 24 runs at each level with the bench of
+commit ec0b74e.
+
+No whole sign-off has followed, so the partition's S8 run, which the top's
+``levels`` check reads, is still open on mutants.
