@@ -47,8 +47,8 @@ mesh on M8 and M9), so no chip wire can cross it.
      - 82,933 and 4 x 31,480
      - S9
    * - utilization of the top's core, partitions and SRAMs as macros
-     - 70.6%
-     - own check on T11
+     - 70.3%
+     - own check on S9
 
 The top's size follows from the partition's by the floorplan script. The
 core is as wide as the west strip (40 um), two partitions each with a 12 um
@@ -680,7 +680,8 @@ Open items
 
 Run S9 signs off both levels: ``dlenc_channel`` and ``quince_dlenc`` each end
 in SIGNOFF PASS with nothing on the pending list, and the top's ``levels``
-item reads the partition's PASS. Nothing of the sign-off is open. The items
+item reads the partition's PASS. Nothing of the sign-off is open. S9 ran
+without ``--release``, so the sign-off's release bars were not judged. The items
 that were open on T11 are closed as follows:
 
 .. list-table::
@@ -692,15 +693,20 @@ that were open on T11 are closed as follows:
      - S9
    * - setup in shift mode at the top, reset port paths
      - -607.7 ps and -449.3 ps at SS
-     - not timed, as the resets are held at 1 in shift; worst shift setup
-       +141.6 ps at SS
+     - not timed, because the resets are held at 1 in shift. Worst shift
+       setup +141.6 ps at SS.
    * - shift-mode crossings into the ingress FIFO entry gates' enables
      - 32 counted unbounded
-     - none, all 19 ``constrained`` items pass
+     - none, and all 19 items of the ``constrained`` check pass
    * - clock insertion against 600 ps (clk_core) and 715 ps (divided
        clocks), slow corner, flat
      - 886.7, 869.6 and 834.9 ps
      - 575.6, 657.6 and 581.1 ps (own check on S9)
+   * - flat timing check, unconstrained entry-gate enables and an inferred
+       clock-gating hold check at the divider muxes in shift
+     - 48 enables (16 in shift), hold -2,611.1 ps
+     - 0 unconstrained endpoints, worst shift hold +9.2 ps at FF (own check
+       on S9)
    * - mutants caught, against 85%
      - 24 of 30 at each level
      - 26 of 30 at the partition, 27 of 30 at the top
@@ -722,8 +728,8 @@ test patterns are not covered, and the placement grid for the chip was
 derived but not tried.
 
 Every functional path among clk_core, clk_div2 and clk_div4, within and
-across the partitions, is timed with no exception in the flat check of T21
-(setup +75.4 ps, hold +28.6 ps at the slow corner, own check on T11), and
+across the partitions, is timed with no exception and met in the flat check
+(setup +58.1 ps, hold +28.4 ps at the slow corner, own check on S9), and
 the top meets setup and hold in functional mode at every corner (setup
 +20.8 ps at SS, hold +6.8 ps at FF, S9). The partition meets them with setup
 +58.2 ps at SS and hold +11.2 ps at FF (S9).
