@@ -254,6 +254,17 @@ commit named.
      - n/a
      - n/a
      - `M1 <m1_mutant_tests.rst>`_
+   * - S9
+     - both
+     - dbec441
+     - clean build, whole sign-off and own scripts
+     - +20.8 (top), +58.2 (partition)
+     - 0
+     - +6.8 (top), +6.0 (partition)
+     - 3,765 (top)
+     - 0
+     - 92,565 (top, flow)
+     - `S9 <s9_closing_signoff.rst>`_
 
 Area is cell area in um2 (the sign-off's figure, without fill and taps, for
 S1 and S2; the flow's figure with buffers and taps for R1). Overflow is the
