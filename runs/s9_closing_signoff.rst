@@ -95,3 +95,29 @@ of the run the landing check used seven other cores of the machine.
 
 Not checked: the skew check's entries row passes by 0.9 ps, so it has no
 margin for any layout change; the SRAM figures rest on typical-only views.
+
+Release bars and hand-off
+=========================
+
+``signoff run --release`` on the S9 layouts (commit dbec441, with the S9
+figures in ``runs/signoff.csv``)::
+
+    SIGNOFF PASS dlenc_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS quince_dlenc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make handoff`` on the S9 build folder exited 0. Its reports::
+
+    PASS GDS: dlenc_channel places 77288 instances of 197 cells as the DEF does, 196 cells drawn,
+      empty placeholders: fakeram7_256x32 (8 instances)
+    PASS clock skew and insertion: worst skew 16.2 ps, clk_core insertion 276.0 ps, clk_div2 insertion
+      281.7 ps, clk_div4 insertion 281.6 ps  (partition alone)
+    PASS idle power: standard cells 0.093 mW idle against 15.266 mW at full load, 0.6% (u_ch0 alone)
+    PASS GDS: quince_dlenc places 276768 instances of 207 cells as the DEF does, 206 cells drawn,
+      empty placeholders: fakeram_256x128 (16 instances)
+    PASS clock skew and insertion: worst skew 99.1 ps, clk_div2 against the top 27.8 ps, clk_core
+      insertion 575.6 ps, clk_div2 insertion 657.6 ps, clk_div4 insertion 581.1 ps
+    PASS idle power: standard cells 1.516 mW idle against 100.779 mW at full load, 1.5% (limit 15%)
+
+Hold margins at FF are +6.8 ps (top) and +6.0 ps (partition), below T11's
++8.9 and +10.0 ps; the top's closing repair added 850 hold buffers (T11:
+1,864).
