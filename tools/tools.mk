@@ -4,6 +4,8 @@ SYNTH_TOOL := gatesyn
 LAYOUT_TOOL := laypnr
 LAYOUT = $(LAYOUT_TOOL) -threads $(NUM_THREADS) -no_splash -exit
 SYNTH_SCRIPT := tools/synth.tcl
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+export LAYOUT_HOOKS
 
 # $(call synthesis_step,LEVEL): the level's netlist from its RTL and functional constraints
 define synthesis_step
