@@ -33,7 +33,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-LAYOUT_COMMON := flow/common.tcl
+LAYOUT_COMMON := flow/common.tcl $(LAYOUT_HOOKS)
 level_constraints = constraints/$(1)_func.sdc $(wildcard constraints/$(1)_*.tcl)
 PLATFORM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

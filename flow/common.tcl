@@ -6,6 +6,9 @@ set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(NUM_THREADS)
 source [file dirname [info script]]/settings_$level.tcl
 
+# The layout tool's own settings, where the build names a file of them
+if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
+
 # Liberty of every Vt flavour at each corner named. Stages up to detailed
 # placement time the slow corner alone; from the clock tree on, the slow and
 # the fast corner are loaded together. The SRAM views are typical only and
@@ -58,6 +61,7 @@ proc load_stage {name {timing 1} {corners slow}} {
     global build
     read_libraries $corners
     read_db $build/$name.odb
+    if {[llength [info procs stage_settings]]} { stage_settings }
     if {$timing} { read_timing }
 }
 
