@@ -26,6 +26,69 @@ remove_fillers
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -start_incremental
+# slew, on the extracted wires
+# Global routing's repair leaves a few nets over the slew limit, most of
+# them driven by cells that timing repair sized down, and the timer gives no
+# slew to the nets that case analysis holds (held_ports, freed here). The
+# driver of each pin over a limit less the margin takes the next size of
+# its cell, a round at a time. New buffers would have no extracted wire, so
+# only sizes change.
+set slew_margin 0.9
+set slew_limit 320
+proc next_size {master} {
+    if {![regexp {^(.*x)(\d+)(f?)(_ASAP7_75t_.*)$} $master -> stem drive fast tail]} { return "" }
+    set best ""
+    set best_drive 1000
+    foreach cell [get_lib_cells -quiet "*/${stem}*${tail}"] {
+        set name [get_name $cell]
+        if {![regexp "^[string map {. \\.} $stem](\\d+)f?[string map {. \\.} $tail]\$" $name -> other]} continue
+        if {$other > $drive && $other < $best_drive} {
+            set best $name
+            set best_drive $other
+        }
+    }
+    return $best
+}
+proc slew_drivers {report} {
+    report_check_types -max_slew -violators -no_line_splits > $report
+    set drivers [dict create]
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+        if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} { error "eco: no single pin $name from the slew report" }
+        if {[get_property $pin direction] eq "output"} {
+            set driver $pin
+        } else {
+            set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        }
+        if {[llength $driver] == 1} { dict set drivers [get_full_name [get_cells -of_objects $driver]] 1 }
+    }
+    close $file
+    dict keys $drivers
+}
+# The cells' limit at the slow corner is 320 ps. The limit less the margin
+# stands for this repair alone.
+set_max_transition [expr {$slew_margin * $slew_limit}] [current_design]
+if {[info exists held_ports]} { unset_case_analysis [get_ports $held_ports] }
+for {set round 1} {$round <= 3} {incr round} {
+    set resized 0
+    set drivers [slew_drivers $build/5_3_eco_slew_$round.rpt]
+    foreach name $drivers {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {/ \\/} $name]] }
+        if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+        set larger [next_size [[$inst getMaster] getName]]
+        if {$larger eq ""} continue
+        replace_cell [$inst getName] $larger
+        incr resized
+    }
+    puts "eco: slew round $round, [llength $drivers] drivers over [expr {round($slew_margin * 100)}]% of a limit, $resized resized"
+    if {$resized == 0} break
+}
+if {[info exists held_ports]} { set_case_analysis 0 [get_ports $held_ports] }
+set_max_transition $slew_limit [current_design]
+
 set eco_hold_margin 5
 repair_timing -setup -hold -setup_margin 0 -hold_margin $eco_hold_margin
 detailed_placement

@@ -11,6 +11,16 @@ global_route -congestion_report_file $build/5_1_congestion.rpt
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+
+# Timing repair sizes cells down where paths have slack and leaves some nets
+# over the slew limit, and the timer propagates no slew on a net that case
+# analysis holds. Where a level lists such ports (held_ports), they are freed
+# for a last repair of slew and load, with a margin for the routed wires.
+if {[info exists held_ports]} {
+    unset_case_analysis [get_ports $held_ports]
+    repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports $held_ports]
+}
 detailed_placement
 global_connect
 check_placement -verbose

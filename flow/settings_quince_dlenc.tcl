@@ -81,6 +81,11 @@ set hold_margin 10
 
 # routing
 set route_adjustment 0.25
+# Ports that the functional constraints hold by case analysis. Their trees
+# span the die, and with no slew on them sign-off found 480 ps on a
+# test_mode branch over the spine (limit 320 ps at SS), so the last repair
+# of slew at global route frees them.
+set held_ports {test_mode scan_en}
 # Filler and decap cells of every Vt flavour, each row by the flavour of its
 # neighbours.
 set fill_cells {}
