@@ -151,6 +151,7 @@ $(eval $(call level_flow,quince_dlenc,$(CHANNEL_VIEW_FILES),eco))
 include tests/netlist/checks.mk
 include scripts/checks.mk
 include scripts/handoff.mk
+include scripts/top_cells.mk
 
 # benches, models and sign-off
 .PHONY: test model signoff
