@@ -21,13 +21,15 @@ puts $out "window $begin $end"
 puts $out "unannotated_drivers [unannotated_drivers]"
 puts $out "annotation [string map {\n { }} [string trim $annotation]]"
 
-# internal, switching, leakage and total W of every top-level leaf cell;
-# the partition copies are not own cells
+# internal, switching, leakage and total W of every leaf cell of the top,
+# which keeps a few modules of its own (the clock root's muxes and
+# buffers); the partition copies are not own cells
 set scene [[lindex [sta::scenes] 0] name]
 set count 0
-foreach cell [get_cells *] {
-    if {[get_property $cell ref_name] eq "dlenc_channel"} continue
+foreach cell [get_cells -hierarchical *] {
+    if {[get_property $cell is_hierarchical]} continue
     set name [get_full_name $cell]
+    if {[regexp {^u_ch[0-3]/} $name]} continue
     puts $out "instance $name [sta::instance_power $name $scene]"
     incr count
 }

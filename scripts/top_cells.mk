@@ -73,22 +73,32 @@ top-net-classes: top-cells-report $(TOP_POWER_DIR)/instances.power
 	    --origins $(TOP_CELLS_DIR)/origins.txt --power $(TOP_POWER_DIR)/instances.power \
 	    --layer-rc $(PLATFORM_DIR)/setRC.tcl --output $(TOP_CELLS_DIR)/classes.rpt --buffers $(TOP_CELLS_DIR)/buffers.txt
 
-# Buffers coloured by origin (green: placement's own, yellow: ports, cyan:
-# repair at placement, magenta: clock tree and delay cells, red: hold,
-# dark green: repair after global route, dark magenta: synthesis), and the
-# global route's track use.
-TOP_PICTURE_GROUPS := place_buffers 0 port 1 place_design 2 place_timing 2 clock_tree 3 tree_hold 4 route_timing 5 \
-    route_design 5 tree_timing 5 eco_hold 4 eco_timing 5 synthesis 6
+# Buffers coloured by origin: green, the placer's own; cyan, design repair
+# after global route; blue, other repair before routing; yellow, ports;
+# magenta, clock tree and delay cells; red, hold (with the repair after
+# global route, mostly hold); dark magenta, synthesis. Beside it the global
+# route's track use.
+TOP_PICTURE_GROUPS := place_buffers 0 route_design 2 place_design 7 place_timing 7 tree_timing 7 port 1 clock_tree 3 \
+    tree_hold 4 route_timing 4 eco_hold 4 eco_timing 4 synthesis 6
+# The same buffers by class: green, grid links; cyan, ring reads; yellow,
+# egress; magenta, ingress; blue, distributor links; red, scan; dark
+# magenta, clock. The rest are left out.
+TOP_CLASS_GROUPS := grid 0 ring_read 2 egress 1 ingress 3 distributor 7 scan 4 clock 6
 top_setting = $(shell sed -n 's/^set $(1) //p' flow/settings_quince_dlenc.tcl)
+
+# $(call top_picture,NAME,TAG_COLUMN,GROUPS): the final DEF with the listed buffers highlighted
+top_picture = PLATFORM_DIR=$(PLATFORM_DIR) CHANNEL_LEF=$(TOP_CHANNEL_BUILD)/views/dlenc_channel.lef \
+    DEF=$(TOP_BUILD)/final.def LISTING=$(TOP_CELLS_DIR)/buffers.txt TAG_COLUMN=$(2) TAG_GROUPS="$(3)" RESOLUTION=0.4 \
+    IMAGE=$(abspath $(TOP_CELLS_DIR))/$(1).png QT_QPA_PLATFORM=offscreen \
+    openroad -gui -no_splash -exit scripts/top_cells_picture.tcl > $(TOP_CELLS_DIR)/$(1).log 2>&1 \
+    || { tail -20 $(TOP_CELLS_DIR)/$(1).log; exit 1; }; \
+    grep '^picture:' $(TOP_CELLS_DIR)/$(1).log; \
+    test -s $(TOP_CELLS_DIR)/$(1).png || { echo "FAIL  no picture written, see $(TOP_CELLS_DIR)/$(1).log"; exit 1; }
+
 top-cells-pictures: top-net-classes
-	rm -f $(TOP_CELLS_DIR)/buffers_by_origin.png $(TOP_CELLS_DIR)/congestion_5_1.png
-	PLATFORM_DIR=$(PLATFORM_DIR) CHANNEL_LEF=$(TOP_CHANNEL_BUILD)/views/dlenc_channel.lef DEF=$(TOP_BUILD)/final.def \
-	    LISTING=$(TOP_CELLS_DIR)/buffers.txt TAG_COLUMN=2 TAG_GROUPS="$(TOP_PICTURE_GROUPS)" RESOLUTION=0.4 \
-	    IMAGE=$(abspath $(TOP_CELLS_DIR))/buffers_by_origin.png QT_QPA_PLATFORM=offscreen \
-	    openroad -gui -no_splash -exit scripts/top_cells_picture.tcl > $(TOP_CELLS_DIR)/picture.log 2>&1 \
-	    || { tail -20 $(TOP_CELLS_DIR)/picture.log; exit 1; }
-	@grep '^picture:' $(TOP_CELLS_DIR)/picture.log
-	@test -s $(TOP_CELLS_DIR)/buffers_by_origin.png || { echo "FAIL  no picture written"; exit 1; }
+	rm -f $(addprefix $(TOP_CELLS_DIR)/,buffers_by_origin.png buffers_by_class.png congestion_5_1.png)
+	@$(call top_picture,buffers_by_origin,2,$(TOP_PICTURE_GROUPS))
+	@$(call top_picture,buffers_by_class,1,$(TOP_CLASS_GROUPS))
 	$(PYTHON) scripts/congestion_map.py --segments $(TOP_CELLS_DIR)/5_1_segments.txt --def $(TOP_BUILD)/final.def \
 	    --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(addprefix --lef ,$(TOP_CELL_LEFS)) \
 	    --report $(TOP_BUILD)/5_1_congestion.rpt --layers $(call top_setting,signal_layers) \

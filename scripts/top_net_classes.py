@@ -352,7 +352,7 @@ def read_power(path):
         if not words or words[0] in ("complete", "#"):
             continue
         if words[0] == "instance" and len(words) == 6:
-            power[words[1]] = float(words[5])
+            power[words[1].replace("\\", "")] = float(words[5])
         elif words[0] not in ("window", "unannotated_drivers", "annotation", "scope"):
             raise LayoutError(f"{path}:{number}: unparsed line '{line[:80]}'")
     if not power:
@@ -367,6 +367,9 @@ def read_layer_rc(path):
         match = re.match(r"^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)", line)
         if match:
             rc[match.group(1)] = (float(match.group(2)), float(match.group(3)))
+        match = re.match(r"^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)", line)
+        if match:
+            rc[f"set_wire_rc -{match.group(1)}"] = (float(match.group(2)), float(match.group(3)))
     if not rc:
         raise LayoutError(f"{path} sets no layer RC")
     return rc
@@ -432,14 +435,14 @@ def main():
     areas = Counter()
     powers = Counter()
     power_missing = []
+    # The timer gives names without the DEF's escapes.
     for name, key in buffer_class.items():
         counts[key] += 1
         areas[key] += area(name)
         if power is not None:
-            if name in power:
-                powers[key] += power[name]
-            else:
-                power_missing.append(name)
+            powers[key] += power.get(name.replace("\\", ""), 0.0)
+    if power is not None:
+        power_missing = sorted(name for name in own if name.replace("\\", "") not in power)
     net_counts = Counter()
     net_lengths = Counter()
     buffered_lengths = Counter()
@@ -479,11 +482,11 @@ def main():
     lines += table(rows, header)
     lines.append("")
     if power is not None:
-        all_own = sum(power.get(name, 0.0) for name in own)
+        all_own = sum(power.get(name.replace("\\", ""), 0.0) for name in own)
         lines.append(f"Buffer power is each buffer's own internal, switching (its output net) and leakage power at "
                      f"full load, typical corner; all {len(own)} own cells draw {all_own * 1e3:.3f} mW in the same run.")
         if power_missing:
-            lines.append(f"{len(power_missing)} buffers are missing from the power listing, such as "
+            lines.append(f"FAIL {len(power_missing)} own cells are missing from the power listing, such as "
                          + ", ".join(power_missing[:5]))
     else:
         lines.append("No power listing was given, so the table has no power column.")
@@ -512,7 +515,8 @@ def main():
     lines += table(rows, ["class"] + layers)
 
     lines.append("")
-    lines.append("Wire RC that the estimates take per layer (set_layer_rc of the platform)")
+    lines.append("Wire RC that the estimates take: per layer where routes are known (set_layer_rc), and one value")
+    lines.append("for all signal or clock wires from placement alone (set_wire_rc), from the platform's settings")
     lines.append("")
     rows = [[layer, f"{rc[0]:.4f}", f"{rc[1]:.4f}", f"{rc[0] * rc[1] * 1e3:.2f}"] for layer, rc in layer_rc.items()]
     lines += table(rows, ["layer", "ohm/um", "fF/um", "RC fs/um2"])
@@ -579,8 +583,12 @@ def main():
         wire = sum(share.values())
         spans = sum(link[0] for link in found)
         buffers = sum(link[1] for link in found)
-        resistance = sum(share[layer] * layer_rc.get(layer, (0.0, 0.0))[0] for layer in share) / wire
-        capacitance = sum(share[layer] * layer_rc.get(layer, (0.0, 0.0))[1] for layer in share) / wire
+        unpriced = sorted(layer for layer in share if layer not in layer_rc)
+        if unpriced:
+            lines.append(f"{label}: no set_layer_rc for {', '.join(unpriced)}, so r and c leave that wire out")
+        priced = sum(share[layer] for layer in share if layer in layer_rc)
+        resistance = sum(share[layer] * layer_rc[layer][0] for layer in share if layer in layer_rc) / priced
+        capacitance = sum(share[layer] * layer_rc[layer][1] for layer in share if layer in layer_rc) / priced
         layers_used = ", ".join(f"{layer} {100 * share[layer] / wire:.0f}%"
                                 for layer in layers if share[layer] >= 0.01 * wire)
         rows.append([label, len(found), f"{spans / len(found):.0f}", f"{max(link[0] for link in found):.0f}",
