@@ -680,8 +680,10 @@ Open items
 
 Run S9 signs off both levels: ``dlenc_channel`` and ``quince_dlenc`` each end
 in SIGNOFF PASS with nothing on the pending list, and the top's ``levels``
-item reads the partition's PASS. Nothing of the sign-off is open. S9 ran
-without ``--release``, so the sign-off's release bars were not judged. The items
+item reads the partition's PASS. Nothing of the sign-off is open. S9 itself
+ran without ``--release``. A separate ``signoff run --release`` on the same S9
+layouts (commit dbec441) judged the release bars and gave SIGNOFF PASS at both
+levels, with 29 checks passed at the partition and 30 at the top. The items
 that were open on T11 are closed as follows:
 
 .. list-table::
