@@ -139,6 +139,47 @@ map shows in zero-delay simulation.
        edge. On silicon they would take the wrong value. A copy of the RTL
        with this change by hand passed ``test=mixed``, ``test=egress_offset``
        and ``test=idle_wake``.
+   * - quince_dlenc (control): ``u_ch1`` scrambler, the ``ENGINE_IDLE``
+       match held true
+     - Each register of the jump engine gets its own case mux in the RTL as
+       read, and only the one of ``c_init_reg`` survives. It then loads
+       ``start_c_init`` in every cycle, not only in ``ENGINE_IDLE``. The
+       register is read only in the four ``ENGINE_APPLY`` cycles, so the
+       block's x2 start state, and with it every scrambled bit of the block,
+       changes only if ``start_c_init`` moves within ten core cycles after a
+       jump starts. That takes a second descriptor queued behind the busy
+       engine (``pending_valid_reg``), or a new header in the block's own
+       set, and neither happens at the top (see below). No port and no
+       register differs in the bench's runs.
+
+For the scrambler row we made a copy of the RTL at commit 3fc55b2 with the
+change by hand in ``u_ch1`` alone. A plusarg chose which of the six
+``ENGINE_IDLE`` matches to hold. The copy passed all twelve runs of the bench
+in the simulator, with the bench's plusargs and ``+period_ns=0.904225``. The
+other five matches (state, count, jump, r1 and r2) failed every run, so this
+is the survivor. The sign-off's own list of the draw (``mutants.csv``) was not
+at hand to confirm it. The simulator exits 0 on a ``BENCH FAIL`` line, so each
+run was judged by its last line. A monitor in the copy found no queued
+descriptor in any channel in the twelve runs, with descriptors at least 16
+core cycles apart. It also found no cycle in which ``c_init_reg`` would differ
+(``u_ch1``, eight of the runs). The same copy fails the scrambler's unit
+testbench with 952 errors, because that bench sends descriptors 8 cycles
+apart. The sign-off does not run the unit testbench. The copy and the monitor
+stayed in the build folder.
+
+We expect no port sequence to show this mutant, by the following argument,
+which has not been proved. Row set-up takes at least 16 core cycles from one
+descriptor to the next (7 of them dividing). A jump returns to idle 13 cycles
+after its descriptor, unless the previous block's state still waits in the
+next-state register. That state waits only until its block's first group
+leaves the selector. A new descriptor needs a released set, and a set is
+released only after its block's first group has left. The same rule keeps
+the header of a block's own set unchanged during that block's jump. If this
+holds, the pending path of the scrambler is dead at both levels and no
+bench check at the ports can catch the mutant. A property that
+``pending_valid_reg`` never rises, proved on the partition, would close the
+question. That proof is open for the next release. A bench case that queues
+a descriptor behind the engine is worth writing only if the proof fails.
 
 Gate level and not run
 ======================
