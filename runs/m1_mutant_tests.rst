@@ -156,12 +156,14 @@ For the scrambler row we made a copy of the RTL at commit 3fc55b2 with the
 change by hand in ``u_ch1`` alone. A plusarg chose which of the six
 ``ENGINE_IDLE`` matches to hold. The copy passed all twelve runs of the bench
 in the simulator, with the bench's plusargs and ``+period_ns=0.904225``. The
-other five matches (state, count, jump, r1 and r2) failed every run, so this
-is the survivor. The sign-off's own list of the draw (``mutants.csv``) was not
-at hand to confirm it. The simulator exits 0 on a ``BENCH FAIL`` line, so each
-run was judged by its last line. A monitor in the copy found no queued
-descriptor in any channel in the twelve runs, with descriptors at least 16
-core cycles apart. It also found no cycle in which ``c_init_reg`` would differ
+other five matches (state, count, jump, r1 and r2) failed every run. The
+sign-off's list of the draw agrees. ``signoff run signoff/quince_dlenc.toml
+--only mutants -j 1`` at the same commit left the same four survivors as M1,
+this one as number 90, "the case match for 'ENGINE_IDLE: begin' stuck at 1,
+in the logic of u_ch1.u_scrambler.c_init_reg". The simulator exits 0 on a
+``BENCH FAIL`` line, so each run was judged by its last line. A monitor in
+the copy found no queued descriptor in any channel in the twelve runs, with
+descriptors at least 16 core cycles apart. It also found no cycle in which ``c_init_reg`` would differ
 (``u_ch1``, eight of the runs). The same copy fails the scrambler's unit
 testbench with 952 errors, because that bench sends descriptors 8 cycles
 apart. The sign-off does not run the unit testbench. The copy and the monitor
