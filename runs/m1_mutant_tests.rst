@@ -163,10 +163,10 @@ this one as number 90, "the case match for 'ENGINE_IDLE: begin' stuck at 1,
 in the logic of u_ch1.u_scrambler.c_init_reg". The simulator exits 0 on a
 ``BENCH FAIL`` line, so each run was judged by its last line. A monitor in
 the copy found no queued descriptor in any channel in the twelve runs, with
-descriptors at least 16 core cycles apart. It also found no cycle in which ``c_init_reg`` would differ
-(``u_ch1``, eight of the runs). The same copy fails the scrambler's unit
-testbench with 952 errors, because that bench sends descriptors 8 cycles
-apart. The sign-off does not run the unit testbench. The copy and the monitor
+descriptors at least 16 core cycles apart. It also found no cycle in which
+``c_init_reg`` would differ (``u_ch1``, eight of the runs). The same copy
+fails the scrambler's unit testbench with 952 errors, because that bench
+sends descriptors 8 cycles apart. The sign-off does not run the unit testbench. The copy and the monitor
 stayed in the build folder.
 
 We expect no port sequence to show this mutant, by the following argument,
