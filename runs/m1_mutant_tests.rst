@@ -159,15 +159,15 @@ in the simulator, with the bench's plusargs and ``+period_ns=0.904225``. The
 other five matches (state, count, jump, r1 and r2) failed every run. The
 sign-off's list of the draw agrees. ``signoff run signoff/quince_dlenc.toml
 --only mutants -j 1`` at the same commit left the same four survivors as M1,
-this one as number 90, "the case match for 'ENGINE_IDLE: begin' stuck at 1,
-in the logic of u_ch1.u_scrambler.c_init_reg". The simulator exits 0 on a
-``BENCH FAIL`` line, so each run was judged by its last line. A monitor in
-the copy found no queued descriptor in any channel in the twelve runs, with
-descriptors at least 16 core cycles apart. It also found no cycle in which
-``c_init_reg`` would differ (``u_ch1``, eight of the runs). The same copy
-fails the scrambler's unit testbench with 952 errors, because that bench
-sends descriptors 8 cycles apart. The sign-off does not run the unit testbench. The copy and the monitor
-stayed in the build folder.
+this one as number 90, "the case match for 'ENGINE_IDLE: begin' stuck at 1, in
+the logic of u_ch1.u_scrambler.c_init_reg". The simulator exits 0 on a ``BENCH
+FAIL`` line, so each run was judged by its last line. A monitor in the copy
+found no queued descriptor in any channel in the twelve runs, with descriptors
+at least 16 core cycles apart. It also found no cycle in which ``c_init_reg``
+would differ (``u_ch1``, eight of the runs). The same copy fails the
+scrambler's unit testbench with 952 errors, because that bench sends
+descriptors 8 cycles apart. The sign-off does not run the unit testbench. The
+copy and the monitor stayed in the build folder.
 
 We expect no port sequence to show this mutant, by the following argument,
 which has not been proved. Row set-up takes at least 16 core cycles from one
