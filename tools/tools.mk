@@ -44,3 +44,9 @@ netlist_sim = timeout 600 $(SIM_TOOL) sim -nospecify --threads $(SIM_THREADS) --
 synthesis_copy = mkdir -p $(3) && cd $(1) && PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(SIM_THREADS) \
     $(SYNTH_TOOL) $(abspath $(SYNTH_SCRIPT)) $(2) $(3) > $(3)/synth.log 2>&1 \
     || { tail -20 $(3)/synth.log; exit 1; }
+
+# The bench on RTL for the check scripts, which fill in {files} (an option
+# file), {top} and {plusargs}. A run that passes ten minutes is stopped and
+# fails.
+RTL_SIM = timeout 600 $(SIM_TOOL) sim --threads $(NUM_THREADS) --build-threads $(NUM_THREADS) --seed 1 \
+    --timescale 1ns/1ps -f {files} --top {top} {plusargs}
