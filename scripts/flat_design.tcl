@@ -29,19 +29,26 @@ proc read_corner_libraries {tag} {
 
 # Both levels' netlists, linked with the hierarchy kept, so that each
 # partition copy takes its own level's parasitics.
-proc read_flat_design {} {
+proc link_flat_design {channel_netlist top_netlist} {
     global copies
-    foreach name {CHANNEL_NETLIST TOP_NETLIST CHANNEL_SPEF TOP_SPEF} {
-        require_file $::env($name)
-    }
-    read_verilog $::env(CHANNEL_NETLIST)
-    read_verilog $::env(TOP_NETLIST)
+    require_file $channel_netlist
+    require_file $top_netlist
+    read_verilog $channel_netlist
+    read_verilog $top_netlist
     if {![link_design -hier quince_dlenc]} {
         error "flat session: quince_dlenc does not link"
     }
     foreach copy $copies {
         if {[get_cells $copy] eq ""} { error "flat session: no partition copy $copy" }
     }
+}
+
+proc read_flat_design {} {
+    global copies
+    foreach name {CHANNEL_NETLIST TOP_NETLIST CHANNEL_SPEF TOP_SPEF} {
+        require_file $::env($name)
+    }
+    link_flat_design $::env(CHANNEL_NETLIST) $::env(TOP_NETLIST)
 
     read_spef $::env(TOP_SPEF)
     foreach copy $copies {
