@@ -21,7 +21,8 @@ views_note = $(CHANNEL_NETLIST) and $(TOP_NETLIST), parasitics $(CHANNEL_SPEF) a
     RC estimated from the placement, so clock and timing figures are not those of the layout))
 layout_note = $(CHANNEL_DEF) and $(TOP_DEF), floorplans $(CHANNEL_FLOORPLAN) and $(TOP_FLOORPLAN)
 
-CHECK_TARGETS := check-flat-timing check-clock-skew check-utilization check-slvt check-idle-power check-clock-mux
+CHECK_TARGETS := check-flat-timing check-clock-skew check-utilization check-slvt check-idle-power check-clock-mux \
+    check-coincident-edges
 SIGNOFF_SCRIPTS += $(CHECK_TARGETS) $(addsuffix -bad,$(CHECK_TARGETS))
 .PHONY: $(CHECK_TARGETS) $(addsuffix -bad,$(CHECK_TARGETS))
 
@@ -92,6 +93,57 @@ check-clock-mux-bad:
 	@mkdir -p $(BAD_DIR)
 	$(PYTHON) tests/cases/clock_mux/swap_select.py $(CHANNEL_NETLIST) $(BAD_DIR)/swapped_select.v
 	@$(call expect_check_fail,$@,$(call clock_mux,$(BAD_DIR)/swapped_select.v,$(BAD_DIR)/clock_mux.rpt),$(BAD_DIR)/clock_mux.rpt,u_div2_mux depends on the div2 divider with test_mode at 1)
+
+# coincident edges into the divided clocks
+# The register pairs from the clk_core family into clk_div2 and clk_div4 come
+# from the synthesized and final netlists, the partition's alone and both
+# levels flat. Every source is watched in the bench's tests at the RTL, and
+# none may change on a clk_core rise where its capturing clock also rises.
+CHANNEL_SYNTH_NETLIST ?= $(BUILD)/dlenc_channel/synth.v
+TOP_SYNTH_NETLIST ?= $(BUILD)/quince_dlenc/synth.v
+EDGES_DIR := $(CHECKS_DIR)/coincident_edges
+EDGES_REPORT := $(CHECKS_DIR)/coincident_edges.rpt
+EDGES_SESSIONS := partition_synth partition_final flat_synth flat_final
+EDGES_NETLISTS = $(CHANNEL_SYNTH_NETLIST) $(TOP_SYNTH_NETLIST) $(CHANNEL_NETLIST) $(TOP_NETLIST)
+# tests to run, comma separated; empty runs every test of the bench
+EDGES_TESTS ?=
+
+$(EDGES_DIR)/inputs.sha: FORCE
+	@mkdir -p $(@D)
+	@($(call require,$(EDGES_NETLISTS))) > $(EDGES_DIR)/inputs.log || { sed 's/^FAIL  /FAIL  coincident edges: /' \
+	    $(EDGES_DIR)/inputs.log | tee $(EDGES_REPORT); exit 1; }
+	$(call stamp,$(EDGES_NETLISTS) scripts/coincident_edges.tcl scripts/flat_design.tcl constraints/dlenc_channel_func.sdc \
+	    constraints/quince_dlenc_func.sdc constraints/flat_func.sdc)
+
+# $(call edges_session,NAME,SCOPE,CHANNEL_NETLIST,TOP_NETLIST)
+define edges_session
+$(EDGES_DIR)/$(1).pairs: $(EDGES_DIR)/inputs.sha
+	@SCOPE=$(2) OUT_FILE=$$@ CHANNEL_NETLIST=$(3) TOP_NETLIST=$(4) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    NUM_THREADS=$(NUM_THREADS) $(LAYOUT) scripts/coincident_edges.tcl > $(EDGES_DIR)/$(1).log 2>&1 \
+	    || { echo "FAIL  coincident edges: the $(1) session did not finish, see $(EDGES_DIR)/$(1).log" \
+	    | tee $(EDGES_REPORT); exit 1; }
+endef
+$(eval $(call edges_session,partition_synth,partition,$(CHANNEL_SYNTH_NETLIST)))
+$(eval $(call edges_session,partition_final,partition,$(CHANNEL_NETLIST)))
+$(eval $(call edges_session,flat_synth,flat,$(CHANNEL_SYNTH_NETLIST),$(TOP_SYNTH_NETLIST)))
+$(eval $(call edges_session,flat_final,flat,$(CHANNEL_NETLIST),$(TOP_NETLIST)))
+
+coincident_edges = $(PYTHON) scripts/check_coincident_edges.py --output $(1) --work $(2) \
+    $(foreach session,$(EDGES_SESSIONS),--$(subst _,-,$(session)) $(EDGES_DIR)/$(session).pairs) \
+    --simulator '$(RTL_SIM)' --tests '$(EDGES_TESTS)'
+check-coincident-edges: $(addprefix $(EDGES_DIR)/,$(addsuffix .pairs,$(EDGES_SESSIONS)))
+	@$(call coincident_edges,$(EDGES_REPORT),$(EDGES_DIR)/rtl)
+
+# The bad input is the RTL with offset_div2_reg[9] inverted for its readers,
+# the surviving mutant of run M1, against the same pairs.
+BAD_EDGES_DIR := $(BAD_DIR)/coincident_edges
+BAD_EDGES_RTL := $(BAD_EDGES_DIR)/quince_dlenc.sv
+check-coincident-edges-bad: $(addprefix $(EDGES_DIR)/,$(addsuffix .pairs,$(EDGES_SESSIONS)))
+	@mkdir -p $(BAD_EDGES_DIR)
+	sed -f tests/cases/coincident_edges/invert_offset_bit9.sed rtl/quince_dlenc.sv > $(BAD_EDGES_RTL)
+	@! cmp -s rtl/quince_dlenc.sv $(BAD_EDGES_RTL) || { echo "FAIL  $@: the mutation changed nothing"; exit 1; }
+	@$(call expect_check_fail,$@,$(call coincident_edges,$(BAD_EDGES_DIR)/coincident_edges.rpt,$(BAD_EDGES_DIR)) \
+	    --replace rtl/quince_dlenc.sv=$(BAD_EDGES_RTL) --label 'RTL with offset_div2_reg[9] inverted',$(BAD_EDGES_DIR)/coincident_edges.rpt,^  offset_div2_reg\[9\] u_clock_root\.clk_div2 )
 
 # clock skew and insertion, from the functional sessions
 check-clock-skew: $(FLAT_DIR)/func_slow/session.txt $(FLAT_DIR)/func_fast/session.txt
