@@ -284,6 +284,14 @@ the top's clk_div2 on the grid link, or the top's clk_div4 to clk_div2 for
 the section-start toggle, are plain transfers on coincident edges and need
 no phase flop.
 
+``make check-coincident-edges`` checks the rule. The timer lists every
+register pair from the clk_core family into clk_div2 or clk_div4 in the
+synthesized and final netlists of both levels, and the bench's tests run with
+a probe on each source that flags a change on a clk_core rise where its
+capturing clock also rises. The rule is taken register by register, so a
+register behind a read mux, such as a packer slot that is not being
+presented, counts even on edges where the mux does not select it.
+
 Divider start and core reset
 ----------------------------
 
