@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Check that no clk_core register changes on a rising edge of the divided clock that captures it.
-
-The register pairs come from the timer sessions of scripts/coincident_edges.tcl on the synthesized and final
-netlists. Each source is then watched in the bench's tests, at the RTL, by tests/monitors/coincident_edge_monitor.sv.
-"""
+"""Check that no clk_core register changes on a rising edge of the divided clock that captures it."""
 
 import argparse
 import json
