@@ -50,3 +50,9 @@ synthesis_copy = mkdir -p $(3) && cd $(1) && PLATFORM_DIR=$(PLATFORM_DIR) NUM_TH
 # fails.
 RTL_SIM = timeout 600 $(SIM_TOOL) sim --threads $(NUM_THREADS) --build-threads $(NUM_THREADS) --seed 1 \
     --timescale 1ns/1ps -f {files} --top {top} {plusargs}
+
+# The bench on both levels' synthesized netlists for the check scripts,
+# four-state from X with the cells' timing off. A run that passes ten minutes
+# is stopped and fails.
+NETLIST_BENCH_SIM = timeout 600 $(SIM_TOOL) sim -nospecify --threads $(NUM_THREADS) --build-threads $(NUM_THREADS) \
+    --seed 1 --timescale 1ns/1ps -f {files} --top {top} {plusargs}
