@@ -130,15 +130,16 @@ $(eval $(call edges_session,flat_final,flat,$(CHANNEL_NETLIST),$(TOP_NETLIST)))
 
 coincident_edges = $(PYTHON) scripts/check_coincident_edges.py --output $(1) --work $(2) \
     $(foreach session,$(EDGES_SESSIONS),--$(subst _,-,$(session)) $(EDGES_DIR)/$(session).pairs) \
-    --simulator '$(RTL_SIM)' --tests '$(EDGES_TESTS)'
-check-coincident-edges: $(addprefix $(EDGES_DIR)/,$(addsuffix .pairs,$(EDGES_SESSIONS)))
+    --simulator '$(RTL_SIM)' --tests '$(EDGES_TESTS)' --netlist-simulator '$(NETLIST_BENCH_SIM)' \
+    --netlist-models '$(SIM_CELLS) $(SRAM_MODELS)'
+check-coincident-edges: $(addprefix $(EDGES_DIR)/,$(addsuffix .pairs,$(EDGES_SESSIONS))) $(SIM_CELLS)
 	@$(call coincident_edges,$(EDGES_REPORT),$(EDGES_DIR)/rtl)
 
 # The bad input is the RTL with offset_div2_reg[9] inverted for its readers,
 # the surviving mutant of run M1, against the same pairs.
 BAD_EDGES_DIR := $(BAD_DIR)/coincident_edges
 BAD_EDGES_RTL := $(BAD_EDGES_DIR)/quince_dlenc.sv
-check-coincident-edges-bad: $(addprefix $(EDGES_DIR)/,$(addsuffix .pairs,$(EDGES_SESSIONS)))
+check-coincident-edges-bad: $(addprefix $(EDGES_DIR)/,$(addsuffix .pairs,$(EDGES_SESSIONS))) $(SIM_CELLS)
 	@mkdir -p $(BAD_EDGES_DIR)
 	sed -f tests/cases/coincident_edges/invert_offset_bit9.sed rtl/quince_dlenc.sv > $(BAD_EDGES_RTL)
 	@! cmp -s rtl/quince_dlenc.sv $(BAD_EDGES_RTL) || { echo "FAIL  $@: the mutation changed nothing"; exit 1; }
