@@ -292,6 +292,15 @@ capturing clock also rises. The rule is taken register by register, so a
 register behind a read mux, such as a packer slot that is not being
 presented, counts even on edges where the mux does not select it.
 
+The check's report also shows what such a change costs. The bench runs
+again on both levels' synthesized netlists in zero delay, and a monitor on
+each capture register compares the value it took on a coincident edge with
+its D just before the clk_core edge, which is what it takes in silicon.
+Each edge where the two differ is listed with the sources that changed on
+it. The comparison is made in the simulated state, so it shows the first
+register that goes its own way and not what follows from it. These findings
+do not change the verdict, which stays with the rule.
+
 Divider start and core reset
 ----------------------------
 
