@@ -265,6 +265,18 @@ commit named.
      - 0
      - 92,565 (top, flow)
      - `S9 <s9_closing_signoff.rst>`_
+   * - E1
+     - both
+     - ae7b1d1
+     - coincident-edge check with captured values on the synthesized
+       netlists, fixes tried on RTL copies
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `E1 <e1_coincident_edges.rst>`_
 
 Area is cell area in um2 (the sign-off's figure, without fill and taps, for
 S1 and S2; the flow's figure with buffers and taps for R1). Overflow is the

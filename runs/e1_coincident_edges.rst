@@ -1,0 +1,216 @@
+===============================================
+E1: what the coincident-edge breaches change
+===============================================
+
+``make check-coincident-edges`` fails on the released RTL. 2,429 of the
+2,441 clk_core source bits that a divided clock captures change on a
+clk_core rise where that clock also rises. The rule in the plan (Transfers
+into a divided clock) is taken register by register, so the check cannot say
+whether a breach matters. In zero-delay simulation a capture register takes
+the new value of its sources on such an edge, and in silicon it takes the
+old one. The two only disagree where the capture register's D, with the
+enable folded in, differs between those two moments.
+
+We therefore run the bench a second time on the synthesized netlists of both
+levels, with a monitor on each of the 826 capture registers of the flat
+pair list. The monitor takes D and the sources while clk_core is low, and
+QN 1 ps after the edge. A coincident edge where the value taken (the inverse
+of QN) is not the D from before the edge is listed with the sources that
+changed on it. This is now the report's section "Captured values that
+differ". The netlist flops are UDPs, so clock and data race through a
+different number of gates than in the RTL. An edge where the register held
+its value, one of its sources changed and D moved only after the clock is
+listed apart as late data, because the RTL could resolve that race the other
+way.
+
+Results
+=======
+
+Command ``make check-coincident-edges NUM_THREADS=3`` at commit ae7b1d1,
+with the final netlists of S9 for the pair lists and the synthesized
+netlists of the same build for the netlist run. The verdict is unchanged,
+FAIL on the rule. The report's first line reads::
+
+    FAIL  coincident edges: 1425 register pairs judged, 2441 source bits watched on 10 divided clocks in 12
+    tests, 2429 source bits changed on a capturing edge; on the synthesized netlists 214 of 826 capture
+    registers took a value other than their D before the clk_core edge, on 726 edges, and 4 had a D that
+    changed only after their clock
+
+The bench passed all twelve tests on the netlists as well. The breach
+classes break down as follows (copies ``u_ch0`` to ``u_ch3`` counted
+together).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 28 14 30
+
+   * - breach (source)
+     - capture register
+     - edges that differ
+     - tests
+   * - packer slot storage (``entry_bits_reg``, ``entry_scale_reg``,
+       ``entry_qm_reg``, ``count_reg``, ``first_reg``, ``last_reg``)
+     - ``u_mapper.in_*``
+     - 0
+     - every test, no late data either
+   * - ``u_packer.present_reg``, ``u_packer.read_slot_reg``
+     - ``u_mapper.in_bits_reg``
+     - 380
+     - reset_fh, reset_min
+   * - ``core_rst_n_gated_reg``
+     - ``u_writer.div4_rst_n_reg``
+     - 136
+     - every test (rst_n release at 78.215 ns), and each reset of the
+       reset tests
+   * - ``u_writer.full_view_reg``
+     - ``u_writer.ready_reg``
+     - 5, and 4 edges of late data
+     - reset_min
+   * - top ``core_rst_n_reg``
+     - ``div2_rst_n_reg``, ``div4_rst_n_reg``
+     - 34
+     - reset_core, reset_fh, reset_min
+   * - partition ``core_rst_n_reg``
+     - ``div2_rst_n_reg``
+     - 92
+     - reset_core, reset_fh, reset_min
+
+The twelve netlist runs took 3.9 to 41.3 s each (reset_min the longest),
+against 0.6 to 1.9 s for the RTL runs. The whole target took 195 s of wall
+time with three threads, the pair lists being up to date.
+
+Findings by class
+=================
+
+Packer slot storage
+-------------------
+
+The packer writes a slot on any core edge, and the mapper reads the slot
+that ``read_slot_reg`` selects. The mapper's input registers load only when
+``pk_valid`` is 1, and then the selected slot is closed and is not written
+until it is freed. No capture register took a value that differs from its
+D, and no D moved late, in any test. Silicon and simulation agree, and
+nothing changes at the ports.
+
+``present_reg`` and ``read_slot_reg``
+-------------------------------------
+
+Both are reset synchronously on any edge, so a reset that lands on a
+clk_div2 rise changes ``pk_valid`` and the selected slot under the mapper.
+In simulation ``in_bits_reg`` holds because its enable has already fallen,
+and in silicon it loads the presented word once more. Only that data
+register differs, since in the simulated state ``in_valid_reg`` is already
+held by the mapper's reset. In silicon the mapper's reset also comes one
+clk_div2 cycle later (see the reset registers below), so one more word can
+reach the grid link. The top's ring is reset one clk_div2 cycle later in the
+same way and clears it. The interface drops every symbol cut short by a
+reset, so we expect no change at a port. This was reasoned from the RTL and
+not simulated.
+
+Writer's clk_div4 reset
+-----------------------
+
+``core_rst_n_gated_reg`` rises on clk_core edge 20 after ``rst_n``, which
+is a clk_div4 rise. In simulation the writer's clk_div4 side leaves reset on
+that edge. In silicon it leaves one clk_div4 cycle (4 clk_core cycles) later,
+on edge 24, and the same holds after every reset in the reset tests. Only
+``dist_ready`` and the writer's framing registers move. ``ing_ready`` comes
+back on clk_core edge 32 after ``rst_n`` and on edge 27 or later after
+``fh_rst_n`` (interface document, Resets), once the lane FIFO's read side
+has left reset on the top's own clk_div4 reset. The writer is out of reset
+by edge 24 and by edge 20 respectively, even in silicon, so no beat waits on
+it and nothing changes at the ports.
+
+``full_view_reg`` is cleared by the logic reset on any edge. On the five
+listed edges of reset_min, ``ready_reg`` took 1 in simulation where silicon
+takes 0, for one clk_div4 cycle while the writer goes into reset. The
+distributor is reset by the top's clk_div4 reset, which comes from a
+register one clk_core edge ahead of ``core_rst_n_gated_reg``. A beat taken in
+that cycle would belong to a section that the reset discards anyway. We
+expect no change at the ports, again by reasoning only.
+
+Reset registers of the divided domains
+--------------------------------------
+
+The top's ``div2_rst_n_reg`` and ``div4_rst_n_reg`` and each partition's
+``div2_rst_n_reg`` sample ``core_rst_n_reg``. After ``rst_n`` alone it
+changes on an edge where no divided clock rises, which is why the table in
+the interface document holds. A reset asserted mid-traffic, and the release
+after ``fh_rst_n``, fall on any phase. In silicon the divided domains then
+enter and leave reset one divided cycle later than in simulation. Every copy
+moves alike, so the divided domains stay in step with one another, but they
+move against the core domain by one clk_div2 or clk_div4 cycle.
+
+One effect reaches a port. After ``fh_rst_n`` the top's ``div4_rst_n_reg``
+decides when the lane FIFO's read side leaves reset, and therefore the
+clk_fh edge on which ``ing_ready`` returns. The interface document already
+gives this (edge 27 in zero-delay simulation, 28 to 31 in silicon), and the
+bench accepts both. The design works either way.
+
+Proposed fixes
+==============
+
+Each fix loads the register that a divided clock captures only on edges
+where clk_div2 falls, or where ``div_clear`` holds the dividers, as the plan
+prescribes. They were tried on copies of the RTL in the build folder and
+are not in ``rtl/``. The bench ran its twelve tests on the RTL with the
+copies in place (the simulator, seed 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - change
+     - classes
+     - bench
+   * - presented word as a register of its own in ``re_packer``, loaded
+       where ``phase_reg`` is 1 from the slot with this edge's writes
+       (``entry_bits_next`` and the like), ``pk_valid`` from
+       ``rst_n && closed_next[read_slot_next]``
+     - packer slot storage, ``present_reg``, ``read_slot_reg``
+     - 12 of 12 pass
+   * - the same register loaded from the slot as it stands (the mux output
+       one edge late)
+     - as above
+     - 0 of 12: ``symbol_latency`` fails (last RE more than 16 core cycles
+       after the final bank read)
+   * - ``core_rst_n_div_reg`` on ``clk_core_gated`` in the top (from
+       ``control_core_rst_n``, loaded where ``offset_phase_reg`` or
+       ``div_clear_reg`` is 1) and in each partition (from the
+       ``core_rst_n`` port, with a phase flop of its own), feeding the
+       divided domains' reset registers; in ``cb_writer`` a copy of
+       ``rst_n`` and the reset of ``full_view_reg`` loaded where
+       ``phase2_reg | phase4_reg | div_clear``
+     - writer's clk_div4 reset, ``full_view_reg``, reset registers
+     - 12 of 12 pass
+   * - the same reset copies loaded from ``core_rst_n_reg`` instead
+     - as above
+     - 0 of 12: ``ing_ready`` returns after clk_core edge 32 of the
+       ``rst_n`` release
+   * - both passing changes together
+     - all
+     - 12 of 12 pass
+
+The packer's register adds 151 flops to each partition and keeps the
+mapper's timing, because it takes each word on the edge where
+``present_reg`` is set. With the reset copies, the ``rst_n`` sequence keeps
+its edges. After ``fh_rst_n`` the zero-delay simulation then gives the
+silicon edge for ``ing_ready`` instead of edge 27, and the writer's clk_div4
+side leaves reset on edge 24 in simulation as in silicon.
+
+Not checked
+===========
+
+* The check itself was not run on the fixed copies. The pair lists come
+  from netlists, so that needs both levels synthesized again from the
+  copies, and neither timing nor area of the fixes was looked at.
+* The netlist monitors compare each edge in the simulated state. What
+  follows in silicon from a first difference, such as the later mapper
+  reset above, was reasoned from the RTL and the interface document and not
+  simulated.
+* A register that took a new value while a source moved its D after the
+  clock is in neither list.
+* The unit benches ``re_packer_tb`` and ``cb_writer_tb`` were run on the
+  released RTL and on the copies with the bench's cell and SRAM models. Both
+  fail on the released RTL as run here (1 and 914 errors), with the same
+  counts on the copies, so they tell nothing about the fixes.
