@@ -31,8 +31,7 @@ global_route -start_incremental
 # them driven by cells that timing repair sized down, and the timer gives no
 # slew to the nets that case analysis holds (held_ports, freed here). The
 # driver of each pin over a limit less the margin takes the next size of
-# its cell, a round at a time. New buffers would have no extracted wire, so
-# only sizes change.
+# its cell, a round at a time.
 set slew_margin 0.9
 set slew_limit 320
 proc next_size {master} {
@@ -49,6 +48,8 @@ proc next_size {master} {
     }
     return $best
 }
+# Drivers of the pins over the limit, each with those of its loads that
+# are over it
 proc slew_drivers {report} {
     report_check_types -max_slew -violators -no_line_splits > $report
     set drivers [dict create]
@@ -58,33 +59,56 @@ proc slew_drivers {report} {
         set pin [get_pins -quiet $name]
         if {[llength $pin] != 1} { error "eco: no single pin $name from the slew report" }
         if {[get_property $pin direction] eq "output"} {
-            set driver $pin
-        } else {
-            set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+            dict lappend drivers [get_full_name [get_cells -of_objects $pin]]
+            continue
         }
-        if {[llength $driver] == 1} { dict set drivers [get_full_name [get_cells -of_objects $driver]] 1 }
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        if {[llength $driver] == 1} { dict lappend drivers [get_full_name [get_cells -of_objects $driver]] $pin }
     }
     close $file
-    dict keys $drivers
+    return $drivers
+}
+proc find_inst {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {/ \\/} $name]] }
+    return $inst
+}
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]
 }
 # The cells' limit at the slow corner is 320 ps. The limit less the margin
 # stands for this repair alone.
 set_max_transition [expr {$slew_margin * $slew_limit}] [current_design]
 if {[info exists held_ports]} { unset_case_analysis [get_ports $held_ports] }
+# A driver that has no larger size gets a buffer halfway to each load
+# over the limit.
+set slew_buffer BUFx4_ASAP7_75t_R
 for {set round 1} {$round <= 3} {incr round} {
     set resized 0
+    set buffered 0
     set drivers [slew_drivers $build/5_3_eco_slew_$round.rpt]
-    foreach name $drivers {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} { set inst [$block findInst [string map {/ \\/} $name]] }
+    dict for {name loads} $drivers {
+        set inst [find_inst $name]
         if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
         set larger [next_size [[$inst getMaster] getName]]
-        if {$larger eq ""} continue
-        replace_cell [$inst getName] $larger
-        incr resized
+        if {$larger ne ""} {
+            replace_cell [$inst getName] $larger
+            incr resized
+            continue
+        }
+        lassign [inst_center $inst] driver_x driver_y
+        foreach load $loads {
+            lassign [inst_center [find_inst [get_full_name [get_cells -of_objects $load]]]] load_x load_y
+            set middle [list [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]]
+            insert_buffer -buffer_cell $slew_buffer -load_pins [list $load] -location $middle \
+                -buffer_name eco_slew -net_name eco_slew_net
+            incr buffered
+        }
     }
-    puts "eco: slew round $round, [llength $drivers] drivers over [expr {round($slew_margin * 100)}]% of a limit, $resized resized"
-    if {$resized == 0} break
+    puts "eco: slew round $round, [dict size $drivers] drivers over [expr {round($slew_margin * 100)}]% of a limit, $resized resized, $buffered buffers"
+    if {$resized + $buffered == 0} break
 }
 if {[info exists held_ports]} { set_case_analysis 0 [get_ports $held_ports] }
 set_max_transition $slew_limit [current_design]
