@@ -31,6 +31,7 @@ ORIGINS = {
     "antenna": "antenna diodes (5_1, 5_2)",
     "eco_hold": "ECO hold buffers (5_3)",
     "eco_timing": "ECO setup repair (5_3)",
+    "eco_slew": "ECO slew buffers (5_3)",
     "unknown": "names of no known step",
 }
 
@@ -50,7 +51,7 @@ STAGE_RULES = {
                          ("^" + DESIGN_REPAIR, "route_design"), ("@^TIE", "route_design"),
                          (r"^hold\d+$", "route_timing"), ("^" + TIMING_REPAIR, "route_timing")],
     "5_2_detail_route": [(r"^ANTENNA", "antenna"), ("@^ANTENNA|^DIODE", "antenna")],
-    "5_3_eco": [(r"^ANTENNA", "antenna"), (r"^hold\d+$", "eco_hold"), ("^" + TIMING_REPAIR, "eco_timing"),
+    "5_3_eco": [(r"^ANTENNA", "antenna"), (r"^hold\d+$", "eco_hold"), (r"^eco_slew\d+$", "eco_slew"), ("^" + TIMING_REPAIR, "eco_timing"),
                 ("^" + DESIGN_REPAIR, "eco_timing")],
 }
 
