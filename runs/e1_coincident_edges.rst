@@ -198,6 +198,16 @@ its edges. After ``fh_rst_n`` the zero-delay simulation then gives the
 silicon edge for ``ing_ready`` instead of edge 27, and the writer's clk_div4
 side leaves reset on edge 24 in simulation as in silicon.
 
+What stays open
+===============
+
+Release 1.1 keeps the RTL of release 1.0, so ``check-coincident-edges``
+fails in ``make signoff-scripts`` and is listed as a miss in the README. The
+two passing fixes above are proposed for the next RTL release. Each is an
+RTL change and needs its reason (this record), a review by someone who had
+no part in it, the bench passing unchanged, the check passing on the fixed
+netlists, and its line in the plan.
+
 Not checked
 ===========
 
