@@ -146,7 +146,10 @@ cells. Each FIFO entry now has its own clock gates instead, which brings the
 top to about 38,000 cells of its own, about 17,100 of them flops. An ingress
 entry (129 bits) has one gate. An egress entry (513 bits) has 17, each
 clocking a slice of 30 or 31 bits (``GATE_WIDTH`` = 32), so that no gate
-drives a deep tree.
+drives a deep tree. Layout adds port buffers, the clock trees, hold buffers
+and timing repair. On run S10 the top holds 54,887 cells of its own, 12,669
+of them buffers and delay cells, and run record B1 tells where they come
+from.
 
 Main storage sizes:
 
@@ -1208,9 +1211,10 @@ The divider flop, its buffer and the mux put the divided clocks about 150 to
 every core-family register of both levels is brought to one insertion, the
 latest tree's mean, with delay cells in front of the earlier trees, so the
 paths among clk_core, clk_div2 and clk_div4 see only the trees' skew. On
-layout T21 that insertion is 575.6 ps for clk_core and 657.6 ps for the
-latest clk_div2 register, with at most 27.8 ps between a partition's clk_div2
-and the top's (run record C1).
+run S10 that insertion is 596.5 ps for the latest clk_core register and
+648.5 ps for the latest clk_div2 register, with at most 27.5 ps between a
+partition's clk_div2 and the top's (own skew check; run record C1 tells how
+the trees were built).
 
 With the root gates closed only the clk_core trunk to the five gates, the
 controller and input registers, the clk_fh sides of the FIFOs and the AHB
