@@ -11,14 +11,16 @@ hardened copies of the channel partition (``dlenc_channel``, ``u_ch0`` to
 formats are specified in "quince-dlenc ports and registers", and the design
 in "quince-dlenc specification".
 
-The layout figures below are those of run S9, a whole ``make signoff`` at
-commit dbec441 that built both levels and signed them off, unless a row names
-another run. Its layouts are the final ones, and their DEFs are equal byte
-for byte to those of layout T21. "Own check on S9" is the project's own
-checks (``make signoff-scripts``), which that command runs last on the final
-netlists, SPEF and DEF. Every figure names its run, so it can be renewed in
-place after a later layout. Figures that follow from the specification or
-from the layout scripts alone say so.
+The layout figures below are those of run S10, a whole ``make signoff`` at
+commit ac98977 that built both levels and signed them off, unless a row names
+another run. Its layouts are the final ones of release 1.1. The partition's
+final DEF is equal byte for byte to that of S9, so its figures did not move.
+The top changed, because the layout tool's noise cures are now off and a slew
+ECO round follows routing (run record B1). "Own check on S10" is the
+project's own checks (``make signoff-scripts``), which that command runs last
+on the final netlists, SPEF and DEF. Every figure names its run, so it can be
+renewed in place after a later layout. Figures that follow from the
+specification or from the layout scripts alone say so.
 
 Outline and orientation
 =======================
@@ -36,19 +38,19 @@ mesh on M8 and M9), so no chip wire can cross it.
      - run
    * - die of ``quince_dlenc``
      - 632.016 x 213.030 um (134,638 um2)
-     - S9
+     - S10
    * - core of ``quince_dlenc`` (2.16 um margin)
      - 627.696 x 208.710 um
-     - S9
+     - S10
    * - die of ``dlenc_channel``
      - 168.48 x 84.24 um (14,193 um2), exactly 2:1
-     - S9
+     - S10
    * - placed standard cells, top and partitions
-     - 82,933 and 4 x 31,480
-     - S9
+     - 54,887 and 4 x 31,480
+     - S10
    * - utilization of the top's core, partitions and SRAMs as macros
-     - 70.3%
-     - own check on S9
+     - 68.2%
+     - own check on S10
 
 The top's size follows from the partition's by the floorplan script. The
 core is as wide as the west strip (40 um), two partitions each with a 12 um
@@ -91,7 +93,7 @@ edge facing it:
      - 222.912, 2.160
      - MX
 
-The origins are those of S9.
+The origins are those of S10.
 
 Pin map
 =======
@@ -99,7 +101,7 @@ Pin map
 The block has 2,797 signal pins: 704 on the west edge, 2,060 on the east
 edge, 17 on the north edge and 16 on the south edge. The west and east pins
 are on M4 and M6, the north and south pins on M5. The positions below are the
-range of each group along its edge, from the lower or left corner, in S9
+range of each group along its edge, from the lower or left corner, in S10
 (``scripts/pin_map.py`` on its final DEF). The exact shapes are in the LEF
 abstract.
 
@@ -111,7 +113,7 @@ abstract.
      - ports
      - pins
      - layers
-     - position in S9 (um)
+     - position in S10 (um)
    * - west
      - ``ing_data[511:0]``, ``ing_valid[3:0]``, ``ing_last[3:0]``,
        ``ing_ready[3:0]``
@@ -257,37 +259,38 @@ the top's registers of each clock, from the sign-off's clock check:
      - TT (ps)
      - FF (ps)
    * - clk_core, the top's own
-     - 542.3
-     - 415.5
-     - 345.6
+     - 559.5
+     - 427.8
+     - 355.2
    * - clk_div2, the top's own
-     - 526.0
-     - 393.1
-     - 323.2
+     - 522.6
+     - 388.8
+     - 319.1
    * - clk_div4, the top's own
-     - 515.7
-     - 389.0
-     - 322.4
+     - 505.7
+     - 373.9
+     - 304.1
    * - clk_fh, FIFO sides and interface registers
-     - 247.2
-     - 196.4
-     - 170.0
+     - 262.1
+     - 209.1
+     - 181.5
    * - clk_fh ingress FIFO entries (4,128)
-     - 275.4
-     - 207.3
-     - 170.2
+     - 285.7
+     - 215.0
+     - 176.4
    * - hclk, AHB registers
-     - 52.8
-     - 39.2
-     - 32.2
+     - 52.9
+     - 39.5
+     - 32.5
 
-All are from S9. Over all 15,254 registers on clk_core and its gated
-clocks, partitions included, clk_core arrives between 473.6 and 575.6 ps at
-the slow corner and between 306.7 and 367.5 ps at the fast corner, and the
-latest clk_div2 and clk_div4 registers see it at 657.6 and 581.1 ps at the
-slow corner (own check on S9, flat). This is within the specification's
-insertion limits of 600 ps for clk_core and 715 ps for the divided clocks.
-The widest spread is that of the egress FIFO entries on clk_div2, 99.1 ps
+All are from S10. Over all 15,254 registers on clk_core and its gated
+clocks, partitions included, clk_core arrives between 476.6 and 596.5 ps at
+the slow corner and between 306.7 and 375.0 ps at the fast corner, and the
+latest clk_div2 and clk_div4 registers see it at 648.5 and 580.5 ps at the
+slow corner (own check on S10, flat). This is within the specification's
+insertion limits of 600 ps for clk_core and 715 ps for the divided clocks,
+for clk_core by only 3.5 ps.
+The widest spread is that of the egress FIFO entries on clk_div2, 84.6 ps
 against the 100 ps skew limit. No data interface of the block runs on the
 clk_core family, so clk_core needs balancing only against the chip registers
 that drive ``rst_n``, ``test_mode``, ``scan_en`` and the partitions' scan
@@ -351,9 +354,11 @@ partition p on ``scan_in[8p+7:8p]`` and ``scan_out[8p+7:8p]``, and bits 32
 to 55 the top's own 24 chains. The divider flops and the reset
 synchronizers' flops are not scanned. Each SDFH passes on its inverted
 output, so a chain of odd length gives its pattern out inverted. The
-lengths below are those of S9, from the flow's scan reports of both levels,
-and the scan shift simulation on the S9 netlists (own check on S9) passed a
-pattern through every chain at exactly these lengths.
+lengths below are those of S10, from the flow's scan reports of both levels,
+and the scan shift simulation on the S10 netlists (own check on S10) passed a
+pattern through every chain at exactly these lengths. The top's chains are
+stitched by location after placement, so their lengths can move with every
+new top layout.
 
 .. list-table::
    :header-rows: 1
@@ -383,15 +388,15 @@ pattern through every chain at exactly these lengths.
      - clk_core of ``u_ch<p>``
      - 5
      - yes
-   * - 32 to 36, 38 to 44, 46
-     - clk_div2
-     - 803 each
-     - yes
-   * - 37
+   * - 32
      - clk_div2
      - 773
      - yes
-   * - 45
+   * - 33 to 43, 45, 46
+     - clk_div2
+     - 803 each
+     - yes
+   * - 44
      - clk_div2
      - 798
      - no
@@ -476,22 +481,22 @@ outline:
    * - SRAMs
      - joined at their M4 supply stripes from M5
 
-The block's supply pins are its M9 straps (29 per net in S9). The bumps
+The block's supply pins are its M9 straps (29 per net in S10). The bumps
 stand on a 21.6 um checkerboard, VDD and VSS alternating, so each net has a
 bump every 43.2 um along x and along y. The bump sites are at
 (10.8 + 21.6 i, 10.8 + 21.6 j) um from the block's lower-left corner, VDD
 where i + j is even, and each bump lands on the nearest M9 strap of its net,
-131 VDD and 130 VSS bumps in S9. The sign-off feeds each bump at three
+131 VDD and 130 VSS bumps in S10. The sign-off feeds each bump at three
 points 6 um apart along its strap, under a 12 um pad.
 ``scripts/bump_sources.py`` writes these feed points from the top's final
-DEF into the sign-off configuration. On the final DEF of S9 it gives the
-same list that S9 used.
+DEF into the sign-off configuration. On the final DEF of S10 it gives the
+same list that S10 used.
 
 The specification allows a static IR drop of 3% per rail from the bump
 feed points to the cells, shared 2.0% to the top and 1.0% to the partition
 because the two drops add, so the block takes the whole 3%. The figures
 start at the feed points, so the drop in the bumps, the package and the
-chip's own supply is not in them. S9 measured, at 0.7 V:
+chip's own supply is not in them. S10 measured, at 0.7 V:
 
 .. list-table::
    :header-rows: 1
@@ -503,28 +508,30 @@ chip's own supply is not in them. S9 measured, at 0.7 V:
      - sum (limit 3.0%)
      - run
    * - VDD
-     - 1.687% (11.8 mV)
+     - 1.821% (12.7 mV)
      - 0.453% (3.17 mV)
-     - 2.14%
-     - S9
+     - 2.27%
+     - S10
    * - VSS
-     - 1.631% (11.4 mV)
+     - 1.847% (12.9 mV)
      - 0.475% (3.32 mV)
-     - 2.11%
-     - S9
+     - 2.32%
+     - S10
 
 The top's analysis fed 393 points on VDD and 390 on VSS, and the
-partition's its 93 M5 pin shapes per net. The top's worst point lies inside
-``u_ch2``, because its analysis draws each partition's 46.04 mW, the power of
-the partition's own run, through the partition's supply pins. S8 took the
-partitions' power at the top only from their Liberty models, as its notes
-say, so the top's figures of S8 were lower and are not comparable. Both use
-1.2 mW per ``fakeram7_256x32`` and 2.5 mW per
+partition's its 93 M5 pin shapes per net. The top's analysis draws each
+partition's 46.04 mW, the power of the partition's own run, through the
+partition's supply pins. In S10 the top's worst point on both rails is one
+buffer, placed at (428.7, 125.6) um at the lower end of the pin channel
+between the first two SRAMs of ``u_ring0``. In S9 it lay inside ``u_ch2``.
+S8 took the partitions' power at the top only from their Liberty models, as
+its notes say, so the top's figures of S8 were lower and are not
+comparable. Both use 1.2 mW per ``fakeram7_256x32`` and 2.5 mW per
 ``fakeram_256x128``, the specification's SRAM power.
 
 The block draws, at the typical corner on the workload run with every grid
-link busy, 102.4 mW in its standard cells and 125.5 mW in its SRAMs, and
-1.5 mW and 6.2 mW with the root gates closed (own check on T11, flat power
+link busy, 83.3 mW in its standard cells and 125.6 mW in its SRAMs, and
+1.3 mW and 6.2 mW with the root gates closed (own check on S10, flat power
 from the simulated activity of both levels' netlists). The SRAM figures come
 from the SRAM models' own power tables and are estimates.
 
@@ -637,7 +644,7 @@ enough for the input link to keep up:
 that is E/Qm >= (Ncb + 128)/8 + 20 when Ncb is a multiple of 128, or 3,204
 REs for a full-size block (Ncb = 25,344). Below (Ncb + 128)/8 the input link
 binds and the rate is 32 x (E/Qm)/(Ncb + 128) REs per core cycle. The
-workload run of S9 measured 4,000 REs per 1,000 core cycles on every
+workload run of S10 measured 4,000 REs per 1,000 core cycles on every
 channel, and the low-rate run 2,009 against the expected 2,010, at both
 levels.
 
@@ -678,13 +685,14 @@ specification's rule and were not run.
 Open items
 ==========
 
-Run S9 signs off both levels: ``dlenc_channel`` and ``quince_dlenc`` each end
-in SIGNOFF PASS with nothing on the pending list, and the top's ``levels``
-item reads the partition's PASS. Nothing of the sign-off is open. S9 itself
-ran without ``--release``. A separate ``signoff run --release`` on the same S9
-layouts (commit dbec441) judged the release bars and gave SIGNOFF PASS at both
-levels, with 29 checks passed at the partition and 30 at the top. The items
-that were open on T11 are closed as follows:
+Run S10 signs off both levels: ``dlenc_channel`` and ``quince_dlenc`` each
+end in SIGNOFF PASS with nothing on the pending list, and the top's
+``levels`` item reads the partition's PASS. Nothing of the sign-off is open.
+S10 itself ran without ``--release``.
+
+The release verdict on the S10 layouts is given in run record S10.
+
+The items that were open on T11 were closed in S9 and stay closed in S10:
 
 .. list-table::
    :header-rows: 1
@@ -692,23 +700,23 @@ that were open on T11 are closed as follows:
 
    * - item
      - T11 (S8)
-     - S9
+     - S10
    * - setup in shift mode at the top, reset port paths
      - -607.7 ps and -449.3 ps at SS
      - not timed, because the resets are held at 1 in shift. Worst shift
-       setup +141.6 ps at SS.
+       setup +214.6 ps at SS.
    * - shift-mode crossings into the ingress FIFO entry gates' enables
      - 32 counted unbounded
      - none, and all 19 items of the ``constrained`` check pass
    * - clock insertion against 600 ps (clk_core) and 715 ps (divided
        clocks), slow corner, flat
      - 886.7, 869.6 and 834.9 ps
-     - 575.6, 657.6 and 581.1 ps (own check on S9)
+     - 596.5, 648.5 and 580.5 ps (own check on S10)
    * - flat timing check, unconstrained entry-gate enables and an inferred
        clock-gating hold check at the divider muxes in shift
      - 48 enables (16 in shift), hold -2,611.1 ps
-     - 0 unconstrained endpoints, worst shift hold +9.2 ps at FF (own check
-       on S9)
+     - 0 unconstrained endpoints, worst shift hold +10.3 ps at FF (own check
+       on S10)
    * - mutants caught, against 85%
      - 24 of 30 at each level
      - 26 of 30 at the partition, 27 of 30 at the top
@@ -719,10 +727,27 @@ that were open on T11 are closed as follows:
      - 126 bumps per net, the easternmost column missing
      - 131 VDD and 130 VSS bumps, written from the final DEF
 
-The survivors of both levels' full draws are those of run record M1, which
-gives for each why no port or register shows it in zero-delay simulation.
-The one survivor of the top's control draw, the scrambler of ``u_ch1`` with
-its ``ENGINE_IDLE`` case match held true, has no written reason yet.
+The survivors of both levels' draws in S10 are the same as in run record
+M1, which gives for each why no port or register shows it in zero-delay
+simulation. For the top's control survivor, the scrambler of ``u_ch1`` with
+its ``ENGINE_IDLE`` case match held true, that reason is an argument from
+the RTL and the bench's runs, and the property that would prove it has not
+been run.
+
+Two items of the project's own checks stay open in release 1.1:
+
+* ``make check-coincident-edges`` fails on the released RTL, in S10 as in
+  run record E1. The packer's slot storage and the reset registers of the
+  divided domains break the rule "Transfers into a divided clock" of
+  "quince-dlenc specification". Of the captured values in which silicon and
+  zero-delay simulation differ, only one reaches a port, the clk_fh edge on
+  which ``ing_ready`` returns after ``fh_rst_n``, and "quince-dlenc ports
+  and registers", section "Resets", already gives both edges. Part of this
+  was reasoned from the RTL and not simulated. The fixes are proposed for
+  the next RTL release.
+* The egress FIFO entries' clock slices still split between two places on
+  the die, so the entries' clk_div2 skew is 84.6 ps against the 100 ps limit
+  and above the 90 ps target (own check on S10, run record B1).
 
 These limits stand outside the sign-off and are described above: the SRAMs
 are typical-only abstracts and empty cells in the GDS, capture timing and
@@ -731,7 +756,7 @@ derived but not tried.
 
 Every functional path among clk_core, clk_div2 and clk_div4, within and
 across the partitions, is timed with no exception and met in the flat check
-(setup +58.1 ps, hold +28.4 ps at the slow corner, own check on S9), and
+(setup +58.1 ps, hold +28.4 ps at the slow corner, own check on S10), and
 the top meets setup and hold in functional mode at every corner (setup
-+20.8 ps at SS, hold +6.8 ps at FF, S9). The partition meets them with setup
-+58.2 ps at SS and hold +11.2 ps at FF (S9).
++73.9 ps at SS, hold +7.1 ps at FF, S10). The partition meets them with
+setup +58.2 ps at SS and hold +11.2 ps at FF (S10).
