@@ -198,9 +198,9 @@ on inputs and 0.5 pF on outputs. The messages come from the layout tool's
 noise cures, which by default buffer nets that run into or over hardened
 blocks and long nets that switching neighbours could disturb. The sign-off
 judges no crosstalk. The same cures made the timing-driven placement add
-25,018 buffers (a design repair 26% of the cell area), of which timing
-repair then removed 13,924 while sizing 62,799 cells (22,527 of them to
-another Vt).
+25,018 buffers (its design repair grew the cell area by 26%, against 6%
+with the cures off), and timing repair at placement then removed 13,924
+buffers and sized 62,799 cells (22,527 of them to another Vt).
 
 The long buses are not the cause. The estimate takes 0.0323 ohm/um and
 0.173 fF/um for every signal wire before routing, and per layer after it
