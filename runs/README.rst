@@ -278,6 +278,41 @@ commit named.
      - n/a
      - `E1 <e1_coincident_edges.rst>`_
 
+   * - B1
+     - quince_dlenc
+     - 3fc55b2
+     - the 1.0 flow rebuilt, top cells by origin and class
+     - +20.8 (S9, same DEF)
+     - 0
+     - +6.8 (S9)
+     - 3,765
+     - 0
+     - 92,565 (flow)
+     - `B1 <b1_top_buffers.rst>`_
+   * - T22
+     - quince_dlenc
+     - ac98977
+     - noise cures off, slew repair; judged at placement and global
+       route, then routed
+     - +75.7 (sign-off, first route)
+     - 0
+     - +7.0
+     - 718
+     - 0
+     - 89,844 (flow)
+     - `B1 <b1_top_buffers.rst>`_
+   * - S10
+     - both
+     - ac98977
+     - clean build, whole sign-off and own scripts, release 1.1
+     - +73.9 (top), +58.2 (partition)
+     - 0
+     - +7.1 (top), +6.0 (partition)
+     - 718 (top)
+     - 0
+     - 89,844 (top, flow)
+     - `S10 <s10_release_1_1.rst>`_
+
 Area is cell area in um2 (the sign-off's figure, without fill and taps, for
 S1 and S2; the flow's figure with buffers and taps for R1). Overflow is the
 number of global-route edges over the adjusted capacity; every one had free

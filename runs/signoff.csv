@@ -25,16 +25,16 @@ quince_dlenc,bench_slowrate_expected_re_per_kcycle,2010
 quince_dlenc,bench_slowrate_re_per_kcycle,2009
 quince_dlenc,bench_steady_from_ns,3150
 quince_dlenc,bench_steady_to_ns,24600
-quince_dlenc,cell_area_um2,12835.8
+quince_dlenc,cell_area_um2,10114.9
 quince_dlenc,core_area_um2,131006
 quince_dlenc,die_area_um2,134638
 quince_dlenc,excepted_endpoints,10940
 quince_dlenc,exceptions,61
-quince_dlenc,hold_slack_ns,0.006803
+quince_dlenc,hold_slack_ns,0.00706
 quince_dlenc,max_delays_ns,18.4811
 quince_dlenc,period_ns,0.904224
-quince_dlenc,power_mw,282.017
-quince_dlenc,setup_slack_ns,0.020844
+quince_dlenc,power_mw,272.807
+quince_dlenc,setup_slack_ns,0.073884
 quince_dlenc,synth_cells,38199
 quince_dlenc,timed_endpoints,78951
-quince_dlenc,wire_length_um,1.46148e+06
+quince_dlenc,wire_length_um,1.19857e+06
