@@ -1,6 +1,6 @@
-=====================================
+======================================
 S10: release 1.1 from a clean checkout
-=====================================
+======================================
 
 S10 is ``make signoff NUM_THREADS=8 SIGNOFF_ARGS="-j 8 --record"`` on a fresh
 clone at commit ac98977, with an empty build folder, pinned to eight cores.
@@ -26,7 +26,32 @@ Every project script passes but ``check-coincident-edges``, which is new in
 this release and fails on the RTL of release 1.0 (run record E1). Its bad
 input fails as it must. From the run::
 
-OWN_SCRIPT_LINES
+    divider phase      PASS  576 clk_core edges checked in all, 0 faults (five pairs in phase after
+                             each reset and root-gate stop)
+    four-state reset   PASS  every port and partition output known 32 clk_core cycles after rst_n,
+                             traffic on all four ports after both reset orders
+    scan shift         PASS  56 chains, 883 shift cycles, pattern and marker out intact
+    PASS flat timing: ... 26,982 in the top, 10,393 in each partition, 4,856 across the partition pins;
+         all timed; 0 exceptions among these clocks; worst setup 58.1 ps at SS and 332.6 ps at FF;
+         worst hold 28.4 ps at SS and 10.3 ps at FF; 0 unconstrained endpoints
+    PASS clock skew and insertion: worst skew 84.6 ps, clk_div2 against the top 27.5 ps, clk_core
+         insertion 596.5 ps, clk_div2 insertion 648.5 ps, clk_div4 insertion 580.5 ps
+    PASS utilization: dlenc_channel 52.8% at the floorplan (target 53%), 55.0% placed; quince_dlenc
+         67.0% at the floorplan, 68.2% placed
+    PASS SLVT share: dlenc_channel 7.5%, quince_dlenc 8.8%, whole block 7.9% (limit 35%)
+    PASS idle power: standard cells 1.288 mW idle against 83.304 mW at full load, 1.5% (limit 15%)
+    PASS clock mux: 4 of 4 divider muxes pass clk_core_gated with test_mode at 1 ...
+    FAIL  coincident edges: 1425 register pairs judged, 2441 source bits watched on 10 divided clocks
+          in 12 tests, 2429 source bits changed on a capturing edge; on the synthesized netlists 214
+          of 826 capture registers took a value other than their D before the clk_core edge, on 726
+          edges, and 4 had a D that changed only after their clock
+    FAIL  signoff scripts: check-coincident-edges
+
+Each bad input failed as expected, the coincident-edge check's among them.
+The first three lines are summaries of the netlist simulations' reports.
+The whole command took 93 min 51 s (sign-off of both levels and the own
+scripts, with four DRC draws and a power session running beside it for part
+of the time).
 
 What changed
 ============
@@ -317,8 +342,9 @@ before balancing (532 in S9).
      - +58.1 / +332.6, +28.4 / +10.3 ps
 
 The top's IR drop rose by 0.13 and 0.22 points, with fewer cells. Its
-worst point moved from ``u_ch2`` to a timing-repair buffer in the spine at
-(428.8, 125.6) um; the cause was not traced. Both sums stay within the 3%.
+worst point moved from ``u_ch2`` to a timing-repair buffer at (428.8,
+125.6) um, in the pin channel between the first two SRAMs of ``u_ring0``;
+the cause was not traced. Both sums stay within the 3%.
 
 .. figure:: images/s10_buffers_by_origin.png
 
@@ -331,12 +357,134 @@ worst point moved from ``u_ch2`` to a timing-repair buffer in the spine at
 Release bars and the DRC draws
 ==============================
 
-RELEASE_SECTION
+``signoff run --release`` ran on the S10 layouts, each level with its own
+``--out``:
+
+::
+
+    SIGNOFF PASS dlenc_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's ``--release`` run had not ended when this record was written.
+
+The sign-off's DRC judges a draw of the top's windows: 282 of 1,408 in S10
+itself. It ran four more times on the S10 GDS, each a draw of its own
+(``signoff run signoff/quince_dlenc.toml --only drc --seed N -j 2``, each
+with its own ``--out``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - draw
+     - verdict
+     - note
+   * - S10 (default)
+     - PASS, 0 violations
+     - 282 of 1,408 windows; 154,148 markers in 16 rules that stock blocks
+       break too, not judged
+   * - ``--seed 11``
+     - PASS, 0 violations
+     - 282 of 1,408 windows; 157,431 stock markers in 16 rules
+   * - ``--seed 12``
+     - PASS, 0 violations
+     - 282 of 1,408 windows; 151,767 stock markers in 16 rules
+   * - ``--seed 13``
+     - PASS, 0 violations
+     - 282 of 1,408 windows; 155,345 stock markers in 16 rules
+   * - ``--seed 14``
+     - PASS, 0 violations
+     - 282 of 1,408 windows; 155,832 stock markers in 15 rules
+
+The reports do not say which windows a draw took, so the share of the die
+that the five draws covered together is not known: they made 5 x 282 =
+1,410 window checks, and draws can overlap. Each took 68 to 73 minutes at two
+threads beside the other runs.
 
 Hand-off
 ========
 
-HANDOFF_SECTION
+``make handoff NUM_THREADS=3`` on the S10 build folder took 22 min and
+wrote every view of both levels. Its own reports::
+
+    PASS GDS: dlenc_channel places 77288 instances of 197 cells as the DEF does, 196 cells drawn,
+         empty placeholders: fakeram7_256x32 (8 instances)
+    PASS clock skew and insertion: worst skew 16.2 ps, clk_core insertion 276.0 ps, clk_div2
+         insertion 281.7 ps, clk_div4 insertion 281.6 ps
+    PASS idle power: standard cells 0.093 mW idle against 15.266 mW at full load, 0.6% (u_ch0 alone)
+    PASS GDS: quince_dlenc places 239642 instances of 216 cells as the DEF does, 215 cells drawn,
+         empty placeholders: fakeram_256x128 (16 instances)
+    PASS clock skew and insertion: worst skew 84.6 ps, clk_div2 against the top 27.5 ps, clk_core
+         insertion 596.5 ps, clk_div2 insertion 648.5 ps, clk_div4 insertion 580.5 ps
+    PASS idle power: standard cells 1.288 mW idle against 83.304 mW at full load, 1.5% (limit 15%)
+
+The hand-off timing reports (``reports/MODE_CORNER.timing.rpt`` and
+``.paths.rpt`` of each level) come from the router's timer with the hand-off
+constraints, one mode and corner a session. Their worst paths:
+
+.. list-table:: Hand-off timing, worst slack (ps) and path
+   :header-rows: 1
+   :widths: 14 12 10 32 10 32
+
+   * - level
+     - mode, corner
+     - setup
+     - worst setup path
+     - hold
+     - worst hold path
+   * - quince_dlenc
+     - func, slow
+     - +73.9
+     - ``scan_in[30]`` to ``u_ch3`` (scan input)
+     - +11.9
+     - ``ing_data[307]`` to ``u_ingress2/u_fifo/entries[3].word[51]``
+   * - quince_dlenc
+     - func, fast
+     - +236.7
+     - ``scan_in[30]`` to ``u_ch3`` (scan input)
+     - +6.4
+     - ``ing_data[307]`` to ``u_ingress2/u_fifo/entries[3].word[51]``
+   * - quince_dlenc
+     - shift, slow
+     - +211.5
+     - ``u_ch1`` (``chan_idle``) to ``u_regs/g_status[1].u_idle_sync/stage1_reg``
+     - +11.9
+     - ``ing_data[307]`` to ``u_ingress2/u_fifo/entries[3].word[51]``
+   * - quince_dlenc
+     - shift, fast
+     - +497.9
+     - ``u_ch3`` (``chan_idle``) to ``u_regs/g_status[3].u_idle_sync/stage1_reg``
+     - +6.4
+     - ``ing_data[307]`` to ``u_ingress2/u_fifo/entries[3].word[51]``
+   * - dlenc_channel
+     - func, slow
+     - +30.1
+     - ``dist_data[20]`` to ``u_writer/beat_last_reg[3]``
+     - +24.7
+     - ``scan_in[7]`` to ``clk_enable_reg``
+   * - dlenc_channel
+     - func, fast
+     - +154.1
+     - ``scan_in[6]`` to ``u_writer/header_reg[1][29]``
+     - +11.3
+     - ``u_selector/u_row2/queue_fill[0]`` to ``u_selector/u_row0/queue[2]``
+   * - dlenc_channel
+     - shift, slow
+     - +2,051.4
+     - ``dist_data[20]`` to ``u_writer/beat_last_reg[3]``
+     - +16.3
+     - ``scan_end_5`` to ``scan_out[5]``
+   * - dlenc_channel
+     - shift, fast
+     - +2,187.5
+     - ``dist_data[20]`` to ``u_writer/beat_last_reg[3]``
+     - +6.7
+     - ``scan_in[0]`` to ``u_selector/u_setup/step[9]``
+
+The router's timer takes no reconvergence credit on input paths whose delay
+names a reference register, so the partition's setup at the slow corner
+reads +30.1 ps here against the sign-off's +58.2 ps (as in release 1.0). At
+the top, hold at the fast corner reads +6.4 ps against the sign-off's +7.1 ps.
+The SRAM rows of the power reports are estimates, as the manifest says.
 
 What failed or went unchecked
 =============================
