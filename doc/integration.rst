@@ -690,7 +690,9 @@ end in SIGNOFF PASS with nothing on the pending list, and the top's
 ``levels`` item reads the partition's PASS. Nothing of the sign-off is open.
 S10 itself ran without ``--release``.
 
-The release verdict on the S10 layouts is given in run record S10.
+A separate ``signoff run --release`` on the S10 layouts gave SIGNOFF PASS
+at both levels (``dlenc_channel``: 29 passed; ``quince_dlenc``: 30 passed),
+run record S10.
 
 The items that were open on T11 were closed in S9 and stay closed in S10:
 

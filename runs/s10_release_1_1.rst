@@ -363,8 +363,10 @@ Release bars and the DRC draws
 ::
 
     SIGNOFF PASS dlenc_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS quince_dlenc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The top's ``--release`` run had not ended when this record was written.
+The release bars pass at both levels: no row kept either level open, and the
+top's ``record`` check compared its 22 figures with ``runs/signoff.csv``.
 
 The sign-off's DRC judges a draw of the top's windows: 282 of 1,408 in S10
 itself. It ran four more times on the S10 GDS, each a draw of its own
