@@ -143,9 +143,13 @@ module re_packer (
       if (fill_end[3]) begin
         count_next[write_slot_reg] = 4'd8;
         last_next[write_slot_reg] = scr_symbol_last & (fill_end[2:0] == 3'd0);
-        first_next[spill_slot] = 1'b0;
-        count_next[spill_slot] = {1'b0, fill_end[2:0]};
-        last_next[spill_slot] = scr_symbol_last;
+        // A group that ends on the slot boundary leaves the next slot's tags
+        // alone, because that slot may still hold a closed word for the copy.
+        if (fill_end[2:0] != 3'd0) begin
+          first_next[spill_slot] = 1'b0;
+          count_next[spill_slot] = {1'b0, fill_end[2:0]};
+          last_next[spill_slot] = scr_symbol_last;
+        end
       end else begin
         count_next[write_slot_reg] = fill_end;
         last_next[write_slot_reg] = scr_symbol_last;
