@@ -58,3 +58,9 @@ RTL_SIM = timeout 600 $(SIM_TOOL) sim --threads $(NUM_THREADS) --build-threads $
 # is stopped and fails.
 NETLIST_BENCH_SIM = timeout 600 $(SIM_TOOL) sim -nospecify --threads $(NUM_THREADS) --build-threads $(NUM_THREADS) \
     --seed 1 --timescale 1ns/1ps -f {files} --top {top} {plusargs}
+
+# $(call unit_sim,FILE_LIST,TOP,LOG,SECONDS): a unit bench on RTL, four-state,
+# on one thread. Benches that set no time unit take picoseconds. A run that
+# passes SECONDS is stopped and fails.
+unit_sim = timeout $(4) $(SIM_TOOL) sim --threads 1 --build-threads $(UNIT_THREADS) --seed 1 \
+    --timescale 1ps/1ps -f $(1) --top $(2) > $(3) 2>&1
