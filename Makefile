@@ -149,6 +149,7 @@ views-dlenc_channel: $(CHANNEL_VIEW_FILES)
 $(eval $(call level_flow,quince_dlenc,$(CHANNEL_VIEW_FILES),eco))
 
 include tests/netlist/checks.mk
+include tests/unit/unit.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/top_cells.mk
