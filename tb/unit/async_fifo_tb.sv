@@ -66,7 +66,7 @@ module async_fifo_tb;
   logic             wr_seen_reset = 1'b0;
   int               post_reset_first = -1;
 
-  always_ff @(posedge wr_clk) begin
+  always @(posedge wr_clk) begin
     if (wr_valid && wr_ready) begin
       if (wr_seen_reset && post_reset_first < 0) begin
         post_reset_first <= int'(wr_data);
@@ -81,7 +81,7 @@ module async_fifo_tb;
     end
   end
 
-  always_ff @(posedge wr_clk) begin
+  always @(posedge wr_clk) begin
     if (!wr_valid || wr_ready) begin
       wr_valid <= ($urandom_range(99) < wr_rate);
     end
@@ -94,7 +94,7 @@ module async_fifo_tb;
   logic rd_seen_reset = 1'b0;
   logic flush_window = 1'b0;
 
-  always_ff @(posedge rd_clk) begin
+  always @(posedge rd_clk) begin
     rd_ready <= ($urandom_range(99) < rd_rate);
     if (!dut.rd_active) begin
       rd_seen_reset <= 1'b1;
