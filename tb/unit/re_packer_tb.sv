@@ -171,7 +171,9 @@ module re_packer_tb;
 
   // The word offered to clk_div2 must not change on a clk_div2 edge: in
   // zero-delay simulation the mapper would otherwise see the new value there,
-  // while the hardware captures the old one.
+  // while the hardware captures the old one. The word is compared with ===
+  // because the entries past pk_count of a short word are never written and
+  // stay X after reset.
   logic [150:0] offer_before;
 
   always @(negedge clk_core_gated) begin
@@ -183,7 +185,7 @@ module re_packer_tb;
     if (rst_n) begin
       check(pk_valid == offer_before[150], "pk_valid stable across a clk_div2 edge");
       if (pk_valid) begin
-        check({pk_valid, pk_bits, pk_qm, pk_scale, pk_count, pk_first, pk_last} == offer_before, "word stable across a clk_div2 edge");
+        check({pk_valid, pk_bits, pk_qm, pk_scale, pk_count, pk_first, pk_last} === offer_before, "word stable across a clk_div2 edge");
       end
     end
   end
