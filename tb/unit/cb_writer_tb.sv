@@ -248,9 +248,10 @@ module cb_writer_tb;
           rd_en = '0;
         end
         @(posedge clk_core_gated);
-        if (d > 0) begin
+        // the SRAM gives the word read on this edge
+        if (d < plan[block_read].beats) begin
           #100;
-          check(rd_data[128 * read_set +: 128] == beat_data[block_read][d - 1], "SRAM contents");
+          check(rd_data[128 * read_set +: 128] == beat_data[block_read][d], "SRAM contents");
         end
       end
       #100;
