@@ -28,3 +28,37 @@ unit_run = mkdir -p $(UNIT_DIR) && test -n "$(UNIT_RTL_FILES)" \
 
 $(addprefix unit-,$(UNIT_BENCHES)): unit-%:
 	@$(call unit_run,$*,$*,$(UNIT_RTL_FILES) tb/unit/$*_tb.sv,$(UNIT_SECONDS))
+
+# bad inputs
+# Each is a copy of one RTL or bench file with one change, and the runner
+# must fail it for the reason given. The hang has its own short time-out.
+UNIT_BAD = $(UNIT_DIR)/bad
+MUTATE = $(PYTHON) tests/cases/unit_bad/mutate.py
+unit_rtl_with = $(filter-out $(UNIT_RTL)/$(notdir $(1)),$(UNIT_RTL_FILES)) $(1)
+
+# $(call expect_unit_fail,NAME,BENCH,SECONDS,PATTERN,FILES): the run must fail
+# with a verdict matching PATTERN
+expect_unit_fail = { $(call unit_run,$(1),$(2),$(5),$(3)); } > $(UNIT_DIR)/$(1).verdict; status=$$?; \
+    cat $(UNIT_DIR)/$(1).verdict; \
+    if test $$status -ne 0 && grep -qE '$(4)' $(UNIT_DIR)/$(1).verdict; \
+    then echo "PASS  $(1): the bad input fails as expected"; \
+    else echo "FAIL  $(1): the bad input did not fail as expected"; exit 1; fi
+
+unit-bad:
+	@$(MUTATE) $(UNIT_RTL)/cb_banks.sv $(UNIT_BAD)/cb_banks.sv \
+	    --old 'sram_wdata[n] = wr_data[32 * (n % 4) +: 32];' --new 'sram_wdata[n] = wr_data[32 * ((n + 1) % 4) +: 32];'
+	@$(MUTATE) $(UNIT_RTL)/re_packer.sv $(UNIT_BAD)/re_packer.sv --old 'if (phase_reg) begin' --new 'if (!phase_reg) begin'
+	@$(MUTATE) $(UNIT_RTL)/async_fifo.sv $(UNIT_BAD)/async_fifo.sv \
+	    --old 'assign wr_ready = wr_active && !wr_full;' --new 'assign wr_ready = wr_active;'
+	@$(MUTATE) tb/unit/mapper_tb.sv $(UNIT_BAD)/mapper_tb.sv --old '$$display("mapper_tb PASSED");' --new ''
+	@$(MUTATE) tb/unit/clock_root_tb.sv $(UNIT_BAD)/clock_root_tb.sv --old '$$finish;' --new "wait (1'b0);"
+	@$(call expect_unit_fail,bad_banks_lane,cb_writer,$(UNIT_SECONDS),^FAIL  cb_writer: exit 1,\
+	    $(call unit_rtl_with,$(UNIT_BAD)/cb_banks.sv) tb/unit/cb_writer_tb.sv)
+	@$(call expect_unit_fail,bad_packer_phase,re_packer,$(UNIT_SECONDS),^FAIL  re_packer: exit 1,\
+	    $(call unit_rtl_with,$(UNIT_BAD)/re_packer.sv) tb/unit/re_packer_tb.sv)
+	@$(call expect_unit_fail,bad_fifo_full,async_fifo,$(UNIT_SECONDS),^FAIL  async_fifo: error lines,\
+	    $(call unit_rtl_with,$(UNIT_BAD)/async_fifo.sv) tb/unit/async_fifo_tb.sv)
+	@$(call expect_unit_fail,bad_mapper_quiet,mapper,$(UNIT_SECONDS),^FAIL  mapper: no pass line,\
+	    $(UNIT_RTL_FILES) $(UNIT_BAD)/mapper_tb.sv)
+	@$(call expect_unit_fail,bad_root_hang,clock_root,10,^FAIL  clock_root: time-out,\
+	    $(UNIT_RTL_FILES) $(UNIT_BAD)/clock_root_tb.sv)
