@@ -60,5 +60,5 @@ unit-bad:
 	    $(call unit_rtl_with,$(UNIT_BAD)/async_fifo.sv) tb/unit/async_fifo_tb.sv)
 	@$(call expect_unit_fail,bad_mapper_quiet,mapper,$(UNIT_SECONDS),^FAIL  mapper: no pass line,\
 	    $(UNIT_RTL_FILES) $(UNIT_BAD)/mapper_tb.sv)
-	@$(call expect_unit_fail,bad_root_hang,clock_root,10,^FAIL  clock_root: time-out,\
+	@$(call expect_unit_fail,bad_root_hang,clock_root,5,^FAIL  clock_root: time-out,\
 	    $(UNIT_RTL_FILES) $(UNIT_BAD)/clock_root_tb.sv)
