@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Reference, netlist copy and job file for eqcheck of one level's placed netlist."""
+"""Reference, netlist copy and job file for eqcheck of one level's netlist."""
 import argparse
+import fnmatch
 import json
 import os
 import re
@@ -49,12 +50,25 @@ def strip_netlist(source, target, top, removed_ports, dropped_masters):
         if count != 1:
             sys.exit(f"{source}: output {name} is declared {count} times")
 
-    # Tap cells have neither function nor Liberty view.
-    dropped = 0
-    for master in dropped_masters:
-        instance = re.compile(r"^\s*%s\s+\S+\s*\([^;]*\);\n" % re.escape(master), re.M)
-        text, count = instance.subn("", text)
-        dropped += count
+    # Tap, fill and decap cells have neither function nor Liberty view. A
+    # dropped instance that connects anything is refused, since it could hide logic.
+    dropped = {}
+    instance = re.compile(r"^[ \t]*([A-Za-z_]\w*)[ \t]+(\\\S+|[A-Za-z_][\w$]*)[ \t]*\(([^;]*)\);[ \t]*\n", re.M)
+
+    def drop(match):
+        master = match.group(1)
+        if not any(fnmatch.fnmatchcase(master, pattern) for pattern in dropped_masters):
+            return match.group(0)
+        if match.group(3).strip():
+            sys.exit(f"{source}: {master} {match.group(2)} has connections and cannot be dropped")
+        dropped[master] = dropped.get(master, 0) + 1
+        return ""
+
+    text = instance.sub(drop, text)
+    for line in text.splitlines():
+        words = line.split()
+        if words and any(fnmatch.fnmatchcase(words[0], pattern) for pattern in dropped_masters):
+            sys.exit(f"{source}: unparsed instance of a dropped master: {line.strip()}")
     open(target, "w").write(text)
     return dropped
 
@@ -68,7 +82,8 @@ def main():
     parser.add_argument("--clock", action="append", default=[], help="default: every clock of the design file")
     parser.add_argument("--hold", action="append", default=[], help="input held at 0 (scan_en)")
     parser.add_argument("--remove-port", action="append", default=[], help="scan output")
-    parser.add_argument("--drop-cell", action="append", default=[], help="physical-only master")
+    parser.add_argument("--drop-cell", action="append", default=[], help="physical-only master, a glob")
+    parser.add_argument("--blackbox", action="append", default=[], help="module compared at its pins")
     parser.add_argument("--budget", type=int, default=900, help="wall-clock budget, seconds")
     parser.add_argument("--threads", type=int, default=8)
     args = parser.parse_args()
@@ -95,6 +110,8 @@ def main():
         command += ["--lib", path]
     for name in args.remove_port:
         command += ["--remove-port", name]
+    for name in args.blackbox:
+        command += ["--blackbox", name]
     command += design["files"]
     with open(os.path.join(work, "ref.log"), "w") as log:
         if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
@@ -131,8 +148,10 @@ def main():
     if args.hold:
         lines.append("constants: {" + ", ".join(f"{name}: 0" for name in args.hold) + "}")
     open(os.path.join(work, "job.yaml"), "w").write("\n".join(lines) + "\n")
-    print(f"eqcheck job: {work}/job.yaml, {dropped} tap cells dropped, "
-          f"ports removed: {' '.join(args.remove_port) or 'none'}")
+    counts = ", ".join(f"{master} {count}" for master, count in sorted(dropped.items()))
+    print(f"eqcheck job: {work}/job.yaml, {sum(dropped.values())} physical-only cells dropped "
+          f"({counts or 'none'}), ports removed: {' '.join(args.remove_port) or 'none'}, "
+          f"inputs held at 0: {' '.join(args.hold) or 'none'}")
 
 
 if __name__ == "__main__":

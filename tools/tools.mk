@@ -58,3 +58,41 @@ RTL_SIM = timeout 600 $(SIM_TOOL) sim --threads $(NUM_THREADS) --build-threads $
 # is stopped and fails.
 NETLIST_BENCH_SIM = timeout 600 $(SIM_TOOL) sim -nospecify --threads $(NUM_THREADS) --build-threads $(NUM_THREADS) \
     --seed 1 --timescale 1ns/1ps -f {files} --top {top} {plusargs}
+
+# Final netlists
+
+# Fill, decap and tap cells have no function and no Liberty view.
+PHYSICAL_CELLS := TAPCELL_ASAP7_75t_* FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*
+EQUIV_BUDGET ?= 900
+
+# $(call synthesis_run,LEVEL,OUT_DIR): the level synthesized from the RTL of
+# this tree, for the stages that guide the equivalence check
+synthesis_run = rm -rf $(2) && mkdir -p $(2) && PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(NUM_THREADS) CHANNEL_VIEWS=$(CHANNEL_VIEWS) \
+    $(SYNTH_TOOL) $(SYNTH_SCRIPT) $(1) $(2) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
+
+# $(call final_equivalence,DESIGN_FILE,NETLIST,STAGES,OUT,OPTIONS): eqcheck of
+# a final netlist in functional mode (scan_en and test_mode held at 0), with
+# scan_out off both sides and the physical-only cells off the netlist copy.
+# Leaves the exit status in status and the wall time in seconds. The outer
+# time-out only catches a hang past the budget.
+final_equivalence = $(PYTHON) tools/eqcheck_job.py --design $(1) --netlist $(2) --stages $(3) --out $(4) \
+    --threads $(NUM_THREADS) --budget $(EQUIV_BUDGET) --hold scan_en --hold test_mode --remove-port scan_out \
+    $(foreach cell,$(PHYSICAL_CELLS),--drop-cell '$(cell)') $(5) || exit 1; \
+    start=$$(date +%s); \
+    ( cd "$$(realpath $(4))" && timeout $$(( $(EQUIV_BUDGET) + 300 )) $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 ); \
+    status=$$?; seconds=$$(( $$(date +%s) - start )); grep -h 'Verdict' $(4)/run.log || tail -20 $(4)/run.log
+
+# $(call expect_equivalent,NAME,DESIGN_FILE,NETLIST,STAGES,OUT,OPTIONS): passes
+# on exit 0 with the equivalent verdict, and on nothing else
+expect_equivalent = $(call final_equivalence,$(2),$(3),$(4),$(5),$(6)); \
+    if test $$status -eq 0 && grep -q 'Verdict: EQUIVALENT (exit 0)' $(5)/run.log; \
+    then echo "PASS  $(1): the netlist equals its RTL ($$seconds s)"; \
+    else echo "FAIL  $(1): no proof of equivalence (exit $$status after $$seconds s)"; exit 1; fi
+
+# $(call expect_different,NAME,DESIGN_FILE,NETLIST,STAGES,OUT,OPTIONS): the bad
+# input must end in exit 1 with a difference found. No answer (exit 2) fails.
+expect_different = $(call final_equivalence,$(2),$(3),$(4),$(5),$(6)); \
+    grep -h 'Found difference' $(5)/run.log | head -3; \
+    if test $$status -eq 1 && grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(5)/run.log; \
+    then echo "PASS  $(1): the bad input fails as expected ($$seconds s)"; \
+    else echo "FAIL  $(1): the bad input did not fail as expected (exit $$status after $$seconds s)"; exit 1; fi
