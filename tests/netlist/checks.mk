@@ -6,11 +6,13 @@ TOP_NETLIST ?= $(BUILD)/quince_dlenc/placed.v
 CHANNEL_SCAN_REPORT ?= $(BUILD)/dlenc_channel/scan_chains.rpt
 TOP_SCAN_REPORT ?= $(BUILD)/quince_dlenc/scan_chains.rpt
 SIM_THREADS ?= 4
+EQUIVALENCE_DIR ?= $(BUILD)/final_equivalence
 
 SRAM_MODELS := tb/models/fakeram7_256x32.sv tb/models/fakeram_256x128.sv
 SIM_CELLS := $(NETLIST_SIM_DIR)/cells/cells.f
 SIGNOFF_SCRIPTS := check-divider-phase check-reset-x check-scan-shift \
-    check-divider-phase-bad check-reset-x-bad check-scan-shift-bad
+    check-divider-phase-bad check-reset-x-bad check-scan-shift-bad \
+    check-equivalence-channel check-equivalence-top check-equivalence-channel-bad check-equivalence-top-bad
 
 .PHONY: signoff-scripts $(SIGNOFF_SCRIPTS)
 
@@ -115,3 +117,37 @@ check-scan-shift-bad: $(SIM_CELLS)
 	@$(call sim_files,scan_shift_bad,$(NETLIST_SIM_DIR)/scan_fault/dlenc_channel.v \
 	    +incdir+$(NETLIST_SIM_DIR)/scan_fault +define+SCAN_CHANNEL tests/netlist/scan_shift_tb.sv)
 	@$(call expect_fail,scan_shift_bad,scan_shift_tb,,^FAIL  chain [0-9]+ .*(comes out|no chain))
+
+# equivalence of the final netlists with their RTL
+# Each level is synthesized afresh from the RTL of this tree, whose stages
+# only guide the proof. The top takes the partitions as black boxes, so the
+# partition is proved on its own.
+EQUIV_CHANNEL_SYNTH := $(EQUIVALENCE_DIR)/synth_dlenc_channel
+EQUIV_TOP_SYNTH := $(EQUIVALENCE_DIR)/synth_quince_dlenc
+
+check-equivalence-channel:
+	@$(call require,$(CHANNEL_NETLIST))
+	@$(call synthesis_run,dlenc_channel,$(EQUIV_CHANNEL_SYNTH))
+	@$(call expect_equivalent,$@,designs/dlenc_channel.json,$(CHANNEL_NETLIST),$(EQUIV_CHANNEL_SYNTH)/stages,\
+	    $(EQUIVALENCE_DIR)/dlenc_channel)
+
+check-equivalence-top:
+	@$(call require,$(TOP_NETLIST))
+	@$(call synthesis_run,quince_dlenc,$(EQUIV_TOP_SYNTH))
+	@$(call expect_equivalent,$@,design.json,$(TOP_NETLIST),$(EQUIV_TOP_SYNTH)/stages,$(EQUIVALENCE_DIR)/quince_dlenc,\
+	    --blackbox dlenc_channel)
+
+# The bad inputs are the final netlists with one AND gate made an OR gate.
+check-equivalence-channel-bad:
+	@$(call require,$(CHANNEL_NETLIST))
+	$(PYTHON) tests/cases/equivalence/swap_gate.py $(CHANNEL_NETLIST) $(EQUIVALENCE_DIR)/bad/dlenc_channel.v
+	@$(call synthesis_run,dlenc_channel,$(EQUIV_CHANNEL_SYNTH))
+	@$(call expect_different,$@,designs/dlenc_channel.json,$(EQUIVALENCE_DIR)/bad/dlenc_channel.v,\
+	    $(EQUIV_CHANNEL_SYNTH)/stages,$(EQUIVALENCE_DIR)/dlenc_channel_bad)
+
+check-equivalence-top-bad:
+	@$(call require,$(TOP_NETLIST))
+	$(PYTHON) tests/cases/equivalence/swap_gate.py $(TOP_NETLIST) $(EQUIVALENCE_DIR)/bad/quince_dlenc.v
+	@$(call synthesis_run,quince_dlenc,$(EQUIV_TOP_SYNTH))
+	@$(call expect_different,$@,design.json,$(EQUIVALENCE_DIR)/bad/quince_dlenc.v,$(EQUIV_TOP_SYNTH)/stages,\
+	    $(EQUIVALENCE_DIR)/quince_dlenc_bad,--blackbox dlenc_channel)
