@@ -66,8 +66,10 @@ PHYSICAL_CELLS := TAPCELL_ASAP7_75t_* FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*
 EQUIV_BUDGET ?= 900
 
 # $(call synthesis_run,LEVEL,OUT_DIR): the level synthesized from the RTL of
-# this tree, for the stages that guide the equivalence check
-synthesis_run = rm -rf $(2) && mkdir -p $(2) && PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(NUM_THREADS) CHANNEL_VIEWS=$(CHANNEL_VIEWS) \
+# this tree, for the stages that guide the equivalence check. The partition's
+# timing view is kept out, so the top sees a plain black box as the reference
+# does. With the view read, the top's proof found no answer in 759 s (run Q1).
+synthesis_run = rm -rf $(2) && mkdir -p $(2) && env -u CHANNEL_VIEWS PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(NUM_THREADS) \
     $(SYNTH_TOOL) $(SYNTH_SCRIPT) $(1) $(2) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
 
 # $(call final_equivalence,DESIGN_FILE,NETLIST,STAGES,OUT,OPTIONS): eqcheck of
