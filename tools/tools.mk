@@ -58,3 +58,6 @@ RTL_SIM = timeout 600 $(SIM_TOOL) sim --threads $(NUM_THREADS) --build-threads $
 # is stopped and fails.
 NETLIST_BENCH_SIM = timeout 600 $(SIM_TOOL) sim -nospecify --threads $(NUM_THREADS) --build-threads $(NUM_THREADS) \
     --seed 1 --timescale 1ns/1ps -f {files} --top {top} {plusargs}
+
+# Timing of a final layout with the layout tool's coupling terms (set_signoff_aim -coupling 2)
+NOISE_TIMING := tools/noise_timing.tcl
