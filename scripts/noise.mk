@@ -1,0 +1,35 @@
+# Coupled timing and parallel runs of both final layouts, from any build
+# folder (NOISE_BUILD), into NOISE_DIR
+
+NOISE_BUILD ?= $(BUILD)
+NOISE_CHANNEL_VIEWS ?= $(NOISE_BUILD)/dlenc_channel/views
+NOISE_DIR ?= $(BUILD)/noise
+NOISE_CORNERS := slow fast
+
+.PHONY: noise-report
+
+# $(call noise_session,LEVEL,CORNER): one corner of one level, three readings
+noise_session = LEVEL=$(1) BUILD_DIR=$(NOISE_DIR) OUT_DIR=$(NOISE_DIR) CORNER=$(2) \
+    DATABASE=$(NOISE_BUILD)/$(1)/final.odb SPEF=$(NOISE_BUILD)/$(1)/final.spef CHANNEL_VIEWS=$(NOISE_CHANNEL_VIEWS) \
+    $(LAYOUT) $(NOISE_TIMING) > $(NOISE_DIR)/$(1)_$(2).log 2>&1 \
+    || { tail -20 $(NOISE_DIR)/$(1)_$(2).log; echo "FAIL  coupled timing of $(1) at $(2)"; exit 1; }
+
+# The SRAM rings and the partitions are the regions at the top; the
+# partition has its own SRAMs. The coupled worst paths' nets are looked up.
+NOISE_TOP_REGIONS := $(foreach ring,0 1 2 3,--region ring$(ring)=u_ring$(ring)/*) \
+    $(foreach channel,0 1 2 3,--region u_ch$(channel)=u_ch$(channel))
+NOISE_CHANNEL_REGIONS := --region srams=u_banks/*
+noise_runs = $(PYTHON) scripts/parallel_runs.py --def $(NOISE_BUILD)/$(1)/final.def \
+    --lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+    --lef $(NOISE_CHANNEL_VIEWS)/dlenc_channel.lef $(2) \
+    --nets $(NOISE_DIR)/$(1)_slow_coupled_setup.nets --nets $(NOISE_DIR)/$(1)_fast_coupled_hold.nets \
+    --output $(NOISE_DIR)/$(1).runs.rpt
+
+noise-report:
+	@mkdir -p $(NOISE_DIR)
+	rm -f $(NOISE_DIR)/*.done
+	@$(foreach level,$(LEVELS),$(foreach corner,$(NOISE_CORNERS),$(call noise_session,$(level),$(corner)) && )) true
+	$(call noise_runs,dlenc_channel,$(NOISE_CHANNEL_REGIONS))
+	$(call noise_runs,quince_dlenc,$(NOISE_TOP_REGIONS))
+	$(PYTHON) scripts/noise_report.py --dir $(NOISE_DIR) --levels $(LEVELS) --corners $(NOISE_CORNERS) \
+	    --output $(NOISE_DIR)/noise.rpt
