@@ -33,3 +33,11 @@ noise-report:
 	$(call noise_runs,quince_dlenc,$(NOISE_TOP_REGIONS))
 	$(PYTHON) scripts/noise_report.py --dir $(NOISE_DIR) --levels $(LEVELS) --corners $(NOISE_CORNERS) \
 	    --output $(NOISE_DIR)/noise.rpt
+
+# The top's worst IR-drop point from a sign-off's IR folder (IR_DIR), with
+# the cells and power round it from the top-cells reports of the same layout
+IR_DIR ?= $(BUILD)/signoff/quince_dlenc/ir
+.PHONY: ir-hotspot
+ir-hotspot: top-cells-report $(TOP_POWER_DIR)/instances.power
+	$(PYTHON) scripts/ir_hotspot.py --ir $(IR_DIR) --def $(TOP_BUILD)/final.def --power $(TOP_POWER_DIR)/instances.power \
+	    --origins $(TOP_CELLS_DIR)/origins.txt --output $(TOP_CELLS_DIR)/ir_hotspot.rpt
