@@ -312,6 +312,18 @@ commit named.
      - 0
      - 89,844 (top, flow)
      - `S10 <s10_release_1_1.rst>`_
+   * - N2
+     - both
+     - b578fe3
+     - S10 layouts read again: coupled timing, parallel runs, IR and
+       port-buffer traces
+     - +73.9 (top, plain), -522.4 (top, coupled)
+     - 0 (plain)
+     - +6.4 (top, plain), -59.3 (top, coupled)
+     - n/a
+     - n/a
+     - n/a
+     - `N2 <n2_noise_ir_trace.rst>`_
 
 Area is cell area in um2 (the sign-off's figure, without fill and taps, for
 S1 and S2; the flow's figure with buffers and taps for R1). Overflow is the
