@@ -524,6 +524,12 @@ partition's 46.04 mW, the power of the partition's own run, through the
 partition's supply pins. In S10 the top's worst point on both rails is one
 buffer, placed at (428.7, 125.6) um at the lower end of the pin channel
 between the first two SRAMs of ``u_ring0``. In S9 it lay inside ``u_ch2``.
+The rise is local. Outside a 10 um box round that point the worst is 1.686%
+and 1.630% in ``u_ch2``, S9's figures. Timing repair drives the
+partitions' grid links into the two SRAMs' write-data pins from the
+channel's mouth, so 126 cells drawing 0.264 mW stand in its lowest
+10 x 10 um, against 59 cells and 0.057 mW in S9 (run record N2). A
+placement density limit at the channel mouths is proposed there.
 S8 took the partitions' power at the top only from their Liberty models, as
 its notes say, so the top's figures of S8 were lower and are not
 comparable. Both use 1.2 mW per ``fakeram7_256x32`` and 2.5 mW per
@@ -681,6 +687,35 @@ as 0x0000_00FA to offset 0x008, and a start 452 ns after the section's. An
 offset above about (420 + 960)/2 = 690 would cost rate, and one below 210
 only makes the reader pause at once. These values are worked from the
 specification's rule and were not run.
+
+Crosstalk and noise
+===================
+
+No noise (glitch) analysis was made, and no check of this project judges
+crosstalk. The sign-off times the extracted wires in OpenSTA, which has no
+crosstalk delay analysis. The layout tool's repairs against
+crosstalk were turned off for the top in release 1.1 (run record B1).
+
+As an estimate only, the layout tool timed both final layouts with its own
+coupling terms in run N2, func mode. The top then misses setup by up to
+522 ps at SS (on the grid links into the ring SRAMs and the distributor
+links) and hold by up to 59 ps at FF. The partition misses setup by up to
+97 ps at SS and hold by up to 41 ps at FF. With the neighbours' effect
+alone, without the tool's fitted terms, the misses are 446, 9, 68 and 9 ps.
+The top's longest parallel runs are on M6: about 65 to 74 um over the SRAM
+rings, up to 115 um over the partitions, and 173 um in all.
+
+The chip team must run, on both levels' final SPEF and netlists, at the slow
+and fast corners:
+
+* crosstalk timing (delta delay) with the coupling capacitance kept and the
+  aggressors' timing windows, setup and hold in func and shift mode, first
+  on the grid links and ring reads of the top and on the partition's
+  selector and SRAM control paths;
+* glitch analysis on every net that reaches a clock, reset or enable pin,
+  above all the clock trees, ``rst_n``, ``fh_rst_n``, ``test_mode`` and
+  ``scan_en``, and on the long buses over the SRAM rings and the
+  partitions.
 
 Open items
 ==========
