@@ -495,4 +495,4 @@ What failed or went unchecked
   the README.
 * The egress entries' slice split remains (run record B1), so their skew is
   the widest of the block.
-* The rise of the top's IR drop was not traced.
+* The rise of the top's IR drop was not traced in this run. Run record N2 traces it.
