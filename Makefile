@@ -153,6 +153,7 @@ include tests/unit/unit.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/top_cells.mk
+include scripts/noise.mk
 
 # benches, models and sign-off
 .PHONY: test model signoff

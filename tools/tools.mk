@@ -104,3 +104,6 @@ expect_different = $(call final_equivalence,$(2),$(3),$(4),$(5),$(6)); \
     if test $$status -eq 1 && grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(5)/run.log; \
     then echo "PASS  $(1): the bad input fails as expected ($$seconds s)"; \
     else echo "FAIL  $(1): the bad input did not fail as expected (exit $$status after $$seconds s)"; exit 1; fi
+
+# Timing of a final layout with the layout tool's coupling terms (set_signoff_aim -coupling 2)
+NOISE_TIMING := tools/noise_timing.tcl
