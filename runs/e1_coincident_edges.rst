@@ -224,3 +224,135 @@ Not checked
   released RTL and on the copies with the bench's cell and SRAM models. Both
   fail on the released RTL as run here (1 and 914 errors), with the same
   counts on the copies, so they tell nothing about the fixes.
+
+Applied
+=======
+
+Both passing fixes are now in ``rtl/``, with one change to the packer. Its
+presented word no longer sits on top of four slots. The ring has three
+slots, and the presented word (151 flops) takes the fourth slot's place, so
+the partition keeps its flop count. ``room`` counts the presented word as a
+word in use, with its value after the edge, which gives the same ``room``
+as the four-slot packer on every edge. The slot ring works modulo 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - commit
+     - change
+   * - 5e18614
+     - ``re_packer``: three slots and the presented word, loaded where
+       ``phase_reg`` is 1 from the read slot with this edge's writes;
+       ``pk_valid`` loads only there, reset included
+   * - fcc5599
+     - ``core_rst_n_div_reg`` in the top and in each partition (with its own
+       phase flop ``div_phase_reg``), ``rst_n_view_reg`` and the phased reset
+       of ``full_view_reg`` in ``cb_writer``
+   * - fa8282f
+     - ``re_packer``: a group that ends exactly on a slot boundary leaves the
+       next slot's tags alone
+
+The third commit fixes a fault of the first that the bench did not show.
+The old packer also wrote the next slot's count and flags when a group
+filled its slot exactly. That slot was then always free or already taken by
+the mapper. With three slots it can be the closed word that is copied on
+the same edge. The packer's unit bench, whose source reacts to ``room`` one
+edge later than the selector does, hit it twice (grid words 207 and 5214,
+data and flags). After the fix it reports the same single error as on the
+released RTL (``word stable across a clk_div2 edge`` at 22.149 ns, during
+the start-up), and a copy of that bench running the released packer beside
+the new one showed no difference in ``pk_valid``, ``room``, ``busy`` or the
+presented word's count and flags. The copy is not committed.
+
+No other class was left after these changes. The check at fa8282f, with the
+synthesized netlists of both levels standing in for the final ones as well
+(``make check-coincident-edges NUM_THREADS=3 CHANNEL_NETLIST=.../synth.v
+TOP_NETLIST=.../synth.v``, 2 min 39 s), reads::
+
+    PASS  coincident edges: 675 register pairs judged, 633 source bits watched on 10 divided clocks in 12
+    tests, 0 source bits changed on a capturing edge; on the synthesized netlists 0 of 826 capture
+    registers took a value other than their D before the clk_core edge, on 0 edges, and 0 had a D that
+    changed only after their clock
+
+All twelve netlist tests passed in it. ``make check-coincident-edges-bad``
+still fails as it must (1 source bit, ``offset_div2_reg[9]``). The bench
+passed at both levels through ``signoff run -j 4 --only lock,design,bench``
+(15 of 15 and 17 of 17 items, lock not applicable).
+
+Synthesis and utilization
+-------------------------
+
+The figures before are from the build of b578fe3, and those after from
+fa8282f. The top was synthesized against the partition's timing view of the
+b578fe3 layout, because the new partition has not been laid out. Its
+utilization figures are those of the b578fe3 top for the same reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - b578fe3
+     - fa8282f
+     - change
+   * - partition cells (synthesis)
+     - 27,976
+     - 27,551
+     - -425
+   * - partition registers
+     - 4,629
+     - 4,631
+     - +2
+   * - partition area (um2, synthesis)
+     - 6,530.9
+     - 6,500.0
+     - -30.9
+   * - partition cell area at the floorplan (um2)
+     - 4,116.3
+     - 4,085.5
+     - -30.8
+   * - partition core (um)
+     - 164.160 x 79.920
+     - 163.620 x 79.650
+     -
+   * - partition utilization, floorplan / placed
+     - 52.8% / 53.9%
+     - 52.9% / 54.0%
+     -
+   * - top cells (synthesis)
+     - 38,219
+     - 38,196
+     - -23
+   * - top registers
+     - 17,142
+     - 17,143
+     - +1
+   * - top area (um2, synthesis)
+     - 57,968.9
+     - 57,969.5
+     - +0.6
+
+The floorplan sizes the partition's core for 53% from the cell area, so its
+utilization stays near the target and the smaller cell area shows as a
+smaller core. The three new reset registers are the +2 and +1. The
+partition's synthesis estimate meets the 904 ps clock by 2 ps (1 ps before).
+The utilization figures come from ``make check-utilization`` on the placed
+partition (``make place-dlenc_channel``).
+
+Not checked
+-----------
+
+* The check ran on the synthesized netlists only. Its final-netlist
+  sessions need both levels laid out again.
+* The signoff checks crossings and rtl both need the final layout and were
+  not run on this RTL (they stop on the missing ``final.def``). The top's
+  crossing list names ``core_rst_n_reg`` and the divided reset registers
+  among the synchronizers' resets, and ``core_rst_n_div_reg`` now stands
+  between them, which only that check can judge.
+* The argument that three slots suffice rests on the selector stopping
+  within two edges of ``room`` falling. A proof of the new packer against
+  the released one under that assumption (the model checker's PDR engine,
+  outputs compared after reset) did not finish in 40 minutes and found no
+  counterexample in that time, so it decides nothing. It is not committed.
+* Coverage, mutants, gate-level simulation and equivalence were not run.
