@@ -353,6 +353,8 @@ Not checked
 * The argument that three slots suffice rests on the selector stopping
   within two edges of ``room`` falling. A proof of the new packer against
   the released one under that assumption (the model checker's PDR engine,
-  outputs compared after reset) did not finish in 40 minutes and found no
-  counterexample in that time, so it decides nothing. It is not committed.
+  outputs compared after reset) ran on the packer of 5e18614 for 40
+  minutes and ended with neither a proof nor a counterexample, so it decides
+  nothing. A second run on fa8282f was stopped undecided after about 15
+  minutes. Neither is committed.
 * Coverage, mutants, gate-level simulation and equivalence were not run.
