@@ -72,14 +72,15 @@ EQUIV_BUDGET ?= 900
 synthesis_run = rm -rf $(2) && mkdir -p $(2) && env -u CHANNEL_VIEWS PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(NUM_THREADS) \
     $(SYNTH_TOOL) $(SYNTH_SCRIPT) $(1) $(2) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
 
-# $(call final_equivalence,DESIGN_FILE,NETLIST,STAGES,OUT,OPTIONS): eqcheck of
+# $(call final_equivalence,DESIGN_FILE,NETLIST,STAGES,OUT,BOXES): eqcheck of
 # a final netlist in functional mode (scan_en and test_mode held at 0), with
-# scan_out off both sides and the physical-only cells off the netlist copy.
-# Leaves the exit status in status and the wall time in seconds. The outer
-# time-out only catches a hang past the budget.
+# scan_out off both sides, the physical-only cells off the netlist copy and
+# the modules BOXES compared at their pins. Leaves the exit status in status
+# and the wall time in seconds. The outer time-out only catches a hang past
+# the budget.
 final_equivalence = $(PYTHON) tools/eqcheck_job.py --design $(1) --netlist $(2) --stages $(3) --out $(4) \
     --threads $(NUM_THREADS) --budget $(EQUIV_BUDGET) --hold scan_en --hold test_mode --remove-port scan_out \
-    $(foreach cell,$(PHYSICAL_CELLS),--drop-cell '$(cell)') $(5) || exit 1; \
+    $(foreach cell,$(PHYSICAL_CELLS),--drop-cell '$(cell)') $(addprefix --blackbox ,$(5)) || exit 1; \
     start=$$(date +%s); \
     ( cd "$$(realpath $(4))" && timeout $$(( $(EQUIV_BUDGET) + 300 )) $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 ); \
     status=$$?; seconds=$$(( $$(date +%s) - start )); grep -h 'Verdict' $(4)/run.log || tail -20 $(4)/run.log
