@@ -135,7 +135,7 @@ check-equivalence-top:
 	@$(call require,$(TOP_NETLIST))
 	@$(call synthesis_run,quince_dlenc,$(EQUIV_TOP_SYNTH))
 	@$(call expect_equivalent,$@,design.json,$(TOP_NETLIST),$(EQUIV_TOP_SYNTH)/stages,$(EQUIVALENCE_DIR)/quince_dlenc,\
-	    --blackbox dlenc_channel)
+	    dlenc_channel)
 
 # The bad inputs are the final netlists with one AND gate made an OR gate.
 check-equivalence-channel-bad:
@@ -150,4 +150,4 @@ check-equivalence-top-bad:
 	$(PYTHON) tests/cases/equivalence/swap_gate.py $(TOP_NETLIST) $(EQUIVALENCE_DIR)/bad/quince_dlenc.v
 	@$(call synthesis_run,quince_dlenc,$(EQUIV_TOP_SYNTH))
 	@$(call expect_different,$@,design.json,$(EQUIVALENCE_DIR)/bad/quince_dlenc.v,$(EQUIV_TOP_SYNTH)/stages,\
-	    $(EQUIVALENCE_DIR)/quince_dlenc_bad,--blackbox dlenc_channel)
+	    $(EQUIVALENCE_DIR)/quince_dlenc_bad,dlenc_channel)
