@@ -312,6 +312,17 @@ commit named.
      - 0
      - 89,844 (top, flow)
      - `S10 <s10_release_1_1.rst>`_
+   * - Q1
+     - both
+     - b8bcd79
+     - final netlists of S10 proved equal to the RTL, with bad inputs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Q1 <q1_final_equivalence.rst>`_
 
 Area is cell area in um2 (the sign-off's figure, without fill and taps, for
 S1 and S2; the flow's figure with buffers and taps for R1). Overflow is the
