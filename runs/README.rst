@@ -324,6 +324,17 @@ commit named.
      - n/a
      - n/a
      - `N2 <n2_noise_ir_trace.rst>`_
+   * - Q1
+     - both
+     - b8bcd79
+     - final netlists of S10 proved equal to the RTL, with bad inputs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `Q1 <q1_final_equivalence.rst>`_
 
 Area is cell area in um2 (the sign-off's figure, without fill and taps, for
 S1 and S2; the flow's figure with buffers and taps for R1). Overflow is the
