@@ -58,3 +58,8 @@ RTL_SIM = timeout 600 $(SIM_TOOL) sim --threads $(NUM_THREADS) --build-threads $
 # is stopped and fails.
 NETLIST_BENCH_SIM = timeout 600 $(SIM_TOOL) sim -nospecify --threads $(NUM_THREADS) --build-threads $(NUM_THREADS) \
     --seed 1 --timescale 1ns/1ps -f {files} --top {top} {plusargs}
+
+# $(call bench_sim,FILE_LIST,TOP,LOG,PLUSARGS): one RTL run of a directed bench
+# on one thread. A run that passes two minutes is stopped and fails.
+bench_sim = timeout 120 $(SIM_TOOL) sim --threads 1 --build-threads 1 --seed 1 --timescale 1ns/1ps \
+    -f $(1) --top $(2) $(4) > $(3) 2>&1
