@@ -152,6 +152,7 @@ include tests/netlist/checks.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/top_cells.mk
+include scripts/dropped_block.mk
 
 # benches, models and sign-off
 .PHONY: test model signoff
