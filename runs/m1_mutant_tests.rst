@@ -183,6 +183,79 @@ bench check at the ports can catch the mutant. A property that
 question. That proof is open for the next release. A bench case that queues
 a descriptor behind the engine is worth writing only if the proof fails.
 
+Queued descriptors after a truncated section
+============================================
+
+The argument above does not hold for a section that ends inside a code
+block. The specification drops such a block ("Sections and code-block
+headers"), and the distributor passes the truncated section to the
+partition unchanged. When row set-up has already taken the block's header,
+the writer fills the same set again from the next header, so that set's
+header rises twice without a release. Set-up keeps the second request and
+starts it right after the other set's block, while the first group of the
+refilled set may still wait. The descriptor then arrives while the jump
+engine holds its result in ``ENGINE_DONE``, and ``pending_valid_reg``
+rises. A proof that it never rises is therefore not possible, and none was
+written.
+
+The partition bench ``tb/unit/dlenc_channel_drop_tb.sv`` shows this. It
+drives two partitions with the same random sections and random
+``grid_ready``, one with truncated sections added (a header and one data
+beat with the last flag) and one without, and compares the link words in
+order. Every header of a set is the same, so the clean stream is the right
+answer whatever set-up the truncated block got. ``make test-dropped-block``
+runs seeds 2, 24 and 45 on one thread in 1.6 s of wall time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - truncated sections
+     - ``pending_valid_reg`` rises
+     - RTL
+     - RTL with the mutant
+   * - 2
+     - 5
+     - 3
+     - BENCH FAIL, 5 link words differ
+     - BENCH FAIL, same words
+   * - 24
+     - 8
+     - 1
+     - BENCH PASS
+     - BENCH PASS
+   * - 45
+     - 4
+     - 1
+     - BENCH PASS
+     - BENCH PASS
+
+Seeds 1 to 80 were also run on the RTL and on a copy with the mutant by
+hand (``c_init_reg`` loaded in every state). The RTL failed 17 of them, with
+differing words or a source that could not send all its beats, and the copy
+failed exactly the same 17. No seed separates the two while the RTL passes.
+So the path is reachable from the ports, but in every run where the
+mutant changed a word the RTL was already wrong. The mutant needs
+``start_c_init`` to move during a jump, which takes a header or descriptor
+that the RTL already mishandles. No test that passes on the RTL kills it,
+and it stays a survivor. The bench is not part of the sign-off, because the
+top's bench already has the twelve runs that the sign-off allows, and seed 2
+stays a listed miss. Nothing was run at the top. The sign-off's mutant run
+was not repeated, because no new test reaches its bench.
+
+The failures are a design weakness in their own right. After a block is
+dropped, set-up stays one block ahead in that set. Each later block of the
+set is then handled with the previous header's set-up and scrambler state,
+and the partition can stop taking beats. The RTL is frozen for this
+release, so this is listed and not fixed.
+
+The queued-descriptor logic should stay. In seeds 24 and 45 it carries the
+early descriptor, and the output is right only because of it. It costs 51
+flip-flops per partition (``pending_valid_reg``, ``pending_c_init_reg`` and
+``pending_offset_reg``) of 27,968 cells in the release 1.1 synthesized
+partition netlist, plus the select and enable logic in front of them. That
+logic has no names in the netlist, so it was not counted.
+
 Gate level and not run
 ======================
 
