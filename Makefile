@@ -154,6 +154,7 @@ include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/top_cells.mk
 include scripts/noise.mk
+include scripts/dropped_block.mk
 
 # benches, models and sign-off
 .PHONY: test model signoff

@@ -108,3 +108,8 @@ expect_different = $(call final_equivalence,$(2),$(3),$(4),$(5),$(6)); \
 
 # Timing of a final layout with the layout tool's coupling terms (set_signoff_aim -coupling 2)
 NOISE_TIMING := tools/noise_timing.tcl
+
+# $(call bench_sim,FILE_LIST,TOP,LOG,PLUSARGS): one RTL run of a directed bench
+# on one thread. A run that passes two minutes is stopped and fails.
+bench_sim = timeout 120 $(SIM_TOOL) sim --threads 1 --build-threads 1 --seed 1 --timescale 1ns/1ps \
+    -f $(1) --top $(2) $(4) > $(3) 2>&1
