@@ -240,7 +240,7 @@ was spread. With the cures off, timing repair drives each net from the mouth
 in one piece, and the current of about 130 buffers enters the grid in a
 10 x 10 um area, about 2.6 W/mm2.
 
-Proposed fix, for the lead:
+Proposed fix, not applied yet:
 
 * A partial placement blockage over the lowest 10 um of each SRAM pin
   channel (eight per ring row), at about 40% density, kept through repair.
