@@ -331,6 +331,61 @@ closed, on layout T21.
      - reading against the layout
      - fixed: "Levels and sizes", "Floorplan", "Clock distribution",
        "Budgets" and "RTL freeze" follow the change, with run record C1
+   * - D1
+     - Zero-delay simulation and silicon disagree after a reset: 2,429 of
+       the 2,441 clk_core source bits that a divided clock captures change
+       on a rise of that clock, and the divided domains leave reset one
+       divided cycle later in silicon (run record E1).
+     - major
+     - Packer with three slots and a presented word loaded between
+       clk_div2 edges; phased copies of the logic reset for the divided
+       domains.
+     - coincident-edge check, bench, unit benches
+     - fixed in the RTL: the check passes on the synthesized and final
+       netlists of run T23; not signed off yet
+   * - D2
+     - clk_core insertion is 596.5 ps against 600 (S10). The top's ungated
+       and gated registers arrive 24 and 27 ps after the partitions'
+       registers that they feed, because their long delay-cell branches
+       were balanced on estimated wires.
+     - minor
+     - Balance those branches on the routed wires by delay-cell flavour.
+     - own skew check (run record C2)
+     - open: 582.4 ps in a trial layout, not in the flow
+   * - D3
+     - The top's IR drop rose to 1.821% / 1.847% with fewer cells. Its
+       worst point is a crowd of repair buffers at the foot of the SRAM pin
+       channel of ``u_ring0`` (126 cells and 0.264 mW in 10 x 10 um).
+     - minor
+     - A partial placement blockage at the foot of each SRAM pin channel.
+     - sign-off IR (run record N2)
+     - open: traced, fix not applied
+   * - D4
+     - One gate's registers of ring 2's egress FIFO stand 220 um apart, and
+       41 slices are split in all.
+     - minor
+     - Gathering each split slice was tried and broke the read budget or
+       the ECO routing.
+     - run records B1 and C2
+     - open
+   * - D5
+     - No sign-off check judges crosstalk, and the layout tool's noise
+       cures are off. With its coupling terms the top's setup at SS falls
+       to -522.4 ps by its estimate.
+     - major
+     - The chip team must run a noise and glitch analysis with coupled
+       parasitics; the integration notes say so.
+     - run record N2
+     - open: measured, not analysed
+   * - D6
+     - A code block dropped by ``ing_last`` leaves the partition's row
+       set-up one block ahead in that set; later blocks get the wrong
+       set-up, and in some cases the partition stops taking beats. The
+       scrambler's pending descriptor rises on this path.
+     - major
+     - Not made.
+     - ``make test-dropped-block`` (fails on seed 2; run record M1)
+     - open
 
 One further run, ``test=idle_wake``, covers rules rather than a finding. It
 closes the root gates, wakes them with a new section, keeps them open with

@@ -335,6 +335,39 @@ commit named.
      - n/a
      - n/a
      - `Q1 <q1_final_equivalence.rst>`_
+   * - U1
+     - unit benches
+     - f642337
+     - nine unit benches in make and CI, three bench fixes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `U1 <u1_unit_benches.rst>`_
+   * - T23
+     - both
+     - 99af907
+     - final (flow), not signed off: RTL of the divided-clock change
+     - +35.8 (partition), +38.5 (top), flow's figure
+     - 0
+     - +10.7 (partition), +9.5 (top), flow's figure
+     - n/a
+     - not read
+     - 6,500.0 (partition, synthesis)
+     - README, Status
+   * - C2
+     - quince_dlenc
+     - b578fe3 with changes
+     - three trial layouts: delay-cell flavour balance, slice gathering
+     - not read
+     - not read
+     - not read
+     - n/a
+     - 110 (run 2, ECO route)
+     - n/a
+     - `C2 <c2_insertion_and_split.rst>`_
 
 Area is cell area in um2 (the sign-off's figure, without fill and taps, for
 S1 and S2; the flow's figure with buffers and taps for R1). Overflow is the
