@@ -341,8 +341,10 @@ closed, on layout T21.
        clk_div2 edges; phased copies of the logic reset for the divided
        domains.
      - coincident-edge check, bench, unit benches
-     - fixed in the RTL: the check passes on the synthesized and final
-       netlists of run T23; not signed off yet
+     - open: the fix (``eco/divided_transfers.patch``) passes the check on
+       the synthesized and final netlists of run T23, and a reading of it
+       by someone outside the change found no fault; not applied, as the
+       equivalence checker gave no answer on its netlists
    * - D2
      - clk_core insertion is 596.5 ps against 600 (S10). The top's ungated
        and gated registers arrive 24 and 27 ps after the partitions'

@@ -46,7 +46,6 @@ module cb_writer (
   logic         stage_symbol_last_reg;
   logic         event_toggle_reg;
   logic [1:0]   full_view_reg;
-  logic         rst_n_view_reg;
 
   logic         accept;
   logic         last_beat;
@@ -55,7 +54,7 @@ module cb_writer (
   logic [14:0]  header_ncb;
 
   always_ff @(posedge clk_div4) begin
-    div4_rst_n_reg <= rst_n_view_reg;
+    div4_rst_n_reg <= rst_n;
   end
 
   assign accept = dist_valid & ready_reg;
@@ -160,13 +159,13 @@ module cb_writer (
     end
   end
 
-  // The div4 side reads set_full and rst_n through these copies, which never
-  // change on a clk_div4 edge, so the crossing behaves the same in zero-delay
-  // simulation. The reset of full_view_reg waits for that phase as well.
+  // The div4 side reads set_full through this copy, which never changes on a
+  // clk_div4 edge, so the crossing behaves the same in zero-delay simulation.
   always_ff @(posedge clk_core_gated) begin
-    if (phase2_reg | phase4_reg | div_clear) begin
-      full_view_reg <= rst_n ? set_full_reg : 2'b00;
-      rst_n_view_reg <= rst_n;
+    if (!rst_n) begin
+      full_view_reg <= 2'b00;
+    end else if (phase2_reg | phase4_reg) begin
+      full_view_reg <= set_full_reg;
     end
   end
 

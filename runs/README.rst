@@ -349,7 +349,7 @@ commit named.
    * - T23
      - both
      - 99af907
-     - final (flow), not signed off: RTL of the divided-clock change
+     - final (flow), not signed off: RTL of eco/divided_transfers.patch
      - +35.8 (partition), +38.5 (top), flow's figure
      - 0
      - +10.7 (partition), +9.5 (top), flow's figure

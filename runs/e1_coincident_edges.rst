@@ -225,10 +225,21 @@ Not checked
   fail on the released RTL as run here (1 and 914 errors), with the same
   counts on the copies, so they tell nothing about the fixes.
 
-Applied
-=======
+Fix on trial
+============
 
-Both passing fixes are now in ``rtl/``, with one change to the packer. Its
+Both passing fixes were made in the RTL, with one change to the packer, and
+are kept as ``eco/divided_transfers.patch`` (the RTL with its lines in the
+specification and the interface document). The patch is not applied to
+``rtl/`` yet. The bench, the unit benches, the coverage and the
+coincident-edge check pass with it, but the equivalence checker gave no
+answer on its netlists (exit 2): on the placed partition, which CI
+proves, after 9 min 40 s, and on the final partition of run T23 after 649
+s of its 900 s budget. Both runs left the same 24 reference registers
+without a partner, and the second traced its differences to the writer's
+``set_full_reg``. The cause was not found in the time there was. The top's mutant draw
+on the patched RTL also catches only 23 of 30 (76.7%, bar 85%). The commits
+below are the patch's history. Its
 presented word no longer sits on top of four slots. The ring has three
 slots, and the presented word (151 flops) takes the fourth slot's place, so
 the partition keeps its flop count. ``room`` counts the presented word as a

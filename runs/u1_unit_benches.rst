@@ -43,7 +43,8 @@ With the packer of the divided-clock change, ``re_packer_tb`` failed on
 its first version (grid words 207 and 5214): a group that filled its slot
 exactly still rewrote the next slot's tags, which with three slots can be
 the closed word being copied on that edge. The RTL was fixed (run record
-E1, section Applied) and all nine benches pass on the merged tree.
+E1, section Fix on trial), and all nine benches pass on the released RTL
+and with the patch.
 
 Not done: the bench check that holds ``ing_ready`` to one edge after
 ``fh_rst_n`` was started and is not in the tree.
