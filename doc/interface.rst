@@ -557,8 +557,9 @@ clk_core edge 32. After ``fh_rst_n`` alone the dividers keep running and
 ``core_rst_n`` is released 14 clk_core edges after the pin, so the clk_div4
 rise that takes it is edge 16 to 19, depending on the dividers' phase, and
 ``ing_ready`` rises on the third clk_fh edge after clk_core edge 28 to 31.
-In zero-delay simulation a clk_div4 rise on edge 15 already takes the new
-value, which gives edge 27. Every lane comes back on the same edge.
+Zero-delay simulation gives the same edges, because the divided domains take
+the reset from a copy that never changes on one of their own rises. Every
+lane comes back on the same edge.
 
 Every section accepted before a ``rst_n`` or ``fh_rst_n`` and every symbol
 partly sent are lost. Each port's output resumes with the first section its

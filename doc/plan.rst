@@ -281,6 +281,16 @@ flop on ``clk_core_gated``, cleared by ``div_clear`` and toggling like
 only in the other phase. Examples are the packer's presented word
 (``re_packer``), the writer's copy of ``set_full`` for its div4 side
 (``full_view_reg`` in ``cb_writer``) and the top's ``offset_div2_reg``.
+A reset counts as a change, so these registers also take their reset only
+in that phase, or while ``div_clear`` holds the dividers. The same holds for
+the logic reset itself. The divided domains' reset registers sample a copy
+of it that loads only in that phase (``core_rst_n_div_reg`` in the top and
+in each partition, ``rst_n_view_reg`` in ``cb_writer``). The copies in the
+top and the partition load from ``clock_control``'s output, one stage ahead
+of ``core_rst_n_reg``, so the divided domains still leave reset on the
+edges that the interface document gives. A copy loaded from
+``core_rst_n_reg`` would come up to two edges later, and ``ing_ready``
+would then return after clk_core edge 32 of the ``rst_n`` release.
 
 Transfers between the separate dividers, such as the partition's clk_div2 to
 the top's clk_div2 on the grid link, or the top's clk_div4 to clk_div2 for
@@ -292,8 +302,8 @@ register pair from the clk_core family into clk_div2 or clk_div4 in the
 synthesized and final netlists of both levels, and the bench's tests run with
 a probe on each source that flags a change on a clk_core rise where its
 capturing clock also rises. The rule is taken register by register, so a
-register behind a read mux, such as a packer slot that is not being
-presented, counts even on edges where the mux does not select it.
+register behind a read mux counts even on edges where the mux does not
+select it.
 
 The check's report also shows what such a change costs. The bench runs
 again on both levels' synthesized netlists in zero delay, and a monitor on
@@ -321,10 +331,11 @@ edges 1, 5 and 9 after the clear). The 12 cycles leave one div4 period of
 margin. When ``fh_rst_n`` is also released late, ``core_rst_n`` rises 12
 cycles after the later of the two events (see Resets).
 
-Each divided domain takes the logic reset through a register of its own
-clock (``div2_rst_n_reg``, ``div4_rst_n_reg``, and ``core_rst_n_gated_reg``
-on ``clk_core_gated`` in the partition), so within the core family only
-these registers sample ``core_rst_n_reg``.
+Each domain takes the logic reset through a register of its own clock
+(``div2_rst_n_reg``, ``div4_rst_n_reg``, and ``core_rst_n_gated_reg`` on
+``clk_core_gated`` in the partition). The divided ones sample the phased
+copy ``core_rst_n_div_reg`` (see Transfers into a divided clock), so within
+the core family only ``core_rst_n_gated_reg`` samples ``core_rst_n_reg``.
 
 Idle root gating
 ----------------
@@ -918,9 +929,15 @@ block's end), with Qm, scale, a block-first flag and a symbol-last flag, and
 gives the scrambler a block descriptor (``c_init``, bit offset
 2 x ``cb_offset_half``, Qm) when set-up starts. It issues no new group while
 ``grid_ready`` (sampled on ``clk_core_gated``) or the packer's ``room`` is
-low. The packer keeps ``room`` high while at most two of its four word slots
-are in use, counting the open word. Its slots fill up only after several
-symbols that end in a partial word.
+low. The packer writes the groups into a ring of three 8-RE word slots. On
+each core edge between two clk_div2 edges it copies the oldest closed slot,
+with the writes of that edge, into its presented word and frees the slot, so
+a word closed on such an edge reaches the mapper with no added latency. The
+packer keeps ``room`` high while at most two words are in use, counting the
+open word and the presented one. The selector stops within two edges of
+``room`` falling, which adds at most two words, so three slots beside the
+presented word are enough. Its slots fill up only after several symbols that
+end in a partial word.
 
 Blocks follow without a bubble when the next set is full at least 5 cycles
 before the current block's last group.
@@ -967,7 +984,7 @@ words (96 REs) of margin. Each further
 register on this path would cost one word of it. Reads free their slots one
 cycle late, from a register, which only adds margin. The partition itself
 holds far fewer than F words past its sample: a group in the scrambler's
-register, the packer's four word slots and the mapper's two registers, 52
+register, the packer's three word slots and presented word, and the mapper's two registers, 52
 REs. A stalled egress port therefore never causes an unread RE to be
 overwritten.
 

@@ -46,6 +46,7 @@ module cb_writer (
   logic         stage_symbol_last_reg;
   logic         event_toggle_reg;
   logic [1:0]   full_view_reg;
+  logic         rst_n_view_reg;
 
   logic         accept;
   logic         last_beat;
@@ -54,7 +55,7 @@ module cb_writer (
   logic [14:0]  header_ncb;
 
   always_ff @(posedge clk_div4) begin
-    div4_rst_n_reg <= rst_n;
+    div4_rst_n_reg <= rst_n_view_reg;
   end
 
   assign accept = dist_valid & ready_reg;
@@ -159,13 +160,13 @@ module cb_writer (
     end
   end
 
-  // The div4 side reads set_full through this copy, which never changes on a
-  // clk_div4 edge, so the crossing behaves the same in zero-delay simulation.
+  // The div4 side reads set_full and rst_n through these copies, which never
+  // change on a clk_div4 edge, so the crossing behaves the same in zero-delay
+  // simulation. The reset of full_view_reg waits for that phase as well.
   always_ff @(posedge clk_core_gated) begin
-    if (!rst_n) begin
-      full_view_reg <= 2'b00;
-    end else if (phase2_reg | phase4_reg) begin
-      full_view_reg <= set_full_reg;
+    if (phase2_reg | phase4_reg | div_clear) begin
+      full_view_reg <= rst_n ? set_full_reg : 2'b00;
+      rst_n_view_reg <= rst_n;
     end
   end
 

@@ -1,7 +1,8 @@
 // Channel partition: circular-buffer writer and banks, bit selector, Gold
 // scrambler and RE packer on the core clock, and the mapper on clk_div2,
 // behind its own clock root. The top's clock enable, divider clear and logic
-// reset enter through one register each on the ungated clk_core.
+// reset enter through one register each on the ungated clk_core, and the
+// logic reset also through a phased copy for clk_div2.
 module dlenc_channel (
   input  logic         clk_core,
   input  logic         clk_enable,
@@ -54,15 +55,35 @@ module dlenc_channel (
   );
 
   // per-domain resets
+  // clk_div2 takes the logic reset from a copy that changes only where the
+  // partition's own div2 phase is 1 or the dividers are held. The copy loads
+  // from the port, one stage ahead of core_rst_n_reg, so the divided domain
+  // still leaves reset on the edges of the interface document.
   logic core_rst_n_gated_reg;
+  logic div_phase_reg;
+  logic core_rst_n_div_reg;
   logic div2_rst_n_reg;
 
   always_ff @(posedge clk_core_gated) begin
     core_rst_n_gated_reg <= core_rst_n_reg;
   end
 
+  always_ff @(posedge clk_core_gated) begin
+    if (div_clear_reg) begin
+      div_phase_reg <= 1'b0;
+    end else begin
+      div_phase_reg <= !div_phase_reg;
+    end
+  end
+
+  always_ff @(posedge clk_core_gated) begin
+    if (div_phase_reg || div_clear_reg) begin
+      core_rst_n_div_reg <= core_rst_n;
+    end
+  end
+
   always_ff @(posedge clk_div2) begin
-    div2_rst_n_reg <= core_rst_n_reg;
+    div2_rst_n_reg <= core_rst_n_div_reg;
   end
 
   // grid_ready in the core domain

@@ -65,6 +65,7 @@ module quince_dlenc (
   logic clk_core_gated;
   logic clk_div2;
   logic clk_div4;
+  logic core_rst_n_div_reg;
   logic div2_rst_n_reg;
   logic div4_rst_n_reg;
 
@@ -183,14 +184,22 @@ module quince_dlenc (
   );
 
   // divided-domain resets
-  // The divided registers take the logic reset from a register of their own clock, so only these
-  // two sample core_rst_n_reg directly.
+  // The divided registers take the logic reset from a register of their own clock, and these two
+  // take it from core_rst_n_div_reg, which changes only where offset_phase_reg is 1 or the
+  // dividers are held. It loads from control_core_rst_n, one stage ahead of core_rst_n_reg, so the
+  // rst_n release keeps its edges.
+  always_ff @(posedge clk_core_gated) begin
+    if (offset_phase_reg || div_clear_reg) begin
+      core_rst_n_div_reg <= control_core_rst_n;
+    end
+  end
+
   always_ff @(posedge clk_div2) begin
-    div2_rst_n_reg <= core_rst_n_reg;
+    div2_rst_n_reg <= core_rst_n_div_reg;
   end
 
   always_ff @(posedge clk_div4) begin
-    div4_rst_n_reg <= core_rst_n_reg;
+    div4_rst_n_reg <= core_rst_n_div_reg;
   end
 
   // egress offset on the div2 phase
