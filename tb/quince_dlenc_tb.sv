@@ -349,10 +349,13 @@ module quince_dlenc_tb;
 
   // ingress return after a reset
   // The interface's reset section gives the clk_fh edge on which ing_ready comes back: the third after clk_core edge
-  // 32 from the release of rst_n (with or without fh_rst_n), and after fh_rst_n alone, which leaves the dividers
-  // running, the third after an edge from 27 to 31. Edges are counted from the release, which is clear of every
-  // clock edge. A clk_fh edge within 2 ps of the clk_core edge may fall on either side of it, so it widens the
-  // window by one clk_fh edge.
+  // 32 from the release of rst_n (with or without fh_rst_n). After fh_rst_n alone the dividers keep running, and the
+  // clk_div4 rise that takes the released core reset is the first on or after clk_core edge FH_DIV4_EDGE, so the
+  // return is the third clk_fh edge after one edge from FH_DIV4_EDGE + 12 to FH_DIV4_EDGE + 15, one for each phase of
+  // the dividers. No port shows that phase, and the idle root gate moves it, so the check takes all four. Edges are
+  // counted from the release, which is clear of every clock edge. A clk_fh edge within 2 ps of the clk_core edge may
+  // fall on either side of it, so it widens the window by one clk_fh edge.
+  localparam int FH_DIV4_EDGE = 16;
   function automatic real first_fh_rise(input real from_ns);
     real count;
     count = $ceil((from_ns - FH_FIRST_RISE_NS) / FH_PERIOD_NS);
@@ -364,8 +367,8 @@ module quince_dlenc_tb;
     int high_from;
     string pin;
 
-    low_until = core ? 32 : 27;
-    high_from = core ? 32 : 31;
+    low_until = core ? 32 : FH_DIV4_EDGE + 12;
+    high_from = core ? 32 : FH_DIV4_EDGE + 15;
     pin = core ? "rst_n" : "fh_rst_n";
     fork
       begin
