@@ -183,6 +183,7 @@ module re_packer (
 
   logic [SLOTS-1:0] closed_now;
   logic [SLOTS-1:0] closed_next;
+  logic [1:0]       read_slot;
   logic             copy;
   logic             present_valid_next;
   logic [2:0]       slots_used;
@@ -196,14 +197,19 @@ module re_packer (
     end
   end
 
+  // The read slot never reaches 3, but a read past the third slot would be
+  // left free to each synthesis, so it is folded onto slot 0 to keep every
+  // netlist equal to the RTL from any power-up state.
+  assign read_slot = (read_slot_reg == 2'd3) ? 2'd0 : read_slot_reg;
+
   // room counts the presented word as a slot in use, with its value after
   // this edge.
   always_comb begin
     closed_now = closed_reg | closing;
-    copy = phase_reg && closed_now[read_slot_reg];
+    copy = phase_reg && closed_now[read_slot];
     closed_next = closed_now;
     if (copy) begin
-      closed_next[read_slot_reg] = 1'b0;
+      closed_next[read_slot] = 1'b0;
     end
     present_valid_next = phase_reg ? copy : present_valid_reg;
     slots_used = 3'(closed_next[0]) + 3'(closed_next[1]) + 3'(closed_next[2]) + 3'(write_pos_next != 3'd0)
@@ -236,13 +242,13 @@ module re_packer (
   always_ff @(posedge clk) begin
     if (copy) begin
       for (int n = 0; n < 8; n++) begin
-        present_bits_reg[8 * n +: 8] <= entry_bits_next[{read_slot_reg, 3'(n)}];
-        present_qm_reg[2 * n +: 2] <= entry_qm_next[{read_slot_reg, 3'(n)}];
-        present_scale_reg[8 * n +: 8] <= entry_scale_next[{read_slot_reg, 3'(n)}];
+        present_bits_reg[8 * n +: 8] <= entry_bits_next[{read_slot, 3'(n)}];
+        present_qm_reg[2 * n +: 2] <= entry_qm_next[{read_slot, 3'(n)}];
+        present_scale_reg[8 * n +: 8] <= entry_scale_next[{read_slot, 3'(n)}];
       end
-      present_count_reg <= count_next[read_slot_reg];
-      present_first_reg <= first_next[read_slot_reg];
-      present_last_reg <= last_next[read_slot_reg];
+      present_count_reg <= count_next[read_slot];
+      present_first_reg <= first_next[read_slot];
+      present_last_reg <= last_next[read_slot];
     end
   end
 
