@@ -27,13 +27,14 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 # The outline is the 2:1 rectangle, so the die is sized first: its height
-# is the least whole number of rows whose core, inside a die twice as wide,
-# holds the cells at the utilization. The core keeps its margin on three
-# sides, and the east margin takes what the site grid leaves over.
+# is the least whole number of rows, from min_core_rows up, whose core,
+# inside a die twice as wide, holds the cells at the utilization. The core
+# keeps its margin on three sides, and the east margin takes what the site
+# grid leaves over.
 set site_width 0.054
 set row_height 0.27
 set core_area [expr {$cell_area / $utilization}]
-set rows 1
+set rows $min_core_rows
 while {1} {
     set core_height [expr {$rows * $row_height}]
     set die_height [expr {$core_height + 2 * $core_margin}]

@@ -2,6 +2,9 @@
 
 # floorplan
 set utilization 0.53
+# Release 1.1's outline (168.480 x 84.240 um, 296 rows of core) stays while
+# the cells fit it at the utilization, so the top's floorplan and pins hold.
+set min_core_rows 296
 set aspect 0.5
 set core_margin 2.16
 set signal_layers M2-M5
