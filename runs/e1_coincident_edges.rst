@@ -225,21 +225,38 @@ Not checked
   fail on the released RTL as run here (1 and 914 errors), with the same
   counts on the copies, so they tell nothing about the fixes.
 
-Fix on trial
-============
+Fix applied
+===========
 
-Both passing fixes were made in the RTL, with one change to the packer, and
-are kept as ``eco/divided_transfers.patch`` (the RTL with its lines in the
-specification and the interface document). The patch is not applied to
-``rtl/`` yet. The bench, the unit benches, the coverage and the
-coincident-edge check pass with it, but the equivalence checker gave no
-answer on its netlists (exit 2): on the placed partition, which CI
-proves, after 9 min 40 s, and on the final partition of run T23 after 649
-s of its 900 s budget. Both runs left the same 24 reference registers
-without a partner, and the second traced its differences to the writer's
-``set_full_reg``. The cause was not found in the time there was. The top's mutant draw
-on the patched RTL also catches only 23 of 30 (76.7%, bar 85%). The commits
-below are the patch's history. Its
+Both passing fixes were made in the RTL, with one change to the packer. In
+release 1.1's records they were kept as a patch beside the released RTL,
+because the equivalence checker gave no answer on the patched partition
+(exit 2): on the placed partition, which CI proves, after 9 min 40 s, and
+on the final partition of run T23 after 649 s of its 900 s budget. Both
+runs left 24 reference registers without a partner and pointed at the
+writer's ``set_full_reg``. Neither was the cause. The 24 registers are the
+selector rows' ``in_flight`` and ``cand_groups`` that synthesis removes as
+unused, on the released RTL too, and naming the reset (``core_rst_n`` held
+for 8 cycles, with and without ``div_clear``, in modes replace and reset)
+left the same verdict.
+
+The cause was found by applying the three RTL changes one at a time to the
+released RTL and proving each synthesized partition: the writer's change
+and the partition's reset copy proved in seconds, the packer's alone gave
+no answer. The packer reads its slot arrays with ``read_slot_reg``, a 2-bit
+register that counts modulo 3. From a power-up with the register at 3, the
+read passes the end of the 24 entries and of the slot tags, which the
+language leaves free: the reference gives x and each synthesis its own
+value, as a synthesis warning says. The checker must match the netlist
+from every power-up state, and found no relation that holds there. The
+packer now folds a read slot of 3 onto slot 0 (``read_slot``), which
+changes nothing in any state that the packer reaches. The synthesized
+partition of the whole change then proved equal in 14 s (exit 0), where the
+packer's change alone, without the fold, had no answer within 400 s. The applied change
+is in the history of the release branch after release 1.1.
+
+The commits
+below are the change's history on its trial branch. Its
 presented word no longer sits on top of four slots. The ring has three
 slots, and the presented word (151 flops) takes the fourth slot's place, so
 the partition keeps its flop count. ``room`` counts the presented word as a
