@@ -105,6 +105,74 @@ proc long_branch {iterms source_x source_y name} {
     list $feed $end
 }
 
+# split egress slices
+# The placer puts each storage bit of an egress entry anywhere on the line
+# from its ring SRAM pin to its port, so the registers of one slice can
+# stand in two groups far apart, and its gate's tree then spans both (runs
+# C1 and B1; a placement region was ignored). Where a slice's registers
+# spread wider than slice_span, they are split at the widest gap, and the
+# group farther from the FIFO's data ports moves to the other group's
+# centroid: the read path to the port has a budget of 528 ps at the slow
+# corner, and the write side a whole divided cycle.
+proc gather_slice {registers port_x} {
+    set points {}
+    foreach iterm $registers {
+        lassign [centroid [list $iterm]] x
+        lappend points [list $x $iterm]
+    }
+    set points [lsort -real -index 0 $points]
+    set widest 0
+    set cut 0
+    for {set index 1} {$index < [llength $points]} {incr index} {
+        set gap [expr {[lindex $points $index 0] - [lindex $points [expr {$index - 1}] 0]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set cut $index
+        }
+    }
+    set west [lmap point [lrange $points 0 [expr {$cut - 1}]] { lindex $point 1 }]
+    set east [lmap point [lrange $points $cut end] { lindex $point 1 }]
+    lassign [centroid $west] west_x
+    lassign [centroid $east] east_x
+    if {abs($west_x - $port_x) > abs($east_x - $port_x)} {
+        set moved $west
+        set kept $east
+    } else {
+        set moved $east
+        set kept $west
+    }
+    lassign [centroid $kept] x y
+    foreach iterm $moved {
+        [$iterm getInst] setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+    }
+    llength $moved
+}
+set gathered_slices 0
+set gathered_registers 0
+set port_xs [dict create]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]
+        || ![string match "u_egress*/u_fifo/entries*" [string map {\\ {}} [$inst getName]]]} continue
+    set registers [net_loads [[$inst findITerm GCLK] getNet]]
+    set xs [lmap iterm $registers { lindex [centroid [list $iterm]] 0 }]
+    if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] <= $slice_span} continue
+    regexp {^u_egress(\d+)/} [string map {\\ {}} [$inst getName]] -> fifo
+    if {![dict exists $port_xs $fifo]} {
+        set sum 0.0
+        set ports [lsearch -all -inline -glob [lmap bterm [$block getBTerms] { $bterm getName }] "egr${fifo}_data*"]
+        if {![llength $ports]} { error "no data port of u_egress$fifo" }
+        foreach port $ports {
+            set box [[$block findBTerm $port] getBBox]
+            set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2000.0}]
+        }
+        dict set port_xs $fifo [expr {$sum / [llength $ports]}]
+    }
+    incr gathered_registers [gather_slice $registers [dict get $port_xs $fifo]]
+    incr gathered_slices
+}
+puts "clock tree: $gathered_registers registers of $gathered_slices egress slices gathered"
+detailed_placement
+
 # entry gates at their registers
 # The placer leaves some FIFO entry gates up to 100 um from the registers
 # that they clock, nearer the logic of their enable. Each moves to its

@@ -16,6 +16,82 @@ foreach corner {slow fast} {
 }
 report_stage 5_3_eco_before
 
+# clock balance on the extracted wires
+# The tree stage balances on estimated wires. After routing, the top's
+# ungated clk_core registers and its gated ones came out 24 and 27 ps later
+# than the partitions' registers that they feed (run S10), and set the
+# clk_core insertion. Each branch's delay cells take the faster or the
+# slower flavour of their footprint, a cell at a time, until the branch's
+# mean arrival at the slow corner is nearest the partitions' registers. A
+# swap keeps the cell's outline and pins, so no wire changes.
+if {[info exists balanced_branches]} {
+    source [file dirname [info script]]/clock_common.tcl
+    set partition_pins [get_pins -of_objects [get_cells -filter "ref_name == dlenc_channel"] -filter "name == clk_core"]
+    if {[llength $partition_pins] != 4} { error "eco: found [llength $partition_pins] partition clock pins" }
+    set partition_target [expr {[sample_mean clk_core $partition_pins]
+        + [partition_mean_latency $::env(CHANNEL_VIEWS)/dlenc_channel.clocks.rpt]}]
+    set flavours {R L SL}
+    proc delay_chain {branch_pattern} {
+        set block [ord::get_db_block]
+        set ends {}
+        foreach inst [$block getInsts] {
+            if {[regexp $branch_pattern [$inst getName]]} { lappend ends $inst }
+        }
+        if {[llength $ends] != 1} { error "eco: $branch_pattern matches [llength $ends] branch buffers" }
+        set chain {}
+        set net [[[lindex $ends 0] findITerm A] getNet]
+        while 1 {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq "" || ![string match clock_delay* [$driver getName]]} break
+            lappend chain $driver
+            set net [[$driver findITerm A] getNet]
+        }
+        return $chain
+    }
+    proc flavour_step {inst step} {
+        global flavours
+        if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [[$inst getMaster] getName] -> stem flavour]} { return 0 }
+        set index [expr {[lsearch $flavours $flavour] + $step}]
+        if {$index < 0 || $index >= [llength $flavours]} { return 0 }
+        # The tree stage keeps its cells from repair; the swap alone may pass.
+        $inst setDoNotTouch 0
+        $inst swapMaster [[ord::get_db] findMaster $stem[lindex $flavours $index]]
+        $inst setDoNotTouch 1
+        return 1
+    }
+    foreach {clock branch_pattern} $balanced_branches {
+        set chain [delay_chain $branch_pattern]
+        set registers [dict keys [clock_arrivals $clock slow]]
+        set start [sample_mean $clock $registers]
+        set error [expr {$start - $partition_target}]
+        set step [expr {$error > 0 ? 1 : -1}]
+        set swaps {}
+        while {abs($error) > $clock_balance_tolerance} {
+            set swapped ""
+            foreach inst $chain {
+                if {[flavour_step $inst $step]} {
+                    set swapped $inst
+                    break
+                }
+            }
+            if {$swapped eq ""} break
+            set now [expr {[sample_mean $clock $registers] - $partition_target}]
+            if {$now * $error <= 0 && abs($now) > abs($error)} {
+                flavour_step $swapped [expr {-$step}]
+                break
+            }
+            lappend swaps [$swapped getName]
+            set error $now
+            if {$now * $step <= 0} break
+        }
+        puts [format "eco: %s branch from %.1f to %.1f ps against the partitions' registers at %.1f, %d of %d delay cells swapped" \
+            $clock $start [expr {$partition_target + $error}] $partition_target [llength $swaps] [llength $chain]]
+    }
+}
+
 # cells, places and masters before the repair
 set before [dict create]
 foreach inst [$block getInsts] {

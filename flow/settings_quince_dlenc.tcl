@@ -61,8 +61,16 @@ set clock_max_slew 50
 set divider_flop_cell DFFHQNx3_ASAP7_75t_SL
 set divider_inverter_cell INVx3_ASAP7_75t_SL
 set divider_mux_cell OA222x2_ASAP7_75t_SL
-set clock_delay_cell BUFx2_ASAP7_75t_SL
+# Delay cells are the low-Vt flavour, so that the balance on the routed
+# wires can make one faster (super-low Vt) or slower (regular Vt) in place.
+set clock_delay_cell BUFx2_ASAP7_75t_L
 set clock_delay_tolerance 8
+# egress slices whose registers spread wider are gathered, in um
+set slice_span 1000.0
+# branches balanced to the partitions' registers on the routed wires, by
+# the clock and the branch buffer's name, and the tolerance in ps
+set balanced_branches {clk_core {^clock_ungated\d+$} clk_core_gated {^clock_gated\d+$}}
+set clock_balance_tolerance 3
 set sram_master fakeram_256x128
 set sram_clock_buffer BUFx4_ASAP7_75t_SL
 # trunk and branches: buffers at most 80 um apart, the first 10 um from
