@@ -408,8 +408,11 @@ set fh_loads {}
 foreach iterm [net_loads $fh_net] {
     if {$iterm ne $fh_gates_feed} { lappend fh_loads $iterm }
 }
+set core_delay_cell $clock_delay_cell
+set clock_delay_cell $fh_delay_cell
 delay_tree clk_fh $fh_loads $fh_target
 delay_loads $fh_gates_end $fh_target [list entry_mean clk_fh] "clk_fh entries"
+set clock_delay_cell $core_delay_cell
 
 balance_shift_inputs $gated
 

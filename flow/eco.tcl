@@ -28,8 +28,46 @@ if {[info exists balanced_branches]} {
     source [file dirname [info script]]/clock_common.tcl
     set partition_pins [get_pins -of_objects [get_cells -filter "ref_name == dlenc_channel"] -filter "name == clk_core"]
     if {[llength $partition_pins] != 4} { error "eco: found [llength $partition_pins] partition clock pins" }
-    set partition_target [expr {[sample_mean clk_core $partition_pins]
-        + [partition_mean_latency $::env(CHANNEL_VIEWS)/dlenc_channel.clocks.rpt]}]
+    set partition_latency [partition_mean_latency $::env(CHANNEL_VIEWS)/dlenc_channel.clocks.rpt]
+
+    # partition pin drivers
+    # Each column of partition pins hangs on one delay cell halfway between
+    # them, which drives some 60 um of wire either way and sets the
+    # partitions' insertion. The driver steps up a size at a time until its
+    # partitions' registers reach partition_register_target, and the top's
+    # core branches below then follow them down. A new size changes the
+    # outline, so the driver's nets are routed again.
+    set sized_drivers {}
+    set column_drivers [dict create]
+    foreach pin $partition_pins {
+        set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+        if {[llength $driver] != 1 || ![string match clock_delay* [get_full_name $driver]]} {
+            error "eco: [get_full_name $pin] is not driven by a single delay cell"
+        }
+        dict lappend column_drivers [get_full_name $driver] $pin
+    }
+    dict for {name pins} $column_drivers {
+        set inst [[ord::get_db_block] findInst $name]
+        set start [expr {[sample_mean clk_core $pins] + $partition_latency}]
+        set now $start
+        foreach master $partition_driver_sizes {
+            if {$now <= $partition_register_target} break
+            $inst setDoNotTouch 0
+            if {![$inst swapMaster [[ord::get_db] findMaster $master]]} { error "eco: $name does not take $master" }
+            $inst setDoNotTouch 1
+            set now [expr {[sample_mean clk_core $pins] + $partition_latency}]
+        }
+        # A larger driver can overlap a tap cell, so it is legalized with
+        # the repair below and held in place again after it.
+        if {[[$inst getMaster] getName] ne $clock_delay_cell} {
+            lappend sized_drivers $name
+            $inst setPlacementStatus PLACED
+        }
+        puts [format "eco: partitions behind %s from %.1f to %.1f ps as %s, target %.1f" \
+            $name $start $now [[$inst getMaster] getName] $partition_register_target]
+    }
+
+    set partition_target [expr {[sample_mean clk_core $partition_pins] + $partition_latency}]
     set flavours {R L SL}
     proc delay_chain {branch_pattern} {
         set block [ord::get_db_block]
@@ -96,6 +134,9 @@ if {[info exists balanced_branches]} {
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+if {[info exists sized_drivers]} {
+    foreach name $sized_drivers { dict unset before $name }
 }
 
 remove_fillers
@@ -192,6 +233,9 @@ set_max_transition $slew_limit [current_design]
 set eco_hold_margin 5
 repair_timing -setup -hold -setup_margin 0 -hold_margin $eco_hold_margin
 detailed_placement
+if {[info exists sized_drivers]} {
+    foreach name $sized_drivers { [$block findInst $name] setPlacementStatus FIRM }
+}
 
 # Nets of new, resized or moved cells lose their wires, so that the
 # router connects them again; every other wire stays.

@@ -71,6 +71,17 @@ set slice_span 1000.0
 # the clock and the branch buffer's name, and the tolerance in ps
 set balanced_branches {clk_core {^clock_ungated\d+$} clk_core_gated {^clock_gated\d+$}}
 set clock_balance_tolerance 3
+# The partitions' registers aim at 524 ps, mean and mid arrival at the slow
+# corner in the flow's timing. The flat check read 54.6 ps more than that
+# at the latest partition register (u_ch0, C2 run 3 on the divided-clock
+# RTL), so this lands near 578 ps against the 580 ps aim. The driver of each
+# column of partition pins steps up through these sizes until it is met.
+set partition_register_target 524
+set partition_driver_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+# clk_fh keeps the super-low-Vt delay cells, as it is not balanced on the
+# routed wires: with the low-Vt cell its entry branch overshot by 10 ps, and
+# the ingress port hold at the slow corner fell from 19.3 to 5.7 ps.
+set fh_delay_cell BUFx2_ASAP7_75t_SL
 set sram_master fakeram_256x128
 set sram_clock_buffer BUFx4_ASAP7_75t_SL
 # trunk and branches: buffers at most 80 um apart, the first 10 um from
