@@ -231,7 +231,12 @@ if {[info exists held_ports]} { set_case_analysis 0 [get_ports $held_ports] }
 set_max_transition $slew_limit [current_design]
 
 set eco_hold_margin 5
-repair_timing -setup -hold -setup_margin 0 -hold_margin $eco_hold_margin
+# Setup is repaired up to a margin, not only where it misses: the egress
+# read paths to their ports (528 ps from the entry register) come out of
+# routing with whatever the placement left them, 22.5 ps in one layout
+# against 48.6 ps in another, and otherwise set the slow corner's worst.
+set eco_setup_margin 40
+repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
 detailed_placement
 if {[info exists sized_drivers]} {
     foreach name $sized_drivers { [$block findInst $name] setPlacementStatus FIRM }
