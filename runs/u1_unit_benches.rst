@@ -48,3 +48,94 @@ and with the patch.
 
 Not done: the bench check that holds ``ing_ready`` to one edge after
 ``fh_rst_n`` was started and is not in the tree.
+
+Bench changes
+=============
+
+None. The top's mutant draw on the divided-clock RTL catches 25 of 30
+against the bar of 26, and 18 of 20 in control logic against 14. We looked
+for a port sequence for each of the five survivors in the draw and found
+none, so the top's bench, its cases and ``design.json`` are as they were.
+Every survivor changes only state that no port and no register reads in
+zero-delay simulation. The five stay listed survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - mutant
+     - why no port shows it
+   * - 6: ``u_ch1`` packer, the spill-slot match of entry 7 of slot 0
+       inverted in its write enable
+     - The entry is then also written when a group reaches position 7 of
+       slot 1. That changes a word only if slot 0 still holds a full closed
+       word that has not been copied, because a short word zeroes its REs
+       past ``pk_count`` in the mapper and a free slot is written again
+       before it closes. The copy frees one slot every other core edge and
+       a full word takes two edges to write, so slot 0 waits that long only
+       when the packer is two edges behind. Only a symbol's last group that
+       closes two slots at once puts it there. Three words are then in use
+       within one edge, so ``room`` falls and the selector leaves out a
+       group two edges later, which brings the packer back.
+   * - 12: ``u_ch3.core_rst_n_div_reg`` held at 1
+     - It resets only ch3's mapper (``in_valid_reg``, ``grid_valid``,
+       ``grid_first`` and ``grid_last``). The mapper's link words go only
+       to the top's ring, which takes its reset from the top's own phased
+       copy on the same clk_div2 rises. Unreset, the mapper passes on
+       ``pk_valid``, which the packer's reset clears within one clk_div2
+       cycle, so its last words reach a ring in reset, which counts none
+       of them and restarts its write index at 0. ``grid_first`` is open
+       at the top and ``grid_last`` counts only with ``grid_valid``.
+   * - 16: the fh reset synchronizer bypassed
+     - As in run record M1, section Survivors: the bypass releases the
+       lanes' ``in_section`` and ``discard`` flags two clk_fh edges early,
+       while ``ing_ready`` is still held low.
+   * - 18: ``u_ch2`` bank 4 always read while set 1 is full
+     - As in M1: a row takes read data only in the cycle after its own
+       grant, so the extra reads reach nothing.
+   * - 21: ``offset_div2_reg[9]`` inverted
+     - As in M1: the bit is wrong only between a load and the next core
+       edge, which is the clk_div2 rise on which the readers sample it, and
+       zero-delay simulation gives them the value after that edge.
+
+For 6 and 12 we used a copy of the top's bench in the build folder with
+monitors that look inside the design, which the committed bench may not do.
+In the twelve runs no packer of any channel had its oldest closed slot full
+while the next slot was written past position 7 (the condition of mutant 6
+in any slot order), and two closed slots at once were seen only 0 to 3
+times in a run. The same held in five extra random cases run through
+``test=short_blocks`` in place of its own case, and the sign-off's mutant 6
+build passed all five with ``+signoff_mutant=6``. Each lane of those cases
+has 12 sections of three short blocks (Ncb 64, up to 160 REs), then 30 or 40
+sections of one to three blocks of 1 to 300 REs with Ncb 64 to 512 and
+random k0, Qm and scale. In every trace of a double close that we read,
+the group two edges after ``room`` fell was missing. For 12, ch3's and the
+top's ``div2_rst_n_reg`` were equal at every top clk_div2 rise of
+``test=reset_core``, ``test=reset_fh``, ``test=reset_min`` (36 resets at
+every div4 phase) and ``test=idle_wake``. Neither argument is proved. A
+property on the partition that the condition of mutant 6 never holds would
+settle that one.
+
+``signoff run signoff/quince_dlenc.toml --only lock,design,bench,mutants
+--out build/signoff/mutants -j 4`` at commit 258d297 took 16 min 27 s and
+gave the same verdicts as the previous list, mutant by mutant:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 986 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent, 1 set aside)
+
+The control draw has two survivors, 90 (as in M1) and 107 (``u_ch0`` packer,
+``scr_valid`` held at 1 in the last-flag update), which was not examined.
+The bench passed all twelve runs in that sign-off, in 10.2 s of wall time
+together.
+
+Those extra cases also found a weakness that is not a mutant. With
+assertions on, the partition's ``symbol_latency`` assertion fails in four
+of six seeds of the first kind of case (a channel's last RE more than 16
+core cycles after its final bank read), on the released RTL and on the
+divided-clock RTL alike, at the same time in both. One seed fails at
+1,111 ns, within the 12 sections of three short blocks, which are the kind
+of traffic that the ``short_blocks`` case already carries. The egress words
+were right in the runs without assertions. The cause was not examined, and
+the cases stayed in the build folder.
