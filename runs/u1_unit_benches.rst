@@ -46,13 +46,26 @@ the closed word being copied on that edge. The RTL was fixed (run record
 E1, section Fix on trial), and all nine benches pass on the released RTL
 and with the patch.
 
-Not done: the bench check that holds ``ing_ready`` to one edge after
-``fh_rst_n`` was started and is not in the tree.
+The bench check that holds ``ing_ready`` to its edge after ``fh_rst_n`` is
+in the tree now (see Bench changes).
 
 Bench changes
 =============
 
-None. The top's mutant draw on the divided-clock RTL catches 25 of 30
+One change, to the reset checks of the top's bench. After ``fh_rst_n``
+alone, ``ing_ready`` must now stay low through the third clk_fh edge after
+clk_core edge 28 of the release (27 before) and be high after the third
+clk_fh edge after edge 31. Edges 28 to 31 are the four phases of the
+dividers, which no port shows, and simulation and silicon now give the same
+edge for each. The reason is the divided-clock change: edge 27 was the
+zero-delay simulation's early return, which the RTL no longer has. On
+release 1.1's RTL the check fails in ``test=reset_min`` (``ing_ready``
+already 1111 at 16,886.5 ns), and on the divided-clock RTL all 17 bench
+items pass (``signoff run signoff/quince_dlenc.toml --only
+lock,design,bench``, both runs on this tree's bench).
+
+No test was added for the top's mutant survivors. The draw on the
+divided-clock RTL catches 25 of 30
 against the bar of 26, and 18 of 20 in control logic against 14. We looked
 for a port sequence for each of the five survivors in the draw and found
 none, so the top's bench, its cases and ``design.json`` are as they were.
