@@ -72,6 +72,36 @@ proc scan_excluded {name} {
     return 0
 }
 
+# Moves every signal pin to its shape in a released pin file (pin, layer and
+# box in database units). A port without a line, or a line without a port,
+# stops the step.
+proc place_released_pins {path} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set placed {}
+    set channel [open $path]
+    foreach line [split [read $channel] \n] {
+        if {$line eq "" || [string match #* $line]} continue
+        lassign [split $line \t] name layer_name x1 y1 x2 y2
+        set bterm [$block findBTerm $name]
+        set layer [$tech findLayer $layer_name]
+        if {$bterm eq "NULL" || $layer eq "NULL"} { error "$path: no port or layer for: $line" }
+        foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+        $bpin setPlacementStatus PLACED
+        lappend placed $name
+    }
+    close $channel
+    set missing {}
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+        if {[$bterm getName] ni $placed} { lappend missing [$bterm getName] }
+    }
+    if {[llength $missing]} { error "$path has no shape for [llength $missing] ports: [lrange $missing 0 4]" }
+    puts "pins: [llength $placed] pins at their released shapes from $path"
+}
+
 proc save_stage {name} {
     global build
     write_db $build/$name.odb

@@ -29,5 +29,9 @@ set_io_pin_constraint -pin_names $control_pins -region [span $control_pins_span]
 place_pins -hor_layers M4 -ver_layers $pin_layer -corner_avoidance 2 \
     -exclude left:* -exclude right:* -exclude top:*
 
+# Release 1.1's pins stand while its outline does: the placer's choice
+# follows the netlist, so every pin is moved to its released shape.
+place_released_pins flow/pins/$level.pins
+
 save_stage 2_5_pins
 write_def $build/2_floorplan.def

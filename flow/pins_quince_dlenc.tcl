@@ -57,5 +57,9 @@ set_io_pin_constraint -pin_names $west_pins -region left:*
 
 place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -corner_avoidance 2
 
+# Release 1.1's pins stand while its outline does: the placer's choice
+# follows the netlist, so every pin is moved to its released shape.
+place_released_pins flow/pins/$level.pins
+
 save_stage 2_5_pins
 write_def $build/2_floorplan.def
