@@ -46,7 +46,11 @@ set scan_exclude {*div2_reg* *div4_reg*}
 set sync_first_stage {*stage1_reg*}
 
 # placement
-set place_density 0.60
+# At 0.60 the egress strip spilled a few registers of ring 2's FIFO to the
+# north edge, 180 um from their ports, and each spilled register made its
+# whole slice's clock tree late (entries' skew 146 ps). At 0.72 the strip
+# holds them.
+set place_density 0.72
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # clock tree
