@@ -264,8 +264,17 @@ module re_packer (
 
 `ifndef SYNTHESIS
   // Three slots are enough only while the source stops within two edges of
-  // room falling.
-  slot_overrun: assert property (@(posedge clk) disable iff (!rst_n)
+  // room falling. The check starts with the first reset, because before it
+  // the slots and the source hold whatever the power-up left.
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+    wait (rst_n === 1'b0);
+    reset_seen = 1'b1;
+  end
+
+  slot_overrun: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                                  scr_valid |-> !closed_reg[write_slot_reg] && !(fill_end > 4'd8 && closed_reg[spill_slot]))
     else $error("packer group written into a closed slot");
 `endif
