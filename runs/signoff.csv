@@ -6,18 +6,18 @@ dlenc_channel,bench_slowrate_expected_re_per_kcycle,2010
 dlenc_channel,bench_slowrate_re_per_kcycle,2009
 dlenc_channel,bench_steady_from_ns,3150
 dlenc_channel,bench_steady_to_ns,24600
-dlenc_channel,cell_area_um2,4407.61
+dlenc_channel,cell_area_um2,4400.33
 dlenc_channel,core_area_um2,13119.7
 dlenc_channel,die_area_um2,14192.8
 dlenc_channel,excepted_endpoints,0
 dlenc_channel,exceptions,6
-dlenc_channel,hold_slack_ns,0.005961
+dlenc_channel,hold_slack_ns,0.001613
 dlenc_channel,period_ns,0.904224
-dlenc_channel,power_mw,46.0383
-dlenc_channel,setup_slack_ns,0.058225
-dlenc_channel,synth_cells,27968
-dlenc_channel,timed_endpoints,19730
-dlenc_channel,wire_length_um,185433
+dlenc_channel,power_mw,46.2452
+dlenc_channel,setup_slack_ns,0.053177
+dlenc_channel,synth_cells,27461
+dlenc_channel,timed_endpoints,19736
+dlenc_channel,wire_length_um,185531
 quince_dlenc,bench_aligned_re_per_kcycle,4000
 quince_dlenc,bench_cycles,27948
 quince_dlenc,bench_re_per_kcycle,4000
@@ -25,16 +25,16 @@ quince_dlenc,bench_slowrate_expected_re_per_kcycle,2010
 quince_dlenc,bench_slowrate_re_per_kcycle,2009
 quince_dlenc,bench_steady_from_ns,3150
 quince_dlenc,bench_steady_to_ns,24600
-quince_dlenc,cell_area_um2,10114.9
+quince_dlenc,cell_area_um2,9996.31
 quince_dlenc,core_area_um2,131006
 quince_dlenc,die_area_um2,134638
 quince_dlenc,excepted_endpoints,10940
 quince_dlenc,exceptions,61
-quince_dlenc,hold_slack_ns,0.00706
+quince_dlenc,hold_slack_ns,0.008278
 quince_dlenc,max_delays_ns,18.4811
 quince_dlenc,period_ns,0.904224
-quince_dlenc,power_mw,272.807
-quince_dlenc,setup_slack_ns,0.073884
-quince_dlenc,synth_cells,38199
-quince_dlenc,timed_endpoints,78951
-quince_dlenc,wire_length_um,1.19857e+06
+quince_dlenc,power_mw,88.5466
+quince_dlenc,setup_slack_ns,0.030205
+quince_dlenc,synth_cells,38176
+quince_dlenc,timed_endpoints,78955
+quince_dlenc,wire_length_um,1.18763e+06
