@@ -18,6 +18,10 @@ commit 8b23103, from its clock tree and final reports and from timing sessions
 on its final database and parasitics. The last column gives how each was
 closed, on layout T21.
 
+D1 to D11 come from reading release 1.1 and from the work on release 1.2
+(the divided-clock change, its equivalence proof and its layouts). The
+last column gives the state on run S11, release 1.2.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 28 8 29 22 8
@@ -341,10 +345,11 @@ closed, on layout T21.
        clk_div2 edges; phased copies of the logic reset for the divided
        domains.
      - coincident-edge check, bench, unit benches
-     - open: the fix (``eco/divided_transfers.patch``) passes the check on
-       the synthesized and final netlists of run T23, and a reading of it
-       by someone outside the change found no fault; not applied, as the
-       equivalence checker gave no answer on its netlists
+     - fixed in release 1.2: the check passes on run S11's synthesized and
+       final netlists (0 of 633 source bits, 0 of 826 capture registers),
+       the bench and unit benches pass, both final netlists prove equal to
+       their RTL, and a reading of the change by someone outside it found
+       no fault
    * - D2
      - clk_core insertion is 596.5 ps against 600 (S10). The top's ungated
        and gated registers arrive 24 and 27 ps after the partitions'
@@ -353,7 +358,8 @@ closed, on layout T21.
      - minor
      - Balance those branches on the routed wires by delay-cell flavour.
      - own skew check (run record C2)
-     - open: 582.4 ps in a trial layout, not in the flow
+     - fixed: the pin-column drivers are sized in the ECO as well; clk_core
+       569.5 ps flat, worst skew 83.0 ps (run S11)
    * - D3
      - The top's IR drop rose to 1.821% / 1.847% with fewer cells. Its
        worst point is a crowd of repair buffers at the foot of the SRAM pin
@@ -361,7 +367,8 @@ closed, on layout T21.
      - minor
      - A partial placement blockage at the foot of each SRAM pin channel.
      - sign-off IR (run record N2)
-     - open: traced, fix not applied
+     - open: traced, fix not applied; S11 reads 1.236% / 1.140% at the same
+       place
    * - D4
      - One gate's registers of ring 2's egress FIFO stand 220 um apart, and
        41 slices are split in all.
@@ -369,7 +376,8 @@ closed, on layout T21.
      - Gathering each split slice was tried and broke the read budget or
        the ECO routing.
      - run records B1 and C2
-     - open
+     - open: three attempts missed; a placement density of 0.72 keeps the
+       spilled registers in the strip (entries' skew 83.0 ps in S11)
    * - D5
      - No sign-off check judges crosstalk, and the layout tool's noise
        cures are off. With its coupling terms the top's setup at SS falls
@@ -387,6 +395,63 @@ closed, on layout T21.
      - major
      - Not made.
      - ``make test-dropped-block`` (fails on seed 2; run record M1)
+     - open
+   * - D7
+     - Two figures of release 1.1 went untraced: the top's port input
+       buffers rose from 259 to 589, and register internal power fell by
+       3.3 mW.
+     - minor
+     - None needed: the port-buffering step skips a port that already
+       drives one buffer, which the noise cures used to provide, and the
+       ring-read registers' loads shrank without the cures' buffer trees.
+     - run record N2
+     - closed: both traced
+   * - D8
+     - The equivalence checker gives no answer (exit 2) on the partition
+       with the divided-clock change, placed or final, so CI's placed proof
+       fails.
+     - major
+     - The packer read its slots with a register that counts modulo 3; a
+       read past the third slot, from a power-up at 3, is left free to each
+       synthesis. It now folds a read slot of 3 onto slot 0.
+     - ``make equivalence-dlenc_channel`` (CI) and
+       ``check-equivalence-channel``; each part of the change proved alone
+       (run record E1)
+     - fixed: the placed partition proves equal in 15 s
+   * - D9
+     - On the divided-clock netlist the floorplan shrank the partition by
+       two rows (167.94 x 83.97 um) and the top's die with it, and the pin
+       placer moved 349 of the partition's 414 signal pins and 2,200 of the
+       top's 2,797, since both follow the netlist.
+     - major
+     - The partition's core starts from release 1.1's 296 rows and grows
+       at 2:1 only beyond them. Both levels' pins are moved to release
+       1.1's shapes from ``flow/pins/LEVEL.pins``, written by
+       ``scripts/released_pins.py`` from that release's floorplan DEF.
+     - the floorplan log (die and core) and the pin step's count; the
+       sign-off's goals
+     - fixed: outlines and every signal pin as released
+   * - D10
+     - The top's mutant draw on the divided-clock RTL catches 25 of 30
+       (26 needed). Two new survivors, the packer's third-slot write at
+       entry 7 of slot 0 and ``u_ch3``'s divided reset copy held at 1,
+       show at no port: the first needs the packer two edges behind, which
+       ``room`` prevents, and the second leaves only the mapper unreset,
+       which drains during the 12-cycle core reset.
+     - minor
+     - No port test can reach them. A property that the packer's
+       condition never holds would settle the first.
+     - run record U1, section Bench changes
+     - open: listed in ``signoff/pending``
+   * - D11
+     - With assertions on, random short-block cases fail the partition's
+       ``symbol_latency`` assertion (the last RE more than 16 core cycles
+       after the final bank read) in four of six seeds, on release 1.1's
+       RTL and on the divided-clock RTL alike. The egress words were right.
+     - major
+     - Not made; the cause was not examined.
+     - random cases run through ``test=short_blocks`` (not committed; run
+       record U1)
      - open
 
 One further run, ``test=idle_wake``, covers rules rather than a finding. It

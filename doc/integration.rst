@@ -11,14 +11,13 @@ hardened copies of the channel partition (``dlenc_channel``, ``u_ch0`` to
 formats are specified in "quince-dlenc ports and registers", and the design
 in "quince-dlenc specification".
 
-The layout figures below are those of run S10, a whole ``make signoff`` at
-commit ac98977 that built both levels and signed them off, unless a row names
-another run. Its layouts are the final ones of release 1.1. The partition's
-final DEF is equal byte for byte to that of S9, so its figures did not move.
-The top changed, because the layout tool's noise cures are now off and a slew
-ECO round follows routing (run record B1). "Own check on S10" is the
-project's own checks (``make signoff-scripts``), which that command runs last
-on the final netlists, SPEF and DEF. Every figure names its run, so it can be
+The layout figures below are those of run S11, release 1.2, built from
+clean checkouts at commits d4869bb and 66a0b18 (byte for byte alike), unless
+a row names another run. Release 1.2 changes the RTL for transfers into the
+divided clocks and the layouts of both levels; the outlines and every pin
+stand as in release 1.1 (run S10), so figures of S10 that concern only the
+outline or the pins hold for S11 too. "Own check on S11" is the project's
+own checks (``make signoff-scripts``) on the final netlists, SPEF and DEF. Every figure names its run, so it can be
 renewed in place after a later layout. Figures that follow from the
 specification or from the layout scripts alone say so.
 
@@ -38,19 +37,19 @@ mesh on M8 and M9), so no chip wire can cross it.
      - run
    * - die of ``quince_dlenc``
      - 632.016 x 213.030 um (134,638 um2)
-     - S10
+     - S10, S11
    * - core of ``quince_dlenc`` (2.16 um margin)
      - 627.696 x 208.710 um
-     - S10
+     - S10, S11
    * - die of ``dlenc_channel``
      - 168.48 x 84.24 um (14,193 um2), exactly 2:1
-     - S10
+     - S10, S11
    * - placed standard cells, top and partitions
-     - 54,887 and 4 x 31,480
-     - S10
+     - 54,234 and 4 x 31,051
+     - S11
    * - utilization of the top's core, partitions and SRAMs as macros
-     - 68.2%
-     - own check on S10
+     - 68.1%
+     - own check on S11
 
 The top's size follows from the partition's by the floorplan script. The
 core is as wide as the west strip (40 um), two partitions each with a 12 um
@@ -283,15 +282,14 @@ the top's registers of each clock, from the sign-off's clock check:
      - 39.5
      - 32.5
 
-All are from S10. Over all 15,254 registers on clk_core and its gated
-clocks, partitions included, clk_core arrives between 476.6 and 596.5 ps at
-the slow corner and between 306.7 and 375.0 ps at the fast corner, and the
-latest clk_div2 and clk_div4 registers see it at 648.5 and 580.5 ps at the
-slow corner (own check on S10, flat). This is within the specification's
-insertion limits of 600 ps for clk_core and 715 ps for the divided clocks,
-for clk_core by only 3.5 ps.
-The widest spread is that of the egress FIFO entries on clk_div2, 84.6 ps
-against the 100 ps skew limit. No data interface of the block runs on the
+The table is from S10. In S11, over all 15,263 registers on clk_core and
+its gated clocks, partitions included, clk_core arrives between 460.3 and
+569.5 ps at the slow corner, and the latest clk_div2 and clk_div4 registers
+see it at 608.4 and 569.5 ps (own check on S11, flat). This is within the
+specification's insertion limits of 600 ps for clk_core and 715 ps for the
+divided clocks. The widest spread is that of the egress FIFO entries on
+clk_div2, 83.0 ps against the 100 ps skew limit, and a partition's clk_div2
+lies at most 56.4 ps from the top's. No data interface of the block runs on the
 clk_core family, so clk_core needs balancing only against the chip registers
 that drive ``rst_n``, ``test_mode``, ``scan_en`` and the partitions' scan
 ports. How the trees reach these figures is described in "quince-dlenc
@@ -344,6 +342,19 @@ suggest this order:
 
 Every section accepted before a ``rst_n`` or ``fh_rst_n`` is lost, and each
 port resumes with the first section its source starts after the reset.
+
+Since release 1.2 the divided domains (clk_div2 and clk_div4, in the top and
+in each partition) take the logic reset from a copy that changes only on
+core edges where their own clock does not rise. They enter and leave reset
+on the same edges in zero-delay simulation as in silicon. After ``rst_n``,
+``ing_ready`` returns on the third clk_fh edge after clk_core edge 32 of the
+release. After ``fh_rst_n`` alone the dividers keep running, and it returns
+on the third clk_fh edge after clk_core edge 28, 29, 30 or 31, one edge for
+each phase of the dividers, which no port shows. With release 1.1's RTL,
+zero-delay simulation gave edge 27 in the phase where a clk_div4 rise falls
+on the clk_core edge that releases the core reset, where silicon gives 31.
+A chip-level simulation that expects the return on a fixed edge after
+``fh_rst_n`` must allow those four edges.
 
 Test mode and scan
 ==================
@@ -496,7 +507,7 @@ The specification allows a static IR drop of 3% per rail from the bump
 feed points to the cells, shared 2.0% to the top and 1.0% to the partition
 because the two drops add, so the block takes the whole 3%. The figures
 start at the feed points, so the drop in the bumps, the package and the
-chip's own supply is not in them. S10 measured, at 0.7 V:
+chip's own supply is not in them. S11 measured, at 0.7 V:
 
 .. list-table::
    :header-rows: 1
@@ -508,21 +519,22 @@ chip's own supply is not in them. S10 measured, at 0.7 V:
      - sum (limit 3.0%)
      - run
    * - VDD
-     - 1.821% (12.7 mV)
-     - 0.453% (3.17 mV)
-     - 2.27%
-     - S10
+     - 1.236% (8.65 mV)
+     - 0.518% (3.63 mV)
+     - 1.75%
+     - S11
    * - VSS
-     - 1.847% (12.9 mV)
-     - 0.475% (3.32 mV)
-     - 2.32%
-     - S10
+     - 1.140% (7.98 mV)
+     - 0.514% (3.60 mV)
+     - 1.65%
+     - S11
 
 The top's analysis fed 393 points on VDD and 390 on VSS, and the
 partition's its 93 M5 pin shapes per net. The top's analysis draws each
-partition's 46.04 mW, the power of the partition's own run, through the
-partition's supply pins. In S10 the top's worst point on both rails is one
-buffer, placed at (428.7, 125.6) um at the lower end of the pin channel
+partition's 46.25 mW, the power of the partition's own run, through the
+partition's supply pins. In S11 the top's worst point on both rails is a
+repair buffer near (428.7, 125.0) um, as in S10, whose worst point was one
+buffer at (428.7, 125.6) um at the lower end of the pin channel
 between the first two SRAMs of ``u_ring0``. In S9 it lay inside ``u_ch2``.
 The rise is local. Outside a 10 um box round that point the worst is 1.686%
 and 1.630% in ``u_ch2``, S9's figures. Timing repair drives the
@@ -536,8 +548,8 @@ comparable. Both use 1.2 mW per ``fakeram7_256x32`` and 2.5 mW per
 ``fakeram_256x128``, the specification's SRAM power.
 
 The block draws, at the typical corner on the workload run with every grid
-link busy, 83.3 mW in its standard cells and 125.6 mW in its SRAMs, and
-1.3 mW and 6.2 mW with the root gates closed (own check on S10, flat power
+link busy, 74.9 mW in its standard cells and 125.5 mW in its SRAMs, and
+1.37 mW and 6.2 mW with the root gates closed (own check on S11, flat power
 from the simulated activity of both levels' netlists). The SRAM figures come
 from the SRAM models' own power tables and are estimates.
 
@@ -720,71 +732,25 @@ and fast corners:
 Open items
 ==========
 
-Run S10 signs off both levels: ``dlenc_channel`` and ``quince_dlenc`` each
-end in SIGNOFF PASS with nothing on the pending list, and the top's
-``levels`` item reads the partition's PASS. Nothing of the sign-off is open.
-S10 itself ran without ``--release``.
+Run S11 signs off the partition: ``signoff run --release`` on its layouts
+gives SIGNOFF PASS at ``dlenc_channel`` (29 passed). At ``quince_dlenc``
+it is not signed off, with one item open on the pending list: the top's
+mutant draw on the release 1.2 RTL catches 25 of 30, against 26. Its two new
+survivors show at no port in zero-delay simulation (run record U1). Every
+project check passes on S11, ``make check-coincident-edges`` among them,
+which failed in release 1.1.
 
-A separate ``signoff run --release`` on the S10 layouts gave SIGNOFF PASS
-at both levels (``dlenc_channel``: 29 passed; ``quince_dlenc``: 30 passed),
-run record S10.
+What else the chip sees change in release 1.2:
 
-The items that were open on T11 were closed in S9 and stay closed in S10:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 33 33
-
-   * - item
-     - T11 (S8)
-     - S10
-   * - setup in shift mode at the top, reset port paths
-     - -607.7 ps and -449.3 ps at SS
-     - not timed, because the resets are held at 1 in shift. Worst shift
-       setup +214.6 ps at SS.
-   * - shift-mode crossings into the ingress FIFO entry gates' enables
-     - 32 counted unbounded
-     - none, and all 19 items of the ``constrained`` check pass
-   * - clock insertion against 600 ps (clk_core) and 715 ps (divided
-       clocks), slow corner, flat
-     - 886.7, 869.6 and 834.9 ps
-     - 596.5, 648.5 and 580.5 ps (own check on S10)
-   * - flat timing check, unconstrained entry-gate enables and an inferred
-       clock-gating hold check at the divider muxes in shift
-     - 48 enables (16 in shift), hold -2,611.1 ps
-     - 0 unconstrained endpoints, worst shift hold +10.3 ps at FF (own check
-       on S10)
-   * - mutants caught, against 85%
-     - 24 of 30 at each level
-     - 26 of 30 at the partition, 27 of 30 at the top
-   * - the top's ``levels`` item
-     - partition OPEN on mutants
-     - partition PASS
-   * - bump feed points of the sign-off
-     - 126 bumps per net, the easternmost column missing
-     - 131 VDD and 130 VSS bumps, written from the final DEF
-
-The survivors of both levels' draws in S10 are the same as in run record
-M1, which gives for each why no port or register shows it in zero-delay
-simulation. For the top's control survivor, the scrambler of ``u_ch1`` with
-its ``ENGINE_IDLE`` case match held true, that reason is an argument from
-the RTL and the bench's runs, and the property that would prove it has not
-been run.
-
-Two items of the project's own checks stay open in release 1.1:
-
-* ``make check-coincident-edges`` fails on the released RTL, in S10 as in
-  run record E1. The packer's slot storage and the reset registers of the
-  divided domains break the rule "Transfers into a divided clock" of
-  "quince-dlenc specification". Of the captured values in which silicon and
-  zero-delay simulation differ, only one reaches a port, the clk_fh edge on
-  which ``ing_ready`` returns after ``fh_rst_n``, and "quince-dlenc ports
-  and registers", section "Resets", already gives both edges. Part of this
-  was reasoned from the RTL and not simulated. The fixes are proposed for
-  the next RTL release.
-* The egress FIFO entries' clock slices still split between two places on
-  the die, so the entries' clk_div2 skew is 84.6 ps against the 100 ps limit
-  and above the 90 ps target (own check on S10, run record B1).
+* The divided domains enter and leave reset on the same edges in
+  simulation as in silicon, and ``ing_ready`` returns after ``fh_rst_n``
+  on the third clk_fh edge after clk_core edge 28 to 31 (see Resets).
+* The partition's abstract keeps its outline and pins; its timing views
+  are new, and the partition's clock trees reach their registers 9 to 19 ps
+  later from the clock pin (clk_core_gated 268.1 ps mean at SS).
+* The top's setup margins at SS are smaller: +30.2 ps in functional mode and
+  +180.3 ps in shift (S10: +73.9 and +214.6), on partition port paths. They
+  are positive at every corner.
 
 These limits stand outside the sign-off and are described above: the SRAMs
 are typical-only abstracts and empty cells in the GDS, capture timing and
@@ -793,7 +759,7 @@ derived but not tried.
 
 Every functional path among clk_core, clk_div2 and clk_div4, within and
 across the partitions, is timed with no exception and met in the flat check
-(setup +58.1 ps, hold +28.4 ps at the slow corner, own check on S10), and
+(setup +109.4 ps, hold +27.9 ps at the slow corner, own check on S11), and
 the top meets setup and hold in functional mode at every corner (setup
-+73.9 ps at SS, hold +7.1 ps at FF, S10). The partition meets them with
-setup +58.2 ps at SS and hold +11.2 ps at FF (S10).
++30.2 ps at SS, hold +8.3 ps at FF, S11). The partition meets them with
+setup +53.2 ps at SS and hold +9.8 ps at FF (S11).

@@ -1298,8 +1298,23 @@ test, and a record in ``runs/``. One change has been made since:
   Nine slices of 57 bits spread over up to 224 x 88 um, since a word's bits
   are placed by their data (review finding C1), and gave a deeper tree than
   before. Run record C1 (clock distribution) gives the steps.
+* Transfers into the divided clocks (release 1.2), because the coincident-edge
+  check found clk_core registers that change on a rising edge of the divided
+  clock that captures them (run record E1). The packer has three word slots
+  and a presented word that loads only between clk_div2 edges, the divided
+  domains take the logic reset from phased copies (``core_rst_n_div_reg``,
+  ``rst_n_view_reg``), and the writer's ``full_view_reg`` takes its reset in
+  the same phase. The packer folds a read slot of 3, which it never reaches,
+  onto slot 0, because a read past the third slot was left free to each
+  synthesis and the equivalence checker found no proof from an arbitrary
+  power-up state (run record E1, section "Fix applied").
 
 At the freeze the partition synthesizes to 27,976 cells (4,629 registers) and
 the top to 37,953 cells of its own (17,142 registers). The partition's outline
 at 53% utilization is 166.0 x 85.3 um (14,163 um2), and the top's die is
 627.3 x 215.2 um (134,984 um2).
+
+At release 1.2 (run S11) the partition synthesizes to 27,461 cells (4,631
+registers) and the top to 38,176 of its own (17,143 registers); the
+partition's outline stays 168.48 x 84.24 um, at 52.6% of its core at the
+floorplan, and the top's die 632.016 x 213.030 um.

@@ -349,7 +349,7 @@ commit named.
    * - T23
      - both
      - 99af907
-     - final (flow), not signed off: RTL of eco/divided_transfers.patch
+     - final (flow), not signed off: the divided-clock RTL before its equivalence fix
      - +35.8 (partition), +38.5 (top), flow's figure
      - 0
      - +10.7 (partition), +9.5 (top), flow's figure
@@ -368,6 +368,17 @@ commit named.
      - 110 (run 2, ECO route)
      - n/a
      - `C2 <c2_insertion_and_split.rst>`_
+   * - S11
+     - both
+     - d4869bb, 66a0b18
+     - release 1.2: clean make signoff, sign-off with --record and --release
+     - +53.2 (partition), +30.2 (top)
+     - 0
+     - +1.6 (partition), +8.3 (top)
+     - n/a
+     - 0
+     - 4,400.3 (partition), 9,996.3 (top)
+     - `S11 <s11_release_1_2.rst>`_
 
 Area is cell area in um2 (the sign-off's figure, without fill and taps, for
 S1 and S2; the flow's figure with buffers and taps for R1). Overflow is the

@@ -374,7 +374,9 @@ Not checked
 * The check ran on the synthesized netlists only. Its final-netlist
   sessions need both levels laid out again.
 * The signoff checks crossings and rtl both need the final layout and were
-  not run on this RTL (they stop on the missing ``final.def``). The top's
+  not run on this RTL at the time (they stop on the missing ``final.def``).
+  Run S11 ran them on the release 1.2 layouts, and both pass at both
+  levels. The top's
   crossing list names ``core_rst_n_reg`` and the divided reset registers
   among the synchronizers' resets, and ``core_rst_n_div_reg`` now stands
   between them, which only that check can judge.
@@ -385,4 +387,8 @@ Not checked
   minutes and ended with neither a proof nor a counterexample, so it decides
   nothing. A second run on fa8282f was stopped undecided after about 15
   minutes. Neither is committed.
-* Coverage, mutants, gate-level simulation and equivalence were not run.
+* Coverage, mutants, gate-level simulation and equivalence were not run at
+  the time. Run S11 ran them: coverage and the partition's mutants pass, the
+  top's mutants catch 25 of 30 (pending), and the top's gate-level
+  simulation first failed on the packer's overrun assertion from an
+  unreset power-up, which now starts with the first reset.
