@@ -2,8 +2,9 @@
 S11: release 1.2 from a clean checkout
 ======================================
 
-S11 is release 1.2 built and signed off from fresh clones beside the shared
-lock, with empty build folders under ``/var/cache``. It ran in two parts.
+S11 is release 1.2 built and signed off from fresh clones where the
+sign-off's lock comparison applies, with empty build folders under
+``/var/cache``. It ran in two parts.
 
 S11a is ``make -i signoff NUM_THREADS=8 SIGNOFF_ARGS="-j 8 --record
 --release"`` at commit d4869bb, pinned to cores 0 to 7. It rebuilt both
@@ -345,7 +346,7 @@ layout together.
 DRC draws
 =========
 
-Draws with seeds 15 and 16 on S11a's GDS (equal to S11b's) pass with 0 violations, each on 282 of the 1,408 windows (about 73 min at two threads beside the other runs). Draws 17 and 18 on S11b were still going when this was written.
+Draws with seeds 15 and 16 on S11a's GDS (equal to S11b's) pass with 0 violations, each on 282 of the 1,408 windows (73 and 75 min at two threads beside the other runs). Draws 17 and 18 on S11b were still going when this was written.
 
 Hand-off
 ========
