@@ -734,9 +734,11 @@ Open items
 
 Run S11 signs off the partition: ``signoff run --release`` on its layouts
 gives SIGNOFF PASS at ``dlenc_channel`` (29 passed). At ``quince_dlenc``
-it is not signed off, with one item open on the pending list: the top's
+it gives SIGNOFF FAIL, with one item open on the pending list: the top's
 mutant draw on the release 1.2 RTL catches 25 of 30, against 26. Its two new
-survivors show at no port in zero-delay simulation (run record U1). Every
+survivors show at no port in zero-delay simulation (run record U1). Its
+``record`` item also failed, on a power figure that had been recorded
+without the partitions and was recorded again (run record S11). Every
 project check passes on S11, ``make check-coincident-edges`` among them,
 which failed in release 1.1.
 

@@ -45,7 +45,20 @@ own has judged this GDS": the partition's run, started beside the top's
 with an absolute build path, had not vouched for the GDS that the top read.
 The mutants item is open on the pending list (see Targets missed).
 
-S11b, with ``--release``: the partition gives SIGNOFF PASS (29 passed); the top's run was still going when this was written.
+S11b, with ``--release``::
+
+    SIGNOFF PASS dlenc_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL quince_dlenc (not signed off): 28 passed; failed: mutants, record;
+        not applicable: frozen, antenna, rebuilt, faults
+
+Under ``--release`` an open item fails, so the mutants item fails as it
+was listed. ``levels`` passes now that the partition's own run has judged
+the GDS. ``record`` failed on one of 22 figures: the top's ``power_mw``
+reads 273.53 mW against 88.547 recorded. S11a recorded the top's power
+while its ``levels`` item failed, so without the partitions' power (S10
+recorded 272.81 mW). ``signoff run --only levels,power --record`` on S11b's
+layouts renewed that figure to 273.53 mW, with ``levels`` passing; no whole
+``--release`` run has followed it.
 
 Own scripts
 ===========
@@ -369,8 +382,9 @@ Targets missed
 ==============
 
 * **Top mutants**: 25 of 30 against 26 (``signoff/pending``). The two new
-  survivors show at no port (run record U1). Top's release verdict is not
-  PASS because of it.
+  survivors show at no port (run record U1). The top's release verdict is
+  SIGNOFF FAIL because of it and of the power figure recorded without the
+  partitions.
 * **Worst setup at S10's less 5 ps**: missed at the top (SS and TT in both
   modes, FF in shift) and, by 0.05 and 0.3 ps, at the partition (functional
   SS and TT). Three attempts were made on this RTL: an ECO setup repair to a
