@@ -359,7 +359,11 @@ layout together.
 DRC draws
 =========
 
-Draws with seeds 15 and 16 on S11a's GDS (equal to S11b's) pass with 0 violations, each on 282 of the 1,408 windows (73 and 75 min at two threads beside the other runs). Draws 17 and 18 on S11b were still going when this was written.
+Draws with seeds 15 and 16 on S11a's GDS (equal to S11b's) pass with 0 violations, each on 282 of the 1,408 windows (73 and 75 min at two threads beside the other runs). Draws with seeds 17 and 18 on S11b's GDS
+pass with 0 violations as well, each on 282 of the 1,408 windows (72 min
+each at two threads). With the release run's own draw that makes five
+draws of 282 windows; the reports do not say which windows a draw took, so
+how much of the die they covered together is not known.
 
 Hand-off
 ========
