@@ -54,7 +54,8 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha
 endef
 
 # $(call level_flow,LEVEL,EXTRA_INPUTS,ECO): ECO non-empty adds the timing
-# repair on the routed layout ahead of the final views
+# repair on the routed layout ahead of the final views; every level then
+# takes higher Vt flavours where slack allows (flow/vt_swap.tcl)
 define level_flow
 $(BUILD)/$(1)/synth.sha: $(call rtl_files,$(1)) $(call rtl_list,$(1)) $(2) FORCE
 	$$(call stamp,$(call rtl_files,$(1)) $(call rtl_list,$(1)) $(SYNTH_SCRIPT) $(call level_constraints,$(1)) $(2))
@@ -72,7 +73,8 @@ $(call layout_stage,$(1),4_1_clock_tree,flow/clock_tree_$(1).tcl,$(BUILD)/$(1)/3
 $(call layout_stage,$(1),5_1_global_route,flow/global_route.tcl,$(BUILD)/$(1)/4_1_clock_tree.odb)
 $(call layout_stage,$(1),5_2_detail_route,flow/detail_route.tcl,$(BUILD)/$(1)/5_1_global_route.odb)
 $(if $(3),$(call layout_stage,$(1),5_3_eco,flow/eco.tcl,$(BUILD)/$(1)/5_2_detail_route.odb))
-$(call layout_stage,$(1),final,flow/final.tcl,$(BUILD)/$(1)/$(if $(3),5_3_eco,5_2_detail_route).odb,flow/clock_common.tcl)
+$(call layout_stage,$(1),5_4_vt_swap,flow/vt_swap.tcl,$(BUILD)/$(1)/$(if $(3),5_3_eco,5_2_detail_route).odb)
+$(call layout_stage,$(1),final,flow/final.tcl,$(BUILD)/$(1)/5_4_vt_swap.odb,flow/clock_common.tcl)
 
 $(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/3_4_detail_place.odb
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/final.odb

@@ -57,6 +57,15 @@ set ungated_clock_buffer BUFx4_ASAP7_75t_SL
 set setup_margin 10
 set hold_margin 10
 
+# leakage recovery on the routed layout, in ps: a cell takes a higher Vt
+# where it had vt_first_margin over the floor and every path through it
+# keeps vt_slack_floor, well clear of the level's worst path; a swap that
+# takes hold slack below vt_hold_floor goes back
+set vt_slack_floor 80
+set vt_hold_floor 30
+set vt_first_margin 20
+set vt_batch 200
+
 # routing
 set route_adjustment 0.25
 # Filler and decap cells of every Vt flavour, each row by the flavour of its

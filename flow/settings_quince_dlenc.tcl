@@ -102,6 +102,19 @@ set trunk_root_offset 4.0
 set setup_margin 10
 set hold_margin 10
 
+# leakage recovery on the routed layout, in ps: a cell takes a higher Vt
+# where it had vt_first_margin over the floor and every path through it
+# keeps vt_slack_floor, well clear of the level's worst path; a swap that
+# takes hold slack below vt_hold_floor goes back
+set vt_slack_floor 80
+set vt_hold_floor 30
+set vt_first_margin 20
+set vt_batch 200
+# The partitions' scan and idle pins set the top's worst shift paths
+# (run S11), and shift is not timed in the flow, so their cones keep
+# their flavour.
+set vt_keep_pins {u_ch*/scan_in* u_ch*/scan_out* u_ch*/chan_idle}
+
 # routing
 set route_adjustment 0.25
 # Ports that the functional constraints hold by case analysis. Their trees

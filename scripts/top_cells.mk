@@ -9,7 +9,7 @@ TOP_CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
     $(TOP_CHANNEL_BUILD)/views/dlenc_channel.lef
 TOP_STAGES := 2_1_floorplan 2_2_scan_swap 2_3_tapcell 2_4_pdn 2_5_pins 3_1_global_place 3_2_scan_stitch \
-    3_3_repair 3_4_detail_place 4_1_clock_tree 5_1_global_route 5_2_detail_route 5_3_eco final
+    3_3_repair 3_4_detail_place 4_1_clock_tree 5_1_global_route 5_2_detail_route 5_3_eco 5_4_vt_swap final
 top_stages_built = $(foreach stage,$(TOP_STAGES),$(if $(wildcard $(TOP_BUILD)/$(stage).odb),$(stage)))
 # A layout still being built is counted up to its last database only with
 # TOP_CELLS_PARTIAL=1; otherwise the count must match its final DEF.

@@ -53,6 +53,8 @@ STAGE_RULES = {
     "5_2_detail_route": [(r"^ANTENNA", "antenna"), ("@^ANTENNA|^DIODE", "antenna")],
     "5_3_eco": [(r"^ANTENNA", "antenna"), (r"^hold\d+$", "eco_hold"), (r"^eco_slew\d+$", "eco_slew"), ("^" + TIMING_REPAIR, "eco_timing"),
                 ("^" + DESIGN_REPAIR, "eco_timing")],
+    # the Vt swap changes masters only and adds no cell
+    "5_4_vt_swap": [],
 }
 
 # counts that the stage logs give, summed per stage: (column, message pattern)
