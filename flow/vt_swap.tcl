@@ -23,9 +23,11 @@
 #   of slack, largest first, a batch at a time; after each batch the cells
 #   swapped in it whose slack fell below the floor go back, until none is
 #   below it. A slower cell adds to the hold slack of a data path, but its
-#   slower edge can raise the capturing register's hold time: a first trial
-#   lost 0.3 ps of hold on one clock. A swap whose hold slack falls and ends
-#   below vt_hold_floor goes back too.
+#   slower edge can raise the capturing register's hold time (a first trial
+#   lost 0.3 ps of hold on one clock), and its input capacitance moves its
+#   drivers. A swap goes back too where the worst setup or hold slack over
+#   the cell and its drivers falls and ends below vt_slack_floor or
+#   vt_hold_floor.
 # - A swapped cell whose output breaks a slew or capacitance limit goes back.
 source [file dirname [info script]]/common.tcl
 set ::clock_tree_built 1
@@ -90,6 +92,28 @@ proc cell_hold_slack {cell} {
         if {$slack < $worst} { set worst $slack }
     }
     return $worst
+}
+# A swap changes the cell's input capacitance as well, and with it the
+# delay of its drivers on every path through them: in a trial the partition
+# lost 0.2 ps of hold on a scan path that the swapped cell was not on. The
+# worst slack of each kind over the cell and its drivers is what a swap
+# must not take below its floor.
+proc around_slacks {cell} {
+    set cells [list $cell]
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] != 1} continue
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            lappend cells [get_cells -of_objects $driver]
+        }
+    }
+    set setup 1e30
+    set hold 1e30
+    foreach item $cells {
+        set setup [expr {min($setup, [cell_slack $item])}]
+        set hold [expr {min($hold, [cell_hold_slack $item])}]
+    }
+    return [list $setup $hold]
 }
 proc swap_flavour {inst flavour} {
     global db
@@ -252,13 +276,13 @@ foreach {from to} {SL L L R} {
     for {set first 0} {$first < [llength $candidates]} {incr first $vt_batch} {
         # a cell whose slack fell with the batches before is left out
         set batch {}
-        set hold_before [dict create]
+        set before [dict create]
         foreach item [lrange $candidates $first [expr {$first + $vt_batch - 1}]] {
             set inst [lindex $item 0]
             set cell [sta_cell $inst]
             if {[cell_slack $cell] >= $vt_slack_floor + $vt_first_margin} {
                 lappend batch $inst
-                dict set hold_before [key $inst] [cell_hold_slack $cell]
+                dict set before [key $inst] [around_slacks $cell]
             }
         }
         foreach inst $batch { swap_flavour $inst $to }
@@ -267,9 +291,11 @@ foreach {from to} {SL L L R} {
             set rest {}
             foreach inst $batch {
                 set cell [sta_cell $inst]
-                set hold [cell_hold_slack $cell]
+                lassign [around_slacks $cell] setup hold
+                lassign [dict get $before [key $inst]] setup_before hold_before
                 if {[cell_slack $cell] < $vt_slack_floor
-                    || ($hold < $vt_hold_floor && $hold < [dict get $hold_before [key $inst]])} {
+                    || ($setup < $vt_slack_floor && $setup < $setup_before)
+                    || ($hold < $vt_hold_floor && $hold < $hold_before)} {
                     lappend low $inst
                 } else {
                     lappend rest $inst
