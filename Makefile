@@ -157,6 +157,7 @@ include scripts/handoff.mk
 include scripts/top_cells.mk
 include scripts/noise.mk
 include scripts/dropped_block.mk
+include scripts/symbol_latency.mk
 
 # benches, models and sign-off
 .PHONY: test model signoff

@@ -1,0 +1,43 @@
+# Random short-block cases through test=short_blocks, with the partition's assertions on
+
+LATENCY_SEEDS ?= 1 2 6 7
+LATENCY_CASES := tests/cases/symbol_latency
+LATENCY_DIR := $(BUILD)/symbol_latency
+LATENCY_PERIOD_NS := 0.904225
+# +latency_limit=N sets the monitor's limit, for its bad-input run
+LATENCY_ARGS ?=
+
+# Regenerates the committed cases from the reference model
+.PHONY: cases-symbol-latency
+cases-symbol-latency:
+	for seed in $(LATENCY_SEEDS); do \
+	    $(PYTHON) tests/cases/random_short_blocks.py $$seed $(LATENCY_CASES)/seed$$seed || exit 1; \
+	done
+
+# Each seed runs in a folder of its own whose tests/cases/short_blocks is that
+# seed's case. A seed passes with exit status 0, the bench's BENCH PASS, no
+# assertion message and four monitor lines without a symbol over the limit.
+# Every seed is run before the target fails.
+.PHONY: test-symbol-latency
+test-symbol-latency:
+	@mkdir -p $(LATENCY_DIR)
+	@$(PYTHON) -c 'import json, os, sys; d = json.load(open("design.json")); \
+	    print("\n".join(os.path.abspath(f) for f in d["files"] + d["bench"]["files"] + sys.argv[1:]))' \
+	    tests/monitors/symbol_latency_monitor.sv > $(LATENCY_DIR)/files.f
+	@failed=0; for seed in $(LATENCY_SEEDS); do \
+	    run=$(abspath $(LATENCY_DIR))/seed$$seed; log=$$run/run.log; \
+	    test -f $(LATENCY_CASES)/seed$$seed/meta.txt || { echo "FAIL  seed $$seed: no case in $(LATENCY_CASES)"; failed=1; continue; }; \
+	    mkdir -p $$run/tests/cases; ln -sfn $(abspath $(LATENCY_CASES))/seed$$seed $$run/tests/cases/short_blocks; \
+	    start=$$(date +%s); \
+	    ( cd $$run && $(call bench_sim,$(abspath $(LATENCY_DIR))/files.f,quince_dlenc_tb,$$log,+test=short_blocks $(LATENCY_ARGS) +period_ns=$(LATENCY_PERIOD_NS)) ); \
+	    status=$$?; seconds=$$(( $$(date +%s) - start )); \
+	    fired=$$(grep -c "^ERROR: .*symbol's last RE" $$log); \
+	    over=$$(grep -ho '[0-9]* over [0-9]*;' $$log | awk '{ total += $$1 } END { print total + 0 }'); \
+	    grep -h -A1 "^ERROR: " $$log | grep -h 'Time:' | sed 's/^ */      /'; \
+	    grep -h '^SYMBOL_LATENCY' $$log | sed 's/^SYMBOL_LATENCY quince_dlenc_tb.dut./      /; s/.u_symbol_latency_monitor//'; \
+	    if [ $$status -eq 0 ] && [ $$fired -eq 0 ] && ! grep -q '^ERROR' $$log && grep -q '^BENCH PASS$$' $$log \
+	        && ! grep -q 'BENCH FAIL' $$log && [ $$(grep -c '^SYMBOL_LATENCY .* 0 over ' $$log) -eq 4 ] \
+	        && ! grep -q 'with no bank read recorded' $$log; \
+	    then echo "PASS  seed $$seed ($$seconds s)"; \
+	    else echo "FAIL  seed $$seed: exit $$status, symbol_latency fired $$fired times, $$over symbols over the monitor's limit ($$seconds s), see $$log"; failed=1; fi; \
+	done; exit $$failed
