@@ -152,3 +152,127 @@ divided-clock RTL alike, at the same time in both. One seed fails at
 of traffic that the ``short_blocks`` case already carries. The egress words
 were right in the runs without assertions. The cause was not examined, and
 the cases stayed in the build folder.
+
+Symbol latency on short blocks
+==============================
+
+The cases are in the tree now. ``tests/cases/random_short_blocks.py`` writes
+them from the reference model, and ``tests/cases/symbol_latency/`` holds
+those of seeds 1, 2, 6 and 7, each with a ``meta.txt`` that names the
+command. Each lane has the 12 sections of three short blocks (Ncb 64, up to
+160 REs), then 40 sections of one to three blocks of 1 to 89 REs (a third
+of the sections at most 5) with Ncb 64 or 128 and random k0, Qm and scale.
+Seed 6 is byte for byte the case that the earlier runs left in the build
+folder. ``make test-symbol-latency`` runs each seed through
+``test=short_blocks`` with that seed's case in place of the released one,
+with assertions on, in the simulator. It also binds a monitor
+(``tests/monitors/symbol_latency_monitor.sv``) into each partition, which
+measures every symbol from its last bank read to its last RE in the link
+register and sorts each firing of the assertion by its cause. The target
+fails on seeds 2, 6 and 7 and stays in as a listed miss. The four runs took
+3.7 s together. Its output, without the monitor's summary lines:
+
+.. code-block:: text
+
+   PASS  seed 1 (1 s)
+         Time: 4187918  Scope: quince_dlenc_tb.dut.u_ch3.symbol_latency
+         u_ch3: symbol 15, last RE loaded on the edge before 4187919: 17 edges after the just-in-time read, held in the grant's cycle, 17 after the last bank read with 1 held
+   FAIL  seed 2: exit 1, symbol_latency fired 1 times, 0 symbols over the monitor's limit (1 s), see ...
+         Time: 1110840  Scope: quince_dlenc_tb.dut.u_ch1.symbol_latency
+         u_ch1: symbol 3, last RE loaded on the edge before 1110841: 17 edges after the just-in-time read, which is not the last read, 11 after the last bank read with 0 held
+   FAIL  seed 6: exit 1, symbol_latency fired 1 times, 0 symbols over the monitor's limit (0 s), see ...
+         Time: 250018  Scope: quince_dlenc_tb.dut.u_ch3.symbol_latency
+         u_ch3: symbol 0, last RE loaded on the edge before 250019: 17 edges after the just-in-time read, which is not the last read, 9 after the last bank read with 0 held
+   FAIL  seed 7: exit 1, symbol_latency fired 1 times, 0 symbols over the monitor's limit (1 s), see ...
+
+Before the four seeds were fixed we ran seeds 1 to 16 the same way. The
+assertion fired in 10 of them (14 times), and seeds 1 to 6 fire in 2, 4, 5
+and 6, with seed 6 at 1,110.840 ns, as in the earlier count. Every firing
+is one of two kinds, and the monitor's own copy of the assertion's measure
+found the same 14 symbols.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 16 18 18
+
+   * - kind
+     - firings (16 seeds)
+     - edges from the just-in-time read
+     - edges from the last bank read
+     - the same, holds taken off
+   * - a later read of the symbol (seeds 6 and 7)
+     - 2
+     - 17
+     - 9 and 11
+     - 9 and 11
+   * - a hold in the grant's own cycle (seed 2 and nine more)
+     - 12
+     - 17
+     - 17
+     - 16
+
+Seed 6 in detail. Channel 1's fourth symbol ends with a block of 89 REs at
+256QAM (Ncb 64 with 24 filler bits, k0 45), so all eight rows read from the
+same two bank positions. Row 7 falls behind, and from 1,094.6 ns the
+selector waits for it with ``grid_ready`` and ``room`` high. The row's
+final word then has its own group next, so it is read at once, as the
+specification's section "Last word of a symbol" has it (grant edge 1,095.469 ns, 8 groups
+left), while rows 0, 1, 5 and 6 still have their last words of the block to
+read. Those reads follow until 1,100.894 ns. The last group leaves at
+1,106.319 ns and the last RE reaches the link register 17 edges after the
+just-in-time read but 11 after the symbol's last bank read. In seed 2
+(channel 3, symbol 15) the just-in-time read is the last read, but the
+packer's ``room`` is low in the grant's own cycle, so no group leaves on the
+edge that loads the address. The groups then flow every cycle, and the
+last group of 2 REs puts one RE into a word of its own behind a full one,
+which is the six-cycle case of the budget. That makes 10 + 1 + 6 edges.
+
+Which side is wrong. The specification asks for the symbol's last RE at
+most 16 core cycles after the symbol's last bank read. The assertion
+starts from the just-in-time grant instead, and excuses a held selector
+only from the edge after the grant. Both departures make it stricter than
+the rule. The just-in-time word is the last read only when it waits for
+the other rows, and the comment over the property takes a later read by
+another row to shorten the latency, when in fact it moves the start of the
+count. The hold in the grant's cycle delays the last group by one edge
+exactly as a hold one cycle later does, which the assertion excuses. So
+the assertion is wrong, and the RTL meets the rule on all this traffic.
+The monitor found no symbol more than 16 edges after its last bank read,
+holds taken off, in any of the 16 seeds or in the twelve released runs
+(most 16 in ``short_blocks``, ``mixed``, ``reset_min``, ``idle_wake`` and
+``egress_stall``, 15 in the rest). Note that the specification does not
+say that held cycles are outside the limit. Counted with them, the twelve
+firings of the second kind are 17 edges after the last read.
+
+No port sees it. The sink checked every egress word against the model in
+all 28 runs (16 seeds and the twelve released runs, BENCH PASS in each),
+and the latency that the rule defines stayed within 16 edges, so the link
+delivers each symbol's end as early as the egress offset assumes. The
+released benches reach both conditions but not a firing. With the monitor
+bound, the twelve runs had three symbols with a read after the
+just-in-time read (one in ``short_blocks``, two in ``ring_full``) and three
+held in the grant's cycle (``egress_stall``), and the assertion fired in
+none of them.
+
+What a fix would be. Neither the RTL nor the assertion was changed for
+this release. The assertion should restart its count on every grant of a
+set that holds a block of the symbol being finished, not only on the
+urgent grant, and should take off held cycles from the grant's own cycle
+on. Equivalently, one sample more of ``!(grid_ready_reg && packer_room)``
+at ``$past(..., 17)`` settles the second kind, and the first needs the
+restart, which a plain ``$past`` window cannot give, so a small counter
+beside the property is the simpler form. The plan's section "Last word of a
+symbol" also says that the just-in-time word is always the last read and
+comes at most 10 cycles before the last group, and neither holds when the
+word goes at once. The section "Latency from the last bank read" should
+say whether held cycles count.
+
+Not checked. Release 1.1's RTL was not run with these cases, only the
+divided-clock RTL of this tree. The large-block kind of the earlier runs
+(Ncb 256 or 512, 100 to 299 REs) was not run here, although the generator
+writes it (``--kind large``). The monitor's figures come from simulation
+of these 28 runs and are not a proof of the bound, and underrun pauses of
+the egress readers were not counted. The monitor was seen to fail on one
+bad input, seed 1 with ``LATENCY_ARGS=+latency_limit=10`` (142 symbols
+over), and its own copy of the assertion's measure matched the assertion
+firing for firing in the 16 seeds.
