@@ -448,10 +448,16 @@ last column gives the state on run S11, release 1.2.
        ``symbol_latency`` assertion (the last RE more than 16 core cycles
        after the final bank read) in four of six seeds, on release 1.1's
        RTL and on the divided-clock RTL alike. The egress words were right.
+       The assertion is stricter than the specification's rule: it counts
+       from the just-in-time read when other rows read later, and leaves a
+       hold in the read's own cycle unexcused. From each symbol's last bank
+       read no symbol took more than 16 core cycles.
      - major
-     - Not made; the cause was not examined.
-     - random cases run through ``test=short_blocks`` (not committed; run
-       record U1)
+     - Not made in this release, since the assertion sits in the frozen
+       RTL. Its fix and the plan's two wrong sentences are written in the
+       run record.
+     - ``make test-symbol-latency`` (fails on seeds 2, 6 and 7; run record
+       U1, section Symbol latency on short blocks)
      - open
 
 One further run, ``test=idle_wake``, covers rules rather than a finding. It
