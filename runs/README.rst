@@ -379,6 +379,17 @@ commit named.
      - 0
      - 4,400.3 (partition), 9,996.3 (top)
      - `S11 <s11_release_1_2.rst>`_
+   * - V1
+     - both
+     - d78dc74
+     - Vt swap by slack after routing, on S11's build
+     - +80.0 (flat)
+     - 0
+     - +27.9 (flat, SS), +9.4 (flat, FF)
+     - n/a
+     - n/a
+     - 4,400.3 (partition), 9,996.3 (top)
+     - `V1 <v1_vt_swap.rst>`_
 
 Area is cell area in um2 (the sign-off's figure, without fill and taps, for
 S1 and S2; the flow's figure with buffers and taps for R1). Overflow is the
