@@ -13,7 +13,7 @@ dlenc_channel,excepted_endpoints,0
 dlenc_channel,exceptions,6
 dlenc_channel,hold_slack_ns,0.001613
 dlenc_channel,period_ns,0.904224
-dlenc_channel,power_mw,46.2452
+dlenc_channel,power_mw,46.1381
 dlenc_channel,setup_slack_ns,0.053177
 dlenc_channel,synth_cells,27461
 dlenc_channel,timed_endpoints,19736
