@@ -18,9 +18,10 @@ commit 8b23103, from its clock tree and final reports and from timing sessions
 on its final database and parasitics. The last column gives how each was
 closed, on layout T21.
 
-D1 to D11 come from reading release 1.1 and from the work on release 1.2
+D1 to D12 come from reading release 1.1 and from the work on release 1.2
 (the divided-clock change, its equivalence proof and its layouts). The
-last column gives the state on run S11, release 1.2.
+last column gives the state on run S11, release 1.2's first build, and for
+D11 and D12 on run S12, its final build.
 
 .. list-table::
    :header-rows: 1
@@ -452,13 +453,26 @@ last column gives the state on run S11, release 1.2.
        from the just-in-time read when other rows read later, and leaves a
        hold in the read's own cycle unexcused. From each symbol's last bank
        read no symbol took more than 16 core cycles.
-     - major
+     - minor
      - Not made in this release, since the assertion sits in the frozen
        RTL. Its fix and the plan's two wrong sentences are written in the
        run record.
      - ``make test-symbol-latency`` (fails on seeds 2, 6 and 7; run record
        U1, section Symbol latency on short blocks)
      - open
+   * - D12
+     - The partition's timing repair left 1,110 more synthesized cells at
+       super-low Vt than in release 1.1, most of them with over 100 ps of
+       setup slack: SLVT share 11.4% (7.5%) in the partition and 10.4%
+       (7.9%) over the block, and idle power 1.373 mW (1.288).
+     - minor
+     - A stage after routing moves each logic cell with slack to spare to a
+       higher Vt flavour of the same outline, keeping the clock network and
+       the port cones, so no wire and no timing view changes
+       (``flow/vt_swap.tcl``).
+     - run record V1; the own SLVT and idle power checks
+     - fixed: SLVT 5.0% (partition), 5.6% (top), 5.2% (block); idle
+       1.248 mW (run V1)
 
 One further run, ``test=idle_wake``, covers rules rather than a finding. It
 closes the root gates, wakes them with a new section, keeps them open with

@@ -388,7 +388,7 @@ commit named.
      - +27.9 (flat, SS), +9.4 (flat, FF)
      - n/a
      - n/a
-     - 4,400.3 (partition), 9,996.3 (top)
+     - unchanged (flavours share outlines)
      - `V1 <v1_vt_swap.rst>`_
 
 Area is cell area in um2 (the sign-off's figure, without fill and taps, for
