@@ -33,7 +33,7 @@ quince_dlenc,exceptions,61
 quince_dlenc,hold_slack_ns,0.008278
 quince_dlenc,max_delays_ns,18.4811
 quince_dlenc,period_ns,0.904224
-quince_dlenc,power_mw,273.527
+quince_dlenc,power_mw,272.917
 quince_dlenc,setup_slack_ns,0.030205
 quince_dlenc,synth_cells,38176
 quince_dlenc,timed_endpoints,78955
