@@ -21,7 +21,7 @@ closed, on layout T21.
 D1 to D12 come from reading release 1.1 and from the work on release 1.2
 (the divided-clock change, its equivalence proof and its layouts). The
 last column gives the state on run S11, release 1.2's first build, and for
-D11 and D12 on run S12, its final build.
+D11 and D12 on run S14, its final build.
 
 .. list-table::
    :header-rows: 1

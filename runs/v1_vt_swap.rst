@@ -70,7 +70,7 @@ Run V1 is the committed stage (d78dc74) on S11's build, built with
 ``make gds-dlenc_channel gds-quince_dlenc NUM_THREADS=8``. The figures
 come from the stage logs and from ``make check-slvt check-clock-skew
 check-flat-timing check-idle-power NUM_THREADS=4`` on the final netlists.
-Run S12 rebuilt the same layouts from a clean checkout and took them
+Run S14 rebuilt the same layouts from a clean checkout and took them
 through the sign-off.
 
 .. list-table:: Logic cells by flavour (taps, fill and decaps left out)
@@ -161,4 +161,4 @@ the top 56.4 ps.
 Not checked in V1: decap and fill leakage, which the netlists that the
 power check reads do not hold. The partition's sign-off ran on the fourth
 trial (SIGNOFF PASS, 29 passed, ``record`` within 2% of S11's figures); the
-committed stage's sign-off is run S12.
+committed stage's sign-off is run S14.
