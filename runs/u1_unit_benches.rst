@@ -276,3 +276,83 @@ the egress readers were not counted. The monitor was seen to fail on one
 bad input, seed 1 with ``LATENCY_ARGS=+latency_limit=10`` (142 symbols
 over), and its own copy of the assertion's measure matched the assertion
 firing for firing in the 16 seeds.
+
+Random short-block traffic against the survivors
+================================================
+
+We ran the mutant bench that the release sign-off built (run S14, at
+d78dc74, whose RTL and top bench are this tree's) against the five
+survivors of the draw (6, 12, 16, 18 and 21) with the random cases in
+place of the released ones. Each run is the sign-off's own command for
+the test, as in ``mutants/runs/N.log.cmd``, with ``+signoff_mutant=N``
+(or without it, for the run with no mutant), started in a folder of its
+own whose ``tests/cases/short_blocks`` is the case, as
+``make test-symbol-latency`` does. A run counts as caught on a non-zero
+exit, a missing ``BENCH PASS`` or any ``BENCH FAIL`` or error line. This
+rule was seen to fail on two bad inputs: mutant 33 on seed 6 (caught
+by ``short_blocks`` in the draw) and a case with one egress word changed.
+Note that this build holds no assertions, so the ``symbol_latency`` firings
+of seeds 2, 6 and 7 do not show here.
+
+The cases were the four committed seeds, 36 more seeds of the same kind
+(3 to 5 and 8 to 40, ``--kind small --sections 40``) and six of the large
+kind (seeds 1 to 6, ``--kind large --sections 40``), all written into the
+build folder. We also put 16 of them (the four committed seeds and seeds 3
+to 5 and 8 to 16) in place of ``workload`` for ``test=reset_core``,
+``test=reset_fh`` and ``test=egress_offset``, and in place of ``mixed`` for
+``test=reset_min`` and ``test=idle_wake``. Last, ``short_blocks``,
+``reset_min``, ``reset_core`` and ``reset_fh`` ran on the released cases
+with ``+seed=1`` to ``+seed=24``, which moves the stalls, gaps and, in
+``reset_min``, the reset pulses. Every run without a mutant passed, and
+no run caught a survivor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - mutant
+     - ``short_blocks``, 46 random cases
+     - five other tests, 16 random cases each
+     - four tests, released cases, ``+seed`` 1 to 24
+   * - none
+     - 46 pass
+     - 80 pass
+     - 96 pass
+   * - 6
+     - 0 of 46 caught
+     - 0 of 80 caught
+     - 0 of 96 caught
+   * - 12
+     - 0 of 46 caught
+     - 0 of 80 caught
+     - 0 of 96 caught
+   * - 16
+     - 0 of 46 caught
+     - 0 of 80 caught
+     - 0 of 96 caught
+   * - 18
+     - 0 of 46 caught
+     - 0 of 80 caught
+     - 0 of 96 caught
+   * - 21
+     - 0 of 46 caught
+     - 0 of 80 caught
+     - 0 of 96 caught
+
+The 276 ``short_blocks`` runs took 37 s of wall time at three at a time
+(0.1 to 0.8 s each), the 400 mutant runs of the other tests 2 min 44 s, and
+the 576 seeded runs 3 min 44 s. Since no seed caught a survivor, no case
+was committed and the top's bench, its cases and ``design.json`` are as
+they were. The five stay listed survivors, and the reasons in the table
+of Bench changes still stand as far as these runs go.
+
+Not tried. The scripts that ran these and the cases stayed in the build
+folder. Verilator's own seed stayed at 1, and the stall and gap shares,
+the egress offsets and the AHB timing were those that each test sets, so
+the phase of an offset load against the clk_div2 rise that mutant 21
+needs was not varied. ``test=workload``, ``mixed``, ``slowrate``,
+``aligned``, ``egress_stall`` and ``ring_full`` were not run with random
+cases, the large kind was run only in ``short_blocks``, and the two
+survivors of the control draw (90 and 107) were not run. No monitor looked
+inside the design in these runs, so we cannot say how often the condition
+of mutant 6 arose in them, and no property was written for it.
