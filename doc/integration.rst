@@ -11,9 +11,13 @@ hardened copies of the channel partition (``dlenc_channel``, ``u_ch0`` to
 formats are specified in "quince-dlenc ports and registers", and the design
 in "quince-dlenc specification".
 
-The layout figures below are those of run S11, release 1.2, built from
-clean checkouts at commits d4869bb and 66a0b18 (byte for byte alike), unless
-a row names another run. Release 1.2 changes the RTL for transfers into the
+The layout figures below are those of run S11, release 1.2's first build,
+from clean checkouts at commits d4869bb and 66a0b18, unless a row names
+another run. Release 1.2 itself is commit d78dc74 (run S14). Its layouts are
+S11's with a Vt swap by slack after routing: cell flavours changed, while
+the placement, the wires, the clock trees and the partition's abstract and
+timing views are S11's, so S11's layout and timing figures hold for it.
+Power and IR drop below are S14's. Release 1.2 changes the RTL for transfers into the
 divided clocks and the layouts of both levels; the outlines and every pin
 stand as in release 1.1 (run S10), so figures of S10 that concern only the
 outline or the pins hold for S11 too. "Own check on S11" is the project's
@@ -507,7 +511,7 @@ The specification allows a static IR drop of 3% per rail from the bump
 feed points to the cells, shared 2.0% to the top and 1.0% to the partition
 because the two drops add, so the block takes the whole 3%. The figures
 start at the feed points, so the drop in the bumps, the package and the
-chip's own supply is not in them. S11 measured, at 0.7 V:
+chip's own supply is not in them. S14 measured, at 0.7 V:
 
 .. list-table::
    :header-rows: 1
@@ -519,26 +523,26 @@ chip's own supply is not in them. S11 measured, at 0.7 V:
      - sum (limit 3.0%)
      - run
    * - VDD
-     - 1.236% (8.65 mV)
-     - 0.518% (3.63 mV)
-     - 1.75%
-     - S11
+     - 1.691% (11.8 mV)
+     - 0.517% (3.62 mV)
+     - 2.21%
+     - S14
    * - VSS
-     - 1.140% (7.98 mV)
+     - 1.634% (11.4 mV)
      - 0.514% (3.60 mV)
-     - 1.65%
-     - S11
+     - 2.15%
+     - S14
 
 The top's analysis fed 393 points on VDD and 390 on VSS, and the
 partition's its 93 M5 pin shapes per net. The top's analysis draws each
-partition's 46.25 mW, the power of the partition's own run, through the
-partition's supply pins. In S11 the top's worst point on both rails is a
-repair buffer near (428.7, 125.0) um, as in S10, whose worst point was one
-buffer at (428.7, 125.6) um at the lower end of the pin channel
-between the first two SRAMs of ``u_ring0``. In S9 it lay inside ``u_ch2``.
-The rise is local. Outside a 10 um box round that point the worst is 1.686%
-and 1.630% in ``u_ch2``, S9's figures. Timing repair drives the
-partitions' grid links into the two SRAMs' write-data pins from the
+partition's 46.14 mW, the power of the partition's own run, through the
+partition's supply pins. In S14 the top's worst point on both rails lies at
+the edge of ``u_ch2`` near (125.99, 44.28) um, as in S9. In S10 it was one
+repair buffer at (428.7, 125.6) um at the lower end of the pin channel
+between the first two SRAMs of ``u_ring0`` (1.821%). S11's first figures,
+1.236% and 1.140% at that channel, came from a run that drew no power for
+the partitions; with it drawn, S11 read 1.695% and 1.638% at ``u_ch2``.
+In that channel timing repair drives the partitions' grid links into the two SRAMs' write-data pins from the
 channel's mouth, so 126 cells drawing 0.264 mW stand in its lowest
 10 x 10 um, against 59 cells and 0.057 mW in S9 (run record N2). A
 placement density limit at the channel mouths is proposed there.
@@ -548,8 +552,8 @@ comparable. Both use 1.2 mW per ``fakeram7_256x32`` and 2.5 mW per
 ``fakeram_256x128``, the specification's SRAM power.
 
 The block draws, at the typical corner on the workload run with every grid
-link busy, 74.9 mW in its standard cells and 125.5 mW in its SRAMs, and
-1.37 mW and 6.2 mW with the root gates closed (own check on S11, flat power
+link busy, 74.2 mW in its standard cells and 125.5 mW in its SRAMs, and
+1.25 mW and 6.2 mW with the root gates closed (own check on S14, flat power
 from the simulated activity of both levels' netlists). The SRAM figures come
 from the SRAM models' own power tables and are estimates.
 
@@ -732,15 +736,13 @@ and fast corners:
 Open items
 ==========
 
-Run S11 signs off the partition: ``signoff run --release`` on its layouts
+Run S14 signs off the partition: ``signoff run --release`` on its layouts
 gives SIGNOFF PASS at ``dlenc_channel`` (29 passed). At ``quince_dlenc``
-it gives SIGNOFF FAIL, with one item open on the pending list: the top's
-mutant draw on the release 1.2 RTL catches 25 of 30, against 26. Its two new
-survivors show at no port in zero-delay simulation (run record U1). Its
-``record`` item also failed, on a power figure that had been recorded
-without the partitions and was recorded again (run record S11). Every
-project check passes on S11, ``make check-coincident-edges`` among them,
-which failed in release 1.1.
+it gives SIGNOFF FAIL (29 passed), with one item open on the pending list: the
+top's mutant draw on the release 1.2 RTL catches 25 of 30, against 26. Its
+two new survivors show at no port in zero-delay simulation (run record U1).
+Every project check passes on S14, ``make check-coincident-edges`` among
+them, which failed in release 1.1.
 
 What else the chip sees change in release 1.2:
 
@@ -753,6 +755,10 @@ What else the chip sees change in release 1.2:
 * The top's setup margins at SS are smaller: +30.2 ps in functional mode and
   +180.3 ps in shift (S10: +73.9 and +214.6), on partition port paths. They
   are positive at every corner.
+* Fewer cells are at super-low Vt (5.2% of the block against 7.9%), and
+  idle power is 1.25 mW (1.29 mW). Register paths inside each level now
+  have 80 ps or more of setup slack at SS where they had more than 100 ps,
+  so the flat worst is +80.0 ps.
 
 These limits stand outside the sign-off and are described above: the SRAMs
 are typical-only abstracts and empty cells in the GDS, capture timing and
@@ -761,7 +767,7 @@ derived but not tried.
 
 Every functional path among clk_core, clk_div2 and clk_div4, within and
 across the partitions, is timed with no exception and met in the flat check
-(setup +109.4 ps, hold +27.9 ps at the slow corner, own check on S11), and
+(setup +80.0 ps, hold +27.9 ps at the slow corner, own check on S14), and
 the top meets setup and hold in functional mode at every corner (setup
-+30.2 ps at SS, hold +8.3 ps at FF, S11). The partition meets them with
-setup +53.2 ps at SS and hold +9.8 ps at FF (S11).
++30.2 ps at SS, hold +8.3 ps at FF, S14). The partition meets them with
+setup +53.2 ps at SS and hold +9.8 ps at FF (S14).

@@ -390,6 +390,17 @@ commit named.
      - n/a
      - unchanged (flavours share outlines)
      - `V1 <v1_vt_swap.rst>`_
+   * - S14
+     - both
+     - d78dc74, 382f384, a1160b5
+     - release 1.2 with the Vt swap: clean make signoff with --record, then --release
+     - +53.2 (partition), +30.2 (top)
+     - 0
+     - +1.6 (partition), +8.3 (top)
+     - n/a
+     - 0
+     - 4,400.3 (partition), 9,996.3 (top)
+     - `S14 <s14_release_1_2_vt.rst>`_
 
 Area is cell area in um2 (the sign-off's figure, without fill and taps, for
 S1 and S2; the flow's figure with buffers and taps for R1). Overflow is the

@@ -345,6 +345,12 @@ The top's worst IR point is still at the foot of the pin channel of
 ``u_ring0`` (428.7, 125.0 um), with 0.59 points less drop; the partial
 blockage proposed in run record N2 is not applied.
 
+Correction (run record S14): the top's IR figures above come from S11a's
+recording run, whose ``levels`` item failed, so the top's analysis drew
+no power for the partitions. S11b's ``--release`` run, with ``levels``
+passing, read 1.695% on VDD and 1.638% on VSS, both at the edge of
+``u_ch2`` near (125.99, 44.28) um, within the 2% share.
+
 What the fix alone costs
 ------------------------
 
