@@ -167,6 +167,8 @@ def map_block(block):
 
 
 def section_res(blocks):
+    if not blocks:
+        return np.zeros(0, dtype=np.uint32)
     res = np.concatenate([map_block(block) for block in blocks])
     if len(res) > MAX_SECTION_RES:
         raise ValueError(f"section holds {len(res)} REs")
@@ -208,11 +210,60 @@ def data_beats(block):
     return [int.from_bytes(raw[16 * d:16 * d + 16], "little") for d in range(count)]
 
 
-def section_beats(blocks):
-    """Ingress beats of one section as (last, beat) pairs."""
+def section_beats(blocks, cut=None):
+    """Ingress beats of one section as (last, beat) pairs.
+
+    cut = (block, sent) ends the section inside one more block, after its
+    header and its first `sent` data beats.
+    """
     beats = []
     for block in blocks:
         check_fields(block.fields())
         beats.append(build_header(**block.fields()))
         beats.extend(data_beats(block))
+    if cut is not None:
+        block, sent = cut
+        check_fields(block.fields())
+        if not 0 <= sent < len(data_beats(block)):
+            raise ValueError(f"a cut block sends 0 to {len(data_beats(block)) - 1} data beats, not {sent}")
+        beats.append(build_header(**block.fields()))
+        beats.extend(data_beats(block)[:sent])
     return with_last(beats)
+
+
+# dropping rule
+
+def section_blocks(beats):
+    """Complete code blocks of one section, from its (last, beat) pairs.
+
+    A block that the last flag cuts short is dropped, and so is nothing else.
+    Returns the blocks and the number dropped (0 or 1).
+    """
+    blocks = []
+    n = 0
+    while n < len(beats):
+        fields = parse_header(beats[n][1])
+        count = -(-fields["ncb"] // BEAT_BITS)
+        data = beats[n + 1:n + 1 + count]
+        if beats[n][0] or len(data) < count:
+            return blocks, 1
+        buffer = 0
+        for d, (_, beat) in enumerate(data):
+            buffer |= beat << (BEAT_BITS * d)
+        raw = np.frombuffer(buffer.to_bytes(16 * count, "little"), dtype=np.uint8)
+        bits = np.unpackbits(raw, bitorder="little")[:fields["ncb"]]
+        blocks.append(CodeBlock(**fields, bits=bits))
+        n += 1 + count
+    return blocks, 0
+
+
+def split_sections(beats):
+    """A lane's (last, beat) pairs cut into sections at each last flag."""
+    sections, start = [], 0
+    for n, (last, _) in enumerate(beats):
+        if last:
+            sections.append(beats[start:n + 1])
+            start = n + 1
+    if start != len(beats):
+        raise ValueError("the lane ends inside a section")
+    return sections

@@ -312,3 +312,54 @@ def test_case_files_agree_with_model(case):
         assert meta["sections"].split(",")[lane] == str(len(sections))
         assert meta["res"].split(",")[lane] == str(res)
         assert meta["beats"].split(",")[lane] == str(len(beats))
+
+
+# dropping rule
+
+def blocks_equal(got, expected):
+    return len(got) == len(expected) and all(
+        g.fields() == e.fields() and np.array_equal(g.bits, e.bits) for g, e in zip(got, expected))
+
+
+def test_cut_block_is_dropped_at_every_beat():
+    rng = np.random.default_rng(3)
+    first = make_block(re_count=40, qm_code=2, ncb=300, bits=rng.integers(0, 2, 300, dtype=np.uint8))
+    cut = make_block(re_count=9, qm_code=1, ncb=520, c_init=77, bits=rng.integers(0, 2, 520, dtype=np.uint8))
+    # 520 bits are five data beats: header only, one to three beats, one beat short
+    for sent in range(5):
+        beats = m.section_beats([first], cut=(cut, sent))
+        assert len(beats) == 1 + 3 + 1 + sent
+        assert [last for last, _ in beats] == [0] * (len(beats) - 1) + [1]
+        blocks, dropped = m.section_blocks(beats)
+        assert dropped == 1
+        assert blocks_equal(blocks, [first])
+        assert m.egress_words(blocks) == m.egress_words([first])
+    with pytest.raises(ValueError):
+        m.section_beats([first], cut=(cut, 5))
+
+
+def test_section_of_one_cut_block_gives_no_words():
+    cut = make_block(re_count=3, ncb=256)
+    for sent in (0, 1):
+        blocks, dropped = m.section_blocks(m.section_beats([], cut=(cut, sent)))
+        assert (blocks, dropped) == ([], 1)
+    assert m.link_words([]) == []
+    assert m.egress_words([]) == []
+
+
+def test_complete_sections_keep_every_block():
+    blocks = [make_block(re_count=5, ncb=64), make_block(re_count=6, qm_code=3, ncb=129, c_init=9)]
+    got, dropped = m.section_blocks(m.section_beats(blocks))
+    assert dropped == 0
+    assert blocks_equal(got, blocks)
+
+
+def test_lane_splits_at_last_flags():
+    cut = make_block(re_count=3, ncb=256)
+    whole = make_block(re_count=4, ncb=64)
+    beats = m.section_beats([], cut=(cut, 1)) + m.section_beats([whole]) + m.section_beats([whole], cut=(cut, 0))
+    sections = m.split_sections(beats)
+    assert [len(section) for section in sections] == [2, 2, 3]
+    assert [m.section_blocks(section)[1] for section in sections] == [1, 0, 1]
+    with pytest.raises(ValueError):
+        m.split_sections(beats[:-1])
