@@ -363,3 +363,47 @@ def test_lane_splits_at_last_flags():
     assert [m.section_blocks(section)[1] for section in sections] == [1, 0, 1]
     with pytest.raises(ValueError):
         m.split_sections(beats[:-1])
+
+
+# committed cases with cut blocks
+
+def read_stream(path):
+    """(flags, beat) pairs of a dropped-block stream file, gap slots left out."""
+    items = [(int(line[:2], 16), int(line[2:], 16)) for line in path.read_text().splitlines()]
+    return [(flags & 1, beat) for flags, beat in items if not flags & 2]
+
+
+@pytest.mark.parametrize("folder", sorted((CASES_DIR / "dropped_block").glob("case_*")), ids=lambda f: f.name)
+def test_dropped_block_case_agrees_with_model(folder):
+    meta = dict(line.split("=", 1) for line in (folder / "meta.txt").read_text().splitlines())
+    assert meta["generator"] == "tests/cases/dropped_block.py"
+    words, clean, dropped = [], [], 0
+    for section in m.split_sections(read_stream(folder / "run.hex")):
+        kept, cut = m.section_blocks(section)
+        dropped += cut
+        words.extend(m.link_words(kept))
+        if kept:
+            clean.extend(m.section_beats(kept))
+    assert read_stream(folder / "clean.hex") == clean
+    assert read_hex(folder / "link.hex", 64) == words
+    assert int(meta["cut_blocks"]) == dropped > 0
+
+
+def test_cut_sections_case_agrees_with_model():
+    folder = CASES_DIR / "cut_sections"
+    meta = dict(line.split("=", 1) for line in (folder / "meta.txt").read_text().splitlines())
+    assert meta["generator"] == "tests/cases/cut_sections.py"
+    for lane in range(4):
+        lines = []
+        sections = m.split_sections(read_hex(folder / f"lane{lane}.hex", 32))
+        cuts = 0
+        for section in sections:
+            kept, cut = m.section_blocks(section)
+            cuts += cut
+            words = m.egress_words(kept)
+            lines.extend(f"{last}{word:0128x}" for last, word in words)
+            if not words:
+                lines.append("2" + "0" * 128)
+        assert (folder / f"egress{lane}.hex").read_text().splitlines() == lines
+        assert meta["sections"].split(",")[lane] == str(len(sections))
+        assert meta["cut_sections"].split(",")[lane] == str(cuts)
