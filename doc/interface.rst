@@ -299,6 +299,50 @@ The header layout, its field ranges and the bit order of data beats are given
 in the specification, section "Sections and code-block headers". The
 ``dist`` link carries the same beats unchanged.
 
+Sections that end inside a code block
+-------------------------------------
+
+A code block whose section's ``ing_last`` comes before its last data beat is
+dropped, and every later block of the port is converted as if it had never
+been sent. Its section's last flag is lost with it. The ports then show this:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - port
+     - what it shows
+   * - ``ing_ready[p]``, ``dist_ready``
+     - Every beat of the dropped block is taken at the usual rate.
+   * - ``grid_valid``, ``grid_data``
+     - No RE of the dropped block. A section that held only the dropped
+       block sends no link word. The REs of the section's complete blocks
+       are followed in the same symbol by those of the next section, packed
+       as one symbol.
+   * - ``grid_last``
+     - None for the section. The symbol that holds its complete blocks ends
+       with the next section's last block.
+   * - ``egr<p>_data``, ``egr<p>_last``
+     - The same symbols as on the link, in order, so the words of every
+       later symbol are those without the dropped block.
+   * - ``egr<p>_valid`` timing
+     - The section's start is still counted, so each later symbol of the
+       port is read EGRESS_OFFSET div2 cycles after the section start before
+       its own (or once the previous symbol is read), with underrun pauses
+       until its REs are in the ring.
+   * - ``ing_ready[p]``, later sections
+     - Each such section leaves one more section outstanding until the next
+       ``rst_n`` or ``fh_rst_n``. From the third on, the port takes no new
+       section: the next section's first beat is held and ``ing_ready[p]``
+       falls once the lane's FIFO is full.
+   * - STATUS, root gates
+     - With no traffic left, ``underrun_pause`` of the port stays 1 and the
+       root gates stay open, because the port's reader is waiting for a
+       symbol.
+
+The specification's section "Sections and code-block headers" gives an
+example.
+
 Link word (``grid_data``)
 -------------------------
 

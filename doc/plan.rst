@@ -603,8 +603,49 @@ their values are ignored.
 The code blocks of one section carry at most 3,276 REs together. The last
 code block of a symbol is the one whose last beat carries ``ing_last``. A
 header outside these ranges is a format error and the output of its port is
-undefined until the next ``rst_n`` or ``fh_rst_n``. If ``ing_last`` arrives
-before a code block is complete, the block is dropped.
+undefined until the next ``rst_n`` or ``fh_rst_n``.
+
+Sections that end inside a code block
+-------------------------------------
+
+If ``ing_last`` arrives before a code block is complete, the block is
+dropped. The lane and the ``dist`` link take all its beats at their usual
+rate, none of its REs reaches the grid link, and every later block of the
+port is converted exactly as if the dropped block had never been sent. The
+partition fills the same buffer set again from the next header (see Circular
+buffer and set handoff).
+
+The section's last flag goes with the dropped block, so no block of the
+section ends a symbol. What reaches the grid ring depends on what came
+before the dropped block:
+
+* A section that holds only the dropped block sends nothing on the link.
+* A section with complete blocks before the dropped one sends their REs,
+  and the next section's REs are packed right behind them into the same
+  symbol, with no partial word in between. ``grid_last`` comes with the
+  next section's last block, and the ring keeps the whole as one symbol.
+
+The distributor has already marked the section's start by then, so the
+egress reader counts a start that has no symbol of its own. Each later
+symbol of the port is read when the countdown of the start before its own
+expires. It leaves with the same words as without the dropped block, but
+earlier than its own offset, and the reader pauses at the ring's write
+pointer until its REs are written. The extra start is never taken off the
+count of outstanding sections, which stays one higher for each such section
+until the next ``rst_n`` or ``fh_rst_n``. A port therefore admits one section
+fewer ahead of its egress for each of them, and after the third it takes no
+new section at all: the distributor holds the next section's first beat and
+``ing_ready`` falls once the lane's FIFO is full. While the port has no
+traffic, its reader stays paused at the write pointer (STATUS shows the
+pause) and the root gates stay open.
+
+For example, take sections A (blocks a1 and a2), B (block b1, then a block
+cut short by ``ing_last``) and C (block c1) on one port, the first since a
+reset. The link carries a1 a2 as one symbol and b1 c1 as the next. At egress
+a1 a2 leaves EGRESS_OFFSET div2 cycles after A's start, as usual, and b1 c1
+EGRESS_OFFSET after B's start, or once a1 a2 is read if that is later.
+C's start is then left without a symbol, so the port's next section leaves
+on C's countdown.
 
 Rate matching and interleave
 ============================
@@ -773,6 +814,16 @@ returned keeps two cycles of margin over that bound. The wait for the first
 group keeps the header and flags valid while the group takes its Qm, scale
 and symbol flag from them.
 
+A block dropped by ``ing_last`` never fills its set. The writer clears the
+set's ``header_valid[s]`` and takes the next header into the same set. A
+``header_valid[s]`` that falls without a release therefore marks a dropped
+block, and the selector withdraws all it holds for that set: ``row_setup``
+stops or undoes the set-up and takes that set next again, the rows clear
+their start, walk and candidate of the set, a group plan loaded for it is
+unloaded before its first group, and the scrambler withdraws the block's
+descriptor, which is always the latest one it holds. None of them can have
+read the set, because a set that is not full is never read.
+
 Two more rules keep the selector off a released set:
 
 * Set-up takes a set's header only after its release cycle. In the pulse
@@ -895,9 +946,12 @@ Latency from the last bank read
 
 The egress offset is chosen for a fixed latency, so the symbol's last RE must
 be in the partition's grid link register at most 16 core cycles after the
-symbol's last bank read. A later RE would not corrupt the output, because
-the reader pauses at the ring's write pointer, but it costs an underrun
-pause.
+symbol's last bank read, the latest read of any block of the symbol. Cycles
+in which the selector is held (``grid_ready`` or the packer's ``room`` low)
+are not counted, from the read's own cycle on, because a hold delays the
+groups behind it by as many cycles. A later RE would not corrupt the output,
+because the reader pauses at the ring's write pointer, but it costs an
+underrun pause.
 
 .. list-table::
    :header-rows: 1
