@@ -4,10 +4,9 @@ symbol_latency assertion counts from each symbol's last bank read (review row D1
 Apply at the repository root with patch -p1.
 
 diff --git a/rtl/bit_selector.sv b/rtl/bit_selector.sv
-index e80419a..a8e4a3e 100644
 --- a/rtl/bit_selector.sv
 +++ b/rtl/bit_selector.sv
-@@ -36,6 +36,7 @@ module bit_selector (
+@@ -36,6 +36,7 @@
    output logic [30:0]  blk_c_init,
    output logic [18:0]  blk_offset,
    output logic [1:0]   blk_qm,
@@ -15,7 +14,7 @@ index e80419a..a8e4a3e 100644
  
    output logic         busy
  );
-@@ -66,6 +67,7 @@ module bit_selector (
+@@ -66,6 +67,7 @@
      .blk_c_init     (blk_c_init),
      .blk_offset     (blk_offset),
      .blk_qm         (blk_qm),
@@ -23,7 +22,7 @@ index e80419a..a8e4a3e 100644
      .busy           (setup_busy)
    );
  
-@@ -135,6 +137,7 @@ module bit_selector (
+@@ -135,6 +137,7 @@
      .set_count        (set_count),
      .set_walk         (set_walk),
      .set_full         (set_full),
@@ -31,7 +30,7 @@ index e80419a..a8e4a3e 100644
      .set_just_in_time (just_in_time[1:0]),
      .set_others_done  (others_done),
      .set_to_last      (set_to_last),
-@@ -164,6 +167,7 @@ module bit_selector (
+@@ -164,6 +167,7 @@
      .set_count        (set_count),
      .set_walk         (set_walk),
      .set_full         (set_full),
@@ -39,7 +38,7 @@ index e80419a..a8e4a3e 100644
      .set_just_in_time (just_in_time[3:2]),
      .set_others_done  (others_done),
      .set_to_last      (set_to_last),
-@@ -193,6 +197,7 @@ module bit_selector (
+@@ -193,6 +197,7 @@
      .set_count        (set_count),
      .set_walk         (set_walk),
      .set_full         (set_full),
@@ -47,7 +46,7 @@ index e80419a..a8e4a3e 100644
      .set_just_in_time (just_in_time[5:4]),
      .set_others_done  (others_done),
      .set_to_last      (set_to_last),
-@@ -222,6 +227,7 @@ module bit_selector (
+@@ -222,6 +227,7 @@
      .set_count        (set_count),
      .set_walk         (set_walk),
      .set_full         (set_full),
@@ -55,7 +54,7 @@ index e80419a..a8e4a3e 100644
      .set_just_in_time (just_in_time[7:6]),
      .set_others_done  (others_done),
      .set_to_last      (set_to_last),
-@@ -251,6 +257,7 @@ module bit_selector (
+@@ -251,6 +257,7 @@
      .set_count        (set_count),
      .set_walk         (set_walk),
      .set_full         (set_full),
@@ -63,7 +62,7 @@ index e80419a..a8e4a3e 100644
      .set_just_in_time (just_in_time[9:8]),
      .set_others_done  (others_done),
      .set_to_last      (set_to_last),
-@@ -280,6 +287,7 @@ module bit_selector (
+@@ -280,6 +287,7 @@
      .set_count        (set_count),
      .set_walk         (set_walk),
      .set_full         (set_full),
@@ -71,7 +70,7 @@ index e80419a..a8e4a3e 100644
      .set_just_in_time (just_in_time[11:10]),
      .set_others_done  (others_done),
      .set_to_last      (set_to_last),
-@@ -309,6 +317,7 @@ module bit_selector (
+@@ -309,6 +317,7 @@
      .set_count        (set_count),
      .set_walk         (set_walk),
      .set_full         (set_full),
@@ -79,7 +78,7 @@ index e80419a..a8e4a3e 100644
      .set_just_in_time (just_in_time[13:12]),
      .set_others_done  (others_done),
      .set_to_last      (set_to_last),
-@@ -338,6 +347,7 @@ module bit_selector (
+@@ -338,6 +347,7 @@
      .set_count        (set_count),
      .set_walk         (set_walk),
      .set_full         (set_full),
@@ -87,7 +86,7 @@ index e80419a..a8e4a3e 100644
      .set_just_in_time (just_in_time[15:14]),
      .set_others_done  (others_done),
      .set_to_last      (set_to_last),
-@@ -451,6 +461,9 @@ module bit_selector (
+@@ -451,6 +461,9 @@
          if (grp_valid && out_last) begin
            out_live <= 1'b0;
            out_set <= !out_set;
@@ -97,7 +96,7 @@ index e80419a..a8e4a3e 100644
          end
          if (group_flowing) begin
            out_count <= out_count - 10'd1;
-@@ -510,7 +523,9 @@ module bit_selector (
+@@ -510,7 +523,9 @@
      end else begin
        for (int s = 0; s < 2; s++) begin
          for (int i = 0; i < 8; i++) begin
@@ -109,10 +108,9 @@ index e80419a..a8e4a3e 100644
            end else if (row_done_valid[i] && (row_done_set[i] == 1'(s))) begin
              rows_left[8*s + i] <= 1'b0;
 diff --git a/rtl/dlenc_channel.sv b/rtl/dlenc_channel.sv
-index 21d56df..3e389d1 100644
 --- a/rtl/dlenc_channel.sv
 +++ b/rtl/dlenc_channel.sv
-@@ -159,6 +159,7 @@ module dlenc_channel (
+@@ -159,6 +159,7 @@
    logic [30:0] blk_c_init;
    logic [18:0] blk_offset;
    logic [1:0]  blk_qm;
@@ -120,7 +118,7 @@ index 21d56df..3e389d1 100644
    logic        selector_busy;
    logic        packer_room;
  
-@@ -188,6 +189,7 @@ module dlenc_channel (
+@@ -188,6 +189,7 @@
      .blk_c_init         (blk_c_init),
      .blk_offset         (blk_offset),
      .blk_qm             (blk_qm),
@@ -128,7 +126,7 @@ index 21d56df..3e389d1 100644
      .busy               (selector_busy)
    );
  
-@@ -208,6 +210,7 @@ module dlenc_channel (
+@@ -208,6 +210,7 @@
      .blk_c_init      (blk_c_init),
      .blk_offset      (blk_offset),
      .blk_qm          (blk_qm),
@@ -136,7 +134,7 @@ index 21d56df..3e389d1 100644
      .grp_valid       (grp_valid),
      .grp_count       (grp_count),
      .grp_bits        (grp_bits),
-@@ -289,38 +292,61 @@ module dlenc_channel (
+@@ -289,38 +292,61 @@
  
  `ifndef SYNTHESIS
    // Checks of the set handoff and the symbol latency
@@ -144,29 +142,6 @@ index 21d56df..3e389d1 100644
 -  // bank read, and its grant loads the SRAM address register at the end of its cycle. From that edge the symbol's
 -  // last RE must be in the mapper register within 16 core cycles, counted as in the specification's latency budget,
 -  // unless the selector is held in between. A later read by another row would only shorten the true latency.
--  // Each check also waits for a few cycles of the logic reset, because the state before the first reset is arbitrary.
--  /* verilator lint_off TICKCOUNT */
--  property final_read_latency(logic final_grant, logic ended);
--    @(posedge clk_core_gated) disable iff (!core_rst_n_gated_reg)
--      $past(final_grant && core_rst_n_gated_reg, 17) |-> ended
--                   || $past(ended, 1)
--                   || $past(ended, 2)
--                   || $past(ended, 3)
--                   || $past(ended, 4)
--                   || $past(ended, 5)
--                   || $past(ended, 6)
--                   || $past(ended, 7)
--                   || $past(ended, 8)
--                   || $past(ended, 9)
--                   || $past(ended, 10)
--                   || $past(ended, 11)
--                   || $past(ended, 12)
--                   || $past(ended, 13)
--                   || $past(ended, 14)
--                   || $past(ended, 15)
--                   || $past(ended, 16);
--  endproperty
--  /* verilator lint_on TICKCOUNT */
 +  // A symbol's latency runs from its last bank read, whose grant loads the SRAM address register at the end of its
 +  // cycle, to the clk_div2 edge that loads its last RE into the mapper register. Cycles where the selector is held
 +  // (grid_ready or the packer's room low) are taken off, from the read's own cycle on, and at most 16 may remain.
@@ -184,11 +159,7 @@ index 21d56df..3e389d1 100644
 +  assign selector_held = !(grid_ready_reg && packer_room);
 +  // the core edge after a clk_div2 edge that loaded a symbol's last word
 +  assign symbol_loaded = div_phase_reg && grid_valid && grid_last;
- 
--  symbol_latency: assert property (final_read_latency(
--      (u_selector.row_grant & u_selector.row_req_urgent) != '0,
--      (grid_valid && grid_last) || !(grid_ready_reg && packer_room)))
--    else $error("symbol's last RE reached the link more than 16 core cycles after its final bank read");
++
 +  always_ff @(posedge clk_core_gated) begin
 +    if (!core_rst_n_gated_reg) begin
 +      full_seen <= '0;
@@ -221,7 +192,34 @@ index 21d56df..3e389d1 100644
 +    end
 +  end
 +
-+  // Each check also waits for a few cycles of the logic reset, because the state before the first reset is arbitrary.
+   // Each check also waits for a few cycles of the logic reset, because the state before the first reset is arbitrary.
+-  /* verilator lint_off TICKCOUNT */
+-  property final_read_latency(logic final_grant, logic ended);
+-    @(posedge clk_core_gated) disable iff (!core_rst_n_gated_reg)
+-      $past(final_grant && core_rst_n_gated_reg, 17) |-> ended
+-                   || $past(ended, 1)
+-                   || $past(ended, 2)
+-                   || $past(ended, 3)
+-                   || $past(ended, 4)
+-                   || $past(ended, 5)
+-                   || $past(ended, 6)
+-                   || $past(ended, 7)
+-                   || $past(ended, 8)
+-                   || $past(ended, 9)
+-                   || $past(ended, 10)
+-                   || $past(ended, 11)
+-                   || $past(ended, 12)
+-                   || $past(ended, 13)
+-                   || $past(ended, 14)
+-                   || $past(ended, 15)
+-                   || $past(ended, 16);
+-  endproperty
+-  /* verilator lint_on TICKCOUNT */
+-
+-  symbol_latency: assert property (final_read_latency(
+-      (u_selector.row_grant & u_selector.row_req_urgent) != '0,
+-      (grid_valid && grid_last) || !(grid_ready_reg && packer_room)))
+-    else $error("symbol's last RE reached the link more than 16 core cycles after its final bank read");
 +  symbol_latency: assert property (@(posedge clk_core_gated) disable iff (!core_rst_n_gated_reg)
 +                                   $past(core_rst_n_gated_reg, 8) && symbol_loaded |-> since_read[symbol_ended] <= 16)
 +    else $error("symbol's last RE reached the link %0d core cycles after its last bank read, holds taken off",
@@ -230,10 +228,9 @@ index 21d56df..3e389d1 100644
    // A read of a set that the writer owns would reach the write port (early release).
    read_owned_set: assert property (@(posedge clk_core_gated) disable iff (!core_rst_n_gated_reg)
 diff --git a/rtl/gold_scrambler.sv b/rtl/gold_scrambler.sv
-index c6e6d95..8b3f096 100644
 --- a/rtl/gold_scrambler.sv
 +++ b/rtl/gold_scrambler.sv
-@@ -14,6 +14,8 @@ module gold_scrambler (
+@@ -14,6 +14,8 @@
    /* verilator lint_off UNUSEDSIGNAL */
    input  logic [1:0]  blk_qm,
    /* verilator lint_on UNUSEDSIGNAL */
@@ -242,7 +239,7 @@ index c6e6d95..8b3f096 100644
    input  logic        grp_valid,
    input  logic [2:0]  grp_count,
    input  logic [31:0] grp_bits,
-@@ -157,6 +159,10 @@ module gold_scrambler (
+@@ -157,6 +159,10 @@
    assign engine_done = (engine_state_reg == ENGINE_DONE);
    assign deliver = engine_done & !next_valid_reg;
  
@@ -253,7 +250,7 @@ index c6e6d95..8b3f096 100644
    // A descriptor that arrives while the engine is busy waits here; headers
    // can come 8 core cycles apart and a jump takes 12.
    logic        pending_valid_reg;
-@@ -169,13 +175,14 @@ module gold_scrambler (
+@@ -169,13 +175,14 @@
    assign engine_idle = (engine_state_reg == ENGINE_IDLE);
    assign start_c_init = pending_valid_reg ? pending_c_init_reg : blk_c_init;
    assign start_offset = pending_valid_reg ? pending_offset_reg : blk_offset;
@@ -269,7 +266,7 @@ index c6e6d95..8b3f096 100644
        pending_valid_reg <= 1'b0;
      end
    end
-@@ -205,22 +212,26 @@ module gold_scrambler (
+@@ -205,22 +212,26 @@
      end else begin
        case (engine_state_reg)
          ENGINE_IDLE: begin
@@ -300,7 +297,7 @@ index c6e6d95..8b3f096 100644
              engine_state_reg <= ENGINE_IDLE;
            end
          end
-@@ -261,9 +272,9 @@ module gold_scrambler (
+@@ -261,9 +272,9 @@
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        next_valid_reg <= 1'b0;
@@ -313,10 +310,9 @@ index c6e6d95..8b3f096 100644
      end
    end
 diff --git a/rtl/prefetch_row.sv b/rtl/prefetch_row.sv
-index ba3d0a9..4caebb4 100644
 --- a/rtl/prefetch_row.sv
 +++ b/rtl/prefetch_row.sv
-@@ -19,6 +19,7 @@ module prefetch_row #(
+@@ -19,6 +19,7 @@
    input  logic [23:0]  set_count,
    input  logic [99:0]  set_walk,
    input  logic [1:0]   set_full,
@@ -324,7 +320,7 @@ index ba3d0a9..4caebb4 100644
    input  logic [1:0]   set_just_in_time,
    input  logic [1:0]   set_others_done,
    input  logic [25:0]  set_to_last,
-@@ -223,9 +224,9 @@ module prefetch_row #(
+@@ -223,9 +224,9 @@
      end else begin
        // pending start
        if (start_valid) begin
@@ -336,7 +332,7 @@ index ba3d0a9..4caebb4 100644
          pending_valid <= 1'b0;
        end
  
-@@ -257,6 +258,11 @@ module prefetch_row #(
+@@ -257,6 +258,11 @@
          walk_stale <= 1'b1;
        end
  
@@ -348,7 +344,7 @@ index ba3d0a9..4caebb4 100644
        // candidate
        if (compute) begin
          cand_valid <= 1'b1;
-@@ -270,7 +276,7 @@ module prefetch_row #(
+@@ -270,7 +276,7 @@
        end else if (commit && split) begin
          cand_position <= cand_position + 15'(first_size);
          cand_size <= cand_size - first_size;
@@ -358,10 +354,9 @@ index ba3d0a9..4caebb4 100644
        end
  
 diff --git a/rtl/row_setup.sv b/rtl/row_setup.sv
-index c63cf0a..a30b52f 100644
 --- a/rtl/row_setup.sv
 +++ b/rtl/row_setup.sv
-@@ -26,6 +26,7 @@ module row_setup (
+@@ -26,6 +26,7 @@
    output logic [30:0]  blk_c_init,
    output logic [18:0]  blk_offset,
    output logic [1:0]   blk_qm,
@@ -369,7 +364,7 @@ index c63cf0a..a30b52f 100644
  
    output logic         busy
  );
-@@ -47,7 +48,7 @@ module row_setup (
+@@ -47,7 +48,7 @@
    logic         next_set;
    logic         current_set;
    logic [70:0]  header;
@@ -378,7 +373,7 @@ index c63cf0a..a30b52f 100644
    logic         blk_set;
  
    assign header = next_set ? set_header1[70:0] : set_header0[70:0];
-@@ -111,6 +112,18 @@ module row_setup (
+@@ -111,6 +112,18 @@
    assign rank_sum = rank + {3'b000, residue};
    assign rank_wrapped = {1'b0, rank} + step;
  
@@ -397,7 +392,7 @@ index c63cf0a..a30b52f 100644
    assign busy = (state != IDLE) || (wanted != '0);
  
    always_ff @(posedge clk) begin
-@@ -120,7 +133,6 @@ module row_setup (
+@@ -120,7 +133,6 @@
        wanted <= '0;
        next_set <= 1'b0;
        current_set <= 1'b0;
@@ -405,7 +400,7 @@ index c63cf0a..a30b52f 100644
        count <= '0;
        qm_code <= '0;
        ncb <= '0;
-@@ -145,27 +157,36 @@ module row_setup (
+@@ -145,26 +157,33 @@
        start_data <= '0;
        setup_done <= '0;
        set_walk <= '0;
@@ -435,18 +430,14 @@ index c63cf0a..a30b52f 100644
          end
        end
  
--      case (state)
 +      if (undone != '0) begin
 +        next_set <= undone[1];
 +      end
 +
-+      if (abort) begin
-+        state <= IDLE;
-+      end else case (state)
+       case (state)
          IDLE: begin
            if (wanted[next_set]) begin
-             current_set <= next_set;
-@@ -199,12 +220,11 @@ module row_setup (
+@@ -199,12 +218,11 @@
            end
            if (current_set) begin
              set_walk[99:50] <= walk_word;
@@ -461,3 +452,18 @@ index c63cf0a..a30b52f 100644
            divisor <= {nprime, 6'd0};
            divide_left <= 3'd6;
            state <= DIVIDE;
+@@ -258,6 +276,14 @@
+           state <= IDLE;
+         end
+       endcase
++
++      // A dropped block's set-up stops where it is and the set is taken next
++      // again. Whatever it loaded is loaded anew by the next set-up.
++      if (abort) begin
++        state <= IDLE;
++        setup_done[current_set] <= 1'b0;
++        next_set <= current_set;
++      end
+     end
+   end
+ 
