@@ -302,9 +302,10 @@ in the specification, section "Sections and code-block headers". The
 Sections that end inside a code block
 -------------------------------------
 
-A code block whose section's ``ing_last`` comes before its last data beat is
-dropped, and every later block of the port is converted as if it had never
-been sent. Its section's last flag is lost with it. The ports then show this:
+A code block whose section's ``ing_last`` comes before its last data beat,
+or on its header beat, is dropped, and every later block of the port is
+converted as if it had never been sent. The section still ends exactly one
+symbol, in section order. The ports then show this:
 
 .. list-table::
    :header-rows: 1
@@ -315,33 +316,28 @@ been sent. Its section's last flag is lost with it. The ports then show this:
    * - ``ing_ready[p]``, ``dist_ready``
      - Every beat of the dropped block is taken at the usual rate.
    * - ``grid_valid``, ``grid_data``
-     - No RE of the dropped block. A section that held only the dropped
-       block sends no link word. The REs of the section's complete blocks
-       are followed in the same symbol by those of the next section, packed
-       as one symbol.
-   * - ``grid_last``
-     - None for the section. The symbol that holds its complete blocks ends
-       with the next section's last block.
+     - No RE of the dropped block. The REs of the section's complete blocks
+       form its symbol, packed as usual. A section with no complete block,
+       or whose complete blocks end exactly on a word boundary, adds one
+       word of eight zero REs.
+   * - ``grid_last``, ``grid_first``
+     - ``grid_last`` on the word that holds the section's last complete RE,
+       or on the added zero word. That word also has ``grid_first`` when it
+       is the symbol's first word, so a section of only a dropped block gives
+       one zero word with both flags.
    * - ``egr<p>_data``, ``egr<p>_last``
-     - The same symbols as on the link, in order, so the words of every
-       later symbol are those without the dropped block.
+     - The same symbols as on the link, one per section, in order. The words
+       of every later symbol are those without the dropped block.
    * - ``egr<p>_valid`` timing
-     - The section's start is still counted, so each later symbol of the
-       port is read EGRESS_OFFSET div2 cycles after the section start before
-       its own (or once the previous symbol is read), with underrun pauses
-       until its REs are in the ring.
+     - Each symbol is read on its own section's countdown. A symbol that
+       ends on a cut is not held to the symbol latency limit, so its reader
+       can pause for underrun.
    * - ``ing_ready[p]``, later sections
-     - Each such section leaves one more section outstanding until the next
-       ``rst_n`` or ``fh_rst_n``. From the third on, the port takes no new
-       section: the next section's first beat is held and ``ing_ready[p]``
-       falls once the lane's FIFO is full.
-   * - STATUS, root gates
-     - With no traffic left, ``underrun_pause`` of the port stays 1 and the
-       root gates stay open, because the port's reader is waiting for a
-       symbol.
+     - Unchanged, because the section leaves the count of outstanding
+       sections when its symbol's last word is read.
 
-The specification's section "Sections and code-block headers" gives an
-example.
+The specification's section "Sections that end inside a code block" gives
+an example.
 
 Link word (``grid_data``)
 -------------------------

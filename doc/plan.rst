@@ -609,43 +609,59 @@ Sections that end inside a code block
 -------------------------------------
 
 If ``ing_last`` arrives before a code block is complete, the block is
-dropped. The lane and the ``dist`` link take all its beats at their usual
+dropped. A header beat that carries ``ing_last`` counts as such a block with
+no data. The lane and the ``dist`` link take all its beats at their usual
 rate, none of its REs reaches the grid link, and every later block of the
 port is converted exactly as if the dropped block had never been sent. The
 partition fills the same buffer set again from the next header (see Circular
 buffer and set handoff).
 
-The section's last flag goes with the dropped block, so no block of the
-section ends a symbol. What reaches the grid ring depends on what came
-before the dropped block:
+The section still ends exactly one symbol on the grid link, in section order:
 
-* A section that holds only the dropped block sends nothing on the link.
-* A section with complete blocks before the dropped one sends their REs,
-  and the next section's REs are packed right behind them into the same
-  symbol, with no partial word in between. ``grid_last`` comes with the
-  next section's last block, and the ring keeps the whole as one symbol.
+* The REs of its complete blocks form the symbol, packed as usual.
+  ``grid_last`` comes on the word that holds the last of them, and the unused
+  REs of that word are zero, as in any last word.
+* If the section has no complete block, or its complete blocks' REs end
+  exactly on a word boundary, the last word has already left without
+  ``grid_last``. The partition then sends one extra link word of eight zero
+  REs with ``grid_last``, and with ``grid_first`` if it is the symbol's first
+  word. A section of only a dropped block therefore gives a symbol of one zero
+  word.
 
-The distributor has already marked the section's start by then, so the
-egress reader counts a start that has no symbol of its own. Each later
-symbol of the port is read when the countdown of the start before its own
-expires. It leaves with the same words as without the dropped block, but
-earlier than its own offset, and the reader pauses at the ring's write
-pointer until its REs are written. The extra start is never taken off the
-count of outstanding sections, which stays one higher for each such section
-until the next ``rst_n`` or ``fh_rst_n``. A port therefore admits one section
-fewer ahead of its egress for each of them, and after the third it takes no
-new section at all: the distributor holds the next section's first beat and
-``ing_ready`` falls once the lane's FIFO is full. While the port has no
-traffic, its reader stays paused at the write pointer (STATUS shows the
-pause) and the root gates stay open.
+The egress reader then finds one symbol for every section start, so each
+symbol of the port is read on its own section's countdown, as without the
+cut.
+
+In the partition, the writer pulses ``set_drop[s]`` on the edge where the
+dropped block's ``header_valid[s]`` falls, and the selector counts the
+section ends it owes per set. Once the block before the cut has issued its
+last group, the selector sends a terminator, a group of no REs with the
+symbol-last flag, which passes the scrambler like any group. The packer
+closes its partial word with it, or closes an empty word when it holds none,
+and the mapper sends that word as eight zero REs. The next block of the cut
+set waits until the terminators owed to that set have left, and
+``grid_ready`` and ``room`` hold a terminator like any group. A port has at
+most four sections outstanding (see Egress offset and underrun pause), so at
+most four ends can be owed at once, and the selector holds up to seven per
+set.
+
+The terminator is sent after the last group even when the cut was seen
+earlier. The zero word of an aligned section therefore never depends on
+when the cut arrived.
 
 For example, take sections A (blocks a1 and a2), B (block b1, then a block
-cut short by ``ing_last``) and C (block c1) on one port, the first since a
-reset. The link carries a1 a2 as one symbol and b1 c1 as the next. At egress
-a1 a2 leaves EGRESS_OFFSET div2 cycles after A's start, as usual, and b1 c1
-EGRESS_OFFSET after B's start, or once a1 a2 is read if that is later.
-C's start is then left without a symbol, so the port's next section leaves
-on C's countdown.
+cut short by ``ing_last``), C (only a block cut after its header) and D
+(block d1) on one port. The link carries four symbols: a1 a2, then b1 with
+``grid_last`` on the word that holds its last RE, then one zero word with
+``grid_first`` and ``grid_last``, then d1. If b1 had 24 REs, its three words
+would leave without ``grid_last`` and a zero word with ``grid_last`` would
+follow them.
+
+A symbol that ends on a cut has no bound from its last bank read. Its last
+complete block was read as an ordinary block, without the just-in-time
+read of Last word of a symbol, and a lone cut has no read at all. Its end
+follows the cut and the groups still owed, and a late end costs only an
+underrun pause at egress.
 
 Rate matching and interleave
 ============================
@@ -822,7 +838,10 @@ stops or undoes the set-up and takes that set next again, the rows clear
 their start, walk and candidate of the set, a group plan loaded for it is
 unloaded before its first group, and the scrambler withdraws the block's
 descriptor, which is always the latest one it holds. None of them can have
-read the set, because a set that is not full is never read.
+read the set, because a set that is not full is never read. The writer also
+pulses ``set_drop[s]`` on that edge, also for a header beat that carries
+``ing_last``, whose ``header_valid[s]`` never rose, and the selector owes the
+section one symbol end (see Sections that end inside a code block).
 
 Two more rules keep the selector off a released set:
 
@@ -973,7 +992,8 @@ underrun pause.
      - up to 16
 
 A testbench assertion from every symbol's last bank read to its last RE in
-the link register covers this limit.
+the link register covers this limit. Symbols that end on a cut are left out
+(see Sections that end inside a code block).
 
 RE groups
 ---------
