@@ -78,6 +78,13 @@ EQUIV_BUDGET ?= 900
 synthesis_run = rm -rf $(2) && mkdir -p $(2) && env -u CHANNEL_VIEWS PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(NUM_THREADS) \
     $(SYNTH_TOOL) $(SYNTH_SCRIPT) $(1) $(2) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
 
+# $(call synthesis_run_from,SOURCE_DIR,LEVEL,OUT_DIR): the same from a copy of
+# the sources in SOURCE_DIR, such as the patched copy of an ECO (OUT_DIR
+# absolute)
+synthesis_run_from = rm -rf $(3) && mkdir -p $(3) && cd $(1) && env -u CHANNEL_VIEWS PLATFORM_DIR=$(PLATFORM_DIR) \
+    NUM_THREADS=$(NUM_THREADS) $(SYNTH_TOOL) $(abspath $(SYNTH_SCRIPT)) $(2) $(3) > $(3)/synth.log 2>&1 \
+    || { tail -20 $(3)/synth.log; exit 1; }
+
 # $(call final_equivalence,DESIGN_FILE,NETLIST,STAGES,OUT,BOXES): eqcheck of
 # a final netlist in functional mode (scan_en and test_mode held at 0), with
 # scan_out off both sides, the physical-only cells off the netlist copy and
