@@ -158,6 +158,7 @@ include scripts/top_cells.mk
 include scripts/noise.mk
 include scripts/dropped_block.mk
 include scripts/symbol_latency.mk
+include scripts/eco.mk
 
 # benches, models and sign-off
 .PHONY: test model signoff

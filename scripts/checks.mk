@@ -107,6 +107,9 @@ EDGES_SESSIONS := partition_synth partition_final flat_synth flat_final
 EDGES_NETLISTS = $(CHANNEL_SYNTH_NETLIST) $(TOP_SYNTH_NETLIST) $(CHANNEL_NETLIST) $(TOP_NETLIST)
 # tests to run, comma separated; empty runs every test of the bench
 EDGES_TESTS ?=
+# the design file of the RTL and bench, and its top RTL file
+EDGES_DESIGN ?= design.json
+EDGES_TOP_RTL ?= rtl/quince_dlenc.sv
 
 $(EDGES_DIR)/inputs.sha: FORCE
 	@mkdir -p $(@D)
@@ -128,7 +131,7 @@ $(eval $(call edges_session,partition_final,partition,$(CHANNEL_NETLIST)))
 $(eval $(call edges_session,flat_synth,flat,$(CHANNEL_SYNTH_NETLIST),$(TOP_SYNTH_NETLIST)))
 $(eval $(call edges_session,flat_final,flat,$(CHANNEL_NETLIST),$(TOP_NETLIST)))
 
-coincident_edges = $(PYTHON) scripts/check_coincident_edges.py --output $(1) --work $(2) \
+coincident_edges = $(PYTHON) scripts/check_coincident_edges.py --design $(EDGES_DESIGN) --output $(1) --work $(2) \
     $(foreach session,$(EDGES_SESSIONS),--$(subst _,-,$(session)) $(EDGES_DIR)/$(session).pairs) \
     --simulator '$(RTL_SIM)' --tests '$(EDGES_TESTS)' --netlist-simulator '$(NETLIST_BENCH_SIM)' \
     --netlist-models '$(SIM_CELLS) $(SRAM_MODELS)'
@@ -141,10 +144,10 @@ BAD_EDGES_DIR := $(BAD_DIR)/coincident_edges
 BAD_EDGES_RTL := $(BAD_EDGES_DIR)/quince_dlenc.sv
 check-coincident-edges-bad: $(addprefix $(EDGES_DIR)/,$(addsuffix .pairs,$(EDGES_SESSIONS))) $(SIM_CELLS)
 	@mkdir -p $(BAD_EDGES_DIR)
-	sed -f tests/cases/coincident_edges/invert_offset_bit9.sed rtl/quince_dlenc.sv > $(BAD_EDGES_RTL)
-	@! cmp -s rtl/quince_dlenc.sv $(BAD_EDGES_RTL) || { echo "FAIL  $@: the mutation changed nothing"; exit 1; }
+	sed -f tests/cases/coincident_edges/invert_offset_bit9.sed $(EDGES_TOP_RTL) > $(BAD_EDGES_RTL)
+	@! cmp -s $(EDGES_TOP_RTL) $(BAD_EDGES_RTL) || { echo "FAIL  $@: the mutation changed nothing"; exit 1; }
 	@$(call expect_check_fail,$@,$(call coincident_edges,$(BAD_EDGES_DIR)/coincident_edges.rpt,$(BAD_EDGES_DIR)) \
-	    --replace rtl/quince_dlenc.sv=$(BAD_EDGES_RTL) --label 'RTL with offset_div2_reg[9] inverted',$(BAD_EDGES_DIR)/coincident_edges.rpt,^  offset_div2_reg\[9\] u_clock_root\.clk_div2 )
+	    --replace $(EDGES_TOP_RTL)=$(BAD_EDGES_RTL) --label 'RTL with offset_div2_reg[9] inverted',$(BAD_EDGES_DIR)/coincident_edges.rpt,^  offset_div2_reg\[9\] u_clock_root\.clk_div2 )
 
 # clock skew and insertion, from the functional sessions
 check-clock-skew: $(FLAT_DIR)/func_slow/session.txt $(FLAT_DIR)/func_fast/session.txt

@@ -122,32 +122,39 @@ check-scan-shift-bad: $(SIM_CELLS)
 # Each level is synthesized afresh from the RTL of this tree, whose stages
 # only guide the proof. The top takes the partitions as black boxes, so the
 # partition is proved on its own.
+# EQUIV_SOURCE names another source tree, such as an ECO's patched copy,
+# with design files that name its RTL.
 EQUIV_CHANNEL_SYNTH := $(EQUIVALENCE_DIR)/synth_dlenc_channel
 EQUIV_TOP_SYNTH := $(EQUIVALENCE_DIR)/synth_quince_dlenc
+EQUIV_SOURCE ?=
+EQUIV_CHANNEL_DESIGN ?= designs/dlenc_channel.json
+EQUIV_TOP_DESIGN ?= design.json
+equivalence_synthesis = $(if $(EQUIV_SOURCE),$(call synthesis_run_from,$(EQUIV_SOURCE),$(1),$(abspath $(2))),\
+    $(call synthesis_run,$(1),$(2)))
 
 check-equivalence-channel:
 	@$(call require,$(CHANNEL_NETLIST))
-	@$(call synthesis_run,dlenc_channel,$(EQUIV_CHANNEL_SYNTH))
-	@$(call expect_equivalent,$@,designs/dlenc_channel.json,$(CHANNEL_NETLIST),$(EQUIV_CHANNEL_SYNTH)/stages,\
+	@$(call equivalence_synthesis,dlenc_channel,$(EQUIV_CHANNEL_SYNTH))
+	@$(call expect_equivalent,$@,$(EQUIV_CHANNEL_DESIGN),$(CHANNEL_NETLIST),$(EQUIV_CHANNEL_SYNTH)/stages,\
 	    $(EQUIVALENCE_DIR)/dlenc_channel)
 
 check-equivalence-top:
 	@$(call require,$(TOP_NETLIST))
-	@$(call synthesis_run,quince_dlenc,$(EQUIV_TOP_SYNTH))
-	@$(call expect_equivalent,$@,design.json,$(TOP_NETLIST),$(EQUIV_TOP_SYNTH)/stages,$(EQUIVALENCE_DIR)/quince_dlenc,\
+	@$(call equivalence_synthesis,quince_dlenc,$(EQUIV_TOP_SYNTH))
+	@$(call expect_equivalent,$@,$(EQUIV_TOP_DESIGN),$(TOP_NETLIST),$(EQUIV_TOP_SYNTH)/stages,$(EQUIVALENCE_DIR)/quince_dlenc,\
 	    dlenc_channel)
 
 # The bad inputs are the final netlists with one AND gate made an OR gate.
 check-equivalence-channel-bad:
 	@$(call require,$(CHANNEL_NETLIST))
 	$(PYTHON) tests/cases/equivalence/swap_gate.py $(CHANNEL_NETLIST) $(EQUIVALENCE_DIR)/bad/dlenc_channel.v
-	@$(call synthesis_run,dlenc_channel,$(EQUIV_CHANNEL_SYNTH))
-	@$(call expect_different,$@,designs/dlenc_channel.json,$(EQUIVALENCE_DIR)/bad/dlenc_channel.v,\
+	@$(call equivalence_synthesis,dlenc_channel,$(EQUIV_CHANNEL_SYNTH))
+	@$(call expect_different,$@,$(EQUIV_CHANNEL_DESIGN),$(EQUIVALENCE_DIR)/bad/dlenc_channel.v,\
 	    $(EQUIV_CHANNEL_SYNTH)/stages,$(EQUIVALENCE_DIR)/dlenc_channel_bad)
 
 check-equivalence-top-bad:
 	@$(call require,$(TOP_NETLIST))
 	$(PYTHON) tests/cases/equivalence/swap_gate.py $(TOP_NETLIST) $(EQUIVALENCE_DIR)/bad/quince_dlenc.v
-	@$(call synthesis_run,quince_dlenc,$(EQUIV_TOP_SYNTH))
-	@$(call expect_different,$@,design.json,$(EQUIVALENCE_DIR)/bad/quince_dlenc.v,$(EQUIV_TOP_SYNTH)/stages,\
+	@$(call equivalence_synthesis,quince_dlenc,$(EQUIV_TOP_SYNTH))
+	@$(call expect_different,$@,$(EQUIV_TOP_DESIGN),$(EQUIVALENCE_DIR)/bad/quince_dlenc.v,$(EQUIV_TOP_SYNTH)/stages,\
 	    $(EQUIVALENCE_DIR)/quince_dlenc_bad,dlenc_channel)
