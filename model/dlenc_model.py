@@ -192,12 +192,27 @@ def with_last(words):
     return [(int(n == len(words) - 1), word) for n, word in enumerate(words)]
 
 
-def link_words(blocks):
-    return with_last(pack_words(section_res(blocks), LINK_RES))
+def link_words(blocks, dropped=0):
+    """Link words of one section's symbol.
+
+    A section that dropped its last block still ends one symbol. When the REs of
+    its complete blocks fill whole words (or there are none), that symbol ends
+    with one more word of eight zero REs.
+    """
+    res = section_res(blocks)
+    words = pack_words(res, LINK_RES)
+    if dropped and len(res) % LINK_RES == 0:
+        words.append(0)
+    return with_last(words)
 
 
-def egress_words(blocks):
-    return with_last(pack_words(section_res(blocks), EGRESS_RES))
+def egress_words(blocks, dropped=0):
+    """Egress words of one section's symbol, each two of its link words."""
+    link = [word for _, word in link_words(blocks, dropped)]
+    step = EGRESS_RES // LINK_RES
+    pairs = [sum(word << (LINK_RES * 32 * n) for n, word in enumerate(link[start:start + step]))
+             for start in range(0, len(link), step)]
+    return with_last(pairs)
 
 
 # ingress beats

@@ -338,13 +338,55 @@ def test_cut_block_is_dropped_at_every_beat():
         m.section_beats([first], cut=(cut, 5))
 
 
-def test_section_of_one_cut_block_gives_no_words():
+def test_section_of_one_cut_block_gives_one_zero_word():
     cut = make_block(re_count=3, ncb=256)
     for sent in (0, 1):
         blocks, dropped = m.section_blocks(m.section_beats([], cut=(cut, sent)))
         assert (blocks, dropped) == ([], 1)
+        assert m.link_words(blocks, dropped) == [(1, 0)]
+        assert m.egress_words(blocks, dropped) == [(1, 0)]
     assert m.link_words([]) == []
-    assert m.egress_words([]) == []
+
+
+def test_cut_section_ends_on_its_last_partial_word():
+    blocks = [make_block(re_count=5), make_block(re_count=6, qm_code=3, c_init=9)]
+    res = np.concatenate([m.map_block(b) for b in blocks])
+    words = m.link_words(blocks, 1)
+    assert words == m.link_words(blocks)
+    assert [last for last, _ in words] == [0, 1]
+    assert words[1][1] == int(res[8]) | int(res[9]) << 32 | int(res[10]) << 64
+    assert m.egress_words(blocks, 1) == m.egress_words(blocks)
+
+
+def test_cut_section_on_a_word_boundary_adds_a_zero_word():
+    # 8 REs fill one link word and half an egress word, 16 fill two link words and one egress word
+    for total, link_count, egress_count in ((8, 2, 1), (16, 3, 2), (24, 4, 2)):
+        blocks = [make_block(re_count=total - 3), make_block(re_count=3, qm_code=1, c_init=5)]
+        res = np.concatenate([m.map_block(b) for b in blocks])
+        words = m.link_words(blocks, 1)
+        assert [last for last, _ in words] == [0] * (link_count - 1) + [1]
+        assert words[:-1] == [(0, word) for word in m.pack_words(res, 8)]
+        assert words[-1] == (1, 0)
+        egress = m.egress_words(blocks, 1)
+        assert [last for last, _ in egress] == [0] * (egress_count - 1) + [1]
+        assert [word for _, word in egress] == m.pack_words(np.concatenate([res, np.zeros(8, np.uint32)]), 16)
+        # the same blocks without a cut end on their own last word
+        assert [last for last, _ in m.link_words(blocks)] == [0] * (link_count - 2) + [1]
+
+
+def test_egress_words_pair_link_words():
+    rng = np.random.default_rng(11)
+    for _ in range(40):
+        blocks = [make_block(re_count=int(rng.integers(1, 40)), qm_code=int(rng.integers(0, 4)),
+                             c_init=int(rng.integers(0, 1 << 31))) for _ in range(int(rng.integers(1, 4)))]
+        res = m.section_res(blocks)
+        assert m.egress_words(blocks) == m.with_last(m.pack_words(res, 16))
+        # at egress the zero link word only shows when the REs fill whole egress words
+        plain = m.egress_words(blocks)
+        if len(res) % 16:
+            assert m.egress_words(blocks, 1) == plain
+        else:
+            assert m.egress_words(blocks, 1) == plain[:-1] + [(0, plain[-1][1]), (1, 0)]
 
 
 def test_complete_sections_keep_every_block():
@@ -377,16 +419,19 @@ def read_stream(path):
 def test_dropped_block_case_agrees_with_model(folder):
     meta = dict(line.split("=", 1) for line in (folder / "meta.txt").read_text().splitlines())
     assert meta["generator"] == "tests/cases/dropped_block.py"
-    words, clean, dropped = [], [], 0
+    words, clean, clean_words, dropped = [], [], [], 0
     for section in m.split_sections(read_stream(folder / "run.hex")):
         kept, cut = m.section_blocks(section)
         dropped += cut
-        words.extend(m.link_words(kept))
+        words.extend(m.link_words(kept, cut))
         if kept:
             clean.extend(m.section_beats(kept))
+            clean_words.extend(m.link_words(kept))
     assert read_stream(folder / "clean.hex") == clean
     assert read_hex(folder / "link.hex", 64) == words
+    assert read_hex(folder / "clean_link.hex", 64) == clean_words
     assert int(meta["cut_blocks"]) == dropped > 0
+    assert int(meta["zero_words"]) == len(words) - len(clean_words)
 
 
 def test_cut_sections_case_agrees_with_model():
@@ -400,10 +445,7 @@ def test_cut_sections_case_agrees_with_model():
         for section in sections:
             kept, cut = m.section_blocks(section)
             cuts += cut
-            words = m.egress_words(kept)
-            lines.extend(f"{last}{word:0128x}" for last, word in words)
-            if not words:
-                lines.append("2" + "0" * 128)
+            lines.extend(f"{last}{word:0128x}" for last, word in m.egress_words(kept, cut))
         assert (folder / f"egress{lane}.hex").read_text().splitlines() == lines
         assert meta["sections"].split(",")[lane] == str(len(sections))
         assert meta["cut_sections"].split(",")[lane] == str(cuts)

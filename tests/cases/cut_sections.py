@@ -44,6 +44,9 @@ def lane_sections(lane):
     for n, kind in enumerate(lane_plan(lane)):
         if kind.startswith("cut"):
             ahead = dropped_block.fit([dropped_block.random_block(rng, "small") for _ in range(int(kind[3]))])
+            if ahead and (lane + n) % 2 == 0:
+                # REs that fill whole egress words, so the symbol's zero word takes an egress word of its own
+                ahead = dropped_block.align(ahead, 2 * model.LINK_RES)
             cut_block = dropped_block.random_block(rng, ("small", "medium")[n % 2])
             where = dropped_block.CUTS[(lane + n) % 3]
             sections.append((ahead, (cut_block, dropped_block.cut_beats(rng, cut_block, where))))
@@ -59,28 +62,27 @@ def main():
     folder.mkdir(exist_ok=True)
     meta = {"generator": "tests/cases/cut_sections.py", "command": "python3 tests/cases/cut_sections.py",
             "seed": f"[{SEED}, lane]", "case": NAME, "lanes": str(generate.LANES)}
-    columns = {"sections": [], "cut_sections": [], "empty_symbols": [], "beats": [], "egress_words": []}
+    columns = {"sections": [], "cut_sections": [], "zero_word_symbols": [], "cut_on_word_boundary": [], "beats": [],
+               "egress_words": []}
     for lane in range(generate.LANES):
-        beats, lines, cuts, empty = [], [], 0, 0
+        beats, lines, cuts, alone, boundary = [], [], 0, 0, 0
         for blocks, cut in lane_sections(lane):
             section = model.section_beats(blocks, cut=cut)
             kept, dropped = model.section_blocks(section)
             assert dropped == (cut is not None)
             beats.extend(section)
-            words = model.egress_words(kept)
-            # A section with no complete block leaves no word; flag digit 2 stands for its empty symbol.
-            lines.extend(f"{last}{word:0128x}" for last, word in words)
-            if not words:
-                lines.append("2" + "0" * 128)
-                empty += 1
+            lines.extend(f"{last}{word:0128x}" for last, word in model.egress_words(kept, dropped))
             cuts += dropped
+            alone += dropped and not kept
+            boundary += dropped and bool(kept) and sum(cb.re_count for cb in kept) % model.LINK_RES == 0
         generate.write_lines(folder / f"lane{lane}.hex", [f"{last}{beat:032x}" for last, beat in beats])
         generate.write_lines(folder / f"egress{lane}.hex", lines)
         columns["sections"].append(len(lane_plan(lane)))
         columns["cut_sections"].append(cuts)
-        columns["empty_symbols"].append(empty)
+        columns["zero_word_symbols"].append(alone)
+        columns["cut_on_word_boundary"].append(boundary)
         columns["beats"].append(len(beats))
-        columns["egress_words"].append(len(lines) - empty)
+        columns["egress_words"].append(len(lines))
     for key, values in columns.items():
         meta[key] = ",".join(str(value) for value in values)
     generate.write_lines(folder / "meta.txt", [f"{key}={value}" for key, value in meta.items()])

@@ -13,6 +13,9 @@ HERE = Path(__file__).resolve().parent
 OUT = HERE / "dropped_block"
 FIRST_SEED = 100
 CASES = 24
+# Further cases, after the first 24, in which every other cut comes after complete blocks whose REs fill whole link
+# words, so the section ends with a zero word.
+ALIGNED_CASES = 8
 
 # stream flags, the first two hex digits of a line
 LAST = 0x01
@@ -56,6 +59,17 @@ def fit(blocks):
     return kept
 
 
+def align(blocks, multiple):
+    """Trim or pad the last block's REs so that the blocks' REs are a whole number of `multiple`."""
+    total = sum(cb.re_count for cb in blocks)
+    last = blocks[-1]
+    if last.re_count > total % multiple:
+        last.re_count -= total % multiple
+    else:
+        last.re_count += (-total) % multiple
+    return blocks
+
+
 def cut_beats(rng, block, where):
     data = -(-block.ncb // model.BEAT_BITS)
     if where == "header" or data == 1:
@@ -72,12 +86,14 @@ class Case:
         self.run = []
         self.clean = []
         self.words = []
+        self.clean_words = []
         self.complete_blocks = 0
         self.cuts = {"header": 0, "some": 0, "short": 0}
         self.sets = [0, 0]
         self.lone = 0
         self.after_blocks = 0
         self.back_to_back = 0
+        self.on_boundary = 0
         self.previous_cut = False
         self.sections = 0
 
@@ -90,7 +106,7 @@ class Case:
         beats = model.section_beats(blocks, cut=None if cut is None else cut[:2])
         kept, dropped = model.section_blocks(beats)
         assert dropped == (cut is not None) and len(kept) == len(blocks)
-        self.words.extend(model.link_words(kept))
+        self.words.extend(model.link_words(kept, dropped))
         self.complete_blocks += len(kept)
         self.sections += 1
         run_flags = [first_flags] + [0] * (len(beats) - 1)
@@ -101,12 +117,14 @@ class Case:
             self.lone += not blocks
             self.after_blocks += bool(blocks)
             self.back_to_back += self.previous_cut
+            self.on_boundary += bool(blocks) and sum(cb.re_count for cb in blocks) % model.LINK_RES == 0
             sent = cut[1]
             for n in range(len(beats) - 1 - sent, len(beats)):
                 run_flags[n] |= DROPPED
         self.previous_cut = cut is not None
         self.run.extend((flags | (LAST if last else 0), beat) for flags, (last, beat) in zip(run_flags, beats))
         if kept:
+            self.clean_words.extend(model.link_words(kept))
             clean = model.section_beats(kept)
             self.clean.extend(((first_flags if n == 0 else 0) | (LAST if last else 0), beat)
                               for n, (last, beat) in enumerate(clean))
@@ -147,6 +165,9 @@ def build(index, seed):
             where = CUTS[(index + n) % 3]
             cut_block = random_block(rng, size)
             ahead = fit(blocks[:int(rng.integers(1, 3))]) if after_blocks and n % 2 == 0 else []
+            if index >= CASES and ahead:
+                # whole egress words, or whole link words
+                ahead = align(ahead, (2 * model.LINK_RES, model.LINK_RES)[n // 2 % 2])
             case.section(ahead, cut=(cut_block, cut_beats(rng, cut_block, where), where))
         else:
             case.section(blocks)
@@ -171,6 +192,7 @@ def write(index, seed, out):
     write_lines(out / "run.hex", [f"{flags:02x}{beat:032x}" for flags, beat in case.run])
     write_lines(out / "clean.hex", [f"{flags:02x}{beat:032x}" for flags, beat in case.clean])
     write_lines(out / "link.hex", [f"{last}{word:064x}" for last, word in case.words])
+    write_lines(out / "clean_link.hex", [f"{last}{word:064x}" for last, word in case.clean_words])
     (out / "plusargs").write_text(f"+stall={knobs['stall']}\n")
     meta = {
         "generator": "tests/cases/dropped_block.py",
@@ -187,9 +209,11 @@ def write(index, seed, out):
         "cut_alone_in_section": case.lone,
         "cut_after_complete_blocks": case.after_blocks,
         "cut_right_after_cut": case.back_to_back,
+        "cut_on_word_boundary": case.on_boundary,
         "run_beats": sum(1 for flags, _ in case.run if not flags & GAP),
         "clean_beats": sum(1 for flags, _ in case.clean if not flags & GAP),
         "link_words": len(case.words),
+        "zero_words": len(case.words) - len(case.clean_words),
     }
     write_lines(out / "meta.txt", [f"{key}={value}" for key, value in meta.items()])
     return meta
@@ -200,10 +224,11 @@ def main():
     parser.add_argument("--out", type=Path, default=OUT, help="folder of the case folders")
     args = parser.parse_args()
     totals = {}
-    for index in range(CASES):
+    for index in range(CASES + ALIGNED_CASES):
         meta = write(index, FIRST_SEED + index, args.out / f"case_{index:02d}")
         for key in ("cut_blocks", "cut_after_header", "cut_after_some_beats", "cut_one_beat_short", "cut_in_set0",
-                    "cut_in_set1", "cut_alone_in_section", "cut_after_complete_blocks", "cut_right_after_cut"):
+                    "cut_in_set1", "cut_alone_in_section", "cut_after_complete_blocks", "cut_right_after_cut",
+                    "cut_on_word_boundary", "zero_words"):
             totals[key] = totals.get(key, 0) + meta[key]
     # stop if the set lost a kind of cut that it exists to cover
     assert all(totals.values()), totals
