@@ -1,8 +1,9 @@
 `timescale 1ns/1ps
 // Two partitions replay one case folder of tests/cases/dropped_block: run.hex with the cut blocks and clean.hex
-// without them. Both must give the link words of link.hex, and after the last cut the truncating partition must
-// take the tail's beats as fast as the clean one. The bench uses the partition's ports alone, so it runs on RTL
-// and on a netlist.
+// without them. The truncating partition must give the link words of link.hex and the clean one those of
+// clean_link.hex. The two differ by exactly the zero words that end cut sections. After the last cut the
+// truncating partition must take the tail's beats as fast as the clean one. The bench uses the partition's ports
+// alone, so it runs on RTL and on a netlist.
 module dlenc_channel_cases_tb;
 
   localparam int RUN = 0;
@@ -70,13 +71,14 @@ module dlenc_channel_cases_tb;
   bit       never_idle [2];
   int       words_seen [2];
   logic [256:0] words [2][$];
+  logic         firsts [2][$];
 
   always @(posedge div4_q)
     div4_cycle++;
 
   for (genvar w = 0; w < 2; w++) begin : g_part
-    /* verilator lint_off UNUSEDSIGNAL */
     logic       grid_first;
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [7:0] scan_out;
     /* verilator lint_on UNUSEDSIGNAL */
 
@@ -111,6 +113,7 @@ module dlenc_channel_cases_tb;
     logic         valid_seen;
     logic [255:0] data_seen;
     logic         last_seen;
+    logic         first_seen;
 
     always @(negedge clk_core) begin
       ready_seen <= dist_ready[w];
@@ -118,6 +121,7 @@ module dlenc_channel_cases_tb;
       valid_seen <= grid_valid[w];
       data_seen <= grid_data[w];
       last_seen <= grid_last[w];
+      first_seen <= grid_first;
     end
 
     // source on clk_div4
@@ -186,14 +190,15 @@ module dlenc_channel_cases_tb;
       end
       if (core_rst_n && valid_seen) begin
         words[w].push_back({last_seen, data_seen});
+        firsts[w].push_back(first_seen);
         words_seen[w]++;
       end
     end
   end
 
   // files
-  logic [256:0] expected [MAX_WORDS];
-  int expected_count;
+  logic [256:0] expected [2][MAX_WORDS];
+  int expected_count [2];
   int cut_sections;
 
   function automatic int count_items(input logic [135:0] list [MAX_ITEMS], input string path);
@@ -217,20 +222,25 @@ module dlenc_channel_cases_tb;
       g_part[RUN].items[i] = {UNUSED, 128'd0};
       g_part[CLEAN].items[i] = {UNUSED, 128'd0};
     end
-    for (int i = 0; i < MAX_WORDS; i++)
-      expected[i] = {1'b1, {256{1'bx}}};
+    for (int i = 0; i < MAX_WORDS; i++) begin
+      expected[RUN][i] = {1'b1, {256{1'bx}}};
+      expected[CLEAN][i] = {1'b1, {256{1'bx}}};
+    end
     $readmemh({case_dir, "/run.hex"}, g_part[RUN].items);
     $readmemh({case_dir, "/clean.hex"}, g_part[CLEAN].items);
-    $readmemh({case_dir, "/link.hex"}, expected);
+    $readmemh({case_dir, "/link.hex"}, expected[RUN]);
+    $readmemh({case_dir, "/clean_link.hex"}, expected[CLEAN]);
     g_part[RUN].item_count = count_items(g_part[RUN].items, {case_dir, "/run.hex"});
     g_part[CLEAN].item_count = count_items(g_part[CLEAN].items, {case_dir, "/clean.hex"});
 
-    expected_count = 0;
-    while (expected_count < MAX_WORDS && !$isunknown(expected[expected_count]))
-      expected_count++;
-    if (expected_count == 0) begin
-      $display("ERROR: %s/link.hex is missing or empty", case_dir);
-      errors++;
+    for (int w = 0; w < 2; w++) begin
+      expected_count[w] = 0;
+      while (expected_count[w] < MAX_WORDS && !$isunknown(expected[w][expected_count[w]]))
+        expected_count[w]++;
+      if (expected_count[w] == 0) begin
+        $display("ERROR: %s/%s is missing or empty", case_dir, w == RUN ? "link.hex" : "clean_link.hex");
+        errors++;
+      end
     end
 
     cut_sections = 0;
@@ -242,15 +252,24 @@ module dlenc_channel_cases_tb;
   task automatic compare_words(input int w, input string who);
     int shown;
     shown = 0;
-    if (words[w].size() != expected_count) begin
-      $display("ERROR: the %s partition gave %0d link words, the model %0d", who, words[w].size(), expected_count);
+    if (words[w].size() != expected_count[w]) begin
+      $display("ERROR: the %s partition gave %0d link words, the model %0d", who, words[w].size(),
+               expected_count[w]);
       errors++;
     end
-    for (int i = 0; i < words[w].size() && i < expected_count; i++)
-      if (words[w][i] !== expected[i]) begin
+    for (int i = 0; i < words[w].size() && i < expected_count[w]; i++)
+      if (words[w][i] !== expected[w][i]) begin
         if (shown < 5)
           $display("ERROR: %s partition, link word %0d of %0d differs from the model (last %0d, expected %0d)",
-                   who, i, expected_count, words[w][i][256], expected[i][256]);
+                   who, i, expected_count[w], words[w][i][256], expected[w][i][256]);
+        shown++;
+        errors++;
+      end
+    // grid_first on a symbol's first word alone, the zero word of a cut section included
+    for (int i = 0; i < words[w].size(); i++)
+      if (firsts[w][i] !== (i == 0 || words[w][i - 1][256])) begin
+        if (shown < 5)
+          $display("ERROR: %s partition, link word %0d has grid_first %0b", who, i, firsts[w][i]);
         shown++;
         errors++;
       end
@@ -329,8 +348,9 @@ module dlenc_channel_cases_tb;
       errors++;
     end
 
-    $display("case %s: %0d cut sections, %0d link words, tail of %0d beats in %0d and %0d clk_div4 cycles",
-             case_dir, cut_sections, expected_count, tail_beats[RUN], run_cycles, clean_cycles);
+    $display("case %s: %0d cut sections, %0d link words of which %0d zero words, tail of %0d beats in %0d and %0d clk_div4 cycles",
+             case_dir, cut_sections, expected_count[RUN], expected_count[RUN] - expected_count[CLEAN], tail_beats[RUN],
+             run_cycles, clean_cycles);
     if (errors != 0) begin
       $error("%0d errors", errors);
       $display("BENCH FAIL");
