@@ -2,7 +2,9 @@
 
 UNIT_BENCHES := async_fifo bit_selector cb_writer clock_control clock_root gold_scrambler grid_ring \
     mapper re_packer
-UNIT_RTL ?= rtl
+# tree whose rtl/ and tb/unit/ are run, such as the patched copy of an ECO
+UNIT_SRC ?= .
+UNIT_RTL ?= $(UNIT_SRC)/rtl
 UNIT_DIR ?= $(BUILD)/unit
 UNIT_THREADS ?= 2
 UNIT_SECONDS ?= 120
@@ -27,7 +29,7 @@ unit_run = mkdir -p $(UNIT_DIR) && test -n "$(UNIT_RTL_FILES)" \
     sh tests/unit/judge.sh $(2) $$? $(UNIT_DIR)/$(1).log; }
 
 $(addprefix unit-,$(UNIT_BENCHES)): unit-%:
-	@$(call unit_run,$*,$*,$(UNIT_RTL_FILES) tb/unit/$*_tb.sv,$(UNIT_SECONDS))
+	@$(call unit_run,$*,$*,$(UNIT_RTL_FILES) $(UNIT_SRC)/tb/unit/$*_tb.sv,$(UNIT_SECONDS))
 
 # bad inputs
 # Each is a copy of one RTL or bench file with one change, and the runner
@@ -50,14 +52,14 @@ unit-bad:
 	@$(MUTATE) $(UNIT_RTL)/re_packer.sv $(UNIT_BAD)/re_packer.sv --old 'if (phase_reg) begin' --new 'if (!phase_reg) begin'
 	@$(MUTATE) $(UNIT_RTL)/async_fifo.sv $(UNIT_BAD)/async_fifo.sv \
 	    --old 'assign wr_ready = wr_active && !wr_full;' --new 'assign wr_ready = wr_active;'
-	@$(MUTATE) tb/unit/mapper_tb.sv $(UNIT_BAD)/mapper_tb.sv --old '$$display("mapper_tb PASSED");' --new ''
-	@$(MUTATE) tb/unit/clock_root_tb.sv $(UNIT_BAD)/clock_root_tb.sv --old '$$finish;' --new "wait (1'b0);"
+	@$(MUTATE) $(UNIT_SRC)/tb/unit/mapper_tb.sv $(UNIT_BAD)/mapper_tb.sv --old '$$display("mapper_tb PASSED");' --new ''
+	@$(MUTATE) $(UNIT_SRC)/tb/unit/clock_root_tb.sv $(UNIT_BAD)/clock_root_tb.sv --old '$$finish;' --new "wait (1'b0);"
 	@$(call expect_unit_fail,bad_banks_lane,cb_writer,$(UNIT_SECONDS),^FAIL  cb_writer: exit 1,\
-	    $(call unit_rtl_with,$(UNIT_BAD)/cb_banks.sv) tb/unit/cb_writer_tb.sv)
+	    $(call unit_rtl_with,$(UNIT_BAD)/cb_banks.sv) $(UNIT_SRC)/tb/unit/cb_writer_tb.sv)
 	@$(call expect_unit_fail,bad_packer_phase,re_packer,$(UNIT_SECONDS),^FAIL  re_packer: exit 1,\
-	    $(call unit_rtl_with,$(UNIT_BAD)/re_packer.sv) tb/unit/re_packer_tb.sv)
+	    $(call unit_rtl_with,$(UNIT_BAD)/re_packer.sv) $(UNIT_SRC)/tb/unit/re_packer_tb.sv)
 	@$(call expect_unit_fail,bad_fifo_full,async_fifo,$(UNIT_SECONDS),^FAIL  async_fifo: error lines,\
-	    $(call unit_rtl_with,$(UNIT_BAD)/async_fifo.sv) tb/unit/async_fifo_tb.sv)
+	    $(call unit_rtl_with,$(UNIT_BAD)/async_fifo.sv) $(UNIT_SRC)/tb/unit/async_fifo_tb.sv)
 	@$(call expect_unit_fail,bad_mapper_quiet,mapper,$(UNIT_SECONDS),^FAIL  mapper: no pass line,\
 	    $(UNIT_RTL_FILES) $(UNIT_BAD)/mapper_tb.sv)
 	@$(call expect_unit_fail,bad_root_hang,clock_root,5,^FAIL  clock_root: time-out,\
