@@ -441,11 +441,14 @@ def test_cut_sections_case_agrees_with_model():
     for lane in range(4):
         lines = []
         sections = m.split_sections(read_hex(folder / f"lane{lane}.hex", 32))
-        cuts = 0
+        cuts = alone = 0
         for section in sections:
             kept, cut = m.section_blocks(section)
             cuts += cut
+            alone += cut and not kept
             lines.extend(f"{last}{word:0128x}" for last, word in m.egress_words(kept, cut))
         assert (folder / f"egress{lane}.hex").read_text().splitlines() == lines
+        assert sum(last for last in (int(line[0]) for line in lines)) == len(sections)
         assert meta["sections"].split(",")[lane] == str(len(sections))
         assert meta["cut_sections"].split(",")[lane] == str(cuts)
+        assert meta["zero_word_symbols"].split(",")[lane] == str(alone) != "0"
