@@ -68,6 +68,6 @@ test-dropped-block-bad:
 	@echo "+stall=10 +tail_hold=200" > $(DROP_BAD)/cases/held_tail/plusargs
 	@$(MAKE) --no-print-directory test-dropped-block DROP_SEEDS= DROP_CASES=$(DROP_BAD)/cases/held_tail \
 	    DROP_DIR=$(DROP_BAD) > $(DROP_BAD)/run.log 2>&1; status=$$?; grep '^ *ERROR\|^FAIL' $(DROP_BAD)/run.log; \
-	if test $$status -ne 0 && grep -q 'ERROR: after the last cut the truncating partition took' $(DROP_BAD)/run.log; \
+	if test $$status -ne 0 && grep -q '^ERROR: after the last cut the truncating partition took' $(DROP_BAD)/held_tail.log; \
 	then echo "PASS  held_tail: the bad input fails as expected"; \
 	else echo "FAIL  held_tail: the bad input did not fail as expected (exit $$status)"; exit 1; fi
