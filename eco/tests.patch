@@ -228,19 +228,34 @@ index 93f0d4a..311397b 100644
  
    // waits until every lane's ingress has refused a waiting beat for the given time
 diff --git a/tb/unit/bit_selector_tb.sv b/tb/unit/bit_selector_tb.sv
-index deb63b6..d04e81f 100644
+index deb63b6..8663942 100644
 --- a/tb/unit/bit_selector_tb.sv
 +++ b/tb/unit/bit_selector_tb.sv
-@@ -1,5 +1,7 @@
+@@ -1,5 +1,9 @@
  // Unit testbench of bit_selector: buffer sets, writer handoff and SRAMs modelled here,
 -// every RE group checked against the rate-matching walk of TS 38.212.
 +// every RE group checked against the rate-matching walk of TS 38.212. In the dropped cases
-+// some headers fall before their set is full, as for a code block cut by ing_last; the
-+// writer then fills the same set again, and the selector must forget that block.
++// some sections end inside a block, as for a code block cut by ing_last: the header falls
++// before the set is full (or never rises for a block cut after its header), with set_drop
++// as the writer gives it, and the writer then fills the same set again. The selector must
++// forget that block and end the section's symbol with one terminator in the block's place.
  `timescale 1ps/1ps
  /* verilator lint_off INITIALDLY */
  
-@@ -34,6 +36,7 @@ module bit_selector_tb;
+@@ -18,6 +22,7 @@ module bit_selector_tb;
+   logic [1:0]   set_last_in_symbol;
+   logic [127:0] set_header0;
+   logic [127:0] set_header1;
++  logic [1:0]   set_drop;
+   logic [1:0]   set_release;
+   logic [7:0]   rd_en;
+   logic [63:0]  rd_addr;
+@@ -30,10 +35,12 @@ module bit_selector_tb;
+   logic [7:0]   grp_scale;
+   logic         grp_block_first;
+   logic         grp_symbol_last;
++  logic         grp_term;
+   logic         blk_valid;
    logic [30:0]  blk_c_init;
    logic [18:0]  blk_offset;
    logic [1:0]   blk_qm;
@@ -248,7 +263,20 @@ index deb63b6..d04e81f 100644
    logic         busy;
  
    bit_selector dut (
-@@ -60,6 +63,7 @@ module bit_selector_tb;
+@@ -44,6 +51,7 @@ module bit_selector_tb;
+     .set_last_in_symbol (set_last_in_symbol),
+     .set_header0        (set_header0),
+     .set_header1        (set_header1),
++    .set_drop           (set_drop),
+     .set_release        (set_release),
+     .rd_en              (rd_en),
+     .rd_addr            (rd_addr),
+@@ -56,10 +64,12 @@ module bit_selector_tb;
+     .grp_scale          (grp_scale),
+     .grp_block_first    (grp_block_first),
+     .grp_symbol_last    (grp_symbol_last),
++    .grp_term           (grp_term),
+     .blk_valid          (blk_valid),
      .blk_c_init         (blk_c_init),
      .blk_offset         (blk_offset),
      .blk_qm             (blk_qm),
@@ -256,16 +284,17 @@ index deb63b6..d04e81f 100644
      .busy               (busy)
    );
  
-@@ -78,6 +82,8 @@ module bit_selector_tb;
+@@ -78,6 +88,9 @@ module bit_selector_tb;
      int symbol;
      int fill_cycles;
      int gap;
-+    // header falls this many cycles after it rose, with the set never full; 0 for a complete block
++    // header falls this many cycles after it rose, with the set never full; 0 for a complete block,
++    // -1 for a block cut after its header, whose header never rises
 +    int drop_cycles;
    } block_t;
  
    block_t blocks [MAX_BLOCKS];
-@@ -126,8 +132,10 @@ module bit_selector_tb;
+@@ -126,8 +139,10 @@ module bit_selector_tb;
      end
    end
  
@@ -277,7 +306,7 @@ index deb63b6..d04e81f 100644
    int     write_state;
    int     write_timer;
    bit     set_taken [2];
-@@ -135,6 +143,13 @@ module bit_selector_tb;
+@@ -135,6 +150,14 @@ module bit_selector_tb;
    longint header_cycle [MAX_BLOCKS];
    longint full_cycle [MAX_BLOCKS];
    longint release_cycle [MAX_BLOCKS];
@@ -286,12 +315,19 @@ index deb63b6..d04e81f 100644
 +  int     drops_before_setup;
 +  int     drops_in_setup;
 +  int     drops_after_setup;
++  int     header_only_drops;
 +  longint drop_check_cycle;
 +  int     drops_checked;
  
    task automatic load_set(int s, int b);
      for (int a = 0; a < 256; a++) begin
-@@ -164,6 +179,7 @@ module bit_selector_tb;
+@@ -159,16 +182,19 @@ module bit_selector_tb;
+   always @(posedge clk) begin
+     if (!rst_n) begin
+       header_valid <= '0;
++      set_drop <= '0;
+       set_full <= '0;
+       set_last_in_symbol <= '0;
        set_header0 <= '0;
        set_header1 <= '0;
        write_block = 0;
@@ -299,7 +335,13 @@ index deb63b6..d04e81f 100644
        write_state = 0;
        write_timer = 0;
        set_taken[0] = 1'b0;
-@@ -185,7 +201,7 @@ module bit_selector_tb;
+       set_taken[1] = 1'b0;
+     end else begin
++      set_drop <= '0;
+       for (int s = 0; s < 2; s++) begin
+         if (set_release[s]) begin
+           if (!set_full[s] || !set_taken[s]) begin
+@@ -185,15 +211,20 @@ module bit_selector_tb;
  
        case (write_state)
          0: begin
@@ -308,16 +350,22 @@ index deb63b6..d04e81f 100644
              write_timer = blocks[write_block].gap;
              write_state = 1;
            end
-@@ -193,7 +209,7 @@ module bit_selector_tb;
+         end
          1: begin
-           if (write_timer <= 1) begin
+-          if (write_timer <= 1) begin
++          if (write_timer <= 1 && blocks[write_block].drop_cycles < 0) begin
++            set_drop[write_set] <= 1'b1;
++            header_only_drops++;
++            write_block++;
++            write_state = 0;
++          end else if (write_timer <= 1) begin
              int s;
 -            s = write_block % 2;
 +            s = write_set;
              spoil_set(s);
              if (s == 0) begin
                set_header0 <= header_of(write_block);
-@@ -204,16 +220,30 @@ module bit_selector_tb;
+@@ -204,16 +235,34 @@ module bit_selector_tb;
              set_taken[s] = 1'b1;
              set_block[s] = write_block;
              header_cycle[write_block] = cycle + 1;
@@ -331,6 +379,10 @@ index deb63b6..d04e81f 100644
          end
          default: begin
 -          if (write_timer <= 1) begin
++          // set_drop comes in the cycle before the header falls
++          if (write_timer == 2 && blocks[write_block].drop_cycles != 0) begin
++            set_drop[write_set] <= 1'b1;
++          end
 +          if (write_timer <= 1 && blocks[write_block].drop_cycles != 0) begin
 +            if (dut.setup_done[write_set])
 +              drops_after_setup++;
@@ -351,7 +403,7 @@ index deb63b6..d04e81f 100644
              load_set(s, write_block);
              if (spoil && write_block == 0) begin
                memory[4*s][0] = ~memory[4*s][0];
-@@ -222,6 +252,7 @@ module bit_selector_tb;
+@@ -222,6 +271,7 @@ module bit_selector_tb;
              set_last_in_symbol[s] <= blocks[write_block].last_in_symbol;
              full_cycle[write_block] = cycle + 1;
              write_block++;
@@ -359,7 +411,7 @@ index deb63b6..d04e81f 100644
              write_state = 0;
            end else begin
              write_timer--;
-@@ -231,6 +262,34 @@ module bit_selector_tb;
+@@ -231,6 +281,34 @@ module bit_selector_tb;
      end
    end
  
@@ -394,17 +446,18 @@ index deb63b6..d04e81f 100644
    // grid_ready
    int ready_timer;
  
-@@ -314,6 +373,9 @@ module bit_selector_tb;
+@@ -314,6 +392,10 @@ module bit_selector_tb;
    longint     last_set_read [2];
    int     total_res;
    longint last_progress;
 +  // A dropped block's descriptor, if its set-up began, must be withdrawn by blk_cancel before any later one.
 +  int     withdraw_block;
 +  int     withdrawn;
++  int     terminators;
  
    always @(posedge clk) begin
      if (!rst_n) begin
-@@ -373,7 +435,26 @@ module bit_selector_tb;
+@@ -373,7 +455,26 @@ module bit_selector_tb;
        end
        setup_seen = dut.setup_done;
  
@@ -431,7 +484,7 @@ index deb63b6..d04e81f 100644
          descriptor_cycle[descriptor_block] = cycle;
          if (descriptor_block >= block_total) begin
            $display("ERROR %s: descriptor beyond the last block", case_name);
-@@ -386,6 +467,9 @@ module bit_selector_tb;
+@@ -386,6 +487,9 @@ module bit_selector_tb;
              $display("ERROR %s: descriptor of block %0d wrong", case_name, b);
              case_errors++;
            end
@@ -441,24 +494,32 @@ index deb63b6..d04e81f 100644
            descriptor_block++;
          end
        end
-@@ -396,6 +480,7 @@ module bit_selector_tb;
+@@ -394,6 +498,24 @@ module bit_selector_tb;
+         $display("    %0d stall at block %0d RE %0d, rows ready %b", cycle, out_block, out_re, dut.row_ready);
+       end
  
++      // a dropped block's terminator comes in its place, after every group of the blocks before it
++      if (grp_term) begin
++        last_progress = cycle;
++        if (out_block >= block_total || blocks[out_block].drop_cycles == 0 || out_re != 0) begin
++          $display("ERROR %s: terminator where block %0d RE %0d was due", case_name, out_block, out_re);
++          case_errors++;
++        end else begin
++          terminators++;
++          out_block++;
++        end
++      end
++
++      if (grp_valid && out_block < block_total && blocks[out_block].drop_cycles != 0) begin
++        $display("ERROR %s: group where the terminator of dropped block %0d was due", case_name, out_block);
++        case_errors++;
++        out_block = next_kept(out_block);
++      end
++
        if (grp_valid) begin
          last_progress = cycle;
-+        out_block = next_kept(out_block);
          if (!grid_ready) begin
-           $display("ERROR %s: group while grid_ready is low", case_name);
-           case_errors++;
-@@ -455,7 +540,7 @@ module bit_selector_tb;
-                 worst_read_block = b;
-               end
-             end
--            out_block++;
-+            out_block = next_kept(out_block + 1);
-             out_re = 0;
-           end
-         end
-@@ -466,6 +551,13 @@ module bit_selector_tb;
+@@ -466,6 +588,13 @@ module bit_selector_tb;
    // cases
    int symbol_count;
  
@@ -472,7 +533,7 @@ index deb63b6..d04e81f 100644
    function automatic int random_range(int low, int high);
      return low + int'($urandom % 32'(high - low + 1));
    endfunction
-@@ -487,6 +579,7 @@ module bit_selector_tb;
+@@ -487,6 +616,7 @@ module bit_selector_tb;
      blocks[b].symbol = symbol_count;
      blocks[b].fill_cycles = 4 * (1 + (ncb + 127) / 128);
      blocks[b].gap = gap;
@@ -480,31 +541,40 @@ index deb63b6..d04e81f 100644
      block_total++;
      if (last_in_symbol) begin
        symbol_count++;
-@@ -567,6 +660,18 @@ module bit_selector_tb;
+@@ -567,6 +697,25 @@ module bit_selector_tb;
      end
    endtask
  
-+  // A dropped block's header falls 1 to 80 cycles after it rose, before, during or after its set-up.
-+  // Its walk spans the whole buffer so that rows would read far into the set. The next block waits
-+  // long enough that the set can be checked in between.
-+  task automatic add_dropped_block();
++  // A section of `complete` blocks and then a dropped one, whose terminator ends the symbol. The
++  // dropped block's header falls 2 to 80 cycles after it rose, before, during or after its set-up,
++  // or for every fourth never rises. The next block waits long enough that the set can be checked
++  // in between.
++  task automatic add_cut_section(int complete);
 +    int ncb;
++    for (int k = 0; k < complete; k++) begin
++      ncb = random_range(64, 2000);
++      add_block(ncb, random_range(0, ncb - 1), 0, 0, random_range(1, 800), random_range(0, 3), 1'b0,
++                random_range(3, 10));
++    end
 +    ncb = random_range(64, 25344);
 +    add_block(ncb, random_range(0, ncb - 1), 0, 0, random_range(1, 3276), random_range(0, 3), 1'b0,
 +              random_range(3, 10));
-+    blocks[block_total - 1].drop_cycles = random_range(1, 80);
++    blocks[block_total - 1].drop_cycles = dropped_total % 4 == 3 ? -1 : random_range(2, 80);
++    symbol_count++;
 +    dropped_total++;
 +  endtask
 +
    task automatic reset_unit();
      rst_n <= 1'b0;
      repeat (4) @(posedge clk);
-@@ -581,6 +686,14 @@ module bit_selector_tb;
+@@ -581,6 +730,16 @@ module bit_selector_tb;
      worst_read_block = -1;
      total_res = 0;
      case_errors = 0;
 +    withdraw_block = -1;
 +    withdrawn = 0;
++    terminators = 0;
++    header_only_drops = 0;
 +    dropped_total = 0;
 +    drops_checked = 0;
 +    drops_before_setup = 0;
@@ -514,19 +584,7 @@ index deb63b6..d04e81f 100644
      setup_seen = '0;
      last_set_read[0] = -1;
      last_set_read[1] = -1;
-@@ -631,9 +744,10 @@ module bit_selector_tb;
-     rst_n <= 1'b1;
-     start = cycle;
-     last_progress = cycle;
--    while ((out_block < block_total) && (cycle - last_progress < 20000)) begin
-+    while ((next_kept(out_block) < block_total) && (cycle - last_progress < 20000)) begin
-       @(posedge clk);
-     end
-+    out_block = next_kept(out_block);
-     if (out_block < block_total) begin
-       $display("ERROR %s: stuck at block %0d RE %0d", case_name, out_block, out_re);
-       case_errors++;
-@@ -648,13 +762,17 @@ module bit_selector_tb;
+@@ -648,13 +807,17 @@ module bit_selector_tb;
        $display("ERROR %s: not idle at the end (busy %0d, set_full %b)", case_name, busy, set_full);
        case_errors++;
      end
@@ -546,15 +604,17 @@ index deb63b6..d04e81f 100644
          $display("ERROR %s: block %0d released %0d times", case_name, b, release_count[b]);
          case_errors++;
        end
-@@ -662,6 +780,15 @@ module bit_selector_tb;
+@@ -662,6 +825,17 @@ module bit_selector_tb;
  
      $display("CASE %s: %0d blocks, %0d symbols, %0d REs in %0d cycles, %0d errors",
               case_name, block_total, symbol_count, total_res, cycle - start, case_errors);
 +    if (dropped_total != 0) begin
-+      $display("  %0d dropped blocks (%0d as set-up began, %0d during it, %0d after it), %0d descriptors withdrawn, %0d dropped sets checked empty",
-+               dropped_total, drops_before_setup, drops_in_setup, drops_after_setup, withdrawn, drops_checked);
-+      if (drops_checked != dropped_total || drops_in_setup == 0 || drops_after_setup == 0) begin
-+        $display("ERROR %s: every dropped set must be checked, and drops must come both during and after set-up",
++      $display("  %0d dropped blocks (%0d with no header, %0d as set-up began, %0d during it, %0d after it), %0d descriptors withdrawn, %0d dropped sets checked empty, %0d terminators",
++               dropped_total, header_only_drops, drops_before_setup, drops_in_setup, drops_after_setup, withdrawn,
++               drops_checked, terminators);
++      if (drops_checked + header_only_drops != dropped_total || terminators != dropped_total || drops_in_setup == 0
++          || drops_after_setup == 0 || header_only_drops == 0) begin
++        $display("ERROR %s: every dropped set must be checked and end one symbol, and drops must come with no header, during set-up and after it",
 +                 case_name);
 +        case_errors++;
 +      end
@@ -562,7 +622,18 @@ index deb63b6..d04e81f 100644
      $display("  worst last read to symbol's last group: %0d cycles (block %0d)",
               worst_read_latency, worst_read_block);
      if (out_block == block_total) begin
-@@ -725,6 +852,7 @@ module bit_selector_tb;
+@@ -674,6 +848,10 @@ module bit_selector_tb;
+       to_first = -1;
+       from_full = 1000000;
+       for (int b = 0; b < block_total; b++) begin
++        // dropped blocks and those right after them are left out
++        if (blocks[b].drop_cycles != 0 || (b > 0 && blocks[b - 1].drop_cycles != 0)) begin
++          continue;
++        end
+         to_ready = (ready_cycle[b] - header_cycle[b] > to_ready) ? ready_cycle[b] - header_cycle[b] : to_ready;
+         to_descriptor = (descriptor_cycle[b] - header_cycle[b] > to_descriptor)
+                         ? descriptor_cycle[b] - header_cycle[b] : to_descriptor;
+@@ -725,6 +903,7 @@ module bit_selector_tb;
    bit spoil;
    bit stall_report;
    longint header_to_done;
@@ -570,7 +641,7 @@ index deb63b6..d04e81f 100644
  
    initial begin
      errors = 0;
-@@ -847,6 +975,32 @@ module bit_selector_tb;
+@@ -847,6 +1026,32 @@ module bit_selector_tb;
      add_block(25344, 0, 0, 0, 1600, 3, 1'b1, 8);
      run_case(0, 0);
  
@@ -578,11 +649,11 @@ index deb63b6..d04e81f 100644
 +    case_name = "dropped";
 +    reset_unit();
 +    ready_mode = 1;
-+    while (block_total < 60) begin
-+      if (random_range(0, 2) == 0) begin
-+        add_dropped_block();
++    while (block_total < 80) begin
++      if (random_range(0, 1) == 0) begin
++        add_cut_section(random_range(0, 2));
 +        if (random_range(0, 3) == 0) begin
-+          add_dropped_block();
++          add_cut_section(0);
 +        end
 +      end
 +      add_random_symbol(random_range(0, 1));
@@ -592,9 +663,9 @@ index deb63b6..d04e81f 100644
 +    case_name = "dropped_open";
 +    reset_unit();
 +    ready_mode = 0;
-+    while (block_total < 60) begin
-+      if (random_range(0, 2) == 0) begin
-+        add_dropped_block();
++    while (block_total < 80) begin
++      if (random_range(0, 1) == 0) begin
++        add_cut_section(random_range(0, 2));
 +      end
 +      add_random_symbol(1);
 +    end
