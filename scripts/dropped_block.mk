@@ -1,10 +1,11 @@
 # Truncated sections on one partition, against the same sections without them
 
 DROP_SEEDS ?= 2 24 45
-DROP_DIR := $(BUILD)/dropped_block
-# tree whose rtl/, designs/dlenc_channel.json and tb/ are simulated; the
-# cases and their bench always come from this tree
-DROP_SRC ?= .
+DROP_DIR ?= $(BUILD)/dropped_block
+# tree whose rtl/, designs/dlenc_channel.json and tb/ are simulated: by
+# default the patched copy of release 1.3 (DROP_SRC=. runs release 1.2's);
+# the cases and their bench always come from this tree
+DROP_SRC ?= $(ECO_SRC)
 # a partition netlist, such as build/dlenc_channel/final.v, in place of the
 # RTL, with the kit's cell models and the SRAM models of the netlist checks
 DROP_NETLIST ?=

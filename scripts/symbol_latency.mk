@@ -6,6 +6,9 @@ LATENCY_DIR := $(BUILD)/symbol_latency
 LATENCY_PERIOD_NS := 0.904225
 # +latency_limit=N sets the monitor's limit, for its bad-input run
 LATENCY_ARGS ?=
+# design file of the RTL and bench: by default release 1.3's patched copy
+# (LATENCY_DESIGN=design.json runs release 1.2's)
+LATENCY_DESIGN ?= $(ECO_BUILD)/design.json
 
 # Regenerates the committed cases from the reference model
 .PHONY: cases-symbol-latency
@@ -21,13 +24,14 @@ cases-symbol-latency:
 .PHONY: test-symbol-latency
 test-symbol-latency:
 	@mkdir -p $(LATENCY_DIR)
-	@$(PYTHON) -c 'import json, os, sys; d = json.load(open("design.json")); \
+	@$(PYTHON) -c 'import json, os, sys; d = json.load(open("$(LATENCY_DESIGN)")); \
 	    print("\n".join(os.path.abspath(f) for f in d["files"] + d["bench"]["files"] + sys.argv[1:]))' \
 	    tests/monitors/symbol_latency_monitor.sv > $(LATENCY_DIR)/files.f
 	@failed=0; for seed in $(LATENCY_SEEDS); do \
 	    run=$(abspath $(LATENCY_DIR))/seed$$seed; log=$$run/run.log; \
 	    test -f $(LATENCY_CASES)/seed$$seed/meta.txt || { echo "FAIL  seed $$seed: no case in $(LATENCY_CASES)"; failed=1; continue; }; \
 	    mkdir -p $$run/tests/cases; ln -sfn $(abspath $(LATENCY_CASES))/seed$$seed $$run/tests/cases/short_blocks; \
+	    ln -sfn $(abspath tests/cases/cut_sections) $$run/tests/cases/cut_sections; \
 	    start=$$(date +%s); \
 	    ( cd $$run && $(call bench_sim,$(abspath $(LATENCY_DIR))/files.f,quince_dlenc_tb,$$log,+test=short_blocks $(LATENCY_ARGS) +period_ns=$(LATENCY_PERIOD_NS)) ); \
 	    status=$$?; seconds=$$(( $$(date +%s) - start )); \
