@@ -31,9 +31,28 @@ proc apply_reading {setting} {
     if {$setting ne ""} { eval $setting }
 }
 
-# worst slack, failing endpoints and their sum by clock, in ps
+# partition instances, whose pins the link table names
+set blocks [dict create]
+foreach cell [get_cells -quiet *] {
+    if {[get_property $cell ref_name] eq "dlenc_channel"} { dict set blocks [get_full_name $cell] 1 }
+}
+
+# The end of a path as the link table names it: a port or a partition pin
+# by its bus name, or "cell" for every other pin.
+proc link_key {pin} {
+    global blocks
+    set name [get_full_name $pin]
+    set bus [regsub {\[[0-9]+\]$} $name {}]
+    set slash [string last / $bus]
+    if {$slash < 0} { return "port:$bus" }
+    if {[dict exists $blocks [string range $bus 0 $slash-1]]} { return "partition:[string range $bus $slash+1 end]" }
+    return cell
+}
+
+# Worst slack, failing endpoints and their sum by clock, in ps. The same
+# figures by the two ends of each endpoint's worst path go to links.
 proc slack_rows {reading} {
-    global level corner
+    global level corner links
     set rows {}
     foreach {check delay} {setup max hold min} {
         set worst [dict create]
@@ -41,6 +60,16 @@ proc slack_rows {reading} {
             set clock [$end target_clk]
             set name [expr {$clock eq "NULL" ? "path_delay" : [get_name $clock]}]
             set slack [expr {[$end slack] * 1e12}]
+            set key [list $reading $check $name [link_key [$end startpoint]] [link_key [$end pin]]]
+            if {![dict exists $links $key]} { dict set links $key [list $slack 0.0 0 0] }
+            lassign [dict get $links $key] low total failing count
+            incr count
+            if {$slack < $low} { set low $slack }
+            if {$slack < 0} {
+                set total [expr {$total + $slack}]
+                incr failing
+            }
+            dict set links $key [list $low $total $failing $count]
             if {![dict exists $worst $name]} {
                 dict set worst $name [list $slack 0.0 0 0]
             }
@@ -82,6 +111,7 @@ proc worst_path {reading check delay} {
     return [list [expr {[$end slack] * 1e12}] $start $stop $pins]
 }
 
+set links [dict create]
 set table [open $out/${level}_${corner}.slack.tsv w]
 puts $table "level\tcorner\treading\tcheck\tclock\tworst_ps\ttns_ps\tfailing\tendpoints"
 set worst_table [open $out/${level}_${corner}.worst.tsv w]
@@ -118,6 +148,16 @@ foreach {reading setting} $readings {
 }
 close $worst_table
 close $table
+
+set link_table [open $out/${level}_${corner}.links.tsv w]
+puts $link_table "level\tcorner\treading\tcheck\tclock\tstart\tend\tworst_ps\ttns_ps\tfailing\tendpoints"
+dict for {key values} $links {
+    lassign $key reading check name start stop
+    lassign $values low total failing count
+    puts $link_table [format "%s\t%s\t%s\t%s\t%s\t%s\t%s\t%.1f\t%.1f\t%d\t%d" \
+        $level $corner $reading $check $name $start $stop $low $total $failing $count]
+}
+close $link_table
 
 # written last, so that it stands only for a whole run
 set done [open $out/${level}_${corner}.done w]
