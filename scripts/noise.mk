@@ -1,5 +1,5 @@
-# Coupled timing and parallel runs of both final layouts, from any build
-# folder (NOISE_BUILD), into NOISE_DIR
+# Coupled timing and parallel runs of both final layouts, with the failing
+# endpoints by net class, from any build folder (NOISE_BUILD), into NOISE_DIR
 
 NOISE_BUILD ?= $(BUILD)
 NOISE_CHANNEL_VIEWS ?= $(NOISE_BUILD)/dlenc_channel/views
@@ -25,9 +25,13 @@ noise_runs = $(PYTHON) scripts/parallel_runs.py --def $(NOISE_BUILD)/$(1)/final.
     --nets $(NOISE_DIR)/$(1)_slow_coupled_setup.nets --nets $(NOISE_DIR)/$(1)_fast_coupled_hold.nets \
     --output $(NOISE_DIR)/$(1).runs.rpt
 
+NOISE_INPUTS = $(foreach level,$(LEVELS),$(addprefix $(NOISE_BUILD)/$(level)/final,.odb .spef .def)) \
+    $(addprefix $(NOISE_CHANNEL_VIEWS)/dlenc_channel,.lef _slow.lib _fast.lib)
+
 noise-report:
+	@for path in $(NOISE_INPUTS); do test -s $$path || { echo "FAIL  noise report: $$path missing"; exit 1; }; done
 	@mkdir -p $(NOISE_DIR)
-	rm -f $(NOISE_DIR)/*.done
+	rm -f $(NOISE_DIR)/*.done $(NOISE_DIR)/*.links.tsv
 	@$(foreach level,$(LEVELS),$(foreach corner,$(NOISE_CORNERS),$(call noise_session,$(level),$(corner)) && )) true
 	$(call noise_runs,dlenc_channel,$(NOISE_CHANNEL_REGIONS))
 	$(call noise_runs,quince_dlenc,$(NOISE_TOP_REGIONS))
