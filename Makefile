@@ -156,6 +156,7 @@ include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/top_cells.mk
 include scripts/noise.mk
+include scripts/functional_scan_off.mk
 include scripts/dropped_block.mk
 include scripts/symbol_latency.mk
 
