@@ -90,8 +90,12 @@ $(ECO_CHANNEL_VIEWS)/dlenc_channel.lef: $(ECO_CHANNEL)/views.sha
 	cp $(ECO_CHANNEL)/6_final.clocks.rpt $(ECO_CHANNEL_VIEWS)/dlenc_channel.clocks.rpt
 $(filter-out %.lef,$(ECO_VIEW_FILES)): $(ECO_CHANNEL_VIEWS)/dlenc_channel.lef
 
-# The top's layout is release 1.2's. Its GDS is streamed again with the
-# ECO'd partition's.
+# The top's layout is release 1.2's: its DEF is copied as it stands, and its
+# GDS is streamed again with the ECO'd partition's.
+$(ECO_TOP)/final.def: $(BUILD)/quince_dlenc/final.odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/quince_dlenc/final.def $@
+
 $(ECO_TOP)/final.gds: $(BUILD)/quince_dlenc/final.odb $(ECO_VIEW_FILES) flow/merge_gds.py
 	@mkdir -p $(@D)
 	$(PYTHON) flow/merge_gds.py --def $(BUILD)/quince_dlenc/final.def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -101,5 +105,36 @@ $(ECO_TOP)/final.gds: $(BUILD)/quince_dlenc/final.odb $(ECO_VIEW_FILES) flow/mer
 
 .PHONY: eco-dlenc_channel eco-quince_dlenc eco
 eco-dlenc_channel: $(ECO_CHANNEL)/final.gds $(ECO_VIEW_FILES)
-eco-quince_dlenc: $(ECO_TOP)/final.gds
+eco-quince_dlenc: $(ECO_TOP)/final.def $(ECO_TOP)/final.gds
 eco: eco-dlenc_channel eco-quince_dlenc
+
+# The partition ECO's frozen table is committed; this writes it anew from the
+# ECO stage's list of changes, and check-eco-frozen fails where the two differ.
+.PHONY: eco-frozen check-eco-frozen
+eco-frozen: $(ECO_CHANNEL)/5_5_eco_patch.odb
+	$(PYTHON) scripts/eco_frozen.py --changes $(ECO_CHANNEL)/5_5_eco_patch.changes --out signoff/dlenc_channel_eco.frozen.toml
+check-eco-frozen: $(ECO_CHANNEL)/5_5_eco_patch.odb
+	@$(PYTHON) scripts/eco_frozen.py --changes $(ECO_CHANNEL)/5_5_eco_patch.changes --out $(ECO_CHANNEL)/frozen.toml
+	@cmp -s $(ECO_CHANNEL)/frozen.toml signoff/dlenc_channel_eco.frozen.toml \
+	    && echo "PASS  the committed frozen table matches the ECO's changes" \
+	    || { echo "FAIL  signoff/dlenc_channel_eco.frozen.toml differs from the ECO's changes (make eco-frozen)"; exit 1; }
+
+# The project's own checks on release 1.3: the ECO'd partition's final
+# netlist, parasitics and DEF with release 1.2's top, proved against the
+# patched RTL and run with the patched bench.
+ECO_SCRIPT_VARIABLES = CHANNEL_NETLIST=$(ECO_CHANNEL)/final.v TOP_NETLIST=$(BUILD)/quince_dlenc/final.v \
+    TOP_DEF=$(BUILD)/quince_dlenc/final.def CHANNEL_SYNTH_NETLIST=$(ECO_CHANNEL)/synth.v CHANNEL_VIEWS=$(ECO_CHANNEL_VIEWS) \
+    EQUIV_SOURCE=$(ECO_SRC) EQUIV_CHANNEL_DESIGN=$(ECO_BUILD)/designs/dlenc_channel.json \
+    EQUIV_TOP_DESIGN=$(ECO_BUILD)/design.json EDGES_DESIGN=$(ECO_BUILD)/design.json \
+    EDGES_TOP_RTL=$(ECO_SRC)/rtl/quince_dlenc.sv SIGNOFF_SCRIPTS_EXTRA="$(ECO_CHECKS)"
+ECO_CHECKS := check-eco-frozen test-dropped-block test-dropped-block-netlist test-symbol-latency
+
+# The tests of release 1.3 run on the patched copy.
+test-dropped-block test-symbol-latency: $(ECO_BUILD)/src.done
+
+# the dropped-block cases on the ECO'd partition's final netlist (the seed
+# bench reaches inside the partition and runs on RTL alone)
+.PHONY: test-dropped-block-netlist
+test-dropped-block-netlist: $(ECO_CHANNEL)/final.v
+	$(MAKE) --no-print-directory test-dropped-block DROP_NETLIST=$(ECO_CHANNEL)/final.v DROP_SEEDS= \
+	    DROP_DIR=$(BUILD)/dropped_block_netlist

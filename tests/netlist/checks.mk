@@ -6,6 +6,8 @@ TOP_NETLIST ?= $(BUILD)/quince_dlenc/placed.v
 CHANNEL_SCAN_REPORT ?= $(BUILD)/dlenc_channel/scan_chains.rpt
 TOP_SCAN_REPORT ?= $(BUILD)/quince_dlenc/scan_chains.rpt
 SIM_THREADS ?= 4
+# checks that a release adds to signoff-scripts
+SIGNOFF_SCRIPTS_EXTRA ?=
 EQUIVALENCE_DIR ?= $(BUILD)/final_equivalence
 
 SRAM_MODELS := tb/models/fakeram7_256x32.sv tb/models/fakeram_256x128.sv
@@ -18,7 +20,7 @@ SIGNOFF_SCRIPTS := check-divider-phase check-reset-x check-scan-shift \
 
 # Every check runs, and the target fails if any of them did.
 signoff-scripts:
-	@failed=; for check in $(SIGNOFF_SCRIPTS); do \
+	@failed=; for check in $(SIGNOFF_SCRIPTS) $(SIGNOFF_SCRIPTS_EXTRA); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL  signoff scripts:$$failed"; exit 1; fi; \
