@@ -3,8 +3,10 @@
 //
 // Every grant counts as a read of the set that its row asked for, on the edge that loads the SRAM address. A set takes
 // the current symbol number when it turns full, and the number moves on once a set marked last in symbol has turned
-// full. The last RE counts on the clk_div2 edge that loads it into the link register. Edges where the selector is held
-// (grid_ready or the packer's room low), from the read's own cycle on, are taken off the figure.
+// full. A block cut by the section's end (set_drop) also ends the symbol being written, and the number moves on after
+// it. Such a symbol is counted apart and not timed, because its end follows the cut rather than a read. The last RE
+// counts on the clk_div2 edge that loads it into the link register. Edges where the selector is held (grid_ready or
+// the packer's room low), from the read's own cycle on, are taken off the figure.
 //
 // The just-in-time read is the grant of a request marked urgent, where the partition's symbol_latency assertion starts.
 // The monitor repeats the assertion's measure and counts, for each symbol it flags, whether a later read of the symbol
@@ -17,6 +19,8 @@ module symbol_latency_monitor #(
   input logic        rst_n,
   input logic [1:0]  set_full,
   input logic [1:0]  set_last_in_symbol,
+  // open where the partition has no cut sections
+  input logic [1:0]  set_drop = 2'b00,
   input logic [7:0]  grant,
   input logic [23:0] req_sram,
   input logic [7:0]  req_urgent,
@@ -41,9 +45,11 @@ module symbol_latency_monitor #(
   longint last_read_held [DEPTH];
   longint urgent_read [DEPTH];
   logic urgent_held [DEPTH];
+  logic symbol_cut [DEPTH];
 
   int most = -1;
   int over = 0;
+  int cut = 0;
   int flagged = 0;
   int flagged_not_last = 0;
   int flagged_held_at_grant = 0;
@@ -67,16 +73,19 @@ module symbol_latency_monitor #(
       for (int s = 0; s < 2; s++) begin
         if (set_full[s] && !full_seen[s]) begin
           set_symbol[s] = written;
-          if (opened != written) begin
-            opened = written;
-            last_read[written % DEPTH] = -1;
-            urgent_read[written % DEPTH] = -1;
-          end
+          open_symbol();
           if (set_last_in_symbol[s])
             written++;
         end
       end
       full_seen = set_full;
+
+      // section cut inside a block
+      if (set_drop != '0) begin
+        open_symbol();
+        symbol_cut[written % DEPTH] = 1;
+        written++;
+      end
 
       // reads
       for (int i = 0; i < 8; i++) begin
@@ -95,6 +104,15 @@ module symbol_latency_monitor #(
         held_count++;
     end
   end
+
+  function automatic void open_symbol();
+    if (opened != written) begin
+      opened = written;
+      last_read[written % DEPTH] = -1;
+      urgent_read[written % DEPTH] = -1;
+      symbol_cut[written % DEPTH] = 0;
+    end
+  endfunction
 
   // The assertion excuses a hold seen on the edges 1 to limit + 1 after the grant, not one in the grant's own cycle.
   function automatic bit assertion_fails(longint from_urgent);
@@ -116,7 +134,9 @@ module symbol_latency_monitor #(
       longint from_urgent;
       bit flag;
       slot = ended % DEPTH;
-      if (ended >= written || last_read[slot] < 0) begin
+      if (ended < written && symbol_cut[slot]) begin
+        cut++;
+      end else if (ended >= written || last_read[slot] < 0) begin
         $display("SYMBOL_LATENCY %m: symbol %0d ended at %0t with no bank read recorded", ended, $realtime);
         over++;
       end else begin
@@ -151,8 +171,8 @@ module symbol_latency_monitor #(
   end
 
   final
-    $display("SYMBOL_LATENCY %m: %0d symbols, most %0d edges from the last bank read without holds, %0d over %0d; the assertion's measure over %0d in %0d (%0d with a later read, %0d held in the grant's cycle); of all symbols %0d with a later read, %0d held in the grant's cycle",
-             ended, most, over, limit, limit, flagged, flagged_not_last, flagged_held_at_grant, not_last, held_at_grant);
+    $display("SYMBOL_LATENCY %m: %0d symbols (%0d ending on a cut, not timed), most %0d edges from the last bank read without holds, %0d over %0d; the assertion's measure over %0d in %0d (%0d with a later read, %0d held in the grant's cycle); of all symbols %0d with a later read, %0d held in the grant's cycle",
+             ended, cut, most, over, limit, limit, flagged, flagged_not_last, flagged_held_at_grant, not_last, held_at_grant);
 
 endmodule
 
