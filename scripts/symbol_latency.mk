@@ -9,6 +9,12 @@ LATENCY_ARGS ?=
 # design file of the RTL and bench: by default release 1.3's patched copy
 # (LATENCY_DESIGN=design.json runs release 1.2's)
 LATENCY_DESIGN ?= $(ECO_BUILD)/design.json
+# the monitor of the same tree, because release 1.3's binds the cut pulse
+LATENCY_MONITOR ?= $(if $(filter design.json ./design.json,$(LATENCY_DESIGN)),.,$(ECO_SRC))/tests/monitors/symbol_latency_monitor.sv
+# Symbols that end on a cut, for partitions 0 to 3. Release 1.3's short_blocks
+# run goes on with the cut_sections case, and each of its cut sections must
+# end one untimed symbol. Release 1.2's bench has no cuts.
+LATENCY_CUTS ?= $(if $(filter $(ECO_BUILD)/design.json,$(LATENCY_DESIGN)),$(shell sed -n 's/^cut_sections=//p' tests/cases/cut_sections/meta.txt),0,0,0,0)
 
 # Regenerates the committed cases from the reference model
 .PHONY: cases-symbol-latency
@@ -19,14 +25,18 @@ cases-symbol-latency:
 
 # Each seed runs in a folder of its own whose tests/cases/short_blocks is that
 # seed's case. A seed passes with exit status 0, the bench's BENCH PASS, no
-# assertion message and four monitor lines without a symbol over the limit.
+# assertion message and four monitor lines without a symbol over the limit,
+# whose counts of symbols ending on a cut are LATENCY_CUTS.
 # Every seed is run before the target fails.
 .PHONY: test-symbol-latency
 test-symbol-latency:
+	@$(if $(filter $(ECO_BUILD)/design.json,$(LATENCY_DESIGN)),$(MAKE) --no-print-directory eco-src > /dev/null)
 	@mkdir -p $(LATENCY_DIR)
+	@test -f $(LATENCY_MONITOR) || { echo "FAIL  no monitor $(LATENCY_MONITOR)"; exit 1; }
+	@echo "$(LATENCY_CUTS)" | grep -qx '[0-9]*,[0-9]*,[0-9]*,[0-9]*' || { echo "FAIL  no cut counts for the four partitions: '$(LATENCY_CUTS)'"; exit 1; }
 	@$(PYTHON) -c 'import json, os, sys; d = json.load(open("$(LATENCY_DESIGN)")); \
 	    print("\n".join(os.path.abspath(f) for f in d["files"] + d["bench"]["files"] + sys.argv[1:]))' \
-	    tests/monitors/symbol_latency_monitor.sv > $(LATENCY_DIR)/files.f
+	    $(LATENCY_MONITOR) > $(LATENCY_DIR)/files.f
 	@failed=0; for seed in $(LATENCY_SEEDS); do \
 	    run=$(abspath $(LATENCY_DIR))/seed$$seed; log=$$run/run.log; \
 	    test -f $(LATENCY_CASES)/seed$$seed/meta.txt || { echo "FAIL  seed $$seed: no case in $(LATENCY_CASES)"; failed=1; continue; }; \
@@ -37,11 +47,13 @@ test-symbol-latency:
 	    status=$$?; seconds=$$(( $$(date +%s) - start )); \
 	    fired=$$(grep -c "^ERROR: .*symbol's last RE" $$log); \
 	    over=$$(grep -ho '[0-9]* over [0-9]*;' $$log | awk '{ total += $$1 } END { print total + 0 }'); \
+	    cuts=$$(grep -o '^SYMBOL_LATENCY quince_dlenc_tb\.dut\.u_ch[0-3]\.u_symbol_latency_monitor: [0-9]* symbols ([0-9]* ending' $$log \
+	        | sort | sed 's/.*(\([0-9]*\) ending/\1/' | paste -sd, -); \
 	    grep -h -A1 "^ERROR: " $$log | grep -h 'Time:' | sed 's/^ */      /'; \
 	    grep -h '^SYMBOL_LATENCY' $$log | sed 's/^SYMBOL_LATENCY quince_dlenc_tb.dut./      /; s/.u_symbol_latency_monitor//'; \
 	    if [ $$status -eq 0 ] && [ $$fired -eq 0 ] && ! grep -q '^ERROR' $$log && grep -q '^BENCH PASS$$' $$log \
 	        && ! grep -q 'BENCH FAIL' $$log && [ $$(grep -c '^SYMBOL_LATENCY .* 0 over ' $$log) -eq 4 ] \
-	        && ! grep -q 'with no bank read recorded' $$log; \
+	        && ! grep -q 'with no bank read recorded' $$log && [ "$$cuts" = "$(LATENCY_CUTS)" ]; \
 	    then echo "PASS  seed $$seed ($$seconds s)"; \
-	    else echo "FAIL  seed $$seed: exit $$status, symbol_latency fired $$fired times, $$over symbols over the monitor's limit ($$seconds s), see $$log"; failed=1; fi; \
+	    else echo "FAIL  seed $$seed: exit $$status, symbol_latency fired $$fired times, $$over symbols over the monitor's limit, symbols ending on a cut $$cuts against $(LATENCY_CUTS) ($$seconds s), see $$log"; failed=1; fi; \
 	done; exit $$failed
