@@ -189,7 +189,9 @@ foreach line $lines {
         }
         register {
             lassign $fields - name master_name clock_from
-            set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+            # named as the database names the flat registers, with the
+            # hierarchy divider and the brackets escaped
+            set inst [odb::dbInst_create $block [$db findMaster $master_name] [escaped $name]]
             lappend new_cells $inst
             set clock [[find_iterm [find_inst $clock_from] CLK 0] getNet]
             [$inst findITerm CLK] connect $clock

@@ -123,7 +123,7 @@ check-eco-frozen: $(ECO_CHANNEL)/5_5_eco_patch.odb
 # netlist, parasitics and DEF with release 1.2's top, proved against the
 # patched RTL and run with the patched bench.
 ECO_SCRIPT_VARIABLES = CHANNEL_NETLIST=$(ECO_CHANNEL)/final.v TOP_NETLIST=$(BUILD)/quince_dlenc/final.v \
-    TOP_DEF=$(BUILD)/quince_dlenc/final.def CHANNEL_SYNTH_NETLIST=$(ECO_CHANNEL)/synth.v CHANNEL_VIEWS=$(ECO_CHANNEL_VIEWS) \
+    TOP_DEF=$(BUILD)/quince_dlenc/final.def CHANNEL_SYNTH_NETLIST=$(ECO_CHANNEL)/synth.v CHANNEL_LEF=$(ECO_CHANNEL_VIEWS)/dlenc_channel.lef \
     EQUIV_SOURCE=$(ECO_SRC) EQUIV_CHANNEL_DESIGN=$(ECO_BUILD)/designs/dlenc_channel.json \
     EQUIV_TOP_DESIGN=$(ECO_BUILD)/design.json EDGES_DESIGN=$(ECO_BUILD)/design.json \
     EDGES_TOP_RTL=$(ECO_SRC)/rtl/quince_dlenc.sv SIGNOFF_SCRIPTS_EXTRA="$(ECO_CHECKS)"
@@ -138,3 +138,19 @@ test-dropped-block test-symbol-latency: $(ECO_BUILD)/src.done
 test-dropped-block-netlist: $(ECO_CHANNEL)/final.v
 	$(MAKE) --no-print-directory test-dropped-block DROP_NETLIST=$(ECO_CHANNEL)/final.v DROP_SEEDS= \
 	    DROP_DIR=$(BUILD)/dropped_block_netlist
+
+# Release 1.3's final files of both levels, as the hand-off takes them: the
+# ECO'd partition, and release 1.2's top with its GDS streamed again
+ECO_RELEASE := $(ECO_BUILD)/release
+.PHONY: eco-release handoff-eco
+eco-release: eco
+	rm -rf $(ECO_RELEASE) && mkdir -p $(ECO_RELEASE)/dlenc_channel $(ECO_RELEASE)/quince_dlenc
+	for suffix in .odb .def .v _pg.v .spef .gds; do \
+	    ln -s $(abspath $(ECO_CHANNEL))/final$$suffix $(ECO_RELEASE)/dlenc_channel/final$$suffix; \
+	done
+	for suffix in .odb .def .v _pg.v .spef; do \
+	    ln -s $(abspath $(BUILD))/quince_dlenc/final$$suffix $(ECO_RELEASE)/quince_dlenc/final$$suffix; \
+	done
+	ln -s $(abspath $(ECO_TOP))/final.gds $(ECO_RELEASE)/quince_dlenc/final.gds
+handoff-eco: eco-release
+	$(MAKE) --no-print-directory handoff HANDOFF_FROM=$(ECO_RELEASE) CHANNEL_VIEWS=$(ECO_CHANNEL_VIEWS)

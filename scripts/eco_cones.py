@@ -21,7 +21,7 @@ import re
 import sys
 from collections import defaultdict
 
-PATTERNS = 2048
+PATTERNS = 16384
 MASK = (1 << PATTERNS) - 1
 # Nets whose values are nearly constant over the random leaves are never
 # taken as equal to an old net: a rare condition would match any other.
@@ -286,8 +286,21 @@ def register_key(instance):
 
 
 def leaf_value(key):
-    digest = hashlib.shake_256(key.encode()).digest(PATTERNS // 8)
-    return int.from_bytes(digest, "little")
+    """Random values of a leaf. A rare condition of many leaves is what
+    random values miss, so each eighth of the patterns draws the leaves with
+    another bias, from about one in sixty-four to sixty-three in sixty-four."""
+    digest = hashlib.shake_256(key.encode()).digest(PATTERNS // 2)
+    words = [int.from_bytes(digest[index * PATTERNS // 8:(index + 1) * PATTERNS // 8], "little")
+             for index in range(4)]
+    part = PATTERNS // 8
+    part_mask = (1 << part) - 1
+    value = 0
+    for group in range(8):
+        a, b, c, d = ((word >> (group * part)) & part_mask for word in words)
+        drawn = [a, a & b, a & b & c & d, a & b & c & d & (a >> 1) & (b >> 1),
+                 a | b, a | b | c | d, a | b | c | d | (a >> 1) | (b >> 1), a ^ b][group]
+        value |= drawn << (group * part)
+    return value
 
 
 class Design:
@@ -398,7 +411,11 @@ class Design:
         points = {}
         for instance in self.sequential:
             cell_type, pins = self.netlist.cells[instance]
+            if cell_type.startswith("ICG"):
+                continue
             for pin, bits in pins.items():
+                if pin == "CLK":
+                    continue
                 for index, bit in enumerate(bits):
                     if self.resolve(bit) in self.driver or self.leaf_key(bit) is not None:
                         if self.direction(cell_type, pin) != "output":
@@ -408,11 +425,163 @@ class Design:
                 points[f"out:{bit}"] = (None, port, 0, bit)
         return points
 
+    def clock(self, instance):
+        """A register's clock source past buffers and clock gates, and the
+        AND of those gates' enables (their test enables are held low)."""
+        net = self.resolve(self.netlist.cells[instance][1]["CLK"][0])
+        gate = MASK
+        for _ in range(500):
+            if net not in self.driver:
+                return f"net:{net}", gate
+            driver, pin, _ = self.driver[net]
+            cell_type, pins = self.netlist.cells[driver]
+            if cell_type.startswith("ICG"):
+                gate &= self.value(pins["ENA"][0])
+                net = self.resolve(pins["CLK"][0])
+                continue
+            if cell_type in self.library and not self.library[cell_type]["sequential"]:
+                inputs = self.inputs_of(cell_type)
+                if len(inputs) == 1:
+                    net = self.resolve(pins[inputs[0]][0])
+                    continue
+            return f"cell:{register_key(driver)}:{pin}", gate
+        fail(f"the clock of {instance} does not end")
+
+    def clock_enables(self, instance):
+        """the enable nets of the clock gates ahead of a register"""
+        net = self.resolve(self.netlist.cells[instance][1]["CLK"][0])
+        enables = []
+        for _ in range(500):
+            if net not in self.driver:
+                return enables
+            driver, _, _ = self.driver[net]
+            cell_type, pins = self.netlist.cells[driver]
+            if cell_type.startswith("ICG"):
+                enables.append(self.resolve(pins["ENA"][0]))
+                net = self.resolve(pins["CLK"][0])
+                continue
+            if cell_type in self.library and not self.library[cell_type]["sequential"] \
+                    and len(self.inputs_of(cell_type)) == 1:
+                net = self.resolve(pins[self.inputs_of(cell_type)[0]][0])
+                continue
+            return enables
+        fail(f"the clock of {instance} does not end")
+
+    def stored(self, instance):
+        """the value a register holds, from its QN leaf"""
+        return MASK ^ leaf_value(f"reg:{register_key(instance)}:QN:0")
+
     def direction(self, cell_type, pin):
         cell = self.library.get(cell_type)
         if cell is None:
             return "output" if pin in macro_outputs(cell_type) else "input"
         return cell["pins"].get(pin, ("", None))[0]
+
+
+EXACT_LEAVES = 18
+# Unchanged points are checked on fewer leaves: the proof of the final
+# netlist against the RTL settles the rest, and a run on twenty took 12 min.
+UNCHANGED_LEAVES = 12
+
+
+def support(design, net, memo, limit=EXACT_LEAVES):
+    """The leaf keys that a net depends on, or None past limit."""
+    net = design.resolve(net)
+    if net in memo:
+        return memo[net]
+    stack = [(net, False)]
+    while stack:
+        top, expanded = stack.pop()
+        if top in memo:
+            continue
+        key = design.leaf_key(top)
+        if key is not None:
+            memo[top] = frozenset() if key.startswith("1'b") or key.startswith("undriven:") else frozenset([key])
+            continue
+        cell_type, pins = design.netlist.cells[design.driver[top][0]]
+        inputs = [design.resolve(pins[pin][0]) for pin in design.inputs_of(cell_type)]
+        if not expanded:
+            stack.append((top, True))
+            stack.extend((item, False) for item in inputs if item not in memo)
+            continue
+        result = frozenset()
+        for item in inputs:
+            part = memo.get(item)
+            if part is None:
+                result = None
+                break
+            result |= part
+            if len(result) > limit:
+                result = None
+                break
+        memo[top] = result
+    return memo[net]
+
+
+def exact_value(design, net, leaves, mask):
+    """A net's value over every assignment of its leaves, bit j of leaf i
+    being bit i of j."""
+    values = {}
+    stack = [design.resolve(net)]
+    while stack:
+        top = stack[-1]
+        if top in values:
+            stack.pop()
+            continue
+        key = design.leaf_key(top)
+        if key is not None:
+            if key == "1'b1":
+                values[top] = mask
+            elif key.startswith("1'b") or key.startswith("undriven:"):
+                values[top] = 0
+            else:
+                values[top] = leaves[key]
+            stack.pop()
+            continue
+        driver, pin, _ = design.driver[top]
+        cell_type, pins = design.netlist.cells[driver]
+        inputs = {input_pin: design.resolve(pins[input_pin][0]) for input_pin in design.inputs_of(cell_type)}
+        missing = [item for item in inputs.values() if item not in values]
+        if missing:
+            stack.extend(missing)
+            continue
+        values[top] = evaluate_masked(design.tree(cell_type, pin), {name: values[item] for name, item in inputs.items()}, mask)
+        stack.pop()
+    return values[design.resolve(net)]
+
+
+def evaluate_masked(tree, values, mask):
+    kind = tree[0]
+    if kind == "pin":
+        return values[tree[1]]
+    if kind == "const":
+        return mask if tree[1] else 0
+    if kind == "not":
+        return mask ^ evaluate_masked(tree[1], values, mask)
+    left = evaluate_masked(tree[1], values, mask)
+    right = evaluate_masked(tree[2], values, mask)
+    if kind == "and":
+        return left & right
+    if kind == "or":
+        return left | right
+    return left ^ right
+
+
+def exhaustive(keys):
+    """leaf values that run through every assignment of the keys"""
+    count = len(keys)
+    size = 1 << count
+    mask = (1 << size) - 1
+    leaves = {}
+    for index, key in enumerate(sorted(keys)):
+        block = (1 << (1 << index)) - 1
+        pattern = 0
+        period = 1 << (index + 1)
+        unit = block << (1 << index)
+        for start in range(0, size, period):
+            pattern |= unit << start
+        leaves[key] = pattern
+    return leaves, mask
 
 
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
@@ -453,13 +622,130 @@ def main():
 
     old_points = old.sinks()
     new_points = new.sinks()
+    # A register takes its D where its clock gates are open and keeps its
+    # value where they are closed. Synthesis of the changed RTL groups
+    # registers under clock gates anew, so a register is compared by that
+    # next value, and its patched D must give it under the layout's own
+    # gates: care holds where those are open, target the next value.
+    def is_register_input(design, instance, pin):
+        return instance is not None and pin == "D" and design.netlist.cells[instance][0] in library
+
+    def next_value(design, instance, bit):
+        root, gate = design.clock(instance)
+        return root, gate, (design.value(bit) & gate) | (design.stored(instance) & ~gate & MASK)
+
+    layout_clocks = {}
+    for instance in old.sequential:
+        cell_type, pins = old.netlist.cells[instance]
+        if cell_type in library and "CLK" in pins and not cell_type.startswith("ICG"):
+            layout_clocks[instance] = old.clock(instance)
+
+    care = {}
+    target = {}
+    clock_from = {}
     changed = []
     for key, (instance, pin, index, bit) in sorted(new_points.items()):
+        if is_register_input(new, instance, pin):
+            root, gate, value = next_value(new, instance, bit)
+            if key in old_points:
+                old_instance = old_points[key][0]
+                old_root, old_gate = layout_clocks[old_instance]
+                if old_root != root:
+                    fail(f"{key}: clocked from {root}, in the layout from {old_root}")
+            else:
+                # a new register takes the clock of a layout register with
+                # the same source and, where one exists, the same gates
+                same = [item for item, (item_root, _) in layout_clocks.items() if item_root == root]
+                if not same:
+                    fail(f"{key}: no layout register is clocked from {root}")
+                exact = [item for item in same if layout_clocks[item][1] == gate]
+                pool = exact or same
+                old_instance = max(sorted(pool), key=lambda item: (bin(layout_clocks[item][1]).count("1"),
+                                                                   len(os.path.commonprefix([item, instance]))))
+                clock_from[register_key(instance)] = old_instance
+                old_gate = layout_clocks[old_instance][1]
+            if (value ^ new.stored(instance)) & ~old_gate & MASK:
+                fail(f"{key}: the new logic changes the register where the layout's clock gates are closed")
+            care[key] = old_gate
+            target[key] = value
+            if key not in old_points or (value ^ old.value(old_points[key][3])) & old_gate:
+                changed.append(key)
+            continue
         if key not in old_points:
             changed.append(key)
             continue
         if new.value(bit) != old.value(old_points[key][3]):
             changed.append(key)
+    # A point whose new logic reads a register that the layout lacks has
+    # changed, however its values agreed: an OR of many terms that took a new
+    # register's term read 1 on every random value (the selector's busy).
+    new_only = {f"reg:{register_key(instance)}:QN:0" for instance in new.sequential
+                if register_key(instance) not in {register_key(item) for item in old.sequential}}
+    reads_new = {}
+
+    def reads_new_register(bit):
+        bit = new.resolve(bit)
+        stack = [bit]
+        order = []
+        while stack:
+            top = stack.pop()
+            if top in reads_new:
+                continue
+            key = new.leaf_key(top)
+            if key is not None:
+                reads_new[top] = key in new_only
+                continue
+            order.append(top)
+            cell_type, pins = new.netlist.cells[new.driver[top][0]]
+            reads_new[top] = None
+            stack.extend(pins[pin][0] for pin in new.inputs_of(cell_type))
+        for top in reversed(order):
+            cell_type, pins = new.netlist.cells[new.driver[top][0]]
+            reads_new[top] = any(reads_new.get(new.resolve(pins[pin][0])) for pin in new.inputs_of(cell_type))
+        return reads_new[bit]
+
+    for key in sorted(set(new_points) & set(old_points) - set(changed)):
+        if reads_new_register(new_points[key][3]):
+            changed.append(key)
+
+    # A point that agreed on every random value is checked on every value of
+    # its leaves where they are few.
+    exact_memo_new = {}
+    exact_memo_old = {}
+    unchanged_checked = 0
+    for key in sorted(set(new_points) & set(old_points) - set(changed)):
+        instance, pin, index, bit = new_points[key]
+        old_instance, _, _, old_bit = old_points[key]
+        nets_new = [bit] + (new.clock_enables(instance) if is_register_input(new, instance, pin) else [])
+        nets_old = [old_bit] + (old.clock_enables(old_instance) if is_register_input(new, instance, pin) else [])
+        keys = frozenset()
+        for design, nets, memo in ((new, nets_new, exact_memo_new), (old, nets_old, exact_memo_old)):
+            for net in nets:
+                part = support(design, net, memo)
+                keys = None if part is None or keys is None else keys | part
+        if keys is None or len(keys) > UNCHANGED_LEAVES:
+            continue
+        if is_register_input(new, instance, pin):
+            keys |= {f"reg:{register_key(instance)}:QN:0"}
+        leaves, mask = exhaustive(keys)
+        value = exact_value(new, bit, leaves, mask)
+        old_value = exact_value(old, old_bit, leaves, mask)
+        open_gates = mask
+        if is_register_input(new, instance, pin):
+            gate = mask
+            for net in new.clock_enables(instance):
+                gate &= exact_value(new, net, leaves, mask)
+            stored = mask ^ leaves[f"reg:{register_key(instance)}:QN:0"]
+            value = (value & gate) | (stored & ~gate & mask)
+            for net in old.clock_enables(old_instance):
+                open_gates &= exact_value(old, net, leaves, mask)
+            if (value ^ stored) & ~open_gates & mask:
+                fail(f"{key}: the new logic changes the register where the layout's clock gates are closed")
+        unchanged_checked += 1
+        if (value ^ old_value) & open_gates:
+            changed.append(key)
+    changed.sort()
+
     # Registers that the layout added (scan ends, lockups) are not in either
     # synthesized netlist and stay.
     synthesized = Netlist(arguments.old)
@@ -499,6 +785,26 @@ def main():
     reused = set()
     counter = [0]
 
+    # Random values only pick candidates: a reused net, a gate in front of a
+    # point and an unchanged point are taken only where every assignment of
+    # their leaves agrees (a net that agreed on every random value but
+    # differed with the rows idle, as after reset, broke a first trial).
+    new_memo = {}
+    old_memo = {}
+    refused = [0]
+
+    def same_exactly(new_bit, old_bit):
+        keys_new = support(new, new_bit, new_memo)
+        keys_old = support(old, old_bit, old_memo)
+        if keys_new is None or keys_old is None or len(keys_new | keys_old) > EXACT_LEAVES:
+            refused[0] += 1
+            return False
+        leaves, mask = exhaustive(keys_new | keys_old)
+        if exact_value(new, new_bit, leaves, mask) != exact_value(old, old_bit, leaves, mask):
+            refused[0] += 1
+            return False
+        return True
+
     def reference(bit):
         bit = new.resolve(bit)
         if bit in built:
@@ -518,7 +824,7 @@ def main():
             built[bit] = result
             return result
         value = new.value(bit)
-        if value in old_by_value:
+        if value in old_by_value and same_exactly(bit, old_by_value[value]):
             result = f"net:{old_by_value[value]}"
             reused.add(old_by_value[value])
             built[bit] = result
@@ -542,7 +848,7 @@ def main():
         cell_type, pins = new.netlist.cells[instance]
         if cell_type not in library or "CLK" not in pins:
             fail(f"new sequential cell {instance} ({cell_type}) is not a register")
-        edits.append(f"register\t{instance}\t{cell_type}\t{old_registers[old_clock_source(old, new, instance)]}")
+        edits.append(f"register\t{instance}\t{cell_type}\t{clock_from[name]}")
 
     # A point whose new value equals its old one wherever a select is low
     # keeps its logic, and a gate in front of its input takes the new value
@@ -582,10 +888,68 @@ def main():
             inverted[select] = output
         return inverted[select]
 
+    def point_exactly(key, extra_new=()):
+        """leaves, mask and the exact target, care and old input of a
+        point, or None where its leaves are too many"""
+        instance, pin, index, bit = new_points[key]
+        old_instance, _, _, old_bit = old_points[key]
+        new_nets = [bit] + list(extra_new)
+        old_nets = [old_bit]
+        register = is_register_input(new, instance, pin)
+        if register:
+            new_nets += new.clock_enables(instance)
+            old_nets += old.clock_enables(old_instance)
+        keys = frozenset()
+        for design, nets, memo in ((new, new_nets, new_memo), (old, old_nets, old_memo)):
+            for net in nets:
+                part = support(design, net, memo)
+                if part is None:
+                    return None
+                keys |= part
+        if register:
+            keys |= {f"reg:{register_key(instance)}:QN:0"}
+        if len(keys) > EXACT_LEAVES:
+            return None
+        leaves, mask = exhaustive(keys)
+        value = exact_value(new, bit, leaves, mask)
+        old_input = exact_value(old, old_bit, leaves, mask)
+        open_gates = mask
+        if register:
+            gate = mask
+            for net in new.clock_enables(instance):
+                gate &= exact_value(new, net, leaves, mask)
+            stored = mask ^ leaves[f"reg:{register_key(instance)}:QN:0"]
+            value = (value & gate) | (stored & ~gate & mask)
+            for net in old.clock_enables(old_instance):
+                open_gates &= exact_value(old, net, leaves, mask)
+        return leaves, mask, value, open_gates, old_input
+
+    def gate_exactly(key, instance, bit, select, high, kind, source):
+        extra = [select] + ([source] if source else [])
+        found = point_exactly(key, extra)
+        if found is None:
+            refused[0] += 1
+            return False
+        leaves, mask, value, open_gates, old_input = found
+        chosen = exact_value(new, select, leaves, mask)
+        if not high:
+            chosen ^= mask
+        if kind == "and":
+            result = old_input & ~chosen & mask
+        elif kind == "or":
+            result = old_input | chosen
+        else:
+            result = (chosen & exact_value(new, source, leaves, mask)) | (~chosen & mask & old_input)
+        if (result ^ value) & open_gates:
+            refused[0] += 1
+            return False
+        return True
+
     def last_stage(key, bit):
         instance, pin, index, _ = new_points[key]
-        value = new.value(bit)
-        difference = value ^ old.value(old_points[key][3])
+        value = target.get(key, new.value(bit))
+        open_gates = care.get(key, MASK)
+        difference = (value ^ old.value(old_points[key][3])) & open_gates
         nets = cone_nets(bit, 400)
         best = None
         for net in nets[1:]:
@@ -600,22 +964,31 @@ def main():
         if best is None:
             return None
         _, select, high = best
-        chosen = new.value(select) if high else MASK ^ new.value(select)
+        chosen = (new.value(select) if high else MASK ^ new.value(select)) & open_gates
         taken = value & chosen
-        old_input = f"pinnet:{old_registers.get(register_key(instance), instance)}:{pin}:{index}"
-        counter[0] += 1
-        name = f"eco_cell_{counter[0]}"
-        output = f"new:eco_net_{counter[0]}"
+        source = None
         if taken == 0:
-            # low where the select is high
-            cell = ("AND2x2_ASAP7_75t_R", {"A": old_input, "B": inverse(select) if high else reference(select)})
+            kind = "and"
         elif taken == chosen:
-            cell = ("OR2x2_ASAP7_75t_R", {"A": old_input, "B": reference(select) if high else inverse(select)})
+            kind = "or"
         else:
+            kind = "mux"
             source = next((net for net in cone_nets(bit, 4000)[1:]
                            if (new.value(net) ^ value) & chosen == 0 and net != select), None)
             if source is None:
                 return None
+        if not gate_exactly(key, instance, bit, select, high, kind, source):
+            return None
+        old_input = f"pinnet:{old_registers.get(register_key(instance), instance)}:{pin}:{index}"
+        counter[0] += 1
+        name = f"eco_cell_{counter[0]}"
+        output = f"new:eco_net_{counter[0]}"
+        if kind == "and":
+            # low where the select is high
+            cell = ("AND2x2_ASAP7_75t_R", {"A": old_input, "B": inverse(select) if high else reference(select)})
+        elif kind == "or":
+            cell = ("OR2x2_ASAP7_75t_R", {"A": old_input, "B": reference(select) if high else inverse(select)})
+        else:
             on = reference(select) if high else inverse(select)
             off = inverse(select) if high else reference(select)
             cell = ("AO22x1_ASAP7_75t_R", {"A1": on, "A2": reference(source), "B1": off, "B2": old_input})
@@ -627,6 +1000,33 @@ def main():
         gated[0] += 1
         return output
 
+    def add_cell(master, pins):
+        counter[0] += 1
+        name = f"eco_cell_{counter[0]}"
+        output = f"new:eco_net_{counter[0]}"
+        new_cells.append((name, master))
+        edits.append(f"cell\t{name}\t{master}")
+        edits.append(f"connect\t{name}\tY\t{output}")
+        for cell_pin, source in pins.items():
+            edits.append(f"connect\t{name}\t{cell_pin}\t{source}")
+        return output
+
+    # Where the layout's clock gates open more often than the new ones, the
+    # new gates' enables select between the new D and the register's own
+    # value, as the gate would.
+    def enabled_input(key, instance, bit):
+        enables = new.clock_enables(instance)
+        if not enables:
+            fail(f"{key}: the new logic needs a clock gate that it does not have")
+        enable = reference(enables[0])
+        for other in enables[1:]:
+            enable = add_cell("AND2x2_ASAP7_75t_R", {"A": enable, "B": reference(other)})
+        disable = add_cell("INVx1_ASAP7_75t_R", {"A": enable})
+        register_output = new.netlist.cells[instance][1]["QN"][0]
+        held = inverse(register_output)
+        result = add_cell("AO22x1_ASAP7_75t_R", {"A1": enable, "A2": reference(bit), "B1": disable, "B2": held})
+        return result
+
     gated = [0]
     sinks = []
     for key in changed:
@@ -634,13 +1034,15 @@ def main():
         if pin == "CLK" and register_key(instance) in new_registers:
             continue
         source = last_stage(key, bit) if key in old_points else None
+        if source is None and key in target and (new.value(bit) ^ target[key]) & care[key]:
+            source = enabled_input(key, instance, bit)
         if source is None:
             source = reference(bit)
         if instance is None:
             sinks.append(f"port_sink\t{pin}\t{source}")
         else:
-            target = old_registers.get(register_key(instance), instance)
-            sinks.append(f"sink\t{target}\t{pin}\t{source}")
+            sink = old_registers.get(register_key(instance), instance)
+            sinks.append(f"sink\t{sink}\t{pin}\t{source}")
     for name in removed_registers:
         edits.append(f"remove\t{old_registers[name]}")
     for line in edits + sinks:
@@ -675,6 +1077,8 @@ def main():
             handle.write(f"  {cell_type} {count}\n")
         handle.write(f"old nets reused: {len(reused)}\n")
         handle.write(f"points kept behind one gate: {gated[0]}\n")
+        handle.write(f"unchanged points checked on every value of their leaves: {unchanged_checked}\n")
+        handle.write(f"reuses and gates refused by the exact check: {refused[0]}\n")
     print(f"eco_cones: {len(changed)} points changed, {len(new_cells)} cells, "
           f"{len(new_registers)} registers added, {len(removed_registers)} removed, {len(reused)} old nets reused, "
           f"{gated[0]} points kept behind one gate")
