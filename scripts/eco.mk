@@ -154,3 +154,10 @@ eco-release: eco
 	ln -s $(abspath $(ECO_TOP))/final.gds $(ECO_RELEASE)/quince_dlenc/final.gds
 handoff-eco: eco-release
 	$(MAKE) --no-print-directory handoff HANDOFF_FROM=$(ECO_RELEASE) CHANNEL_VIEWS=$(ECO_CHANNEL_VIEWS)
+
+# the ECO'd partition with the added cells marked (doc/images, committed)
+.PHONY: eco-picture
+eco-picture: $(ECO_CHANNEL)/final.def
+	$(PYTHON) scripts/eco_picture.py --def $(ECO_CHANNEL)/final.def \
+	    $(addprefix --lef ,$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram7_256x32.lef) \
+	    --changes $(ECO_CHANNEL)/5_5_eco_patch.changes --resolution 0.15 --out doc/images/dlenc_channel_eco.png
