@@ -21,7 +21,10 @@ closed, on layout T21.
 D1 to D12 come from reading release 1.1 and from the work on release 1.2
 (the divided-clock change, its equivalence proof and its layouts). The
 last column gives the state on run S11, release 1.2's first build, and for
-D11 and D12 on run S14, its final build.
+D11 and D12 on run S14, its final build. D13 to D20 come from the work on
+release 1.3 (the dropped-block fix and its ECO), D14 from an independent
+review of its RTL patch, and D16 to D19 from reading release 1.2; D6, D11 and
+D13 to D20 give the state on run S15.
 
 .. list-table::
    :header-rows: 1
@@ -368,8 +371,10 @@ D11 and D12 on run S14, its final build.
      - minor
      - A partial placement blockage at the foot of each SRAM pin channel.
      - sign-off IR (run record N2)
-     - open: traced, fix not applied; S11 reads 1.236% / 1.140% at the same
-       place
+     - open: traced, fix not applied; with the partitions' power drawn
+       (S11b, S14, S15) the worst point is at the edge of ``u_ch2``, 1.691% /
+       1.634% in S14; the 1.236% / 1.140% once quoted here came from S11a,
+       which drew no partition power
    * - D4
      - One gate's registers of ring 2's egress FIFO stand 220 um apart, and
        41 slices are split in all.
@@ -394,9 +399,16 @@ D11 and D12 on run S14, its final build.
        set-up, and in some cases the partition stops taking beats. The
        scrambler's pending descriptor rises on this path.
      - major
-     - Not made.
-     - ``make test-dropped-block`` (fails on seed 2; run record M1)
-     - open
+     - Release 1.3: each holder of set state clears its part for a set
+       whose header falls without a release, and a cut section ends one
+       symbol through a terminator group (run record F1), taken onto
+       release 1.2's partition by an ECO.
+     - ``make test-dropped-block`` (3 seeds and 32 cases, on the patched
+       RTL and on the ECO'd netlist); the top bench's ``short_blocks`` run
+       with the ``cut_sections`` case; the unit benches of the writer,
+       selector, scrambler and packer
+     - fixed in release 1.3 (run S15); release 1.2 fails seed 2 and 29 of
+       32 cases
    * - D7
      - Two figures of release 1.1 went untraced: the top's port input
        buffers rose from 259 to 589, and register internal power fell by
@@ -454,12 +466,14 @@ D11 and D12 on run S14, its final build.
        hold in the read's own cycle unexcused. From each symbol's last bank
        read no symbol took more than 16 core cycles.
      - minor
-     - Not made in this release, since the assertion sits in the frozen
-       RTL. Its fix and the plan's two wrong sentences are written in the
-       run record.
-     - ``make test-symbol-latency`` (fails on seeds 2, 6 and 7; run record
-       U1, section Symbol latency on short blocks)
-     - open
+     - Release 1.3's patch makes the assertion count from each symbol's
+       last bank read and take held cycles off from the read's own cycle
+       on, and the specification says so; symbols that end on a cut are
+       left out, as the specification's rule gives them no bound.
+     - ``make test-symbol-latency`` (four cases, with the monitor that
+       knows cut symbols; its bad input at a limit of 15 fails)
+     - fixed in release 1.3 (run S15); on release 1.2 seeds 2, 6 and 7
+       still fail
    * - D12
      - The partition's timing repair left 1,110 more synthesized cells at
        super-low Vt than in release 1.1, most of them with over 100 ps of
@@ -473,6 +487,96 @@ D11 and D12 on run S14, its final build.
      - run record V1; the own SLVT and idle power checks
      - fixed: SLVT 5.0% (partition), 5.6% (top), 5.2% (block); idle
        1.248 mW (run V1)
+   * - D13
+     - The first form of the dropped-block fix ended no symbol for a
+       section cut inside a block. The distributor counts one start per
+       section and the egress reader frees a start only at a symbol's last
+       word, so each such section left a start behind, later symbols left
+       on the wrong countdown, and after the third the port took no new
+       section. Release 1.2 does the same.
+     - major
+     - Every section ends one symbol: the selector sends a terminator
+       group after the block before the cut, and the packer closes its
+       word with it or sends one zero word (specification, "Sections that
+       end inside a code block").
+     - the top bench's ``short_blocks`` run with ``cut_sections`` (7 or 8
+       cuts a lane, the pace checked after each run of cuts)
+     - fixed in release 1.3 (run S15)
+   * - D14
+     - An independent review of the patch found no case that breaks the
+       rule, and these: the cases held one cut whose complete blocks ended
+       on a word boundary; the assertion's message printed the next
+       symbol's count; neither the new ``terminator_overflow`` assertion
+       nor the changed ``symbol_latency`` one has a recorded bad input; a
+       row clears a dropped set's state one cycle before the next header of
+       that set can arrive, with no assertion on it; the owed-end counter's
+       bound of four rests on the top's limit of four outstanding sections;
+       ``set_drop`` is a new path from the divided clock into the
+       selector.
+     - minor
+     - Eight cases with aligned cuts were added. The message, the bad
+       inputs and the two assertions are not made. The path is timed by
+       sign-off and judged by the coincident-edge check.
+     - ``make test-dropped-block``; ``make check-coincident-edges`` on the
+       ECO'd netlists
+     - open: message and assertions; the rest answered
+   * - D15
+     - The ECO's cone tool first matched nets by their values on random
+       leaf values. Two netlists built so agreed with the patched one on
+       16,384 values and were wrong: a reused net differed only with the
+       rows idle, as after reset, and the selector's ``busy``, an OR of many
+       terms, read 1 on every value. The gate-level dropped-block cases and
+       the equivalence proof failed on them.
+     - major
+     - Reuse, gates in front of points and unchanged points are taken only
+       where every assignment of their leaves agrees, and a point that reads
+       a register the layout lacks counts as changed (run record F1).
+     - the equivalence proof of the ECO'd netlist against the patched
+       RTL, the sign-off's ``equiv``, ``rtl`` and ``gatesim``
+     - fixed (run S15)
+   * - D16
+     - Release 1.2's clean run (S14a) used ``make -i`` and ran the sign-off
+       again after the disk filled.
+     - minor
+     - Release 1.3's run is one plain ``make signoff`` from a clean clone,
+       with the free disk and the exit status recorded. A run that was
+       stopped counts as a run of its own.
+     - run record S15
+     - fixed (run S15)
+   * - D17
+     - Row D3 quoted 1.236% / 1.140% from a run that drew no partition
+       power, where the README gave 1.691% / 1.634%.
+     - minor
+     - The review table, the README and the run records quote the runs
+       that drew the partitions' power.
+     - run records S14 and S15
+     - fixed
+   * - D18
+     - The top's worst functional setup paths are scan paths into the
+       partitions' ``scan_in`` pins, which functional mode never uses. The
+       partition's timing model turns each input into checks against
+       clk_core with no condition on ``scan_en``, so holding ``scan_en`` at
+       0 at the top switches none of them off.
+     - note
+     - Not changed in release 1.3. Run record S15 gives each level's and
+       corner's worst path with ``scan_en`` at 0 beside the sign-off's.
+     - ``make functional-scan-off``
+     - open: measured
+   * - D19
+     - The noise readings of run record N2 (plain, coupled, wires) were of
+       release 1.1's layouts, without endpoints by net class.
+     - minor
+     - ``make noise-report`` gives failing endpoints by class (grid links,
+       distributor links, inside the partition) at SS and FF.
+     - run record S15, on both ECO'd layouts
+     - open: measured, not analysed (D5)
+   * - D20
+     - The top's mutant draw (D10) is run on the patched RTL.
+     - minor
+     - No design or draw change; the item stays listed while the bar is
+       missed.
+     - run record S15
+     - open: listed in ``signoff/pending``
 
 One further run, ``test=idle_wake``, covers rules rather than a finding. It
 closes the root gates, wakes them with a new section, keeps them open with

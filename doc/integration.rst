@@ -11,6 +11,13 @@ hardened copies of the channel partition (``dlenc_channel``, ``u_ch0`` to
 formats are specified in "quince-dlenc ports and registers", and the design
 in "quince-dlenc specification".
 
+Release 1.3 (run S15) keeps release 1.2's top layout as it stands and
+changes the partition by an ECO on its routed layout, for code blocks that
+``ing_last`` cuts short (see Dropped code blocks). The partition's outline,
+pins and LEF abstract are those of release 1.2, byte for byte; its Liberty
+models, netlist, SPEF and GDS are new, and so is the top's merged GDS. The
+top's DEF, netlists and SPEF are release 1.2's.
+
 The layout figures below are those of run S11, release 1.2's first build,
 from clean checkouts at commits d4869bb and 66a0b18, unless a row names
 another run. Release 1.2 itself is commit d78dc74 (run S14). Its layouts are
@@ -704,6 +711,38 @@ offset above about (420 + 960)/2 = 690 would cost rate, and one below 210
 only makes the reader pause at once. These values are worked from the
 specification's rule and were not run.
 
+Dropped code blocks
+===================
+
+A section on an ingress lane that ends inside a code block (``ing_last``
+before the block's last beat, or on its header beat) drops that block.
+What the chip sees at the ports in release 1.3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - port
+     - behaviour
+   * - ``ing_ready[p]``
+     - the lane takes every beat of the cut block at its usual rate, and
+       the lane carries on; no section stops the port
+   * - ``egr<p>_*``
+     - each section gives one symbol at its own section's egress offset:
+       the REs of its complete blocks, the last word zero-padded as for any
+       symbol; where those REs end on a whole link word, or the section had
+       no complete block, the symbol ends with one link word of eight zero
+       REs
+   * - later sections
+     - every later block of the port is converted as if the cut block had
+       never been sent
+
+The rule and an example are in "quince-dlenc specification", section
+"Sections that end inside a code block". Release 1.2 broke it: a cut left
+the partition's set-up one block ahead, and after three cut sections the
+port took no new section. A symbol that ends on a cut has no bound from its
+last bank read and may cost an underrun pause at egress.
+
 Crosstalk and noise
 ===================
 
@@ -712,12 +751,15 @@ crosstalk. The sign-off times the extracted wires in OpenSTA, which has no
 crosstalk delay analysis. The layout tool's repairs against
 crosstalk were turned off for the top in release 1.1 (run record B1).
 
-As an estimate only, the layout tool timed both final layouts with its own
-coupling terms in run N2, func mode. The top then misses setup by up to
-522 ps at SS (on the grid links into the ring SRAMs and the distributor
-links) and hold by up to 59 ps at FF. The partition misses setup by up to
-97 ps at SS and hold by up to 41 ps at FF. With the neighbours' effect
-alone, without the tool's fitted terms, the misses are 446, 9, 68 and 9 ps.
+As an estimate only, the layout tool timed both final layouts of release
+1.3 with its own coupling terms in run S15 (``make noise-report``), func
+mode. The top then misses setup by up to 589 ps at SS, on 3,257 endpoints of
+which 2,501 are grid links into the ring SRAMs and 542 distributor links, and
+hold by up to 62 ps at SS and FF. The ECO'd partition misses setup by up to
+361 ps at SS (1,504 internal endpoints, 410 on the dist inputs) and hold by
+up to 38 ps at FF. With the neighbours' effect alone, without the tool's
+fitted terms, the misses are 463, 25, 252 and 6 ps. Run N2 measured release
+1.1 the same way (522 ps at the top's SS).
 The top's longest parallel runs are on M6: about 65 to 74 um over the SRAM
 rings, up to 115 um over the partitions, and 173 um in all.
 
@@ -736,13 +778,29 @@ and fast corners:
 Open items
 ==========
 
-Run S14 signs off the partition: ``signoff run --release`` on its layouts
-gives SIGNOFF PASS at ``dlenc_channel`` (29 passed). At ``quince_dlenc``
-it gives SIGNOFF FAIL (29 passed), with one item open on the pending list: the
-top's mutant draw on the release 1.2 RTL catches 25 of 30, against 26. Its
-two new survivors show at no port in zero-delay simulation (run record U1).
-Every project check passes on S14, ``make check-coincident-edges`` among
-them, which failed in release 1.1.
+Run S15 (release 1.3) signs off the partition: ``signoff run --release``
+on its ECO configuration gives SIGNOFF PASS at ``dlenc_channel_eco`` (30
+passed). At ``quince_dlenc_eco`` its ``--release`` run had not ended when this was
+written; with ``--record`` it is SIGNOFF OPEN, with two items
+open on the pending list: the top's mutant draw on the patched RTL catches
+25 of 30, against 26, with release 1.2's five survivors (run record U1), and
+the sign-off's frozen check, which it does not run on a top layout that
+release 1.3 leaves unchanged. Every project check passes on S15, the
+equivalence of the ECO'd partition with the patched RTL and ``make
+check-coincident-edges`` among them.
+
+What the chip sees change in release 1.3:
+
+* A section that ends inside a code block gives one symbol and the lane
+  carries on (see Dropped code blocks).
+* The partition's Liberty models, netlist, SPEF and GDS are new, its LEF
+  abstract is release 1.2's byte for byte, and the top's DEF, netlists and
+  SPEF are release 1.2's. The partition's clock tree reaches its registers
+  4.8 ps later at SS (clk_core_gated 272.3 ps mean), and clk_core's flat
+  insertion is 572.3 ps (569.5).
+* Full-load standard-cell power is 78.9 mW (74.2) and idle 1.261 mW
+  (1.248); 5.3% of the block's cells are at super-low Vt (5.2%). The flat
+  worst register path at SS has +50.7 ps (+80.0), on the ECO's new paths.
 
 What else the chip sees change in release 1.2:
 
@@ -767,7 +825,7 @@ derived but not tried.
 
 Every functional path among clk_core, clk_div2 and clk_div4, within and
 across the partitions, is timed with no exception and met in the flat check
-(setup +80.0 ps, hold +27.9 ps at the slow corner, own check on S14), and
+(setup +50.7 ps, hold +28.3 ps at the slow corner, own check on S15), and
 the top meets setup and hold in functional mode at every corner (setup
-+30.2 ps at SS, hold +8.3 ps at FF, S14). The partition meets them with
-setup +53.2 ps at SS and hold +9.8 ps at FF (S14).
++32.3 ps at SS, hold +8.3 ps at FF, S15). The partition meets them with
+setup +53.1 ps at SS and hold +9.6 ps at FF (S15).

@@ -401,6 +401,29 @@ commit named.
      - 0
      - 4,400.3 (partition), 9,996.3 (top)
      - `S14 <s14_release_1_2_vt.rst>`_
+   * - F1
+     - dlenc_channel
+     - 417c242
+     - the dropped-block ECO on release 1.2's routed partition, trials
+     - +54.3 (stage, clk_core_gated) to -304.2
+     - 0
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - `F1 <f1_dropped_block_eco.rst>`_
+   * - S15
+     - both
+     - c60a999, 49cc9a4
+     - release 1.3: clean make signoff with --record (release 1.2 rebuilt,
+       the ECO, both ECO configurations), then --release
+     - +53.1 (partition), +32.3 (top)
+     - 0
+     - +0.8 (partition), +8.3 (top)
+     - n/a
+     - 0
+     - 4,515.0 (partition), 9,996.3 (top)
+     - `S15 <s15_release_1_3.rst>`_
 
 Area is cell area in um2 (the sign-off's figure, without fill and taps, for
 S1 and S2; the flow's figure with buffers and taps for R1). Overflow is the

@@ -77,9 +77,10 @@ header is low:
        specification states the rule (review row D11)
 
 Registers: 20 added (``start_group[12:0]``, ``term_owed[1:0][2:0]``,
-``blk_cancel``), none removed. The patched partition synthesizes to 27,814
-cells and 4,625 registers from the project's script, against 27,469 and
-4,631 for release 1.2's RTL.
+``blk_cancel``), none removed. The patched partition synthesizes to 27,745
+cells and 4,651 registers from the project's script, against 27,461 and
+4,631 for release 1.2's RTL (run S15). The ECO adds 1,558 cells to the routed
+partition and removes 259 (run S15).
 
 Two forms were tried first and dropped. The first fix gated the whole of
 row set-up's state machine by the abort, so 378 register inputs changed
@@ -151,9 +152,17 @@ release 1.2 +71.4 ps):
    * - isolation buffers, two passes
      - +54.3
      - met; the netlist failed the gate-level cases (inexact reuse)
-   * - exact reuse and gates
-     - see S15
-     - equal to the patched RTL by the proof
+   * - exact reuse and gates (S15)
+     - stage report as above; sign-off +53.1
+     - equal to the patched RTL by the proof and by the sign-off
+
+The picture shows the ECO'd partition of run S15 with the 1,558 added
+cells in red (``make eco-picture``); they gather in the selector's rows and
+set-up below the SRAM banks, with the isolation buffers at their drivers.
+
+.. image:: ../doc/images/dlenc_channel_eco.png
+   :width: 560
+   :alt: the ECO'd partition, the added cells in red
 
 What was not done
 =================
