@@ -780,8 +780,7 @@ Open items
 
 Run S15 (release 1.3) signs off the partition: ``signoff run --release``
 on its ECO configuration gives SIGNOFF PASS at ``dlenc_channel_eco`` (30
-passed). At ``quince_dlenc_eco`` its ``--release`` run had not ended when this was
-written; with ``--record`` it is SIGNOFF OPEN, with two items
+passed). At ``quince_dlenc_eco`` it gives SIGNOFF FAIL (29 passed), with two items
 open on the pending list: the top's mutant draw on the patched RTL catches
 25 of 30, against 26, with release 1.2's five survivors (run record U1), and
 the sign-off's frozen check, which it does not run on a top layout that

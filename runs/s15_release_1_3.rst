@@ -34,7 +34,13 @@ With ``--record``::
 With ``--release``, on S15's build, each with its own output folder::
 
     SIGNOFF PASS dlenc_channel_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
-    (the top's --release run had not ended when this was written)
+    SIGNOFF FAIL quince_dlenc_eco (not signed off): 29 passed; failed: mutants, frozen;
+        not applicable: antenna, rebuilt, faults
+
+The top's release run took 70 min at four threads, beside the top's recorded
+run and two DRC draws. Its ``record`` item passes all 22 figures and
+``levels`` passes on the partition's run. Both failed items are the open
+items of the pending list, which fail under ``--release``.
 
 The partition's ``frozen`` item passes: ports, pins, pin order, outline and
 placement as in release 1.2, with the 259 start cells that the patch removed
@@ -46,6 +52,12 @@ in. The top's ``mutants`` item is open as in release 1.2: the draw on the
 patched RTL catches 25 of 30 (26 needed) with the same five survivors, and
 19 of 20 in control logic (release 1.2: 18 of 20). ``levels`` passes on the
 partition's run.
+
+``make handoff-eco`` on S15's build wrote every view of both levels in 19
+min 8 s at four threads. Its GDS reports place every DEF instance, the
+partition's views equal the ones the top was signed off with, and the clock
+and idle power reports pass (top: worst skew 83.0 ps, clk_core insertion
+572.3 ps; standard cells 1.261 mW idle against 78.926 mW at full load).
 
 Four further DRC draws of the top, seeds 23 to 26, each on 282 of the die's
 1,408 windows: seeds 23 and 24 pass (0 violations, 64 min each at two
