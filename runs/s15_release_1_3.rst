@@ -191,12 +191,19 @@ through the new logic.
 Misses
 ======
 
-Three targets are missed, each on its first attempt:
+Three targets are missed. The release's ECO is the first attempt at each; a
+second, after S15 on the working build, put buffers on the port nets that
+feed new logic too and isolated a reused net only where it had five or more
+loads (399 isolation buffers against 621). Its stage report left
+``clk_core_gated`` at -39.0 ps and ``clk_div4`` at -15.6 ps at the slow
+corner, so it was not taken, and the working build was set back to S15's
+(equal byte for byte again).
 
 * Full-load standard-cell power: 78.93 mW against at most 74.96 (S14 +1%).
   The added buffers switch with the start nets they isolate and the repaired
-  paths. Isolating only the nets whose new loads slow a start path, and a
-  smaller hold margin on the new endpoints, are the next attempt.
+  paths. Fewer isolation buffers cost the timing in the second attempt; the
+  next one would isolate by the start path's slack rather than by fanout,
+  and take a smaller hold margin on the new endpoints.
 * SLVT share: partition 5.2% and block 5.3%, against S14's 5.0% and 5.2%. The
   ECO's repair takes super-low Vt for new cells and for start cells in place
   of sizes that would move them; 121 more a partition.
