@@ -60,8 +60,8 @@ and idle power reports pass (top: worst skew 83.0 ps, clk_core insertion
 572.3 ps; standard cells 1.261 mW idle against 78.926 mW at full load).
 
 Four further DRC draws of the top, seeds 23 to 26, each on 282 of the die's
-1,408 windows: seeds 23 and 24 pass (0 violations, 64 min each at two
-threads); seeds 25 and 26 had not ended when this was written.
+1,408 windows: all four pass with 0 violations, in 60 to 64 min each at two
+threads.
 
 Before and after
 ================
