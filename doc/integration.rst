@@ -679,14 +679,18 @@ Throughput and EGRESS_OFFSET
 A channel converts four REs per core cycle when its code blocks are long
 enough for the input link to keep up:
 
-   E/Qm / 4 >= 4 x (1 + ceil(Ncb/128)) + 5
+   E/Qm / 4 >= 4 x (1 + ceil(Ncb/128)) + m
 
-that is E/Qm >= (Ncb + 128)/8 + 20 when Ncb is a multiple of 128, or 3,204
-REs for a full-size block (Ncb = 25,344). Below (Ncb + 128)/8 the input link
-binds and the rate is 32 x (E/Qm)/(Ncb + 128) REs per core cycle. The
-workload run of S10 measured 4,000 REs per 1,000 core cycles on every
-channel, and the low-rate run 2,009 against the expected 2,010, at both
-levels.
+with m = 5 for QPSK and 16QAM and m = 8 for 64QAM and 256QAM. That is
+E/Qm >= (Ncb + 128)/8 + 4m when Ncb is a multiple of 128, or 3,204 REs
+(m = 5) and 3,216 REs (m = 8) for a full-size block (Ncb = 25,344). Above
+the condition, 256QAM blocks of small Ncb with k0 anywhere can stay up to
+0.53% under four, and 64QAM ones up to 0.1%. A symbol of S REs takes
+2 x ceil(S/8) core cycles on the link, so one whose REs are not a multiple
+of 8 runs a little under four. Below (Ncb + 128)/8 the input link binds
+and the rate is 32 x (E/Qm)/(Ncb + 128) REs per core cycle. The workload
+run of S10 measured 4,000 REs per 1,000 core cycles on every channel, and
+the low-rate run 2,009 against the expected 2,010, at both levels.
 
 The gateway's side must keep up as well. An ingress lane carries 50 Gb/s
 on clk_fh against the 35.39 Gb/s that its channel takes, so a source keeps

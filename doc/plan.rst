@@ -1013,8 +1013,11 @@ open word and the presented one. The selector stops within two edges of
 presented word are enough. Its slots fill up only after several symbols that
 end in a partial word.
 
-Blocks follow without a bubble when the next set is full at least 5 cycles
-before the current block's last group.
+Blocks follow without a bubble when the next set is full before the current
+block's last group by at least 5 cycles at QPSK and 16QAM and at least 8
+cycles at 64QAM and 256QAM. Once a set turns full, up to eight rows fetch
+their first word of the new block, often from one bank, and at Qm 6 and 8
+that takes more than 5 cycles.
 
 Grid ring and egress
 ====================
@@ -1110,26 +1113,35 @@ A channel's ``dist`` link carries 128 bits per div4 cycle, 32 bits per core
 cycle, and every code block costs 1 + ceil(Ncb/128) beats whatever its E is.
 Its mapper gives exactly four REs per core cycle. With two buffer sets a block
 loads while the previous one drains, and blocks follow without a bubble when
-the next set is full at least 5 cycles before the current block's last group.
-The channel therefore runs at the full four REs per core cycle when
+the next set is full early enough before the current block's last group (see
+RE groups). The channel therefore runs at the full four REs per core cycle
+when
 
-   E/Qm / 4 >= 4 x (1 + ceil(Ncb/128)) + 5
+   E/Qm / 4 >= 4 x (1 + ceil(Ncb/128)) + m
 
-which is E/Qm >= (Ncb + 128)/8 + 20 when Ncb is a multiple of 128, 3,204 REs
-for a full-size block. Below (Ncb + 128)/8 the input link binds, and the
-rate is 32 x (E/Qm) / (Ncb + 128) REs per core cycle. For example, 64QAM
-with E/Qm = 2,168 and Ncb = 25,344 gives 2.724 REs per core cycle. In the
-narrow band between the two, the set handoff costs a few cycles a block and
-the rate is a little under four.
+with m = 5 for QPSK and 16QAM and m = 8 for 64QAM and 256QAM. When Ncb is a
+multiple of 128 this is E/Qm >= (Ncb + 128)/8 + 4m, 3,204 REs (m = 5) or
+3,216 REs (m = 8) for a full-size block. Above the condition, 256QAM blocks
+of small Ncb with k0 anywhere can stay up to 0.53% under four (3,979 REs per
+1,000 core cycles at Ncb 768), and 64QAM ones up to 0.1%. A symbol of S REs
+takes 2 x ceil(S/8) core cycles on the link, so one whose REs are not a
+multiple of 8 runs a little under four.
+
+Below (Ncb + 128)/8 the input link binds, and the rate is
+32 x (E/Qm) / (Ncb + 128) REs per core cycle. For example, 64QAM with
+E/Qm = 2,168 and Ncb = 25,344 gives 2.724 REs per core cycle. In the band
+between the two, the set handoff costs cycles on every block. A 256QAM block
+of 132 REs at Ncb 768, which meets the condition with m = 5, takes 36 core
+cycles instead of 33, 8% under four.
 
 The throughput figure ``re_per_kcycle`` is the least, over the four channels
 loaded at once, of REs per 1,000 core cycles in a steady run of back-to-back
 code blocks, one per section, timed at egress from the end of one symbol to
 the end of a later one. The workload uses Ncb = 25,344, F = 0, k0 = 0,
-Qm = 8 and E/Qm = 3,272, which meets the condition and is a multiple of 8. A
-block then drains in 818 core cycles against 796 to load, 17 cycles more
-than full rate needs. The bench prints the figure as
-``FIGURE re_per_kcycle``, and the goal is 4,000.
+Qm = 8 and E/Qm = 3,272, which meets the condition and is a multiple of 8,
+so no symbol ends in a partial link word. A block then drains in 818 core
+cycles against 796 to load, 14 cycles more than full rate needs. The bench
+prints the figure as ``FIGURE re_per_kcycle``, and the goal is 4,000.
 
 The other links have room. An ingress lane carries 50 Gb/s against the
 channel's 35.39 Gb/s, provided its FIFO covers the pointer round trip
