@@ -339,7 +339,8 @@ ports and registers", section "Resets".
    * - ``hresetn``
      - hclk
      - 3 hclk cycles (15 ns)
-     - ``hreadyout`` rises two hclk cycles after the pin
+     - ``hreadyout`` rises on the second hclk rising edge after the pin
+       rises
 
 No release order is required. When resets overlap, the core side leaves
 reset 12 clk_core cycles after the later of the divider clear falling and

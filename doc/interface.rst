@@ -144,9 +144,9 @@ Top ports
      - out
      - 1
      - hclk
-     - 0 while the slave is in reset and for the two hclk cycles of its
-       reset synchronizer after ``hresetn`` rises, 1 otherwise (zero wait
-       states)
+     - 0 while the slave is in reset and until the second hclk rising edge
+       after ``hresetn`` rises (its reset synchronizer), 1 from that edge on
+       (zero wait states)
    * - ``hresp``
      - out
      - 1
@@ -533,7 +533,8 @@ synchronizer in its own domain. A reset of one domain alone does this:
    * - ``hresetn``
      - AHB registers and their shadow to reset values. The core side keeps
        the configuration it last took until CTRL or EGRESS_OFFSET is written
-       again.
+       again. A write to either hands over both, each with the value it
+       then reads.
      - ``hreadyout`` 0, ``hresp`` 0. A transfer presented in the first hclk
        cycle after ``hresetn`` rises waits while ``hreadyout`` is 0 and then
        completes with correct data.
@@ -599,7 +600,11 @@ rise that takes it is edge 16 to 19, depending on the dividers' phase, and
 ``ing_ready`` rises on the third clk_fh edge after clk_core edge 28 to 31.
 Zero-delay simulation gives the same edges, because the divided domains take
 the reset from a copy that never changes on one of their own rises. Every
-lane comes back on the same edge.
+lane comes back on the same edge. When both resets are low and released at
+different times, ``ing_ready`` returns on the later of the edges that each
+release alone gives, the third clk_fh edge after clk_core edge 32 counted
+from the ``rst_n`` release or after edge 28 to 31 counted from the
+``fh_rst_n`` release.
 
 Every section accepted before a ``rst_n`` or ``fh_rst_n`` and every symbol
 partly sent are lost. Each port's output resumes with the first section its

@@ -342,10 +342,11 @@ Idle root gating
 
 The downlink idles through every TDD uplink slot. ``clk_enable`` falls once
 ``all_idle`` (all four ``chan_idle`` and the top's own idle) has been 1 for 64
-consecutive clk_core cycles while CTRL[0] is 1 and no wake is seen. The wake is
-any ingress FIFO not empty, synchronized from clk_fh. ``clk_enable`` rises the
-cycle after a wake is seen, or after CTRL[0] is seen cleared, and it is held
-at 1 while ``rst_n`` or ``fh_rst_n`` holds the core side in reset.
+consecutive clk_core cycles in each of which CTRL[0] is 1 and no wake is seen.
+The wake is any ingress FIFO not empty, synchronized from clk_fh.
+``clk_enable`` rises the cycle after a wake is seen, or after CTRL[0] is seen
+cleared, and it is held at 1 while ``rst_n`` or ``fh_rst_n`` holds the core
+side in reset.
 A beat that wakes the block waits in its ingress FIFO, so nothing is lost.
 The write sides of the ingress FIFOs stay on clk_fh and keep taking beats
 while the gates are closed.
@@ -486,7 +487,8 @@ after the last write. ``fh_rst_n`` does not touch the configuration.
 
 ``hresetn`` alone leaves the core side's copy as it is. The registers then
 read their reset values while the core side still runs with the old ones,
-until software writes CTRL and EGRESS_OFFSET again.
+until CTRL or EGRESS_OFFSET is written again. A write to either hands over
+both, each with the value it then reads.
 
 Minimum lengths
 ---------------
@@ -600,10 +602,11 @@ their values are ignored.
      - ``scale``
      - amplitude scale, unsigned Q1.7 (128 = 1.0)
 
-The code blocks of one section carry at most 3,276 REs together. The last
-code block of a symbol is the one whose last beat carries ``ing_last``. A
-header outside these ranges is a format error and the output of its port is
-undefined until the next ``rst_n`` or ``fh_rst_n``.
+The complete code blocks of one section carry at most 3,276 REs together,
+and a dropped block does not count. The last code block of a symbol is the
+one whose last beat carries ``ing_last``. A header outside these ranges is
+a format error and the output of its port is undefined until the next
+``rst_n`` or ``fh_rst_n``.
 
 Sections that end inside a code block
 -------------------------------------
