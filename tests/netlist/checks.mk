@@ -13,8 +13,7 @@ SIM_CELLS := $(NETLIST_SIM_DIR)/cells/cells.f
 SIGNOFF_SCRIPTS := check-divider-phase check-reset-x check-scan-shift \
     check-divider-phase-bad check-reset-x-bad check-scan-shift-bad \
     check-equivalence-channel check-equivalence-top check-equivalence-channel-bad check-equivalence-top-bad \
-    test-dropped-block test-dropped-block-netlist test-symbol-latency test-symbol-latency-bad \
-    check-equivalence-release check-equivalence-release-bad
+    test-dropped-block test-dropped-block-netlist test-symbol-latency test-symbol-latency-bad
 
 .PHONY: signoff-scripts $(SIGNOFF_SCRIPTS)
 
@@ -162,7 +161,9 @@ check-equivalence-top-bad:
 	    $(EQUIVALENCE_DIR)/quince_dlenc_bad,dlenc_channel)
 
 # equivalence with release 1.3
-# Both levels are synthesized afresh from this tree and proved equal, in
+# Release 1.5 changes function, so this check is no sign-off script. It
+# runs at release 1.4 (commit bcf34d0), where both levels are synthesized
+# afresh from the tree and proved equal, in
 # functional mode, to release 1.3's RTL: the release commit's sources with
 # the dropped-block patch that it shipped, rebuilt from git. The top takes
 # the partitions as black boxes. The bad input is this tree's partition with
