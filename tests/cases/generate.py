@@ -144,8 +144,25 @@ def ring_full(rng, lane):
     return [full(), full()] + [tiny() for _ in range(6)] + [full()] + [tiny() for _ in range(3)]
 
 
+def status_reset(rng, lane):
+    # At EGRESS_OFFSET 1 the reader catches up with the ring writer early in each of these sections and waits there.
+    return [[block(rng, 3000, 3, FULL_NCB, k0=5)] for _ in range(3)]
+
+
+def reset_beat(rng, lane):
+    # Section A has 6 beats, fewer than the ingress FIFO's 8 entries, so ing_ready is still 1 when its last beat
+    # is offered. B and C differ in Qm and size, so a port that gives C in B's place fails on the first word.
+    def sections():
+        return [[block(rng, 40, 0, 640, k0=17)],
+                [block(rng, 300, 1, 1200, k0=100, filler_start=500, filler_len=60)],
+                [block(rng, 200, 2, 900, k0=50, scale=200)]]
+
+    return sections() + sections()
+
+
 CASES = {"workload": (workload, 11), "mixed": (mixed, 12), "slowrate": (slowrate, 13), "aligned": (aligned, 14),
-         "short_blocks": (short_blocks, 15), "ring_full": (ring_full, 16)}
+         "short_blocks": (short_blocks, 15), "ring_full": (ring_full, 16), "status_reset": (status_reset, 17),
+         "reset_beat": (reset_beat, 18)}
 
 
 # files
