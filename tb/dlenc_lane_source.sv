@@ -11,6 +11,7 @@ module dlenc_lane_source
   input  logic         armed,
   input  int           section_limit,
   input  int           gap_percent,
+  input  int           ready_lead_ps,
   output logic         ing_valid,
   output logic [127:0] ing_data,
   output logic         ing_last,
@@ -119,6 +120,12 @@ module dlenc_lane_source
     end
     section_first_beat[section_total] = beat_total;
 
+    for (int k = 0; k < MAX_SECTIONS; k++) begin
+      header_ns[k] = 0.0;
+      pace_from_ns[k] = 0.0;
+      last_beat_ns[k] = 0.0;
+    end
+
     beat = 0;
     section = 0;
     in_section = 0;
@@ -169,6 +176,29 @@ module dlenc_lane_source
     in_section = 0;
   endfunction
 
+  // MAC register at the edge
+  // With ready_lead_ps above 0 the MAC side counts a beat by ing_ready as it stood that long before the clk_fh edge,
+  // as a chip that uses the port's output budget does. The lane then checks at every edge that the design saw the
+  // same ready at the edge itself, so both sides count the same transfers.
+  logic ready_early = 0;
+  real fh_period_ns = 0.0;
+  bit rst_n_at_last_edge = 1;
+
+  initial begin : mac_sample
+    real rise_ns;
+    rise_ns = -1.0;
+    forever begin
+      @(posedge clk_fh);
+      if (rise_ns >= 0.0)
+        fh_period_ns = $realtime - rise_ns;
+      rise_ns = $realtime;
+      if (ready_lead_ps > 0 && fh_period_ns > 0.0) begin
+        #(fh_period_ns - real'(ready_lead_ps) / 1000.0);
+        ready_early = ing_ready;
+      end
+    end
+  end
+
   // Replay state advances with blocking assignments inside the edge, the port signals with nonblocking ones.
   /* verilator lint_off BLKSEQ */
   always @(posedge clk_fh) begin
@@ -182,10 +212,22 @@ module dlenc_lane_source
     end
     else begin
       bit take;
+      bit ready;
 
-      take = ing_valid && ing_ready;
+      ready = ready_lead_ps > 0 ? ready_early : ing_ready;
+      if (armed && ready_lead_ps > 0 && ing_valid && ready != ing_ready) begin
+        string counted;
+        string kind;
+        counted = ready ? "counts" : "does not count";
+        kind = !in_section ? "a header" : ing_last ? "a last beat" : "a data beat";
+        bench_flag($sformatf("lane %0d: ing_ready was %0d %0d ps before the clk_fh edge, where the MAC side samples it, and %0d at the edge, so the MAC side %s %s that the lane %s",
+                             LANE, ready, ready_lead_ps, ing_ready, counted, kind, ready ? "does not take" : "takes"));
+      end
+      take = ing_valid && ready;
       if (take) begin
-        if (armed && !rst_n)
+        // The first clk_fh edge after rst_n falls may still carry a beat when ing_ready drops on an edge, so with
+        // the MAC register the check starts from the next one.
+        if (armed && (ready_lead_ps > 0 ? !rst_n && !rst_n_at_last_edge : !rst_n))
           bench_fail($sformatf("lane %0d: beat accepted while rst_n is low", LANE));
         beats_accepted++;
         if (!in_section && section < MAX_SECTIONS)
@@ -203,6 +245,8 @@ module dlenc_lane_source
           in_section = 1;
         end
       end
+
+      rst_n_at_last_edge = rst_n;
 
       // valid holds until the beat is taken, gaps come only between beats
       if (take || !ing_valid) begin

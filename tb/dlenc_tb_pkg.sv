@@ -16,14 +16,24 @@ package dlenc_tb_pkg;
   // verdict, printed by the bench's final block so that it is the last line
   bit bench_failed = 0;
   bit bench_passed = 0;
+  bit bench_stopped = 0;
   string bench_fail_reason = "";
 
-  function automatic void bench_fail(input string reason);
-    if (!bench_failed) begin
-      $display("%0d ns: %s", longint'($realtime), reason);
+  // A flagged failure lets the run go on, so the log also shows what the fault leads to.
+  function automatic void bench_flag(input string reason);
+    $display("%0d ns: %s", longint'($realtime), reason);
+    if (!bench_failed)
       bench_fail_reason = reason;
-    end
     bench_failed = 1;
+  endfunction
+
+  function automatic void bench_fail(input string reason);
+    if (!bench_stopped)
+      $display("%0d ns: %s", longint'($realtime), reason);
+    if (!bench_failed)
+      bench_fail_reason = reason;
+    bench_failed = 1;
+    bench_stopped = 1;
     $finish;
   endfunction
 

@@ -17,6 +17,8 @@ module quince_dlenc_tb;
   localparam real FH_FIRST_RISE_NS = 0.731;
   localparam real HCLK_PERIOD_NS = 5.0;
   localparam real HRESETN_MIN_NS = 3 * HCLK_PERIOD_NS;
+  // ing_ready output budget, the part of a clk_fh period that the chip's side may use after the pin
+  localparam int READY_BUDGET_PS = 1020;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
@@ -76,6 +78,7 @@ module quince_dlenc_tb;
   // per-port controls and status
   int section_limit [4] = '{0, 0, 0, 0};
   int gap_percent [4] = '{0, 0, 0, 0};
+  int ready_lead_ps [4] = '{0, 0, 0, 0};
   int stall_percent [4] = '{0, 0, 0, 0};
   logic hold_low [4] = '{0, 0, 0, 0};
   int restart_section [4];
@@ -142,6 +145,7 @@ module quince_dlenc_tb;
       .armed           (armed),
       .section_limit   (section_limit[p]),
       .gap_percent     (gap_percent[p]),
+      .ready_lead_ps   (ready_lead_ps[p]),
       .ing_valid       (ing_valid[p]),
       .ing_data        (ing_data[128 * p +: 128]),
       .ing_last        (ing_last[p]),
@@ -442,8 +446,11 @@ module quince_dlenc_tb;
       #0.03;
   endtask
 
-  task automatic pulse_resets(input bit core, input bit fh, input bit host);
+  // A placed pulse falls at once, for a test that has chosen the instant itself.
+  task automatic pulse_resets(input bit core, input bit fh, input bit host, input real hold_ns = 0.0,
+                              input bit placed = 0);
     string names;
+    real low_ns;
 
     names = "";
     if (core)
@@ -452,7 +459,9 @@ module quince_dlenc_tb;
       names = {names, " fh_rst_n"};
     if (host)
       names = {names, " hresetn"};
-    clear_of_edges();
+    low_ns = hold_ns > 0.0 ? hold_ns : reset_min_ns();
+    if (!placed)
+      clear_of_edges();
     $display("%0d ns: reset pulse%s", longint'($realtime), names);
     if (core)
       rst_n = 0;
@@ -462,12 +471,12 @@ module quince_dlenc_tb;
       hresetn = 0;
     fork
       if (core) begin
-        #(reset_min_ns());
+        #(low_ns);
         clear_of_edges();
         rst_n = 1;
       end
       if (fh) begin
-        #(reset_min_ns());
+        #(low_ns);
         clear_of_edges();
         fh_rst_n = 1;
       end
@@ -615,11 +624,19 @@ module quince_dlenc_tb;
       section_limit[p] = file_sections(p);
   endtask
 
+  // Each test of a run starts its own watchdog, and one left from an earlier test of the run stands down.
+  int watchdog_count = 0;
+
   task automatic start_watchdog(input real ns);
+    watchdog_count++;
     fork
       begin
+        int own;
+        own = watchdog_count;
         #(ns);
-        bench_fail($sformatf("watchdog: test %s still running after %0d ns:%s", test_name, longint'(ns), progress()));
+        if (own == watchdog_count)
+          bench_fail($sformatf("watchdog: test %s still running after %0d ns:%s", test_name, longint'(ns),
+                               progress()));
       end
     join_none
   endtask
@@ -1228,18 +1245,260 @@ module quince_dlenc_tb;
     check_egress_lead(6, 6, 'h100, "idle_wake offset written in the first cycle after hresetn");
   endtask
 
-  // run
-  initial begin : main
-    int seed;
+  // STATUS under a core-side reset
+  // The host reads STATUS in every hclk cycle, each read's address phase beside the last one's data phase, from
+  // before the reset pin falls to its release. STATUS shows its fields two to three hclk cycles late, so every read
+  // whose data phase ends on the sixth hclk rising edge of the reset or later must give 0x0000_0000.
+  localparam int STATUS_SETTLE_EDGES = 6;
+  localparam real STATUS_RESET_NS = 100.0;
+  bit status_stream_on = 0;
+  bit status_stream_busy = 0;
 
-    if (!$value$plusargs("period_ns=%f", core_period_ns))
-      core_period_ns = 0.9042245;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    if ($value$plusargs("seed=%d", seed))
-      void'($urandom(seed));
+  task automatic status_stream(input bit core, input string what);
+    bit issuing;
+    bit pending;
+    int edges_low;
+    int judged;
+    int nonzero;
+    int first_edge;
+    int last_edge;
+    logic [31:0] first_value;
+    string pin;
+    string trace;
+
+    pin = core ? "rst_n" : "fh_rst_n";
+
+    status_stream_busy = 1;
+    @(negedge hclk);
+    hsel = 1;
+    htrans = 2'b10;
+    hwrite = 0;
+    haddr = ADDR_STATUS;
+    hsize = 3'b010;
+    hburst = 3'b000;
+    hprot = 4'b0011;
+    issuing = 1;
+    pending = 0;
+    edges_low = 0;
+    judged = 0;
+    nonzero = 0;
+    first_edge = 0;
+    last_edge = 0;
+    first_value = '0;
+    trace = "";
+    while (issuing || pending) begin
+      @(posedge hclk);
+      edges_low = (core ? !rst_n : !fh_rst_n) ? edges_low + 1 : 0;
+      if (edges_low > 0)
+        last_edge = edges_low;
+      if (!hready)
+        continue;
+      if (pending && edges_low > 0) begin
+        trace = {trace, $sformatf(" %0h", hrdata)};
+        if (edges_low >= STATUS_SETTLE_EDGES) begin
+          judged++;
+          if (hrdata != 32'h0) begin
+            if (nonzero == 0) begin
+              first_edge = edges_low;
+              first_value = hrdata;
+            end
+            nonzero++;
+          end
+        end
+      end
+      pending = issuing;
+      if (!status_stream_on && issuing) begin
+        @(negedge hclk);
+        hsel = 0;
+        htrans = 2'b00;
+        issuing = 0;
+      end
+    end
+    @(negedge hclk);
+    status_stream_busy = 0;
+
+    $display("%s: STATUS on hclk edges 1 to %0d of %s (hex):%s", what, last_edge, pin, trace);
+    if (judged == 0)
+      bench_fail($sformatf("%s: no STATUS read ended within the reset from hclk edge %0d on", what,
+                           STATUS_SETTLE_EDGES));
+    else if (nonzero > 0)
+      bench_flag($sformatf("%s: STATUS read 0x%08h on hclk edge %0d of %s, and %0d of the %0d reads from edge %0d to the release were not 0x0000_0000",
+                           what, first_value, first_edge, pin, nonzero, judged, STATUS_SETTLE_EDGES));
+    else
+      $display("%s: all %0d STATUS reads from hclk edge %0d to the release gave 0x0000_0000", what, judged,
+               STATUS_SETTLE_EDGES);
+  endtask
+
+  // Waits until STATUS shows port p's reader paused at its write pointer, then holds the reset pin low for
+  // STATUS_RESET_NS while STATUS is read in every hclk cycle.
+  task automatic status_during_reset(input int p, input bit core, input string what);
+    logic [31:0] status;
+    real start_ns;
+
+    start_ns = $realtime;
+    do begin
+      ahb_read(ADDR_STATUS, status);
+      if ($realtime - start_ns > 3000.0)
+        bench_fail($sformatf("%s: STATUS never showed the reader of port %0d paused (last read 0x%08h)", what, p,
+                             status));
+    end while (!status[8 + p]);
+    $display("%0d ns: STATUS reads 0x%08h, %0d clk_core cycles after port %0d's section was released to its lane",
+             longint'($realtime), status, longint'(($realtime - start_ns) / core_period_ns), p);
+
+    // the pause holds while the section streams in, and the reset comes about 300 clk_core cycles into it
+    #(300.0 * core_period_ns - ($realtime - start_ns));
+    ahb_read(ADDR_STATUS, status);
+    if (!status[8 + p])
+      bench_fail($sformatf("%s: STATUS 0x%08h no longer shows the reader of port %0d paused", what, status, p));
+    $display("%0d ns: STATUS reads 0x%08h, %0d clk_core cycles into the section", longint'($realtime), status,
+             longint'(($realtime - start_ns) / core_period_ns));
+
+    status_stream_on = 1;
+    fork
+      status_stream(core, what);
+    join_none
+    repeat (3)
+      @(posedge hclk);
+    pulse_resets(core, !core, 0, STATUS_RESET_NS);
+    status_stream_on = 0;
+    wait (!status_stream_busy);
+  endtask
+
+  // CTRL 0 and EGRESS_OFFSET 1, one full-size section on one port at a time, which its reader catches up with
+  task automatic test_status_in_reset();
+    start_watchdog(30000);
+    load_case("status_reset");
+    power_on_reset();
+    #100;
+    ahb_write(ADDR_CTRL, 32'h0);
+    ahb_write(ADDR_EGRESS_OFFSET, 32'h001);
+    ahb_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0, "status_in_reset CTRL");
+    ahb_expect(ADDR_EGRESS_OFFSET, 32'hFFFF_FFFF, 32'h001, "status_in_reset EGRESS_OFFSET");
+    #100;
+
+    for (int p = 0; p < 4; p++) begin
+      section_limit[p] = 1;
+      status_during_reset(p, 1, $sformatf("status_in_reset rst_n port %0d", p));
+    end
+
+    section_limit[0] = 2;
+    status_during_reset(0, 0, "status_in_reset fh_rst_n port 0");
+
+    // the sections after the resets come out whole
+    set_limits(3);
+    wait_all_done(15000, "status_in_reset");
+    quiet_spell(300);
+  endtask
+
+  // rst_n inside a clk_fh cycle
+  // The MAC side samples ing_ready READY_BUDGET_PS before each clk_fh edge. Lane 0 offers the last beat of section
+  // first (or its header), and rst_n falls 500 ps before the edge that ends the cycle, then stays low for its
+  // minimum. Lane 0 then sends the next two sections, which port 0 must give converted, the first of them first.
+  function automatic real grid_distance(input real t, input real next_edge, input real half_period);
+    real phase;
+    phase = t - next_edge;
+    phase -= half_period * $floor(phase / half_period);
+    return phase < half_period - phase ? phase : half_period - phase;
+  endfunction
+
+  task automatic reset_on_offered_beat(input int first, input bit last_beat, input string what);
+    real edge_ns;
+    real fall_ns;
+    real deadline;
+    real leads [5];
+    string offered;
+
+    offered = last_beat ? "the last beat" : "the header";
+    section_limit[0] = first + 3;
+    deadline = $realtime + 2000.0;
+    forever begin
+      @(posedge clk_fh);
+      edge_ns = $realtime;
+      #0.01;
+      if (ing_valid[0] && g_port[0].source.section == first
+          && (last_beat ? ing_last[0] : !g_port[0].source.in_section))
+        break;
+      if ($realtime > deadline)
+        bench_fail($sformatf("%s: lane 0 never offered the beat", what));
+    end
+    if (!ing_ready[0])
+      bench_fail($sformatf("%s: ing_ready is 0 while lane 0 offers the beat, so the case does not set up the reset",
+                           what));
+
+    // 500 ps, or the nearest of 480 to 540 ps that is 20 ps clear of clk_core and hclk edges as every reset edge
+    // of the bench is
+    leads = '{0.5, 0.52, 0.48, 0.54, 0.46};
+    fall_ns = 0.0;
+    foreach (leads[i]) begin
+      real t;
+      t = edge_ns + FH_PERIOD_NS - leads[i];
+      if (fall_ns == 0.0 && grid_distance(t, core_next_edge, core_period_ns / 2.0) >= 0.02
+          && grid_distance(t, hclk_next_edge, HCLK_PERIOD_NS / 2.0) >= 0.02)
+        fall_ns = t;
+    end
+    #(fall_ns - $realtime);
+    $display("%0d ns: rst_n falls %.3f ns before the clk_fh edge at %.3f ns, while lane 0 offers %s of section %0d with ing_ready %0d",
+             longint'($realtime), edge_ns + FH_PERIOD_NS - fall_ns, edge_ns + FH_PERIOD_NS, offered, first,
+             ing_ready[0]);
+    pulse_resets(1, 0, 0, 0.0, 1);
+    if (restart_section[0] > first + 1)
+      bench_fail($sformatf("%s: lane 0 goes on from section %0d after the reset, so section %0d was taken during it",
+                           what, restart_section[0], first + 1));
+
+    wait_all_done(10000, what);
+    quiet_spell(300);
+    for (int k = first + 1; k <= first + 2; k++)
+      if (last_word_ns(0, k) == 0.0)
+        bench_fail($sformatf("%s: port 0 did not give section %0d's symbol whole after the reset", what, k));
+    $display("%s: port 0 gave sections %0d and %0d converted after the reset", what, first + 1, first + 2);
+  endtask
+
+  // +beat=last or +beat=header runs one of the two resets alone
+  task automatic test_reset_mid_beat();
+    string beat;
+
+    if (!$value$plusargs("beat=%s", beat))
+      beat = "both";
+    if (beat != "both" && beat != "last" && beat != "header")
+      bench_fail($sformatf("reset_mid_beat: unknown +beat=%s", beat));
+    start_watchdog(20000);
+    load_case("reset_beat");
+    for (int p = 0; p < 4; p++)
+      ready_lead_ps[p] = READY_BUDGET_PS;
+    power_on_reset();
+    #100;
+
+    if (beat == "header") begin
+      reset_on_offered_beat(0, 0, "reset_mid_beat header");
+    end
+    else begin
+      reset_on_offered_beat(0, 1, "reset_mid_beat last beat");
+      if (beat == "both")
+        reset_on_offered_beat(3, 0, "reset_mid_beat header");
+    end
+  endtask
+
+  // Between two tests of one run the resets go low and every control returns to its start, so the next test's
+  // power-on reset finds the sources, sinks and design as at time 0.
+  task automatic between_tests();
+    armed = 0;
+    rst_n = 0;
+    fh_rst_n = 0;
+    hresetn = 0;
+    lockstep = 0;
+    for (int p = 0; p < 4; p++) begin
+      section_limit[p] = 0;
+      gap_percent[p] = 0;
+      ready_lead_ps[p] = 0;
+      stall_percent[p] = 0;
+      hold_low[p] = 0;
+    end
+    #100;
+  endtask
+
+  task automatic run_test(input string name);
+    test_name = name;
     $display("test %s, clk_core period %.7f ns", test_name, core_period_ns);
-
     case (test_name)
       "workload": test_workload();
       "mixed": test_mixed();
@@ -1253,11 +1512,37 @@ module quince_dlenc_tb;
       "idle_wake": test_idle_wake();
       "short_blocks": test_short_blocks();
       "ring_full": test_ring_full();
+      "status_in_reset": test_status_in_reset();
+      "reset_mid_beat": test_reset_mid_beat();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
-
     for (int p = 0; p < 4; p++)
       $display("port %0d: %0d words checked, %0d sections sent", p, words_received[p], sections_sent[p]);
+  endtask
+
+  // run
+  // +test takes one name or several joined by commas, which run in turn.
+  initial begin : main
+    int seed;
+    string tests;
+    int from;
+
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      core_period_ns = 0.9042245;
+    if (!$value$plusargs("test=%s", tests))
+      tests = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+
+    from = 0;
+    for (int i = 0; i <= tests.len(); i++)
+      if (i == tests.len() || tests[i] == ",") begin
+        if (from > 0)
+          between_tests();
+        run_test(tests.substr(from, i - 1));
+        from = i + 1;
+      end
+    test_name = tests;
     bench_passed = !bench_failed;
     $finish;
   end
