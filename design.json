@@ -86,16 +86,16 @@
     "plusargs": [
       "+test=workload",
       "+test=mixed",
-      "+test=slowrate",
-      "+test=aligned",
+      "+test=slowrate,aligned",
       "+test=egress_stall",
-      "+test=reset_core",
-      "+test=reset_fh",
+      "+test=reset_core,reset_fh",
       "+test=reset_min",
       "+test=egress_offset",
       "+test=idle_wake",
       "+test=short_blocks",
-      "+test=ring_full"
+      "+test=ring_full",
+      "+test=status_in_reset",
+      "+test=reset_mid_beat"
     ]
   },
   "spec": "doc/plan.rst",
