@@ -7,6 +7,8 @@
 // Either way every section accepted before the reset and every egress symbol partly sent are lost, so each port's
 // output resumes with the first section its source starts after the reset, and an AHB transfer presented in the first
 // hclk cycle after hresetn rises must complete with correct data (the slave may stall it with hreadyout).
+// reset_mid_beat gives the MAC side a register that samples ing_ready 1,020 ps before each clk_fh edge and asks that
+// both sides count the same beats. There the first clk_fh edge after rst_n falls may still carry a beat.
 module quince_dlenc_tb;
   import dlenc_tb_pkg::*;
 
