@@ -278,7 +278,8 @@ ci:
 	$(call ci_step,unit tests,$(PYTHON) -m pytest -q model)
 	$(call ci_step,unit benches and their bad inputs,$(CI_MAKE) unit unit-bad)
 	$(call ci_step,dropped-block cases on the partition,$(CI_MAKE) test-dropped-block test-dropped-block-bad)
-	$(call ci_step,symbol latency on random short blocks,$(CI_MAKE) test-symbol-latency test-symbol-latency-bad)
+	$(call ci_step,symbol latency on short blocks and cut sections,$(CI_MAKE) test-symbol-latency test-symbol-latency-bad \
+	    test-symbol-latency-sections)
 	$(call ci_step,design and bench checks with coverage and mutants,$(CI_SIGNOFF) signoff/quince_dlenc.toml --only $(CI_TOP_CHECKS) \
 	    --out $(BUILD)/signoff/ci_quince_dlenc && $(CI_SIGNOFF) signoff/dlenc_channel.toml \
 	    --only $(CI_CHANNEL_CHECKS) --out $(BUILD)/signoff/ci_dlenc_channel)

@@ -13,10 +13,12 @@ LATENCY_MONITOR ?= tests/monitors/symbol_latency_monitor.sv
 # checkers bound into the partitions for these top runs alone, since they
 # reach into the partition and hold only behind the port's limits
 LATENCY_CHECKERS := tests/monitors/owed_ends_monitor.sv
-# Symbols that end on a cut, for partitions 0 to 3. The short_blocks run goes
-# on with the cut_sections case, and each of its cut sections must end one
-# untimed symbol.
-LATENCY_CUTS ?= $(shell sed -n 's/^cut_sections=//p' tests/cases/cut_sections/meta.txt)
+# Case folders under LATENCY_CASES, one run each. The short_blocks run goes
+# on with a cut_sections case: the folder's own cut_sections, else
+# tests/cases/cut_sections. Each cut section must end one untimed symbol, so
+# the monitor's counts for partitions 0 to 3 must equal that case's
+# cut_sections line.
+LATENCY_RUNS ?= $(addprefix seed,$(LATENCY_SEEDS))
 
 # Regenerates the committed cases from the reference model
 .PHONY: cases-symbol-latency
@@ -25,25 +27,28 @@ cases-symbol-latency:
 	    $(PYTHON) tests/cases/random_short_blocks.py $$seed $(LATENCY_CASES)/seed$$seed || exit 1; \
 	done
 
-# Each seed runs in a folder of its own whose tests/cases/short_blocks is that
-# seed's case. A seed passes with exit status 0, the bench's BENCH PASS, no
+# Each case runs in a folder of its own whose tests/cases/short_blocks is that
+# case. A case passes with exit status 0, the bench's BENCH PASS, no
 # assertion message and four monitor lines without a symbol over the limit,
-# whose counts of symbols ending on a cut are LATENCY_CUTS.
-# Every seed is run before the target fails.
+# whose counts of symbols ending on a cut are those of its cut_sections case.
+# Every case is run before the target fails.
 .PHONY: test-symbol-latency
 test-symbol-latency:
 	@mkdir -p $(LATENCY_DIR)
 	@test -f $(LATENCY_MONITOR) || { echo "FAIL  no monitor $(LATENCY_MONITOR)"; exit 1; }
-	@echo "$(LATENCY_CUTS)" | grep -qx '[0-9]*,[0-9]*,[0-9]*,[0-9]*' || { echo "FAIL  no cut counts for the four partitions: '$(LATENCY_CUTS)'"; exit 1; }
 	@$(PYTHON) -c 'import json, os, sys; d = json.load(open("$(LATENCY_DESIGN)")); \
 	    print("\n".join([os.path.abspath(os.path.join(sys.argv[1], f)) for f in d["files"]] \
 	        + [os.path.abspath(f) for f in d["bench"]["files"] + sys.argv[2:]]))' \
 	    $(LATENCY_SRC) $(LATENCY_MONITOR) $(LATENCY_CHECKERS) > $(LATENCY_DIR)/files.f
-	@failed=0; for seed in $(LATENCY_SEEDS); do \
-	    run=$(abspath $(LATENCY_DIR))/seed$$seed; log=$$run/run.log; \
-	    test -f $(LATENCY_CASES)/seed$$seed/meta.txt || { echo "FAIL  seed $$seed: no case in $(LATENCY_CASES)"; failed=1; continue; }; \
-	    mkdir -p $$run/tests/cases; ln -sfn $(abspath $(LATENCY_CASES))/seed$$seed $$run/tests/cases/short_blocks; \
-	    ln -sfn $(abspath tests/cases/cut_sections) $$run/tests/cases/cut_sections; \
+	@failed=0; for name in $(LATENCY_RUNS); do \
+	    run=$(abspath $(LATENCY_DIR))/$$name; log=$$run/run.log; \
+	    test -f $(LATENCY_CASES)/$$name/meta.txt || { echo "FAIL  $$name: no case in $(LATENCY_CASES)"; failed=1; continue; }; \
+	    cutfolder=$(abspath $(LATENCY_CASES))/$$name/cut_sections; test -d $$cutfolder || cutfolder=$(abspath tests/cases/cut_sections); \
+	    cutcounts=$$(sed -n 's/^cut_sections=//p' $$cutfolder/meta.txt); \
+	    echo "$$cutcounts" | grep -qx '[0-9]*,[0-9]*,[0-9]*,[0-9]*' \
+	        || { echo "FAIL  $$name: no cut counts for the four partitions in $$cutfolder/meta.txt"; failed=1; continue; }; \
+	    mkdir -p $$run/tests/cases; ln -sfn $(abspath $(LATENCY_CASES))/$$name $$run/tests/cases/short_blocks; \
+	    ln -sfn $$cutfolder $$run/tests/cases/cut_sections; \
 	    start=$$(date +%s); \
 	    ( cd $$run && $(call bench_sim,$(abspath $(LATENCY_DIR))/files.f,quince_dlenc_tb,$$log,+test=short_blocks $(LATENCY_ARGS) +period_ns=$(LATENCY_PERIOD_NS)) ); \
 	    status=$$?; seconds=$$(( $$(date +%s) - start )); \
@@ -55,10 +60,24 @@ test-symbol-latency:
 	    grep -h '^SYMBOL_LATENCY' $$log | sed 's/^SYMBOL_LATENCY quince_dlenc_tb.dut./      /; s/.u_symbol_latency_monitor//'; \
 	    if [ $$status -eq 0 ] && [ $$fired -eq 0 ] && ! grep -q '^ERROR' $$log && grep -q '^BENCH PASS$$' $$log \
 	        && ! grep -q 'BENCH FAIL' $$log && [ $$(grep -c '^SYMBOL_LATENCY .* 0 over ' $$log) -eq 4 ] \
-	        && ! grep -q 'with no bank read recorded' $$log && [ "$$cuts" = "$(LATENCY_CUTS)" ]; \
-	    then echo "PASS  seed $$seed ($$seconds s)"; \
-	    else echo "FAIL  seed $$seed: exit $$status, symbol_latency fired $$fired times, $$over symbols over the monitor's limit, symbols ending on a cut $$cuts against $(LATENCY_CUTS) ($$seconds s), see $$log"; failed=1; fi; \
+	        && ! grep -q 'with no bank read recorded' $$log && [ "$$cuts" = "$$cutcounts" ]; \
+	    then echo "PASS  $$name ($$seconds s)"; \
+	    else echo "FAIL  $$name: exit $$status, symbol_latency fired $$fired times, $$over symbols over the monitor's limit, symbols ending on a cut $$cuts against $$cutcounts ($$seconds s), see $$log"; failed=1; fi; \
 	done; exit $$failed
+
+# Short final blocks and short sections after a cut, from
+# tests/cases/latency_sections.py: the directed examples on lanes 0 and 1,
+# whose egress ports are always ready, and random sections of both kinds on
+# every lane. Judged as test-symbol-latency judges a seed.
+LATENCY_SECTION_RUNS := directed $(addprefix random,31 32 33 34 35 36 37 38)
+
+.PHONY: cases-symbol-latency-sections test-symbol-latency-sections
+cases-symbol-latency-sections:
+	$(PYTHON) tests/cases/latency_sections.py
+
+test-symbol-latency-sections:
+	@$(MAKE) --no-print-directory test-symbol-latency LATENCY_RUNS="$(LATENCY_SECTION_RUNS)" \
+	    LATENCY_DIR=$(BUILD)/symbol_latency_sections
 
 # Bad inputs: seed 1 on a copy of the RTL with one fault from tests/cases/assertions,
 # which must fail with the named assertion's message. Each message must also
@@ -74,7 +93,7 @@ define latency_fault
 	@! cmp -s rtl/$(2) $(LATENCY_BAD)/$(1)/rtl/$(2) || { echo "FAIL  $(1): the fault changed nothing in rtl/$(2)"; exit 1; }
 	@$(MAKE) --no-print-directory test-symbol-latency LATENCY_SEEDS=1 LATENCY_SRC=$(LATENCY_BAD)/$(1) \
 	    LATENCY_DIR=$(LATENCY_BAD)/$(1)/run > $(LATENCY_BAD)/$(1)/make.log 2>&1; \
-	status=$$(sed -n 's/^FAIL  seed 1: exit \([0-9]*\),.*/\1/p' $(LATENCY_BAD)/$(1)/make.log); \
+	status=$$(sed -n 's/^FAIL  seed1: exit \([0-9]*\),.*/\1/p' $(LATENCY_BAD)/$(1)/make.log); \
 	log=$(LATENCY_BAD)/$(1)/run/seed1/run.log; \
 	fired=$$(grep -c '$(4)' $$log); \
 	within=$$(grep -o '$(5)' $$log | awk '$$NF <= $(6)' | wc -l); \
