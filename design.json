@@ -88,7 +88,7 @@
       "+test=mixed",
       "+test=slowrate",
       "+test=aligned",
-      "+test=egress_stall",
+      "+test=egress_stall +then=egress_duty",
       "+test=reset_core",
       "+test=reset_fh",
       "+test=reset_min",

@@ -78,6 +78,8 @@ module quince_dlenc_tb;
   int gap_percent [4] = '{0, 0, 0, 0};
   int stall_percent [4] = '{0, 0, 0, 0};
   logic hold_low [4] = '{0, 0, 0, 0};
+  int duty_stall_percent = 0;
+  logic duty_hold [4] = '{0, 0, 0, 0};
   int restart_section [4];
   int sections_sent [4];
   logic busy [4];
@@ -161,7 +163,7 @@ module quince_dlenc_tb;
       .egr_last        (egr_last[p]),
       .egr_ready       (egr_ready[p]),
       .stall_percent   (stall_percent[p]),
-      .hold_low        (hold_low[p]),
+      .hold_low        (hold_low[p] || duty_hold[p]),
       .restart_section (restart_section[p]),
       .section_limit   (section_limit[p]),
       .done            (done[p]),
@@ -369,6 +371,35 @@ module quince_dlenc_tb;
           bench_fail($sformatf("lockstep: ports 0 and %0d differ at clk_fh edge %0d (port 0 %s, port %0d %s)", p,
                                fh_edge, handshake(0), p, handshake(p)));
   end
+
+  // Egress stalls of test=egress_duty, drawn for all ports in this one process. Each sink draws in a process of
+  // its own, and a simulator may give those processes the same sequence, which would stall the ports together.
+  // The process seeds its own generator (+seed, else 1) when the test starts.
+  bit duty_seeded = 0;
+
+  always @(posedge clk_fh) begin
+    if (duty_stall_percent > 0 && !duty_seeded) begin
+      int seed;
+      if (!$value$plusargs("seed=%d", seed))
+        seed = 1;
+      void'($urandom(seed));
+      duty_seeded = 1;
+    end
+    for (int p = 0; p < 4; p++)
+      duty_hold[p] <= duty_stall_percent > 0 && $urandom_range(99) < duty_stall_percent;
+  end
+
+  // share of clk_fh cycles in which each egress port was ready, while count_ready is set
+  bit count_ready = 0;
+  longint counted_cycles = 0;
+  longint ready_cycles [4] = '{0, 0, 0, 0};
+
+  always @(posedge clk_fh)
+    if (count_ready) begin
+      counted_cycles++;
+      for (int p = 0; p < 4; p++)
+        ready_cycles[p] += longint'(egr_ready[p]);
+    end
 
   // ingress return after a reset
   // The interface's reset section gives the clk_fh edge on which ing_ready comes back: the third after clk_core edge
@@ -615,30 +646,73 @@ module quince_dlenc_tb;
       section_limit[p] = file_sections(p);
   endtask
 
+  // A test that follows another in the same run starts a new watchdog, and the earlier one stands down.
+  int watchdog_count = 0;
+
   task automatic start_watchdog(input real ns);
+    int own;
+    watchdog_count++;
+    own = watchdog_count;
     fork
       begin
         #(ns);
-        bench_fail($sformatf("watchdog: test %s still running after %0d ns:%s", test_name, longint'(ns), progress()));
+        if (own == watchdog_count)
+          bench_fail($sformatf("watchdog: test %s still running after %0d ns:%s", test_name, longint'(ns), progress()));
       end
     join_none
   endtask
 
   // tests
 
-  // all four lanes at full rate, steady rate measured at egress
-  task automatic test_workload();
+  // Steady rate of every port over symbols first + 1 to section_limit - skip, printed for all four before any
+  // verdict. The first fault found comes back in failure, empty when all pass.
+  task automatic steady_rate(input string what, input int first, input int skip, output real least,
+                             output real from_ns, output real to_ns, output string failure);
     real rate;
-    real least;
     real cycles;
     real expected_cycles;
     real longest;
     real bound;
     real ceiling;
+    int last;
+
+    least = 1.0e9;
+    from_ns = 0.0;
+    to_ns = 1.0e12;
+    failure = "";
+    for (int p = 0; p < 4; p++) begin
+      last = section_limit[p] - skip;
+      rate = port_rate(p, first, last, cycles, expected_cycles, longest, bound);
+      $display("port %0d: %.2f +- %.2f REs per 1000 clk_core cycles over symbols %0d to %0d (%.1f cycles, %.1f for the input link and mapper, longest block %.1f)",
+               p, rate, bound, first + 1, last, cycles, expected_cycles, longest);
+      ceiling = rate * cycles / expected_cycles;
+      if (failure == "") begin
+        if (bound >= 0.5)
+          failure = $sformatf("%s port %0d: the rate is known only to %.2f REs per 1000 cycles", what, p, bound);
+        // Neither the input link nor the mapper can go faster, so a higher reading is a fault of this bench.
+        else if (rate > ceiling + bound)
+          failure = $sformatf("%s port %0d: %.2f REs per 1000 cycles is above the link and mapper bound of %.2f", what,
+                              p, rate, ceiling);
+        // Every workload block meets the full-rate condition and egress has room to spare, so the port must keep up.
+        else if (rate + bound < ceiling)
+          failure = $sformatf("%s port %0d: %.2f +- %.2f REs per 1000 clk_core cycles, below the full rate of %.2f",
+                              what, p, rate, bound, ceiling);
+      end
+      if (rate < least)
+        least = rate;
+      if (last_word_ns(p, first) > from_ns)
+        from_ns = last_word_ns(p, first);
+      if (last_word_ns(p, last) < to_ns)
+        to_ns = last_word_ns(p, last);
+    end
+  endtask
+
+  // all four lanes at full rate, steady rate measured at egress
+  task automatic test_workload();
+    real least;
     real from_ns;
     real to_ns;
-    int first;
-    int last;
+    string failure;
     longint end_cycle;
 
     // The clk_fh quantization stays below 0.5 REs per 1000 cycles only over a span of about 23,000 clk_core cycles
@@ -655,38 +729,50 @@ module quince_dlenc_tb;
     end_cycle = core_cycle;
     quiet_spell(300);
 
-    least = 1.0e9;
-    from_ns = 0.0;
-    to_ns = 1.0e12;
-    for (int p = 0; p < 4; p++) begin
-      first = 2;
-      last = section_limit[p] - 2;
-      rate = port_rate(p, first, last, cycles, expected_cycles, longest, bound);
-      $display("port %0d: %.2f +- %.2f REs per 1000 clk_core cycles over symbols %0d to %0d (%.1f cycles, %.1f for the input link and mapper, longest block %.1f)",
-               p, rate, bound, first + 1, last, cycles, expected_cycles, longest);
-      if (bound >= 0.5)
-        bench_fail($sformatf("workload port %0d: the rate is known only to %.2f REs per 1000 cycles", p, bound));
-      // Neither the input link nor the mapper can go faster, so a higher reading is a fault of this bench.
-      ceiling = rate * cycles / expected_cycles;
-      if (rate > ceiling + bound)
-        bench_fail($sformatf("workload port %0d: %.2f REs per 1000 cycles is above the link and mapper bound of %.2f",
-                             p, rate, ceiling));
-      // Every workload block meets the full-rate condition and egress has room to spare, so the port must keep up.
-      if (rate + bound < ceiling)
-        bench_fail($sformatf("workload port %0d: %.2f +- %.2f REs per 1000 clk_core cycles, below the full rate of %.2f",
-                             p, rate, bound, ceiling));
-      if (rate < least)
-        least = rate;
-      if (last_word_ns(p, first) > from_ns)
-        from_ns = last_word_ns(p, first);
-      if (last_word_ns(p, last) < to_ns)
-        to_ns = last_word_ns(p, last);
-    end
+    steady_rate("workload", 2, 2, least, from_ns, to_ns, failure);
     // real to integer casts round to the nearest
     $display("FIGURE re_per_kcycle %0d", longint'(least));
     $display("FIGURE cycles %0d", end_cycle - release_cycle);
     $display("FIGURE steady_from_ns %0d", longint'(from_ns));
     $display("FIGURE steady_to_ns %0d", longint'(to_ns));
+    if (failure != "")
+      bench_fail(failure);
+  endtask
+
+  // Every egress port takes a word in 80% of clk_fh cycles, drawn for each port and cycle, against the 71% that
+  // the channel's rate needs, so the workload must still run at full rate. The rate is timed as the workload's.
+  localparam int DUTY_STALL_PERCENT = 20;
+
+  task automatic test_egress_duty();
+    real least;
+    real from_ns;
+    real to_ns;
+    string failure;
+
+    start_watchdog(55000);
+    load_case("workload");
+    set_limits(33);
+    duty_stall_percent = DUTY_STALL_PERCENT;
+    power_on_reset();
+    count_ready = 1;
+    wait_all_done(45000, "egress_duty");
+    count_ready = 0;
+    duty_stall_percent = 0;
+    quiet_spell(300);
+
+    for (int p = 0; p < 4; p++) begin
+      real share;
+      share = real'(ready_cycles[p]) / real'(counted_cycles);
+      $display("port %0d: egr%0d_ready 1 in %.2f%% of %0d clk_fh cycles", p, p, 100.0 * share, counted_cycles);
+      // The draw itself is judged, so that a reading at full rate cannot come from a framer that is ready more often.
+      if (share < 0.785 || share > 0.815)
+        bench_fail($sformatf("egress_duty port %0d: ready in %.2f%% of cycles, not %0d%%", p, 100.0 * share,
+                             100 - DUTY_STALL_PERCENT));
+    end
+    steady_rate("egress_duty", 2, 2, least, from_ns, to_ns, failure);
+    $display("FIGURE egress_duty_re_per_kcycle %0d", longint'(least));
+    if (failure != "")
+      bench_fail(failure);
   endtask
 
   // every Qm, filler, k0 and wrap, several blocks a section, a codeword over two sections
@@ -1231,6 +1317,7 @@ module quince_dlenc_tb;
   // run
   initial begin : main
     int seed;
+    string next_test;
 
     if (!$value$plusargs("period_ns=%f", core_period_ns))
       core_period_ns = 0.9042245;
@@ -1239,7 +1326,30 @@ module quince_dlenc_tb;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     $display("test %s, clk_core period %.7f ns", test_name, core_period_ns);
+    run_test();
 
+    // +then=NAME runs a second test after the first, from a power-on reset with the controls at rest
+    if ($value$plusargs("then=%s", next_test)) begin
+      armed = 0;
+      lockstep = 0;
+      for (int p = 0; p < 4; p++) begin
+        section_limit[p] = 0;
+        gap_percent[p] = 0;
+        stall_percent[p] = 0;
+        hold_low[p] = 0;
+      end
+      test_name = next_test;
+      $display("%0d ns: test %s follows", longint'($realtime), test_name);
+      run_test();
+    end
+
+    for (int p = 0; p < 4; p++)
+      $display("port %0d: %0d words checked, %0d sections sent", p, words_received[p], sections_sent[p]);
+    bench_passed = !bench_failed;
+    $finish;
+  end
+
+  task automatic run_test();
     case (test_name)
       "workload": test_workload();
       "mixed": test_mixed();
@@ -1253,14 +1363,10 @@ module quince_dlenc_tb;
       "idle_wake": test_idle_wake();
       "short_blocks": test_short_blocks();
       "ring_full": test_ring_full();
+      "egress_duty": test_egress_duty();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
-
-    for (int p = 0; p < 4; p++)
-      $display("port %0d: %0d words checked, %0d sections sent", p, words_received[p], sections_sent[p]);
-    bench_passed = !bench_failed;
-    $finish;
-  end
+  endtask
 
   final begin
     if (bench_failed)
