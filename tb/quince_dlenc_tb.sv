@@ -765,7 +765,7 @@ module quince_dlenc_tb;
       share = real'(ready_cycles[p]) / real'(counted_cycles);
       $display("port %0d: egr%0d_ready 1 in %.2f%% of %0d clk_fh cycles", p, p, 100.0 * share, counted_cycles);
       // The draw itself is judged, so that a reading at full rate cannot come from a framer that is ready more often.
-      if (share < 0.785 || share > 0.815)
+      if (share < real'(100 - DUTY_STALL_PERCENT) / 100.0 - 0.015 || share > real'(100 - DUTY_STALL_PERCENT) / 100.0 + 0.015)
         bench_fail($sformatf("egress_duty port %0d: ready in %.2f%% of cycles, not %0d%%", p, 100.0 * share,
                              100 - DUTY_STALL_PERCENT));
     end
