@@ -38,12 +38,18 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 close $arrivals
 
 # The session file is written last, so that it stands only for a whole run.
-set port [get_ports clk_core]
 set session [open $out/session.txt w]
 puts $session "mode $mode"
 puts $session "corner $corner"
 puts $session "database $::env(DATABASE)"
 puts $session "spef $::env(SPEF)"
-puts $session "clk_core_port [get_property $port arrival_max_rise] [get_property $port arrival_min_rise]"
+puts $session "clock_names [join [lsort [lmap clock [all_clocks] { get_name $clock }]] ,]"
+foreach clock [all_clocks] {
+    if {[get_property $clock is_generated]} continue
+    foreach source [get_property $clock sources] {
+        set port [get_ports [get_full_name $source]]
+        puts $session "[get_full_name $port]_port [get_property $port arrival_max_rise] [get_property $port arrival_min_rise]"
+    }
+}
 puts $session complete
 close $session

@@ -154,15 +154,24 @@ check-clock-skew: $(FLAT_DIR)/func_slow/session.txt $(FLAT_DIR)/func_fast/sessio
 	@$(PYTHON) scripts/clock_skew_report.py --output $(CHECKS_DIR)/clock_skew.rpt --views "$(views_note)" \
 	    $(FLAT_DIR)/func_slow $(FLAT_DIR)/func_fast
 
-# The bad input is the sessions' arrivals with one of u_ch1's clk_div2
-# registers 150 ps after the latest of them.
-BAD_SKEW_REPORT := $(PYTHON) scripts/clock_skew_report.py --output $(BAD_DIR)/clock_skew.rpt --views bad \
-    $(BAD_DIR)/skew/func_slow $(BAD_DIR)/skew/func_fast
+# Three bad inputs must each fail, all from the sessions' arrivals: one of
+# u_ch1's clk_div2 registers 150 ps after the latest of them, one clk_fh
+# register 150 ps after the latest of them, and every egress FIFO entry
+# register (clk_div2_gate_entries) 150 ps earlier. A check that judged only
+# the core clocks by name, each clock apart, passes the last two.
+bad_skew_report = $(PYTHON) scripts/clock_skew_report.py --output $(BAD_DIR)/$(1).rpt --views bad \
+    $(BAD_DIR)/$(1)/func_slow $(BAD_DIR)/$(1)/func_fast
 check-clock-skew-bad: $(FLAT_DIR)/func_slow/session.txt $(FLAT_DIR)/func_fast/session.txt
 	@mkdir -p $(BAD_DIR)
 	$(PYTHON) tests/cases/clock_skew/late_register.py --clock clk_div2_ch1 --delay 150 \
 	    --out $(BAD_DIR)/skew $(FLAT_DIR)/func_slow $(FLAT_DIR)/func_fast
-	@$(call expect_check_fail,$@,$(BAD_SKEW_REPORT),$(BAD_DIR)/clock_skew.rpt,clk_div2_ch1 skew .* over 100 ps)
+	@$(call expect_check_fail,$@ (u_ch1 clk_div2),$(call bad_skew_report,skew),$(BAD_DIR)/skew.rpt,clk_div2 skew .* over 100 ps.*\(clk_div2_ch1\))
+	$(PYTHON) tests/cases/clock_skew/late_register.py --clock clk_fh --delay 150 \
+	    --out $(BAD_DIR)/skew_fh $(FLAT_DIR)/func_slow $(FLAT_DIR)/func_fast
+	@$(call expect_check_fail,$@ (clk_fh),$(call bad_skew_report,skew_fh),$(BAD_DIR)/skew_fh.rpt,clk_fh skew .* over 100 ps.*\(clk_fh\)$$)
+	$(PYTHON) tests/cases/clock_skew/shift_clock.py --clock clk_div2_gate_entries --delay -150 \
+	    --out $(BAD_DIR)/skew_entries $(FLAT_DIR)/func_slow $(FLAT_DIR)/func_fast
+	@$(call expect_check_fail,$@ (egress entries),$(call bad_skew_report,skew_entries),$(BAD_DIR)/skew_entries.rpt,clk_div2 skew .* over 100 ps.* \(clk_div2_gate_entries\) to )
 
 # utilization at the floorplan and as placed
 utilization = $(PYTHON) scripts/check_utilization.py --output $(1) --views "$(layout_note)" \

@@ -21,8 +21,16 @@ foreach name {TOP_NETLIST CHANNEL_NETLIST TOP_SPEF CHANNEL_SPEF} {
 lappend summary "unannotated_drivers [unannotated_drivers]"
 lappend summary "cells [llength [get_cells -hierarchical *]]"
 lappend summary "clocks [llength [all_clocks]]"
-set port [get_ports clk_core]
-lappend summary "clk_core_port [get_property $port arrival_max_rise] [get_property $port arrival_min_rise]"
+lappend summary "clock_names [join [lsort [lmap clock [all_clocks] { get_name $clock }]] ,]"
+
+# arrival at each clock port, from which its domain's insertion counts
+foreach clock [all_clocks] {
+    if {[get_property $clock is_generated]} continue
+    foreach source [get_property $clock sources] {
+        set port [get_ports [get_full_name $source]]
+        lappend summary "[get_full_name $port]_port [get_property $port arrival_max_rise] [get_property $port arrival_min_rise]"
+    }
+}
 
 # slack of every endpoint, by launch and capture clock and by level
 # Each row: check, launch clock, capture clock, start level, end level,

@@ -141,10 +141,11 @@ endef
 $(eval $(call handoff_level,dlenc_channel))
 $(eval $(call handoff_level,quince_dlenc,$(HANDOFF_CHANNEL_VIEWS)/dlenc_channel_%.lib))
 
-# partition clocks, from its own functional sessions
+# partition clocks, from its own functional sessions, which hold only the
+# core's domains
 $(call handoff_reports,dlenc_channel)/clocks.rpt: $(foreach corner,slow fast,$(call handoff_work,dlenc_channel)/func_$(corner)/session.txt) \
         scripts/clock_skew_report.py
-	$(PYTHON) scripts/clock_skew_report.py --output $@ --copies '' \
+	$(PYTHON) scripts/clock_skew_report.py --output $@ --copies '' --domains clk_core,clk_div2,clk_div4 \
 	    --views "$(call handoff_final,dlenc_channel,.odb) and $(call handoff_final,dlenc_channel,.spef)" \
 	    $(dir $(filter %/session.txt,$^)) $(handoff_judged)
 
