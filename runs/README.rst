@@ -486,6 +486,18 @@ commit named.
      - 0
      - 4,575.9 (partition), 10,602.9 (top)
      - `S18 <s18_release_1_4.rst>`_
+   * - C3
+     - quince_dlenc
+     - 0035bf5
+     - tree stage from the v15 build's placement, with and without slice
+       gathering at 80 um
+     - +60.1 (tree stage, flow's figure)
+     - 0
+     - +9.9 (tree stage, flow's figure)
+     - n/a
+     - n/a
+     - 89,342 (flow's figure)
+     - `C3 <c3_domain_skew.rst>`_
 
 Area is cell area in um2 (the sign-off's figure, without fill and taps, for
 S1 and S2; the flow's figure with buffers and taps for R1). Overflow is the
