@@ -4,6 +4,7 @@
 import argparse
 import statistics
 import sys
+import traceback
 from pathlib import Path
 
 SKEW_LIMIT = 100.0
@@ -212,6 +213,7 @@ def main():
     parser.add_argument("sessions", nargs="+")
     args = parser.parse_args()
 
+    Path(args.output).parent.mkdir(parents=True, exist_ok=True)
     failures = []
     figures = {}
     lines = []
@@ -263,4 +265,10 @@ def main():
 
 
 if __name__ == "__main__":
-    main()
+    # A crash exits with 2, as a report that could not be made: the hand-off
+    # takes exit 1 for a judged miss.
+    try:
+        main()
+    except Exception:
+        traceback.print_exc()
+        sys.exit(2)
