@@ -108,70 +108,23 @@ proc long_branch {iterms source_x source_y name} {
 # split egress slices
 # The placer puts each storage bit of an egress entry anywhere on the line
 # from its ring SRAM pin to its port, so the registers of one slice can
-# stand in two groups far apart, and its gate's tree then spans both (runs
-# C1 and B1; a placement region was ignored). Where a slice's registers
-# spread wider than slice_span, they are split at the widest gap, and the
-# group farther from the FIFO's data ports moves to the other group's
-# centroid: the read path to the port has a budget of 528 ps at the slow
-# corner, and the write side a whole divided cycle.
-proc gather_slice {registers port_x} {
-    set points {}
-    foreach iterm $registers {
-        lassign [centroid [list $iterm]] x
-        lappend points [list $x $iterm]
-    }
-    set points [lsort -real -index 0 $points]
-    set widest 0
-    set cut 0
-    for {set index 1} {$index < [llength $points]} {incr index} {
-        set gap [expr {[lindex $points $index 0] - [lindex $points [expr {$index - 1}] 0]}]
-        if {$gap > $widest} {
-            set widest $gap
-            set cut $index
-        }
-    }
-    set west [lmap point [lrange $points 0 [expr {$cut - 1}]] { lindex $point 1 }]
-    set east [lmap point [lrange $points $cut end] { lindex $point 1 }]
-    lassign [centroid $west] west_x
-    lassign [centroid $east] east_x
-    if {abs($west_x - $port_x) > abs($east_x - $port_x)} {
-        set moved $west
-        set kept $east
-    } else {
-        set moved $east
-        set kept $west
-    }
-    lassign [centroid $kept] x y
-    foreach iterm $moved {
-        [$iterm getInst] setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
-    }
-    llength $moved
-}
-set gathered_slices 0
-set gathered_registers 0
-set port_xs [dict create]
+# stand in two groups far apart, and its gate's tree then spans both and
+# arrives late (runs C1, B1 and C3). Moving the registers lengthens their
+# read path, whose logic stays behind (run C3), so the gates of slices
+# wider than slice_span take a branch of their own below, balanced at their
+# own registers.
+set split_gates {}
+set split_registers {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]
         || ![string match "u_egress*/u_fifo/entries*" [string map {\\ {}} [$inst getName]]]} continue
     set registers [net_loads [[$inst findITerm GCLK] getNet]]
     set xs [lmap iterm $registers { lindex [centroid [list $iterm]] 0 }]
     if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] <= $slice_span} continue
-    regexp {^u_egress(\d+)/} [string map {\\ {}} [$inst getName]] -> fifo
-    if {![dict exists $port_xs $fifo]} {
-        set sum 0.0
-        set ports [lsearch -all -inline -glob [lmap bterm [$block getBTerms] { $bterm getName }] "egr${fifo}_data*"]
-        if {![llength $ports]} { error "no data port of u_egress$fifo" }
-        foreach port $ports {
-            set box [[$block findBTerm $port] getBBox]
-            set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2000.0}]
-        }
-        dict set port_xs $fifo [expr {$sum / [llength $ports]}]
-    }
-    incr gathered_registers [gather_slice $registers [dict get $port_xs $fifo]]
-    incr gathered_slices
+    lappend split_gates $inst
+    lappend split_registers {*}$registers
 }
-puts "clock tree: $gathered_registers registers of $gathered_slices egress slices gathered"
-detailed_placement
+puts "clock tree: [llength $split_gates] egress slices split, [llength $split_registers] registers"
 
 # entry gates at their registers
 # The placer leaves some FIFO entry gates up to 100 um from the registers
@@ -255,7 +208,15 @@ set div2_loads {}
 foreach iterm [net_loads $div2_net] {
     if {$iterm ni $egress_gates} { lappend div2_loads $iterm }
 }
-set gates_branch [long_branch $egress_gates $root_x $mid_y clk_div2_gates]
+set joined_gates {}
+set split_pins {}
+foreach iterm $egress_gates {
+    if {[$iterm getInst] in $split_gates} { lappend split_pins $iterm } else { lappend joined_gates $iterm }
+}
+set gates_branch [long_branch $joined_gates $root_x $mid_y clk_div2_gates]
+if {[llength $split_pins]} {
+    set split_branch [long_branch $split_pins $root_x $mid_y clk_div2_gates_split]
+}
 # Most divided registers stand east of the partitions, by the rings and the
 # egress strip, but the egress readers' section timers sit in the spine by
 # the partitions: they take a branch of their own, so that the eastern tree
@@ -297,6 +258,7 @@ set entry_gates [get_pins {u_ingress*/u_fifo/entries*.u_gate/u_icg/GCLK u_egress
 set clock_nets [list [branch_net $ungated_branch] [branch_net $gated_branch] [branch_net $div2_branch] \
     [branch_net $div2_west_branch] [branch_net $div4_branch] [branch_net $gates_branch] [branch_net $fh_gates_branch] \
     [get_nets clk_fh] [get_nets hclk]]
+if {[llength $split_pins]} { lappend clock_nets [branch_net $split_branch] }
 foreach gate $entry_gates { lappend clock_nets [get_nets -of_objects $gate] }
 clock_tree_synthesis -clk_nets $clock_nets -buf_list $clock_buffers -max_skew $clock_max_skew -clone_clock_gates
 
@@ -400,6 +362,10 @@ delay_loads [branch_end $div2_west_branch] $target [list sample_mean clk_div2 [s
     "clk_div2 west"
 delay_tree clk_div4 [branch_end $div4_branch] $target
 delay_loads [branch_end $gates_branch] $target [list entry_mean clk_div2] "clk_div2 entries"
+if {[llength $split_pins]} {
+    delay_loads [branch_end $split_branch] $target \
+        [list sample_mean clk_div2_gate_entries [sta_registers $split_registers]] "clk_div2 split slices"
+}
 
 # clk_fh, with its entry gates
 set fh_gates_end [branch_end $fh_gates_branch]

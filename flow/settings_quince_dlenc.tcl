@@ -77,12 +77,10 @@ set divider_mux_cell OA222x2_ASAP7_75t_SL
 # wires can make one faster (super-low Vt) or slower (regular Vt) in place.
 set clock_delay_cell BUFx2_ASAP7_75t_L
 set clock_delay_tolerance 8
-# egress slices whose registers spread wider are gathered, in um
-# The widest slices that the placer keeps whole span up to 56 um. Four span
-# 104 to 107 um, u_egress2's slice 2 of every entry, split 80 um apart: its
-# gate stands between the groups and its registers arrived up to 660.0 ps,
-# 35 ps after the next slice, which took the clk_div2 domain to 102.5 ps of
-# skew. At 40 um, 41 slices moved and crowded M6 under the trunk.
+# egress slices whose registers spread wider take a branch of their own, in um
+# The widest slices that the placer keeps whole span up to 56 um. u_egress2's
+# slice 2 of every entry spans 104 to 107 um, in two groups 80 um apart, and
+# its registers arrived up to 660.0 ps, 35 ps after any other slice (run C3).
 set slice_span 80.0
 # branches balanced to the partitions' registers on the routed wires, by
 # the clock and the branch buffer's name, and the tolerance in ps
