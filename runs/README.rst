@@ -488,15 +488,15 @@ commit named.
      - `S18 <s18_release_1_4.rst>`_
    * - C3
      - quince_dlenc
-     - 0035bf5
-     - tree stage from the v15 build's placement, with and without slice
-       gathering at 80 um
-     - +60.1 (tree stage, flow's figure)
-     - 0
-     - +9.9 (tree stage, flow's figure)
+     - 08a6310
+     - global route from the v15 build's placement, split egress slices on
+       a clock branch of their own
+     - -37.6 (global route, flow's figure)
+     - -370.3
+     - +3.9 (global route, flow's figure)
+     - 781 edges
      - n/a
-     - n/a
-     - 89,342 (flow's figure)
+     - 89,882 (global route, flow's figure)
      - `C3 <c3_domain_skew.rst>`_
 
 Area is cell area in um2 (the sign-off's figure, without fill and taps, for

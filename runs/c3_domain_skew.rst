@@ -95,55 +95,90 @@ corner and with them at the fast one.
 Change
 ======
 
-The tree stage's slice gathering, present since run C2 but off
-(``slice_span`` 1000), is set to 80 um. Exactly the four split slices
-qualify, and the 13 western registers of each move to the group by the
-data ports. At 40 um, run C2 moved 41 slices and crowded M6 under the trunk.
+Two changes were tried, each from the v15 build's ``3_4_detail_place.odb``
+through the tree stage and global route, with two to four threads. The
+tree stage without a change reproduced the v15 stage exactly (same area
+report), so the v15 build's own global route stands for the baseline.
 
-The top's tree stage was run from the v15 build's
-``3_4_detail_place.odb`` with and without the change, two threads each.
-The run without it reproduced the v15 stage exactly (same area report).
+Gathering
+  The tree stage's slice gathering, present since run C2 but off
+  (``slice_span`` 1000), was set to 80 um. Exactly the four split slices
+  qualified, and the 13 western registers of each moved to the group by the
+  data ports (commit 0035bf5). The tree stage looked right, but the read
+  logic of those bits stayed west, so at global route the path from
+  ``u_egress2/u_fifo/entries[3].word[61]`` to ``egr2_data[61]`` missed its
+  528 ps budget by 228.2 ps.
+
+A branch of their own
+  The registers stay, and the gates of slices wider than 80 um are taken
+  off the egress gates' branch onto a branch of their own from the clock
+  root, whose delay cells bring their registers' mean to the core family's
+  target like every other branch (commit 08a6310). It took three delay
+  cells, where the shared branch has two.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 40 20 20 20
 
-   * - tree stage, top only
-     - slice_span 1000
-     - slice_span 80
-   * - egress entries, flow's report, SS (ps)
-     - 545.3 to 609.9 (64.6)
-     - 544.9 to 573.4 (28.5)
-   * - egress entries, flow's report, FF (ps)
-     - 318.7 to 361.1 (42.4)
-     - 318.5 to 337.6 (19.1)
-   * - top clk_div2 domain, late arrivals, SS (ps)
-     - 610.4 to 680.6 (70.2)
-     - 599.2 to 641.8 (42.6)
-   * - top clk_div2 domain, late arrivals, FF (ps)
-     - 361.2 to 409.0 (47.7)
-     - 356.8 to 386.3 (29.4)
-   * - worst slack, setup / hold (ps)
+   * - figure
+     - v15
+     - gathering
+     - own branch
+   * - egress entries after the tree, flow's report, SS (ps)
+     - 545.3 to 609.9
+     - 544.9 to 573.4
+     - 550.4 to 588.2
+   * - egress entries after the tree, flow's report, FF (ps)
+     - 318.7 to 361.1
+     - 318.5 to 337.6
+     - 323.8 to 347.3
+   * - tree stage, worst setup / hold (ps)
      - +70.6 / +10.0
      - +60.1 / +9.9
-   * - hold buffers
+     - +70.6 / +10.0
+   * - tree stage, hold buffers
      - 1,377
      - 1,136
-   * - ``egr2_data`` read path, worst slack to 528 ps (ps)
-     - +70.6
-     - +66.0
+     - 1,263
+   * - global route, worst setup (ps)
+     - -52.5 (``scan_out``)
+     - -228.2 (``egr2_data[61]``)
+     - -37.6 (``scan_out``)
+   * - global route, clk_fh worst setup (ps)
+     - -13.9
+     - -215.9
+     - +25.5
+   * - global route, hold buffers
+     - 5,925
+     - 4,486
+     - 4,568
+   * - global route, edges over capacity
+     - 1,140
+     - 1,936
+     - 781
+   * - global route, top's clk_div2 domain, late, SS (ps)
+     - 613.9 to 698.5 (84.6)
+     - not read
+     - 605.3 to 666.1 (60.8)
+   * - global route, top's clk_div2 domain, late, FF (ps)
+     - 356.0 to 416.9 (60.8)
+     - not read
+     - 357.1 to 392.8 (35.7)
 
-The eastern clk_div2 branch also came out 14 ps earlier (548.2 against
-562.4 ps, one delay cell fewer within the 8 ps tolerance), so the top's
-clk_div2 registers start earlier. A flat check at the tree stage does not
-show the final domain, since the partition pins' drivers are sized only in
-the ECO stage (there the partitions' clk_div2 read 623 to 675 ps, against
-557 to 581 ps routed).
+The global-route figures of the domain come from a session of our own on
+each stage's database with the global routes' parasitics, one corner
+loaded, top registers only. The partitions' registers are left out there,
+because their pins' drivers are sized only in the ECO stage (a flat check
+at the tree stage read them at 623 to 675 ps, against 557 to 581 ps
+routed). The misses at global route on ``scan_out`` are the v15 build's as
+well, and its ECO closes them.
 
 What was not run
 ================
 
-Nothing after the tree stage was run with the change: no routing, ECO or
-sign-off. On the routed v15 arrivals, taking out slice 2's 35 ps leaves
-the next entries at about 626 ps, which would put clk_div2 near 68 ps, but
-that is an estimate until the top is rebuilt and the check reads it.
+Nothing after global route was run with either change: no detailed
+routing, ECO or sign-off. On the v15 layout the earliest clk_div2 register
+is a partition's (557.6 ps), and the own branch takes 32.4 ps off the
+latest top register at global route, so the domain would come near 70 ps
+at the slow corner. That is an estimate until the top is rebuilt and the
+check reads it.
