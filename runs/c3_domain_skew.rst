@@ -85,12 +85,12 @@ both levels, read with ``make check-clock-skew`` and four threads:
 clk_div2 misses at the slow corner, from ``u_ch3/scan_end_5`` at 557.6 ps
 to ``u_egress2/u_fifo/entries[1].word[84]`` at 660.0 ps. The latest 120
 registers of the domain are slice 2 (words 60 to 89) of each of
-``u_egress2``'s four entries, at 648 to 660 ps, 35 ps after any other
-slice. The placer split each of these slices into two groups 80 um apart
+``u_egress2``'s four entries, whose means lie at 648 to 659 ps, 35 ps
+after any other slice. The placer split each of these slices into two groups 80 um apart
 (x 518 to 544 and 623 to 625 um), and the gate, moved to their centroid,
 stands between them. No other slice is wider than 56 um. clk_fh passes,
-but its ingress entries arrive about 40 ps after its other registers at the slow
-corner and with them at the fast one.
+but its ingress entries arrive about 40 ps after its other registers at
+the slow corner and with them at the fast one.
 
 Change
 ======
@@ -135,7 +135,7 @@ A branch of their own
    * - tree stage, worst setup / hold (ps)
      - +70.6 / +10.0
      - +60.1 / +9.9
-     - +70.6 / +10.0
+     - +71.9 / +10.0
    * - tree stage, hold buffers
      - 1,377
      - 1,136
