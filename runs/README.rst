@@ -486,6 +486,18 @@ commit named.
      - 0
      - 4,575.9 (partition), 10,602.9 (top)
      - `S18 <s18_release_1_4.rst>`_
+   * - C3
+     - quince_dlenc
+     - 08a6310
+     - global route from the v15 build's placement, split egress slices on
+       a clock branch of their own
+     - -37.6 (global route, flow's figure)
+     - -370.3
+     - +3.9 (global route, flow's figure)
+     - 781 edges
+     - n/a
+     - 89,882 (global route, flow's figure)
+     - `C3 <c3_domain_skew.rst>`_
 
 Area is cell area in um2 (the sign-off's figure, without fill and taps, for
 S1 and S2; the flow's figure with buffers and taps for R1). Overflow is the
