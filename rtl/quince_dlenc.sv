@@ -51,7 +51,7 @@ module quince_dlenc (
   // resets
   logic core_arst_n;
   logic fh_arst_core_n;
-  logic fh_arst_n;
+  logic lane_fh_rst_n;
   logic fifo_fh_rst_n;
   logic hrst_n;
 
@@ -133,7 +133,7 @@ module quince_dlenc (
     .test_mode      (test_mode),
     .core_arst_n    (core_arst_n),
     .fh_arst_core_n (fh_arst_core_n),
-    .fh_arst_n      (fh_arst_n),
+    .lane_fh_rst_n  (lane_fh_rst_n),
     .fifo_fh_rst_n  (fifo_fh_rst_n),
     .hrst_n         (hrst_n)
   );
@@ -263,7 +263,7 @@ module quince_dlenc (
   ingress_fifo u_ingress0 (
     .test_mode    (test_mode),
     .clk_fh       (clk_fh),
-    .fh_rst_n     (fh_arst_n),
+    .fh_rst_n     (lane_fh_rst_n),
     .wr_rst_n     (fifo_fh_rst_n),
     .ing_valid    (ing_valid[0]),
     .ing_data     (ing_data[127:0]),
@@ -282,7 +282,7 @@ module quince_dlenc (
   ingress_fifo u_ingress1 (
     .test_mode    (test_mode),
     .clk_fh       (clk_fh),
-    .fh_rst_n     (fh_arst_n),
+    .fh_rst_n     (lane_fh_rst_n),
     .wr_rst_n     (fifo_fh_rst_n),
     .ing_valid    (ing_valid[1]),
     .ing_data     (ing_data[255:128]),
@@ -301,7 +301,7 @@ module quince_dlenc (
   ingress_fifo u_ingress2 (
     .test_mode    (test_mode),
     .clk_fh       (clk_fh),
-    .fh_rst_n     (fh_arst_n),
+    .fh_rst_n     (lane_fh_rst_n),
     .wr_rst_n     (fifo_fh_rst_n),
     .ing_valid    (ing_valid[2]),
     .ing_data     (ing_data[383:256]),
@@ -320,7 +320,7 @@ module quince_dlenc (
   ingress_fifo u_ingress3 (
     .test_mode    (test_mode),
     .clk_fh       (clk_fh),
-    .fh_rst_n     (fh_arst_n),
+    .fh_rst_n     (lane_fh_rst_n),
     .wr_rst_n     (fifo_fh_rst_n),
     .ing_valid    (ing_valid[3]),
     .ing_data     (ing_data[511:384]),

@@ -9,10 +9,13 @@ module reset_control (
   input  logic test_mode,
   output logic core_arst_n,
   output logic fh_arst_core_n,
-  output logic fh_arst_n,
+  output logic lane_fh_rst_n,
   output logic fifo_fh_rst_n,
   output logic hrst_n
 );
+
+  logic fh_rst_fh_n;
+  logic rst_fh_n;
 
   // clk_core: rst_n, and fh_rst_n for the logic reset
   reset_sync u_core_rst_sync (
@@ -29,22 +32,28 @@ module reset_control (
     .rst_n_out (fh_arst_core_n)
   );
 
-  // clk_fh: fh_rst_n alone for the ingress section flags
-  reset_sync u_fh_rst_sync (
-    .clk       (clk_fh),
-    .arst_n    (fh_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (fh_arst_n)
+  // clk_fh: both pins sampled, with no asynchronous assertion
+  // ing_ready, the egress valids and the section flags must change only on a clk_fh edge, or
+  // a source could count a beat that the lane refused. The pins therefore reach clk_fh through
+  // plain two-flop synchronizers and assert on the second or third edge after they fall.
+  sync_2ff u_fh_rst_sync (
+    .clk   (clk_fh),
+    .rst_n (1'b1),
+    .d     (fh_rst_n),
+    .q     (fh_rst_fh_n)
   );
 
-  // clk_fh: either reset for the FIFO sides on clk_fh, so ing_ready and egress valid drop as
-  // soon as rst_n is asserted rather than after the core reset has crossed over
-  reset_sync u_fifo_fh_rst_sync (
-    .clk       (clk_fh),
-    .arst_n    (rst_n && fh_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (fifo_fh_rst_n)
+  sync_2ff u_rst_fh_sync (
+    .clk   (clk_fh),
+    .rst_n (1'b1),
+    .d     (rst_n),
+    .q     (rst_fh_n)
   );
+
+  // Both outputs take fh_rst_n from the same synchronizer, so the section flags and the FIFO
+  // sides enter reset on the same edge.
+  assign lane_fh_rst_n = fh_rst_fh_n;
+  assign fifo_fh_rst_n = fh_rst_fh_n && rst_fh_n;
 
   // hclk
   reset_sync u_ahb_rst_sync (

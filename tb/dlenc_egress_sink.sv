@@ -141,6 +141,12 @@ module dlenc_egress_sink
                      got[512], expected[512]);
   endfunction
 
+  // clk_fh edges so far at which a reset pin was low
+  int low_edges = 0;
+
+  always @(posedge clk_fh)
+    low_edges <= rst_n && fh_rst_n ? 0 : low_edges + 1;
+
   /* verilator lint_off BLKSEQ */
   always @(posedge clk_fh) begin
     // the MAC side is held in fh_rst_n too
@@ -150,7 +156,7 @@ module dlenc_egress_sink
       egr_ready <= !hold_low && $urandom_range(99) >= stall_percent;
 
     if (!rst_n || !fh_rst_n) begin
-      if (armed && egr_valid)
+      if (armed && egr_valid && low_edges >= RESET_WINDOW_EDGES)
         bench_fail($sformatf("port %0d: egress valid while a reset is asserted", PORT));
       in_reset = 1;
       offered = 0;

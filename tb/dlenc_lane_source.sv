@@ -169,12 +169,21 @@ module dlenc_lane_source
     in_section = 0;
   endfunction
 
+  // clk_fh edges so far at which each reset pin was low
+  int fh_low_edges = 0;
+  int core_low_edges = 0;
+
+  always @(posedge clk_fh) begin
+    fh_low_edges <= fh_rst_n ? 0 : fh_low_edges + 1;
+    core_low_edges <= rst_n ? 0 : core_low_edges + 1;
+  end
+
   // Replay state advances with blocking assignments inside the edge, the port signals with nonblocking ones.
   /* verilator lint_off BLKSEQ */
   always @(posedge clk_fh) begin
     if (!fh_rst_n) begin
       // The MAC side shares fh_rst_n, so it gives up the section it was sending and starts the next one afterwards.
-      if (armed && ing_valid && ing_ready)
+      if (armed && ing_valid && ing_ready && fh_low_edges >= RESET_WINDOW_EDGES)
         bench_fail($sformatf("lane %0d: beat accepted while fh_rst_n is low", LANE));
       if (in_section)
         next_section();
@@ -185,7 +194,7 @@ module dlenc_lane_source
 
       take = ing_valid && ing_ready;
       if (take) begin
-        if (armed && !rst_n)
+        if (armed && !rst_n && core_low_edges >= RESET_WINDOW_EDGES)
           bench_fail($sformatf("lane %0d: beat accepted while rst_n is low", LANE));
         beats_accepted++;
         if (!in_section && section < MAX_SECTIONS)
