@@ -239,39 +239,11 @@ set_false_path -hold -from $config_shadow -to [get_clocks clk_core]
 set_max_delay 904.2245 -ignore_clock_latency -from [get_clocks {clk_core clk_div2}] -to $status_sync
 set_false_path -hold -from [get_clocks {clk_core clk_div2}] -to $status_sync
 
-# rst_n clears the clk_fh FIFO sides at once, through the set and clear
-# pins of their reset synchronizer; bounded by the clk_fh period
+# rst_n enters clk_fh only at the first flop of its clk_fh synchronizer, and
+# its input delay counts against clk_core; bounded by the clk_fh period
 set_max_delay 2560 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk_fh]
 set_false_path -hold -from [get_ports rst_n] -to [get_clocks clk_fh]
-# rst_n also reaches the divided sides' synchronizers of the clk_fh FIFO
-# reset, through that reset's synchronizer; bounded as the FIFO crossings
-set_max_delay 2560 -ignore_clock_latency -from [get_ports rst_n] -to $ingress_read_sync
-set_false_path -hold -from [get_ports rst_n] -to $ingress_read_sync
-set_max_delay 1808.449 -ignore_clock_latency -from [get_ports rst_n] -to $egress_write_sync
-set_false_path -hold -from [get_ports rst_n] -to $egress_write_sync
-# fh_rst_n reaches the divided sides' synchronizers of the egress FIFO's
-# read reset through that reset's combining gates near the west edge. Its
-# arrival already holds the port's budget (1,280 ps against the mean clock
-# arrival), so the bound is that budget plus one div2 period, which leaves
-# the wire and cells across the die less than one div2 period.
-set_max_delay 3088.449 -ignore_clock_latency -from [get_ports fh_rst_n] -to $egress_write_sync
-set_false_path -hold -from [get_ports fh_rst_n] -to $egress_write_sync
-# fh_rst_n clears the core logic reset the same way, through its clk_core
+# fh_rst_n clears the core logic reset at once, through its clk_core
 # synchronizer; bounded by its own clk_fh period, as its port budget is half of it
 set_max_delay 2560 -ignore_clock_latency -from [get_ports fh_rst_n] -to [get_clocks clk_core]
 set_false_path -hold -from [get_ports fh_rst_n] -to [get_clocks clk_core]
-# fh_rst_n reaches ing_ready and the egress valids through the reset
-# synchronizers' test bypass, which test_mode holds closed in functional mode
-# and open in shift, and which the timer sees either way. Its release is
-# timed at the synchronizers; this path, port delays included, is bounded by
-# two clk_fh periods.
-set_max_delay 5120 -ignore_clock_latency -from [get_ports fh_rst_n] -to [get_ports {ing_ready[*] egr*_valid egr*_last}]
-set_false_path -hold -from [get_ports fh_rst_n] -to [get_ports {ing_ready[*] egr*_valid egr*_last}]
-# rst_n reaches the same ports, the egress last flags too, through the set
-# and clear pins of the clk_fh sides' reset synchronizers, an asynchronous
-# assertion. Its input delay counts from the clk_core registers' mean
-# arrival, which the bound to the clk_fh FIFO sides above does not allow
-# for once the tree is built; this path, port delays and that arrival
-# included, is bounded by two clk_fh periods as fh_rst_n's is.
-set_max_delay 5120 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {ing_ready[*] egr*_valid egr*_last}]
-set_false_path -hold -from [get_ports rst_n] -to [get_ports {ing_ready[*] egr*_valid egr*_last}]

@@ -35,14 +35,15 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # test controls
 # Held high in shift: the root gates are open, the divider muxes select
-# clk_core_gated and the reset synchronizers pass their reset through.
+# clk_core_gated and the clk_core and hclk reset synchronizers pass their
+# reset through.
 set_case_analysis 1 [get_ports test_mode]
 # Held high in shift, so every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
 # The scan protocol holds every reset port inactive while shifting. The
 # synchronizers' test bypass would otherwise carry rst_n, fh_rst_n and hresetn
-# straight to ing_ready, the egress valid and last flags, hreadyout and the
-# ingress entry gates' enables, which no shift cycle uses.
+# straight to the clk_core and hclk registers' resets and to hreadyout, which
+# no shift cycle uses.
 set_case_analysis 1 [get_ports {rst_n fh_rst_n hresetn}]
 
 # divider outputs
