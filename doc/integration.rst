@@ -314,11 +314,12 @@ specification", section "Clock distribution".
 Resets
 ======
 
-Each of the three reset pins is asserted asynchronously and released through
-a two-flop synchronizer inside, so the chip's resets need no timing relation
-to the clocks. Most registers have a synchronous reset, so the clocks must
-run while a reset is low. What each reset clears is given in "quince-dlenc
-ports and registers", section "Resets".
+Each of the three reset pins is released through a two-flop synchronizer
+inside, so the chip's resets need no timing relation to the clocks. On the
+clk_fh side ``rst_n`` and ``fh_rst_n`` are only sampled, so the ingress and
+egress ports drop on a clk_fh edge. Most registers have a synchronous reset,
+so the clocks must run while a reset is low. What each reset clears is given
+in "quince-dlenc ports and registers", section "Resets".
 
 .. list-table::
    :header-rows: 1
@@ -344,9 +345,13 @@ ports and registers", section "Resets".
 No release order is required. When resets overlap, the core side leaves
 reset 12 clk_core cycles after the later of the divider clear falling and
 the synchronized ``fh_rst_n`` rising. ``ing_ready`` and every
-``egr<p>_valid`` stay low from the falling edge of ``rst_n`` or
-``fh_rst_n`` until the logic behind them is out of reset. At power-up we
-suggest this order:
+``egr<p>_valid`` fall on the second clk_fh edge at which ``rst_n`` or
+``fh_rst_n`` is low (the third if the pin falls just before the first) and
+stay low until the logic behind them is out of reset. Until they fall the
+ports transfer as usual, and the lanes count exactly the beats that the MAC
+sees taken. A word that the framer takes from an egress port in that window
+is one more word of a symbol cut short, which the interface allows. At
+power-up we suggest this order:
 
 #. Start clk_core, clk_fh and hclk with all three resets low, and hold them
    for at least the minimum times above.
@@ -460,15 +465,15 @@ simulation use:
 
 #. ``test_mode`` is held at 1 for the whole test. It holds the root gates
    and every FIFO entry's clock gate open, makes both divider muxes pass the
-   gated core clock, and makes the reset synchronizers pass their reset
-   input straight through.
+   gated core clock, and makes the clk_core and hclk reset synchronizers
+   pass their reset input straight through.
 #. ``rst_n``, ``fh_rst_n`` and ``hresetn`` are held high (inactive) for the
    whole of shift, and a reset is applied only in capture or functional
-   mode. The reset synchronizers are bypassed in this mode, so a reset pin
-   would reach its registers, ``ing_ready``, the egress valid and last flags,
-   ``hreadyout`` and the ingress entry gates' enables through one gate. The
-   ``shift`` constraints hold the three pins at 1 by case analysis, so these
-   paths are not timed, and the chip must keep the pins high.
+   mode. The clk_core and hclk reset synchronizers are bypassed in this
+   mode, so a reset pin would reach their registers and ``hreadyout``
+   through one gate. The ``shift`` constraints hold the three pins at 1 by
+   case analysis, so these paths are not timed, and the chip must keep the
+   pins high.
 #. ``clk_core``, ``clk_fh`` and ``hclk`` all take one 200 MHz test clock, in
    phase. The divided chains then shift on ``clk_core_gated``.
 #. ``scan_en`` is 1 while shifting. Scan inputs change and scan outputs are

@@ -498,14 +498,18 @@ Where requests meet
        or the cleared CTRL[0] is seen.
    * - an ingress or egress transfer
      - a clk_fh edge and a reset pin low
-     - No transfer. ``rst_n`` and ``fh_rst_n`` gate ``ing_ready`` and every
-       ``egr<p>_valid`` asynchronously.
+     - A transfer as usual at the first two such edges (three if the pin
+       falls just before the first), none after. ``ing_ready`` and every
+       ``egr<p>_valid`` change only on clk_fh edges, so both sides count the
+       same transfers.
 
 Resets
 ======
 
-Each reset is asserted asynchronously and released through a two-flop
-synchronizer in its own domain. A reset of one domain alone does this:
+Each reset is released through a two-flop synchronizer in every domain that
+it clears. ``rst_n`` and ``fh_rst_n`` assert the clk_core family's reset
+asynchronously, but the clk_fh side only samples them, so the ports drop on a
+clk_fh edge. A reset of one domain alone does this:
 
 .. list-table::
    :header-rows: 1
@@ -520,8 +524,9 @@ synchronizer in its own domain. A reset of one domain alone does this:
        rings and egress readers cleared, all FIFOs flushed on both sides.
        The core side copies the AHB side's shadow throughout, so it comes
        back with the last CTRL and EGRESS_OFFSET values written.
-     - ``ing_ready`` and every ``egr<p>_valid`` low from the pin's falling
-       edge until both sides of the FIFO are out of reset. A symbol cut
+     - ``ing_ready`` and every ``egr<p>_valid`` low from the second clk_fh
+       edge at which the pin is low (the third if the pin falls just before
+       the first) until both sides of the FIFO are out of reset. A symbol cut
        short never gets its last word. AHB registers and transfers
        unaffected.
    * - ``fh_rst_n``
@@ -553,11 +558,22 @@ Minimum low times, from the specification's section "Resets":
    * - ``hresetn``
      - 3 hclk cycles
 
-No transfer happens at a clk_fh edge where ``rst_n`` or ``fh_rst_n`` is low,
-and no port takes a transfer while the logic behind it, on either side of a
-FIFO, is in reset. Each asynchronous FIFO's read side leaves reset first,
-and the write side follows once it sees the read side out. ``ing_ready``
-therefore rises only after the partition behind the lane has left reset, and
+A port may still transfer at the first two clk_fh edges at which ``rst_n`` or
+``fh_rst_n`` is low, or at the first three when the pin falls within a flop's
+setup time of the first edge, and at none after. The clk_fh side of the FIFO
+behind a port enters reset on the edge where the port drops, never while it
+still shows ready or valid, and so do the lane's ``in_section`` and discard
+flags after ``fh_rst_n``. The
+lane counts ``in_section`` from the same ready that the port shows, so a beat
+taken in that window counts on both sides, as part of a section accepted
+before the reset, and is flushed with the FIFO. A word that the framer takes
+from an egress port in that window is one more word of a symbol cut short,
+which this interface allows.
+
+After the release no port takes a transfer while the logic on either side of
+its FIFO is still in reset. Each asynchronous FIFO's read side leaves reset
+first, and the write side follows once it sees the read side out.
+``ing_ready`` therefore rises only after the partition behind the lane has left reset, and
 ``egr<p>_valid`` rises only with a word of a symbol converted after the
 reset. When two resets overlap, the core side leaves reset 12 clk_core cycles
 after the later of ``div_clear`` falling and the synchronized ``fh_rst_n``

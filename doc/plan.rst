@@ -354,16 +354,16 @@ Shift mode
 ----------
 
 In ``shift`` (``test_mode`` = 1) the root gates are held open through their
-test enable, both clock muxes pass ``clk_core_gated``, and the reset
-synchronizers pass their asynchronous input straight through. Every clock
-port runs at 200 MHz.
+test enable, both clock muxes pass ``clk_core_gated``, and the clk_core and
+hclk reset synchronizers pass their asynchronous input straight through.
+Every clock port runs at 200 MHz.
 
 The scan protocol holds ``rst_n``, ``fh_rst_n`` and ``hresetn`` at 1 for the
 whole of shift. The synchronizers' bypass puts a reset pin one gate away
-from ``ing_ready``, the egress valid and last flags, ``hreadyout`` and the
-ingress entry gates' enables, and no shift cycle uses any of these. A reset
-is applied only outside shift, in capture or functional mode, so the shift
-constraints hold the three pins by case analysis.
+from the clk_core and hclk registers' resets and ``hreadyout``, and no shift
+cycle uses any of these. A reset is applied only outside shift, in capture or
+functional mode, so the shift constraints hold the three pins by case
+analysis.
 
 The dividers keep toggling in shift, because their flops are not scanned and
 ``div_clear`` comes from a scan flop. Each clock mux is built with a
@@ -406,8 +406,11 @@ Resets
        configuration it last took until CTRL or EGRESS_OFFSET is written
        again.
 
-Each reset pin is asserted asynchronously through a ``reset_sync`` and
-released through its two flops. ``reset_control`` holds the five of them:
+On clk_core and hclk each reset pin is asserted asynchronously through a
+``reset_sync`` and released through its two flops. On clk_fh both pins are
+only sampled, by a plain ``sync_2ff`` each, because ``ing_ready``, the egress
+valids and the section flags behind them must change only on a clk_fh edge
+(see What the ports see). ``reset_control`` holds the five synchronizers:
 
 .. list-table:: Reset synchronizers
    :header-rows: 1
@@ -426,14 +429,16 @@ released through its two flops. ``reset_control`` holds the five of them:
      - ``fh_rst_n``
      - clk_core
      - ``fh_arst_core_n``: ``clock_control``
-   * - ``u_fh_rst_sync``
+   * - ``u_fh_rst_sync`` (``sync_2ff``)
      - ``fh_rst_n``
      - clk_fh
-     - ``fh_arst_n``: the ingress lanes' ``in_section`` and discard flags
-   * - ``u_fifo_fh_rst_sync``
-     - ``rst_n`` and ``fh_rst_n``
+     - ``lane_fh_rst_n``: the ingress lanes' ``in_section`` and discard
+       flags, and ``fifo_fh_rst_n``
+   * - ``u_rst_fh_sync`` (``sync_2ff``)
+     - ``rst_n``
      - clk_fh
-     - ``fifo_fh_rst_n``: the clk_fh side of all eight FIFOs
+     - ``fifo_fh_rst_n``: the clk_fh side of all eight FIFOs, the AND of
+       both clk_fh synchronizers
    * - ``u_ahb_rst_sync``
      - ``hresetn``
      - hclk
@@ -449,10 +454,26 @@ ring that kept part of a symbol would send it out with the next one.
 What the ports see
 ------------------
 
-A reset pin that is low at a clk_fh edge forbids any ingress or egress
-transfer at that edge. ``fifo_fh_rst_n`` falls asynchronously with either
-pin and gates ``ing_ready`` and every ``egr<p>_valid`` directly, so this
-holds from the pin's falling edge on.
+``ing_ready`` and every ``egr<p>_valid`` fall on the second clk_fh rising
+edge at which ``rst_n`` or ``fh_rst_n`` is low, or on the third when the pin
+falls so close to the first that the synchronizer's first flop misses it.
+Until then a port may still transfer. ``fifo_fh_rst_n`` comes from the two
+clk_fh synchronizers and changes only on a clk_fh edge, so the ready or valid
+that a port shows at an edge is the one that the logic behind it counts, and
+the source or framer sees the same transfers as the block. The FIFO side
+behind a port enters reset on the same edge as the port drops, never while it
+still shows ready or valid. After ``fh_rst_n`` the section flags are cleared
+on that edge too.
+
+For example, if ``rst_n`` falls 500 ps before a clk_fh edge at which the MAC
+offers the last beat of a section with ``ing_ready`` at 1, the lane takes the
+beat as well, so neither side is left in the section and the next section
+after the reset is converted. A header taken there opens the section on both
+sides, and the lane discards its remaining beats after the reset (see
+Ingress after ``rst_n`` alone). A word that a framer takes from an egress port
+in that window is one more word of a symbol cut short, which the interface
+allows, because the block keeps no state of an egress transfer across the
+reset.
 
 Every section accepted before a ``rst_n`` or ``fh_rst_n`` and every symbol
 partly sent at egress are lost. After ``rst_n`` alone the MAC-side sources
@@ -500,7 +521,8 @@ Minimum lengths
      - what it must cover
    * - ``rst_n``, ``fh_rst_n``
      - 4 clk_fh cycles and 32 clk_core cycles (28.94 ns, the larger)
-     - Two synchronous edges on each clk_fh FIFO side. The clk_core path
+     - The two flops of the clk_fh synchronizer, then two synchronous edges
+       on each clk_fh FIFO side. The clk_core path
        ``clock_control`` register, input register, root gate opening and
        first cleared edge (4 cycles). The divided domains are cleared after
        release by the 12-cycle sequence.
@@ -1424,15 +1446,17 @@ Test
 Scan is muxed-D with the ASAP7 SDFH flops, inserted after synthesis and
 stitched by placement. A chain stays within one clock tree, holds at most
 1,000 flops and never ends on a synchronizer's first stage (``stage1_reg``).
-The divider flops and the reset synchronizer flops are left out.
+The divider flops and the flops of the clk_core and hclk reset
+synchronizers are left out. The two clk_fh reset synchronizers are plain
+flops and are scanned.
 
 The partition has 8 chains (``scan_in[7:0]``, ``scan_out[7:0]``), declared in
 its RTL and tied off there, stitched in layout. At the top the scan ports are
 56 bits wide. Partition p's chains run to ``scan_in[8p+7:8p]`` and
 ``scan_out[8p+7:8p]``, and the top's own 24 chains use bits [55:32]. Shift
 runs at 200 MHz on every clock port, with ``test_mode`` bypassing the
-dividers, the root gates and the reset synchronizers, and holding every FIFO
-entry's clock gate open.
+dividers, the root gates and the clk_core and hclk reset synchronizers, and
+holding every FIFO entry's clock gate open.
 
 The chain count needed is the sum over clock trees of ceil(flops / 1,000).
 The partition's 4,578 flops over four trees (ungated clk_core,
