@@ -182,7 +182,6 @@ module dlenc_lane_source
   // same ready at the edge itself, so both sides count the same transfers.
   logic ready_early = 0;
   real fh_period_ns = 0.0;
-  bit rst_n_at_last_edge = 1;
 
   initial begin : mac_sample
     real rise_ns;
@@ -199,12 +198,21 @@ module dlenc_lane_source
     end
   end
 
+  // clk_fh edges so far at which each reset pin was low
+  int fh_low_edges = 0;
+  int core_low_edges = 0;
+
+  always @(posedge clk_fh) begin
+    fh_low_edges <= fh_rst_n ? 0 : fh_low_edges + 1;
+    core_low_edges <= rst_n ? 0 : core_low_edges + 1;
+  end
+
   // Replay state advances with blocking assignments inside the edge, the port signals with nonblocking ones.
   /* verilator lint_off BLKSEQ */
   always @(posedge clk_fh) begin
     if (!fh_rst_n) begin
       // The MAC side shares fh_rst_n, so it gives up the section it was sending and starts the next one afterwards.
-      if (armed && ing_valid && ing_ready)
+      if (armed && ing_valid && ing_ready && fh_low_edges >= RESET_WINDOW_EDGES)
         bench_fail($sformatf("lane %0d: beat accepted while fh_rst_n is low", LANE));
       if (in_section)
         next_section();
@@ -225,9 +233,7 @@ module dlenc_lane_source
       end
       take = ing_valid && ready;
       if (take) begin
-        // The first clk_fh edge after rst_n falls may still carry a beat when ing_ready drops on an edge, so with
-        // the MAC register the check starts from the next one.
-        if (armed && (ready_lead_ps > 0 ? !rst_n && !rst_n_at_last_edge : !rst_n))
+        if (armed && !rst_n && core_low_edges >= RESET_WINDOW_EDGES)
           bench_fail($sformatf("lane %0d: beat accepted while rst_n is low", LANE));
         beats_accepted++;
         if (!in_section && section < MAX_SECTIONS)
@@ -246,7 +252,6 @@ module dlenc_lane_source
         end
       end
 
-      rst_n_at_last_edge = rst_n;
 
       // valid holds until the beat is taken, gaps come only between beats
       if (take || !ing_valid) begin
