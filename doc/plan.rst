@@ -934,25 +934,47 @@ Last word of a symbol
 Every row prefetches at the normal lead, except for one word per symbol: the
 final word of row Qm-1 of the symbol's last code block. That word is read
 once every other row's last word of the block has been granted, its own row
-has no read in flight and at most 12 groups remain (its own next group and
-11 more). It is read at once if its own group is next, because the groups
-then wait for it. It has top priority at its bank position and is the
-chronologically last bank read of the symbol.
+has no read in flight, a group left the cycle before and at most 12 groups
+remain (its own next group and 11 more). It is read at once if its own group
+is next, because the groups then wait for it. It has top priority at its bank
+position and is the chronologically last bank read of the symbol.
 
-Its read then comes at most 10 core cycles before the symbol's last group,
-and no other row can hold the groups up. Read any earlier and the latency
-grows. Read just before its own group, a short final word would leave the
-row no time to fetch the next block.
+The early read also waits until nothing but a hold can stop the groups before
+the symbol's last one. Groups stop when an active row lacks its next bits or
+when no plan is live, so the read waits until
+
+* no terminator is owed to either set, and
+* every read of an earlier block in the other set has been granted, which
+  includes an earlier symbol's own final word.
+
+The block's plan is then ready as well. Set-up finishes the cycle after it
+starts the last row, before that row has its final word, and with no
+terminator owed the plan loads on the earlier block's last group. A read at
+once waits only for the terminators owed to its own set, which stand between
+the earlier block and its own.
+
+A symbol whose last group closes two link words (the group completes one word
+and starts another, which the symbol's end closes too) reaches the link one
+clk_div2 period later than one whose last group closes one (see RE groups).
+Its final word is read when at most 10 groups remain. The selector knows the
+case when the set turns full: every symbol starts on a fresh link word, so the
+REs of the symbol's blocks mod 8 give where its last group lands. The position
+restarts after a block that is last in its symbol and after a cut.
+
+Its read then comes at most 10 core cycles before the symbol's last group (8
+for a symbol that closes two words), and no other row can hold the groups up.
+Read any earlier and the latency grows. Read just before its own group, a
+short final word would leave the row no time to fetch the next block.
 
 The final word feeds its row for eight groups when it starts on a group
-boundary, but a 32-bit word that starts inside a group spans nine. Read just
-in time, such a word puts the symbol's last RE 17 cycles after the read: three
-cycles to the row, eight more groups, and six cycles from the last group to
-the link when the last RE closes a word of its own behind a full one. A
-nine-group final word is therefore read in two parts from the same SRAM word.
-The bits of its first group (one to three) are read at the normal lead, and
-the last eight groups are read just in time. The split costs one extra read of
-that bank per symbol at most.
+boundary, but a 32-bit word that starts inside a group spans nine. The first
+of its groups can leave three cycles after the read at the earliest, so a read
+at once puts the last group 2 + n cycles after the read for an n-group word.
+The just-in-time part of a final word is therefore at most eight groups, or
+six for a symbol that closes two words. A longer final word is read in two
+parts from the same SRAM word. The bits of its first groups (one to three
+groups) are read at the normal lead, and the rest just in time. The split
+costs one extra read of that bank per symbol at most.
 
 Reading all last words just in time does not work. In the lockstep case all
 eight last words sit in one bank and are needed in the same cycle, so the
@@ -972,6 +994,15 @@ groups behind it by as many cycles. A later RE would not corrupt the output,
 because the reader pauses at the ring's write pointer, but it costs an
 underrun pause.
 
+The first row of the table holds because, from the read on, the groups stop
+only for holds (see Last word of a symbol). The early read leaves at most 9
+groups after its grant (7 for a symbol that closes two words), and one cycle
+to spare covers a hold in the cycle before the grant, which the limit does not
+take off. A read at once leaves at most 2 + 8 cycles, or 2 + 6. Should another
+row's last word of the block be granted after a read at once, every group
+still to come lies within the final word's span, so the same bound holds from
+that later read.
+
 .. list-table::
    :header-rows: 1
    :widths: 70 30
@@ -979,13 +1010,15 @@ underrun pause.
    * - stage
      - core cycles
    * - final word's read to the symbol's last group
-     - up to 10
+     - up to 10, or up to 8 when the last group closes two link words
    * - scrambler output register
      - 1
    * - packing
      - 1
    * - core-to-div2 transfer, waiting for the div2 edge
      - 1 or 2
+   * - second link word of the last group, one div2 period behind the first
+     - 0 or 2
    * - mapper, one div2 stage whose register drives the link
      - 2
    * - total (limit 16)
@@ -1006,7 +1039,9 @@ gives the scrambler a block descriptor (``c_init``, bit offset
 low. The packer writes the groups into a ring of three 8-RE word slots. On
 each core edge between two clk_div2 edges it copies the oldest closed slot,
 with the writes of that edge, into its presented word and frees the slot, so
-a word closed on such an edge reaches the mapper with no added latency. The
+a word closed on such an edge reaches the mapper with no added latency. A
+group that closes two words (a symbol's last group that completes one word
+and spills into the next) leaves the second one div2 period behind the first. The
 packer keeps ``room`` high while at most two words are in use, counting the
 open word and the presented one. The selector stops within two edges of
 ``room`` falling, which adds at most two words, so three slots beside the

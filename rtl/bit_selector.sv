@@ -106,6 +106,53 @@ module bit_selector (
   logic         group_flowing;
   logic [25:0]  set_to_last;
 
+  // Packer position at each set's end. Every symbol starts on a fresh link word,
+  // so the REs of its blocks so far, mod 8, give where its last group lands. The
+  // flag is taken when the set turns full, since only then is its last-in-symbol
+  // flag known, and is passed on in that cycle too.
+  logic [1:0]   full_before;
+  logic [2:0]   symbol_fill;
+  logic [2:0]   fill_after [2];
+  logic [1:0]   closes_two;
+  logic [1:0]   two_words;
+  logic [1:0]   set_two_words;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      logic [11:0] count;
+      logic [2:0]  tail;
+      count = s[0] ? set_count[23:12] : set_count[11:0];
+      tail = (count[1:0] == 2'b00) ? 3'd4 : {1'b0, count[1:0]};
+      fill_after[s] = symbol_fill + count[2:0];
+      closes_two[s] = set_last_in_symbol[s] && (fill_after[s] != 3'd0) && (fill_after[s] < tail);
+      set_two_words[s] = (set_full[s] && !full_before[s]) ? closes_two[s] : two_words[s];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      full_before <= '0;
+      symbol_fill <= '0;
+      two_words <= '0;
+    end else begin
+      full_before <= set_full;
+      for (int s = 0; s < 2; s++) begin
+        if (set_full[s] && !full_before[s]) begin
+          two_words[s] <= closes_two[s];
+          symbol_fill <= set_last_in_symbol[s] ? 3'd0 : fill_after[s];
+        end
+      end
+      // a cut ends the symbol with a terminator
+      if (set_drop != '0) begin
+        symbol_fill <= '0;
+      end
+    end
+  end
+
+  // Nothing but a hold may stop the groups after a set's early final read
+  logic [1:0]   clear_ahead;
+  logic [1:0]   no_terminator;
+
   // rows
   logic [7:0]   row_req_valid;
   logic [23:0]  row_req_sram;
@@ -144,6 +191,9 @@ module bit_selector (
     .set_just_in_time (just_in_time[1:0]),
     .set_others_done  (others_done),
     .set_to_last      (set_to_last),
+    .set_two_words    (set_two_words),
+    .set_clear_ahead  (clear_ahead),
+    .set_no_terminator (no_terminator),
     .group_flowing    (group_flowing),
     .req_valid        (row_req_valid[0]),
     .req_sram         (row_req_sram[2:0]),
@@ -174,6 +224,9 @@ module bit_selector (
     .set_just_in_time (just_in_time[3:2]),
     .set_others_done  (others_done),
     .set_to_last      (set_to_last),
+    .set_two_words    (set_two_words),
+    .set_clear_ahead  (clear_ahead),
+    .set_no_terminator (no_terminator),
     .group_flowing    (group_flowing),
     .req_valid        (row_req_valid[1]),
     .req_sram         (row_req_sram[5:3]),
@@ -204,6 +257,9 @@ module bit_selector (
     .set_just_in_time (just_in_time[5:4]),
     .set_others_done  (others_done),
     .set_to_last      (set_to_last),
+    .set_two_words    (set_two_words),
+    .set_clear_ahead  (clear_ahead),
+    .set_no_terminator (no_terminator),
     .group_flowing    (group_flowing),
     .req_valid        (row_req_valid[2]),
     .req_sram         (row_req_sram[8:6]),
@@ -234,6 +290,9 @@ module bit_selector (
     .set_just_in_time (just_in_time[7:6]),
     .set_others_done  (others_done),
     .set_to_last      (set_to_last),
+    .set_two_words    (set_two_words),
+    .set_clear_ahead  (clear_ahead),
+    .set_no_terminator (no_terminator),
     .group_flowing    (group_flowing),
     .req_valid        (row_req_valid[3]),
     .req_sram         (row_req_sram[11:9]),
@@ -264,6 +323,9 @@ module bit_selector (
     .set_just_in_time (just_in_time[9:8]),
     .set_others_done  (others_done),
     .set_to_last      (set_to_last),
+    .set_two_words    (set_two_words),
+    .set_clear_ahead  (clear_ahead),
+    .set_no_terminator (no_terminator),
     .group_flowing    (group_flowing),
     .req_valid        (row_req_valid[4]),
     .req_sram         (row_req_sram[14:12]),
@@ -294,6 +356,9 @@ module bit_selector (
     .set_just_in_time (just_in_time[11:10]),
     .set_others_done  (others_done),
     .set_to_last      (set_to_last),
+    .set_two_words    (set_two_words),
+    .set_clear_ahead  (clear_ahead),
+    .set_no_terminator (no_terminator),
     .group_flowing    (group_flowing),
     .req_valid        (row_req_valid[5]),
     .req_sram         (row_req_sram[17:15]),
@@ -324,6 +389,9 @@ module bit_selector (
     .set_just_in_time (just_in_time[13:12]),
     .set_others_done  (others_done),
     .set_to_last      (set_to_last),
+    .set_two_words    (set_two_words),
+    .set_clear_ahead  (clear_ahead),
+    .set_no_terminator (no_terminator),
     .group_flowing    (group_flowing),
     .req_valid        (row_req_valid[6]),
     .req_sram         (row_req_sram[20:18]),
@@ -354,6 +422,9 @@ module bit_selector (
     .set_just_in_time (just_in_time[15:14]),
     .set_others_done  (others_done),
     .set_to_last      (set_to_last),
+    .set_two_words    (set_two_words),
+    .set_clear_ahead  (clear_ahead),
+    .set_no_terminator (no_terminator),
     .group_flowing    (group_flowing),
     .req_valid        (row_req_valid[7]),
     .req_sram         (row_req_sram[23:21]),
@@ -502,6 +573,19 @@ module bit_selector (
           out_seen[s] <= 1'b1;
         end
       end
+    end
+  end
+
+  // A set's early final read waits until no terminator is owed and an earlier
+  // block in the other set has all its reads granted, so that its words are in the
+  // rows by the time its groups need them.
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      logic other_ahead;
+      other_ahead = set_to_last[13*(1-s) +: 13] < set_to_last[13*s +: 13];
+      no_terminator[s] = term_owed[s] == '0;
+      clear_ahead[s] = (term_owed[0] == '0) && (term_owed[1] == '0)
+                       && (!other_ahead || (rows_left[8*(1-s) +: 8] == '0));
     end
   end
 

@@ -23,6 +23,9 @@ module prefetch_row #(
   input  logic [1:0]   set_just_in_time,
   input  logic [1:0]   set_others_done,
   input  logic [25:0]  set_to_last,
+  input  logic [1:0]   set_two_words,
+  input  logic [1:0]   set_clear_ahead,
+  input  logic [1:0]   set_no_terminator,
   input  logic         group_flowing,
 
   // word request
@@ -165,27 +168,40 @@ module prefetch_row #(
   // The symbol's final word is read once every other row has been granted its last
   // word of the block, this row has no read in flight, and at most LAST_READ_GROUPS
   // groups follow the next one: its read then comes at most 9 cycles before the last
-  // group while groups flow, with one cycle to spare for a stall, and no other row
-  // can hold them up. Read any earlier and the latency grows; read it just before
-  // its own group and a short final word leaves this row no time to fetch the next
-  // block. If its own group is next it goes at once, because then the groups wait
-  // for it. set_to_last still counts the group issued last cycle.
-  assign urgent_due = !walk_stale
-                      && ((to_last <= 13'(5'(cand_groups) + 5'(group_flowing)))
-                          || (set_others_done[cand_set] && group_flowing && (in_flight == '0)
-                              && (to_last <= 13'(LAST_READ_GROUPS + 1))));
+  // group while groups flow, with one cycle to spare for a stall. Read any earlier and
+  // the latency grows; read it just before its own group and a short final word
+  // leaves this row no time to fetch the next block. If its own group is next it goes
+  // at once, because then the groups wait for it. set_to_last still counts the group
+  // issued last cycle.
+  //
+  // The early read also waits for set_clear_ahead (no terminator owed, every read of
+  // an earlier block granted), so that only holds can stop the groups after it. A
+  // read at once waits for the terminators ahead of its own block. When the symbol's
+  // last group closes two link words, the second leaves the packer one clk_div2
+  // period late, so the final word is read two groups later and its just-in-time
+  // part spans at most six groups.
+  logic [3:0] lead_groups;
+  logic [3:0] split_above;
 
-  // A final word that spans nine groups is read in two parts: the bits of its first
-  // group at the normal lead, and the last eight groups just in time. A nine-group
-  // word read just in time would put the symbol's last RE 17 cycles after the read.
+  assign lead_groups = set_two_words[cand_set] ? 4'(LAST_READ_GROUPS - 1) : 4'(LAST_READ_GROUPS + 1);
+  assign split_above = set_two_words[cand_set] ? 4'd5 : 4'd7;
+  assign urgent_due = !walk_stale
+                      && (((to_last <= 13'(5'(cand_groups) + 5'(group_flowing))) && set_no_terminator[cand_set])
+                          || (set_others_done[cand_set] && set_clear_ahead[cand_set] && group_flowing
+                              && (in_flight == '0) && (to_last <= 13'(lead_groups))));
+
+  // A longer final word is read in two parts: the bits of its first groups at the
+  // normal lead, and the last eight (or six) groups just in time. Its first group
+  // leaves three cycles after the read at the earliest, so a nine-group word read
+  // at once would put the symbol's last RE 17 cycles after the read.
   logic       split;
   logic [5:0] first_size;
 
-  assign first_size = 6'(size_less) - 6'(count_phase) - 6'd28;
+  assign first_size = 6'(size_less) - 6'(count_phase) - {split_above, 2'b00};
 
   // commit into the request register and a slot
   assign cand_urgent = cand_last && set_just_in_time[cand_set];
-  assign split = cand_urgent && (word_groups == 4'd8);
+  assign split = cand_urgent && (word_groups > split_above);
   assign commit = cand_valid && !req_valid && (used != (POINTER_BITS+1)'(SLOTS))
                   && set_full[cand_set] && (!cand_urgent || split || urgent_due);
   assign compute = walk_valid && !walk_stale && !cand_valid;
