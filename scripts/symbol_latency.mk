@@ -89,3 +89,63 @@ test-symbol-latency-bad:
 	$(call latency_fault,late_last_read,prefetch_row.sv,symbol_latency,symbol.s last RE reached the link,\
 	    reached the link [0-9]*,16)
 	$(call latency_fault,fivefold_owed,bit_selector.sv,ends_owed_bound,section ends at once,owes [0-9]*,4)
+
+# Random stress on the partition's case bench: two-block sections whose second
+# block has 1 to 11, 24 or 64 REs, a cut section followed by a short one,
+# chains of small symbols back to back, and the sections whose symbols once
+# reached the link 17 to 19 cycles after their last read (kind late). Each run
+# is KIND:SEED:SECTIONS, with the egress always ready. A run passes with exit
+# status 0, BENCH PASS, no assertion message and both partitions' monitor
+# lines without a symbol over the limit.
+STRESS_RUNS ?= late:1:0 $(foreach seed,1 2 3 4 5 6 7 8 9 10,pairs:$(seed):30 cuts:$(seed):30) \
+    $(foreach seed,1 2 3 4,chain:$(seed):60)
+STRESS_DIR ?= $(BUILD)/symbol_latency_stress
+# tree whose RTL is simulated; the bench, monitor and generator come from this tree
+STRESS_SRC ?= .
+STRESS_ARGS ?=
+
+.PHONY: test-symbol-latency-stress
+test-symbol-latency-stress:
+	@mkdir -p $(STRESS_DIR)
+	@test -f $(LATENCY_MONITOR) || { echo "FAIL  no monitor $(LATENCY_MONITOR)"; exit 1; }
+	@$(PYTHON) -c 'import json, os, sys; d = json.load(open("designs/dlenc_channel.json")); \
+	    print("\n".join([os.path.abspath(os.path.join(sys.argv[1], f)) for f in d["files"]] \
+	        + [os.path.abspath(f) for f in sys.argv[2:]]))' \
+	    $(STRESS_SRC) $(DROP_MODELS) $(LATENCY_MONITOR) $(DROP_CASE_BENCH) > $(STRESS_DIR)/files.f
+	@failed=0; symbols=0; for run in $(STRESS_RUNS); do \
+	    kind=$${run%%:*}; rest=$${run#*:}; seed=$${rest%%:*}; sections=$${rest#*:}; \
+	    case=$(abspath $(STRESS_DIR))/$$kind$$seed; log=$$case.log; \
+	    $(PYTHON) tests/cases/symbol_latency_stress.py $$kind $$seed $$case --sections $$sections \
+	        || { echo "FAIL  $$kind $$seed: no case"; failed=1; continue; }; \
+	    $(call bench_sim,$(STRESS_DIR)/files.f,dlenc_channel_cases_tb,$$log,+case=$$case $$(cat $$case/plusargs) $(STRESS_ARGS)); \
+	    status=$$?; \
+	    fired=$$(grep -c "^ERROR: .*symbol's last RE" $$log); \
+	    timed=$$(grep -o '^SYMBOL_LATENCY .*g_part.0.*: [0-9]* symbols ([0-9]* ending' $$log \
+	        | sed 's/.*: \([0-9]*\) symbols (\([0-9]*\) ending/\1 \2/' | awk '{ print $$1 - $$2 }'); \
+	    most=$$(grep -o 'most [0-9]* edges' $$log | awk '$$2 > m { m = $$2 } END { print m + 0 }'); \
+	    symbols=$$(( symbols + $${timed:-0} )); \
+	    if [ $$status -eq 0 ] && [ $$fired -eq 0 ] && ! grep -q '^ERROR' $$log && grep -q '^BENCH PASS$$' $$log \
+	        && [ $$(grep -c '^SYMBOL_LATENCY .* 0 over ' $$log) -eq 2 ] && ! grep -q 'with no bank read recorded' $$log; \
+	    then echo "PASS  $$kind $$seed: $${timed:-0} timed symbols, most $$most cycles"; \
+	    else echo "FAIL  $$kind $$seed: exit $$status, symbol_latency fired $$fired times, most $$most cycles, see $$log"; \
+	        failed=1; fi; \
+	done; echo "$$symbols timed symbols on the truncating partition"; exit $$failed
+
+# Bad input: the cut-and-short runs on a copy of the RTL whose early final read
+# no longer waits for the terminators and earlier reads ahead of it, which must
+# fail with the assertion's message.
+STRESS_BAD := $(BUILD)/symbol_latency_stress_bad
+
+.PHONY: test-symbol-latency-stress-bad
+test-symbol-latency-stress-bad:
+	@rm -rf $(STRESS_BAD) && mkdir -p $(STRESS_BAD)/tree/rtl && cp rtl/*.sv $(STRESS_BAD)/tree/rtl/
+	@sed -f tests/cases/assertions/early_read_unguarded.sed rtl/prefetch_row.sv > $(STRESS_BAD)/tree/rtl/prefetch_row.sv
+	@! cmp -s rtl/prefetch_row.sv $(STRESS_BAD)/tree/rtl/prefetch_row.sv \
+	    || { echo "FAIL  early_read_unguarded: the fault changed nothing in rtl/prefetch_row.sv"; exit 1; }
+	@$(MAKE) --no-print-directory test-symbol-latency-stress STRESS_SRC=$(STRESS_BAD)/tree STRESS_DIR=$(STRESS_BAD)/run \
+	    STRESS_RUNS="cuts:1:30 cuts:2:30" > $(STRESS_BAD)/make.log 2>&1; status=$$?; \
+	fired=$$(cat $(STRESS_BAD)/run/*.log | grep -c "^ERROR: .*symbol's last RE reached the link [0-9]*"); \
+	grep '^FAIL\|^PASS' $(STRESS_BAD)/make.log | sed 's/^/      /'; \
+	if [ $$status -ne 0 ] && [ $$fired -gt 0 ]; \
+	then echo "PASS  early_read_unguarded: symbol_latency fired $$fired times, as expected"; \
+	else echo "FAIL  early_read_unguarded: symbol_latency fired $$fired times (exit $$status), see $(STRESS_BAD)/make.log"; exit 1; fi
