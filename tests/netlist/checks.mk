@@ -13,7 +13,8 @@ SIM_CELLS := $(NETLIST_SIM_DIR)/cells/cells.f
 SIGNOFF_SCRIPTS := check-divider-phase check-reset-x check-scan-shift \
     check-divider-phase-bad check-reset-x-bad check-scan-shift-bad \
     check-equivalence-channel check-equivalence-top check-equivalence-channel-bad check-equivalence-top-bad \
-    test-dropped-block test-dropped-block-netlist test-symbol-latency test-symbol-latency-bad
+    test-dropped-block test-dropped-block-netlist test-symbol-latency test-symbol-latency-bad \
+    test-symbol-latency-sections test-symbol-latency-stress test-symbol-latency-stress-bad
 
 .PHONY: signoff-scripts $(SIGNOFF_SCRIPTS)
 
