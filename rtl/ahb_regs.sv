@@ -22,6 +22,7 @@ module ahb_regs (
 
   input  logic        clk_core,
   input  logic        core_arst_n,
+  input  logic        core_rst_n,
   output logic        gate_enable,
   output logic [11:0] egress_offset,
 
@@ -56,8 +57,9 @@ module ahb_regs (
   logic        ack;
   logic        capture;
 
+  logic        status_rst_n;
   logic [3:0]  idle_seen;
-  logic        enable_seen;
+  logic        gates_closed_seen;
   logic [3:0]  pause_seen;
 
   // Burst, size and protection are not decoded: every access is a full-word access.
@@ -103,7 +105,7 @@ module ahb_regs (
       ADDR_ID:     hrdata = ID_VALUE;
       ADDR_CTRL:   hrdata = {31'd0, ctrl_gate};
       ADDR_OFFSET: hrdata = {20'd0, offset};
-      ADDR_STATUS: hrdata = {20'd0, pause_seen, 3'd0, !enable_seen, idle_seen};
+      ADDR_STATUS: hrdata = {20'd0, pause_seen, 3'd0, gates_closed_seen, idle_seen};
       default:     hrdata = 32'd0;
     endcase
   end
@@ -172,27 +174,32 @@ module ahb_regs (
   end
 
   // status
+  // The synchronizers are cleared by the core reset as well as by hresetn, so STATUS reads 0 from the
+  // first hclk edge in rst_n until the core logic reset is released. A divided register keeps its
+  // value through rst_n, because the dividers stop, and its own reset clears it only after restart.
+  assign status_rst_n = hrst_n && core_arst_n && core_rst_n;
+
   for (genvar p = 0; p < 4; p++) begin : g_status
     sync_2ff u_idle_sync (
       .clk   (hclk),
-      .rst_n (hrst_n),
+      .rst_n (status_rst_n),
       .d     (chan_idle[p]),
       .q     (idle_seen[p])
     );
 
     sync_2ff u_pause_sync (
       .clk   (hclk),
-      .rst_n (hrst_n),
+      .rst_n (status_rst_n),
       .d     (underrun_pause[p]),
       .q     (pause_seen[p])
     );
   end
 
-  sync_2ff u_enable_sync (
+  sync_2ff u_gates_sync (
     .clk   (hclk),
-    .rst_n (hrst_n),
-    .d     (clk_enable),
-    .q     (enable_seen)
+    .rst_n (status_rst_n),
+    .d     (!clk_enable),
+    .q     (gates_closed_seen)
   );
 
 endmodule

@@ -236,6 +236,7 @@ module quince_dlenc (
     .hrdata         (hrdata),
     .clk_core       (clk_core),
     .core_arst_n    (core_arst_n),
+    .core_rst_n     (core_rst_n_reg),
     .gate_enable    (gate_enable),
     .egress_offset  (egress_offset),
     .chan_idle      (chan_idle),
