@@ -60,11 +60,10 @@ module grid_ring (
   assign read_grant = read_request;
   assign read_double_grant = read_request && read_double;
 
+  // The banks use these only when written is set, so they load every cycle, without an enable.
   always_ff @(posedge clk_div2) begin
-    if (grid_valid) begin
-      link_data <= grid_data;
-      link_index <= write_index;
-    end
+    link_data <= grid_data;
+    link_index <= write_index;
   end
 
   for (genvar q = 0; q < 2; q++) begin : g_pair
