@@ -419,8 +419,11 @@ writes to them or to read-only registers have no effect.
 
 STATUS fields are live values, synchronized into hclk, so a read shows them
 two to three hclk cycles late and can miss a shorter event. While the core
-side is in reset STATUS reads 0x0000_0000, because ``chan_idle`` is held low
-and the root gates are held open.
+side is in reset STATUS reads 0x0000_0000. The core reset clears the
+synchronizers themselves, from the first hclk edge after ``rst_n`` falls
+(within two after ``fh_rst_n`` falls) until the core logic reset is
+released, so no field waits for its source. A divided register such as
+``underrun_pause`` keeps its value while ``rst_n`` stops the dividers.
 
 A write to CTRL or EGRESS_OFFSET reaches the core side by a four-phase
 request and acknowledge, within 2 hclk plus 4 clk_core cycles of its data
@@ -460,10 +463,11 @@ Where requests meet
        high.
    * - a ring bank pair
      - link writer and egress reader
-     - The writer wins and the reader waits a cycle. In a cycle without a
-       link write the reader may read both pairs. The reader never reads a
-       slot that is not yet written (it pauses at the write pointer), and
-       the writer never overwrites an unread slot (``grid_ready``).
+     - They never meet: the banks run on the gated core clock, the reader
+       takes the edge that starts a div2 cycle and the writer the middle
+       one. The reader never reads a slot that is not yet written (it
+       pauses at the write pointer), and the writer never overwrites an
+       unread slot (``grid_ready``).
    * - ring free slots
      - ``grid_ready`` and REs in flight
      - ``grid_ready`` is high only while at least 32 words (256 slots) are
