@@ -14,13 +14,23 @@ module egress_fifo (
 
   input  logic         clk_fh,
   input  logic         rd_rst_n,
+  input  logic         port_rst_n,
   output logic         egr_valid,
   output logic [511:0] egr_data,
   output logic         egr_last,
   input  logic         egr_ready
 );
 
+  logic port_open;
+  logic fifo_valid;
   logic stored_last;
+
+  // port gate
+  // As on the ingress lanes, one flop samples the raw reset pins so that valid drops on the first
+  // clk_fh edge at which one is low, an edge before the read side enters reset.
+  always_ff @(posedge clk_fh) begin
+    port_open <= port_rst_n;
+  end
 
   /* verilator lint_off PINCONNECTEMPTY */
   async_fifo #(
@@ -40,11 +50,13 @@ module egress_fifo (
     .rd_clk       (clk_fh),
     .rd_rst_n     (rd_rst_n),
     .rd_rst_raw_n (rd_rst_n),
-    .rd_valid     (egr_valid),
-    .rd_ready     (egr_ready),
+    .rd_valid     (fifo_valid),
+    .rd_ready     (egr_ready && port_open),
     .rd_data      ({stored_last, egr_data})
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  assign egr_valid = fifo_valid && port_open;
 
   // The entries have no reset, so the flag is held low while no word is offered.
   assign egr_last = egr_valid & stored_last;

@@ -10,6 +10,7 @@ module ingress_fifo (
   input  logic         clk_fh,
   input  logic         fh_rst_n,
   input  logic         wr_rst_n,
+  input  logic         port_rst_n,
   input  logic         ing_valid,
   input  logic [127:0] ing_data,
   input  logic         ing_last,
@@ -25,6 +26,7 @@ module ingress_fifo (
   input  logic         rd_ready
 );
 
+  logic       port_open;
   logic       fifo_ready;
   logic       fifo_active;
   logic [3:0] fifo_level;
@@ -40,7 +42,7 @@ module ingress_fifo (
     .wr_clk       (clk_fh),
     .wr_rst_n     (wr_rst_n),
     .wr_rst_raw_n (wr_rst_n),
-    .wr_valid     (ing_valid && !discard),
+    .wr_valid     (ing_valid && port_open && !discard),
     .wr_ready     (fifo_ready),
     .wr_data      ({ing_last, ing_data}),
     .wr_active    (fifo_active),
@@ -53,7 +55,15 @@ module ingress_fifo (
     .rd_data      ({rd_last, rd_data})
   );
 
-  assign ing_ready = discard ? fifo_active : fifo_ready;
+  // port gate
+  // One flop samples the raw reset pins, so the port closes on the first clk_fh edge at which one is
+  // low and the write side, reset through its synchronizer, follows an edge later. The flop's output
+  // has the rest of the clk_fh cycle to settle before the MAC or the section flags sample ready.
+  always_ff @(posedge clk_fh) begin
+    port_open <= port_rst_n;
+  end
+
+  assign ing_ready = port_open && (discard ? fifo_active : fifo_ready);
   assign accept = ing_valid && ing_ready;
 
   // section tracking

@@ -53,6 +53,7 @@ module quince_dlenc (
   logic fh_arst_core_n;
   logic lane_fh_rst_n;
   logic fifo_fh_rst_n;
+  logic port_rst_raw_n;
   logic hrst_n;
 
   // clocks
@@ -135,6 +136,7 @@ module quince_dlenc (
     .fh_arst_core_n (fh_arst_core_n),
     .lane_fh_rst_n  (lane_fh_rst_n),
     .fifo_fh_rst_n  (fifo_fh_rst_n),
+    .port_rst_raw_n (port_rst_raw_n),
     .hrst_n         (hrst_n)
   );
 
@@ -265,6 +267,7 @@ module quince_dlenc (
     .clk_fh       (clk_fh),
     .fh_rst_n     (lane_fh_rst_n),
     .wr_rst_n     (fifo_fh_rst_n),
+    .port_rst_n   (port_rst_raw_n),
     .ing_valid    (ing_valid[0]),
     .ing_data     (ing_data[127:0]),
     .ing_last     (ing_last[0]),
@@ -284,6 +287,7 @@ module quince_dlenc (
     .clk_fh       (clk_fh),
     .fh_rst_n     (lane_fh_rst_n),
     .wr_rst_n     (fifo_fh_rst_n),
+    .port_rst_n   (port_rst_raw_n),
     .ing_valid    (ing_valid[1]),
     .ing_data     (ing_data[255:128]),
     .ing_last     (ing_last[1]),
@@ -303,6 +307,7 @@ module quince_dlenc (
     .clk_fh       (clk_fh),
     .fh_rst_n     (lane_fh_rst_n),
     .wr_rst_n     (fifo_fh_rst_n),
+    .port_rst_n   (port_rst_raw_n),
     .ing_valid    (ing_valid[2]),
     .ing_data     (ing_data[383:256]),
     .ing_last     (ing_last[2]),
@@ -322,6 +327,7 @@ module quince_dlenc (
     .clk_fh       (clk_fh),
     .fh_rst_n     (lane_fh_rst_n),
     .wr_rst_n     (fifo_fh_rst_n),
+    .port_rst_n   (port_rst_raw_n),
     .ing_valid    (ing_valid[3]),
     .ing_data     (ing_data[511:384]),
     .ing_last     (ing_last[3]),
@@ -636,6 +642,7 @@ module quince_dlenc (
     .wr_empty     (egress_empty[0]),
     .clk_fh       (clk_fh),
     .rd_rst_n     (fifo_fh_rst_n),
+    .port_rst_n   (port_rst_raw_n),
     .egr_valid    (egress_valid[0]),
     .egr_data     (egress_data[0]),
     .egr_last     (egress_last[0]),
@@ -655,6 +662,7 @@ module quince_dlenc (
     .wr_empty     (egress_empty[1]),
     .clk_fh       (clk_fh),
     .rd_rst_n     (fifo_fh_rst_n),
+    .port_rst_n   (port_rst_raw_n),
     .egr_valid    (egress_valid[1]),
     .egr_data     (egress_data[1]),
     .egr_last     (egress_last[1]),
@@ -674,6 +682,7 @@ module quince_dlenc (
     .wr_empty     (egress_empty[2]),
     .clk_fh       (clk_fh),
     .rd_rst_n     (fifo_fh_rst_n),
+    .port_rst_n   (port_rst_raw_n),
     .egr_valid    (egress_valid[2]),
     .egr_data     (egress_data[2]),
     .egr_last     (egress_last[2]),
@@ -693,6 +702,7 @@ module quince_dlenc (
     .wr_empty     (egress_empty[3]),
     .clk_fh       (clk_fh),
     .rd_rst_n     (fifo_fh_rst_n),
+    .port_rst_n   (port_rst_raw_n),
     .egr_valid    (egress_valid[3]),
     .egr_data     (egress_data[3]),
     .egr_last     (egress_last[3]),

@@ -11,6 +11,7 @@ module reset_control (
   output logic fh_arst_core_n,
   output logic lane_fh_rst_n,
   output logic fifo_fh_rst_n,
+  output logic port_rst_raw_n,
   output logic hrst_n
 );
 
@@ -33,9 +34,8 @@ module reset_control (
   );
 
   // clk_fh: both pins sampled, with no asynchronous assertion
-  // ing_ready, the egress valids and the section flags must change only on a clk_fh edge, or
-  // a source could count a beat that the lane refused. The pins therefore reach clk_fh through
-  // plain two-flop synchronizers and assert on the second or third edge after they fall.
+  // The section flags and the FIFO sides enter reset only on a clk_fh edge, one edge after the
+  // ports have closed, so no port transfers while the logic behind it is in reset.
   sync_2ff u_fh_rst_sync (
     .clk   (clk_fh),
     .rst_n (1'b1),
@@ -54,6 +54,11 @@ module reset_control (
   // sides enter reset on the same edge.
   assign lane_fh_rst_n = fh_rst_fh_n;
   assign fifo_fh_rst_n = fh_rst_fh_n && rst_fh_n;
+
+  // clk_fh ports: both pins, not synchronized
+  // Each ingress lane and egress port samples this with one flop of its own, so that it closes on
+  // the first clk_fh edge at which either pin is low.
+  assign port_rst_raw_n = rst_n && fh_rst_n;
 
   // hclk
   reset_sync u_ahb_rst_sync (

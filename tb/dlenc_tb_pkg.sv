@@ -10,9 +10,9 @@ package dlenc_tb_pkg;
   // logical sections (a source may replay its file)
   localparam int MAX_SECTIONS = 1024;
 
-  // A port may still transfer on the first two clk_fh edges at which rst_n or fh_rst_n is low, because the pins reach
-  // the clk_fh side through two synchronizer flops.
-  localparam int RESET_WINDOW_EDGES = 2;
+  // A port may still transfer on the first clk_fh edge at which rst_n or fh_rst_n is low, because each port closes through a
+  // flop that samples the pins at that edge.
+  localparam int RESET_WINDOW_EDGES = 1;
 
   // An entry whose flag digit is F marks the end of the lines read, because a real flag digit is 0 or 1.
   localparam logic [3:0] UNUSED_FLAG = 4'hF;

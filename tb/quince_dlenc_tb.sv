@@ -1,8 +1,8 @@
 `timescale 1ns/1ps
 // Top-level testbench of quince_dlenc
 //
-// Reset expectations. A reset pin that is low at a clk_fh edge forbids any ingress or egress transfer from its third
-// such edge on (the first two may still transfer).
+// Reset expectations. A reset pin that is low at a clk_fh edge forbids any ingress or egress transfer from its second
+// such edge on (the first may still transfer).
 // After rst_n alone the sources keep their place and finish the section they were in, whose remaining beats the design
 // discards, while after fh_rst_n the sources, which share that reset, drop the section and go on with the next one.
 // Either way every section accepted before the reset and every egress symbol partly sent are lost, so each port's

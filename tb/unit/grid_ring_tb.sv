@@ -113,6 +113,7 @@ module grid_ring_tb;
     .wr_empty     (egress_empty),
     .clk_fh       (clk_fh),
     .rd_rst_n     (fh_rst_n),
+    .port_rst_n   (fh_rst_n),
     .egr_valid    (egr_valid),
     .egr_data     (egr_data),
     .egr_last     (egr_last),
