@@ -345,13 +345,15 @@ in "quince-dlenc ports and registers", section "Resets".
 No release order is required. When resets overlap, the core side leaves
 reset 12 clk_core cycles after the later of the divider clear falling and
 the synchronized ``fh_rst_n`` rising. ``ing_ready`` and every
-``egr<p>_valid`` fall on the second clk_fh edge at which ``rst_n`` or
-``fh_rst_n`` is low (the third if the pin falls just before the first) and
-stay low until the logic behind them is out of reset. Until they fall the
-ports transfer as usual, and the lanes count exactly the beats that the MAC
-sees taken. A word that the framer takes from an egress port in that window
-is one more word of a symbol cut short, which the interface allows. At
-power-up we suggest this order:
+``egr<p>_valid`` fall on the first clk_fh edge at which ``rst_n`` or
+``fh_rst_n`` is low (the next one if the pin falls too close to that edge)
+and stay low until the logic behind them is out of reset. A transfer on that
+edge takes place as usual, and the lanes count exactly the beats that the
+MAC sees taken. A section whose header is taken on that edge is dropped
+whole, and a MAC that sends back to back holds its next header until
+``ing_ready`` returns. A word that the framer takes from an egress port on
+that edge is one more word of a symbol cut short, which the interface
+allows. At power-up we suggest this order:
 
 #. Start clk_core, clk_fh and hclk with all three resets low, and hold them
    for at least the minimum times above.

@@ -498,10 +498,10 @@ Where requests meet
        or the cleared CTRL[0] is seen.
    * - an ingress or egress transfer
      - a clk_fh edge and a reset pin low
-     - A transfer as usual at the first two such edges (three if the pin
-       falls just before the first), none after. ``ing_ready`` and every
-       ``egr<p>_valid`` change only on clk_fh edges, so both sides count the
-       same transfers.
+     - A transfer as usual at the first such edge (also at the second if
+       the pin falls just before the first), none after. ``ing_ready`` and
+       every ``egr<p>_valid`` change only on clk_fh edges, so both sides
+       count the same transfers.
 
 Resets
 ======
@@ -524,8 +524,8 @@ clk_fh edge. A reset of one domain alone does this:
        rings and egress readers cleared, all FIFOs flushed on both sides.
        The core side copies the AHB side's shadow throughout, so it comes
        back with the last CTRL and EGRESS_OFFSET values written.
-     - ``ing_ready`` and every ``egr<p>_valid`` low from the second clk_fh
-       edge at which the pin is low (the third if the pin falls just before
+     - ``ing_ready`` and every ``egr<p>_valid`` low from the first clk_fh
+       edge at which the pin is low (the second if the pin falls just before
        the first) until both sides of the FIFO are out of reset. A symbol cut
        short never gets its last word. AHB registers and transfers
        unaffected.
@@ -558,16 +558,17 @@ Minimum low times, from the specification's section "Resets":
    * - ``hresetn``
      - 3 hclk cycles
 
-A port may still transfer at the first two clk_fh edges at which ``rst_n`` or
-``fh_rst_n`` is low, or at the first three when the pin falls within a flop's
-setup time of the first edge, and at none after. The clk_fh side of the FIFO
-behind a port enters reset on the edge where the port drops, never while it
-still shows ready or valid, and so do the lane's ``in_section`` and discard
-flags after ``fh_rst_n``. The
+A port may still transfer at the first clk_fh edge at which ``rst_n`` or
+``fh_rst_n`` is low, and at none after. When the pin falls within a flop's
+setup time of that edge, the port may also transfer at the next edge. The
+clk_fh side of the FIFO behind a port enters reset normally one edge after
+the port drops, never while it still shows ready or valid, and so do the
+lane's ``in_section`` and discard flags after ``fh_rst_n``. The
 lane counts ``in_section`` from the same ready that the port shows, so a beat
-taken in that window counts on both sides, as part of a section accepted
-before the reset, and is flushed with the FIFO. A word that the framer takes
-from an egress port in that window is one more word of a symbol cut short,
+taken on that edge counts on both sides, as part of a section accepted
+before the reset, and is flushed with the FIFO. A section whose header is
+taken on that edge is therefore dropped whole. A word that the framer takes
+from an egress port on that edge is one more word of a symbol cut short,
 which this interface allows.
 
 After the release no port takes a transfer while the logic on either side of

@@ -408,9 +408,12 @@ Resets
 
 On clk_core and hclk each reset pin is asserted asynchronously through a
 ``reset_sync`` and released through its two flops. On clk_fh both pins are
-only sampled, by a plain ``sync_2ff`` each, because ``ing_ready``, the egress
-valids and the section flags behind them must change only on a clk_fh edge
-(see What the ports see). ``reset_control`` holds the five synchronizers:
+only sampled, because ``ing_ready``, the egress valids and the section flags
+behind them must change only on a clk_fh edge (see What the ports see). The
+FIFO sides and section flags take them through a plain ``sync_2ff`` each,
+and every ingress lane and egress port has one more flop, ``port_open``,
+that samples ``rst_n`` and ``fh_rst_n`` directly and gates the port.
+``reset_control`` holds the five synchronizers:
 
 .. list-table:: Reset synchronizers
    :header-rows: 1
@@ -454,26 +457,36 @@ ring that kept part of a symbol would send it out with the next one.
 What the ports see
 ------------------
 
-``ing_ready`` and every ``egr<p>_valid`` fall on the second clk_fh rising
-edge at which ``rst_n`` or ``fh_rst_n`` is low, or on the third when the pin
-falls so close to the first that the synchronizer's first flop misses it.
-Until then a port may still transfer. ``fifo_fh_rst_n`` comes from the two
-clk_fh synchronizers and changes only on a clk_fh edge, so the ready or valid
-that a port shows at an edge is the one that the logic behind it counts, and
-the source or framer sees the same transfers as the block. The FIFO side
-behind a port enters reset on the same edge as the port drops, never while it
-still shows ready or valid. After ``fh_rst_n`` the section flags are cleared
-on that edge too.
+``ing_ready`` and every ``egr<p>_valid`` fall on the first clk_fh rising edge
+at which ``rst_n`` or ``fh_rst_n`` is low. That edge loads 0 into the port's
+``port_open`` flop, which gates the port's ready or valid, so a transfer on
+the edge itself still takes place and none follows. When the pin falls so
+close to the edge that ``port_open`` misses it, the port falls on the next
+edge instead. ``port_open`` and ``fifo_fh_rst_n`` change only on clk_fh
+edges, so the ready or valid that a port shows at an edge is the one that
+the logic behind it counts, and the source or framer sees the same transfers
+as the block. The FIFO side behind a port enters reset through the clk_fh
+synchronizers, normally one edge after the port falls and never before it,
+so no port shows ready or valid while the logic behind it is in reset.
+After ``fh_rst_n`` the section flags are cleared at the same time as the
+FIFO side.
+
+``port_open`` is a single flop on an asynchronous pin. Its output reaches
+only the port and short logic on the port's own side (the section flags,
+the FIFO's write or read enable), so it has most of a clk_fh cycle to settle
+before anything samples it. The MAC and framer use at most their output
+budgets of 1,020 ps and 1,280 ps of the 2,560 ps cycle.
 
 For example, if ``rst_n`` falls 500 ps before a clk_fh edge at which the MAC
-offers the last beat of a section with ``ing_ready`` at 1, the lane takes the
-beat as well, so neither side is left in the section and the next section
-after the reset is converted. A header taken there opens the section on both
-sides, and the lane discards its remaining beats after the reset (see
-Ingress after ``rst_n`` alone). A word that a framer takes from an egress port
-in that window is one more word of a symbol cut short, which the interface
-allows, because the block keeps no state of an egress transfer across the
-reset.
+offers the last beat of a section with ``ing_ready`` at 1, both sides take
+the beat on that edge and ``ing_ready`` is low after it. A MAC that sends back
+to back holds the next header until the port returns, so the next section is
+converted. A section whose header is taken on that edge is dropped whole: it
+opens on both sides, and the lane discards its remaining beats after the
+reset (see Ingress after ``rst_n`` alone). A word that a framer takes from an
+egress port on that edge is one more word of a symbol cut short, which the
+interface allows, because the block keeps no state of an egress transfer
+across the reset.
 
 Every section accepted before a ``rst_n`` or ``fh_rst_n`` and every symbol
 partly sent at egress are lost. After ``rst_n`` alone the MAC-side sources
@@ -1447,8 +1460,8 @@ Scan is muxed-D with the ASAP7 SDFH flops, inserted after synthesis and
 stitched by placement. A chain stays within one clock tree, holds at most
 1,000 flops and never ends on a synchronizer's first stage (``stage1_reg``).
 The divider flops and the flops of the clk_core and hclk reset
-synchronizers are left out. The two clk_fh reset synchronizers are plain
-flops and are scanned.
+synchronizers are left out. The two clk_fh reset synchronizers and the
+eight ``port_open`` flops are plain flops and are scanned.
 
 The partition has 8 chains (``scan_in[7:0]``, ``scan_out[7:0]``), declared in
 its RTL and tied off there, stitched in layout. At the top the scan ports are
