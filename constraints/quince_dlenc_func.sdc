@@ -239,8 +239,13 @@ set_false_path -hold -from $config_shadow -to [get_clocks clk_core]
 set_max_delay 904.2245 -ignore_clock_latency -from [get_clocks {clk_core clk_div2}] -to $status_sync
 set_false_path -hold -from [get_clocks {clk_core clk_div2}] -to $status_sync
 
-# rst_n enters clk_fh only at the first flop of its clk_fh synchronizer, and
-# its input delay counts against clk_core; bounded by the clk_fh period
+# rst_n enters clk_fh at the first flop of its clk_fh synchronizer and at
+# each port's port_open flop, which samples both reset pins and gates
+# ing_ready or the egress valid and last. Its input delay counts against clk_core, so the
+# path is asynchronous to clk_fh. A late arrival only moves the drop of a
+# port or of the FIFO reset to the next clk_fh edge, and the bound of one
+# clk_fh period keeps the two within an edge of each other. port_open's own
+# paths to the ports are clk_fh paths and keep their output budgets.
 set_max_delay 2560 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks clk_fh]
 set_false_path -hold -from [get_ports rst_n] -to [get_clocks clk_fh]
 # fh_rst_n clears the core logic reset at once, through its clk_core
