@@ -6,18 +6,18 @@ dlenc_channel,bench_slowrate_expected_re_per_kcycle,2010
 dlenc_channel,bench_slowrate_re_per_kcycle,2009
 dlenc_channel,bench_steady_from_ns,3150
 dlenc_channel,bench_steady_to_ns,24600
-dlenc_channel,cell_area_um2,4575.9
-dlenc_channel,core_area_um2,13119.7
-dlenc_channel,die_area_um2,14192.8
-dlenc_channel,excepted_endpoints,4649
+dlenc_channel,cell_area_um2,4558.63
+dlenc_channel,core_area_um2,13207.3
+dlenc_channel,die_area_um2,14283.9
+dlenc_channel,excepted_endpoints,4656
 dlenc_channel,exceptions,7
-dlenc_channel,hold_slack_ns,0.00836
+dlenc_channel,hold_slack_ns,0.003098
 dlenc_channel,period_ns,0.904224
-dlenc_channel,power_mw,46.2988
-dlenc_channel,setup_slack_ns,0.116627
-dlenc_channel,synth_cells,27870
-dlenc_channel,timed_endpoints,15167
-dlenc_channel,wire_length_um,191747
+dlenc_channel,power_mw,46.2198
+dlenc_channel,setup_slack_ns,0.105695
+dlenc_channel,synth_cells,28212
+dlenc_channel,timed_endpoints,15190
+dlenc_channel,wire_length_um,190652
 dlenc_channel_eco,bench_aligned_re_per_kcycle,4000
 dlenc_channel_eco,bench_cycles,27948
 dlenc_channel_eco,bench_re_per_kcycle,4000
