@@ -1541,11 +1541,10 @@ The chain count needed is the sum over clock trees of ceil(flops / 1,000).
 The partition's 4,578 flops over four trees (ungated clk_core,
 ``clk_core_gated``, clk_div2, clk_div4) take 5 chains on ``clk_core_gated``
 and one on each other tree, which fits its 8 ports while the gated core tree
-holds no more than 5,000. The top's about 20,300 flops are planned as 14
+holds no more than 5,000. The top's about 17,100 flops are planned as 12
 chains on clk_div2 (egress FIFO storage, readers and rings), 5 on clk_fh
-(mostly ingress storage), 3 on the core clocks (mostly the rings' read
-holding registers), and one each on clk_div4 and hclk, which takes all 24
-ports.
+(mostly ingress storage), and one each on clk_div4, hclk and clk_core, 20
+chains with 4 of the 24 ports spare.
 
 RTL freeze
 ==========
