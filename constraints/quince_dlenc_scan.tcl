@@ -2,13 +2,12 @@
 # The partitions' chains take scan_in[31:0]. The top's own chains follow, one
 # a port and each within one clock tree, in the order given here, which the
 # layout stitches. The plan for each port count keeps the chains near
-# 1,000 flops (clk_div2 holds about 13,100, clk_fh 4,400, the core clocks
-# 2,200 with the rings' read holding registers, clk_div4 700); at 16 ports
-# they must run longer.
+# 1,000 flops (clk_div2 holds about 12,000, clk_fh 4,400, clk_div4 700); at
+# 16 ports they must run longer.
 set scan_partition_ports 32
 set scan_chain_plans {
-    16 {clk_div2 9 clk_fh 3 clk_div4 1 hclk 1 clk_core 2}
-    24 {clk_div2 14 clk_fh 5 clk_div4 1 hclk 1 clk_core 3}
+    16 {clk_div2 10 clk_fh 4 clk_div4 1 hclk 1 clk_core 1}
+    24 {clk_div2 15 clk_fh 6 clk_div4 1 hclk 1 clk_core 1}
 }
 
 set scan_top_ports [expr {[llength [get_ports {scan_in[*]}]] - $scan_partition_ports}]
