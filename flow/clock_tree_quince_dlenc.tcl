@@ -295,11 +295,9 @@ proc entry_mean {family} {
 }
 
 # SRAMs on the register tree
-# The ring SRAMs run on the gated core clock, beside their read holding
-# registers, so each hangs on the nearest leaf of that clock.
-set ring_clock_registers [dict keys [clock_arrivals clk_core_gated slow]]
+set div2_registers [dict keys [clock_arrivals clk_div2 slow]]
 foreach pin $sram_pins {
-    hang_macro_clock $pin $ring_clock_registers $sram_clock_buffer
+    hang_macro_clock $pin $div2_registers $sram_clock_buffer
 }
 estimate_parasitics -placement
 
