@@ -60,10 +60,11 @@ module grid_ring (
   assign read_grant = read_request;
   assign read_double_grant = read_request && read_double;
 
-  // The banks use these only when written is set, so they load every cycle, without an enable.
   always_ff @(posedge clk_div2) begin
-    link_data <= grid_data;
-    link_index <= write_index;
+    if (grid_valid) begin
+      link_data <= grid_data;
+      link_index <= write_index;
+    end
   end
 
   for (genvar q = 0; q < 2; q++) begin : g_pair
