@@ -281,8 +281,7 @@ flop on ``clk_core_gated``, cleared by ``div_clear`` and toggling like
 ``div2_reg`` (and like ``div4_reg`` where needed), and loads the register
 only in the other phase. Examples are the packer's presented word
 (``re_packer``), the writer's copy of ``set_full`` for its div4 side
-(``full_view_reg`` in ``cb_writer``), the top's ``offset_div2_reg`` and the
-rings' read holding registers (``bank_held`` in ``grid_ring``).
+(``full_view_reg`` in ``cb_writer``) and the top's ``offset_div2_reg``.
 A reset counts as a change, so these registers also take their reset only
 in that phase, or while ``div_clear`` holds the dividers. The same holds for
 the logic reset itself. The divided domains' reset registers sample a copy
@@ -1168,12 +1167,8 @@ outstanding, and the distributor holds a section's first beat until it sees
 ``start_ready`` high again, which bounds the countdowns and the ring's
 symbol table.
 
-The reader reads one link word per div2 cycle while the link writes, and two
-when the link is idle or while it owes reads. A cycle in which a written
-word waits for room in the egress FIFO owes one read, and each second word
-read beside a link write pays one back, so after an egress stall the reader
-returns to the distance behind the writer that EGRESS_OFFSET gave it, and
-no closer. It builds 512-bit words (link word 2k in bits
+The reader reads two link words per div2 cycle, or one to reach a 512-bit
+word boundary or the symbol's last word. It builds 512-bit words (link word 2k in bits
 [255:0], 2k+1 in [511:256]), sets ``last`` on the symbol's last word and
 passes each word through a one-word staging register into the egress FIFO,
 which keeps the SRAM read latency out of the FIFO's pointer round trip.
