@@ -703,71 +703,11 @@ the low-rate run 2,009 against the expected 2,010, at both levels.
 The gateway's side must keep up as well. An ingress lane carries 50 Gb/s
 on clk_fh against the 35.39 Gb/s that its channel takes, so a source keeps
 its channel at full rate by offering a beat in about 71% of clk_fh cycles.
-This ratio is worked from the specification, not measured.
-
 An egress port gives 16 REs per clk_fh cycle (6.25 G RE/s) against the
-4.42 G RE/s of its channel, so a framer without gaps keeps pace by taking a
-word in 71% of clk_fh cycles. A framer that stalls at random needs more.
-The four-entry egress FIFO spends most of its entries on the pointer round
-trip at full rate, so during a stall the words wait in the ring. For each
-read that a full FIFO cost it, the egress reader later reads a second word
-beside the link's write, which brings it back to the distance behind the
-writer that EGRESS_OFFSET gave it. It can only do so while the framer takes
-words faster than the channel makes them. No finite buffer keeps full rate
-at exactly 71%, and none is claimed here.
-
-The channel keeps full rate when each ``egr<p>_ready`` is 1 in at least 80%
-of clk_fh cycles, drawn independently for each port and cycle, or when it
-falls for one clk_fh cycle in every ten at even spacing. Below that the ring
-fills and the channel slows. No RE is lost either way. The table gives the
-least channel rate, in REs per 1,000 core cycles, from RTL simulations of
-the top-level testbench with the workload case on all four lanes, the
-sources at full rate and each ``egr<p>_ready`` drawn per clk_fh cycle
-(seeds 1 and 2). Each rate is timed at egress as the workload figure is,
-from the end of symbol 3 to the end of the last symbol but one, over 33
-sections as in the workload run and over 400. The earlier design is release
-1.4's RTL.
-
-.. list-table:: Channel rate with random egress ready
-   :header-rows: 1
-   :widths: 28 24 24 24
-
-   * - ``egr<p>_ready``
-     - release 1.4, 33 sections
-     - now, 33 sections
-     - now, 400 sections
-   * - 1 with probability 0.95
-     - 3,982.37 and 3,980.95
-     - 3,999.48 and 3,999.48
-     - 3,999.95 and 3,999.98
-   * - 0.9
-     - 3,939.77 and 3,940.70
-     - 3,999.48 and 3,999.48
-     - 3,999.95 and 3,999.98
-   * - 0.8
-     - 3,774.28 and 3,781.52
-     - 3,995.67 and 3,994.71
-     - 3,999.84 and 3,999.91
-   * - 0.75
-     - 3,666.52 and 3,678.59
-     - 3,904.43 and 3,903.07
-     - 3,917.90 and 3,920.89
-   * - 0.72
-     - 3,555.28 and 3,585.71
-     - 3,754.83 and 3,747.28
-     - 3,799.95 and 3,799.73
-   * - 0 in one cycle of ten
-     - 3,995.67 and 3,995.67
-     - 3,999.48 and 3,999.48
-     - 3,999.98 and 3,999.98
-
-At 0.8 and above port 0's link was never held by ``grid_ready`` after the
-start, so that channel ran at full rate throughout. The 33-section figure
-at 0.8 is lower only because each end of the span is seen when the framer
-takes the symbol's last word, after a queueing delay that varies from
-symbol to symbol, and the figure is the least of four such readings. Over
-400 sections that spread is spent over twelve times the span. At 0.75 the words left in
-the ring grow from symbol to symbol until the channel is held back.
+4.42 G RE/s of its channel, so the framer must take a word in at least 71%
+of clk_fh cycles on average, or the ring fills, ``grid_ready`` falls and the
+channel slows. No RE is lost either way. Both ratios are worked from the
+specification, not measured.
 
 EGRESS_OFFSET (offset 0x008, bits [11:0]) is the number of clk_div2 cycles
 (1.808 ns each) from a section's start to the first read of its symbol. The
