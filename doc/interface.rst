@@ -463,11 +463,10 @@ Where requests meet
        high.
    * - a ring bank pair
      - link writer and egress reader
-     - They never meet: the banks run on clk_core, the reader takes the
-       edge that starts a div2 cycle and the writer the middle one. The
-       reader never reads a slot that is not yet written (it pauses at the
-       write pointer), and the writer never overwrites an unread slot
-       (``grid_ready``).
+     - The writer wins and the reader waits a cycle. In a cycle without a
+       link write the reader may read both pairs. The reader never reads a
+       slot that is not yet written (it pauses at the write pointer), and
+       the writer never overwrites an unread slot (``grid_ready``).
    * - ring free slots
      - ``grid_ready`` and REs in flight
      - ``grid_ready`` is high only while at least 32 words (256 slots) are

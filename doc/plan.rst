@@ -140,8 +140,7 @@ goal, so ``LANES`` stays 4 and the planned size is corrected to about 27,000.
 
 The top was planned at 25,000 cells. Its storage is larger than that plan
 assumed: the egress FIFOs hold 4 x 4 x 513 = 8,208 flops, the ingress FIFOs
-4 x 8 x 129 = 4,128, the egress readers' staging and half words 3,072, and
-the rings' link word registers and read holding registers 4 x 779 = 3,116.
+4 x 8 x 129 = 4,128 and the egress readers' staging and half words 3,072.
 With a load mux on every stored bit an earlier synthesis gave about 63,000
 cells. Each FIFO entry now has its own clock gates instead, which brings the
 top to about 38,000 cells of its own, about 17,100 of them flops. An ingress
@@ -1101,21 +1100,11 @@ Ring
 
 Each port's ``grid_ring`` holds four ``sram_256x128`` banks, 4,096 RE slots
 as 512 link words. Link word w goes to bank pair w mod 2 at address w/2, the
-pair's first bank holding REs 0 to 3. The banks run on ``clk_core_gated``,
-so every div2 cycle has two bank edges. The egress reader takes the edge
-that starts a div2 cycle, on one pair or both, and the link writer takes the
-middle one, so the two never meet. The ring registers each link word at the
-end of its div2 cycle and writes it on the next middle edge, which keeps the
-link at two core periods up to a register. The reader can ask for the word
-in that same cycle at the earliest and reads it on the edge after the write.
-
-A bank's output changes at each access, so the ring holds the read data in
-registers that load on the middle edge (with the top's phase flop, see
-Transfers into a divided clock), and the reader takes them on the next div2
-edge. The reader can therefore read two words per div2 cycle while the link
-writes one. Words left in the ring while the framer stalls drain again as
-fast as the egress FIFO takes them, instead of staying until the link falls
-idle.
+pair's first bank holding REs 0 to 3. Consecutive words therefore alternate
+between the two bank pairs. The link writer has priority, and the egress
+reader reads the other pair in the same cycle. When both want one pair the
+reader waits a cycle. In a cycle without a link write the reader may read
+both pairs, two words at once.
 
 Symbols lie back to back in the ring, so the ring keeps only the last word
 index of each symbol, in a four-entry table, and the top leaves the link's
@@ -1137,7 +1126,7 @@ That is 20 words (160 REs).
 The register in front of the count is there because the partition's timing
 model relates every output to ``clk_core``: without it the top would time
 ``grid_valid`` into the count's adder at one core period. The SRAM write
-takes the link word from a register too, on the next middle edge.
+itself still takes the link in the cycle it comes.
 
 The ring holds ``grid_ready`` high only while at least 32 words (256 RE
 slots) are free, counting the word not yet in the count, which leaves 12
@@ -1167,8 +1156,8 @@ outstanding, and the distributor holds a section's first beat until it sees
 ``start_ready`` high again, which bounds the countdowns and the ring's
 symbol table.
 
-The reader reads two link words per div2 cycle, or one to reach a 512-bit
-word boundary or the symbol's last word. It builds 512-bit words (link word 2k in bits
+The reader reads one link word per div2 cycle beside the link writer, or two
+when the link does not write. It builds 512-bit words (link word 2k in bits
 [255:0], 2k+1 in [511:256]), sets ``last`` on the symbol's last word and
 passes each word through a one-word staging register into the egress FIFO,
 which keeps the SRAM read latency out of the FIFO's pointer round trip.

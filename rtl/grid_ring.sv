@@ -1,13 +1,10 @@
 // Grid ring of one port: 512 link words of 8 REs in four sram_256x128 banks.
 // Link word w goes to the bank pair w%2 at address w/2 (REs 0-3 in the even bank, 4-7 in the odd
-// one). The banks run on the core clock, so each clk_div2 cycle has two bank edges: the egress
-// reader's reads take the edge that starts the cycle, on either or both pairs, and the link word,
-// registered first, is written on the middle one. The reader can thus take two words a cycle while
-// the link writes one, so words left behind by an egress stall drain again. grid_ready drops while
-// fewer than 32 words (256 RE slots) are free. A small table keeps each symbol's last word index.
+// one), so consecutive words alternate pairs and the egress reader uses the pair the link does
+// not write; in a cycle without a link write it may read both pairs. The link writer always wins,
+// and grid_ready drops while fewer than 32 words (256 RE slots) are free. A small table keeps the
+// last word index of each written symbol for the reader.
 module grid_ring (
-  input  logic         clk_core,
-  input  logic         write_phase,
   input  logic         clk_div2,
   input  logic         rst_n,
 
@@ -34,7 +31,7 @@ module grid_ring (
   localparam int SYMBOLS = 4;
 
   // The partition's timing model relates grid_valid to clk_core, so the top times it at one core
-  // period. It reaches the free-slot count and the banks only from registers, one cycle late.
+  // period. It reaches the free-slot count only from a register, one cycle late.
   logic         written;
 
   logic [9:0]   used_words;
@@ -43,60 +40,32 @@ module grid_ring (
   logic [1:0]   pair_read;
   logic         read_pair;
   logic [127:0] bank_rdata [4];
-  logic [127:0] bank_held [4];
-  logic [255:0] link_data;
-  logic [8:0]   link_index;
 
   logic [8:0]   symbol_last [SYMBOLS];
   logic [1:0]   symbol_head;
   logic [1:0]   symbol_tail;
   logic [2:0]   symbol_count;
 
-  // bank edges
-  // write_phase is high in the first core cycle of each clk_div2 cycle, so a bank edge taken with
-  // it high is the middle one. Reads granted in a cycle are made on the next clk_div2 edge. A link
-  // word is registered at the end of its cycle and written on the next middle edge, before any read
-  // can ask for it, so the link keeps its two core periods up to a register.
-  assign read_grant = read_request;
-  assign read_double_grant = read_request && read_double;
-
-  always_ff @(posedge clk_div2) begin
-    if (grid_valid) begin
-      link_data <= grid_data;
-      link_index <= write_index;
-    end
-  end
+  // writer priority
+  assign read_grant = read_request && !(grid_valid && (write_index[0] == read_index[0]));
+  assign read_double_grant = read_request && read_double && !grid_valid;
 
   for (genvar q = 0; q < 2; q++) begin : g_pair
     logic [7:0] read_address;
-    logic       read_q;
 
-    assign pair_write[q] = written && (link_index[0] == 1'(q));
+    assign pair_write[q] = grid_valid && (write_index[0] == 1'(q));
     assign pair_read[q] = (read_index[0] == 1'(q)) ? read_grant : read_double_grant;
     assign read_address = (read_index[0] == 1'(q)) ? read_index[8:1] : read_next_address;
 
     for (genvar h = 0; h < 2; h++) begin : g_half
       sram_256x128 u_bank (
-        .clk   (clk_core),
-        .ce    (write_phase ? pair_write[q] : pair_read[q]),
-        .we    (write_phase && pair_write[q]),
-        .addr  (write_phase ? link_index[8:1] : read_address),
-        .wdata (link_data[128*h+127:128*h]),
+        .clk   (clk_div2),
+        .ce    (pair_write[q] || pair_read[q]),
+        .we    (pair_write[q]),
+        .addr  (pair_write[q] ? write_index[8:1] : read_address),
+        .wdata (grid_data[128*h+127:128*h]),
         .rdata (bank_rdata[2*q+h])
       );
-    end
-
-    // Read data is held from the middle edge on, as the write there changes the bank's output. The
-    // holding registers change only on middle edges, so clk_div2 samples them a core period later.
-    always_ff @(posedge clk_div2) begin
-      read_q <= pair_read[q];
-    end
-
-    always_ff @(posedge clk_core) begin
-      if (write_phase && read_q) begin
-        bank_held[2*q] <= bank_rdata[2*q];
-        bank_held[2*q+1] <= bank_rdata[2*q+1];
-      end
     end
   end
 
@@ -106,8 +75,8 @@ module grid_ring (
     end
   end
 
-  assign read_data = read_pair ? {bank_held[3], bank_held[2]} : {bank_held[1], bank_held[0]};
-  assign read_data_next = read_pair ? {bank_held[1], bank_held[0]} : {bank_held[3], bank_held[2]};
+  assign read_data = read_pair ? {bank_rdata[3], bank_rdata[2]} : {bank_rdata[1], bank_rdata[0]};
+  assign read_data_next = read_pair ? {bank_rdata[1], bank_rdata[0]} : {bank_rdata[3], bank_rdata[2]};
 
   // write pointer and free slots
   // Reads free their slots one cycle late, from a register, to keep the late grants off the count,

@@ -433,8 +433,6 @@ module quince_dlenc (
 
   // grid rings
   grid_ring u_ring0 (
-    .clk_core          (clk_core_gated),
-    .write_phase       (offset_phase_reg),
     .clk_div2          (clk_div2),
     .rst_n             (div2_rst_n_reg),
     .grid_valid        (grid_valid[0]),
@@ -457,8 +455,6 @@ module quince_dlenc (
   );
 
   grid_ring u_ring1 (
-    .clk_core          (clk_core_gated),
-    .write_phase       (offset_phase_reg),
     .clk_div2          (clk_div2),
     .rst_n             (div2_rst_n_reg),
     .grid_valid        (grid_valid[1]),
@@ -481,8 +477,6 @@ module quince_dlenc (
   );
 
   grid_ring u_ring2 (
-    .clk_core          (clk_core_gated),
-    .write_phase       (offset_phase_reg),
     .clk_div2          (clk_div2),
     .rst_n             (div2_rst_n_reg),
     .grid_valid        (grid_valid[2]),
@@ -505,8 +499,6 @@ module quince_dlenc (
   );
 
   grid_ring u_ring3 (
-    .clk_core          (clk_core_gated),
-    .write_phase       (offset_phase_reg),
     .clk_div2          (clk_div2),
     .rst_n             (div2_rst_n_reg),
     .grid_valid        (grid_valid[3]),
@@ -535,7 +527,6 @@ module quince_dlenc (
     .section_toggle    (section_toggle[0]),
     .start_ready       (start_ready[0]),
     .egress_offset     (offset_div2_reg),
-    .link_valid        (grid_valid[0]),
     .write_index       (write_index[0]),
     .symbol_valid      (symbol_valid[0]),
     .symbol_last_index (symbol_last_index[0]),
@@ -563,7 +554,6 @@ module quince_dlenc (
     .section_toggle    (section_toggle[1]),
     .start_ready       (start_ready[1]),
     .egress_offset     (offset_div2_reg),
-    .link_valid        (grid_valid[1]),
     .write_index       (write_index[1]),
     .symbol_valid      (symbol_valid[1]),
     .symbol_last_index (symbol_last_index[1]),
@@ -591,7 +581,6 @@ module quince_dlenc (
     .section_toggle    (section_toggle[2]),
     .start_ready       (start_ready[2]),
     .egress_offset     (offset_div2_reg),
-    .link_valid        (grid_valid[2]),
     .write_index       (write_index[2]),
     .symbol_valid      (symbol_valid[2]),
     .symbol_last_index (symbol_last_index[2]),
@@ -619,7 +608,6 @@ module quince_dlenc (
     .section_toggle    (section_toggle[3]),
     .start_ready       (start_ready[3]),
     .egress_offset     (offset_div2_reg),
-    .link_valid        (grid_valid[3]),
     .write_index       (write_index[3]),
     .symbol_valid      (symbol_valid[3]),
     .symbol_last_index (symbol_last_index[3]),
