@@ -27,7 +27,8 @@ review of its RTL patch, and D16 to D19 from reading release 1.2; D6, D11 and
 D13 to D20 give the state on run S15. D21 to D29 come from the work on
 release 1.4 (the respin with the fix in the RTL, crosstalk and spare cells),
 and the rows that release 1.4 changed give the state on run S18, its run of
-record.
+record. D30 to D34 come from the work on release 1.5 (four RTL faults and the
+skew check) and give the state on run S19.
 
 .. list-table::
    :header-rows: 1
@@ -276,9 +277,8 @@ record.
      - serious
      - Build the clk_fh tree without the branch's input, or move it back to
        the port net before balancing, as before.
-     - flow clock report (clk_fh against ``clk_fh_gate_entries``). The own
-       skew check judges only the clk_core families, so no project check
-       fails on this today.
+     - ``make check-clock-skew``, which judges clk_fh and its entry clock
+       as one domain (review row D34)
      - fixed at T20: the branch goes back to the port's net after the tree.
        T21: clk_fh 234.7 to 241.4 ps, entries 270.4 to 283.9 ps (flow, slow)
    * - C5
@@ -693,6 +693,69 @@ record.
      - ``make check-placed-dlenc_channel`` and its new bad input, a copy
        with one real register unclocked
      - fixed
+   * - D30
+     - A symbol's last RE reached the link 17 to 19 core cycles after its
+       final bank read: a short last block whose last group closes two link
+       words, a second section on one lane whose final word was read while
+       the first still waited for its own, and a short section after a cut,
+       behind the cut's terminator and the next plan load. The just-in-time
+       rule counted groups left and took one group a cycle for granted.
+     - serious
+     - The early read waits until no terminator is owed and every read of an
+       earlier block is granted, so only a hold can stop the groups after
+       it, and comes two groups later when the last group closes two link
+       words (commit a4555bf).
+     - ``make test-symbol-latency-sections`` (the directed cases and 1,280
+       random ones) and ``make test-symbol-latency-stress`` with its bad
+       input
+     - fixed (run S19)
+   * - D31
+     - With each egress port ready in 80% of clk_fh cycles at random, the
+       slowest channel ran at about 3,790 REs per 1,000 core cycles. The
+       reader reads one link word per div2 cycle beside the writer, so words
+       that wait while the framer stalls are never read back and the ring
+       fills.
+     - serious
+     - Run the ring banks on the gated core clock, so that the reader can
+       take a second word beside each link write until it is back at its
+       distance. In RTL this keeps 4,000 at 80% (``test=egress_duty``), but
+       three layouts of the top missed timing and routing with it (run
+       record C4), so release 1.5 keeps the div2 drain.
+     - ``test=egress_duty`` (300 sections a lane)
+     - open: fails on release 1.5's RTL (3,802), pending list
+   * - D32
+     - STATUS showed ``underrun_pause`` while ``rst_n`` held the core side
+       in reset, since the flag is a clk_div2 register that no edge clears
+       while the dividers stand.
+     - minor
+     - The core logic reset, taken into hclk by a two-flop synchronizer,
+       masks the STATUS read (commit 1e0ce84); clearing the synchronizers
+       with the clk_core reset instead (cb0f54e) failed the crossing check.
+     - ``test=status_in_reset``, every port
+     - fixed (run S19)
+   * - D33
+     - ``rst_n`` dropped ``ing_ready`` within a clk_fh cycle. A MAC register
+       that uses the port's 1,020 ps budget took a last beat or a header
+       that the lane did not, so a section was lost or converted from a
+       data beat.
+     - serious
+     - Each lane and egress port closes through a flop that samples the
+       reset pins on a clk_fh edge, and the lane counts its sections from
+       that same ready (commits 9cfe219 and 3e4bbac).
+     - ``test=reset_mid_beat``, last beat and header
+     - fixed (run S19)
+   * - D34
+     - The skew check judged only clocks named clk_core, clk_div2 and
+       clk_div4, each generated clock apart, so clk_fh and hclk had no
+       figure and the gated entry clocks were judged apart from their
+       domain. Judged per domain, release 1.4's layout reads clk_div2 at
+       102.5 ps (run record C3).
+     - major
+     - The check judges every domain with its gated and divided clocks and
+       fails on a clock that maps to none; the gates of egress slices wider
+       than 80 um get their own clk_div2 branch (commit 08a6310).
+     - ``make check-clock-skew`` and its three bad inputs
+     - fixed (run S19)
 
 One further run, ``test=idle_wake``, covers rules rather than a finding. It
 closes the root gates, wakes them with a new section, keeps them open with

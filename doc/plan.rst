@@ -1571,6 +1571,20 @@ test, and a record in ``runs/``. These changes have been made since:
   block ahead (review row D6). Release 1.3 took the change onto release 1.2's
   layout by an ECO (run record F1), and release 1.4 holds it in the RTL (run
   record S18).
+* The selector reads a symbol's final word early only when nothing but a
+  hold can stop the groups behind it (no terminator owed, every read of an
+  earlier block granted), and at two groups fewer when the symbol's last group
+  closes two link words (commit a4555bf). Sections with a short last block,
+  two sections on one lane and short sections after a cut had put the last
+  RE 17 to 19 core cycles after the final read (review row D30).
+* The core logic reset, taken into hclk, masks STATUS, because
+  ``underrun_pause``, a clk_div2 register, kept its value while ``rst_n``
+  held the dividers (commits cb0f54e and 1e0ce84, review row D32).
+* Each ingress lane and egress port closes through a clk_fh flop that
+  samples ``rst_n`` and ``fh_rst_n``, because the asynchronous reset reached
+  ``ing_ready`` and the lane's section flags within a clk_fh cycle, so the
+  lane and the MAC could count a beat differently (commit 9cfe219, review row
+  D33).
 
 At the freeze the partition synthesizes to 27,976 cells (4,629 registers) and
 the top to 37,953 cells of its own (17,142 registers). The partition's outline
