@@ -197,6 +197,20 @@ include scripts/functional_scan_off.mk
 include scripts/dropped_block.mk
 include scripts/symbol_latency.mk
 
+# Egress behind a framer ready in 80% of clk_fh cycles at random. It fails on
+# this RTL (README, Status), so it runs here and not in the bench list,
+# whose runs must all pass for the mutant, coverage and netlist runs.
+EGRESS_DUTY_DIR := $(BUILD)/egress_duty
+.PHONY: test-egress-duty
+test-egress-duty:
+	@mkdir -p $(EGRESS_DUTY_DIR)
+	@$(PYTHON) -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' \
+	    > $(EGRESS_DUTY_DIR)/files.f
+	@$(call bench_sim,$(EGRESS_DUTY_DIR)/files.f,quince_dlenc_tb,$(EGRESS_DUTY_DIR)/run.log,+test=egress_duty); \
+	status=$$?; grep -h 'REs per 1000 clk_core cycles over\|^FIGURE' $(EGRESS_DUTY_DIR)/run.log | sed 's/^/      /'; \
+	if [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $(EGRESS_DUTY_DIR)/run.log && ! grep -q '^ERROR' $(EGRESS_DUTY_DIR)/run.log; \
+	then echo "PASS  egress_duty"; else echo "FAIL  egress_duty: exit $$status, see $(EGRESS_DUTY_DIR)/run.log"; exit 1; fi
+
 # the spare cells' check and its bad inputs run with the other sign-off scripts
 SIGNOFF_SCRIPTS += $(foreach level,$(LEVELS),check-spares-$(level) check-spares-bad-$(level))
 

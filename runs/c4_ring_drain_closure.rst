@@ -2,15 +2,20 @@
 C4: closing the top with the ring banks on the gated clock
 =========================================================
 
-On this RTL each ring's four SRAM banks run on ``clk_core_gated``. The link
+The egress drain of commit ff4337a (with 44e144b, 6a81e8d and b29bea2)
+mends the egress rate behind a framer that takes a word in 80% of clk_fh
+cycles at random: ``test=egress_duty`` reads 4,000 REs per 1,000 core
+cycles over 300 sections on that RTL, against about 3,800 on release 1.5's.
+On that RTL each ring's four SRAM banks run on ``clk_core_gated``. The link
 word (``u_ring*/link_data``, a ``clk_div2`` register) is written on the
 middle core edge and read by the banks on the next core edge, and the read
 data is held in ``u_ring*/bank_held`` on the middle edge and taken by
 ``u_reader*/staged_data`` at the next ``clk_div2`` edge. The paths link_data
 to ``wd_in``, ``dout`` to bank_held and bank_held to staged_data therefore
 have one core period (904.2 ps) each. Three attempts were made to close the
-top's timing and routing with it. None closed, and the flow on r15-int is
-still that of attempt 1.
+top's timing and routing with it, in the top's flow of release 1.5 (the
+partition as released). None closed, so release 1.5 keeps the div2 drain
+and reverts these commits (review row D31).
 
 Attempts
 ========
@@ -23,7 +28,8 @@ strip south of y = 120 um (x 540 to 600 um) overflowed. The egress FIFO
 entries set a tree target of 593 to 619 ps.
 
 Attempt 2 fenced the link and holding registers into the SRAM pin
-channels. Placement was good, but the banks were clocked about 100 ps after
+channels (not committed; attempt 3 keeps its fences for the link
+registers). Placement was good, but the banks were clocked about 100 ps after
 their link registers, and hold repair put 13,000 buffers into the channels
 (overflow 107,993). With the banks hung two tree levels higher, hold was
 met at the tree stage, but global route still found 10,396 hold buffers
