@@ -203,7 +203,7 @@ set egress_write_sync [get_pins {u_egress*/u_fifo/g_rd_ptr_sync*/stage1_reg*/D u
 set wake_sync [get_pins {u_wake_sync/stage1_reg*/D}]
 set config_sync [get_pins {u_regs/u_request_sync/stage1_reg*/D}]
 set config_shadow [get_pins {u_regs/shadow_gate*/CLK u_regs/shadow_offset*/CLK}]
-set status_sync [get_pins {u_regs/u_ack_sync/stage1_reg*/D u_regs/g_status*/stage*_reg*/D u_regs/u_gates_sync/stage*_reg*/D}]
+set status_sync [get_pins {u_regs/u_ack_sync/stage1_reg*/D u_regs/g_status*/stage1_reg*/D u_regs/u_gates_sync/stage1_reg*/D u_regs/u_core_sync/stage1_reg*/D}]
 
 # ingress write pointer and write reset, clk_fh to clk_div4
 set_max_delay 2560 -ignore_clock_latency -from [get_clocks clk_fh] -to $ingress_read_sync
@@ -235,8 +235,8 @@ set_false_path -hold -from [get_clocks hclk] -to $config_sync
 # shadow registers, still from load until the acknowledge returns
 set_max_delay 904.2245 -ignore_clock_latency -from $config_shadow -to [get_clocks clk_core]
 set_false_path -hold -from $config_shadow -to [get_clocks clk_core]
-# acknowledge, channel idle, root gate and underrun status, to hclk, and the
-# core reset, which clears both stages of the status synchronizers
+# acknowledge, channel idle, root gate, underrun status and the core logic
+# reset that masks STATUS, to hclk
 set_max_delay 904.2245 -ignore_clock_latency -from [get_clocks {clk_core clk_div2}] -to $status_sync
 set_false_path -hold -from [get_clocks {clk_core clk_div2}] -to $status_sync
 

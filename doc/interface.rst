@@ -419,11 +419,12 @@ writes to them or to read-only registers have no effect.
 
 STATUS fields are live values, synchronized into hclk, so a read shows them
 two to three hclk cycles late and can miss a shorter event. While the core
-side is in reset STATUS reads 0x0000_0000. The core reset clears the
-synchronizers themselves, from the first hclk edge after ``rst_n`` falls
-(within two after ``fh_rst_n`` falls) until the core logic reset is
-released, so no field waits for its source. A divided register such as
-``underrun_pause`` keeps its value while ``rst_n`` stops the dividers.
+side is in reset STATUS reads 0x0000_0000: the core logic reset, taken into
+hclk by a two-flop synchronizer, masks the read within three hclk edges
+after ``rst_n`` or ``fh_rst_n`` falls until two hclk edges after the core
+side leaves reset. A divided register such as ``underrun_pause`` keeps its
+value while ``rst_n`` stops the dividers, so no field relies on its own
+reset for this.
 
 A write to CTRL or EGRESS_OFFSET reaches the core side by a four-phase
 request and acknowledge, within 2 hclk plus 4 clk_core cycles of its data

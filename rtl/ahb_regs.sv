@@ -57,7 +57,7 @@ module ahb_regs (
   logic        ack;
   logic        capture;
 
-  logic        status_rst_n;
+  logic        core_running;
   logic [3:0]  idle_seen;
   logic        gates_closed_seen;
   logic [3:0]  pause_seen;
@@ -105,7 +105,7 @@ module ahb_regs (
       ADDR_ID:     hrdata = ID_VALUE;
       ADDR_CTRL:   hrdata = {31'd0, ctrl_gate};
       ADDR_OFFSET: hrdata = {20'd0, offset};
-      ADDR_STATUS: hrdata = {20'd0, pause_seen, 3'd0, gates_closed_seen, idle_seen};
+      ADDR_STATUS: hrdata = core_running ? {20'd0, pause_seen, 3'd0, gates_closed_seen, idle_seen} : 32'd0;
       default:     hrdata = 32'd0;
     endcase
   end
@@ -174,22 +174,27 @@ module ahb_regs (
   end
 
   // status
-  // The synchronizers are cleared by the core reset as well as by hresetn, so STATUS reads 0 from the
-  // first hclk edge in rst_n until the core logic reset is released. A divided register keeps its
-  // value through rst_n, because the dividers stop, and its own reset clears it only after restart.
-  assign status_rst_n = hrst_n && core_arst_n && core_rst_n;
+  // STATUS reads 0 while the core side is in reset. A divided register such as underrun_pause keeps
+  // its value through rst_n, because the dividers stop, so the read is masked by the core logic reset
+  // as hclk sees it rather than left to the flags' own resets.
+  sync_2ff u_core_sync (
+    .clk   (hclk),
+    .rst_n (hrst_n),
+    .d     (core_rst_n),
+    .q     (core_running)
+  );
 
   for (genvar p = 0; p < 4; p++) begin : g_status
     sync_2ff u_idle_sync (
       .clk   (hclk),
-      .rst_n (status_rst_n),
+      .rst_n (hrst_n),
       .d     (chan_idle[p]),
       .q     (idle_seen[p])
     );
 
     sync_2ff u_pause_sync (
       .clk   (hclk),
-      .rst_n (status_rst_n),
+      .rst_n (hrst_n),
       .d     (underrun_pause[p]),
       .q     (pause_seen[p])
     );
@@ -197,7 +202,7 @@ module ahb_regs (
 
   sync_2ff u_gates_sync (
     .clk   (hclk),
-    .rst_n (status_rst_n),
+    .rst_n (hrst_n),
     .d     (!clk_enable),
     .q     (gates_closed_seen)
   );
