@@ -187,28 +187,10 @@ estimate_parasitics -placement
 set gated [$block findNet [get_full_name [root_net u_clock_root/u_root_gate/u_icg/GCLK]]]
 set root_pins [pins_on_net $root_cells $gated]
 set gated_loads {}
-set ring_loads [dict create]
 foreach iterm [net_loads $gated] {
-    if {$iterm in $root_pins} continue
-    if {[regexp {^u_ring(\d)/bank_held} [string map {\\ {}} [[$iterm getInst] getName]] -> ring]} {
-        dict lappend ring_loads $ring $iterm
-    } else {
-        lappend gated_loads $iterm
-    }
+    if {$iterm ni $root_pins} { lappend gated_loads $iterm }
 }
 set gated_branch [long_branch $gated_loads $root_x $mid_y clock_gated]
-
-# ring branches
-# Each ring's read holding registers, and its four SRAMs hung on their tree
-# below, take a gated branch of their own, balanced ring_clock_lead ahead of
-# the link registers' divided clock. The banks then capture the link word
-# before it changes, which covers their 50 ps hold, and the holding
-# registers launch early into the readers' staged data.
-if {[dict size $ring_loads] != 4} { error "found holding registers of [dict size $ring_loads] rings" }
-set ring_branches [dict create]
-foreach ring [lsort [dict keys $ring_loads]] {
-    dict set ring_branches $ring [long_branch [dict get $ring_loads $ring] $root_x $mid_y clock_ring${ring}_]
-}
 
 set div2_net [$block findNet [get_full_name [root_net u_clock_root/u_div2_mux/*/Y]]]
 set div4_net [$block findNet [get_full_name [root_net u_clock_root/u_div4_mux/*/Y]]]
@@ -254,7 +236,7 @@ estimate_parasitics -placement
 
 # The trunk and the branches run on M6 and M7 at twice the width and
 # spacing, and are estimated there.
-set hand_built {^(clk_core$|clock_(trunk|west|east|ungated|gated|ring|div2|div4|delay)|clk_(div2|fh)_gates)}
+set hand_built {^(clk_core$|clock_(trunk|west|east|ungated|gated|div2|div4|delay)|clk_(div2|fh)_gates)}
 create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
 set trunk_nets {}
 foreach net [$block getNets] {
@@ -277,7 +259,6 @@ set clock_nets [list [branch_net $ungated_branch] [branch_net $gated_branch] [br
     [branch_net $div2_west_branch] [branch_net $div4_branch] [branch_net $gates_branch] [branch_net $fh_gates_branch] \
     [get_nets clk_fh] [get_nets hclk]]
 if {[llength $split_pins]} { lappend clock_nets [branch_net $split_branch] }
-dict for {ring ring_branch} $ring_branches { lappend clock_nets [branch_net $ring_branch] }
 foreach gate $entry_gates { lappend clock_nets [get_nets -of_objects $gate] }
 clock_tree_synthesis -clk_nets $clock_nets -buf_list $clock_buffers -max_skew $clock_max_skew -clone_clock_gates
 
@@ -314,16 +295,11 @@ proc entry_mean {family} {
 }
 
 # SRAMs on the register tree
-# Each ring SRAM hangs on the leaf of the nearest holding register of its
-# own ring, so that it follows the ring branch.
-set gated_arrivals [dict keys [clock_arrivals clk_core_gated slow]]
+# The ring SRAMs run on the gated core clock, beside their read holding
+# registers, so each hangs on the nearest leaf of that clock.
+set ring_clock_registers [dict keys [clock_arrivals clk_core_gated slow]]
 foreach pin $sram_pins {
-    regexp {^u_ring(\d)/} [string map {\\ {}} [[$pin getInst] getName]] -> ring
-    set holding {}
-    foreach register $gated_arrivals {
-        if {[string match "u_ring${ring}/bank_held*" [get_full_name $register]]} { lappend holding $register }
-    }
-    hang_macro_clock $pin $holding $sram_clock_buffer
+    hang_macro_clock $pin $ring_clock_registers $sram_clock_buffer
 }
 estimate_parasitics -placement
 
@@ -382,11 +358,6 @@ delay_tree clk_core [branch_end $ungated_branch] $target
 set gated_registers [registers_behind [$block findNet [get_full_name [branch_net $gated_branch]]]]
 delay_loads [branch_end $gated_branch] $target [list sample_mean clk_core_gated [sta_registers $gated_registers]] \
     clk_core_gated
-dict for {ring ring_branch} $ring_branches {
-    set ring_registers [registers_behind [$block findNet [get_full_name [branch_net $ring_branch]]]]
-    delay_loads [branch_end $ring_branch] [expr {$target - $ring_clock_lead}] \
-        [list sample_mean clk_core_gated [sta_registers $ring_registers]] "ring $ring"
-}
 delay_loads [branch_end $div2_branch] $target [list sample_mean clk_div2 [sta_registers $div2_east_registers]] \
     "clk_div2 east"
 delay_loads [branch_end $div2_west_branch] $target [list sample_mean clk_div2 [sta_registers $div2_west_registers]] \

@@ -102,10 +102,7 @@ if {[info exists balanced_branches]} {
     }
     foreach {clock branch_pattern} $balanced_branches {
         set chain [delay_chain $branch_pattern]
-        set registers {}
-        foreach register [dict keys [clock_arrivals $clock slow]] {
-            if {![string match $balance_excluded [get_full_name $register]]} { lappend registers $register }
-        }
+        set registers [dict keys [clock_arrivals $clock slow]]
         set start [sample_mean $clock $registers]
         set error [expr {$start - $partition_target}]
         set step [expr {$error > 0 ? 1 : -1}]

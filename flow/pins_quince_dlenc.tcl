@@ -61,54 +61,5 @@ place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -corner_avoid
 # follows the netlist, so every pin is moved to its released shape.
 place_released_pins flow/pins/$level.pins
 
-# link registers in the pin channels
-# Each ring's link word is fenced into the middle of its SRAM pin channels,
-# beside the write data pins that it drives. Bit i drives half i/128 of both
-# pairs, so even bits stand with pair 0 and odd bits with pair 1, and each
-# reaches the other pair over the SRAMs. The read holding registers stay
-# free: with them fenced too (128 registers and muxes a channel more), the
-# hold buffers that followed overfilled the channels. A strip along each
-# SRAM edge stays open for the clock, hold and repair buffers, which join no
-# fence. The fences are made here, after the scan swap, because the swap
-# replaces the flops.
-proc fence {name box insts} {
-    set block [ord::get_db_block]
-    set region [odb::dbRegion_create $block $name]
-    $region setRegionType EXCLUSIVE
-    odb::dbBox_create $region {*}$box
-    set group [odb::dbGroup_create $region $name]
-    foreach inst $insts { $group addInst $inst }
-}
-set link_registers [dict create]
-set banks [dict create]
-foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    if {[regexp {^(u_ring\d)/link_data\[(\d+)\]} $name -> ring bit]} {
-        dict lappend link_registers $ring/g_pair\[[expr {$bit % 2}]\] $inst
-    } elseif {[[$inst getMaster] isBlock] && [regexp {^(u_ring\d/g_pair\[\d\])\.g_half\[(\d)\]} $name -> pair half]} {
-        dict set banks $pair $half [$inst getBBox]
-    }
-}
-if {[dict size $banks] != 8} { error "found [dict size $banks] SRAM pairs" }
-set side [expr {round(($macro_halo + $fence_side_strip) * $units)}]
-set fenced 0
-dict for {pair halves} $banks {
-    set x1 [[dict get $halves 0] xMax]
-    set x2 [[dict get $halves 1] xMin]
-    set y1 [[dict get $halves 0] yMin]
-    set y2 [[dict get $halves 0] yMax]
-    if {![dict exists $link_registers $pair]} { error "no link registers for $pair" }
-    set insts [dict get $link_registers $pair]
-    fence [regsub -all {[^a-z0-9]+} $pair _] [list [expr {$x1 + $side}] $y1 [expr {$x2 - $side}] $y2] $insts
-    incr fenced [llength $insts]
-    foreach strip [list [list $x1 [expr {$x1 + $side}]] [list [expr {$x2 - $side}] $x2]] {
-        lassign $strip left right
-        create_blockage -region [list [expr {$left / double($units)}] [expr {$y1 / double($units)}] \
-            [expr {$right / double($units)}] [expr {$y2 / double($units)}]] -soft
-    }
-}
-if {$fenced != 1024} { error "fenced $fenced link registers, not 1024" }
-puts "pins: $fenced link registers fenced into [dict size $banks] SRAM channels"
-
 save_stage 2_5_pins
 write_def $build/2_floorplan.def

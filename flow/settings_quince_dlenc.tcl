@@ -14,9 +14,6 @@ set partition_grid 0.432
 set macro_channel 10.0
 set macro_pair_gap 4.32
 set macro_halo 1.08
-# open strip along each SRAM pin edge, inside its halo, beside the fenced
-# ring registers
-set fence_side_strip 2.16
 set signal_layers M2-M7
 set clock_layers M4-M7
 set tap_distance 25
@@ -89,9 +86,6 @@ set slice_span 80.0
 # the clock and the branch buffer's name, and the tolerance in ps
 set balanced_branches {clk_core {^clock_ungated\d+$} clk_core_gated {^clock_gated\d+$}}
 set clock_balance_tolerance 3
-# The ring branches stay ring_clock_lead ahead of the rest on purpose, so
-# their holding registers are left out of the gated branch's mean.
-set balance_excluded {u_ring*/bank_held*}
 # The partitions' registers aim at 524 ps, mean and mid arrival at the slow
 # corner in the flow's timing. The flat check read 54.6 ps more than that
 # at the latest partition register (u_ch0, C2 run 3 on the divided-clock
@@ -108,11 +102,6 @@ set partition_driver_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_7
 set fh_delay_cell BUFx2_ASAP7_75t_SL
 set sram_master fakeram_256x128
 set sram_clock_buffer BUFx4_ASAP7_75t_SL
-# Each ring's SRAMs and holding registers are clocked this far ahead of the
-# link registers, in ps at the slow corner. The banks' 50 ps hold on the
-# link word needs about 40 of it at the fast corner, and the gated clock's
-# flat skew, with the ring registers early, must stay under 100.
-set ring_clock_lead 45
 # trunk and branches: buffers at most 80 um apart, the first 10 um from
 # the port; the clock root stands in the spine 4 um below the trunk
 set trunk_buffer BUFx12f_ASAP7_75t_SL
