@@ -498,6 +498,17 @@ commit named.
      - n/a
      - 89,882 (global route, flow's figure)
      - `C3 <c3_domain_skew.rst>`_
+   * - C4
+     - quince_dlenc
+     - 84e78f3
+     - global route, ring branches and link register fences (reverted)
+     - -485.4 (global route, flow's figure)
+     - n/a
+     - -14.2 (global route, flow's figure)
+     - 17,200 tracks
+     - n/a
+     - 93,901 (global route, flow's figure)
+     - `C4 <c4_ring_drain_closure.rst>`_
 
 Area is cell area in um2 (the sign-off's figure, without fill and taps, for
 S1 and S2; the flow's figure with buffers and taps for R1). Overflow is the
