@@ -199,7 +199,8 @@ include scripts/symbol_latency.mk
 
 # Egress behind a framer ready in 80% of clk_fh cycles at random. It fails on
 # this RTL (README, Status), so it runs here and not in the bench list,
-# whose runs must all pass for the mutant, coverage and netlist runs.
+# whose runs must all pass for the mutant, coverage and netlist runs. The
+# pending file takes only rows of sign-off checks.
 EGRESS_DUTY_DIR := $(BUILD)/egress_duty
 .PHONY: test-egress-duty
 test-egress-duty:
