@@ -201,13 +201,15 @@ include scripts/symbol_latency.mk
 # this RTL (README, Status), so it runs here and not in the bench list,
 # whose runs must all pass for the mutant, coverage and netlist runs. The
 # pending file takes only rows of sign-off checks.
-EGRESS_DUTY_DIR := $(BUILD)/egress_duty
+EGRESS_DUTY_DIR ?= $(BUILD)/egress_duty
+# +duty_permille=N, +duty_period=P and +duty_burst=B set another framer
+EGRESS_DUTY_ARGS ?=
 .PHONY: test-egress-duty
 test-egress-duty:
 	@mkdir -p $(EGRESS_DUTY_DIR)
 	@$(PYTHON) -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' \
 	    > $(EGRESS_DUTY_DIR)/files.f
-	@$(call bench_sim,$(EGRESS_DUTY_DIR)/files.f,quince_dlenc_tb,$(EGRESS_DUTY_DIR)/run.log,+test=egress_duty); \
+	@$(call bench_sim,$(EGRESS_DUTY_DIR)/files.f,quince_dlenc_tb,$(EGRESS_DUTY_DIR)/run.log,+test=egress_duty $(EGRESS_DUTY_ARGS)); \
 	status=$$?; grep -h 'REs per 1000 clk_core cycles over\|^FIGURE' $(EGRESS_DUTY_DIR)/run.log | sed 's/^/      /'; \
 	if [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $(EGRESS_DUTY_DIR)/run.log && ! grep -q '^ERROR' $(EGRESS_DUTY_DIR)/run.log; \
 	then echo "PASS  egress_duty"; else echo "FAIL  egress_duty: exit $$status, see $(EGRESS_DUTY_DIR)/run.log"; exit 1; fi

@@ -703,11 +703,48 @@ the low-rate run 2,009 against the expected 2,010, at both levels.
 The gateway's side must keep up as well. An ingress lane carries 50 Gb/s
 on clk_fh against the 35.39 Gb/s that its channel takes, so a source keeps
 its channel at full rate by offering a beat in about 71% of clk_fh cycles.
+The ingress ratio is worked from the specification, not measured.
+
 An egress port gives 16 REs per clk_fh cycle (6.25 G RE/s) against the
-4.42 G RE/s of its channel, so the framer must take a word in at least 71%
-of clk_fh cycles on average, or the ring fills, ``grid_ready`` falls and the
-channel slows. No RE is lost either way. Both ratios are worked from the
-specification, not measured.
+4.42 G RE/s of its channel, but the egress reader reads one link word per
+div2 cycle beside the ring's writer, which is exactly the channel's rate.
+A word that waits behind a full egress FIFO while the framer stalls is
+therefore never made up: the ring fills, ``grid_ready`` falls and the
+channel slows. Full rate needs a framer that takes a word in every clk_fh
+cycle, or in 99 of every 100 at even spacing. The table gives the slowest
+channel's rate on the throughput workload over 300 sections, measured on
+release 1.5's RTL by ``make test-egress-duty`` with the framer set as shown.
+No RE is lost at any of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - framer takes a word
+     - REs per 1,000 core cycles
+   * - in every cycle
+     - 4,000
+   * - 99 cycles in 100, evenly spaced
+     - 4,000
+   * - 49 in 50, evenly spaced
+     - 3,999
+   * - 19 in 20, evenly spaced
+     - 3,997
+   * - 9 in 10, evenly spaced
+     - 3,995
+   * - 4 in 5, evenly spaced
+     - 3,990
+   * - 96 in 100, low 4 cycles in a row
+     - 3,901
+   * - in 99% of cycles at random
+     - 3,998
+   * - in 95% at random
+     - 3,986
+   * - in 90% at random
+     - 3,946
+   * - in 80% at random
+     - 3,802
+   * - in 75% at random
+     - 3,689
 
 EGRESS_OFFSET (offset 0x008, bits [11:0]) is the number of clk_div2 cycles
 (1.808 ns each) from a section's start to the first read of its symbol. The

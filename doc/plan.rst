@@ -1221,7 +1221,12 @@ channel's 35.39 Gb/s, provided its FIFO covers the pointer round trip
 through both synchronizers (about five div4 cycles). With 8 entries it
 delivers a beat every div4 cycle. With 4 it gave only about 0.83, which
 capped a channel near 3,300 REs per 1,000 core cycles. An egress port takes
-16 REs per clk_fh cycle (6.25 G RE/s) against the ring's 4.42 G RE/s.
+16 REs per clk_fh cycle (6.25 G RE/s) against the ring's 4.42 G RE/s, but
+the egress reader reads the ring at the writer's rate, so that room is used
+only while the framer takes a word in nearly every cycle. A read lost to a
+full egress FIFO is never made up, and the channel slows: 3,802 REs per
+1,000 core cycles with the framer ready in 80% of cycles at random (the
+integration notes, "Throughput and EGRESS_OFFSET", give the table).
 
 Floorplan
 =========

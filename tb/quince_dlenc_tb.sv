@@ -84,7 +84,10 @@ module quince_dlenc_tb;
   int ready_lead_ps [4] = '{0, 0, 0, 0};
   int stall_percent [4] = '{0, 0, 0, 0};
   logic hold_low [4] = '{0, 0, 0, 0};
-  int duty_stall_percent = 0;
+  int duty_stall_permille = 0;
+  int duty_period = 0;
+  int duty_burst = 1;
+  int duty_cycle = 0;
   logic duty_hold [4] = '{0, 0, 0, 0};
   int restart_section [4];
   int sections_sent [4];
@@ -385,15 +388,18 @@ module quince_dlenc_tb;
   bit duty_seeded = 0;
 
   always @(posedge clk_fh) begin
-    if (duty_stall_percent > 0 && !duty_seeded) begin
+    if (duty_stall_permille > 0 && !duty_seeded) begin
       int seed;
       if (!$value$plusargs("seed=%d", seed))
         seed = 1;
       void'($urandom(seed));
       duty_seeded = 1;
     end
+    // +duty_period=P gives a port low for duty_burst cycles in every P instead, the ports a few cycles apart
+    duty_cycle++;
     for (int p = 0; p < 4; p++)
-      duty_hold[p] <= duty_stall_percent > 0 && $urandom_range(99) < duty_stall_percent;
+      duty_hold[p] <= duty_stall_permille > 0 && (duty_period > 0 ? (duty_cycle + 3 * p) % duty_period < duty_burst
+                                                                  : $urandom_range(999) < duty_stall_permille);
   end
 
   // share of clk_fh cycles in which each egress port was ready, while count_ready is set
@@ -756,31 +762,41 @@ module quince_dlenc_tb;
   // the channel's rate needs, so the workload must still run at full rate. The rate is timed as the workload's, but
   // the framer's random stalls move each symbol's end at egress by up to some tens of core cycles, so the lanes replay
   // their files for 300 sections: over that span the rate is known to about 0.2 REs per 1000 cycles.
-  localparam int DUTY_STALL_PERCENT = 20;
+  // +duty_permille=N, +duty_period=P and +duty_burst=B set other framers, for the integration notes' table
+  localparam int DUTY_STALL_PERMILLE = 200;
   localparam int DUTY_SECTIONS = 300;
   // end jitter allowed above the link and mapper bound, REs per 1000 cycles
   localparam real DUTY_JITTER = 0.5;
 
   task automatic test_egress_duty();
     real least;
-    real most;
     real rate;
     real cycles;
     real expected_cycles;
     real longest;
     real bound;
     real ceiling;
+    real expected_share;
     int last;
 
     start_watchdog(320000);
     load_case("workload");
     set_limits(DUTY_SECTIONS);
-    duty_stall_percent = DUTY_STALL_PERCENT;
+    if (!$value$plusargs("duty_permille=%d", duty_stall_permille))
+      duty_stall_permille = DUTY_STALL_PERMILLE;
+    if (!$value$plusargs("duty_period=%d", duty_period))
+      duty_period = 0;
+    if (!$value$plusargs("duty_burst=%d", duty_burst))
+      duty_burst = 1;
+    expected_share = duty_period > 0 ? 1.0 - real'(duty_burst) / real'(duty_period)
+                                     : 1.0 - real'(duty_stall_permille) / 1000.0;
+    $display("egress_duty: each port ready in %.1f%% of clk_fh cycles (%s)", 100.0 * expected_share,
+             duty_period > 0 ? $sformatf("low %0d in every %0d", duty_burst, duty_period) : "drawn at random");
     power_on_reset();
     count_ready = 1;
     wait_all_done(300000, "egress_duty");
     count_ready = 0;
-    duty_stall_percent = 0;
+    duty_stall_permille = 0;
     quiet_spell(300);
 
     for (int p = 0; p < 4; p++) begin
@@ -788,14 +804,13 @@ module quince_dlenc_tb;
       share = real'(ready_cycles[p]) / real'(counted_cycles);
       $display("port %0d: egr%0d_ready 1 in %.2f%% of %0d clk_fh cycles", p, p, 100.0 * share, counted_cycles);
       // The draw itself is judged, so that a reading at full rate cannot come from a framer that is ready more often.
-      if (share < real'(100 - DUTY_STALL_PERCENT) / 100.0 - 0.015 || share > real'(100 - DUTY_STALL_PERCENT) / 100.0 + 0.015)
-        bench_fail($sformatf("egress_duty port %0d: ready in %.2f%% of cycles, not %0d%%", p, 100.0 * share,
-                             100 - DUTY_STALL_PERCENT));
+      if (share < expected_share - 0.015 || share > expected_share + 0.015)
+        bench_fail($sformatf("egress_duty port %0d: ready in %.2f%% of cycles, not %.1f%%", p, 100.0 * share,
+                             100.0 * expected_share));
     end
 
     // full rate: every port within half an RE per 1000 cycles of what the input link and mapper allow
     least = 1.0e9;
-    most = 0.0;
     for (int p = 0; p < 4; p++) begin
       last = section_limit[p] - 2;
       rate = port_rate(p, 2, last, cycles, expected_cycles, longest, bound);
@@ -1601,7 +1616,8 @@ module quince_dlenc_tb;
       stall_percent[p] = 0;
       hold_low[p] = 0;
     end
-    duty_stall_percent = 0;
+    duty_stall_permille = 0;
+    duty_period = 0;
     #100;
   endtask
 
