@@ -27,8 +27,9 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 # The outline is the 2:1 rectangle, so the die is sized first: its height
-# is the least whole number of rows, from min_core_rows up, whose core,
-# inside a die twice as wide, holds the cells at the utilization. The core
+# is the least whole number of rows, from min_core_rows up to
+# max_core_rows, whose core, inside a die twice as wide, holds the cells at
+# the utilization. The core
 # keeps its margin on three sides, and the east margin takes what the site
 # grid leaves over.
 set site_width 0.054
@@ -40,7 +41,7 @@ while {1} {
     set die_height [expr {$core_height + 2 * $core_margin}]
     set die_width [expr {$die_height / $aspect}]
     set core_width [expr {floor(($die_width - 2 * $core_margin) / $site_width) * $site_width}]
-    if {$core_width * $core_height >= $core_area} break
+    if {$core_width * $core_height >= $core_area || $rows >= $max_core_rows} break
     incr rows
 }
 set core_right [expr {$core_margin + $core_width}]

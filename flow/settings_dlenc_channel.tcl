@@ -2,9 +2,13 @@
 
 # floorplan
 set utilization 0.53
-# Release 1.1's outline (168.480 x 84.240 um, 296 rows of core) stays while
-# the cells fit it at the utilization, so the top's floorplan and pins hold.
+# Release 1.1's outline (168.480 x 84.240 um, 296 rows of core) stays, so
+# the top's floorplan and every pin hold. Release 1.5's cells fill 53.05%
+# of it at the floorplan, which the utilization check reports against its
+# 53% starting figure; a 297th row would move the outline and put grid_ready
+# west of the die's middle.
 set min_core_rows 296
+set max_core_rows 296
 set aspect 0.5
 set core_margin 2.16
 set signal_layers M2-M5
