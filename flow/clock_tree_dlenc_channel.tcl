@@ -91,6 +91,18 @@ foreach clock {clk_div2 clk_div4} mux {u_div2_mux u_div4_mux} {
 }
 set ungated [lmap pin [dict keys [clock_arrivals clk_core slow]] { odb_pin $pin }]
 delay_tree clk_core $ungated $target
+# The last delay cell in front of the ungated registers drives them all,
+# scan_end_7 by its scan port among them, and read 60.2 ps of clock slew at
+# the typical corner against the 60 ps limit (run S20), so it takes the
+# ungated branch's buffer.
+set ungated_driver [[[[lindex $ungated 0] getNet] getFirstOutput] getInst]
+if {[[$ungated_driver getMaster] getName] eq $clock_delay_cell} {
+    $ungated_driver setDoNotTouch 0
+    if {![$ungated_driver swapMaster [[ord::get_db] findMaster $ungated_clock_buffer]]} {
+        error "clock tree: [$ungated_driver getName] does not take $ungated_clock_buffer"
+    }
+    puts "clock tree: [$ungated_driver getName] drives the ungated registers as $ungated_clock_buffer"
+}
 
 balance_shift_inputs $gated
 

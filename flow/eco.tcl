@@ -240,6 +240,33 @@ if {[coupled_repair]} { set eco_hold_margin $coupled_hold_margin }
 # against 48.6 ps in another, and otherwise set the slow corner's worst.
 set eco_setup_margin 40
 repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
+
+# port buffers
+# Timing repair may take a port's own buffer out, and in run S20 fh_rst_n
+# reached an AND gate and an AO33 straight from its pin, which the sign-off
+# fails. An input port that switches and meets any cell but a buffer gets a
+# buffer beside its pin for all its loads.
+set port_buffer BUFx4_ASAP7_75t_R
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    if {[info exists held_ports] && [$bterm getName] in $held_ports} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    set bare 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock]} continue
+        if {![string match BUF* [$master getName]]} { set bare 1 }
+        lappend loads [get_pins [string map {\\ {}} [$iterm getName /]]]
+    }
+    if {!$bare} continue
+    set box [$bterm getBBox]
+    insert_buffer -buffer_cell $port_buffer -load_pins $loads \
+        -location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]] \
+        -buffer_name eco_port -net_name eco_port_net
+    puts "eco: port [$bterm getName] buffered for [llength $loads] loads"
+}
 detailed_placement
 if {[info exists sized_drivers]} {
     foreach name $sized_drivers { [$block findInst $name] setPlacementStatus FIRM }
