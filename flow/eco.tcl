@@ -246,10 +246,16 @@ repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hol
 # reached an AND gate and an AO33 straight from its pin, which the sign-off
 # fails. An input port that switches and meets any cell but a buffer gets a
 # buffer beside its pin for all its loads.
+# Clock ports feed their trees, and test_mode and scan_en are held by case
+# analysis, so neither kind switches as a port here.
 set port_buffer BUFx4_ASAP7_75t_R
+set unbuffered_ports {test_mode scan_en}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend unbuffered_ports [get_full_name $source] }
+}
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
-    if {[info exists held_ports] && [$bterm getName] in $held_ports} continue
+    if {[$bterm getName] in $unbuffered_ports} continue
     set net [$bterm getNet]
     if {$net eq "NULL"} continue
     set loads {}
