@@ -6,18 +6,18 @@ dlenc_channel,bench_slowrate_expected_re_per_kcycle,2010
 dlenc_channel,bench_slowrate_re_per_kcycle,2009
 dlenc_channel,bench_steady_from_ns,3150
 dlenc_channel,bench_steady_to_ns,24600
-dlenc_channel,cell_area_um2,4558.63
-dlenc_channel,core_area_um2,13207.3
-dlenc_channel,die_area_um2,14283.9
+dlenc_channel,cell_area_um2,4576.22
+dlenc_channel,core_area_um2,13119.7
+dlenc_channel,die_area_um2,14192.8
 dlenc_channel,excepted_endpoints,4656
 dlenc_channel,exceptions,7
-dlenc_channel,hold_slack_ns,0.003098
+dlenc_channel,hold_slack_ns,0.010654
 dlenc_channel,period_ns,0.904224
-dlenc_channel,power_mw,46.2198
-dlenc_channel,setup_slack_ns,0.105695
+dlenc_channel,power_mw,46.3205
+dlenc_channel,setup_slack_ns,0.091295
 dlenc_channel,synth_cells,28212
-dlenc_channel,timed_endpoints,15190
-dlenc_channel,wire_length_um,190652
+dlenc_channel,timed_endpoints,15188
+dlenc_channel,wire_length_um,194512
 dlenc_channel_eco,bench_aligned_re_per_kcycle,4000
 dlenc_channel_eco,bench_cycles,27948
 dlenc_channel_eco,bench_re_per_kcycle,4000
@@ -44,20 +44,20 @@ quince_dlenc,bench_slowrate_expected_re_per_kcycle,2010
 quince_dlenc,bench_slowrate_re_per_kcycle,2009
 quince_dlenc,bench_steady_from_ns,3150
 quince_dlenc,bench_steady_to_ns,24600
-quince_dlenc,cell_area_um2,10602.9
+quince_dlenc,cell_area_um2,10280.9
 quince_dlenc,core_area_um2,131006
 quince_dlenc,die_area_um2,134638
-quince_dlenc,excepted_endpoints,23131
-quince_dlenc,exceptions,68
-quince_dlenc,hold_slack_ns,0.006191
-quince_dlenc,max_delays_ns,18.4811
+quince_dlenc,excepted_endpoints,23083
+quince_dlenc,exceptions,58
+quince_dlenc,hold_slack_ns,0.005871
+quince_dlenc,max_delays_ns,10.2727
 quince_dlenc,multicycles,10
 quince_dlenc,period_ns,0.904224
-quince_dlenc,power_mw,274.443
-quince_dlenc,setup_slack_ns,0.170807
-quince_dlenc,synth_cells,38049
-quince_dlenc,timed_endpoints,74140
-quince_dlenc,wire_length_um,1.21911e+06
+quince_dlenc,power_mw,88.6908
+quince_dlenc,setup_slack_ns,0.149686
+quince_dlenc,synth_cells,38046
+quince_dlenc,timed_endpoints,74164
+quince_dlenc,wire_length_um,1.19721e+06
 quince_dlenc_eco,bench_aligned_re_per_kcycle,4000
 quince_dlenc_eco,bench_cycles,27948
 quince_dlenc_eco,bench_re_per_kcycle,4000
