@@ -28,7 +28,7 @@ D13 to D20 give the state on run S15. D21 to D29 come from the work on
 release 1.4 (the respin with the fix in the RTL, crosstalk and spare cells),
 and the rows that release 1.4 changed give the state on run S18, its run of
 record. D30 to D34 come from the work on release 1.5 (four RTL faults and the
-skew check) and give the state on run S19.
+skew check) and give the state on run S22.
 
 .. list-table::
    :header-rows: 1
@@ -708,7 +708,7 @@ skew check) and give the state on run S19.
      - ``make test-symbol-latency-sections`` (the directed cases and 1,280
        random ones) and ``make test-symbol-latency-stress`` with its bad
        input
-     - fixed (run S19)
+     - fixed (run S22)
    * - D31
      - With each egress port ready in 80% of clk_fh cycles at random, the
        slowest channel ran at about 3,790 REs per 1,000 core cycles. The
@@ -732,7 +732,7 @@ skew check) and give the state on run S19.
        masks the STATUS read (commit 1e0ce84); clearing the synchronizers
        with the clk_core reset instead (cb0f54e) failed the crossing check.
      - ``test=status_in_reset``, every port
-     - fixed (run S19)
+     - fixed (run S22)
    * - D33
      - ``rst_n`` dropped ``ing_ready`` within a clk_fh cycle. A MAC register
        that uses the port's 1,020 ps budget took a last beat or a header
@@ -743,7 +743,7 @@ skew check) and give the state on run S19.
        reset pins on a clk_fh edge, and the lane counts its sections from
        that same ready (commits 9cfe219 and 3e4bbac).
      - ``test=reset_mid_beat``, last beat and header
-     - fixed (run S19)
+     - fixed (run S22)
    * - D34
      - The skew check judged only clocks named clk_core, clk_div2 and
        clk_div4, each generated clock apart, so clk_fh and hclk had no
@@ -755,7 +755,7 @@ skew check) and give the state on run S19.
        fails on a clock that maps to none; the gates of egress slices wider
        than 80 um get their own clk_div2 branch (commit 08a6310).
      - ``make check-clock-skew`` and its three bad inputs
-     - fixed (run S19)
+     - fixed (run S22)
 
 One further run, ``test=idle_wake``, covers rules rather than a finding. It
 closes the root gates, wakes them with a new section, keeps them open with

@@ -11,6 +11,12 @@ hardened copies of the channel partition (``dlenc_channel``, ``u_ch0`` to
 formats are specified in "quince-dlenc ports and registers", and the design
 in "quince-dlenc specification".
 
+Release 1.5 (run S22) lays out both levels anew from RTL that bounds the
+latency from a symbol's last bank read in every case, reads STATUS as 0
+while the core side is in reset, and closes the ports on a clk_fh edge
+under a reset (see Resets). Its outlines and every pin stand as released,
+and every view is new. Figures of release 1.5 name run S22.
+
 Release 1.4 (run S18) lays out both levels anew from RTL that holds release
 1.3's fix for code blocks that ``ing_last`` cuts short (see Dropped code
 blocks). The outlines and every pin of both levels stand as released, and
@@ -20,7 +26,8 @@ Its repairs after global routing read the coupling of switching neighbours
 changes (see Spare cells). Release 1.3 (run S15) had kept release 1.2's top
 layout and changed the partition by an ECO.
 
-Figures of release 1.4 name run S18. Those that name older runs describe
+Figures of release 1.4 name run S18 and were not measured again on release
+1.5 unless the text says so. Those that name older runs describe
 what release 1.4 keeps from them (outlines, pins, clock structure) and were
 not measured again unless the text says so. Of the older runs, the layout
 figures below are those of run S11, release 1.2's first build,
@@ -884,16 +891,28 @@ later metal-only ECO names under the sign-off's frozen base layers.
 Open items
 ==========
 
-Run S18 (release 1.4) signs off the partition: SIGNOFF PASS at
-``dlenc_channel`` with ``--record`` (28 passed) and SIGNOFF PASS (29 passed, ``record`` included). At
-``quince_dlenc`` the ``--record`` run gives SIGNOFF OPEN (28 passed; open:
-mutants): the mutant draw on release 1.4's RTL catches 25 of 30 against 26,
-with release 1.2's five survivors (pending list), and every other item
-passes. With ``--release`` the top gives SIGNOFF FAIL on that item alone
-(29 passed), as an open item fails there. Every project check passes on S18 (see the README,
-section Status, for what misses a release 1.4 target).
+Run S22 (release 1.5) signs off the partition: SIGNOFF PASS at
+``dlenc_channel`` with ``--record`` (28 passed). At ``quince_dlenc`` every
+check of the layout passes, ``mutants`` among them (26 of 30), but the
+run's ``levels`` item failed, since the partition's run went beside it and
+had not ended; ``--only levels`` afterwards passes, and no whole top run
+followed (see the README, section Status, for this and for what misses a
+release 1.5 target). The egress rate behind a framer that stalls at random
+is not mended (see Throughput and EGRESS_OFFSET).
 
-What the chip sees change in release 1.4:
+What the chip sees change in release 1.5:
+
+* A symbol's last RE reaches the partition's link within 16 core cycles of
+  its last bank read in every case, so EGRESS_OFFSET's latency holds.
+* STATUS reads 0x0000_0000 while the core side is in reset.
+* The ports close on the first clk_fh edge at which ``rst_n`` or
+  ``fh_rst_n`` is low (see Resets), and the reset pins no longer reach
+  ``ing_ready`` or the egress valids within a cycle.
+* Every view of both levels is new; the outlines and every pin stand as
+  released. Flat clk_core insertion is 565.4 ps, and every clock domain's
+  skew is within 58.6 ps (clk_fh) at SS.
+
+What the chip saw change in release 1.4:
 
 * Every view of both levels is new; the outlines and every pin stand as
   released.
@@ -939,7 +958,7 @@ derived but not tried.
 
 Every functional path among clk_core, clk_div2 and clk_div4, within and
 across the partitions, is timed with no exception and met in the flat check
-(setup +113.2 ps, hold +17.1 ps at the slow corner, own check on S18), and
+(setup +87.3 ps, hold +23.1 ps at the slow corner, own check on S22), and
 the top meets setup and hold in functional mode at every corner (setup
-+170.8 ps at SS, hold +6.2 ps at FF, S18). The partition meets them with
-setup +116.6 ps at SS and hold +12.4 ps at FF (S18).
++171.8 ps at SS, hold +5.9 ps at FF, S22). The partition meets them with
+setup +91.3 ps at SS and hold +10.7 ps at FF (S22).

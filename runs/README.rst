@@ -486,6 +486,43 @@ commit named.
      - 0
      - 4,575.9 (partition), 10,602.9 (top)
      - `S18 <s18_release_1_4.rst>`_
+   * - S19
+     - both
+     - 5009c77
+     - release 1.5's first clean run: the partition took a 297th row, which
+       moved its outline and a pin out of its span; the top failed one port
+       register's clock
+     - +105.7 (partition), n/a (top)
+     - 0
+     - +3.1 (partition)
+     - n/a
+     - 0
+     - 4,558.6 (partition)
+     - `S22 <s22_release_1_5.rst>`_
+   * - S20
+     - both
+     - c76afe3
+     - release 1.5 with the released outline: clock slew at one partition
+       flop 0.2 ps over, and ``fh_rst_n`` without a port buffer at the top
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `S22 <s22_release_1_5.rst>`_
+   * - S22
+     - both
+     - 38e5cda
+     - release 1.5, run of record: layout, then --record at both levels side
+       by side and the project's scripts
+     - +91.3 (partition), +171.8 (top)
+     - 0
+     - +10.7 (partition), +5.9 (top)
+     - n/a
+     - 0
+     - 4,576.2 (partition), 10,280.9 (top)
+     - `S22 <s22_release_1_5.rst>`_
    * - C3
      - quince_dlenc
      - 08a6310

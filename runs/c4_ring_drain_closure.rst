@@ -1,6 +1,6 @@
-=========================================================
+==========================================================
 C4: closing the top with the ring banks on the gated clock
-=========================================================
+==========================================================
 
 The egress drain of commit ff4337a (with 44e144b, 6a81e8d and b29bea2)
 mends the egress rate behind a framer that takes a word in 80% of clk_fh
