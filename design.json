@@ -87,7 +87,7 @@
       "+test=workload",
       "+test=mixed",
       "+test=slowrate,aligned",
-      "+test=egress_stall",
+      "+test=egress_stall,egress_duty",
       "+test=reset_core,reset_fh",
       "+test=reset_min",
       "+test=egress_offset",

@@ -187,10 +187,28 @@ estimate_parasitics -placement
 set gated [$block findNet [get_full_name [root_net u_clock_root/u_root_gate/u_icg/GCLK]]]
 set root_pins [pins_on_net $root_cells $gated]
 set gated_loads {}
+set ring_registers [dict create]
 foreach iterm [net_loads $gated] {
-    if {$iterm ni $root_pins} { lappend gated_loads $iterm }
+    if {$iterm in $root_pins} continue
+    if {[regexp {^u_ring(\d)/core_seen} [string map {\\ {}} [[$iterm getInst] getName]] -> ring]} {
+        dict set ring_registers $ring $iterm
+    } else {
+        lappend gated_loads $iterm
+    }
 }
 set gated_branch [long_branch $gated_loads $root_x $mid_y clock_gated]
+
+# ring branches
+# Each ring's SRAMs run on the gated core clock, and take a branch of their
+# own with the ring's edge register, balanced ring_clock_lead ahead of the
+# divided clock's registers: the middle-edge reads then reach the readers'
+# clk_div2 registers early, and the link registers' word is held past the
+# banks' 50 ps hold.
+if {[dict size $ring_registers] != 4} { error "found edge registers of [dict size $ring_registers] rings" }
+set ring_branches [dict create]
+foreach ring [lsort [dict keys $ring_registers]] {
+    dict set ring_branches $ring [long_branch [list [dict get $ring_registers $ring]] $root_x $mid_y clock_ring${ring}_]
+}
 
 set div2_net [$block findNet [get_full_name [root_net u_clock_root/u_div2_mux/*/Y]]]
 set div4_net [$block findNet [get_full_name [root_net u_clock_root/u_div4_mux/*/Y]]]
@@ -236,7 +254,7 @@ estimate_parasitics -placement
 
 # The trunk and the branches run on M6 and M7 at twice the width and
 # spacing, and are estimated there.
-set hand_built {^(clk_core$|clock_(trunk|west|east|ungated|gated|div2|div4|delay)|clk_(div2|fh)_gates)}
+set hand_built {^(clk_core$|clock_(trunk|west|east|ungated|gated|ring|div2|div4|delay)|clk_(div2|fh)_gates)}
 create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
 set trunk_nets {}
 foreach net [$block getNets] {
@@ -259,6 +277,7 @@ set clock_nets [list [branch_net $ungated_branch] [branch_net $gated_branch] [br
     [branch_net $div2_west_branch] [branch_net $div4_branch] [branch_net $gates_branch] [branch_net $fh_gates_branch] \
     [get_nets clk_fh] [get_nets hclk]]
 if {[llength $split_pins]} { lappend clock_nets [branch_net $split_branch] }
+dict for {ring ring_branch} $ring_branches { lappend clock_nets [branch_net $ring_branch] }
 foreach gate $entry_gates { lappend clock_nets [get_nets -of_objects $gate] }
 clock_tree_synthesis -clk_nets $clock_nets -buf_list $clock_buffers -max_skew $clock_max_skew -clone_clock_gates
 
@@ -294,10 +313,20 @@ proc entry_mean {family} {
     expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
-# SRAMs on the register tree
-set div2_registers [dict keys [clock_arrivals clk_div2 slow]]
+# SRAMs on their ring's branch
+# Each SRAM takes a buffer at its pin on the leaf of its ring's edge
+# register, below the branch's last buffer, where the delay cells go.
+set ring_sram_pins [dict create]
 foreach pin $sram_pins {
-    hang_macro_clock $pin $div2_registers $sram_clock_buffer
+    regexp {^u_ring(\d)/} [string map {\\ {}} [[$pin getInst] getName]] -> ring
+    $pin connect [[dict get $ring_registers $ring] getNet]
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+    set sta_pin [get_pins [string map {\\ {}} [$pin getName /]]]
+    insert_buffer -buffer_cell $sram_clock_buffer -load_pins $sta_pin -location [list $x $y] \
+        -buffer_name clock_macro -net_name clock_macro
+    dict lappend ring_sram_pins $ring $sta_pin
 }
 estimate_parasitics -placement
 
@@ -356,6 +385,10 @@ delay_tree clk_core [branch_end $ungated_branch] $target
 set gated_registers [registers_behind [$block findNet [get_full_name [branch_net $gated_branch]]]]
 delay_loads [branch_end $gated_branch] $target [list sample_mean clk_core_gated [sta_registers $gated_registers]] \
     clk_core_gated
+dict for {ring ring_branch} $ring_branches {
+    delay_loads [branch_end $ring_branch] [expr {$target - $ring_clock_lead}] \
+        [list sample_mean clk_core_gated [dict get $ring_sram_pins $ring]] "ring $ring SRAMs"
+}
 delay_loads [branch_end $div2_branch] $target [list sample_mean clk_div2 [sta_registers $div2_east_registers]] \
     "clk_div2 east"
 delay_loads [branch_end $div2_west_branch] $target [list sample_mean clk_div2 [sta_registers $div2_west_registers]] \

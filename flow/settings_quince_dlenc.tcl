@@ -102,6 +102,11 @@ set partition_driver_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_7
 set fh_delay_cell BUFx2_ASAP7_75t_SL
 set sram_master fakeram_256x128
 set sram_clock_buffer BUFx4_ASAP7_75t_SL
+# Each ring's SRAMs are clocked this far ahead of the divided clock's
+# registers, in ps at the slow corner: the link word then stays past the
+# banks' 50 ps hold at the fast corner, and the reads on the middle edge gain
+# it on their one core period to the readers.
+set ring_clock_lead 40
 # trunk and branches: buffers at most 80 um apart, the first 10 um from
 # the port; the clock root stands in the spine 4 um below the trunk
 set trunk_buffer BUFx12f_ASAP7_75t_SL

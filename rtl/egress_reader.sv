@@ -2,10 +2,11 @@
 // Every section start queues a countdown of egress_offset div2 cycles, taken at that start; when
 // the oldest one expires the reader reads the symbol's words in order, pausing while its read
 // index equals the ring's write index (the word is not written yet), and stops at the symbol's
-// last word. It reads one 8-RE word a cycle beside the link writer, or two when the link is idle,
-// and two words make one 512-bit egress word; a symbol with an odd word count ends with a zero
-// upper half. Finished words wait in a staging register that pushes as soon as the egress FIFO
-// has room, which keeps the SRAM read latency out of the FIFO's pointer round trip.
+// last word. It reads one 8-RE word a cycle while the link writes, or two when the link is idle or
+// the reader owes reads that a full egress FIFO cost it, and two words make one 512-bit egress
+// word; a symbol with an odd word count ends with a zero upper half. Finished words wait in a
+// staging register that pushes as soon as the egress FIFO has room, which keeps the SRAM read
+// latency out of the FIFO's pointer round trip.
 module egress_reader (
   input  logic         clk_div2,
   input  logic         rst_n,
@@ -14,6 +15,7 @@ module egress_reader (
   output logic         start_ready,
   input  logic [11:0]  egress_offset,
 
+  input  logic         link_valid,
   input  logic [8:0]   write_index,
   input  logic         symbol_valid,
   input  logic [8:0]   symbol_last_index,
@@ -64,6 +66,10 @@ module egress_reader (
   logic [511:0] staged_data;
   logic         staged_last;
   logic         symbol_done;
+  logic         link_busy;
+  logic         read_lost;
+  logic         read_extra;
+  logic [9:0]   read_debt;
 
   logic         read_valid_q;
   logic         read_complete_q;
@@ -154,7 +160,7 @@ module egress_reader (
   assign push = staged_valid && fifo_ready;
   assign staged_next = (staged_valid && !push) || read_complete_q;
   assign space_ok = !staged_next || ((fifo_level + 3'(push)) < 3'd4);
-  assign read_double = !half && !at_last && next_written && space_ok;
+  assign read_double = !half && !at_last && next_written && space_ok && (!link_busy || (read_debt != 10'd0));
   assign read_request = active && (read_index != write_index) && (!completes_word || space_ok);
   assign symbol_done = read_double_grant ? next_at_last : (read_grant && at_last);
   assign symbol_pop = symbol_done;
@@ -182,6 +188,28 @@ module egress_reader (
       end else if (read_grant) begin
         read_index <= read_index_next;
         read_index_next <= read_index_next + 9'd1;
+      end
+    end
+  end
+
+  // owed reads
+  // A cycle in which the reader has a written word but no room for it is a read owed, and each
+  // second word read beside a link write pays one back. The reader thus returns to the distance
+  // behind the writer that EGRESS_OFFSET gave it, and no closer. The link's valid is taken from a
+  // register, which keeps the partition's pin off the read controls.
+  assign read_lost = active && (read_index != write_index) && !read_request;
+  assign read_extra = read_double_grant && link_busy;
+
+  always_ff @(posedge clk_div2) begin
+    if (!rst_n) begin
+      link_busy <= 1'b0;
+      read_debt <= 10'd0;
+    end else begin
+      link_busy <= link_valid;
+      if (read_lost && (read_debt != 10'h3FF)) begin
+        read_debt <= read_debt + 10'd1;
+      end else if (read_extra) begin
+        read_debt <= read_debt - 10'd1;
       end
     end
   end

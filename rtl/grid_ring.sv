@@ -1,10 +1,13 @@
 // Grid ring of one port: 512 link words of 8 REs in four sram_256x128 banks.
 // Link word w goes to the bank pair w%2 at address w/2 (REs 0-3 in the even bank, 4-7 in the odd
-// one), so consecutive words alternate pairs and the egress reader uses the pair the link does
-// not write; in a cycle without a link write it may read both pairs. The link writer always wins,
-// and grid_ready drops while fewer than 32 words (256 RE slots) are free. A small table keeps the
-// last word index of each written symbol for the reader.
+// one). The banks run on the core clock, so each clk_div2 cycle has two bank edges. A link word is
+// registered and written on the edge that starts the next cycle, and the reads granted in a cycle
+// are made on the middle edge of the next, also from registers, on either pair or both. The reader
+// can thus take two words a cycle beside every link write. Every bank input comes from a register
+// beside the banks, as each has only a core period to them. grid_ready drops while fewer than 32
+// words (256 RE slots) are free. A small table keeps the last word index of each written symbol.
 module grid_ring (
+  input  logic         clk_core,
   input  logic         clk_div2,
   input  logic         rst_n,
 
@@ -31,14 +34,19 @@ module grid_ring (
   localparam int SYMBOLS = 4;
 
   // The partition's timing model relates grid_valid to clk_core, so the top times it at one core
-  // period. It reaches the free-slot count only from a register, one cycle late.
+  // period. It reaches the free-slot count and the banks only from registers, one cycle late.
   logic         written;
+  logic [255:0] link_data;
+  logic [8:0]   link_index;
 
   logic [9:0]   used_words;
   logic [1:0]   words_read;
   logic [1:0]   pair_write;
   logic [1:0]   pair_read;
   logic         read_pair;
+  logic         div2_toggle;
+  logic         core_seen;
+  logic         read_edge;
   logic [127:0] bank_rdata [4];
 
   logic [8:0]   symbol_last [SYMBOLS];
@@ -46,24 +54,58 @@ module grid_ring (
   logic [1:0]   symbol_tail;
   logic [2:0]   symbol_count;
 
-  // writer priority
-  assign read_grant = read_request && !(grid_valid && (write_index[0] == read_index[0]));
-  assign read_double_grant = read_request && read_double && !grid_valid;
+  // Every request is granted, as the link never takes the middle edge.
+  assign read_grant = read_request;
+  assign read_double_grant = read_request && read_double;
+
+  // bank edges
+  // div2_toggle flips on every clk_div2 edge and core_seen follows it one core edge later, so the
+  // two differ from a clk_div2 edge up to the middle edge: the banks then take the read registers.
+  always_ff @(posedge clk_div2) begin
+    if (!rst_n) begin
+      div2_toggle <= 1'b0;
+    end else begin
+      div2_toggle <= !div2_toggle;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    core_seen <= div2_toggle;
+  end
+
+  assign read_edge = (div2_toggle != core_seen);
+
+  // The banks take these only where written is set, so they load every cycle.
+  always_ff @(posedge clk_div2) begin
+    link_data <= grid_data;
+    link_index <= write_index;
+  end
 
   for (genvar q = 0; q < 2; q++) begin : g_pair
     logic [7:0] read_address;
+    logic       read_enable;
+    logic [7:0] read_address_q;
 
-    assign pair_write[q] = grid_valid && (write_index[0] == 1'(q));
+    assign pair_write[q] = written && (link_index[0] == 1'(q));
     assign pair_read[q] = (read_index[0] == 1'(q)) ? read_grant : read_double_grant;
     assign read_address = (read_index[0] == 1'(q)) ? read_index[8:1] : read_next_address;
 
+    always_ff @(posedge clk_div2) begin
+      if (!rst_n) begin
+        read_enable <= 1'b0;
+      end else begin
+        read_enable <= pair_read[q];
+      end
+      read_address_q <= read_address;
+    end
+
     for (genvar h = 0; h < 2; h++) begin : g_half
       sram_256x128 u_bank (
-        .clk   (clk_div2),
-        .ce    (pair_write[q] || pair_read[q]),
-        .we    (pair_write[q]),
-        .addr  (pair_write[q] ? write_index[8:1] : read_address),
-        .wdata (grid_data[128*h+127:128*h]),
+        .clk   (clk_core),
+        .ce    (read_edge ? read_enable : pair_write[q]),
+        .we    (!read_edge && pair_write[q]),
+        .addr  (read_edge ? read_address_q : link_index[8:1]),
+        .wdata (link_data[128*h+127:128*h]),
         .rdata (bank_rdata[2*q+h])
       );
     end
@@ -129,6 +171,13 @@ module grid_ring (
   assign symbol_last_index = symbol_last[symbol_head];
 
 `ifndef SYNTHESIS
+  // bank edge order
+  // A middle edge (clk_div2 still high) takes the read registers and no write, and an edge that
+  // starts a clk_div2 cycle takes the link registers.
+  bank_edges: assert property (@(posedge clk_core) disable iff (!rst_n)
+                               $past(rst_n, 2) |-> (read_edge == clk_div2))
+    else $error("ring banks took the link side on a middle core edge, or the read side on a clk_div2 edge");
+
   // ring overwrite check
   // Occupancy is the count less the reads not yet subtracted, and a full ring has its oldest unread word at the write
   // index. The check waits a few cycles of reset, because the state before the first reset is arbitrary.

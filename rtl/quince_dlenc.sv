@@ -433,6 +433,7 @@ module quince_dlenc (
 
   // grid rings
   grid_ring u_ring0 (
+    .clk_core          (clk_core_gated),
     .clk_div2          (clk_div2),
     .rst_n             (div2_rst_n_reg),
     .grid_valid        (grid_valid[0]),
@@ -455,6 +456,7 @@ module quince_dlenc (
   );
 
   grid_ring u_ring1 (
+    .clk_core          (clk_core_gated),
     .clk_div2          (clk_div2),
     .rst_n             (div2_rst_n_reg),
     .grid_valid        (grid_valid[1]),
@@ -477,6 +479,7 @@ module quince_dlenc (
   );
 
   grid_ring u_ring2 (
+    .clk_core          (clk_core_gated),
     .clk_div2          (clk_div2),
     .rst_n             (div2_rst_n_reg),
     .grid_valid        (grid_valid[2]),
@@ -499,6 +502,7 @@ module quince_dlenc (
   );
 
   grid_ring u_ring3 (
+    .clk_core          (clk_core_gated),
     .clk_div2          (clk_div2),
     .rst_n             (div2_rst_n_reg),
     .grid_valid        (grid_valid[3]),
@@ -527,6 +531,7 @@ module quince_dlenc (
     .section_toggle    (section_toggle[0]),
     .start_ready       (start_ready[0]),
     .egress_offset     (offset_div2_reg),
+    .link_valid        (grid_valid[0]),
     .write_index       (write_index[0]),
     .symbol_valid      (symbol_valid[0]),
     .symbol_last_index (symbol_last_index[0]),
@@ -554,6 +559,7 @@ module quince_dlenc (
     .section_toggle    (section_toggle[1]),
     .start_ready       (start_ready[1]),
     .egress_offset     (offset_div2_reg),
+    .link_valid        (grid_valid[1]),
     .write_index       (write_index[1]),
     .symbol_valid      (symbol_valid[1]),
     .symbol_last_index (symbol_last_index[1]),
@@ -581,6 +587,7 @@ module quince_dlenc (
     .section_toggle    (section_toggle[2]),
     .start_ready       (start_ready[2]),
     .egress_offset     (offset_div2_reg),
+    .link_valid        (grid_valid[2]),
     .write_index       (write_index[2]),
     .symbol_valid      (symbol_valid[2]),
     .symbol_last_index (symbol_last_index[2]),
@@ -608,6 +615,7 @@ module quince_dlenc (
     .section_toggle    (section_toggle[3]),
     .start_ready       (start_ready[3]),
     .egress_offset     (offset_div2_reg),
+    .link_valid        (grid_valid[3]),
     .write_index       (write_index[3]),
     .symbol_valid      (symbol_valid[3]),
     .symbol_last_index (symbol_last_index[3]),

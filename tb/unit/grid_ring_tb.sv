@@ -1,4 +1,4 @@
-// grid_ring and egress_reader unit testbench: full-rate link, underrun pauses, egress back-pressure.
+// grid_ring and egress_reader unit testbench: full-rate link, underrun pauses, egress back-pressure and its drain.
 `timescale 1ps/1ps
 module grid_ring_tb;
 
@@ -10,13 +10,19 @@ module grid_ring_tb;
 
   localparam int SYMBOLS = 60;
 
+  logic clk_core = 1'b0;
   logic clk_div2 = 1'b0;
   logic clk_fh = 1'b0;
   logic rst_n = 1'b0;
   logic fh_rst_n = 1'b0;
 
-  always #904 clk_div2 = !clk_div2;
+  always #452 clk_core = !clk_core;
   always #1280 clk_fh = !clk_fh;
+
+  // clk_div2 comes from a core clock register, as at the top
+  always @(posedge clk_core) begin
+    clk_div2 <= !clk_div2;
+  end
 
   logic         grid_valid;
   logic [255:0] grid_data;
@@ -52,6 +58,7 @@ module grid_ring_tb;
   logic         egr_ready;
 
   grid_ring u_ring (
+    .clk_core          (clk_core),
     .clk_div2          (clk_div2),
     .rst_n             (rst_n),
     .grid_valid        (grid_valid),
@@ -79,6 +86,7 @@ module grid_ring_tb;
     .section_toggle    (section_toggle),
     .start_ready       (start_ready),
     .egress_offset     (egress_offset),
+    .link_valid        (grid_valid),
     .write_index       (write_index),
     .symbol_valid      (symbol_valid),
     .symbol_last_index (symbol_last_index),
@@ -134,7 +142,7 @@ module grid_ring_tb;
   int read_words = 0;
   int pause_cycles = 0;
   int ready_low_cycles = 0;
-  int priority_checks = 0;
+  int write_and_double = 0;
   int exact_starts = 0;
   int double_reads = 0;
   int used_prev = 0;
@@ -237,17 +245,11 @@ module grid_ring_tb;
         $display("ERROR %0t: ring overflow", $time);
         errors++;
       end
-      if (grid_valid && read_request && (write_index[0] == read_index[0])) begin
-        priority_checks++;
-        if (read_grant) begin
-          $display("ERROR %0t: reader granted the pair being written", $time);
-          errors++;
-        end
-      end
-      if (read_double_grant && grid_valid) begin
-        $display("ERROR %0t: double read beside a link write", $time);
+      if (read_request && !read_grant) begin
+        $display("ERROR %0t: read request refused", $time);
         errors++;
       end
+      if (read_double_grant && grid_valid) write_and_double++;
       if (read_grant) begin
         if (read_words + (read_double_grant ? 2 : 1) > written_words) begin
           $display("ERROR %0t: reader passed the writer (read %0d written %0d)", $time, read_words, written_words);
@@ -364,8 +366,8 @@ module grid_ring_tb;
 
     $display("grid_ring_tb: %0d symbols out, %0d words written, %0d read, %0d underrun-pause cycles,",
              out_symbol, written_words, read_words, pause_cycles);
-    $display("  %0d grid_ready-low cycles (%0d at full rate), %0d writer-priority conflicts, %0d double reads,",
-             ready_low_cycles, phase_a_low, priority_checks, double_reads);
+    $display("  %0d grid_ready-low cycles (%0d at full rate), %0d double reads, %0d of them beside a link write,",
+             ready_low_cycles, phase_a_low, double_reads, write_and_double);
     $display("  %0d symbols read from exactly their offset, %0d errors", exact_starts, errors);
     if (!ring_empty || !egress_empty || !reader_idle) begin
       $display("ERROR: not idle at the end (ring %0d egress %0d reader %0d)", ring_empty, egress_empty, reader_idle);
@@ -375,7 +377,7 @@ module grid_ring_tb;
       $display("ERROR: only %0d of %0d symbols left", out_symbol, SYMBOLS);
       errors++;
     end
-    if (pause_cycles == 0 || ready_low_cycles == 0 || priority_checks == 0 || double_reads == 0) begin
+    if (pause_cycles == 0 || ready_low_cycles == 0 || write_and_double == 0 || double_reads == 0) begin
       $display("ERROR: a case was not reached");
       errors++;
     end

@@ -62,12 +62,20 @@ unit-bad:
 	    --old 'assign wr_ready = wr_active && !wr_full;' --new 'assign wr_ready = wr_active;'
 	@$(MUTATE) $(UNIT_SRC)/tb/unit/mapper_tb.sv $(UNIT_BAD)/mapper_tb.sv --old '$$display("mapper_tb PASSED");' --new ''
 	@$(MUTATE) $(UNIT_SRC)/tb/unit/clock_root_tb.sv $(UNIT_BAD)/clock_root_tb.sv --old '$$finish;' --new "wait (1'b0);"
+	@$(MUTATE) $(UNIT_RTL)/grid_ring.sv $(UNIT_BAD)/grid_ring_edge.sv \
+	    --old 'assign read_edge = (div2_toggle != core_seen);' --new 'assign read_edge = (div2_toggle == core_seen);'
+	@$(MUTATE) $(UNIT_RTL)/grid_ring.sv $(UNIT_BAD)/grid_ring_address.sv \
+	    --old '.addr  (read_edge ? read_address_q :' --new '.addr  (read_edge ? read_address :'
 	@$(call expect_unit_fail,bad_banks_lane,cb_writer,$(UNIT_SECONDS),^FAIL  cb_writer: exit 1,\
 	    $(call unit_rtl_with,$(UNIT_BAD)/cb_banks.sv) $(UNIT_SRC)/tb/unit/cb_writer_tb.sv)
 	@$(call expect_unit_fail,bad_packer_phase,re_packer,$(UNIT_SECONDS),^FAIL  re_packer: exit 1,\
 	    $(call unit_rtl_with,$(UNIT_BAD)/re_packer.sv) $(UNIT_SRC)/tb/unit/re_packer_tb.sv)
 	@$(call expect_unit_fail,bad_fifo_full,async_fifo,$(UNIT_SECONDS),^FAIL  async_fifo: error lines,\
 	    $(call unit_rtl_with,$(UNIT_BAD)/async_fifo.sv) $(UNIT_SRC)/tb/unit/async_fifo_tb.sv)
+	@$(call expect_unit_assertion,bad_ring_edges,grid_ring,$(UNIT_SECONDS),ring banks took the link side,\
+	    $(call unit_rtl_with,$(UNIT_BAD)/grid_ring_edge.sv) $(UNIT_SRC)/tb/unit/grid_ring_tb.sv)
+	@$(call expect_unit_fail,bad_ring_read_address,grid_ring,$(UNIT_SECONDS),^FAIL  grid_ring: error lines,\
+	    $(call unit_rtl_with,$(UNIT_BAD)/grid_ring_address.sv) $(UNIT_SRC)/tb/unit/grid_ring_tb.sv)
 	@$(call expect_unit_fail,bad_mapper_quiet,mapper,$(UNIT_SECONDS),^FAIL  mapper: no pass line,\
 	    $(UNIT_RTL_FILES) $(UNIT_BAD)/mapper_tb.sv)
 	@$(call expect_unit_fail,bad_root_hang,clock_root,5,^FAIL  clock_root: time-out,\
