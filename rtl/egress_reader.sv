@@ -4,9 +4,9 @@
 // index equals the ring's write index (the word is not written yet), and stops at the symbol's
 // last word. It reads one 8-RE word a cycle while the link writes, or two when the link is idle or
 // the reader owes reads that a full egress FIFO cost it, and two words make one 512-bit egress
-// word; a symbol with an odd word count ends with a zero upper half. Finished words wait in a
-// staging register that pushes as soon as the egress FIFO has room, which keeps the SRAM read
-// latency out of the FIFO's pointer round trip.
+// word; a symbol with an odd word count ends with a zero upper half. Finished words wait in two
+// staging words that push as soon as the egress FIFO has room, which keeps the SRAM read latency
+// out of the FIFO's pointer round trip.
 module egress_reader (
   input  logic         clk_div2,
   input  logic         rst_n,
@@ -61,10 +61,14 @@ module egress_reader (
   logic         completes_word;
   logic         space_ok;
   logic         push;
-  logic         staged_next;
   logic         staged_valid;
   logic [511:0] staged_data;
   logic         staged_last;
+  logic         spare_valid;
+  logic [511:0] spare_data;
+  logic         spare_last;
+  logic         head_free;
+  logic [511:0] arriving_data;
   logic         symbol_done;
   logic         link_busy;
   logic         read_lost;
@@ -74,6 +78,12 @@ module egress_reader (
   logic         read_valid_q;
   logic         read_complete_q;
   logic         read_last_q;
+  logic         read_valid_qq;
+  logic         read_complete_qq;
+  logic         read_last_qq;
+  logic         load_double_qq;
+  logic         load_pair_qq;
+  logic         load_lower_qq;
   // The pause flag is registered twice, as the status register it feeds stands on the west side.
   logic         pause_seen;
   logic         load_double_q;
@@ -155,11 +165,10 @@ module egress_reader (
   assign next_at_last = symbol_valid && (symbol_last_index == read_index_next);
   assign next_written = (read_index_next != write_index);
   assign completes_word = half || at_last;
-  // A finished word lands in the staging register two cycles after its read, so the register must
-  // be empty next cycle, or sure to push then because the FIFO has room for everything before it.
+  // A completing read is made only while the FIFO and the two staging words have room for it and
+  // for every finished word still on its way.
   assign push = staged_valid && fifo_ready;
-  assign staged_next = (staged_valid && !push) || read_complete_q;
-  assign space_ok = !staged_next || ((fifo_level + 3'(push)) < 3'd4);
+  assign space_ok = (4'(fifo_level) + 4'(staged_valid) + 4'(spare_valid) + 4'(read_complete_q) + 4'(read_complete_qq)) <= 4'd5;
   assign read_double = !half && !at_last && next_written && space_ok && (!link_busy || (read_debt != 10'd0));
   assign read_request = active && (read_index != write_index) && (!completes_word || space_ok);
   assign symbol_done = read_double_grant ? next_at_last : (read_grant && at_last);
@@ -222,6 +231,12 @@ module egress_reader (
       load_double_q <= 1'b0;
       load_pair_q <= 1'b0;
       load_lower_q <= 1'b0;
+      read_valid_qq <= 1'b0;
+      read_complete_qq <= 1'b0;
+      read_last_qq <= 1'b0;
+      load_double_qq <= 1'b0;
+      load_pair_qq <= 1'b0;
+      load_lower_qq <= 1'b0;
       pause_seen <= 1'b0;
       underrun_pause <= 1'b0;
     end else begin
@@ -231,6 +246,12 @@ module egress_reader (
       load_double_q <= read_double_grant;
       load_pair_q <= read_grant && half;
       load_lower_q <= read_double_grant || (read_grant && !half && at_last);
+      read_valid_qq <= read_valid_q;
+      read_complete_qq <= read_complete_q;
+      read_last_qq <= read_last_q;
+      load_double_qq <= load_double_q;
+      load_pair_qq <= load_pair_q;
+      load_lower_qq <= load_lower_q;
       pause_seen <= active && (read_index == write_index);
       underrun_pause <= pause_seen;
     end
@@ -238,52 +259,57 @@ module egress_reader (
 
   // egress word assembly
   always_ff @(posedge clk_div2) begin
-    if (read_valid_q && !read_complete_q) begin
+    if (read_valid_qq && !read_complete_qq) begin
       lower_half <= read_data;
     end
   end
 
-  // staging register
-  // Each half takes one of its sources under a registered one-hot select, so every staging bit
-  // is a single gate behind parallel fanout trees.
+  // staging
+  // A finished word lands two cycles after the bank's read registers take it, three after its
+  // read. Two staging words let the reader run that far ahead of the FIFO, so a push follows as
+  // soon as the FIFO shows room, and the read latency stays out of its pointer round trip.
+  assign arriving_data[255:0] = load_lower_qq ? read_data : lower_half;
+  assign arriving_data[511:256] = load_double_qq ? read_data_next : load_pair_qq ? read_data : 256'd0;
+  assign head_free = !staged_valid || push;
+
   always_ff @(posedge clk_div2) begin
     if (!rst_n) begin
       staged_valid <= 1'b0;
-    end else if (read_complete_q) begin
-      staged_valid <= 1'b1;
-    end else if (push) begin
-      staged_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (head_free) begin
+      staged_valid <= spare_valid || read_complete_qq;
+      spare_valid <= spare_valid && read_complete_qq;
+    end else if (read_complete_qq) begin
+      spare_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk_div2) begin
-    if (load_lower_q) begin
-      staged_data[255:0] <= read_data;
-    end else if (load_pair_q) begin
-      staged_data[255:0] <= lower_half;
+    if (head_free) begin
+      if (spare_valid) begin
+        staged_data <= spare_data;
+        staged_last <= spare_last;
+      end else if (read_complete_qq) begin
+        staged_data <= arriving_data;
+        staged_last <= read_last_qq;
+      end
+    end
+    if (read_complete_qq && (!head_free || spare_valid)) begin
+      spare_data <= arriving_data;
+      spare_last <= read_last_qq;
     end
   end
 
-  always_ff @(posedge clk_div2) begin
-    if (load_double_q) begin
-      staged_data[511:256] <= read_data_next;
-    end else if (load_pair_q) begin
-      staged_data[511:256] <= read_data;
-    end else if (load_lower_q) begin
-      staged_data[511:256] <= 256'd0;
-    end
-  end
-
-  always_ff @(posedge clk_div2) begin
-    if (read_complete_q) begin
-      staged_last <= read_last_q;
-    end
-  end
+`ifndef SYNTHESIS
+  staging_room: assert property (@(posedge clk_div2) disable iff (!rst_n)
+                                 read_complete_qq |-> (head_free || !spare_valid))
+    else $error("a finished egress word found both staging words full");
+`endif
 
   assign fifo_valid = staged_valid;
   assign fifo_data = staged_data;
   assign fifo_last = staged_last;
 
-  assign idle = (outstanding == 3'd0) && !read_valid_q && !staged_valid && !section_start;
+  assign idle = (outstanding == 3'd0) && !read_valid_q && !read_valid_qq && !staged_valid && !spare_valid && !section_start;
 
 endmodule

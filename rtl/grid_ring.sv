@@ -3,8 +3,8 @@
 // one). The banks run on the core clock, so each clk_div2 cycle has two bank edges. A link word is
 // registered and written on the edge that starts the next cycle, and the reads granted in a cycle
 // are made on the middle edge of the next, also from registers, on either pair or both. The reader
-// can thus take two words a cycle beside every link write. Every bank input comes from a register
-// beside the banks, as each has only a core period to them. grid_ready drops while fewer than 32
+// can thus take two words a cycle beside every link write. Every bank input and output has a
+// register beside the banks, as each has only a core period to it. grid_ready drops while fewer than 32
 // words (256 RE slots) are free. A small table keeps the last word index of each written symbol.
 module grid_ring (
   input  logic         clk_core,
@@ -48,6 +48,8 @@ module grid_ring (
   logic         core_seen;
   logic         read_edge;
   logic [127:0] bank_rdata [4];
+  logic [127:0] bank_word [4];
+  logic         read_pair_q;
 
   logic [8:0]   symbol_last [SYMBOLS];
   logic [1:0]   symbol_head;
@@ -115,10 +117,20 @@ module grid_ring (
     if (read_grant) begin
       read_pair <= read_index[0];
     end
+    read_pair_q <= read_pair;
   end
 
-  assign read_data = read_pair ? {bank_rdata[3], bank_rdata[2]} : {bank_rdata[1], bank_rdata[0]};
-  assign read_data_next = read_pair ? {bank_rdata[1], bank_rdata[0]} : {bank_rdata[3], bank_rdata[2]};
+  // read registers
+  // Each bank's output is taken on the clk_div2 edge after the read, and the reader sees it a
+  // cycle later.
+  always_ff @(posedge clk_div2) begin
+    for (int b = 0; b < 4; b++) begin
+      bank_word[b] <= bank_rdata[b];
+    end
+  end
+
+  assign read_data = read_pair_q ? {bank_word[3], bank_word[2]} : {bank_word[1], bank_word[0]};
+  assign read_data_next = read_pair_q ? {bank_word[1], bank_word[0]} : {bank_word[3], bank_word[2]};
 
   // write pointer and free slots
   // Reads free their slots one cycle late, from a register, to keep the late grants off the count,
