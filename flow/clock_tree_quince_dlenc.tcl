@@ -52,15 +52,13 @@ place_clock_root $root_cells $root_x [expr {$mid_y - $trunk_root_offset}]
 foreach inst $root_cells { $inst setPlacementStatus FIRM }
 
 # SRAM clock pins
-# The ring SRAMs leave the tree here and are hung on a register leaf after
-# it, as the tree builder would clock them well ahead of the registers.
+# The ring SRAMs run on the gated core clock, on branches of their own below.
 set sram_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} continue
-    set pin [$inst findITerm clk]
-    lappend sram_pins $pin
-    $pin disconnect
+    lappend sram_pins [$inst findITerm clk]
 }
+if {[llength $sram_pins] != 16} { error "found [llength $sram_pins] ring SRAM clock pins" }
 
 proc sta_pins {iterms} {
     lmap iterm $iterms { get_pins [string map {\\ {}} [$iterm getName /]] }
@@ -111,8 +109,10 @@ proc long_branch {iterms source_x source_y name} {
 # stand in two groups far apart, and its gate's tree then spans both and
 # arrives late (runs C1, B1 and C3). Moving the registers lengthens their
 # read path, whose logic stays behind (run C3), so the gates of slices
-# wider than slice_span take a branch of their own below, balanced at their
-# own registers.
+# wider or taller than slice_span take a branch of their own below, balanced
+# at their own registers. Run C5 had slices of u_egress2 46 um wide and 92 um
+# tall, whose gates' trees took three levels and arrived 66 ps after the
+# rest of the divided clock.
 set split_gates {}
 set split_registers {}
 foreach inst [$block getInsts] {
@@ -120,7 +120,9 @@ foreach inst [$block getInsts] {
         || ![string match "u_egress*/u_fifo/entries*" [string map {\\ {}} [$inst getName]]]} continue
     set registers [net_loads [[$inst findITerm GCLK] getNet]]
     set xs [lmap iterm $registers { lindex [centroid [list $iterm]] 0 }]
-    if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] <= $slice_span} continue
+    set ys [lmap iterm $registers { lindex [centroid [list $iterm]] 1 }]
+    if {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) <= $slice_span} continue
     lappend split_gates $inst
     lappend split_registers {*}$registers
 }
@@ -187,11 +189,12 @@ estimate_parasitics -placement
 set gated [$block findNet [get_full_name [root_net u_clock_root/u_root_gate/u_icg/GCLK]]]
 set root_pins [pins_on_net $root_cells $gated]
 set gated_loads {}
-set ring_registers [dict create]
+set ring_srams [dict create]
 foreach iterm [net_loads $gated] {
     if {$iterm in $root_pins} continue
-    if {[regexp {^u_ring(\d)/core_seen} [string map {\\ {}} [[$iterm getInst] getName]] -> ring]} {
-        dict set ring_registers $ring $iterm
+    if {$iterm in $sram_pins} {
+        regexp {^u_ring(\d)/} [string map {\\ {}} [[$iterm getInst] getName]] -> ring
+        dict lappend ring_srams $ring $iterm
     } else {
         lappend gated_loads $iterm
     }
@@ -199,15 +202,27 @@ foreach iterm [net_loads $gated] {
 set gated_branch [long_branch $gated_loads $root_x $mid_y clock_gated]
 
 # ring branches
-# Each ring's SRAMs run on the gated core clock, and take a branch of their
-# own with the ring's edge register, balanced ring_clock_lead ahead of the
-# divided clock's registers: the middle-edge reads then reach the readers'
-# clk_div2 registers early, and the link registers' word is held past the
-# banks' 50 ps hold.
-if {[dict size $ring_registers] != 4} { error "found edge registers of [dict size $ring_registers] rings" }
+# The ring SRAMs take one gated branch, which splits into a buffer at each
+# ring's SRAMs, balanced ring_clock_lead ahead of the divided clock's
+# registers: the banks' reads then reach the read registers early, and the
+# link registers' word is held past the banks' 50 ps hold. One branch adds
+# one load to the root gate, whose output every divided clock passes: with a
+# branch a ring it took 15 fF and 83 ps of slew, and the divided clocks came
+# 20 ps later. The registers of the gated clock stay on its own branch, since
+# the skew check judges them with the rest of clk_core.
+if {[dict size $ring_srams] != 4} { error "found the SRAMs of [dict size $ring_srams] rings on the gated clock" }
+long_branch [concat {*}[dict values $ring_srams]] $root_x $mid_y clock_rings
 set ring_branches [dict create]
-foreach ring [lsort [dict keys $ring_registers]] {
-    dict set ring_branches $ring [long_branch [list [dict get $ring_registers $ring]] $root_x $mid_y clock_ring${ring}_]
+foreach ring [lsort [dict keys $ring_srams]] {
+    set pins [dict get $ring_srams $ring]
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+        set box [$pin getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2000.0 / [llength $pins]}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2000.0 / [llength $pins]}]
+    }
+    dict set ring_branches $ring [list {} [branch $pins $x $y clock_ring${ring}_]]
 }
 
 set div2_net [$block findNet [get_full_name [root_net u_clock_root/u_div2_mux/*/Y]]]
@@ -313,13 +328,12 @@ proc entry_mean {family} {
     expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
-# SRAMs on their ring's branch
-# Each SRAM takes a buffer at its pin on the leaf of its ring's edge
-# register, below the branch's last buffer, where the delay cells go.
+# SRAM clock buffers
+# Each SRAM takes a buffer at its pin, below its branch's last buffer, where
+# the delay cells go.
 set ring_sram_pins [dict create]
 foreach pin $sram_pins {
     regexp {^u_ring(\d)/} [string map {\\ {}} [[$pin getInst] getName]] -> ring
-    $pin connect [[dict get $ring_registers $ring] getNet]
     set box [$pin getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
     set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]

@@ -83,7 +83,6 @@ set sram_x0 [expr {$east_x + $channel_width + $partition_channel}]
 # on the M4 tracks.
 set sram_grid 2.16
 set sram_upper_y [expr {$core_margin + floor(($core_height - $sram_height) / $sram_grid) * $sram_grid}]
-set channels {}
 for {set pair 0} {$pair < 8} {incr pair} {
     set row [expr {$pair / 4}]
     set column [expr {$pair % 4}]
@@ -97,15 +96,12 @@ for {set pair 0} {$pair < 8} {incr pair} {
     place_macro -macro_name [$east getName] -location [list $east_sram_x $y] -orientation R0 -exact
     $west setPlacementStatus FIRM
     $east setPlacementStatus FIRM
-    lappend channels [list [expr {$pair_x + $sram_width}] $y $east_sram_x [expr {$y + $sram_height}]]
 }
 
 # keep-outs
-# Soft blockages keep the logic out of the SRAM pin channels and the channels
-# between partitions at global placement; repair buffers may still go there.
-foreach channel $channels {
-    create_blockage -region $channel -soft
-}
+# Soft blockages keep the logic out of the channels between partitions at
+# global placement; repair buffers may still go there. The SRAM pin channels
+# hold the ring registers' fences (pins stage).
 set channel_left [expr {$west_x + $channel_width}]
 foreach y [list $upper_y $lower_y] {
     create_blockage -region [list $channel_left $y $east_x [expr {$y + $channel_height}]] -soft

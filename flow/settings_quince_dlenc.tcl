@@ -14,6 +14,9 @@ set partition_grid 0.432
 set macro_channel 10.0
 set macro_pair_gap 4.32
 set macro_halo 1.08
+# open strip along each SRAM pin edge, inside its halo, beside the fenced
+# ring registers
+set fence_side_strip 2.16
 set signal_layers M2-M7
 set clock_layers M4-M7
 set tap_distance 25
@@ -42,7 +45,10 @@ set scan_first_port 32
 # as shift holds the root gate open
 set scan_clock_domains {clk_div2* clk_div2 clk_div4 clk_div4 clk_fh* clk_fh clk_core* clk_core hclk hclk}
 set chain_limit 1000
-set scan_exclude {*div2_reg* *div4_reg*}
+# The dividers and the rings' bank edge flops are not scanned. A core chain
+# that took an edge flop ended in the rings, 400 um from its scan_out pin on
+# the west edge (u_ring0/core_seen, -48.5 ps at the placement).
+set scan_exclude {*div2_reg* *div4_reg* *core_seen*}
 set sync_first_stage {*stage1_reg*}
 
 # placement
@@ -77,10 +83,11 @@ set divider_mux_cell OA222x2_ASAP7_75t_SL
 # wires can make one faster (super-low Vt) or slower (regular Vt) in place.
 set clock_delay_cell BUFx2_ASAP7_75t_L
 set clock_delay_tolerance 8
-# egress slices whose registers spread wider take a branch of their own, in um
-# The widest slices that the placer keeps whole span up to 56 um. u_egress2's
-# slice 2 of every entry spans 104 to 107 um, in two groups 80 um apart, and
-# its registers arrived up to 660.0 ps, 35 ps after any other slice (run C3).
+# egress slices whose registers spread wider or taller take a branch of their
+# own, in um. The widest slices that the placer keeps whole span up to 56 um.
+# u_egress2's slice 2 of every entry spans 104 to 107 um, in two groups 80 um
+# apart, and its registers arrived up to 660.0 ps, 35 ps after any other slice
+# (run C3); two of its slices stood 92 um tall in run C5.
 set slice_span 80.0
 # branches balanced to the partitions' registers on the routed wires, by
 # the clock and the branch buffer's name, and the tolerance in ps
@@ -106,7 +113,7 @@ set sram_clock_buffer BUFx4_ASAP7_75t_SL
 # registers, in ps at the slow corner: the link word then stays past the
 # banks' 50 ps hold at the fast corner, and the reads on the middle edge gain
 # it on their one core period to the readers.
-set ring_clock_lead 40
+set ring_clock_lead 80
 # trunk and branches: buffers at most 80 um apart, the first 10 um from
 # the port; the clock root stands in the spine 4 um below the trunk
 set trunk_buffer BUFx12f_ASAP7_75t_SL
