@@ -197,10 +197,10 @@ include scripts/functional_scan_off.mk
 include scripts/dropped_block.mk
 include scripts/symbol_latency.mk
 
-# Egress behind a framer ready in 80% of clk_fh cycles at random. It fails on
-# this RTL (README, Status), so it runs here and not in the bench list,
-# whose runs must all pass for the mutant, coverage and netlist runs. The
-# pending file takes only rows of sign-off checks.
+# Egress behind a framer that stalls. The bench list runs test=egress_duty
+# with the framer ready in 80% of clk_fh cycles at random; this target runs
+# it alone, with another framer where EGRESS_DUTY_ARGS sets one, for the
+# integration notes' table.
 EGRESS_DUTY_DIR ?= $(BUILD)/egress_duty
 # +duty_permille=N, +duty_period=P and +duty_burst=B set another framer
 EGRESS_DUTY_ARGS ?=
