@@ -464,10 +464,11 @@ Where requests meet
        high.
    * - a ring bank pair
      - link writer and egress reader
-     - The writer wins and the reader waits a cycle. In a cycle without a
-       link write the reader may read both pairs. The reader never reads a
-       slot that is not yet written (it pauses at the write pointer), and
-       the writer never overwrites an unread slot (``grid_ready``).
+     - Never meet. The banks run on ``clk_core_gated``, the writer takes
+       the edge that starts a div2 cycle and the reader the middle one, on
+       either pair or both. The reader never reads a slot that is not yet
+       written (it pauses at the write pointer), and the writer never
+       overwrites an unread slot (``grid_ready``).
    * - ring free slots
      - ``grid_ready`` and REs in flight
      - ``grid_ready`` is high only while at least 32 words (256 slots) are
