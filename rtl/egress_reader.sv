@@ -301,8 +301,17 @@ module egress_reader (
   end
 
 `ifndef SYNTHESIS
+  // The check starts once a reset has reached the reader, as the state before it is arbitrary.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk_div2) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   staging_room: assert property (@(posedge clk_div2) disable iff (!rst_n)
-                                 read_complete_qq |-> (head_free || !spare_valid))
+                                 reset_seen && read_complete_qq |-> (head_free || !spare_valid))
     else $error("a finished egress word found both staging words full");
 `endif
 
