@@ -699,8 +699,12 @@ enough for the input link to keep up:
 with m = 5 for QPSK and 16QAM and m = 8 for 64QAM and 256QAM. That is
 E/Qm >= (Ncb + 128)/8 + 4m when Ncb is a multiple of 128, or 3,204 REs
 (m = 5) and 3,216 REs (m = 8) for a full-size block (Ncb = 25,344). Above
-the condition, 256QAM blocks of small Ncb with k0 anywhere can stay up to
-0.53% under four, and 64QAM ones up to 0.1%. A symbol of S REs takes
+the condition, a block at whose start a row's first group spans a wrap or a
+filler skip can still lose about 5 core cycles without filler and up to 8
+with it (measured), whatever the slack. Short blocks of small Ncb can
+therefore run 12% under four (at 256QAM, Ncb 641, k0 576 and E/Qm 144 a
+block takes 41 core cycles instead of 36). Long blocks hardly notice it,
+and E/Qm 3,272 was measured within 0.2% of four. A symbol of S REs takes
 2 x ceil(S/8) core cycles on the link, so one whose REs are not a multiple
 of 8 runs a little under four. Below (Ncb + 128)/8 the input link binds
 and the rate is 32 x (E/Qm)/(Ncb + 128) REs per core cycle. The workload

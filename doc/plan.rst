@@ -468,7 +468,7 @@ edges, so the ready or valid that a port shows at an edge is the one that
 the logic behind it counts, and the source or framer sees the same transfers
 as the block. The FIFO side behind a port enters reset through the clk_fh
 synchronizers, normally one edge after the port falls and never before it,
-so no port shows ready or valid while the logic behind it is in reset.
+so no port shows ready or valid while that FIFO side is in reset.
 After ``fh_rst_n`` the section flags are cleared at the same time as the
 FIFO side.
 
@@ -574,8 +574,9 @@ reset.
      - clk_fh
      - ``egr<p>_valid`` low
 
-No port takes a transfer while the logic behind it, on either side of its
-FIFO, is in reset. ``ing_ready`` therefore rises only after the core side
+After the first clk_fh edge at which a reset pin is low (see What the ports
+see), no port takes a transfer while the logic behind it, on either side of
+its FIFO, is in reset. ``ing_ready`` therefore rises only after the core side
 (and with it the partition) has left ``core_rst_n``.
 
 Ingress after ``rst_n`` alone
@@ -964,7 +965,7 @@ word, as the table assumes. Rows that have moved on to the next block read
 the other set but still share the bank positions, so they contend in the
 same way. At a filler skip, or at a wrap when Ncb is not a multiple of 128, a
 row can need two words of one bank close together. A late word then stalls
-the selector, which costs rate but never changes an RE.
+the selector, which costs rate (see Throughput) but never changes an RE.
 
 Last word of a symbol
 ---------------------
@@ -1088,9 +1089,13 @@ end in a partial word.
 
 Blocks follow without a bubble when the next set is full before the current
 block's last group by at least 5 cycles at QPSK and 16QAM and at least 8
-cycles at 64QAM and 256QAM. Once a set turns full, up to eight rows fetch
+cycles at 64QAM and 256QAM, unless a row's first group of the new block spans
+a wrap or a filler skip. Once a set turns full, up to eight rows fetch
 their first word of the new block, often from one bank, and at Qm 6 and 8
-that takes more than 5 cycles.
+that takes more than 5 cycles. A row whose first group needs two words is
+granted them one after the other, and only after the current block has
+issued its last group, so the new block's groups wait however early its set
+was full (see Throughput).
 
 Grid ring and egress
 ====================
@@ -1194,11 +1199,14 @@ when
 
 with m = 5 for QPSK and 16QAM and m = 8 for 64QAM and 256QAM. When Ncb is a
 multiple of 128 this is E/Qm >= (Ncb + 128)/8 + 4m, 3,204 REs (m = 5) or
-3,216 REs (m = 8) for a full-size block. Above the condition, 256QAM blocks
-of small Ncb with k0 anywhere can stay up to 0.53% under four (3,979 REs per
-1,000 core cycles at Ncb 768), and 64QAM ones up to 0.1%. A symbol of S REs
-takes 2 x ceil(S/8) core cycles on the link, so one whose REs are not a
-multiple of 8 runs a little under four.
+3,216 REs (m = 8) for a full-size block. Above the condition, a block at
+whose start a row's first group spans a wrap or a filler skip can still lose
+about 5 core cycles without filler and up to 8 with it (measured), whatever
+the slack. Short blocks of small Ncb can therefore run 12% under four (at
+256QAM, Ncb 641, k0 576 and E/Qm 144 a block takes 41 core cycles instead of
+36). Long blocks hardly notice it, and E/Qm 3,272 was measured within 0.2% of
+four. A symbol of S REs takes 2 x ceil(S/8) core cycles on the link, so one
+whose REs are not a multiple of 8 runs a little under four.
 
 Below (Ncb + 128)/8 the input link binds, and the rate is
 32 x (E/Qm) / (Ncb + 128) REs per core cycle. For example, 64QAM with
