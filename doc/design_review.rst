@@ -716,13 +716,19 @@ skew check) and give the state on run S22.
        that wait while the framer stalls are never read back and the ring
        fills.
      - serious
-     - Run the ring banks on the gated core clock, so that the reader can
-       take a second word beside each link write until it is back at its
-       distance. In RTL this keeps 4,000 at 80% (``test=egress_duty``), but
-       three layouts of the top missed timing and routing with it (run
-       record C4), so release 1.5 keeps the div2 drain.
-     - ``test=egress_duty`` (300 sections a lane)
-     - open: fails on release 1.5's RTL (3,802), pending list
+     - The ring banks run on the gated core clock, the link writing on the
+       edge that starts a div2 cycle and the reader reading on the middle
+       one, so the reader takes a second word beside each link write until
+       it is back at its distance. Every bank input and output has a
+       register in the SRAM pin channels, and the reader keeps two staging
+       words (run record C5). The FIFO's pointer round trip still bounds the
+       drain after a long stall: a framer low 20 cycles in every 100 gives
+       3,786. With eight FIFO entries, RTL variants of the drain gave 4,000
+       at 20 and 29 cycles in 100; that was not taken, as it adds 8,208
+       flops to the east strip.
+     - ``test=egress_duty`` (300 sections a lane) in the bench, and the
+       integration notes' table by ``make test-egress-duty``
+     - fixed at 80% at random (run S23); bursts over 15 cycles open
    * - D32
      - STATUS showed ``underrun_pause`` while ``rst_n`` held the core side
        in reset, since the flag is a clk_div2 register that no edge clears

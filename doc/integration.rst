@@ -11,11 +11,17 @@ hardened copies of the channel partition (``dlenc_channel``, ``u_ch0`` to
 formats are specified in "quince-dlenc ports and registers", and the design
 in "quince-dlenc specification".
 
-Release 1.5 (run S22) lays out both levels anew from RTL that bounds the
+Release 1.6 (run S23) lays out the top anew with an egress drain that keeps
+full rate behind a framer that stalls (see Throughput and EGRESS_OFFSET).
+The partition is release 1.5's, rebuilt from the same sources. Outlines and
+every pin stand as released. Figures of release 1.6 name run S23; those
+that name run S22 are release 1.5's and were not measured again unless the
+text says so.
+
+Release 1.5 (run S22) laid out both levels anew from RTL that bounds the
 latency from a symbol's last bank read in every case, reads STATUS as 0
 while the core side is in reset, and closes the ports on a clk_fh edge
-under a reset (see Resets). Its outlines and every pin stand as released,
-and every view is new. Figures of release 1.5 name run S22.
+under a reset (see Resets).
 
 Release 1.4 (run S18) lays out both levels anew from RTL that holds release
 1.3's fix for code blocks that ``ing_last`` cuts short (see Dropped code
@@ -26,8 +32,8 @@ Its repairs after global routing read the coupling of switching neighbours
 changes (see Spare cells). Release 1.3 (run S15) had kept release 1.2's top
 layout and changed the partition by an ECO.
 
-Figures of release 1.4 name run S18 and were not measured again on release
-1.5 unless the text says so. Those that name older runs describe
+Figures of release 1.4 name run S18 and were not measured again on releases
+1.5 and 1.6 unless the text says so. Those that name older runs describe
 what release 1.4 keeps from them (outlines, pins, clock structure) and were
 not measured again unless the text says so. Of the older runs, the layout
 figures below are those of run S11, release 1.2's first build,
@@ -717,15 +723,17 @@ its channel at full rate by offering a beat in about 71% of clk_fh cycles.
 The ingress ratio is worked from the specification, not measured.
 
 An egress port gives 16 REs per clk_fh cycle (6.25 G RE/s) against the
-4.42 G RE/s of its channel, but the egress reader reads one link word per
-div2 cycle beside the ring's writer, which is exactly the channel's rate.
-A word that waits behind a full egress FIFO while the framer stalls is
-therefore never made up: the ring fills, ``grid_ready`` falls and the
-channel slows. Full rate needs a framer that takes a word in every clk_fh
-cycle, or in 99 of every 100 at even spacing. The table gives the slowest
-channel's rate on the throughput workload over 300 sections, measured on
-release 1.5's RTL by ``make test-egress-duty`` with the framer set as shown.
-No RE is lost at any of them.
+4.42 G RE/s of its channel, so a framer may hold ``egr<p>_ready`` low for its
+own headers and gaps. Words that wait in the ring while it is low drain
+again at up to two link words per div2 cycle, as fast as the egress FIFO
+takes them. The FIFO's four entries, behind the pointer round trip, bound
+that drain below the port's rate, so long stalls cost rate before the
+average reaches 71%. Full rate needs a framer that takes a word in at least
+77% of clk_fh cycles at random, or one that is low for at most 15 cycles in
+a row in every 100. The table gives the slowest channel's rate on the
+throughput workload over 300 sections, measured on release 1.6's RTL by
+``make test-egress-duty`` with the framer set as shown. No RE is lost at any
+of them.
 
 .. list-table::
    :header-rows: 1
@@ -736,26 +744,32 @@ No RE is lost at any of them.
      - 4,000
    * - 99 cycles in 100, evenly spaced
      - 4,000
-   * - 49 in 50, evenly spaced
-     - 3,999
-   * - 19 in 20, evenly spaced
-     - 3,997
-   * - 9 in 10, evenly spaced
-     - 3,995
    * - 4 in 5, evenly spaced
-     - 3,990
+     - 4,000
    * - 96 in 100, low 4 cycles in a row
-     - 3,901
-   * - in 99% of cycles at random
-     - 3,998
-   * - in 95% at random
-     - 3,986
+     - 4,000
+   * - 85 in 100, low 15 cycles in a row
+     - 4,000
+   * - 84 in 100, low 16 cycles in a row
+     - 3,974
+   * - 80 in 100, low 20 cycles in a row
+     - 3,786
+   * - 75 in 100, low 25 cycles in a row
+     - 3,552
+   * - in 95% of cycles at random
+     - 4,000
    * - in 90% at random
-     - 3,946
+     - 4,000
    * - in 80% at random
-     - 3,802
+     - 4,000
+   * - in 77% at random
+     - 4,000
+   * - in 76% at random
+     - 3,999
    * - in 75% at random
-     - 3,689
+     - 3,992
+   * - in 71% at random
+     - 3,825
 
 EGRESS_OFFSET (offset 0x008, bits [11:0]) is the number of clk_div2 cycles
 (1.808 ns each) from a section's start to the first read of its symbol. The

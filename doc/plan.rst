@@ -76,13 +76,13 @@ wait on each other. The data flow of one port is:
      - QPSK to 256QAM, scale, round, saturate
    * - ``grid_ring`` x4
      - top
-     - clk_div2
+     - clk_div2, banks on ``clk_core_gated``
      - 4,096 RE slots per port, ``grid_ready``, last word index of each
        symbol
    * - ``egress_reader`` x4
      - top
      - clk_div2
-     - fixed-offset drain, underrun pause, 512-bit words, one staging word
+     - fixed-offset drain, underrun pause, 512-bit words, two staging words
    * - ``egress_fifo`` x4
      - top
      - clk_div2 to clk_fh
@@ -140,8 +140,9 @@ goal, so ``LANES`` stays 4 and the planned size is corrected to about 27,000.
 
 The top was planned at 25,000 cells. Its storage is larger than that plan
 assumed: the egress FIFOs hold 4 x 4 x 513 = 8,208 flops, the ingress FIFOs
-4 x 8 x 129 = 4,128 and the egress readers' staging and half words 3,072.
-With a load mux on every stored bit an earlier synthesis gave about 63,000
+4 x 8 x 129 = 4,128, the egress readers' two staging words and half word
+4 x 1,280 = 5,120, and the rings' registers beside their banks (link word,
+read requests and read data) about 4 x 800. With a load mux on every stored bit an earlier synthesis gave about 63,000
 cells. Each FIFO entry now has its own clock gates instead, which brings the
 top to about 38,000 cells of its own, about 17,100 of them flops. An ingress
 entry (129 bits) has one gate. An egress entry (513 bits) has 17, each
@@ -175,7 +176,7 @@ Clocks and clocking
      - port
      - 1,105.92
      - 904.2245
-     - selection, scrambler, buffers, clock control
+     - selection, scrambler, buffers, clock control, ring banks
    * - clk_div2
      - ``clock_root`` at each level
      - 552.96
@@ -241,7 +242,8 @@ times over a full 1,808 ps would have 904 ps in silicon. The sequence after
      - 0
      - 0
 
-The divider flops are not scanned.
+The divider flops and the rings' bank edge flops (``core_seen``) are not
+scanned.
 
 Keeping five divider pairs in phase
 -----------------------------------
@@ -1105,11 +1107,25 @@ Ring
 
 Each port's ``grid_ring`` holds four ``sram_256x128`` banks, 4,096 RE slots
 as 512 link words. Link word w goes to bank pair w mod 2 at address w/2, the
-pair's first bank holding REs 0 to 3. Consecutive words therefore alternate
-between the two bank pairs. The link writer has priority, and the egress
-reader reads the other pair in the same cycle. When both want one pair the
-reader waits a cycle. In a cycle without a link write the reader may read
-both pairs, two words at once.
+pair's first bank holding REs 0 to 3. The banks run on ``clk_core_gated``,
+so every div2 cycle has two bank edges. The link writer takes the edge that
+starts a div2 cycle and the egress reader the middle one, on one pair or
+both, so the two never meet and the reader can take two words in every div2
+cycle while the link writes one.
+
+Each bank input and output has one core period to or from its register, so
+these registers stand beside the banks, in their pin channels. The ring
+registers each link word with its index and writes it on the edge that
+starts the next div2 cycle, and registers the reads granted in a cycle,
+which the banks make on the next middle edge. Each bank's output is taken
+into a clk_div2 register on the edge after the read, and the reader sees it
+from there, one div2 cycle later than a bank on clk_div2 would give it. A
+clk_div2 toggle flop and a ``clk_core_gated`` flop that follows it tell the
+two bank edges apart. The reader can ask for a word in the div2 cycle after
+the link delivered it, as before, and its read then comes half a div2 cycle
+after the write. The ring SRAMs are clocked about 80 ps ahead of the divided
+clock's registers, which covers the banks' hold on the link registers and
+gives the reads that much more of their core period.
 
 Symbols lie back to back in the ring, so the ring keeps only the last word
 index of each symbol, in a four-entry table, and the top leaves the link's
@@ -1131,7 +1147,8 @@ That is 20 words (160 REs).
 The register in front of the count is there because the partition's timing
 model relates every output to ``clk_core``: without it the top would time
 ``grid_valid`` into the count's adder at one core period. The SRAM write
-itself still takes the link in the cycle it comes.
+takes the link word from a register as well, one div2 cycle later, which
+changes no count.
 
 The ring holds ``grid_ready`` high only while at least 32 words (256 RE
 slots) are free, counting the word not yet in the count, which leaves 12
@@ -1161,11 +1178,18 @@ outstanding, and the distributor holds a section's first beat until it sees
 ``start_ready`` high again, which bounds the countdowns and the ring's
 symbol table.
 
-The reader reads one link word per div2 cycle beside the link writer, or two
-when the link does not write. It builds 512-bit words (link word 2k in bits
+The reader reads one link word per div2 cycle while the link writes, and two
+when the link is idle or while it owes reads. A cycle in which a written word
+waits for room in the egress FIFO is a read owed, and each second word read
+beside a link write pays one back. After a framer stall the reader thus
+returns to the distance behind the writer that EGRESS_OFFSET gave it, and no
+closer. It builds 512-bit words (link word 2k in bits
 [255:0], 2k+1 in [511:256]), sets ``last`` on the symbol's last word and
-passes each word through a one-word staging register into the egress FIFO,
-which keeps the SRAM read latency out of the FIFO's pointer round trip.
+passes each word through two staging words into the egress FIFO. A word is
+finished three div2 cycles after its read, so the reader makes a completing
+read only while the FIFO and the staging words have room for it and for
+every finished word on its way. The staging words let it run that far ahead,
+which keeps the read latency out of the FIFO's pointer round trip.
 
 The reader pauses whenever its read pointer equals the ring's write pointer
 before the symbol's last word has been written, and STATUS shows the pause
@@ -1229,12 +1253,14 @@ channel's 35.39 Gb/s, provided its FIFO covers the pointer round trip
 through both synchronizers (about five div4 cycles). With 8 entries it
 delivers a beat every div4 cycle. With 4 it gave only about 0.83, which
 capped a channel near 3,300 REs per 1,000 core cycles. An egress port takes
-16 REs per clk_fh cycle (6.25 G RE/s) against the ring's 4.42 G RE/s, but
-the egress reader reads the ring at the writer's rate, so that room is used
-only while the framer takes a word in nearly every cycle. A read lost to a
-full egress FIFO is never made up, and the channel slows: 3,802 REs per
-1,000 core cycles with the framer ready in 80% of cycles at random (the
-integration notes, "Throughput and EGRESS_OFFSET", give the table).
+16 REs per clk_fh cycle (6.25 G RE/s) against the ring's 4.42 G RE/s. Words
+that wait in the ring while the framer stalls drain again at up to two link
+words per div2 cycle, as fast as the egress FIFO takes them. Its four
+entries, behind the pointer round trip, then bound that drain below the
+port's rate, so the channel keeps four REs per core cycle with the framer
+ready in at least 77% of clk_fh cycles at random, or low for up to 15 cycles
+in a row in every 100. A framer low for 20 cycles in every 100 slows it to
+3,786 (the integration notes, "Throughput and EGRESS_OFFSET", give the table).
 
 Floorplan
 =========
@@ -1319,8 +1345,11 @@ height is 84.24 + 40 + 84.24 = 208.5 um, 208.7 um in whole rows, plus the
 margins. The 16 ring SRAMs stand in two rows of eight (84 + 84 = 168 um of
 the 208.7), rings 0 and 1 in the upper row and 2 and 3 in the lower. Each
 bank pair is placed MY and R0 around a 10 um pin channel as in the
-partition. The egress readers and FIFOs use the gap between the SRAM rows
-and the east strip. The top routes up to M7.
+partition. The rings' registers that face their banks (link word, read
+requests and read data, 393 a channel) are fenced into the channels, with a
+strip along each SRAM edge left open for clock and repair buffers. The
+egress readers and FIFOs use the gap between the SRAM rows and the east
+strip. The top routes up to M7.
 
 The top's size is set by the partition rows and the pin edges, not by its
 own cells. Its about 38,000 cells (about 17,100 flops x 0.36 um2 and 20,900
@@ -1440,7 +1469,9 @@ spacing, ending in a buffer at its sinks' centroid, from which the tree
 builder makes the tree. The egress readers' section timers stand in the
 spine by the partitions and take a clk_div2 branch of their own, so that the
 eastern tree does not span the die. clk_div4 takes one branch west to the
-distributor and the ingress strip.
+distributor and the ingress strip. The ring SRAMs take one
+``clk_core_gated`` branch that splits into a buffer at each ring, balanced
+80 ps ahead of the divided clock's registers (see Ring).
 
 Every core-family register of both levels is then brought to one insertion:
 the latest tree's mean, with delay cells in front of each earlier branch's
@@ -1598,6 +1629,12 @@ test, and a record in ``runs/``. These changes have been made since:
   ``ing_ready`` and the lane's section flags within a clk_fh cycle, so the
   lane and the MAC could count a beat differently (commit 9cfe219, review row
   D33).
+* The ring banks run on ``clk_core_gated``, the link writing on the edge
+  that starts a div2 cycle and the reader reading on the middle one, and the
+  reader pays back the reads that a full egress FIFO cost it. The reader
+  could read no faster than the link wrote, so words left in the ring by a
+  stalling framer stayed there until ``grid_ready`` stopped the channel
+  (review row D31, run record C5).
 
 At the freeze the partition synthesizes to 27,976 cells (4,629 registers) and
 the top to 37,953 cells of its own (17,142 registers). The partition's outline
@@ -1608,3 +1645,7 @@ At release 1.2 (run S11) the partition synthesizes to 27,461 cells (4,631
 registers) and the top to 38,176 of its own (17,143 registers); the
 partition's outline stays 168.48 x 84.24 um, at 52.6% of its core at the
 floorplan, and the top's die 632.016 x 213.030 um.
+
+At release 1.6 the top synthesizes to 52,074 cells of its own (22,469
+registers, S22 38,066 and 17,153): the rings' registers beside their banks
+and the readers' second staging word add 5,316 registers, with their muxes.

@@ -61,14 +61,11 @@ module egress_reader (
   logic         completes_word;
   logic         space_ok;
   logic         push;
-  logic         staged_valid;
-  logic [511:0] staged_data;
-  logic         staged_last;
-  logic         spare_valid;
-  logic [511:0] spare_data;
-  logic         spare_last;
-  logic         head_free;
-  logic [511:0] arriving_data;
+  logic [511:0] word_data [2];
+  logic [1:0]   word_last;
+  logic [1:0]   word_valid;
+  logic         fill;
+  logic         drain;
   logic         symbol_done;
   logic         link_busy;
   logic         read_lost;
@@ -89,7 +86,6 @@ module egress_reader (
   logic         load_double_q;
   logic         load_pair_q;
   logic         load_lower_q;
-  logic [255:0] lower_half;
 
   // section starts
   assign section_start = (section_toggle != toggle_seen);
@@ -167,10 +163,11 @@ module egress_reader (
   assign completes_word = half || at_last;
   // A completing read is made only while the FIFO and the two staging words have room for it and
   // for every finished word still on its way.
-  assign push = staged_valid && fifo_ready;
-  assign space_ok = (4'(fifo_level) + 4'(staged_valid) + 4'(spare_valid) + 4'(read_complete_q) + 4'(read_complete_qq)) <= 4'd5;
+  assign push = word_valid[drain] && fifo_ready;
+  assign space_ok = (4'(fifo_level) + 4'(word_valid[0]) + 4'(word_valid[1]) + 4'(read_complete_q) + 4'(read_complete_qq))
+                    <= 4'd5;
   assign read_double = !half && !at_last && next_written && space_ok && (!link_busy || (read_debt != 10'd0));
-  assign read_request = active && (read_index != write_index) && (!completes_word || space_ok);
+  assign read_request = active && (read_index != write_index) && (half || space_ok);
   assign symbol_done = read_double_grant ? next_at_last : (read_grant && at_last);
   assign symbol_pop = symbol_done;
 
@@ -257,46 +254,36 @@ module egress_reader (
     end
   end
 
-  // egress word assembly
+  // staging words
+  // A word is built in one of two staging words, in turn, and offered to the FIFO from them in the
+  // same order. Its lower half lands when its first read does and its upper half with its last, three
+  // cycles after each read. A read that starts a word is made only while the FIFO and the staging
+  // words have room for it and for every finished word on its way, so the staging word it lands in
+  // is free by then; the reader can thus run ahead of the FIFO by the read latency.
   always_ff @(posedge clk_div2) begin
-    if (read_valid_qq && !read_complete_qq) begin
-      lower_half <= read_data;
+    if (read_valid_qq && (load_lower_qq || !read_complete_qq)) begin
+      word_data[fill][255:0] <= ~read_data;
+    end
+    if (read_complete_qq) begin
+      word_data[fill][511:256] <= ~(load_double_qq ? read_data_next : load_pair_qq ? read_data : 256'd0);
+      word_last[fill] <= read_last_qq;
     end
   end
-
-  // staging
-  // A finished word lands two cycles after the bank's read registers take it, three after its
-  // read. Two staging words let the reader run that far ahead of the FIFO, so a push follows as
-  // soon as the FIFO shows room, and the read latency stays out of its pointer round trip.
-  assign arriving_data[255:0] = load_lower_qq ? read_data : lower_half;
-  assign arriving_data[511:256] = load_double_qq ? read_data_next : load_pair_qq ? read_data : 256'd0;
-  assign head_free = !staged_valid || push;
 
   always_ff @(posedge clk_div2) begin
     if (!rst_n) begin
-      staged_valid <= 1'b0;
-      spare_valid <= 1'b0;
-    end else if (head_free) begin
-      staged_valid <= spare_valid || read_complete_qq;
-      spare_valid <= spare_valid && read_complete_qq;
-    end else if (read_complete_qq) begin
-      spare_valid <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk_div2) begin
-    if (head_free) begin
-      if (spare_valid) begin
-        staged_data <= spare_data;
-        staged_last <= spare_last;
-      end else if (read_complete_qq) begin
-        staged_data <= arriving_data;
-        staged_last <= read_last_qq;
+      word_valid <= 2'b00;
+      fill <= 1'b0;
+      drain <= 1'b0;
+    end else begin
+      if (read_complete_qq) begin
+        word_valid[fill] <= 1'b1;
+        fill <= !fill;
       end
-    end
-    if (read_complete_qq && (!head_free || spare_valid)) begin
-      spare_data <= arriving_data;
-      spare_last <= read_last_qq;
+      if (push) begin
+        word_valid[drain] <= 1'b0;
+        drain <= !drain;
+      end
     end
   end
 
@@ -311,14 +298,14 @@ module egress_reader (
   end
 
   staging_room: assert property (@(posedge clk_div2) disable iff (!rst_n)
-                                 reset_seen && read_complete_qq |-> (head_free || !spare_valid))
-    else $error("a finished egress word found both staging words full");
+                                 reset_seen && read_valid_qq |-> (!word_valid[fill] || (push && (drain == fill))))
+    else $error("a read landed in a staging word that still held a word for the FIFO");
 `endif
 
-  assign fifo_valid = staged_valid;
-  assign fifo_data = staged_data;
-  assign fifo_last = staged_last;
+  assign fifo_valid = word_valid[drain];
+  assign fifo_data = ~word_data[drain];
+  assign fifo_last = word_last[drain];
 
-  assign idle = (outstanding == 3'd0) && !read_valid_q && !read_valid_qq && !staged_valid && !spare_valid && !section_start;
+  assign idle = (outstanding == 3'd0) && !read_valid_q && !read_valid_qq && (word_valid == 2'b00) && !section_start;
 
 endmodule

@@ -107,7 +107,7 @@ module grid_ring (
         .ce    (read_edge ? read_enable : pair_write[q]),
         .we    (!read_edge && pair_write[q]),
         .addr  (read_edge ? read_address_q : link_index[8:1]),
-        .wdata (link_data[128*h+127:128*h]),
+        .wdata (~link_data[128*h+127:128*h]),
         .rdata (bank_rdata[2*q+h])
       );
     end
@@ -129,8 +129,8 @@ module grid_ring (
     end
   end
 
-  assign read_data = read_pair_q ? {bank_word[3], bank_word[2]} : {bank_word[1], bank_word[0]};
-  assign read_data_next = read_pair_q ? {bank_word[1], bank_word[0]} : {bank_word[3], bank_word[2]};
+  assign read_data = ~(read_pair_q ? {bank_word[3], bank_word[2]} : {bank_word[1], bank_word[0]});
+  assign read_data_next = ~(read_pair_q ? {bank_word[1], bank_word[0]} : {bank_word[3], bank_word[2]});
 
   // write pointer and free slots
   // Reads free their slots one cycle late, from a register, to keep the late grants off the count,

@@ -546,6 +546,30 @@ commit named.
      - n/a
      - 93,901 (global route, flow's figure)
      - `C4 <c4_ring_drain_closure.rst>`_
+   * - C5
+     - quince_dlenc
+     - d204502
+     - global route, banks on two edges with the middle-edge reads straight
+       to the readers (attempt 1 of 9)
+     - -557.3 (global route, flow's figure)
+     - n/a
+     - n/a
+     - 21,696 tracks
+     - n/a
+     - n/a
+     - `C5 <c5_ring_drain_closure.rst>`_
+   * - C5
+     - quince_dlenc
+     - d7e5e3c
+     - routed, read data registered beside the banks, fences in the pin
+       channels, one ring branch (attempt 9)
+     - +109.9 (flow's figure)
+     - 0
+     - +5.7 (flow's figure)
+     - 2,372 tracks
+     - 0
+     - 93,852 (flow's figure)
+     - `C5 <c5_ring_drain_closure.rst>`_
 
 Area is cell area in um2 (the sign-off's figure, without fill and taps, for
 S1 and S2; the flow's figure with buffers and taps for R1). Overflow is the

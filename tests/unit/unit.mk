@@ -67,7 +67,7 @@ unit-bad:
 	@$(MUTATE) $(UNIT_RTL)/grid_ring.sv $(UNIT_BAD)/grid_ring_address.sv \
 	    --old '.addr  (read_edge ? read_address_q :' --new '.addr  (read_edge ? read_address :'
 	@$(MUTATE) $(UNIT_RTL)/egress_reader.sv $(UNIT_BAD)/egress_reader.sv \
-	    --old "4'(read_complete_qq)) <= 4'd5;" --new "4'(read_complete_qq)) <= 4'd6;"
+	    --old "<= 4'd5;" --new "<= 4'd6;"
 	@$(call expect_unit_fail,bad_banks_lane,cb_writer,$(UNIT_SECONDS),^FAIL  cb_writer: exit 1,\
 	    $(call unit_rtl_with,$(UNIT_BAD)/cb_banks.sv) $(UNIT_SRC)/tb/unit/cb_writer_tb.sv)
 	@$(call expect_unit_fail,bad_packer_phase,re_packer,$(UNIT_SECONDS),^FAIL  re_packer: exit 1,\
@@ -78,7 +78,7 @@ unit-bad:
 	    $(call unit_rtl_with,$(UNIT_BAD)/grid_ring_edge.sv) $(UNIT_SRC)/tb/unit/grid_ring_tb.sv)
 	@$(call expect_unit_fail,bad_ring_read_address,grid_ring,$(UNIT_SECONDS),^FAIL  grid_ring: error lines,\
 	    $(call unit_rtl_with,$(UNIT_BAD)/grid_ring_address.sv) $(UNIT_SRC)/tb/unit/grid_ring_tb.sv)
-	@$(call expect_unit_assertion,bad_reader_room,grid_ring,$(UNIT_SECONDS),both staging words full,\
+	@$(call expect_unit_assertion,bad_reader_room,grid_ring,$(UNIT_SECONDS),still held a word for the FIFO,\
 	    $(call unit_rtl_with,$(UNIT_BAD)/egress_reader.sv) $(UNIT_SRC)/tb/unit/grid_ring_tb.sv)
 	@$(call expect_unit_fail,bad_mapper_quiet,mapper,$(UNIT_SECONDS),^FAIL  mapper: no pass line,\
 	    $(UNIT_RTL_FILES) $(UNIT_BAD)/mapper_tb.sv)
