@@ -51,6 +51,24 @@ set root_cells [clock_root_cells]
 place_clock_root $root_cells $root_x [expr {$mid_y - $trunk_root_offset}]
 foreach inst $root_cells { $inst setPlacementStatus FIRM }
 
+# divided clocks as data
+# The quarter divider's next state takes the half divider's output as data,
+# through two gates that are not root cells. They take a buffer of their
+# own, which repair may size, since the clock network is kept from repair:
+# in run S23 they broke the slew limit (330.5 ps against 320).
+foreach buffer {u_div2_buf u_div4_buf} {
+    set net [[[$block findInst "u_clock_root\\/$buffer\\/u_buf"] findITerm A] getNet]
+    set data_loads {}
+    foreach iterm [net_loads $net] {
+        if {[$iterm getInst] ni $root_cells} { lappend data_loads $iterm }
+    }
+    if {![llength $data_loads]} continue
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [lmap iterm $data_loads { get_pins [string map {\\ {}} [$iterm getName /]] }] \
+        -location [list $root_x [expr {$mid_y - $trunk_root_offset}]] -buffer_name divider_data -net_name divider_data
+    puts "clock tree: [llength $data_loads] data loads of $buffer's input behind a buffer"
+}
+detailed_placement
+
 # SRAM clock pins
 # The ring SRAMs run on the gated core clock, on branches of their own below.
 set sram_pins {}
@@ -449,6 +467,7 @@ while {[llength $queue]} {
     foreach iterm [net_loads $net] {
         set inst [$iterm getInst]
         if {![regexp {^(BUF|INV|HB|ICG)} [[$inst getMaster] getName]]} continue
+        if {[string match divider_data* [$inst getName]]} continue
         $inst setDoNotTouch 1
         lappend clock_cells $inst
         foreach output [$inst getITerms] {
