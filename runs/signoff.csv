@@ -3,9 +3,9 @@ dlenc_channel,bench_aligned_re_per_kcycle,4000
 dlenc_channel,bench_cycles,27948
 dlenc_channel,bench_re_per_kcycle,4000
 dlenc_channel,bench_slowrate_expected_re_per_kcycle,2010
-dlenc_channel,bench_slowrate_re_per_kcycle,2009
-dlenc_channel,bench_steady_from_ns,3150
-dlenc_channel,bench_steady_to_ns,24600
+dlenc_channel,bench_slowrate_re_per_kcycle,2023
+dlenc_channel,bench_steady_from_ns,3152
+dlenc_channel,bench_steady_to_ns,24602
 dlenc_channel,cell_area_um2,4576.22
 dlenc_channel,core_area_um2,13119.7
 dlenc_channel,die_area_um2,14192.8
@@ -13,7 +13,7 @@ dlenc_channel,excepted_endpoints,4656
 dlenc_channel,exceptions,7
 dlenc_channel,hold_slack_ns,0.010654
 dlenc_channel,period_ns,0.904224
-dlenc_channel,power_mw,46.3205
+dlenc_channel,power_mw,46.3228
 dlenc_channel,setup_slack_ns,0.091295
 dlenc_channel,synth_cells,28212
 dlenc_channel,timed_endpoints,15188
@@ -39,25 +39,26 @@ dlenc_channel_eco,timed_endpoints,19776
 dlenc_channel_eco,wire_length_um,219074
 quince_dlenc,bench_aligned_re_per_kcycle,4000
 quince_dlenc,bench_cycles,27948
+quince_dlenc,bench_egress_duty_re_per_kcycle,4000
 quince_dlenc,bench_re_per_kcycle,4000
 quince_dlenc,bench_slowrate_expected_re_per_kcycle,2010
-quince_dlenc,bench_slowrate_re_per_kcycle,2009
-quince_dlenc,bench_steady_from_ns,3150
-quince_dlenc,bench_steady_to_ns,24600
-quince_dlenc,cell_area_um2,10280.9
+quince_dlenc,bench_slowrate_re_per_kcycle,2023
+quince_dlenc,bench_steady_from_ns,3152
+quince_dlenc,bench_steady_to_ns,24602
+quince_dlenc,cell_area_um2,13304.6
 quince_dlenc,core_area_um2,131006
 quince_dlenc,die_area_um2,134638
-quince_dlenc,excepted_endpoints,23083
+quince_dlenc,excepted_endpoints,24771
 quince_dlenc,exceptions,58
-quince_dlenc,hold_slack_ns,0.005871
+quince_dlenc,hold_slack_ns,0.002117
 quince_dlenc,max_delays_ns,10.2727
 quince_dlenc,multicycles,10
 quince_dlenc,period_ns,0.904224
-quince_dlenc,power_mw,88.6908
-quince_dlenc,setup_slack_ns,0.149686
-quince_dlenc,synth_cells,38046
-quince_dlenc,timed_endpoints,74164
-quince_dlenc,wire_length_um,1.19721e+06
+quince_dlenc,power_mw,306.616
+quince_dlenc,setup_slack_ns,0.142718
+quince_dlenc,synth_cells,44913
+quince_dlenc,timed_endpoints,87060
+quince_dlenc,wire_length_um,1.31713e+06
 quince_dlenc_eco,bench_aligned_re_per_kcycle,4000
 quince_dlenc_eco,bench_cycles,27948
 quince_dlenc_eco,bench_re_per_kcycle,4000
