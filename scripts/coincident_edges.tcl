@@ -91,6 +91,18 @@ dict for {capture clocks} $captures {
         set outputs [lmap pin [get_pins -of_objects $source -filter "direction == output"] {
             get_property $pin lib_pin_name
         }]
+        # A macro's outputs are narrowed to those that reach this register.
+        if {[llength $outputs] > 1} {
+            set cone [dict create]
+            foreach pin [get_pins -of_objects $capture -filter "direction == input"] {
+                if {[regexp {^(CLK|clk|SI|SE)$} [get_property $pin lib_pin_name]]} continue
+                foreach fanin [get_fanin -to $pin -flat] { dict set cone [get_full_name $fanin] 1 }
+            }
+            set outputs [lmap pin [get_pins -of_objects $source -filter "direction == output"] {
+                if {![dict exists $cone [get_full_name $pin]]} continue
+                get_property $pin lib_pin_name
+            }]
+        }
         puts $file [join [list pair [get_full_name $source] [get_property $source ref_name] [join $outputs ,] \
             [join [dict get $source_clocks $source] ,] [get_full_name $capture] [get_property $capture ref_name] \
             [join $clocks ,] [join [lsort -unique $pins] ,]] \t]
