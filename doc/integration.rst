@@ -909,16 +909,29 @@ later metal-only ECO names under the sign-off's frozen base layers.
 Open items
 ==========
 
-Run S22 (release 1.5) signs off the partition: SIGNOFF PASS at
-``dlenc_channel`` with ``--record`` (28 passed). At ``quince_dlenc`` every
-check of the layout passes, ``mutants`` among them (26 of 30), but the
-run's ``levels`` item failed, since the partition's run went beside it and
-had not ended; ``--only levels`` afterwards passes, and no whole top run
-followed (see the README, section Status, for this and for what misses a
-release 1.5 target). The egress rate behind a framer that stalls at random
-is not mended (see Throughput and EGRESS_OFFSET).
+Run S23 (release 1.6) signs off both levels: SIGNOFF PASS at
+``dlenc_channel`` (28 passed) and at ``quince_dlenc`` (29 passed, mutants
+26 of 30), each with ``--record``. What misses a target is in the README,
+section Status: the egress drain after framer stalls longer than 15 cycles,
+the partition's starting utilization (53.05%), the top's placed cells
+against release 1.4's aim, and the full-load standard-cell
+power.
 
-What the chip sees change in release 1.5:
+What the chip sees change in release 1.6:
+
+* The egress ports keep full rate behind a framer that takes a word in at
+  least 77% of clk_fh cycles at random, or that is low for at most 15
+  cycles in a row in every 100 (see Throughput and EGRESS_OFFSET). Longer
+  stalls still cost rate.
+* A symbol leaves its egress port one div2 cycle (1.808 ns) later after its
+  first read than in release 1.5, as the ring registers its read data
+  beside the banks. EGRESS_OFFSET and the pause rule are unchanged.
+* The top's views are new; the partition's are release 1.5's, and the
+  outlines and every pin stand as released. Flat
+  clk_core insertion is 565.7 ps, every clock domain's skew is within
+  65.4 ps (clk_div2) at SS, and the top's static IR drop reads 1.765%.
+
+What the chip saw change in release 1.5:
 
 * A symbol's last RE reaches the partition's link within 16 core cycles of
   its last bank read in every case, so EGRESS_OFFSET's latency holds.

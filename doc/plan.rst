@@ -140,9 +140,9 @@ goal, so ``LANES`` stays 4 and the planned size is corrected to about 27,000.
 
 The top was planned at 25,000 cells. Its storage is larger than that plan
 assumed: the egress FIFOs hold 4 x 4 x 513 = 8,208 flops, the ingress FIFOs
-4 x 8 x 129 = 4,128, the egress readers' two staging words and half word
-4 x 1,280 = 5,120, and the rings' registers beside their banks (link word,
-read requests and read data) about 4 x 800. With a load mux on every stored bit an earlier synthesis gave about 63,000
+4 x 8 x 129 = 4,128, the egress readers' two staging words 4 x 1,026 =
+4,104, and the rings' registers beside their banks (link word, read requests
+and read data) about 4 x 800. With a load mux on every stored bit an earlier synthesis gave about 63,000
 cells. Each FIFO entry now has its own clock gates instead, which brings the
 top to about 38,000 cells of its own, about 17,100 of them flops. An ingress
 entry (129 bits) has one gate. An egress entry (513 bits) has 17, each
@@ -1119,7 +1119,11 @@ registers each link word with its index and writes it on the edge that
 starts the next div2 cycle, and registers the reads granted in a cycle,
 which the banks make on the next middle edge. Each bank's output is taken
 into a clk_div2 register on the edge after the read, and the reader sees it
-from there, one div2 cycle later than a bank on clk_div2 would give it. A
+from there, one div2 cycle later than a bank on clk_div2 would give it. The
+banks hold each word inverted, and the reader's staging words hold it
+inverted too, so every register on the way takes its inverting output and
+needs no inverter. A scan flop of the kit has only that output, and the
+inverters behind them (about 2,900) would hold the top over its cell budget. A
 clk_div2 toggle flop and a ``clk_core_gated`` flop that follows it tell the
 two bank edges apart. The reader can ask for a word in the div2 cycle after
 the link delivered it, as before, and its read then comes half a div2 cycle
@@ -1184,12 +1188,14 @@ waits for room in the egress FIFO is a read owed, and each second word read
 beside a link write pays one back. After a framer stall the reader thus
 returns to the distance behind the writer that EGRESS_OFFSET gave it, and no
 closer. It builds 512-bit words (link word 2k in bits
-[255:0], 2k+1 in [511:256]), sets ``last`` on the symbol's last word and
-passes each word through two staging words into the egress FIFO. A word is
-finished three div2 cycles after its read, so the reader makes a completing
-read only while the FIFO and the staging words have room for it and for
-every finished word on its way. The staging words let it run that far ahead,
-which keeps the read latency out of the FIFO's pointer round trip.
+[255:0], 2k+1 in [511:256]) in two staging words in turn, sets ``last`` on
+the symbol's last word and offers the staging words to the egress FIFO in
+the same order. A word's lower half lands with its first read and its upper
+half with its last, three div2 cycles after each read, so the reader starts
+a word only while the FIFO and the staging words have room for it and for
+every finished word on its way. The second staging word lets it run that
+far ahead, which keeps the read latency out of the FIFO's pointer round
+trip.
 
 The reader pauses whenever its read pointer equals the ring's write pointer
 before the symbol's last word has been written, and STATUS shows the pause
@@ -1646,6 +1652,9 @@ registers) and the top to 38,176 of its own (17,143 registers); the
 partition's outline stays 168.48 x 84.24 um, at 52.6% of its core at the
 floorplan, and the top's die 632.016 x 213.030 um.
 
-At release 1.6 the top synthesizes to 52,074 cells of its own (22,469
-registers, S22 38,066 and 17,153): the rings' registers beside their banks
-and the readers' second staging word add 5,316 registers, with their muxes.
+At release 1.6 the top synthesizes to 44,933 cells of its own (21,453
+registers, S22 38,066 and 17,153), 44,708 without buffers and ties against
+the specification's 45,000: the rings' registers beside their banks and the
+readers' second staging word add 4,300 registers. The first layout of the
+drain held the lower half word apart and the staging words in true
+polarity, and synthesized to 52,054 cells (run record C5).

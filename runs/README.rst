@@ -523,6 +523,19 @@ commit named.
      - 0
      - 4,576.2 (partition), 10,280.9 (top)
      - `S22 <s22_release_1_5.rst>`_
+   * - S23
+     - both
+     - 399ba20
+     - release 1.6, run of record: the top anew with the two-edge drain, the
+       partition as released; --record at both levels, then the project's
+       scripts
+     - +91.3 (partition), +142.7 (top)
+     - 0
+     - +10.7 (partition), +2.1 (top)
+     - n/a
+     - 0
+     - 4,576.2 (partition), 13,304.6 (top)
+     - `S23 <s23_release_1_6.rst>`_
    * - C3
      - quince_dlenc
      - 08a6310

@@ -160,6 +160,43 @@ The clock-control paths at global route (``clk_enable_reg`` to the root
 gate, ``div_clear_reg`` to the dividers) stood near -80 ps in S22 too and
 are met after the routed repair.
 
+Cell budget
+===========
+
+Attempt 9's RTL synthesized to 52,054 cells of the top's own, and run S23's
+first top sign-off (commit a7f725d) failed ``size`` on it: 51,820 cells
+without buffers and ties, against at most 45,000. Every item of the layout
+passed in that run. The new registers cost more than themselves: a scan flop
+of the kit has only an inverting output, and where the logic takes the true
+value an inverter follows (in the third step below, 4,049 of the readers'
+4,104 staging flops still fed one). Commit 880930d takes the top to 44,933
+cells (44,708 without buffers and ties) in three steps, each measured by
+synthesis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - top cells at synthesis
+   * - attempt 9 (link, read data and two staging words, true polarity)
+     - 52,054
+   * - the banks hold each word inverted, so the link and read data
+       registers feed the banks and the readers from their inverting outputs
+     - 50,945
+   * - each word built in one of two staging words in turn, its lower half
+       landing in place (no half-word register, no shift from the second
+       staging word to the first)
+     - 46,739
+   * - the staging words hold each word inverted
+     - 44,933
+
+The layout of 880930d (attempt 10) reads at global route -82.1 ps (clock
+control), 2,656 tracks over the adjusted capacity with free tracks, and
+after routing setup +111.5 ps (SS), hold +4.0 ps (FF), 0 DRC violations;
+flat skew 65.4 ps (clk_div2), clk_core insertion 567.1 ps, flat timing met
+in every group. ``make test-egress-duty`` reads the same figures as on
+attempt 9's RTL.
+
 What failed or went unchecked
 =============================
 
