@@ -705,9 +705,9 @@ enough for the input link to keep up:
 with m = 5 for QPSK and 16QAM and m = 8 for 64QAM and 256QAM. That is
 E/Qm >= (Ncb + 128)/8 + 4m when Ncb is a multiple of 128, or 3,204 REs
 (m = 5) and 3,216 REs (m = 8) for a full-size block (Ncb = 25,344). Above
-the condition, a block at whose start a row's first group spans a wrap or a
-filler skip can still lose about 5 core cycles without filler and up to 8
-with it (measured), whatever the slack. Short blocks of small Ncb can
+the condition, a block can still lose up to about 5 core cycles at its start
+without filler and up to 8 with it (measured), depending on where its rows
+start, whatever the slack. Short blocks of small Ncb can
 therefore run 12% under four (at 256QAM, Ncb 641, k0 576 and E/Qm 144 a
 block takes 41 core cycles instead of 36). Long blocks hardly notice it,
 and E/Qm 3,272 was measured within 0.2% of four. A symbol of S REs takes

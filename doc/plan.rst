@@ -1091,13 +1091,11 @@ end in a partial word.
 
 Blocks follow without a bubble when the next set is full before the current
 block's last group by at least 5 cycles at QPSK and 16QAM and at least 8
-cycles at 64QAM and 256QAM, unless a row's first group of the new block spans
-a wrap or a filler skip. Once a set turns full, up to eight rows fetch
-their first word of the new block, often from one bank, and at Qm 6 and 8
-that takes more than 5 cycles. A row whose first group needs two words is
-granted them one after the other, and only after the current block has
-issued its last group, so the new block's groups wait however early its set
-was full (see Throughput).
+cycles at 64QAM and 256QAM, except that the rows' first fetches of the new
+block can still cost it up to about 5 cycles, 8 with filler, depending on
+where the rows start (see Throughput). Once a set turns full, up to eight
+rows fetch their first word of the new block, often from one bank, and at
+Qm 6 and 8 that takes more than 5 cycles.
 
 Grid ring and egress
 ====================
@@ -1229,10 +1227,10 @@ when
 
 with m = 5 for QPSK and 16QAM and m = 8 for 64QAM and 256QAM. When Ncb is a
 multiple of 128 this is E/Qm >= (Ncb + 128)/8 + 4m, 3,204 REs (m = 5) or
-3,216 REs (m = 8) for a full-size block. Above the condition, a block at
-whose start a row's first group spans a wrap or a filler skip can still lose
-about 5 core cycles without filler and up to 8 with it (measured), whatever
-the slack. Short blocks of small Ncb can therefore run 12% under four (at
+3,216 REs (m = 8) for a full-size block. Above the condition, a block can
+still lose up to about 5 core cycles at its start without filler and up to 8
+with it (measured), depending on where its rows start, whatever the slack.
+Short blocks of small Ncb can therefore run 12% under four (at
 256QAM, Ncb 641, k0 576 and E/Qm 144 a block takes 41 core cycles instead of
 36). Long blocks hardly notice it, and E/Qm 3,272 was measured within 0.2% of
 four. A symbol of S REs takes 2 x ceil(S/8) core cycles on the link, so one
