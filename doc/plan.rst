@@ -1181,11 +1181,17 @@ outstanding, and the distributor holds a section's first beat until it sees
 symbol table.
 
 The reader reads one link word per div2 cycle while the link writes, and two
-when the link is idle or while it owes reads. A cycle in which a written word
-waits for room in the egress FIFO is a read owed, and each second word read
-beside a link write pays one back. After a framer stall the reader thus
-returns to the distance behind the writer that EGRESS_OFFSET gave it, and no
-closer. It builds 512-bit words (link word 2k in bits
+when the link is idle or while it owes reads. The reads owed are how far the
+reader trails the distance behind the writer that EGRESS_OFFSET gave the
+symbol: while the symbol is read, each link write adds one and each word read
+takes one away, and the count may go below zero where the reader closes in on
+an idle link. Between symbols it is cleared, since the next symbol's offset
+sets the distance again. Two words are read beside a link write only while
+the count is above zero. After a framer stall the reader thus returns to the
+distance that EGRESS_OFFSET gave it, and no closer, and a FIFO that is full
+while the link is idle owes nothing.
+
+The reader builds 512-bit words (link word 2k in bits
 [255:0], 2k+1 in [511:256]) in two staging words in turn, sets ``last`` on
 the symbol's last word and offers the staging words to the egress FIFO in
 the same order. A word's lower half lands with its first read and its upper
@@ -1634,8 +1640,9 @@ test, and a record in ``runs/``. These changes have been made since:
   lane and the MAC could count a beat differently (commit 9cfe219, review row
   D33).
 * The ring banks run on ``clk_core_gated``, the link writing on the edge
-  that starts a div2 cycle and the reader reading on the middle one, and the
-  reader pays back the reads that a full egress FIFO cost it. The reader
+  that starts a div2 cycle and the reader reading on the middle one, and
+  after a framer stall the reader reads a second word beside the link writes
+  until it is back at the distance that EGRESS_OFFSET gave it. The reader
   could read no faster than the link wrote, so words left in the ring by a
   stalling framer stayed there until ``grid_ready`` stopped the channel
   (review row D31, run record C5).

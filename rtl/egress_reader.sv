@@ -3,8 +3,8 @@
 // the oldest one expires the reader reads the symbol's words in order, pausing while its read
 // index equals the ring's write index (the word is not written yet), and stops at the symbol's
 // last word. It reads one 8-RE word a cycle while the link writes, or two when the link is idle or
-// the reader owes reads that a full egress FIFO cost it, and two words make one 512-bit egress
-// word; a symbol with an odd word count ends with a zero upper half. Finished words wait in two
+// the reader trails the writer by more than EGRESS_OFFSET gave it, and two words make one 512-bit
+// egress word; a symbol with an odd word count ends with a zero upper half. Finished words wait in two
 // staging words that push as soon as the egress FIFO has room, which keeps the SRAM read latency
 // out of the FIFO's pointer round trip.
 module egress_reader (
@@ -68,9 +68,10 @@ module egress_reader (
   logic         drain;
   logic         symbol_done;
   logic         link_busy;
-  logic         read_lost;
-  logic         read_extra;
+  logic         active_q;
+  logic [1:0]   words_taken;
   logic [9:0]   read_debt;
+  logic         owed;
 
   logic         read_valid_q;
   logic         read_complete_q;
@@ -166,7 +167,7 @@ module egress_reader (
   assign push = word_valid[drain] && fifo_ready;
   assign space_ok = (4'(fifo_level) + 4'(word_valid[0]) + 4'(word_valid[1]) + 4'(read_complete_q) + 4'(read_complete_qq))
                     <= 4'd5;
-  assign read_double = !half && !at_last && next_written && space_ok && (!link_busy || (read_debt != 10'd0));
+  assign read_double = !half && !at_last && next_written && space_ok && (!link_busy || owed);
   assign read_request = active && (read_index != write_index) && (half || space_ok);
   assign symbol_done = read_double_grant ? next_at_last : (read_grant && at_last);
   assign symbol_pop = symbol_done;
@@ -199,23 +200,29 @@ module egress_reader (
   end
 
   // owed reads
-  // A cycle in which the reader has a written word but no room for it is a read owed, and each
-  // second word read beside a link write pays one back. The reader thus returns to the distance
-  // behind the writer that EGRESS_OFFSET gave it, and no closer. The link's valid is taken from a
-  // register, which keeps the partition's pin off the read controls.
-  assign read_lost = active && (read_index != write_index) && !read_request;
-  assign read_extra = read_double_grant && link_busy;
+  // read_debt is how far the reader stands behind the distance that EGRESS_OFFSET gave it, in link
+  // words, signed: each link write while a symbol is read raises it and each word read lowers it.
+  // Two words are read beside a link write only while it is above zero, so the reader returns to
+  // that distance after a stall and no closer. It goes below zero where the reader closes in on
+  // an idle link, and is cleared between symbols, as the next symbol's offset sets the distance
+  // afresh. A write is seen a cycle late, from link_busy, so it counts only where the reader was
+  // active in the cycle before; the register also keeps the partition's pin off the read controls.
+  // The count stays within the ring's 511 words either way, so it needs no saturation.
+  assign words_taken = 2'(read_grant) + 2'(read_double_grant);
+  assign owed = !read_debt[9] && (read_debt[8:0] != 9'd0);
 
   always_ff @(posedge clk_div2) begin
     if (!rst_n) begin
       link_busy <= 1'b0;
+      active_q <= 1'b0;
       read_debt <= 10'd0;
     end else begin
       link_busy <= link_valid;
-      if (read_lost && (read_debt != 10'h3FF)) begin
-        read_debt <= read_debt + 10'd1;
-      end else if (read_extra) begin
-        read_debt <= read_debt - 10'd1;
+      active_q <= active;
+      if (!active) begin
+        read_debt <= 10'd0;
+      end else begin
+        read_debt <= read_debt + 10'(link_busy && active_q) - 10'(words_taken);
       end
     end
   end

@@ -10,6 +10,7 @@ module grid_ring (
   input  logic         clk_core,
   input  logic         clk_div2,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   input  logic         grid_valid,
   input  logic [255:0] grid_data,
@@ -185,8 +186,9 @@ module grid_ring (
 `ifndef SYNTHESIS
   // bank edge order
   // A middle edge (clk_div2 still high) takes the read registers and no write, and an edge that
-  // starts a clk_div2 cycle takes the link registers.
-  bank_edges: assert property (@(posedge clk_core) disable iff (!rst_n)
+  // starts a clk_div2 cycle takes the link registers. In test mode the dividers are bypassed and
+  // clk_div2 is the core clock, so there is no middle edge and the check is off.
+  bank_edges: assert property (@(posedge clk_core) disable iff (!rst_n || test_mode)
                                $past(rst_n, 2) |-> (read_edge == clk_div2))
     else $error("ring banks took the link side on a middle core edge, or the read side on a clk_div2 edge");
 

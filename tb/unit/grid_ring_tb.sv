@@ -61,6 +61,7 @@ module grid_ring_tb;
     .clk_core          (clk_core),
     .clk_div2          (clk_div2),
     .rst_n             (rst_n),
+    .test_mode         (1'b0),
     .grid_valid        (grid_valid),
     .grid_data         (grid_data),
     .grid_last         (grid_last),
