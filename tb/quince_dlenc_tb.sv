@@ -38,6 +38,15 @@ module quince_dlenc_tb;
   logic hclk = 0;
   longint core_cycle;
 
+  // scan shift clock
+  // While shift_clocks is set, one 200 MHz test clock drives all three clock ports in phase. The functional
+  // generators keep their schedules meanwhile and take the ports back at the levels those schedules have reached.
+  localparam real SHIFT_PERIOD_NS = 5.0;
+  bit shift_clocks = 0;
+  logic core_level = 0;
+  logic fh_level = 0;
+  logic hclk_level = 0;
+
   // resets
   logic rst_n = 1;
   logic fh_rst_n = 1;
@@ -98,6 +107,10 @@ module quince_dlenc_tb;
   string test_name;
   longint release_cycle;
 
+  // The MAC-side models take fh_rst_n as their reset and stand in it through a scan test, as the ports then carry
+  // shift data and no traffic.
+  bit scan_test = 0;
+
   assign hready = hreadyout;
 
   quince_dlenc dut (
@@ -149,7 +162,7 @@ module quince_dlenc_tb;
     dlenc_lane_source #(.LANE(p)) source (
       .clk_fh          (clk_fh),
       .rst_n           (rst_n),
-      .fh_rst_n        (fh_rst_n),
+      .fh_rst_n        (fh_rst_n && !scan_test),
       .armed           (armed),
       .section_limit   (section_limit[p]),
       .gap_percent     (gap_percent[p]),
@@ -166,7 +179,7 @@ module quince_dlenc_tb;
     dlenc_egress_sink #(.PORT(p)) sink (
       .clk_fh          (clk_fh),
       .rst_n           (rst_n),
-      .fh_rst_n        (fh_rst_n),
+      .fh_rst_n        (fh_rst_n && !scan_test),
       .armed           (armed),
       .egr_valid       (egr_valid[p]),
       .egr_data        (egr_data[p]),
@@ -329,7 +342,9 @@ module quince_dlenc_tb;
     forever begin
       core_next_edge += core_period_ns / 2.0;
       #(core_next_edge - $realtime);
-      clk_core = ~clk_core;
+      core_level = ~core_level;
+      if (!shift_clocks)
+        clk_core = core_level;
     end
   end
 
@@ -337,7 +352,9 @@ module quince_dlenc_tb;
     fh_next_edge = FH_FIRST_RISE_NS;
     forever begin
       #(fh_next_edge - $realtime);
-      clk_fh = ~clk_fh;
+      fh_level = ~fh_level;
+      if (!shift_clocks)
+        clk_fh = fh_level;
       fh_next_edge += FH_PERIOD_NS / 2.0;
     end
   end
@@ -346,7 +363,9 @@ module quince_dlenc_tb;
     hclk_next_edge = 1.377;
     forever begin
       #(hclk_next_edge - $realtime);
-      hclk = ~hclk;
+      hclk_level = ~hclk_level;
+      if (!shift_clocks)
+        hclk = hclk_level;
       hclk_next_edge += HCLK_PERIOD_NS / 2.0;
     end
   end
@@ -1601,6 +1620,210 @@ module quince_dlenc_tb;
     end
   endtask
 
+  // owed egress reads
+  // Short sections, each written long before its reader starts, let the reader take two words a cycle into a full
+  // egress FIFO while the link is idle. No read is lost then, so the steady run that follows must leave egress as
+  // the first one did, no earlier and at full rate. A run is steady from its third symbol to the one before its
+  // last, as in the workload.
+  localparam int OWED_STEADY = 18;
+  localparam int OWED_SHORT = 3;
+  localparam int OWED_SHORT_RUN = 20;
+  localparam int OWED_IDLE_CYCLES = 1000;
+  localparam int OWED_GAP_CYCLES = 500;
+
+  // clk_core cycles from the clk_fh edge that took section k's header to the one that took its symbol's last word
+  function automatic real symbol_latency(input int p, input int k);
+    if (header_ns(p, k) == 0.0 || last_word_ns(p, k) == 0.0)
+      bench_fail($sformatf("port %0d: section %0d has no header time or its symbol is not complete", p, k));
+    return (last_word_ns(p, k) - header_ns(p, k)) / core_period_ns;
+  endfunction
+
+  task automatic latency_range(input int p, input int first, input int last, output real least, output real most);
+    least = 1.0e12;
+    most = 0.0;
+    for (int k = first; k <= last; k++) begin
+      if (symbol_latency(p, k) < least)
+        least = symbol_latency(p, k);
+      if (symbol_latency(p, k) > most)
+        most = symbol_latency(p, k);
+    end
+  endtask
+
+  // Every port must run at the rate that the input link and mapper allow, over symbols first + 1 to last, within
+  // port_rate's bound. Faults are flagged, so that the later figures still print.
+  task automatic expect_full_rate(input string what, input int first, input int last, output real least);
+    real rate;
+    real cycles;
+    real expected_cycles;
+    real longest;
+    real bound;
+    real ceiling;
+
+    least = 1.0e9;
+    for (int p = 0; p < 4; p++) begin
+      rate = port_rate(p, first, last, cycles, expected_cycles, longest, bound);
+      ceiling = rate * cycles / expected_cycles;
+      $display("%s port %0d: %.2f +- %.2f REs per 1000 clk_core cycles over symbols %0d to %0d (%.1f cycles, %.1f for the input link and mapper)",
+               what, p, rate, bound, first + 1, last, cycles, expected_cycles);
+      if (rate > ceiling + bound)
+        bench_flag($sformatf("%s port %0d: %.2f REs per 1000 cycles is above the link and mapper bound of %.2f", what,
+                             p, rate, ceiling));
+      else if (rate + bound < ceiling)
+        bench_flag($sformatf("%s port %0d: %.2f +- %.2f REs per 1000 clk_core cycles, below the full rate of %.2f",
+                             what, p, rate, bound, ceiling));
+      if (rate < least)
+        least = rate;
+    end
+  endtask
+
+  task automatic test_owed_reads();
+    int replay;
+    real tolerance;
+    real steady_least [4];
+    real steady_most [4];
+    real replay_least [4];
+    real replay_most [4];
+    real figures [4];
+    real least;
+
+    start_watchdog(100000);
+    load_case("owed_reads");
+    set_limits(OWED_STEADY);
+    lockstep = 1;
+    power_on_reset();
+    wait_all_done(20000, "owed_reads steady run");
+    #(OWED_IDLE_CYCLES * core_period_ns);
+
+    // short sections, one at a time
+    for (int n = 1; n <= OWED_SHORT; n++) begin
+      set_limits(OWED_STEADY + n);
+      wait_all_done(5000, "owed_reads short section");
+      #(OWED_GAP_CYCLES * core_period_ns);
+    end
+
+    // the steady run again, as the lanes replay their files
+    replay = OWED_STEADY + OWED_SHORT;
+    set_limits(replay + OWED_STEADY);
+    wait_all_done(20000, "owed_reads replayed run");
+    quiet_spell(300);
+
+    // Both ends of a latency are seen on clk_fh edges, so one symbol's reading moves by up to a clk_fh period
+    // (2.83 clk_core cycles) with its phase. The first run's range holds the phases its symbols met, and the
+    // tolerance covers one it did not.
+    tolerance = FH_PERIOD_NS / core_period_ns;
+    figures = '{1.0e12, 0.0, 1.0e12, 0.0};
+    for (int p = 0; p < 4; p++) begin
+      latency_range(p, 2, OWED_STEADY - 2, steady_least[p], steady_most[p]);
+      latency_range(p, replay + 2, replay + OWED_STEADY - 2, replay_least[p], replay_most[p]);
+      $display("port %0d: steady symbols leave %.1f to %.1f clk_core cycles after their headers, %.1f to %.1f after the short sections",
+               p, steady_least[p], steady_most[p], replay_least[p], replay_most[p]);
+      figures[0] = steady_least[p] < figures[0] ? steady_least[p] : figures[0];
+      figures[1] = steady_most[p] > figures[1] ? steady_most[p] : figures[1];
+      figures[2] = replay_least[p] < figures[2] ? replay_least[p] : figures[2];
+      figures[3] = replay_most[p] > figures[3] ? replay_most[p] : figures[3];
+    end
+    $display("FIGURE owed_reads_steady_latency_min %0d", longint'(figures[0]));
+    $display("FIGURE owed_reads_steady_latency_max %0d", longint'(figures[1]));
+    $display("FIGURE owed_reads_replay_latency_min %0d", longint'(figures[2]));
+    $display("FIGURE owed_reads_replay_latency_max %0d", longint'(figures[3]));
+    for (int p = 0; p < 4; p++)
+      if (replay_least[p] < steady_least[p] - tolerance || replay_most[p] > steady_most[p] + tolerance)
+        bench_flag($sformatf("owed_reads port %0d: after the short sections steady symbols leave %.1f to %.1f clk_core cycles after their headers, not %.1f to %.1f as before them",
+                             p, replay_least[p], replay_most[p], steady_least[p], steady_most[p]));
+    expect_full_rate("owed_reads replayed run", replay + 1, replay + OWED_STEADY - 2, least);
+    $display("FIGURE owed_reads_re_per_kcycle %0d", longint'(least));
+
+    // back-to-back short sections, then the full-rate condition's least E/Qm
+    between_tests();
+    load_case("owed_reads_short_run");
+    set_limits_to_case();
+    lockstep = 1;
+    power_on_reset();
+    wait_all_done(40000, "owed_reads after a short run");
+    quiet_spell(300);
+    expect_full_rate("owed_reads after a short run", OWED_SHORT_RUN + 1, OWED_SHORT_RUN + OWED_STEADY - 2, least);
+    $display("FIGURE owed_reads_short_run_re_per_kcycle %0d", longint'(least));
+  endtask
+
+  // scan shift with a reset in capture mode
+  // test_mode 1 with one 200 MHz clock on all three clock ports: scan_en 1 for 400 cycles with the resets high, two
+  // capture cycles, the three resets low for four cycles and high again, 20 more capture cycles and a few shift
+  // cycles. No assertion may fire. A short functional case follows, out of test mode and after a power-on reset.
+  localparam int SHIFT_LOAD_CYCLES = 400;
+  localparam int SHIFT_TAIL_CYCLES = 20;
+
+  // Inputs change at the falling edge, where each call ends.
+  task automatic shift_cycles(input int count);
+    repeat (count) begin
+      #(SHIFT_PERIOD_NS / 2.0);
+      clk_core = 1;
+      clk_fh = 1;
+      hclk = 1;
+      #(SHIFT_PERIOD_NS / 2.0);
+      clk_core = 0;
+      clk_fh = 0;
+      hclk = 0;
+    end
+  endtask
+
+  task automatic test_shift_reset();
+    start_watchdog(20000);
+    load_case("mixed");
+
+    // The RTL has no scan chains, so shift runs the functional logic on the core clock. From the unreset start of
+    // a four-state run, partition assertions would judge X there, so a functional power-on reset comes first.
+    power_on_reset();
+    #200;
+
+    // shift
+    armed = 0;
+    scan_test = 1;
+    shift_clocks = 1;
+    clk_core = 0;
+    clk_fh = 0;
+    hclk = 0;
+    test_mode = 1;
+    scan_en = 1;
+    shift_cycles(SHIFT_LOAD_CYCLES);
+
+    // capture, with a reset
+    scan_en = 0;
+    shift_cycles(2);
+    $display("%0d ns: reset pulse rst_n fh_rst_n hresetn in capture mode", longint'($realtime));
+    rst_n = 0;
+    fh_rst_n = 0;
+    hresetn = 0;
+    shift_cycles(4);
+    rst_n = 1;
+    fh_rst_n = 1;
+    hresetn = 1;
+    $display("%0d ns: resets released in capture mode", longint'($realtime));
+    shift_cycles(20);
+    scan_en = 1;
+    shift_cycles(SHIFT_TAIL_CYCLES);
+
+    // functional mode
+    // The resets fall in capture mode and test_mode falls under them, so no register runs unreset while the divided
+    // clocks come back. The ports take the functional clocks at their levels, which may cut one phase short.
+    scan_en = 0;
+    shift_cycles(2);
+    rst_n = 0;
+    fh_rst_n = 0;
+    hresetn = 0;
+    shift_cycles(4);
+    test_mode = 0;
+    shift_clocks = 0;
+    clk_core = core_level;
+    clk_fh = fh_level;
+    hclk = hclk_level;
+    $display("%0d ns: test mode left under reset", longint'($realtime));
+    set_limits_to_case();
+    power_on_reset();
+    scan_test = 0;
+    wait_all_done(12000, "shift_reset traffic");
+    quiet_spell(300);
+  endtask
+
   // Between two tests of one run the resets go low and every control returns to its start, so the next test's
   // power-on reset finds the sources, sinks and design as at time 0.
   task automatic between_tests();
@@ -1640,6 +1863,8 @@ module quince_dlenc_tb;
       "status_in_reset": test_status_in_reset();
       "reset_mid_beat": test_reset_mid_beat();
       "egress_duty": test_egress_duty();
+      "owed_reads": test_owed_reads();
+      "shift_reset": test_shift_reset();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     for (int p = 0; p < 4; p++)

@@ -160,9 +160,29 @@ def reset_beat(rng, lane):
     return sections() + sections()
 
 
+OWED_STEADY_SECTIONS = 18
+
+
+def owed_reads(rng, lane):
+    # A steady run of workload sections, then three sections of 24 short blocks that the bench sends one at a time,
+    # each after the one before has left egress. The bench replays the steady sections after them. Each short section
+    # is written long before its reader starts, which then reads two words a cycle into a full egress FIFO.
+    steady = [[block(rng, 3272, 3, FULL_NCB)] for _ in range(OWED_STEADY_SECTIONS)]
+    short_sections = [[block(rng, 132, 3, 768) for _ in range(24)] for _ in range(3)]
+    return steady + short_sections
+
+
+def owed_reads_short_run(rng, lane):
+    # Back-to-back sections of 22 short blocks at full rate, each written before its reader starts, then one-block
+    # sections at the full-rate condition's least E/Qm for a full-size buffer at Qm 8.
+    short_sections = [[block(rng, 144, 3, 768) for _ in range(22)] for _ in range(20)]
+    steady = [[block(rng, 3216, 3, FULL_NCB)] for _ in range(OWED_STEADY_SECTIONS)]
+    return short_sections + steady
+
+
 CASES = {"workload": (workload, 11), "mixed": (mixed, 12), "slowrate": (slowrate, 13), "aligned": (aligned, 14),
          "short_blocks": (short_blocks, 15), "ring_full": (ring_full, 16), "status_reset": (status_reset, 17),
-         "reset_beat": (reset_beat, 18)}
+         "reset_beat": (reset_beat, 18), "owed_reads": (owed_reads, 19), "owed_reads_short_run": (owed_reads_short_run, 20)}
 
 
 # files
