@@ -85,17 +85,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=mixed",
+      "+test=mixed,short_blocks",
       "+test=slowrate,aligned",
       "+test=egress_stall,egress_duty",
       "+test=reset_core,reset_fh",
       "+test=reset_min",
       "+test=egress_offset",
       "+test=idle_wake",
-      "+test=short_blocks",
       "+test=ring_full",
-      "+test=status_in_reset",
-      "+test=reset_mid_beat"
+      "+test=status_in_reset,reset_mid_beat",
+      "+test=owed_reads",
+      "+test=shift_reset"
     ]
   },
   "spec": "doc/plan.rst",
