@@ -214,6 +214,25 @@ test-egress-duty:
 	if [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $(EGRESS_DUTY_DIR)/run.log && ! grep -q '^ERROR' $(EGRESS_DUTY_DIR)/run.log; \
 	then echo "PASS  egress_duty"; else echo "FAIL  egress_duty: exit $$status, see $(EGRESS_DUTY_DIR)/run.log"; exit 1; fi
 
+# One run of the bench list, such as BENCH_TEST=owed_reads or
+# BENCH_TEST=shift_reset (tests joined by commas run in turn). It passes
+# with exit status 0, BENCH PASS and no assertion message.
+BENCH_DIR ?= $(BUILD)/bench
+BENCH_TEST ?= workload
+.PHONY: test-bench
+test-bench:
+	@mkdir -p $(BENCH_DIR)
+	@$(PYTHON) -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' \
+	    > $(BENCH_DIR)/files.f
+	@log=$(BENCH_DIR)/$$(echo '$(BENCH_TEST)' | tr , _).log; \
+	start=$$(date +%s); \
+	$(call bench_sim,$(BENCH_DIR)/files.f,quince_dlenc_tb,$$log,+test=$(BENCH_TEST)); \
+	status=$$?; seconds=$$(( $$(date +%s) - start )); \
+	{ grep -h '^FIGURE' $$log; grep -h '^ERROR' $$log | sort | uniq -c; grep -h '^BENCH FAIL' $$log; } | sed 's/^/      /'; \
+	if [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $$log && ! grep -q '^ERROR' $$log; \
+	then echo "PASS  $(BENCH_TEST) ($$seconds s)"; \
+	else echo "FAIL  $(BENCH_TEST): exit $$status after $$seconds s, see $$log"; exit 1; fi
+
 # the spare cells' check and its bad inputs run with the other sign-off scripts
 SIGNOFF_SCRIPTS += $(foreach level,$(LEVELS),check-spares-$(level) check-spares-bad-$(level))
 
