@@ -284,6 +284,7 @@ def main():
     parser.add_argument("--simulator", required=True,
                         help="command with {files}, {top} and {plusargs} in place of the file list, top and test")
     parser.add_argument("--tests", default="", help="tests to run, comma separated; the bench's list if empty")
+    parser.add_argument("--exclude", default="", help="bench runs left out, comma separated, each of them in the list")
     parser.add_argument("--netlist-simulator", required=True,
                         help="command for the synthesized netlists, with {files}, {top} and {plusargs}")
     parser.add_argument("--netlist-models", required=True,
@@ -373,6 +374,11 @@ def main():
     file_list.write_text("\n".join(files) + "\n")
     tests = [test for test in args.tests.split(",") if test] or \
         [plusarg.split("=", 1)[1] for plusarg in design["bench"]["plusargs"] if plusarg.startswith("+test=")]
+    excluded = [test for test in args.exclude.split(",") if test]
+    for test in excluded:
+        if test not in tests:
+            give_up(f"no test {test} to leave out")
+    tests = [test for test in tests if test not in excluded]
     if not tests:
         give_up("no test to run")
 
@@ -482,6 +488,8 @@ def main():
                f"{sum(values[2] for values in capture_totals)} edges, and "
                f"{sum(1 for values in capture_totals if values[3])} had a D that changed only after their clock")
     lines = [summary, ""]
+    if excluded:
+        lines += [f"Bench runs left out: {', '.join(excluded)}", ""]
     if failures:
         lines += ["Failures"] + [f"  {failure}" for failure in failures[:200]]
         if len(failures) > 200:

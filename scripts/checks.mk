@@ -107,6 +107,9 @@ EDGES_SESSIONS := partition_synth partition_final flat_synth flat_final
 EDGES_NETLISTS = $(CHANNEL_SYNTH_NETLIST) $(TOP_SYNTH_NETLIST) $(CHANNEL_NETLIST) $(TOP_NETLIST)
 # tests to run, comma separated; empty runs every test of the bench
 EDGES_TESTS ?=
+# Test mode bypasses the dividers, so there every divided clock rises on
+# every core edge and the check does not apply; test=shift_reset runs there.
+EDGES_EXCLUDE ?= shift_reset
 # the design file of the RTL and bench, and its top RTL file
 EDGES_DESIGN ?= design.json
 EDGES_TOP_RTL ?= rtl/quince_dlenc.sv
@@ -133,7 +136,7 @@ $(eval $(call edges_session,flat_final,flat,$(CHANNEL_NETLIST),$(TOP_NETLIST)))
 
 coincident_edges = $(PYTHON) scripts/check_coincident_edges.py --design $(EDGES_DESIGN) --output $(1) --work $(2) \
     $(foreach session,$(EDGES_SESSIONS),--$(subst _,-,$(session)) $(EDGES_DIR)/$(session).pairs) \
-    --simulator '$(RTL_SIM)' --tests '$(EDGES_TESTS)' --netlist-simulator '$(NETLIST_BENCH_SIM)' \
+    --simulator '$(RTL_SIM)' --tests '$(EDGES_TESTS)' --exclude '$(EDGES_EXCLUDE)' --netlist-simulator '$(NETLIST_BENCH_SIM)' \
     --netlist-models '$(SIM_CELLS) $(SRAM_MODELS)'
 check-coincident-edges: $(addprefix $(EDGES_DIR)/,$(addsuffix .pairs,$(EDGES_SESSIONS))) $(SIM_CELLS)
 	@$(call coincident_edges,$(EDGES_REPORT),$(EDGES_DIR)/rtl)
