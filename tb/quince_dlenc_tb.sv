@@ -1625,11 +1625,20 @@ module quince_dlenc_tb;
   // egress FIFO while the link is idle. No read is lost then, so the steady run that follows must leave egress as
   // the first one did, no earlier and at full rate. A run is steady from its third symbol to the one before its
   // last, as in the workload.
+  // A steady run behind framers ready in 75% of clk_fh cycles at random, five short sections one at a time, and the
+  // steady run again, whose symbols must leave as after the short sections of the first part. A count of owed reads
+  // kept across symbols stands at tens of reads after the stalled run and shrinks by about five a short section, as
+  // each one's reader starts before its last block is written; with framers ready more often the stalled run may
+  // end with little or nothing owed.
   localparam int OWED_STEADY = 18;
   localparam int OWED_SHORT = 3;
   localparam int OWED_SHORT_RUN = 20;
   localparam int OWED_IDLE_CYCLES = 1000;
   localparam int OWED_GAP_CYCLES = 500;
+  localparam int OWED_STALL_PERMILLE = 250;
+  localparam int OWED_STALLED_SHORT = 5;
+  // Two readings one clk_fh period apart may differ from the period by a rounding error either way.
+  localparam real ROUNDING = 0.01;
 
   // clk_core cycles from the clk_fh edge that took section k's header to the one that took its symbol's last word
   function automatic real symbol_latency(input int p, input int k);
@@ -1685,6 +1694,10 @@ module quince_dlenc_tb;
     real replay_most [4];
     real figures [4];
     real least;
+    real lead_latency [4][2];
+    int after;
+    real after_least [4];
+    real after_most [4];
 
     start_watchdog(100000);
     load_case("owed_reads");
@@ -1722,12 +1735,16 @@ module quince_dlenc_tb;
       figures[2] = replay_least[p] < figures[2] ? replay_least[p] : figures[2];
       figures[3] = replay_most[p] > figures[3] ? replay_most[p] : figures[3];
     end
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 2; k++)
+        lead_latency[p][k] = symbol_latency(p, replay + k);
     $display("FIGURE owed_reads_steady_latency_min %0d", longint'(figures[0]));
     $display("FIGURE owed_reads_steady_latency_max %0d", longint'(figures[1]));
     $display("FIGURE owed_reads_replay_latency_min %0d", longint'(figures[2]));
     $display("FIGURE owed_reads_replay_latency_max %0d", longint'(figures[3]));
     for (int p = 0; p < 4; p++)
-      if (replay_least[p] < steady_least[p] - tolerance || replay_most[p] > steady_most[p] + tolerance)
+      if (replay_least[p] < steady_least[p] - tolerance - ROUNDING
+          || replay_most[p] > steady_most[p] + tolerance + ROUNDING)
         bench_flag($sformatf("owed_reads port %0d: after the short sections steady symbols leave %.1f to %.1f clk_core cycles after their headers, not %.1f to %.1f as before them",
                              p, replay_least[p], replay_most[p], steady_least[p], steady_most[p]));
     expect_full_rate("owed_reads replayed run", replay + 1, replay + OWED_STEADY - 2, least);
@@ -1743,6 +1760,69 @@ module quince_dlenc_tb;
     quiet_spell(300);
     expect_full_rate("owed_reads after a short run", OWED_SHORT_RUN + 1, OWED_SHORT_RUN + OWED_STEADY - 2, least);
     $display("FIGURE owed_reads_short_run_re_per_kcycle %0d", longint'(least));
+
+    // a steady run behind stalling framers
+    between_tests();
+    start_watchdog(100000);
+    load_case("owed_reads_stalled");
+    set_limits(OWED_STEADY);
+    duty_stall_permille = OWED_STALL_PERMILLE;
+    counted_cycles = 0;
+    ready_cycles = '{0, 0, 0, 0};
+    power_on_reset();
+    count_ready = 1;
+    wait_all_done(30000, "owed_reads stalled run");
+    count_ready = 0;
+    duty_stall_permille = 0;
+    for (int p = 0; p < 4; p++)
+      $display("port %0d: egr%0d_ready 1 in %.2f%% of %0d clk_fh cycles of the stalled run", p, p,
+               100.0 * real'(ready_cycles[p]) / real'(counted_cycles), counted_cycles);
+    #(OWED_IDLE_CYCLES * core_period_ns);
+
+    // short sections, one at a time, behind framers always ready
+    for (int n = 1; n <= OWED_STALLED_SHORT; n++) begin
+      set_limits(OWED_STEADY + n);
+      wait_all_done(5000, "owed_reads short section after the stalled run");
+      #(OWED_GAP_CYCLES * core_period_ns);
+    end
+
+    // the steady run again
+    after = OWED_STEADY + OWED_STALLED_SHORT;
+    set_limits(after + OWED_STEADY);
+    wait_all_done(20000, "owed_reads run after the stalled run");
+    quiet_spell(300);
+
+    // The first two symbols of a run leave earlier than steady ones, and the first after power-on earlier than one
+    // after idle, so after the stalled run they are held to the replayed run's first two, which followed idle and
+    // short sections with no stall before them.
+    figures = '{1.0e12, 0.0, 1.0e12, 0.0};
+    for (int p = 0; p < 4; p++) begin
+      latency_range(p, after + 2, after + OWED_STEADY - 2, after_least[p], after_most[p]);
+      $display("port %0d: after the stalled run the first two symbols leave %.1f and %.1f clk_core cycles after their headers (%.1f and %.1f in the replayed run), steady symbols %.1f to %.1f",
+               p, symbol_latency(p, after), symbol_latency(p, after + 1), lead_latency[p][0], lead_latency[p][1],
+               after_least[p], after_most[p]);
+      figures[0] = symbol_latency(p, after) < figures[0] ? symbol_latency(p, after) : figures[0];
+      figures[1] = symbol_latency(p, after) > figures[1] ? symbol_latency(p, after) : figures[1];
+      figures[2] = after_least[p] < figures[2] ? after_least[p] : figures[2];
+      figures[3] = after_most[p] > figures[3] ? after_most[p] : figures[3];
+    end
+    $display("FIGURE owed_reads_stalled_first_latency_min %0d", longint'(figures[0]));
+    $display("FIGURE owed_reads_stalled_first_latency_max %0d", longint'(figures[1]));
+    $display("FIGURE owed_reads_stalled_latency_min %0d", longint'(figures[2]));
+    $display("FIGURE owed_reads_stalled_latency_max %0d", longint'(figures[3]));
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < 2; k++)
+        if (symbol_latency(p, after + k) < lead_latency[p][k] - tolerance - ROUNDING
+            || symbol_latency(p, after + k) > lead_latency[p][k] + tolerance + ROUNDING)
+          bench_flag($sformatf("owed_reads port %0d: after the stalled run the %s symbol of the steady run leaves %.1f clk_core cycles after its header, not %.1f as in the replayed run",
+                               p, k == 0 ? "first" : "second", symbol_latency(p, after + k), lead_latency[p][k]));
+      if (after_least[p] < steady_least[p] - tolerance - ROUNDING
+          || after_most[p] > steady_most[p] + tolerance + ROUNDING)
+        bench_flag($sformatf("owed_reads port %0d: after the stalled run steady symbols leave %.1f to %.1f clk_core cycles after their headers, not %.1f to %.1f as in the first run",
+                             p, after_least[p], after_most[p], steady_least[p], steady_most[p]));
+    end
+    expect_full_rate("owed_reads run after the stalled run", after + 1, after + OWED_STEADY - 2, least);
+    $display("FIGURE owed_reads_stalled_re_per_kcycle %0d", longint'(least));
   endtask
 
   // scan shift with a reset in capture mode

@@ -180,9 +180,21 @@ def owed_reads_short_run(rng, lane):
     return short_sections + steady
 
 
+OWED_STALLED_SHORT_SECTIONS = 5
+
+
+def owed_reads_stalled(rng, lane):
+    # A steady run that the bench sends behind framers stalling at random, then five sections of 24 short blocks that
+    # it sends one at a time behind framers always ready. The bench replays the steady sections after them.
+    steady = [[block(rng, 3272, 3, FULL_NCB)] for _ in range(OWED_STEADY_SECTIONS)]
+    short_sections = [[block(rng, 132, 3, 768) for _ in range(24)] for _ in range(OWED_STALLED_SHORT_SECTIONS)]
+    return steady + short_sections
+
+
 CASES = {"workload": (workload, 11), "mixed": (mixed, 12), "slowrate": (slowrate, 13), "aligned": (aligned, 14),
          "short_blocks": (short_blocks, 15), "ring_full": (ring_full, 16), "status_reset": (status_reset, 17),
-         "reset_beat": (reset_beat, 18), "owed_reads": (owed_reads, 19), "owed_reads_short_run": (owed_reads_short_run, 20)}
+         "reset_beat": (reset_beat, 18), "owed_reads": (owed_reads, 19), "owed_reads_short_run": (owed_reads_short_run, 20),
+         "owed_reads_stalled": (owed_reads_stalled, 21)}
 
 
 # files
