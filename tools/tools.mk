@@ -54,9 +54,10 @@ RTL_SIM = timeout 600 $(SIM_TOOL) sim --threads $(NUM_THREADS) --build-threads $
     --timescale 1ns/1ps -f {files} --top {top} {plusargs}
 
 # The bench on both levels' synthesized netlists for the check scripts,
-# four-state from X with the cells' timing off. A run that passes ten minutes
-# is stopped and fails.
-NETLIST_BENCH_SIM = timeout 600 $(SIM_TOOL) sim -nospecify --threads $(NUM_THREADS) --build-threads $(NUM_THREADS) \
+# four-state from X with the cells' timing off. A run that passes twenty
+# minutes is stopped and fails; the egress-duty run takes about nine at six
+# threads and passed ten at three.
+NETLIST_BENCH_SIM = timeout 1200 $(SIM_TOOL) sim -nospecify --threads $(NUM_THREADS) --build-threads $(NUM_THREADS) \
     --seed 1 --timescale 1ns/1ps -f {files} --top {top} {plusargs}
 
 # $(call unit_sim,FILE_LIST,TOP,LOG,SECONDS): a unit bench on RTL, four-state,
