@@ -3,7 +3,7 @@ dlenc_channel,bench_aligned_re_per_kcycle,4000
 dlenc_channel,bench_cycles,27948
 dlenc_channel,bench_re_per_kcycle,4000
 dlenc_channel,bench_slowrate_expected_re_per_kcycle,2010
-dlenc_channel,bench_slowrate_re_per_kcycle,2023
+dlenc_channel,bench_slowrate_re_per_kcycle,2011
 dlenc_channel,bench_steady_from_ns,3152
 dlenc_channel,bench_steady_to_ns,24602
 dlenc_channel,cell_area_um2,4576.22
@@ -40,25 +40,36 @@ dlenc_channel_eco,wire_length_um,219074
 quince_dlenc,bench_aligned_re_per_kcycle,4000
 quince_dlenc,bench_cycles,27948
 quince_dlenc,bench_egress_duty_re_per_kcycle,4000
+quince_dlenc,bench_owed_reads_re_per_kcycle,4000
+quince_dlenc,bench_owed_reads_replay_latency_max,1801
+quince_dlenc,bench_owed_reads_replay_latency_min,1795
+quince_dlenc,bench_owed_reads_short_run_re_per_kcycle,4000
+quince_dlenc,bench_owed_reads_stalled_first_latency_max,1750
+quince_dlenc,bench_owed_reads_stalled_first_latency_min,1750
+quince_dlenc,bench_owed_reads_stalled_latency_max,1801
+quince_dlenc,bench_owed_reads_stalled_latency_min,1795
+quince_dlenc,bench_owed_reads_stalled_re_per_kcycle,4000
+quince_dlenc,bench_owed_reads_steady_latency_max,1801
+quince_dlenc,bench_owed_reads_steady_latency_min,1795
 quince_dlenc,bench_re_per_kcycle,4000
 quince_dlenc,bench_slowrate_expected_re_per_kcycle,2010
-quince_dlenc,bench_slowrate_re_per_kcycle,2023
+quince_dlenc,bench_slowrate_re_per_kcycle,2011
 quince_dlenc,bench_steady_from_ns,3152
 quince_dlenc,bench_steady_to_ns,24602
-quince_dlenc,cell_area_um2,13304.6
+quince_dlenc,cell_area_um2,13003.5
 quince_dlenc,core_area_um2,131006
 quince_dlenc,die_area_um2,134638
-quince_dlenc,excepted_endpoints,24771
+quince_dlenc,excepted_endpoints,24775
 quince_dlenc,exceptions,58
-quince_dlenc,hold_slack_ns,0.002117
+quince_dlenc,hold_slack_ns,0.00546
 quince_dlenc,max_delays_ns,10.2727
 quince_dlenc,multicycles,10
 quince_dlenc,period_ns,0.904224
-quince_dlenc,power_mw,306.616
-quince_dlenc,setup_slack_ns,0.142718
-quince_dlenc,synth_cells,44913
-quince_dlenc,timed_endpoints,87060
-quince_dlenc,wire_length_um,1.31713e+06
+quince_dlenc,power_mw,305.895
+quince_dlenc,setup_slack_ns,0.153406
+quince_dlenc,synth_cells,44841
+quince_dlenc,timed_endpoints,87072
+quince_dlenc,wire_length_um,1.28295e+06
 quince_dlenc_eco,bench_aligned_re_per_kcycle,4000
 quince_dlenc_eco,bench_cycles,27948
 quince_dlenc_eco,bench_re_per_kcycle,4000
