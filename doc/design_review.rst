@@ -28,7 +28,8 @@ D13 to D20 give the state on run S15. D21 to D29 come from the work on
 release 1.4 (the respin with the fix in the RTL, crosstalk and spare cells),
 and the rows that release 1.4 changed give the state on run S18, its run of
 record. D30 to D34 come from the work on release 1.5 (four RTL faults and the
-skew check) and give the state on run S22.
+skew check) and give the state on run S22, D35 and D36 from the work on
+release 1.7, on run S24.
 
 .. list-table::
    :header-rows: 1
@@ -762,6 +763,35 @@ skew check) and give the state on run S22.
        than 80 um get their own clk_div2 branch (commit 08a6310).
      - ``make check-clock-skew`` and its three bad inputs
      - fixed (run S22)
+   * - D35
+     - After a run of short sections the egress reader read two words
+       beside the link until it trailed the writer by one word, and the
+       steady symbols that followed ended 85 core cycles early and then 32
+       div2 cycles late, at 3,975 REs per 1,000 core cycles. The count of
+       owed reads grew in every cycle with a written word and a full FIFO,
+       also while the link was idle and nothing was lost against the
+       writer.
+     - major
+     - The count is how far the reader trails the distance that
+       EGRESS_OFFSET gave the symbol: link writes raise it and reads lower
+       it while a symbol is read, it may go below zero, and it is cleared
+       between symbols (commit 6eb8d36).
+     - ``test=owed_reads``: a steady run, short sections, the steady run
+       again, and the same after a run behind framers ready in 75% of
+       cycles
+     - fixed (run S24)
+   * - D36
+     - In shift mode the dividers pass the core clock, and the ring's
+       bank-edge assertion fired in all four rings after a reset in
+       capture mode, as it takes the divided clock to be half the core
+       clock.
+     - minor
+     - The assertion is off while ``test_mode`` is 1 (commit 6eb8d36). The
+       reader's staging assertion and the ring's overwrite check count
+       clk_div2 cycles alone and stay on.
+     - ``test=shift_reset``: 400 shift cycles, a reset in capture mode,
+       then functional traffic after a power-on reset
+     - fixed (run S24)
 
 One further run, ``test=idle_wake``, covers rules rather than a finding. It
 closes the root gates, wakes them with a new section, keeps them open with

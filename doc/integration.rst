@@ -11,12 +11,15 @@ hardened copies of the channel partition (``dlenc_channel``, ``u_ch0`` to
 formats are specified in "quince-dlenc ports and registers", and the design
 in "quince-dlenc specification".
 
-Release 1.6 (run S23) lays out the top anew with an egress drain that keeps
-full rate behind a framer that stalls (see Throughput and EGRESS_OFFSET).
-The partition is release 1.5's, rebuilt from the same sources. Outlines and
-every pin stand as released. Figures of release 1.6 name run S23; those
-that name run S22 are release 1.5's and were not measured again unless the
-text says so.
+Release 1.7 (run S24) lays out the top anew with an egress reader that owes
+reads only for the distance it has lost against the writer (see Throughput
+and EGRESS_OFFSET). The partition is release 1.5's, rebuilt from the same
+sources. Outlines and every pin stand as released. Figures of release 1.7
+name run S24; those that name an earlier run were not measured again unless
+the text says so.
+
+Release 1.6 (run S23) laid out the top anew with an egress drain that keeps
+full rate behind a framer that stalls.
 
 Release 1.5 (run S22) laid out both levels anew from RTL that bounds the
 latency from a symbol's last bank read in every case, reads STATUS as 0
@@ -731,7 +734,7 @@ that drain below the port's rate, so long stalls cost rate before the
 average reaches 71%. Full rate needs a framer that takes a word in at least
 77% of clk_fh cycles at random, or one that is low for at most 15 cycles in
 a row in every 100. The table gives the slowest channel's rate on the
-throughput workload over 300 sections, measured on release 1.6's RTL by
+throughput workload over 300 sections, measured on release 1.7's RTL by
 ``make test-egress-duty`` with the framer set as shown. No RE is lost at any
 of them.
 
@@ -909,15 +912,28 @@ later metal-only ECO names under the sign-off's frozen base layers.
 Open items
 ==========
 
-Run S23 (release 1.6) signs off both levels: SIGNOFF PASS at
+Release 1.7 is not signed off. Run S24 gives SIGNOFF PASS at
 ``dlenc_channel`` (28 passed) and at ``quince_dlenc`` (29 passed, mutants
-26 of 30), each with ``--record``. What misses a target is in the README,
-section Status: the egress drain after framer stalls longer than 15 cycles,
-the partition's starting utilization (53.05%), the top's placed cells
-against release 1.4's aim, and the full-load standard-cell
-power.
+26 of 30), each with ``--record``, but the project's scripts fail on the
+partition's starting utilization (53.05% against 53%), which stands in the
+pending list. What misses a target is in the README, section Status: the
+egress drain after framer stalls longer than 15 cycles, the partition's
+starting utilization, the top's placed cells against release 1.4's aim,
+and the full-load standard-cell power.
 
-What the chip sees change in release 1.6:
+What the chip sees change in release 1.7:
+
+* Steady symbols leave at the latency that EGRESS_OFFSET gives them, and
+  at full rate, whatever sections came before. In release 1.6 a run of
+  short sections left the reader owing reads that it had not lost, and
+  the steady symbols after it ended up to 85 core cycles early and then
+  lost rate (3,975 REs per 1,000 core cycles).
+* The top's views are new; the partition's are release 1.5's, and the
+  outlines and every pin stand as released. Flat clk_core insertion is
+  568.3 ps, every clock domain's skew is within 67.3 ps (clk_div4) at SS,
+  and the top's static IR drop reads 1.700%.
+
+What the chip saw change in release 1.6:
 
 * The egress ports keep full rate behind a framer that takes a word in at
   least 77% of clk_fh cycles at random, or that is low for at most 15

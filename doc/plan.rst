@@ -1657,9 +1657,10 @@ registers) and the top to 38,176 of its own (17,143 registers); the
 partition's outline stays 168.48 x 84.24 um, at 52.6% of its core at the
 floorplan, and the top's die 632.016 x 213.030 um.
 
-At release 1.6 the top synthesizes to 44,933 cells of its own (21,453
-registers, S22 38,066 and 17,153), 44,708 without buffers and ties against
-the specification's 45,000: the rings' registers beside their banks and the
+At release 1.7 the top synthesizes to 44,841 cells of its own (21,457
+registers), 44,611 without buffers and ties. At release 1.6 it gave 44,933
+(21,453 registers, S22 38,066 and 17,153), 44,708 without buffers and ties
+against the specification's 45,000: the rings' registers beside their banks and the
 readers' second staging word add 4,300 registers. The first layout of the
 drain held the lower half word apart and the staging words in true
 polarity, and synthesized to 52,054 cells (run record C5).

@@ -536,6 +536,19 @@ commit named.
      - 0
      - 4,576.2 (partition), 13,304.6 (top)
      - `S23 <s23_release_1_6.rst>`_
+   * - S24
+     - both
+     - 578c465
+     - release 1.7, run of record: the top anew with the owed-read mend, the
+       partition as released; --record at both levels, the top again once
+       the partition had passed, and the project's scripts
+     - +91.3 (partition), +153.4 (top)
+     - 0
+     - +10.7 (partition), +5.5 (top)
+     - n/a
+     - 0
+     - 4,576.2 (partition), 13,003.5 (top)
+     - `S24 <s24_release_1_7.rst>`_
    * - C3
      - quince_dlenc
      - 08a6310
